@@ -1,0 +1,375 @@
+// Pilot correlator
+module fdr_pilot_correlator
+  import fdr_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             tick,
+  input  logic             lp_mode,
+  input  logic [7:0]       band_start,
+  input  logic             recentre,
+  input  logic             recentre_back,
+  input  logic             issue_valid,
+  input  logic [2:0]       issue_band,
+  input  logic [7:0][31:0] cfg_pilot_f1,
+  input  logic [7:0][31:0] cfg_pilot_f2,
+  input  logic [3:0]       cfg_dump_log2,
+  input  logic             corr_valid,
+  input  logic [2:0]       corr_band,
+  input  logic [13:0]      corr_i,
+  input  logic [13:0]      corr_q,
+  output logic             dump_valid,
+  output logic [2:0]       dump_band,
+  output logic             dump_keep,
+  output logic [11:0]      dump_index,
+  output logic [3:0][41:0] dump_value,
+  output logic [7:0]       loop_clear
+);
+
+  localparam int DUMP_WIDTH = 42;
+  localparam int PRODUCT_WIDTH = 26;
+  localparam int LOOKAHEAD = ISSUE_TO_CORRELATOR - 2;
+  localparam int MAX_DUMP_LOG2 = 10;
+
+  // Delayed grid events
+  logic [LOOKAHEAD-1:0] tick_delay;
+  logic [LOOKAHEAD-1:0] mode_delay;
+  logic [LOOKAHEAD-1:0] start_delay;
+  logic [7:0] start_mask;
+  logic step;
+  logic step_mode;
+  logic mode_last;
+  logic mode_changed;
+  logic [7:0] start_now;
+  logic signed [9:0] recentre_due;
+  logic recentre_forward;
+  logic recentre_reverse;
+  logic recentre_busy;
+
+  // Issue lookahead
+  logic [LOOKAHEAD-1:0] ahead_valid;
+  logic [LOOKAHEAD-1:0][2:0] ahead_band;
+  logic select_valid;
+  logic [2:0] select_band;
+
+  // Band dump state
+  logic [7:0][31:0] tone1_phase;
+  logic [7:0][31:0] tone2_phase;
+  logic [7:0][15:0] dump_count;
+  logic [7:0][15:0] dump_last;
+  logic [7:0][15:0] next_dump_last;
+  logic [7:0] spoiled;
+  logic [7:0] sampled;
+  logic [7:0][11:0] band_dump_index;
+  logic [3:0] dump_log2_limited;
+
+  // Pipeline toward the sample
+  logic s_valid;
+  logic [2:0] s_band;
+  logic [7:0] s_phase1;
+  logic [7:0] s_phase2;
+  logic s_first;
+  logic s_last;
+  logic s_keep;
+  logic [11:0] s_index;
+  logic [11:0] sin1_value;
+  logic [11:0] cos1_value;
+  logic [11:0] sin2_value;
+  logic [11:0] cos2_value;
+  logic t_valid;
+  logic [2:0] t_band;
+  logic t_first;
+  logic t_last;
+  logic t_keep;
+  logic [11:0] t_index;
+  logic signed [11:0] t_sin1;
+  logic signed [11:0] t_cos1;
+  logic signed [11:0] t_sin2;
+  logic signed [11:0] t_cos2;
+
+  // Mixing and accumulation
+  logic m_valid;
+  logic [2:0] m_band;
+  logic m_first;
+  logic m_last;
+  logic m_keep;
+  logic [11:0] m_index;
+  logic signed [PRODUCT_WIDTH-1:0] i_cos1;
+  logic signed [PRODUCT_WIDTH-1:0] q_sin1;
+  logic signed [PRODUCT_WIDTH-1:0] q_cos1;
+  logic signed [PRODUCT_WIDTH-1:0] i_sin1;
+  logic signed [PRODUCT_WIDTH-1:0] i_cos2;
+  logic signed [PRODUCT_WIDTH-1:0] q_sin2;
+  logic signed [PRODUCT_WIDTH-1:0] q_cos2;
+  logic signed [PRODUCT_WIDTH-1:0] i_sin2;
+  logic [7:0][3:0][DUMP_WIDTH-1:0] accumulator;
+  logic [3:0][DUMP_WIDTH-1:0] previous;
+  logic [3:0][DUMP_WIDTH-1:0] sum;
+
+  // Delay the tick and the starts to the lookahead stage
+  // Every band's oscillators and dump counters step at the same edge, LOOKAHEAD cycles after
+  // the tick start. The lookup of a tick's samples falls between two such edges in both modes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_delay <= '0;
+      mode_delay <= '0;
+      start_delay <= '0;
+      start_mask <= '0;
+    end else begin
+      tick_delay <= {tick_delay[LOOKAHEAD-2:0], tick};
+      mode_delay <= {mode_delay[LOOKAHEAD-2:0], lp_mode};
+      start_delay <= {start_delay[LOOKAHEAD-2:0], band_start != '0};
+      if (band_start != '0) begin
+        start_mask <= band_start;
+      end
+    end
+  end
+
+  assign step = tick_delay[LOOKAHEAD-1];
+  assign step_mode = mode_delay[LOOKAHEAD-1];
+  assign mode_changed = step && (step_mode != mode_last);
+  assign start_now = (step && start_delay[LOOKAHEAD-1]) ? start_mask : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode_last <= 1'b0;
+      loop_clear <= '0;
+    end else begin
+      if (step) begin
+        mode_last <= step_mode;
+      end
+      loop_clear <= start_now;
+    end
+  end
+
+  // Queue the re-centre steps
+  // They wait for cycles without a tick step. The dumps they cross are discarded.
+  assign recentre_forward = !step && (recentre_due > 10'sd0);
+  assign recentre_reverse = !step && (recentre_due < 10'sd0);
+  assign recentre_busy = recentre || (recentre_due != 10'sd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recentre_due <= 10'sd0;
+    end else begin
+      recentre_due <= recentre_due
+                      + (recentre && !recentre_back ? 10'sd1 : 10'sd0)
+                      - (recentre && recentre_back ? 10'sd1 : 10'sd0)
+                      - (recentre_forward ? 10'sd1 : 10'sd0)
+                      + (recentre_reverse ? 10'sd1 : 10'sd0);
+    end
+  end
+
+  // Announce each sample two cycles ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_valid <= '0;
+      ahead_band <= '0;
+    end else begin
+      ahead_valid <= {ahead_valid[LOOKAHEAD-2:0], issue_valid};
+      ahead_band <= {ahead_band[LOOKAHEAD-2:0], issue_band};
+    end
+  end
+
+  assign select_valid = ahead_valid[LOOKAHEAD-1];
+  assign select_band = ahead_band[LOOKAHEAD-1];
+
+  // Step the oscillators and dump counters
+  assign dump_log2_limited = (cfg_dump_log2 > 4'(MAX_DUMP_LOG2)) ? 4'(MAX_DUMP_LOG2) : cfg_dump_log2;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      next_dump_last[b] = 16'((32'd1 << (6 + dump_log2_limited)) - 32'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tone1_phase <= '0;
+      tone2_phase <= '0;
+      dump_count <= '0;
+      dump_last <= '0;
+      spoiled <= '1;
+      sampled <= '0;
+      band_dump_index <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        if (start_now[b]) begin
+          tone1_phase[b] <= '0;
+          tone2_phase[b] <= '0;
+          dump_count[b] <= '0;
+          dump_last[b] <= next_dump_last[b];
+          spoiled[b] <= 1'b0;
+          sampled[b] <= 1'b0;
+          band_dump_index[b] <= '0;
+        end else if (step) begin
+          tone1_phase[b] <= tone1_phase[b] + cfg_pilot_f1[b];
+          tone2_phase[b] <= tone2_phase[b] + cfg_pilot_f2[b];
+          sampled[b] <= 1'b0;
+          if (dump_count[b] == dump_last[b]) begin
+            dump_count[b] <= '0;
+            dump_last[b] <= next_dump_last[b];
+            spoiled[b] <= recentre_busy;
+          end else begin
+            dump_count[b] <= dump_count[b] + 16'd1;
+            spoiled[b] <= spoiled[b] || mode_changed || recentre_busy
+                          || !(sampled[b] || (select_valid && select_band == 3'(b)));
+          end
+        end else if (recentre_forward) begin
+          tone1_phase[b] <= tone1_phase[b] + cfg_pilot_f1[b];
+          tone2_phase[b] <= tone2_phase[b] + cfg_pilot_f2[b];
+          dump_count[b] <= (dump_count[b] == dump_last[b]) ? '0 : dump_count[b] + 16'd1;
+          spoiled[b] <= 1'b1;
+        end else if (recentre_reverse) begin
+          tone1_phase[b] <= tone1_phase[b] - cfg_pilot_f1[b];
+          tone2_phase[b] <= tone2_phase[b] - cfg_pilot_f2[b];
+          dump_count[b] <= (dump_count[b] == '0) ? dump_last[b] : dump_count[b] - 16'd1;
+          spoiled[b] <= 1'b1;
+        end else if (select_valid && select_band == 3'(b)) begin
+          sampled[b] <= 1'b1;
+        end
+
+        if (!start_now[b] && select_valid && select_band == 3'(b) && dump_count[b] == dump_last[b]) begin
+          band_dump_index[b] <= band_dump_index[b] + 12'd1;
+        end
+      end
+    end
+  end
+
+  // Read the band state for the coming sample
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_valid <= 1'b0;
+      s_band <= 3'd0;
+      s_phase1 <= '0;
+      s_phase2 <= '0;
+      s_first <= 1'b0;
+      s_last <= 1'b0;
+      s_keep <= 1'b0;
+      s_index <= '0;
+    end else begin
+      s_valid <= select_valid;
+      s_band <= select_band;
+      s_phase1 <= tone1_phase[select_band][31:24];
+      s_phase2 <= tone2_phase[select_band][31:24];
+      s_first <= (dump_count[select_band] == '0);
+      s_last <= (dump_count[select_band] == dump_last[select_band]);
+      s_keep <= !spoiled[select_band];
+      s_index <= band_dump_index[select_band];
+    end
+  end
+
+  // Look up both tones
+  fdr_sincos_table u_tone1_table (
+    .index(s_phase1),
+    .sin_value(sin1_value),
+    .cos_value(cos1_value)
+  );
+
+  fdr_sincos_table u_tone2_table (
+    .index(s_phase2),
+    .sin_value(sin2_value),
+    .cos_value(cos2_value)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+      t_band <= 3'd0;
+      t_first <= 1'b0;
+      t_last <= 1'b0;
+      t_keep <= 1'b0;
+      t_index <= '0;
+      t_sin1 <= '0;
+      t_cos1 <= '0;
+      t_sin2 <= '0;
+      t_cos2 <= '0;
+    end else begin
+      t_valid <= s_valid;
+      t_band <= s_band;
+      t_first <= s_first;
+      t_last <= s_last;
+      t_keep <= s_keep;
+      t_index <= s_index;
+      t_sin1 <= sin1_value;
+      t_cos1 <= cos1_value;
+      t_sin2 <= sin2_value;
+      t_cos2 <= cos2_value;
+    end
+  end
+
+  // Mix the sample with both tones
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_valid <= 1'b0;
+      m_band <= 3'd0;
+      m_first <= 1'b0;
+      m_last <= 1'b0;
+      m_keep <= 1'b0;
+      m_index <= '0;
+      i_cos1 <= '0;
+      q_sin1 <= '0;
+      q_cos1 <= '0;
+      i_sin1 <= '0;
+      i_cos2 <= '0;
+      q_sin2 <= '0;
+      q_cos2 <= '0;
+      i_sin2 <= '0;
+    end else begin
+      m_valid <= corr_valid && t_valid;
+      m_band <= corr_band;
+      m_first <= t_first;
+      m_last <= t_last;
+      m_keep <= t_keep;
+      m_index <= t_index;
+      i_cos1 <= $signed(corr_i) * t_cos1;
+      q_sin1 <= $signed(corr_q) * t_sin1;
+      q_cos1 <= $signed(corr_q) * t_cos1;
+      i_sin1 <= $signed(corr_i) * t_sin1;
+      i_cos2 <= $signed(corr_i) * t_cos2;
+      q_sin2 <= $signed(corr_q) * t_sin2;
+      q_cos2 <= $signed(corr_q) * t_cos2;
+      i_sin2 <= $signed(corr_i) * t_sin2;
+    end
+  end
+
+  // Accumulate, and register the dump at the last sample
+  always_comb begin
+    previous = m_first ? '0 : accumulator[m_band];
+    sum[0] = previous[0] + DUMP_WIDTH'(i_cos1) + DUMP_WIDTH'(q_sin1);
+    sum[1] = previous[1] + DUMP_WIDTH'(q_cos1) - DUMP_WIDTH'(i_sin1);
+    sum[2] = previous[2] + DUMP_WIDTH'(i_cos2) + DUMP_WIDTH'(q_sin2);
+    sum[3] = previous[3] + DUMP_WIDTH'(q_cos2) - DUMP_WIDTH'(i_sin2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+    end else if (m_valid) begin
+      accumulator[m_band] <= sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dump_valid <= 1'b0;
+      dump_band <= 3'd0;
+      dump_keep <= 1'b0;
+      dump_index <= '0;
+      dump_value <= '0;
+    end else begin
+      dump_valid <= m_valid && m_last;
+      if (m_valid && m_last) begin
+        dump_band <= m_band;
+        dump_keep <= m_keep;
+        dump_index <= m_index;
+        dump_value <= sum;
+      end
+    end
+  end
+
+  // Check that the lookahead matches the arriving samples
+  assert property (@(posedge clk) disable iff (!rst_n)
+    corr_valid == t_valid && (!corr_valid || corr_band == t_band));
+
+endmodule
