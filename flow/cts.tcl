@@ -1,0 +1,182 @@
+# Trial clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+read_flow_db place
+set_flow_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc iterm_location {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  list $x $y
+}
+
+# Find the clk_core root at the clock mux output
+set root_pin [lindex [get_property [get_clocks clk_core] sources] 0]
+set root_net [$block findNet [get_full_name [get_nets -of_objects $root_pin]]]
+set root_driver [net_driver $root_net]
+puts "clk_core root: [get_full_name $root_pin] on net [$root_net getName], [llength [$root_net getITerms]] pins"
+
+# Take the forwarded clock port off the root, directly or behind its port buffer;
+# a leaf near the east edge drives it after the tree
+set forward_port [$block findBTerm clk_core_out]
+set forward_net [$forward_port getNet]
+set forward_buffer ""
+if {$forward_net eq $root_net} {
+  $forward_port disconnect
+  set forward_net [odb::dbNet_create $block clk_core_out_leaf]
+  $forward_port connect $forward_net
+} else {
+  set driver [net_driver $forward_net]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set forward_buffer [$driver getInst]
+    set buffer_input [$forward_buffer findITerm A]
+    if {[$buffer_input getNet] eq $root_net} {
+      $buffer_input disconnect
+    } else {
+      set forward_buffer ""
+    }
+  }
+}
+
+# Aim the trunk at the centre of the clock sinks
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+}
+set centre_x [expr {$sum_x / $sinks / $dbu}]
+set centre_y [expr {$sum_y / $sinks / $dbu}]
+lassign [iterm_location $root_driver] start_x start_y
+set start_x [expr {double($start_x) / $dbu}]
+set start_y [expr {double($start_y) / $dbu}]
+puts [format "trunk from (%.1f, %.1f) toward the sink centre (%.1f, %.1f)" $start_x $start_y $centre_x $centre_y]
+
+# Lay the trunk buffers along the diagonal, one every trunk_step of Manhattan length.
+# Each buffer goes in just ahead of the loads, so its input net is the next piece of trunk.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_step 40.0
+set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
+set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
+set trunk_nets {}
+set trunk_buffers {}
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set share [expr {double($stage) / $stages}]
+  set x [expr {$start_x + $share * ($centre_x - $start_x)}]
+  set y [expr {$start_y + $share * ($centre_y - $start_y)}]
+  set buffer [insert_buffer -net [$root_net getName] -buffer_cell $trunk_buffer -location [list $x $y] \
+    -buffer_name clk_core_trunk_$stage -net_name clk_core_trunk_$stage]
+  set buffer_inst [$block findInst [get_full_name $buffer]]
+  lappend trunk_nets [[$buffer_inst findITerm A] getNet]
+  lappend trunk_buffers $buffer
+}
+set_dont_touch $trunk_buffers
+detailed_placement
+
+# Route the trunk on M6 and M7 at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach trunk_net $trunk_nets {
+  set_net_routing -layers $trunk_layers [list [$trunk_net getName]]
+  assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+}
+puts "trunk: $stages buffers, nets [lmap trunk_net $trunk_nets {$trunk_net getName}]"
+
+# Build the trees below the trunk and below the test clock muxes of clk_fe and clk_ring,
+# whose outputs are the first nets from the port that fan out
+set tree_roots [list [$root_net getName]]
+foreach port {clk_fe clk_ring} {
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set output ""
+    foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      break
+    }
+    set net [$output getNet]
+  }
+  lappend tree_roots [$net getName]
+}
+puts "tree roots: $tree_roots"
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set max_clock_slew 50
+clock_tree_synthesis -clk_nets $tree_roots -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
+  -max_slew $max_clock_slew -apply_ndr none
+
+# Feed the forwarded clock through its own buffer from the leaf nearest the east pin
+set pin_box [$forward_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set best ""
+set best_distance inf
+foreach inst [$block getInsts] {
+  if {![string match BUF*_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  if {$leaf && $distance < $best_distance} {
+    set best_distance $distance
+    set best $net
+  }
+}
+set port_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+if {$forward_buffer eq ""} {
+  set forward_buffer [odb::dbInst_create $block $port_cell clk_core_out_buffer]
+  [$forward_buffer findITerm Y] connect $forward_net
+} else {
+  $forward_buffer swapMaster $port_cell
+}
+[$forward_buffer findITerm A] connect $best
+$forward_buffer setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
+$forward_buffer setPlacementStatus PLACED
+puts [format "clk_core_out buffer %s fed from leaf net %s, %.1f um from the pin" \
+  [$forward_buffer getName] [$best getName] [expr {$best_distance / $dbu}]]
+detailed_placement
+check_placement
+
+# Report
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+write_flow_stage cts

@@ -1,0 +1,336 @@
+# Scan insertion
+
+# Flops that stay off the chains: clock mux and reset synchronizers
+set scan_excluded_patterns {*u_clock_mux[./]* *u_reset_*}
+set scan_first_stage_patterns {*sync*[./]u_first}
+set scan_chain_count 12
+set scan_async_ports {rst_core_n rst_fe_n rst_ring_n pwr_lp_sel}
+
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+    return SDFHx${drive}_$suffix
+  }
+  if {[regexp {^DFFLQNx([123])_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
+    return SDFLx${drive}_$suffix
+  }
+  return ""
+}
+
+proc scan_excluded {inst_name} {
+  foreach pattern $::scan_excluded_patterns {
+    if {[string match $pattern $inst_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Master that a flop becomes, or empty when it stays as it is
+proc scan_master_for {inst} {
+  set master_name [[$inst getMaster] getName]
+  if {![string match DFF* $master_name] || [scan_excluded [$inst getName]]} {
+    return ""
+  }
+  return [scan_twin $master_name]
+}
+
+proc port_net {block port_name} {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "port $port_name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${port_name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_swap_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_en [port_net $block scan_en]
+  set swapped 0
+  set excluded {}
+  set without_twin {}
+
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match DFF* $master_name]} {
+      continue
+    }
+    if {[scan_excluded [$inst getName]]} {
+      lappend excluded [$inst getName]
+      continue
+    }
+    set twin_name [scan_twin $master_name]
+    if {$twin_name eq ""} {
+      lappend without_twin "[$inst getName] ($master_name)"
+      continue
+    }
+    set twin [$db findMaster $twin_name]
+    if {$twin eq "NULL"} {
+      error "scan twin $twin_name is not in the loaded libraries"
+    }
+
+    # Rebuild the flop under its own name, because the scan twin has more pins
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      [$inst findITerm $pin] connect $net
+    }
+    [$inst findITerm SE] connect $scan_en
+    incr swapped
+  }
+
+  # Give clock gates in front of scan flops the scan enable, so the flops shift
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set drives_flops 0
+    foreach iterm [$gated_net getITerms] {
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set drives_flops 1
+      }
+    }
+    if {$drives_flops} {
+      set se [$inst findITerm SE]
+      $se disconnect
+      $se connect $scan_en
+      incr gates
+    }
+  }
+
+  puts "scan swap: $swapped flops swapped, [llength $excluded] kept off scan, [llength $without_twin] without a scan twin, $gates clock gates on scan_en"
+  foreach name $excluded {
+    puts "  off scan: $name"
+  }
+  foreach name $without_twin {
+    puts "  no twin: $name"
+  }
+}
+
+# Net that roots the clock tree of a clock pin, through buffers and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [$net getName]
+}
+
+# A first synchronizer stage samples another tree's flop or an asynchronous port
+proc first_sync_stage {block inst root_of} {
+  foreach pattern $::scan_first_stage_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[lsearch -exact $::scan_async_ports [$bterm getName]] >= 0} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[dict exists $root_of [$driver getName]] &&
+        [dict get $root_of [$driver getName]] ne [dict get $root_of [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_stitch_chains {chain_file} {
+  global scan_chain_count primary_vt
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_height [expr {[$core yMax] - [$core yMin]}]
+
+  # Collect scan flops by clock tree
+  set root_of {}
+  set by_root {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_root [$inst findITerm CLK]]
+    dict set root_of [$inst getName] $root
+    dict lappend by_root $root $inst
+  }
+  set total [dict size $root_of]
+  if {$total < $scan_chain_count} {
+    error "only $total scan flops for $scan_chain_count chains"
+  }
+
+  # Order each tree in horizontal bands, alternating direction, largest tree first
+  set roots [lsort -command [list apply {{by_root a b} {
+    expr {[llength [dict get $by_root $b]] - [llength [dict get $by_root $a]]}
+  }} $by_root] [dict keys $by_root]]
+  set order {}
+  foreach root $roots {
+    set members [dict get $by_root $root]
+    set bands [expr {max(1, round(double($scan_chain_count) * [llength $members] / $total))}]
+    set keyed {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set band [expr {min($bands - 1, int(double($y - [$core yMin]) * $bands / $core_height))}]
+      set sort_x [expr {$band % 2 ? -$x : $x}]
+      lappend keyed [list $band $sort_x $inst]
+    }
+    foreach item [lsort -integer -index 1 $keyed] {
+      lappend banded([lindex $item 0]) [lindex $item 2]
+    }
+    for {set band 0} {$band < $bands} {incr band} {
+      if {[info exists banded($band)]} {
+        lappend order {*}$banded($band)
+      }
+    }
+    array unset banded
+    puts "scan stitch: tree $root has [llength $members] flops in $bands bands"
+  }
+
+  # Cut into chains whose lengths differ by at most one
+  set base [expr {$total / $scan_chain_count}]
+  set extra [expr {$total % $scan_chain_count}]
+  set latch_master [$db findMaster DLLx1_ASAP7_75t_$primary_vt]
+  set start 0
+  set lockups 0
+  set chains {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set members [lrange $order $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # Move a first synchronizer stage away from the end of the chain
+    for {set index [expr {$length - 1}]} {$index > 0} {incr index -1} {
+      if {![first_sync_stage $block [lindex $members $index] $root_of]} {
+        break
+      }
+    }
+    if {$index != $length - 1} {
+      set last [lindex $members end]
+      lset members end [lindex $members $index]
+      lset members $index $last
+    }
+
+    # Connect scan_in, the shift path and scan_out
+    set previous ""
+    set shift_net [port_net $block "scan_in\[$chain\]"]
+    foreach inst $members {
+      if {$previous ne "" &&
+          [dict get $root_of [$previous getName]] ne [dict get $root_of [$inst getName]]} {
+
+        # A lockup latch on the launching clock holds the bit for half a cycle across trees
+        set latch_name "scan_lockup_${chain}_$lockups"
+        set latch [odb::dbInst_create $block $latch_master $latch_name]
+        [$latch findITerm D] connect $shift_net
+        [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+        set shift_net [odb::dbNet_create $block "${latch_name}_q"]
+        [$latch findITerm Q] connect $shift_net
+        lassign [$previous getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        incr lockups
+      }
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $shift_net
+      set shift_net [output_net $block $inst QN]
+      set previous $inst
+    }
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+      $out_port disconnect
+      remove_dangling_tie $block $old_net
+    }
+    $out_port connect $shift_net
+    lappend chains $members
+  }
+
+  # Write the chain order for the shift test and the checks
+  set channel [open $chain_file w]
+  set chain 0
+  foreach members $chains {
+    puts $channel "chain $chain [llength $members]"
+    foreach inst $members {
+      puts $channel "  [$inst getName]"
+    }
+    incr chain
+  }
+  close $channel
+  set lengths [lmap members $chains {llength $members}]
+  puts "scan stitch: $total flops in $scan_chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
+}
+
+# Remove a tie cell and its net once the scan output no longer uses them
+proc remove_dangling_tie {block net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  } elseif {[llength $iterms] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
