@@ -1,0 +1,308 @@
+// Configuration and status registers
+module fdr_config_regs (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             rst_ring_n,
+  input  logic             request,
+  input  logic             request_write,
+  input  logic [7:0]       request_address,
+  input  logic [39:0]      request_data,
+  output logic             acknowledge,
+  output logic [63:0]      response_data,
+  output logic             response_error,
+  input  logic             lp_active,
+  input  logic [7:0]       flag_recentre,
+  input  logic [7:0]       flag_bound,
+  input  logic [7:0][31:0] gd_est,
+  input  logic [7:0][31:0] gd_avg,
+  input  logic [7:0][31:0] ph_est,
+  input  logic [7:0][31:0] ph_avg,
+  input  logic [7:0][15:0] occupancy,
+  output logic             log_read_request,
+  output logic             log_read_select,
+  output logic [7:0]       log_read_address,
+  input  logic             log_read_valid,
+  input  logic [63:0]      log_read_data,
+  input  logic [7:0]       log_write_pointer,
+  input  logic             log_wrapped,
+  output logic [7:0]       cfg_band_enable,
+  output logic [7:0]       cfg_lp_bands,
+  output logic [3:0]       cfg_dump_log2,
+  output logic [3:0]       cfg_gd_shift,
+  output logic [3:0]       cfg_ph_shift,
+  output logic [3:0]       cfg_avg_shift,
+  output logic             cfg_loop_enable,
+  output logic             cfg_log_enable,
+  output logic [19:0]      cfg_epoch_ticks,
+  output logic [8:0]       cfg_occ_low,
+  output logic [8:0]       cfg_occ_high,
+  output logic [7:0][39:0] cfg_rate,
+  output logic [7:0][8:0]  cfg_coarse,
+  output logic [7:0][31:0] cfg_pilot_f1,
+  output logic [7:0][31:0] cfg_pilot_f2
+);
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h02;
+  localparam logic [7:0] ADDRESS_EPOCH_TICKS = 8'h03;
+  localparam logic [7:0] ADDRESS_OCC_BOUNDS = 8'h04;
+  localparam logic [7:0] ADDRESS_LOG_READ = 8'h05;
+  localparam logic [7:0] ADDRESS_LOG_PTR = 8'h06;
+  localparam logic [4:0] GROUP_RATE = 5'h02;
+  localparam logic [4:0] GROUP_COARSE = 5'h03;
+  localparam logic [4:0] GROUP_PILOT_F1 = 5'h04;
+  localparam logic [4:0] GROUP_PILOT_F2 = 5'h05;
+  localparam logic [4:0] GROUP_GD_EST = 5'h06;
+  localparam logic [4:0] GROUP_PH_EST = 5'h07;
+  localparam logic [4:0] GROUP_OCC = 5'h08;
+  localparam logic [63:0] ID_VALUE = 64'h0000_414D_4D4F_4644;
+  localparam logic [39:0] RATE_RESET = 40'h01_0000_0000;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    EXECUTE,
+    LOG_WAIT,
+    ANSWER
+  } state_t;
+
+  state_t state;
+  logic request_sync;
+  logic armed;
+  logic access_write;
+  logic [7:0] access_address;
+  logic [39:0] access_data;
+  logic [4:0] group;
+  logic [2:0] band;
+  logic mapped;
+  logic write_strobe;
+  logic [63:0] read_value;
+  logic [7:0] recentre_flags;
+  logic [7:0] bound_flags;
+  logic bad_address;
+
+  // Bring the ring request into clk_core
+  fdr_sync_cell u_request_sync (
+    .clk(clk),
+    .data_in(request),
+    .data_out(request_sync)
+  );
+
+  // Decode the captured address
+  assign group = access_address[7:3];
+  assign band = access_address[2:0];
+  assign mapped = (access_address <= ADDRESS_LOG_PTR) || (group >= GROUP_RATE && group <= GROUP_OCC);
+  assign write_strobe = (state == EXECUTE) && access_write;
+
+  // Step the handshake
+  // After either reset the node must first see the request low, so a request left
+  // high from before the reset is never served twice.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_ring_n) begin
+      state <= IDLE;
+      armed <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (!request_sync) begin
+        armed <= 1'b1;
+      end
+      case (state)
+        IDLE: begin
+          if (armed && request_sync) begin
+            state <= EXECUTE;
+          end
+        end
+        EXECUTE: begin
+          if (!access_write && access_address == ADDRESS_LOG_READ) begin
+            state <= LOG_WAIT;
+          end else begin
+            state <= ANSWER;
+            acknowledge <= 1'b1;
+          end
+        end
+        LOG_WAIT: begin
+          if (log_read_valid) begin
+            state <= ANSWER;
+            acknowledge <= 1'b1;
+          end
+        end
+        default: begin
+          if (!request_sync) begin
+            state <= IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Capture the request
+  // The ring node holds these bits still while its request is high.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_address <= 8'h00;
+      access_data <= 40'd0;
+    end else if (state == IDLE && armed && request_sync) begin
+      access_write <= request_write;
+      access_address <= request_address;
+      access_data <= request_data;
+    end
+  end
+
+  // Select the read value
+  always_comb begin
+    read_value = 64'd0;
+    case (access_address)
+      ADDRESS_ID: read_value = ID_VALUE;
+      ADDRESS_CONTROL: begin
+        read_value[7:0] = cfg_band_enable;
+        read_value[15:8] = cfg_lp_bands;
+        read_value[19:16] = cfg_dump_log2;
+        read_value[23:20] = cfg_gd_shift;
+        read_value[27:24] = cfg_ph_shift;
+        read_value[31:28] = cfg_avg_shift;
+        read_value[32] = cfg_loop_enable;
+        read_value[33] = cfg_log_enable;
+      end
+      ADDRESS_STATUS: begin
+        read_value[7:0] = recentre_flags;
+        read_value[15:8] = bound_flags;
+        read_value[16] = lp_active;
+        read_value[17] = bad_address;
+      end
+      ADDRESS_EPOCH_TICKS: read_value[19:0] = cfg_epoch_ticks;
+      ADDRESS_OCC_BOUNDS: begin
+        read_value[8:0] = cfg_occ_low;
+        read_value[24:16] = cfg_occ_high;
+      end
+      ADDRESS_LOG_PTR: begin
+        read_value[7:0] = log_write_pointer;
+        read_value[8] = log_wrapped;
+      end
+      default: begin
+        case (group)
+          GROUP_RATE: read_value[39:0] = cfg_rate[band];
+          GROUP_COARSE: read_value[8:0] = cfg_coarse[band];
+          GROUP_PILOT_F1: read_value[31:0] = cfg_pilot_f1[band];
+          GROUP_PILOT_F2: read_value[31:0] = cfg_pilot_f2[band];
+          GROUP_GD_EST: read_value = {gd_avg[band], gd_est[band]};
+          GROUP_PH_EST: read_value = {ph_avg[band], ph_est[band]};
+          GROUP_OCC: read_value[15:0] = occupancy[band];
+          default: read_value = 64'd0;
+        endcase
+      end
+    endcase
+  end
+
+  // Answer the ring
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_data <= 64'd0;
+      response_error <= 1'b0;
+    end else if (state == EXECUTE) begin
+      response_error <= !mapped;
+      if (!access_write) begin
+        response_data <= read_value;
+      end
+    end else if (state == LOG_WAIT && log_read_valid) begin
+      response_data <= log_read_data;
+    end
+  end
+
+  // Request a log record
+  // The read of LOG_READ returns the selected record and steps the address.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_read_request <= 1'b0;
+      log_read_select <= 1'b0;
+      log_read_address <= 8'h00;
+    end else begin
+      log_read_request <= (state == EXECUTE) && !access_write && (access_address == ADDRESS_LOG_READ);
+      if (write_strobe && access_address == ADDRESS_LOG_READ) begin
+        log_read_select <= access_data[8];
+        log_read_address <= access_data[7:0];
+      end else if (state == LOG_WAIT && log_read_valid) begin
+        log_read_address <= log_read_address + 8'd1;
+      end
+    end
+  end
+
+  // Write the control fields
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_band_enable <= 8'h00;
+      cfg_lp_bands <= 8'h3F;
+      cfg_dump_log2 <= 4'd6;
+      cfg_gd_shift <= 4'd6;
+      cfg_ph_shift <= 4'd6;
+      cfg_avg_shift <= 4'd4;
+      cfg_loop_enable <= 1'b0;
+      cfg_log_enable <= 1'b0;
+    end else if (write_strobe && access_address == ADDRESS_CONTROL) begin
+      cfg_band_enable <= access_data[7:0];
+      cfg_lp_bands <= access_data[15:8];
+      cfg_dump_log2 <= access_data[19:16];
+      cfg_gd_shift <= access_data[23:20];
+      cfg_ph_shift <= access_data[27:24];
+      cfg_avg_shift <= access_data[31:28];
+      cfg_loop_enable <= access_data[32];
+      cfg_log_enable <= access_data[33];
+    end
+  end
+
+  // Write the grid and bound fields
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_epoch_ticks <= 20'd1023;
+      cfg_occ_low <= 9'd16;
+      cfg_occ_high <= 9'd300;
+    end else if (write_strobe && access_address == ADDRESS_EPOCH_TICKS) begin
+      cfg_epoch_ticks <= access_data[19:0];
+    end else if (write_strobe && access_address == ADDRESS_OCC_BOUNDS) begin
+      cfg_occ_low <= access_data[8:0];
+      cfg_occ_high <= access_data[24:16];
+    end
+  end
+
+  // Write the band registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 8; b++) begin
+        cfg_rate[b] <= RATE_RESET;
+        cfg_coarse[b] <= 9'd0;
+        cfg_pilot_f1[b] <= 32'd0;
+        cfg_pilot_f2[b] <= 32'd0;
+      end
+    end else if (write_strobe) begin
+      case (group)
+        GROUP_RATE: cfg_rate[band] <= access_data[39:0];
+        GROUP_COARSE: cfg_coarse[band] <= access_data[8:0];
+        GROUP_PILOT_F1: cfg_pilot_f1[band] <= access_data[31:0];
+        GROUP_PILOT_F2: cfg_pilot_f2[band] <= access_data[31:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Keep the sticky flags
+  // A flag raised in the cycle of its clearing write stays set, so no event is lost.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recentre_flags <= 8'h00;
+      bound_flags <= 8'h00;
+      bad_address <= 1'b0;
+    end else begin
+      if (write_strobe && access_address == ADDRESS_STATUS) begin
+        recentre_flags <= (recentre_flags & ~access_data[7:0]) | flag_recentre;
+        bound_flags <= (bound_flags & ~access_data[15:8]) | flag_bound;
+        bad_address <= (bad_address & ~access_data[17]) | (state == EXECUTE && !mapped);
+      end else begin
+        recentre_flags <= recentre_flags | flag_recentre;
+        bound_flags <= bound_flags | flag_bound;
+        bad_address <= bad_address | (state == EXECUTE && !mapped);
+      end
+    end
+  end
+
+endmodule
