@@ -1,0 +1,143 @@
+Integration notes
+=================
+
+Ammolite-FDR sits between the digital front end to the west and the correlator bank to the east, with the register
+ring along the south edge. All clock sources enter at the southwest corner beside the synthesizer. This page tells you
+what the chip must provide at each interface and what the block gives back. The behaviour at the ports and registers is
+in :doc:`interface`.
+
+Pins
+----
+
+=======================  ========================================
+edge                     ports
+=======================  ========================================
+west                     fe_i, fe_q, fe_valid
+east                     out_i, out_q, out_band, out_valid, out_epoch, clk_core_out
+south, west end          rst_core_n, rst_fe_n, rst_ring_n, pwr_lp_sel, pwr_lp_active, test_mode, scan_en
+south, east of the logs  ring_in_valid, ring_in_sop, ring_in_data, ring_out_valid, ring_out_sop, ring_out_data
+southwest corner         clk_sys, clk_lp, clk_fe, clk_ring, clk_test
+north                    scan_in, scan_out
+=======================  ========================================
+
+Signals use M1 to M7, and M8 and M9 carry power. Every input is modelled as driven by a BUFx4 and every output as
+loading 5 fF.
+
+Clocks
+------
+
+========  ===========  ========================================
+clock     frequency    must run
+========  ===========  ========================================
+clk_sys   1063.92 MHz  in wide mode, and during every switch until pwr_lp_active has risen
+clk_lp    613.8 MHz    in low-power mode, and during every switch until pwr_lp_active has fallen
+clk_fe    102.3 MHz    whenever bands are enabled
+clk_ring  50 MHz       whenever the ring is used
+clk_test  100 MHz      in shift mode
+========  ===========  ========================================
+
+The five clocks are asynchronous to each other, and no port is on a divided clock. The mux synchronizers have no
+reset, so after power-up clk_core is clean only once clk_sys and clk_lp have each run three cycles. Hold rst_core_n
+asserted until then.
+
+Port timing
+~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers behind the ports.
+
+=======================  ========  ===========  ============
+ports                    clock     input delay  output delay
+=======================  ========  ===========  ============
+fe_i, fe_q, fe_valid     clk_fe    4.4 ns       none
+ring_in_*                clk_ring  9 ns         none
+ring_out_*               clk_ring  none         9 ns
+out_* in wide mode       clk_core  none         425 ps
+out_* in low-power mode  clk_core  none         735 ps
+=======================  ========  ===========  ============
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+Clock the correlator bank from clk_core_out, which leaves the core tree near the east edge. Its edge at the pin comes
+0 to 120 ps after the mean clock arrival at the out_* registers, at every corner in both functional modes. out_* is
+timed against clk_core_out as well as against clk_core, with the same output delays. Sample out_* on the next rising
+edge of clk_core_out. The data change no earlier than 8 ps after the clk_core_out edge that launched them, and leave
+425 ps (wide) or 735 ps (low-power) before the next edge. The window measured on the routed block is reported in
+runs/ and replaces these targets in the hand-off timing views.
+
+Resets
+------
+
+Each reset is asserted asynchronously and can be asserted alone at any time, in any order with the others. Its
+release is synchronized inside the block, so you need no phase relation to any clock. A domain's own logic leaves
+reset two edges of its clock after the port rises, and the copies in the other domains four edges of their clocks
+after it. What each reset alone does is in :doc:`interface`.
+
+Change test_mode and scan_en only while rst_core_n is asserted. test_mode opens the scan bypass of the clock mux
+without synchronization, so a change while the core runs can cut a clock pulse.
+
+Power-controller handshake
+--------------------------
+
+The power controller selects the core clock with pwr_lp_sel. The block answers on pwr_lp_active, which leaves a clk_lp
+register, so the controller must synchronize it. After each change of pwr_lp_sel, wait until pwr_lp_active equals it
+before you change pwr_lp_sel again.
+
+Entering low-power mode:
+
+1. Keep the system PLL running, then raise pwr_lp_sel.
+2. The clk_sys branch closes 0.5 to 2.5 clk_sys periods later, after a whole high phase.
+3. The clk_lp branch opens 0.5 to 2.5 clk_lp periods after that. pwr_lp_active rises with the first clk_lp edge that
+   reaches clk_core.
+4. Once you see pwr_lp_active high, you can stop the PLL.
+
+Returning to wide mode:
+
+1. Start the PLL and wait for lock, then lower pwr_lp_sel.
+2. The clk_lp branch closes 0.5 to 2.5 clk_lp periods later, and pwr_lp_active falls at the next clk_lp edge.
+3. The clk_sys branch opens 0.5 to 2.5 clk_sys periods after that. Keep clk_lp running until pwr_lp_active has
+   fallen.
+
+clk_core stops for at most about 6.4 ns at a switch, less than one grid tick. Its low phase at the switch is never
+shorter than half a period of the new source, and no high phase is cut. The core follows at the next grid tick, and
+the output is aligned again within 64 core cycles of the first edge of the new source. The slip of the grid against
+clk_fe at each switch is taken up by the occupancy bounds.
+
+Register ring
+-------------
+
+The block is one node of a daisy chain. Give it the hop count of its position, counted from 0 at the first node after
+the host, and keep one packet at a time on the ring (see :doc:`interface`). To start the block:
+
+1. Write OCC_BOUNDS and EPOCH_TICKS if the reset values do not suit.
+2. Write RATE, COARSE, PILOT_F1 and PILOT_F2 for every band to be used.
+3. Write CONTROL last, with the band enables, the kept bands, the dump length, the gains and loop_enable.
+4. Wait 16 clk_fe cycles after the answer to the CONTROL write, then start the front-end samples of the new bands.
+
+The coarse delay must also cover that wait, because a band's position advances from its start whether or not
+samples arrive.
+
+Power
+-----
+
+The block has one supply pair. The M9 mesh is fed from the chip's bumps, one per rail every 50 um, each over its 16 um
+pad. Because the block is one flat level, it takes the whole 3% static drop of each rail. The SRAMs draw 28 mW
+(1 mW per 64-word and 2 mW per 256-word macro) on top of the logic, and their clocks are gated by access.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the one routed database on which all three modes sign off.
+
+=======  ========================================
+view     contents
+=======  ========================================
+GDS      the merged layout with the macros
+LEF      the abstract, with pins on the edges above and obstructions on M1 to M7
+Liberty  timing views at SS and FF, written without the ports' modelled driving cells
+netlist  the routed netlist with scan stitched
+SPEF     parasitics at each corner
+SDC      the constraints of the three modes, wide, lowpower and shift, each exception with its reason
+=======  ========================================
+
+Every figure that rests on the SRAM views is an estimate, because those views are typical-only abstracts.

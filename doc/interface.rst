@@ -1,0 +1,340 @@
+Ports and registers
+===================
+
+``ammolite_fdr`` takes samples per band on clk_fe, returns them as one time-multiplexed stream on clk_core, and is set
+up over the register ring on clk_ring. This page gives what you see at its ports and registers, fully enough to verify
+the block from. Every input is registered or synchronized before use, and every output comes from a register, except
+clk_core_out.
+
+Ports
+-----
+
+==============  ===  =====  ============  ========================================
+port            dir  width  timing        meaning
+==============  ===  =====  ============  ========================================
+clk_sys         in   1      clock         1063.92 MHz, drives clk_core in wide mode
+clk_lp          in   1      clock         613.8 MHz, drives clk_core in low-power mode
+clk_fe          in   1      clock         102.3 MHz, front-end samples
+clk_ring        in   1      clock         50 MHz, register ring
+clk_test        in   1      clock         100 MHz, scan shift
+rst_core_n      in   1      asynchronous  core domain reset, active low
+rst_fe_n        in   1      asynchronous  front-end domain reset, active low
+rst_ring_n      in   1      asynchronous  ring domain reset, active low
+pwr_lp_sel      in   1      asynchronous  1 asks for clk_lp as the core clock
+pwr_lp_active   out  1      clk_lp        1 while clk_lp drives clk_core
+test_mode       in   1      static        1 selects clk_test for every flip-flop
+scan_en         in   1      static        1 shifts the scan chains
+scan_in         in   12     clk_test      scan chain inputs
+scan_out        out  12     clk_test      scan chain outputs
+fe_i            in   96     clk_fe        in-phase samples, band ``b`` in bits 12b+11:12b
+fe_q            in   96     clk_fe        quadrature samples, same layout
+fe_valid        in   8      clk_fe        bit ``b`` marks a sample of band ``b``
+out_i           out  14     clk_core      in-phase output sample
+out_q           out  14     clk_core      quadrature output sample
+out_band        out  3      clk_core      band of the output sample
+out_valid       out  1      clk_core      1 when out_i, out_q and out_band hold a sample
+out_epoch       out  1      clk_core      1 with the first sample of an epoch
+clk_core_out    out  1      clock         clk_core forwarded to the correlator bank
+ring_in_valid   in   1      clk_ring      ring byte valid
+ring_in_sop     in   1      clk_ring      first byte of a packet
+ring_in_data    in   8      clk_ring      ring byte
+ring_out_valid  out  1      clk_ring      ring byte valid
+ring_out_sop    out  1      clk_ring      first byte of a packet
+ring_out_data   out  8      clk_ring      ring byte
+==============  ===  =====  ============  ========================================
+
+The port budgets, the clk_core_out window and the power-controller handshake are given in :doc:`integration`.
+
+Number formats
+--------------
+
+============================  =====  ======================================================  ========================================
+quantity                      width  format                                                  unit
+============================  =====  ======================================================  ========================================
+input sample (fe_i, fe_q)     12     signed two's complement                                 full scale 2^11
+output sample (out_i, out_q)  14     signed two's complement, rounded half up and saturated  half an input LSB
+phase accumulator             40     unsigned, bits 39:32 integer, 31:0 fraction             input samples
+mu                            12     unsigned, accumulator bits 31:20                        1/4096 sample
+RATE                          40     unsigned, same as the accumulator                       input samples per grid tick (0.4 to 1.0)
+COARSE                        9      unsigned                                                input samples
+PILOT_F1, PILOT_F2            32     unsigned phase step                                     2^32 = one turn per grid tick
+CORDIC angle                  16     unsigned, counterclockwise                              2^16 = one turn
+OCC                           16     unsigned                                                input samples
+GD_EST halves                 32     signed                                                  2^24 per input sample
+PH_EST halves                 32     unsigned                                                2^32 per turn
+correction delta              32     signed, at most 1/4 sample per dump                     2^32 per input sample
+============================  =====  ======================================================  ========================================
+
+The grid tick is 1/102.3 MHz = 9.775 ns. A band at 102.3 MS/s has RATE = 2^32 (the reset value), and a band at
+40.92 MS/s has RATE = 0.4 x 2^32 = 0x0066666666. The output carries the input at twice its scale, so an input at full
+scale leaves 6 dB of headroom before the output saturates. Interpolation and rotation follow the reference model bit
+for bit.
+
+Front-end input
+---------------
+
+Band ``b`` has a sample in a clk_fe cycle when ``fe_valid[b]`` is 1, and the sample is ``fe_i[12b+11:12b]`` and
+``fe_q[12b+11:12b]``. Bands are independent, so any set of bits of fe_valid may be 1 in one cycle. There is no
+back-pressure. A band can take at most one sample per clk_fe cycle, and its mean rate must match its RATE word.
+
+Sample ``n`` of a band is the n-th sample with ``fe_valid[b]`` set since the band was started, and it is written at
+delay-line address ``n mod 256``. Samples of a band whose CONTROL.band_enable bit is 0 are dropped. The first sample
+that counts is the first one after the enable has reached the clk_fe side. Wait 16 clk_fe cycles after the ring reply
+of the write that sets the bit before you present the band's first sample.
+
+Output stream
+-------------
+
+Each issue produces one output sample exactly 34 core cycles after its issue edge. In that cycle out_valid is 1,
+out_band holds the band and out_i and out_q hold the sample. In wide mode the eight bands come out in ascending order
+at cycles 0 to 7 of every tick. In low-power mode the six bands of CONTROL.lp_bands come out in ascending order, one in
+every cycle. out_valid is 0 in every other cycle. out_i, out_q and out_band carry a sample only while out_valid is 1,
+and hold whatever the pipeline carries otherwise. out_i and out_q have no reset, so they are unknown until the first
+sample has passed. out_valid, out_band and out_epoch are 0 from reset.
+
+An issue of grid tick ``t`` (counted from the band's start) interpolates at position
+``P(t) = -COARSE[b] + t * RATE[b] + C(t)`` input samples, where ``C(t)`` is the sum of the corrections applied before
+tick ``t``. Sample ``n`` lies at position ``n``. The output is zero, with out_valid 1, while the integer part
+of ``P(t)`` is below FARROW_TAPS/2 - 1 (warm-up), because the oldest tap would lie before sample 0. It is also zero
+while the band's window is being refilled after a start or a re-centre. The reference model gives every other output
+bit for bit.
+
+The epoch count advances once a grid tick and wraps after EPOCH_TICKS + 1 ticks. out_epoch is 1 with the first output
+sample in the tick whose count is 0, or with the first sample after it when that tick issues nothing, and 0
+otherwise. A re-centre steps the count with the bands.
+
+A band whose enable is 0 has no output. A parked band in low-power mode has no output.
+
+Dump log records
+----------------
+
+When CONTROL.log_enable is 1, every dump, kept or not, writes one record into each log at LOG_PTR.
+
+=====  ========================================
+bits   field
+=====  ========================================
+63:61  band
+60     1 when the dump was kept and updated the loops
+59:48  dump index since the band's start, wrapping
+47:32  error, bits 32:17 of the 33-bit error
+31:0   estimate after the update
+=====  ========================================
+
+The delay log holds the group-delay error and GD_EST bits 31:0, and the phase log the phase error and PH_EST bits
+31:0. A dump is kept only when every tick of it had a sample and no mode switch or re-centre fell inside it (a switch
+at its first tick does not count). A dump whose last tick has no sample produces no record.
+
+Register ring
+-------------
+
+The ring carries 11-byte packets, one byte in each clk_ring cycle with ring_in_valid at 1 and the first byte with
+ring_in_sop at 1. The bytes of a packet need not come in consecutive cycles.
+
+======  ========================================
+byte    contents
+======  ========================================
+0       bit 7 rw (1 write, 0 read), bits 6:0 hop count
+1       register address
+2 to 9  data[63:0], little-endian (byte 2 holds bits 7:0)
+10      status, written by the node that performs the access
+======  ========================================
+
+The node acts on the hop count of the first byte.
+
+=========  ========================================
+hop count  action
+=========  ========================================
+0          the node takes the packet, performs the access and sends the answer
+1 to 126   the node decrements the hop count and passes the packet on unchanged otherwise
+0x7F       an answer from a node further up the ring, passed on unchanged
+=========  ========================================
+
+A passed byte leaves two clk_ring cycles after it arrived. A node takes all 11 bytes of its packet, performs the
+access in the core domain, and then sends the answer as 11 bytes in consecutive cycles. The answer has hop count 0x7F,
+the same rw bit and address, the read data for a read or the written data for a write, and this status byte:
+
+======  ========================================
+status  meaning
+======  ========================================
+0x01    done
+0x03    done, address outside the register map
+0x02    not performed, the core domain was in reset
+======  ========================================
+
+The node holds one packet at a time. From the last byte of the packet it takes until the last byte of its answer, it
+drops every byte that arrives, packets for other nodes included. You must therefore keep one packet at a time on the
+ring and send the next one only after the answer to the last has come back. A new first byte inside a packet that the
+node is taking abandons that packet, and bytes that arrive outside a packet are dropped.
+
+The access reaches the core domain through a level handshake. A write replaces the whole register in one core cycle.
+A round trip takes about 16 clk_ring cycles plus a few core cycles, and a read of LOG_READ a few core cycles more.
+
+Registers
+---------
+
+All registers are 64 bits wide and live in the core domain. Writes to a read-only register are ignored. Reading an
+address outside the map returns 0, a write to it is ignored, and both set STATUS.bad_address and the error bit of the
+answer. Unused bits read as 0.
+
+========  ===========  =======  =====================  ========================================
+address   name         access   reset                  contents
+========  ===========  =======  =====================  ========================================
+0x00      ID           RO       0x0000_414D_4D4F_4644  block identifier
+0x01      CONTROL      RW       0x0000_0000_4666_3F00  band enables, kept bands, dump length, loop gains
+0x02      STATUS       RO, W1C  0                      sticky flags and the mode
+0x03      EPOCH_TICKS  RW       1023                   grid ticks per epoch, less one, in bits 19:0
+0x04      OCC_BOUNDS   RW       0x0000_0000_012C_0010  lower bound in bits 8:0, upper in bits 24:16
+0x05      LOG_READ     RW       0                      dump log selection on write, log record on read
+0x06      LOG_PTR      RO       0                      dump log write pointer
+0x10 + b  RATE[b]      RW       0x01_0000_0000         rate word of band ``b`` in bits 39:0
+0x18 + b  COARSE[b]    RW       0                      coarse delay of band ``b`` in bits 8:0
+0x20 + b  PILOT_F1[b]  RW       0                      tone 1 phase step per grid tick in bits 31:0
+0x28 + b  PILOT_F2[b]  RW       0                      tone 2 phase step per grid tick in bits 31:0
+0x30 + b  GD_EST[b]    RO       0                      averaged estimate in bits 63:32, LMS estimate in bits 31:0
+0x38 + b  PH_EST[b]    RO       0                      averaged estimate in bits 63:32, LMS estimate in bits 31:0
+0x40 + b  OCC[b]       RO       0                      occupancy in bits 15:0
+========  ===========  =======  =====================  ========================================
+
+CONTROL fields:
+
+=====  ===========  =====  ========================================
+bits   field        reset  meaning
+=====  ===========  =====  ========================================
+7:0    band_enable  0      bit ``b`` runs band ``b``, and a rise restarts it
+15:8   lp_bands     0x3F   bands kept in low-power mode, exactly six bits set (the six lowest are used)
+19:16  dump_log2    6      dump length 2^(6 + dump_log2) samples, values above 10 taken as 10
+23:20  gd_shift     6      group-delay LMS step 2^-gd_shift
+27:24  ph_shift     6      phase LMS step 2^-ph_shift
+31:28  avg_shift    4      averager factor 2^-avg_shift
+32     loop_enable  0      1 lets kept dumps update the estimates, 0 holds them
+33     log_enable   0      1 writes a log record per dump, and a rise restarts the log at address 0
+=====  ===========  =====  ========================================
+
+STATUS fields:
+
+====  ===========  ===========  ========================================
+bits  field        access       meaning
+====  ===========  ===========  ========================================
+7:0   recentre     sticky, W1C  bit ``b`` set when band ``b`` left the bounds and all bands were moved
+15:8  bound        sticky, W1C  bit ``b`` set when a correction of band ``b`` was clamped
+16    lp_active    RO           the core's copy of the mode, 1 in low-power mode
+17    bad_address  sticky, W1C  an access outside the map was seen
+====  ===========  ===========  ========================================
+
+A flag raised in the same cycle as the write that clears it stays set.
+
+LOG_READ and LOG_PTR:
+
+==============  ====  ========================================
+register        bits  meaning
+==============  ====  ========================================
+LOG_READ write  8     log to read, 0 delay log, 1 phase log
+LOG_READ write  7:0   address of the next record to read
+LOG_READ read   63:0  the selected record, after which the address increments
+LOG_PTR         7:0   address of the next record to be written
+LOG_PTR         8     1 once the log has wrapped since log_enable last rose
+==============  ====  ========================================
+
+Resets
+------
+
+Each reset acts on its own domain at the first edge of its clock after the port falls, and on the other side of each
+crossing through a fully synchronous copy, two edges of that side's clock later.
+
+===========  ==================================================================================================================================================================================================================================================================  ========================================
+reset alone  what happens                                                                                                                                                                                                                                                        ports meanwhile
+===========  ==================================================================================================================================================================================================================================================================  ========================================
+rst_core_n   Every core register returns to its reset value, including the register map, so every band stops. The FIFO write sides are held cleared through their copy of the reset. The dump log restarts at address 0. The clock mux has no reset and keeps clk_core running.  out_valid and out_epoch are 0. fe inputs are ignored. A ring packet for this node is answered with status 0x02.
+rst_fe_n     The FIFO write sides and input registers are cleared. Each core side discards what its FIFO held and stays empty for 64 core cycles after its copy of the reset is released. The bands keep running, so each band misses the samples that were lost.                fe inputs are ignored.
+rst_ring_n   The ring node returns to idle and drops any packet it holds. The core half of the handshake restarts from idle through its copy of the reset, and it serves a new request only after it has seen the request low. Register values and the datapath are untouched.   ring_out_valid is 0 and ring input is dropped.
+===========  ==================================================================================================================================================================================================================================================================  ========================================
+
+A ring write that the core had already performed when rst_ring_n fell stays performed, but it is never answered, so
+you must read the register back. No write is ever performed twice. After rst_fe_n alone, restart every running band
+(clear its enable, then set it) before you rely on its alignment, because its sample count no longer matches its
+position. No port accepts a transfer while the logic behind it is in reset.
+
+==========================  ========================================
+port                        first transfer taken after the reset
+==========================  ========================================
+ring_in_*                   the byte at the third clk_ring rising edge after rst_ring_n rises
+ring_in_* after rst_core_n  a packet whose access starts after the fourth clk_ring edge after rst_core_n rises
+fe_* after rst_fe_n         the sample at the third clk_fe rising edge after rst_fe_n rises
+fe_* after rst_core_n       the sample at the fifth clk_fe rising edge after rst_core_n rises
+==========================  ========================================
+
+Where requests meet
+-------------------
+
+Delay line
+~~~~~~~~~~
+
+Each delay line is single-port, and a write from the FIFO and a read into the window of the same band can fall in one
+cycle. The read wins, because a window refill is on the issue path, and the sample waits in a one-sample buffer until
+the first cycle without a read. A sample is not written over before it has entered the window, because the buffer
+writes into the line only while fewer than 255 of its words hold samples that the window has not taken.
+
+FIFO full and empty
+~~~~~~~~~~~~~~~~~~~
+
+A FIFO that is empty gives nothing to its delay line, and the band's occupancy falls until the loop clamps or the
+band reaches the lower bound. A FIFO is never full in normal operation, because the upper occupancy bound lies 28
+samples below the band's capacity. If a sample still arrives at a full FIFO it is dropped, and the band's occupancy
+has then already crossed the upper bound and triggered a re-centre. A FIFO of a band whose enable is 0 is drained and
+its samples are dropped at the delay line.
+
+Fill bounds and re-centre
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A band's occupancy is the number of samples written into its FIFO minus the integer position of its accumulator. It
+is checked once a tick against OCC_BOUNDS. A correction that would take it outside the bounds is clamped to the bound,
+and STATUS.bound is set for that band. When a band's occupancy leaves the bounds, every enabled band moves at the same
+tick by the same whole number of grid ticks, so that the band that left comes back to the middle of the bounds. Each
+band's accumulator moves by that number times its own RATE, each tone oscillator by that number times its frequency
+word, and the epoch count by the same number. STATUS.recentre is set for the band that left the bounds, and the moved
+bands output zero until their windows are refilled.
+
+Pending correction against an issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A correction delta is forwarded into the band's next issue. When the delta is registered in a cycle in which the band
+has no issue (a parked or refilling band), it is added into the band's pending correction. An issue uses the pending
+value plus any delta forwarded in that cycle, and subtracts what it used from the pending value. The sum of
+the corrections applied to a band therefore always equals the sum of the deltas.
+
+Log write against a ring read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each log SRAM has one port. A dump's log write always takes it. A ring read of LOG_READ waits in a core-side register
+for the first cycle with no log write, reads the whole 64-bit record in that cycle and returns it. A record written
+while the read waits is therefore returned in its new form. Dumps end at most once a cycle and only in issue cycles,
+so a read waits at most eight cycles.
+
+Configuration writes in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring write replaces a whole register in one core cycle, so no issue sees a partly written value. RATE, PILOT_F1 and
+PILOT_F2 take effect at the band's next issue or tone step. COARSE takes effect at the band's next start only. A rise
+of a band_enable bit restarts that band, and a fall stops it at once and drops its samples, without affecting the
+other bands. lp_bands is latched at each switch into low-power mode, so a write takes effect at the next switch.
+dump_log2 is latched at each dump start. OCC_BOUNDS takes effect at the next tick.
+
+Mode switch
+~~~~~~~~~~~
+
+The power controller raises pwr_lp_sel to enter low-power mode and lowers it to return. The sequence is given in
+:doc:`integration`. The core sees the new mode through a two-flop copy of the mux's state. The mode of each tick is
+fixed at its first cycle from that copy as it was in the last cycle of the previous tick, and a wide tick after a
+low-power one starts the 10, 10, 11, 10, 11 pattern from its beginning. After rst_core_n the scheduler starts in wide mode and
+takes low-power mode, if pwr_lp_active is 1, at the first tick boundary. Dumps that span the switch are discarded and the loop
+estimates are held. Output samples stay bit-exact with the model, and the output is aligned again within 64 core
+cycles of the first edge of the new source.
+
+Parked bands
+~~~~~~~~~~~~
+
+In low-power mode the two bands outside CONTROL.lp_bands are parked. They keep accepting samples, their accumulators
+advance once a tick by their RATE on the second add path, and their tone oscillators advance once a tick. A parked
+band has no output and ends no dump, so its estimates are held. A delta that was on its way when the band was parked
+waits in the pending value and is applied at the first issue after the return to wide mode. The first output after
+the return is the one of the tick in which the band is issued again, and it is bit-exact with the model.

@@ -1,0 +1,525 @@
+Ammolite-FDR specification
+==========================
+
+Ammolite-FDR is the band fractional-delay resampler and interband bias calibrator of a multi-frequency GNSS receiver.
+It takes eight bands from the digital front end, delays each by its own coarse and fractional delay, resamples every
+band onto one 102.3 MS/s grid and removes each band's group-delay and phase bias before the correlator bank sees
+them. The block is built on ASAP7 for a core clock of 1063.92 MHz and is laid out as one flat level.
+
+Data flow
+---------
+
+Every band has its own input FIFO, delay line and tap window. All logic after the tap windows is shared and
+time-multiplexed, with one band's sample in each stage in each cycle.
+
+.. code-block:: text
+
+   fe_i/fe_q  -> input FIFO (8) -> delay line (8) -> tap windows -> Farrow -> CORDIC -> output -> out_*
+   (clk_fe)      (clk_fe | clk_core)                                           |
+                                                     band state <- bias loops <- pilot correlator
+
+=========================  ======================  =====  ======================  ============================================
+unit                       module                  count  clock                   function
+=========================  ======================  =====  ======================  ============================================
+input FIFO                 fdr_input_fifo          8      clk_fe, clk_core        fakeregfile_64x64, one sample per word, Gray
+                                                                                  pointers
+delay line                 fdr_delay_line          8      clk_core                fakeram7_256x32, circular, one sample per
+                                                                                  word
+tap windows                fdr_tap_window          1      clk_core                FARROW_TAPS + 2 samples per band in
+                                                                                  flip-flops
+scheduler                  fdr_scheduler           1      clk_core                grid counter, tick lengths, band issue
+band state file            fdr_band_state          1      clk_core                accumulators, pending corrections, occupancy
+                                                                                  check, second add path
+interpolator               fdr_farrow              1      clk_core                cubic Farrow, fixed coefficients, Horner in
+                                                                                  mu
+rotator                    fdr_cordic              1      clk_core                pipelined CORDIC by the band's phase
+pilot correlator           fdr_pilot_correlator    1      clk_core                tone oscillators and accumulators per band,
+                                                                                  one shared multiply-accumulate
+bias loops                 fdr_bias_loops          1      clk_core                LMS update and exponential averager
+dump log                   fdr_dump_log            1      clk_core                two fakeram_256x64, one record per dump
+output                     fdr_output              1      clk_core                rounding to 14 bits, band tag, epoch strobe
+ring node                  fdr_ring_node           1      clk_ring, clk_core      register ring node and handshake
+configuration registers    fdr_config_regs         1      clk_core                the register map
+clock mux                  fdr_clock_mux           1      clk_sys, clk_lp,        glitch-free mux from standard cells, one
+                                                          clk_test                synchronizer per source, scan bypass
+reset synchronizers        fdr_reset_sync          7      each domain             three own resets, four far-side copies
+=========================  ======================  =====  ======================  ============================================
+
+The correlator is shared because one band's sample leaves the rotator in any cycle. Eight dedicated
+correlators would each stand idle most of the time and would add about 30,000 cells. Each band still keeps its own tone
+oscillators, accumulators, dump timing and loop state.
+
+The size parameter is FARROW_TAPS, even, from 4 to 8, planned 6. It sets the length of each Farrow sub-filter and the
+width of every tap window. It is set at the first synthesis to the value whose cell count comes nearest 50,000 placed
+cells.
+
+Grid and issue
+--------------
+
+The grid is counted in core cycles. In wide mode the tick lengths repeat 10, 10, 11, 10, 11, so 5 ticks take 52
+cycles and the grid runs at 1063.92 MHz / 10.4 = 102.3 MHz. Band ``b`` is issued at offset ``b`` of every tick. In
+low-power mode a tick is 6 cycles at 613.8 MHz, and the six kept bands (CONTROL.lp_bands) are issued at offsets 0 to
+5 in ascending band order. Every band's issues are therefore one tick apart in either mode.
+
+=========  ========  ===============  =================  ==============
+mode       clk_core  cycles per tick  bands issued       output rate
+=========  ========  ===============  =================  ==============
+wide       clk_sys   10.4 (mean)      8, 77% of cycles   818.4 MS/s
+lowpower   clk_lp    6                6, every cycle     613.8 MS/s
+shift      clk_test  none             none               none
+=========  ========  ===============  =================  ==============
+
+Each band has a 40-bit unsigned phase accumulator. Bits 39:32 are the delay-line sample index modulo 256 and bits
+31:0 are the fraction, whose top 12 bits are mu. The rate word has the same format and is the band's input rate
+divided by 102.3 MS/s (0.4 to 1.0), so it does not depend on the mode. An issue reads the band's accumulator, adds the
+rate word and the correction in one 40-bit add, and writes the sum back in the same cycle. That single-cycle loop is
+what the 8-cycle correction bound of the bias loops requires.
+
+When a band starts (CONTROL.band_enable[b] rising, or reset) its sample counter is cleared and its accumulator is
+loaded with integer part ``(-COARSE[b]) mod 256`` and fraction 0. Sample ``n`` of the band is written at delay-line
+address ``n mod 256``. A band's output values therefore depend only on its input sample sequence and on the number of
+grid ticks since its start, never on the timing of the clock crossings. The reference model works in this
+issue-index time.
+
+The integer step of an issue is normally 0 or 1, and the tap window shifts by that step. The window holds two samples
+beyond the FARROW_TAPS in use, so a step of 2 needs no delay-line read in the issue cycle. A larger jump (a start, a
+re-centre, or a correction past the window's reserve) refills the window, and the band outputs zero until it is full.
+
+Interpolation, rotation and output
+----------------------------------
+
+The Farrow forms the four sub-filter outputs c0 to c3 from the band's window and evaluates
+``((c3 mu + c2) mu + c1) mu + c0``. Its coefficients are integer constants written by a generator in the model, which
+also writes the RTL include that holds them. The CORDIC rotates the 16-bit Farrow output by the band's averaged phase
+angle (16 bits, 2^16 = 2 pi) with its gain compensated. The output stage rounds to 14 bits with saturation and
+registers the sample, the band tag and the epoch strobe. The latency from the issue edge to the correlator input and to
+the out_* registers is padded to exactly 34 cycles, which fixes the loop timing below.
+
+Pilot correlator and bias loops
+-------------------------------
+
+Every band's correlator mixes the band's output samples with two pilot tones and accumulates four products (I and Q of
+each tone) over a dump of 2^(6+dump_log2) samples. Each tone has a 32-bit phase accumulator that advances by its
+frequency word (PILOT_F1[b], PILOT_F2[b]) once a grid tick for every band, issued or parked.
+
+At the band's last pilot sample of a dump, the phase difference of the two tones gives the group-delay error and
+their mean phase gives the phase error. Each error updates an LMS estimate with a power-of-two step, and an exponential
+averager smooths each estimate, as in "Research on Digital Calibration Techniques for High-Speed Time-Interleaved
+ADCs" (abstract, the LMS calibration with an exponential averager). The error is formed by accumulation over the dump,
+in the manner of the statistical estimators of "Background Calibration Technology for High Speed Time-Interleaved ADC
+Based on FPGA" (sections 3.1 to 3.3). The error is normalized by the leading one of the dump magnitude, so the loop
+gain depends neither on the pilot level nor on the dump length. The averaged phase becomes the band's CORDIC angle.
+The change in the averaged group delay becomes the band's delay correction, in accumulator fraction units, and is
+limited to a quarter sample per dump.
+
+Correction loop
+~~~~~~~~~~~~~~~
+
+The delay-correction loop is counted from the edge that registers the band's last pilot sample at the correlator
+input (cycle 0) to the edge that registers the band's corrected accumulator. It must be 8 cycles or fewer in both
+modes.
+
+=====  ==========================================================================
+cycle  step
+=====  ==========================================================================
+0      last pilot sample registered at the correlator input
+1      tone mixing products
+2      final accumulation, dump registered
+3, 4   cross product of the two tone dumps, normalization by the dump magnitude
+5      normalized error, LMS update with saturation
+6      exponential averager, correction delta registered
+7, 8   the band's next issue adds the delta to its accumulator
+=====  ==========================================================================
+
+The delta is forwarded into the third operand of the issue add. Because the issue-to-correlator latency is 34 cycles,
+the band's next issue after cycle 6 falls 4 ticks after the issue that carried the last sample (41 or 42 cycles in
+wide mode) or 7 ticks after it (42 cycles in low-power mode). In issue-index time, a dump that ends with the sample
+of issue ``m`` applies its correction at issue ``m+4`` in wide mode and ``m+7`` in low-power mode.
+
+A delta that finds no issue of its band (a parked or refilling band) is added into the band's pending correction,
+which accumulates. The next issue adds the pending value and any forwarded delta, and subtracts what it used,
+so no delta is lost when the loop's write meets an issue.
+
+A dump is kept only when every tick of it had a sample and no mode switch or re-centre fell inside it. Any other
+dump leaves every estimate as it was. Each dump writes one record into each of the two log SRAMs.
+
+Occupancy, fill bounds and re-centre
+------------------------------------
+
+A FIFO drains into its delay line only while the line has a free word, and a sample leaves the line once it is in the
+window. The FIFO, delay line and window together therefore hold the coarse delay. A band's occupancy is the number of
+samples written into its FIFO (the clk_fe count, passed as Gray code) minus the integer position of its accumulator,
+so it counts FIFO, delay line and window together. It is checked once a tick against the bounds in OCC_BOUNDS, and a
+loop correction is clamped so that the occupancy stays inside them.
+
+The bounds follow from the capacity of one band.
+
+=================================================================  ========  =====================================
+item                                                               samples   note
+=================================================================  ========  =====================================
+FIFO                                                               64
+buffer between FIFO and delay line                                 1
+delay line, with one word kept free                                255
+tap window (FARROW_TAPS + 2, planned 6)                            8
+total capacity                                                     328
+margin for the Gray pointer passage and one mode switch            28        a switch slips the grid by a few
+                                                                             samples, pointer passage by 2
+upper bound (OCC_BOUNDS.high reset value)                          300
+taps ahead of the position (FARROW_TAPS/2) and the window reserve  5
+transfer from FIFO write to window, one tick                       1
+margin for the Gray pointer passage and one mode switch            10
+lower bound (OCC_BOUNDS.low reset value)                           16
+usable coarse range (high minus low)                               284       at least 256, which is 2.5 us at
+                                                                             102.3 MS/s
+=================================================================  ========  =====================================
+
+The grid slips against clk_fe at every mode switch (the clock is stopped for a few cycles) and drifts with the offset
+between clk_fe and the system clocks. The slip is common to all bands, so re-centring one band alone would break the
+interband alignment. When any band reaches a bound, every band therefore moves at the same tick by the same whole
+number of grid ticks ``n``, which adds ``n`` times its own rate word to each accumulator and ``n`` times each frequency
+word to each tone oscillator, and advances the epoch count by ``n``. The band that reached the bound is flagged in
+STATUS.
+
+Modes and the mode switch
+-------------------------
+
+=========  ========  ==========  =======  ======================================
+mode       clk_core  test_mode   scan_en  use
+=========  ========  ==========  =======  ======================================
+wide       clk_sys   0           0        all eight bands
+lowpower   clk_lp    0           0        six bands, system PLL off
+shift      clk_test  1           1        scan shift
+=========  ========  ==========  =======  ======================================
+
+The chip's power controller selects the source with ``pwr_lp_sel``, and the mux reports the source that drives
+clk_core on ``pwr_lp_active``. The core sees the mode through a two-flop copy of that state in clk_core, and the
+scheduler changes the tick length and the issue set only at a tick boundary. In low-power mode the two parked bands
+keep filling their FIFOs and delay lines, their accumulators advance once a tick on the band state file's second add
+path, and their tone oscillators advance with every other band's. A parked band therefore returns aligned, with loop
+estimates that still match its pilots. Dumps that span a switch are discarded and every loop estimate is held. The
+output must be aligned again within 64 core cycles of the first edge of the new source. The handshake with the power
+controller is given in :doc:`integration`.
+
+Clocks
+------
+
+============  ======================  ===========  ===========  ================================================
+clock         source                  frequency    period       drives
+============  ======================  ===========  ===========  ================================================
+clk_sys       port, system PLL        1063.92 MHz  0.93992 ns   clk_core in wide mode, its mux synchronizer
+clk_lp        port, RF divider        613.8 MHz    1.62919 ns   clk_core in low-power mode, its mux synchronizer
+clk_core      mux output              per mode     per mode     core logic, FIFO read sides, all 18 SRAMs,
+                                                                clk_core_out
+clk_fe        port, front end         102.3 MHz    9.77517 ns   input registers, FIFO write sides
+clk_ring      port                    50 MHz       20 ns        ring node
+clk_test      port                    100 MHz      10 ns        every scan flip-flop in shift mode
+============  ======================  ===========  ===========  ================================================
+
+All five clock ports are asynchronous to each other. clk_sys and clk_lp are defined in all three modes, so the mux's
+own synchronizers are timed in every mode.
+
+The clock mux has one branch per source. Each branch has a two-flop synchronizer of the select on its own clock,
+with the usual cross-coupled enable from the other branch, and a NAND2 gated by the synchronizer output. The last
+synchronizer stage changes on the falling edge of its clock, so the NAND2 enable never changes while that clock is
+high. A NAND3 merges the two NAND2 outputs with the gated clk_test branch. Each source thus passes two
+inverting SLVT levels in the mux. The cells are instantiated in RTL behind wrapper modules. In shift mode ``test_mode``
+also selects clk_test at a test clock mux at the root of the clk_fe and clk_ring trees.
+
+Resets
+------
+
+Each domain has its own reset (rst_core_n, rst_fe_n, rst_ring_n), asserted asynchronously and released synchronously
+through its synchronizer. Functional flip-flops use the synchronized reset synchronously, because ASAP7's scan
+flip-flops have no asynchronous reset. Each reset is also passed as a far-side copy into every domain that shares a
+crossing with it (rst_fe_n into clk_core, rst_core_n into clk_fe, rst_ring_n into clk_core, rst_core_n into clk_ring).
+A far-side copy passes its synchronizer and then two more flip-flops on the receiving clock, and only the last output
+is used. Both its edges are thus synchronous, so an assertion cannot cut a multi-bit write or a FIFO read half way.
+What each reset alone does at the ports is given in :doc:`interface`.
+
+Memories
+--------
+
+=============================  =================  ===============  ====================  ================================
+instances                      macro              size (um)        clocks                content
+=============================  =================  ===============  ====================  ================================
+g_band[0..7].u_input_fifo      fakeregfile_64x64  8.36 x 28.0      clk_fe, clk_core      one sample per word, bits 23:0
+g_band[0..7].u_delay_line      fakeram7_256x32    8.36 x 42.0      clk_core              one sample per word, bits 23:0
+u_log_delay, u_log_phase       fakeram_256x64     16.72 x 42.0     clk_core              one record per dump
+=============================  =================  ===============  ====================  ================================
+
+Every macro sits behind a wrapper that gates its clock with its access enable. Read data appears after the edge that
+samples the address and is registered beside the macro. Every write is a whole word, because the shipped fakeram model
+ORs a write into the old word. The shipped fakeregfile model has the wrong ports, so the project provides its own in
+the testbench models. The macro views are typical-only abstracts with 218 ps clock-to-output and 50 ps setup and
+hold, so sign-off derates them by 10% and every figure that rests on them is an estimate.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is counted as standard cells (taps included, fill and decap excluded) plus macros over the core area.
+
+=========================================================  ===============
+item                                                       value
+=========================================================  ===============
+8 fakeregfile_64x64 at 8.36 x 28.0 um                      1,873 um2
+8 fakeram7_256x32 at 8.36 x 42.0 um                        2,809 um2
+2 fakeram_256x64 at 16.72 x 42.0 um                        1,404 um2
+macros                                                     6,086 um2
+standard cells, 50,000 at about 0.13 um2 (estimate)        6,500 um2
+cells and macros                                           12,586 um2
+core area at 53% utilization                               23,747 um2
+core at 3:2, long side east-west                           188.7 x 125.8 um
+=========================================================  ===============
+
+The outline is set from the measured cell area at RTL freeze with the same rule. Note that the macros take almost half
+of the placed area, so a 10% error in the cell estimate moves the core side by only about 2.5%.
+
+Placement
+~~~~~~~~~
+
+.. code-block:: text
+
+    north: scan ports
+    +-------------------------------------------------------------------------+
+    | FIFO FIFO | DL4  DL5  DL6  DL7 |                                        |
+    |  0    4   |                   |  Farrow        CORDIC     correlator   | east:
+    |  1    5   |  tap windows, band state, scheduler          loops, output  | out_*,
+    |  2    6   |                   |                                         | clk_core_out
+    |  3    7   | DL0  DL1  DL2  DL3 |  ring node   LOG_D  LOG_P               |
+    | clock mux, reset synchronizers |                                        |
+    +-------------------------------------------------------------------------+
+    southwest: clock ports     south: resets, power controller, test, then ring ports
+
+The FIFOs stand in two columns of four at the west edge (112 um of the 126 um height), pins facing east to the core
+logic. The fe inputs cross above their obstructions. The delay lines stand in a row of four along the north edge and a
+row of four along the south edge (33.4 um wide each), pins facing the channel to their west, so their read data
+converge on the tap windows between the rows. The 42 um between the rows holds the windows and the band state file.
+The logs sit on the south side beside the ring node. The southwest corner is kept free of macros for the clock mux.
+Macros, pins and keep-outs are placed by a script that finds them by query and checks orientation and keep-outs.
+
+======  =====================================================  ====
+edge    ports                                                  pins
+======  =====================================================  ====
+west    fe_i, fe_q, fe_valid                                   200
+east    out_i, out_q, out_band, out_valid, out_epoch,          34
+        clk_core_out
+south   rst_*, pwr_lp_sel, pwr_lp_active, test_mode, scan_en,  27
+        ring ports
+north   scan_in, scan_out                                      24
+corner  clk_sys, clk_lp, clk_fe, clk_ring, clk_test (SW)       5
+======  =====================================================  ====
+
+The 200 west pins on about 126 um leave 0.63 um per pin, many routing tracks on one pin layer.
+
+Clock tree
+~~~~~~~~~~
+
+The core tree starts at the mux in the southwest corner. A trunk of large SLVT buffers on M6 and M7 with a
+double-width rule runs to the centre of the logic, and a balanced tree of SLVT buffers runs from there to the leaves.
+SRAM clock pins hang on the register tree behind their gates. clk_core_out leaves from a leaf near the east edge.
+Insertion delay is measured from the clock port to every clk_core sink and must stay within 350 ps, with skew within
+80 ps, at every corner in both functional modes. The slow corner binds.
+
+================================================  ===========  ====================================================
+item at SS, 0.63 V, 100 C                         delay (ps)   note
+================================================  ===========  ====================================================
+port and wire to the mux                          10
+NAND2 and NAND3 in the mux                        60           about 25 and 30 ps in SLVT with slew
+trunk to the centre of the logic                  140          about 160 um, buffers every 50 um
+leaf levels                                       90           three levels
+subtotal                                          300
+late derate, 5%                                   15
+margin                                            35
+insertion limit                                   350
+================================================  ===========  ====================================================
+
+The far sink lies about 316 um (Manhattan) from the mux, so a trunk in RVT or on lower layers would not meet the
+limit. The two sources differ only in their own NAND2, so insertion depends on the mode by a few ps.
+
+=================================================  =========
+skew item                                          ps
+=================================================  =========
+leaf balance after tree synthesis                  40
+derate on the paths below the common point, 5%     25
+margin                                             15
+skew limit                                         80
+=================================================  =========
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, straps on M5 and M6, M7 straps where the drop needs them, and a mesh on M8 and M9.
+Signals route on M1 to M7. The feed points stand for the chip's bumps, one per rail every 50 um, each fed over its
+16 um pad on M9. The hierarchy is one flat level, so the whole 3% of each rail is this level's.
+
+The SRAMs carry a large share of the power, and 16 of the 18 macros sit in the west 40% of the core. The kit's notes
+give a drop of 2.7% at 1.6 W/mm2 for a mesh with one feed point per bump at 50 um. The drop scales with the local
+power density, so 3% allows about 1.8 W/mm2 on that mesh, and the estimate below shows that the west region needs a
+denser one.
+
+=============================================================  ================
+item (typical corner, 0.7 V)                                   value
+=============================================================  ================
+rail limit, 3% of 0.7 V                                        21 mV
+west region, 40% of the 23,747 um2 core                        0.0095 mm2
+SRAM power in it (8 x 1 mW + 8 x 2 mW)                         24 mW
+clock-pin energy of its macros, gated by access (estimate)     5 mW
+logic power in it (estimate)                                   10 mW
+power density                                                  4.1 W/mm2
+drop at the base mesh, scaled                                  7%
+mesh density needed over the west region                       2.3 x base
+=============================================================  ================
+
+The west region therefore gets M7 straps and M8 and M9 at half their pitch over the macros, and the SRAM clocks are
+gated by access. Sign-off measures whether that is enough. The budget per rail is shared out along the path from the bump.
+
+==========================================  ======
+segment                                     mV
+==========================================  ======
+bump pad and M9 feed                        2
+M9 and M8 mesh                              5
+vias and straps on M7, M6 and M5            6
+rails on M2 and M1 to the cells             6
+margin                                      2
+total                                       21
+==========================================  ======
+
+Every figure here rests on the SRAMs' stated power and on estimates of logic power, so it is an estimate until
+sign-off measures the drop on the routed database.
+
+Timing budgets
+--------------
+
+Core stage
+~~~~~~~~~~
+
+Setup is met at SS, 0.63 V, 100 C with 5% derates on cells and nets. A register-to-register stage gets the
+following, with SDFHx1 figures from the SS library.
+
+================================================  ===========  =============
+item                                              wide (ps)    lowpower (ps)
+================================================  ===========  =============
+period                                            939.92       1629.19
+setup uncertainty, 3%                             28.2         48.9
+clock-to-output, 80 ps with 5% derate             84           84
+setup                                             30           30
+skew and clock derate on the non-common path      40           40
+left for logic and wire, derated                  757.7        1426.3
+logic and wire before the 5% derate               721          1358
+allocated per stage                               700          700
+================================================  ===========  =============
+
+Wide mode binds, and every pipeline allocation is made against 700 ps. The 21 ps left is for wire that placement
+does not see. The accumulator read, add and write-back of the issue must fit this one stage.
+
+SRAM read
+~~~~~~~~~
+
+A macro's clock passes its wrapper's clock gate, so it arrives later than the clock of the register beside it.
+
+================================================  ===========
+item (wide mode)                                  ps
+================================================  ===========
+period                                            939.92
+setup uncertainty                                 28.2
+clock gate on the macro clock                     45
+access, 218 ps with 10% derate                    240
+setup of the capturing register                   30
+skew                                              40
+left for wire and logic, derated                  556.7
+before the 5% derate                              530
+================================================  ===========
+
+Read data is registered beside the macro, and the tap window takes it a cycle later. The address and enable paths
+into a macro have the same figures, with the macro's 50 ps setup (55 ps derated) in place of the register's.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers, and the registers on port paths must lie within
+30 ps of that mean.
+
+==============================================  ===========  =============
+out_* item                                      wide (ps)    lowpower (ps)
+==============================================  ===========  =============
+period                                          939.92       1629.19
+output delay                                    425          735
+setup uncertainty                               28.2         48.9
+left from the mean clock to the pin             486.7        845.3
+register later than the mean                    30           30
+clock-to-output, derated                        84           84
+output buffer (BUFx4) into 5 fF, derated        72           72
+left for wire                                   300.7        659.3
+==============================================  ===========  =============
+
+The output registers sit at the east edge, so the margin covers the wire from the last pipeline stage. Hold at the
+pins at FF is met with 24 ps to spare even when a register is 30 ps early (40 ps clock-to-output and 22 ps of buffer
+against 8 ps of uncertainty).
+
+===========  =============  ===========  ============  ===================================
+port group   clock          delay (ns)   left (ns)     note
+===========  =============  ===========  ============  ===================================
+fe_*         clk_fe         4.4          5.08          crosses the FIFO columns at the west
+ring_* in    clk_ring       9.0          10.4
+ring_* out   clk_ring       9.0          10.4
+===========  =============  ===========  ============  ===================================
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+The correlator bank is clocked by clk_core_out, so its arrival is bounded as well. clk_core_out is a generated clock
+on its own port. Its edge at the pin must come 0 to 120 ps after the mean clock arrival at the out_* registers, at
+every corner in both functional modes. out_* is also timed against clk_core_out, with the same output delays as
+against clk_core.
+
+=============================================  ===========  ===========
+item, from the registers' mean arrival (ps)    SS           FF
+=============================================  ===========  ===========
+register offset                                -30 to 30    -30 to 30
+clock-to-output                                80 to 95     40 to 45
+output buffer                                  68 to 75     22 to 28
+out_* at the pins                              118 to 200   32 to 103
+clk_core_out at its pin                        0 to 120     0 to 120
+=============================================  ===========  ===========
+
+Without repair, out_* could change up to 90 ps before the clk_core_out edge at FF. The hold check against
+clk_core_out (0 ps output delay and 8 ps uncertainty) makes the router add up to about 100 ps to those paths, which
+the 300 ps of wire margin at SS affords. out_* then change at least 8 ps after the clk_core_out edge and at least
+425 ps (wide) before the next one. The measured window is reported for each routed run.
+
+Scan
+----
+
+Full scan runs in 12 chains whose lengths differ by at most one. Flip-flops are swapped for scan cells after the
+floorplan and stitched by location after the first global placement, with a lockup latch where a chain crosses from
+one clock tree to another. The clock mux synchronizers and the reset synchronizers are left off the chains, because a
+shifted value would reach a clock enable or a reset. They are plain flip-flops in wrapper modules. No chain ends on a
+synchronizer's first stage, and scan_en gets a buffer tree.
+
+Targets
+-------
+
+===========================================  =========================================  ===========================
+target                                       limit                                      measured by
+===========================================  =========================================  ===========================
+setup, hold, slew, capacitance, fanout       every mode at SS and FF                    sign-off
+port budgets, port-register skew             as above                                   sign-off
+planned size                                 about 50,000 placed cells (ceiling         sign-off and a project
+                                             100,000)                                   script
+throughput                                   818.4 MS/s wide, 613.8 MS/s low-power      testbench
+static IR drop                               3% per rail                                sign-off
+insertion delay and skew                     350 ps and 80 ps                           project script
+utilization and outline                      53%, 3:2                                   project script
+SLVT share                                   at most 35% of cells                       project script
+scan                                         12 balanced chains, every chain flushed    project script
+delay-correction loop                        8 core cycles                              testbench assertion
+mode switch on the netlist                   no mux pulse shorter than 469.96 ps, no    project script
+                                             FIFO sample lost or repeated, estimates
+                                             held, aligned within 64 cycles
+===========================================  =========================================  ===========================
+
+The switch test runs on a zero-delay netlist at 1 fs resolution, where a steady wide-mode pulse is exactly half the
+clk_sys period. None of these figures has been measured on a layout yet. The results are recorded in runs/.
