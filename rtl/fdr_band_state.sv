@@ -115,7 +115,7 @@ module fdr_band_state
   logic check_valid;
   logic signed [16:0] occupancy_low;
   logic signed [16:0] occupancy_high;
-  logic [15:0] centre;
+  logic signed [16:0] recentre_offset;
   logic [7:0] below;
   logic [7:0] above;
   logic stepping;
@@ -449,7 +449,6 @@ module fdr_band_state
   // position by at most a quarter sample and the check runs once a tick.
   assign occupancy_low = 17'($signed({8'd0, cfg_occ_low}));
   assign occupancy_high = 17'($signed({8'd0, cfg_occ_high}));
-  assign centre = ({7'd0, cfg_occ_low} + {7'd0, cfg_occ_high}) >> 1;
 
   always_comb begin
     for (int b = 0; b < NUM_BANDS; b++) begin
@@ -480,11 +479,16 @@ module fdr_band_state
     end
   end
 
+  // Measure the move back to the band's coarse delay
+  assign recentre_offset = $signed({occupancy[violating_band][15], occupancy[violating_band]})
+                           - $signed({8'd0, cfg_coarse[violating_band]});
+
   assign recentre_start = check_valid && ((below | above) != '0) && !stepping && (armed == '0) && (holdoff == '0);
 
   // Step every running band by whole ticks
   // The moves build up one rate word per cycle and are applied by each band's next issue or
-  // parked advance, so the accumulator add keeps its single extra operand.
+  // parked advance, so the accumulator add keeps its single extra operand. The count starts at
+  // half a rate word, so the number of ticks is the offset over the rate, rounded.
   assign step_done = stepping && ((step_moved[47:32] >= step_distance) || (step_count == 9'(MAX_STEPS)));
 
   always_ff @(posedge clk) begin
@@ -505,12 +509,11 @@ module fdr_band_state
       end
       if (recentre_start) begin
         stepping <= 1'b1;
-        step_back <= below[violating_band];
+        step_back <= recentre_offset[16];
         step_mask <= running;
         step_band <= violating_band;
-        step_distance <= below[violating_band] ? centre - occupancy[violating_band]
-                                               : occupancy[violating_band] - centre;
-        step_moved <= '0;
+        step_distance <= recentre_offset[16] ? 16'(-recentre_offset) : recentre_offset[15:0];
+        step_moved <= WIDE_ACC'(cfg_rate[violating_band] >> 1);
         step_count <= '0;
       end else if (step_done) begin
         stepping <= 1'b0;

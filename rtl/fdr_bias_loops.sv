@@ -71,7 +71,7 @@ module fdr_bias_loops
   logic [15:0] e_gd_error;
   logic [15:0] e_ph_error;
 
-  // Averager and correction (loop cycles 6 and 7)
+  // Averager and correction (loop cycles 6 to 8)
   logic signed [32:0] gd_difference;
   logic signed [32:0] gd_step;
   logic signed [23:0] gd_increment;
@@ -81,6 +81,9 @@ module fdr_bias_loops
   logic [2:0] a_band;
   logic signed [23:0] a_gd_increment;
   logic signed [31:0] a_ph_increment;
+  logic p_valid;
+  logic [2:0] p_band;
+  logic signed [31:0] p_ph_increment;
 
   // Count the leading sign bits of each tone's dump
   function automatic logic [5:0] leading_zeros(input logic [DUMP_WIDTH-1:0] re, input logic [DUMP_WIDTH-1:0] im);
@@ -241,19 +244,46 @@ module fdr_bias_loops
     end
   end
 
-  // Move the averages a cycle after the delta
+  // Move the group-delay average a cycle after the delta
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gd_avg <= '0;
-      ph_avg <= '0;
     end else begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         if (loop_clear[b]) begin
           gd_avg[b] <= '0;
-          ph_avg[b] <= '0;
         end else if (a_valid && a_band == 3'(b)) begin
           gd_avg[b] <= gd_avg[b] + 32'(a_gd_increment);
-          ph_avg[b] <= ph_avg[b] + a_ph_increment;
+        end
+      end
+    end
+  end
+
+  // Move the phase average in loop cycle 8
+  // The rotator takes a sample's angle 10 cycles after its issue, so the new angle lands 32
+  // cycles after the dump's last sample took the old one. Below 32 the wide-mode lag follows
+  // the 10, 10, 11, 10, 11 tick pattern, and above 35 the low-power lag grows by a tick.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+      p_band <= 3'd0;
+      p_ph_increment <= '0;
+    end else begin
+      p_valid <= a_valid;
+      p_band <= a_band;
+      p_ph_increment <= a_ph_increment;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ph_avg <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        if (loop_clear[b]) begin
+          ph_avg[b] <= '0;
+        end else if (p_valid && p_band == 3'(b)) begin
+          ph_avg[b] <= ph_avg[b] + p_ph_increment;
         end
       end
     end

@@ -16,13 +16,12 @@ module fdr_cordic (
   output logic [15:0]      out_q
 );
 
-  localparam int LATENCY = 12;
+  localparam int LATENCY = 20;
   localparam int GUARD = 3;
   localparam int DATA_WIDTH = 21;
   localparam int ANGLE_FRAC = 4;
   localparam int ANGLE_WIDTH = 16 + ANGLE_FRAC;
   localparam int ITERATIONS = 16;
-  localparam int STEPS = ITERATIONS / 2;
   localparam int GAIN_FRAC = 16;
   localparam int GAIN = 39797;
   localparam int PRODUCT_WIDTH = DATA_WIDTH + GAIN_FRAC + 1;
@@ -71,9 +70,9 @@ module fdr_cordic (
   // Stage 2: turn by whole quarters
   logic signed [DATA_WIDTH-1:0] x_wide;
   logic signed [DATA_WIDTH-1:0] y_wide;
-  logic signed [DATA_WIDTH-1:0] x_q [STEPS+1];
-  logic signed [DATA_WIDTH-1:0] y_q [STEPS+1];
-  logic signed [ANGLE_WIDTH-1:0] z_q [STEPS+1];
+  logic signed [DATA_WIDTH-1:0] x_q [ITERATIONS+1];
+  logic signed [DATA_WIDTH-1:0] y_q [ITERATIONS+1];
+  logic signed [ANGLE_WIDTH-1:0] z_q [ITERATIONS+1];
 
   assign x_wide = DATA_WIDTH'($signed({i_stage1_q, {GUARD{1'b0}}}));
   assign y_wide = DATA_WIDTH'($signed({q_stage1_q, {GUARD{1'b0}}}));
@@ -100,41 +99,24 @@ module fdr_cordic (
     z_q[0] <= ANGLE_WIDTH'($signed({residual_q, {ANGLE_FRAC{1'b0}}}));
   end
 
-  // Stages 3 to 10: two micro-rotations each
-  for (genvar s = 0; s < STEPS; s++) begin : g_step
-    localparam int K0 = 2 * s;
-    localparam int K1 = 2 * s + 1;
-
-    logic signed [DATA_WIDTH-1:0] x_mid;
-    logic signed [DATA_WIDTH-1:0] y_mid;
-    logic signed [ANGLE_WIDTH-1:0] z_mid;
-
-    always_comb begin
-      if (!z_q[s][ANGLE_WIDTH-1]) begin
-        x_mid = x_q[s] - (y_q[s] >>> K0);
-        y_mid = y_q[s] + (x_q[s] >>> K0);
-        z_mid = z_q[s] - ANGLE_WIDTH'(arctangent(K0));
-      end else begin
-        x_mid = x_q[s] + (y_q[s] >>> K0);
-        y_mid = y_q[s] - (x_q[s] >>> K0);
-        z_mid = z_q[s] + ANGLE_WIDTH'(arctangent(K0));
-      end
-    end
-
+  // Stages 3 to 18: one micro-rotation each
+  // Two micro-rotations in one stage put two 21-bit adds behind the sign of z, which is over
+  // the stage budget at SS, so each stage does one.
+  for (genvar k = 0; k < ITERATIONS; k++) begin : g_step
     always_ff @(posedge clk) begin
-      if (!z_mid[ANGLE_WIDTH-1]) begin
-        x_q[s+1] <= x_mid - (y_mid >>> K1);
-        y_q[s+1] <= y_mid + (x_mid >>> K1);
-        z_q[s+1] <= z_mid - ANGLE_WIDTH'(arctangent(K1));
+      if (!z_q[k][ANGLE_WIDTH-1]) begin
+        x_q[k+1] <= x_q[k] - (y_q[k] >>> k);
+        y_q[k+1] <= y_q[k] + (x_q[k] >>> k);
+        z_q[k+1] <= z_q[k] - ANGLE_WIDTH'(arctangent(k));
       end else begin
-        x_q[s+1] <= x_mid + (y_mid >>> K1);
-        y_q[s+1] <= y_mid - (x_mid >>> K1);
-        z_q[s+1] <= z_mid + ANGLE_WIDTH'(arctangent(K1));
+        x_q[k+1] <= x_q[k] + (y_q[k] >>> k);
+        y_q[k+1] <= y_q[k] - (x_q[k] >>> k);
+        z_q[k+1] <= z_q[k] + ANGLE_WIDTH'(arctangent(k));
       end
     end
   end
 
-  // Stage 11: gain compensation, rounded
+  // Stage 19: gain compensation, rounded
   localparam int DROP = GAIN_FRAC + GUARD;
   localparam int SHORT_WIDTH = PRODUCT_WIDTH - DROP;
   localparam logic signed [PRODUCT_WIDTH-1:0] HALF = PRODUCT_WIDTH'(1 << (DROP - 1));
@@ -144,15 +126,15 @@ module fdr_cordic (
   logic signed [SHORT_WIDTH-1:0] x_short_q;
   logic signed [SHORT_WIDTH-1:0] y_short_q;
 
-  assign x_short = SHORT_WIDTH'((PRODUCT_WIDTH'(x_q[STEPS]) * PRODUCT_WIDTH'(GAIN) + HALF) >>> DROP);
-  assign y_short = SHORT_WIDTH'((PRODUCT_WIDTH'(y_q[STEPS]) * PRODUCT_WIDTH'(GAIN) + HALF) >>> DROP);
+  assign x_short = SHORT_WIDTH'((PRODUCT_WIDTH'(x_q[ITERATIONS]) * PRODUCT_WIDTH'(GAIN) + HALF) >>> DROP);
+  assign y_short = SHORT_WIDTH'((PRODUCT_WIDTH'(y_q[ITERATIONS]) * PRODUCT_WIDTH'(GAIN) + HALF) >>> DROP);
 
   always_ff @(posedge clk) begin
     x_short_q <= x_short;
     y_short_q <= y_short;
   end
 
-  // Stage 12: saturate to 16 bits
+  // Stage 20: saturate to 16 bits
   always_ff @(posedge clk) begin
     out_i <= saturate(x_short_q);
     out_q <= saturate(y_short_q);

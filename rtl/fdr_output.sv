@@ -1,7 +1,7 @@
 // Output rounding and port registers
 
 module fdr_output #(
-  parameter int INPUT_LATENCY = 21,
+  parameter int INPUT_LATENCY = 29,
   parameter int TOTAL_LATENCY = 34
 ) (
   input  logic        clk,

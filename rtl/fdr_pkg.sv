@@ -2,7 +2,7 @@
 package fdr_pkg;
 
   // interpolator size
-  localparam int FARROW_TAPS = 6;
+  localparam int FARROW_TAPS = 4;
 
   // bands
   localparam int NUM_BANDS = 8;
