@@ -279,6 +279,7 @@ module ammolite_fdr
   // Buffer each band
   for (genvar b = 0; b < NUM_BANDS; b++) begin : g_band
     fdr_input_fifo u_input_fifo (
+      .test_mode(test_mode),
       .clk_fe(clk_fe_root),
       .rst_fe_n(fe_rst_n),
       .rst_core_fe_n(core_fe_rst_n),
@@ -296,6 +297,7 @@ module ammolite_fdr
     );
 
     fdr_delay_line u_delay_line (
+      .test_mode(test_mode),
       .clk(clk_core),
       .rst_n(core_rst_n),
       .band_enable(cfg_band_enable[b]),
@@ -515,6 +517,7 @@ module ammolite_fdr
 
   // Log the dumps
   fdr_dump_log u_dump_log (
+    .test_mode(test_mode),
     .clk(clk_core),
     .rst_n(core_rst_n),
     .log_enable(cfg_log_enable),

@@ -2,13 +2,20 @@
 module fdr_clock_gate (
   input  logic clk,
   input  logic enable,
+  input  logic test_mode,
   output logic clk_gated
 );
 
-  // Leave the test enable low: the macros are not clocked during scan shift.
+  logic enable_functional;
+
+  // Stop the macro clock in test mode
+  // The access enable comes from scan flops, so during shift it would clock the macro at random.
+  // The test enable stays low for the same reason.
+  assign enable_functional = enable & ~test_mode;
+
   ICGx1_ASAP7_75t_SL u_icg (
     .CLK(clk),
-    .ENA(enable),
+    .ENA(enable_functional),
     .SE(1'b0),
     .GCLK(clk_gated)
   );

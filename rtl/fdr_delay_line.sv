@@ -1,6 +1,7 @@
 // Band delay line
 
 module fdr_delay_line (
+  input  logic        test_mode,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        band_enable,
@@ -86,6 +87,7 @@ module fdr_delay_line (
   /* verilator lint_on UNUSEDSIGNAL */
 
   fdr_sram_delay u_sram (
+    .test_mode(test_mode),
     .clk(clk),
     .ce_in(access_valid_q),
     .we_in(access_write_q),

@@ -1,5 +1,6 @@
 // Dump log
 module fdr_dump_log (
+  input  logic        test_mode,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        log_enable,
@@ -74,6 +75,7 @@ module fdr_dump_log (
   end
 
   fdr_sram_log u_log_delay (
+    .test_mode(test_mode),
     .clk(clk),
     .ce_in(write_now || (read_now && !pending_select)),
     .we_in(write_now),
@@ -83,6 +85,7 @@ module fdr_dump_log (
   );
 
   fdr_sram_log u_log_phase (
+    .test_mode(test_mode),
     .clk(clk),
     .ce_in(write_now || (read_now && pending_select)),
     .we_in(write_now),

@@ -1,6 +1,7 @@
 // Band input FIFO
 
 module fdr_input_fifo (
+  input  logic        test_mode,
   input  logic        clk_fe,
   input  logic        rst_fe_n,
   input  logic        rst_core_fe_n,
@@ -160,6 +161,7 @@ module fdr_input_fifo (
 
   // Macro, 24 of 64 bits written
   fdr_sram_fifo u_sram (
+    .test_mode(test_mode),
     .wclk(clk_fe),
     .wen_in(push),
     .waddr_in(write_pointer_q[5:0]),

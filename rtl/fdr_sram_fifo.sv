@@ -1,5 +1,6 @@
 // Input FIFO memory
 module fdr_sram_fifo (
+  input  logic        test_mode,
   input  logic        wclk,
   input  logic        wen_in,
   input  logic [5:0]  waddr_in,
@@ -18,12 +19,14 @@ module fdr_sram_fifo (
   fdr_clock_gate u_write_gate (
     .clk(wclk),
     .enable(wen_in),
+    .test_mode(test_mode),
     .clk_gated(write_clk_gated)
   );
 
   fdr_clock_gate u_read_gate (
     .clk(rclk),
     .enable(ren_in),
+    .test_mode(test_mode),
     .clk_gated(read_clk_gated)
   );
 

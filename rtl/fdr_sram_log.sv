@@ -1,5 +1,6 @@
 // Dump log memory
 module fdr_sram_log (
+  input  logic        test_mode,
   input  logic        clk,
   input  logic        ce_in,
   input  logic        we_in,
@@ -14,6 +15,7 @@ module fdr_sram_log (
   fdr_clock_gate u_gate (
     .clk(clk),
     .enable(ce_in),
+    .test_mode(test_mode),
     .clk_gated(clk_gated)
   );
 
