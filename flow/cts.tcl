@@ -1,10 +1,14 @@
-# Trial clock tree
+# Clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
 read_flow_db place
 set_flow_rc
 set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route the trunk and the upper tree on thick metal
+# The clock range applies only to clock nets that reach no register or macro clock pin, so leaf nets keep the
+# signal layers.
+set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,19 +22,22 @@ proc net_driver {net} {
   return ""
 }
 
-proc iterm_location {iterm} {
-  lassign [[$iterm getInst] getLocation] x y
-  list $x $y
+proc report_stage_timing {label} {
+  puts "timing $label:"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_clock_skew
 }
 
-# Find the clk_core root at the clock mux output
+# Find the core clock root at the mux output
 set root_pin [lindex [get_property [get_clocks clk_core] sources] 0]
 set root_net [$block findNet [get_full_name [get_nets -of_objects $root_pin]]]
 set root_driver [net_driver $root_net]
 puts "clk_core root: [get_full_name $root_pin] on net [$root_net getName], [llength [$root_net getITerms]] pins"
 
-# Take the forwarded clock port off the root, directly or behind its port buffer;
-# a leaf near the east edge drives it after the tree
+# Take the forwarded clock port off the root
+# It is fed from a leaf near the east edge once the tree stands, so that its edge follows the output registers.
 set forward_port [$block findBTerm clk_core_out]
 set forward_net [$forward_port getNet]
 set forward_buffer ""
@@ -51,13 +58,13 @@ if {$forward_net eq $root_net} {
   }
 }
 
-# Aim the trunk at the centre of the clock sinks
+# Find the centre of the core clock sinks
 set sum_x 0.0
 set sum_y 0.0
 set sinks 0
 foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal]} {
-    lassign [iterm_location $iterm] x y
+    lassign [[$iterm getInst] getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     incr sinks
@@ -65,15 +72,17 @@ foreach iterm [$root_net getITerms] {
 }
 set centre_x [expr {$sum_x / $sinks / $dbu}]
 set centre_y [expr {$sum_y / $sinks / $dbu}]
-lassign [iterm_location $root_driver] start_x start_y
+lassign [[$root_driver getInst] getLocation] start_x start_y
 set start_x [expr {double($start_x) / $dbu}]
 set start_y [expr {double($start_y) / $dbu}]
-puts [format "trunk from (%.1f, %.1f) toward the sink centre (%.1f, %.1f)" $start_x $start_y $centre_x $centre_y]
+puts [format "trunk from (%.1f, %.1f) toward the sink centre (%.1f, %.1f), %d sinks" \
+  $start_x $start_y $centre_x $centre_y $sinks]
 
-# Lay the trunk buffers along the diagonal, one every trunk_step of Manhattan length.
-# Each buffer goes in just ahead of the loads, so its input net is the next piece of trunk.
+# Lay the trunk from the mux toward the centre
+# insert_buffer leaves the root net on the load side, so each new buffer lands between the previous one and the
+# loads, and its input net becomes the next piece of trunk.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set trunk_step 40.0
+set trunk_step 90.0
 set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
 set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
 set trunk_nets {}
@@ -91,16 +100,16 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
 set_dont_touch $trunk_buffers
 detailed_placement
 
-# Route the trunk on M6 and M7 at double width and spacing
+# Give the trunk double width and spacing
+# insert_buffer marks its nets as signals, so they are marked as clock nets to take the clock layer range.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach trunk_net $trunk_nets {
-  set_net_routing -layers $trunk_layers [list [$trunk_net getName]]
+  $trunk_net setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
-puts "trunk: $stages buffers, nets [lmap trunk_net $trunk_nets {$trunk_net getName}]"
+puts "trunk: $stages buffers on nets [lmap trunk_net $trunk_nets {$trunk_net getName}]"
 
-# Build the trees below the trunk and below the test clock muxes of clk_fe and clk_ring,
-# whose outputs are the first nets from the port that fan out
+# Find the roots of the clk_fe and clk_ring trees behind their test clock muxes
 set tree_roots [list [$root_net getName]]
 foreach port {clk_fe clk_ring} {
   set net [[$block findBTerm $port] getNet]
@@ -123,12 +132,14 @@ foreach port {clk_fe clk_ring} {
   lappend tree_roots [$net getName]
 }
 puts "tree roots: $tree_roots"
-set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set max_clock_slew 50
-clock_tree_synthesis -clk_nets $tree_roots -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
-  -max_slew $max_clock_slew -apply_ndr none
 
-# Feed the forwarded clock through its own buffer from the leaf nearest the east pin
+# Build the trees of SLVT buffers
+# The slew aim at the leaves is an option of the tree builder, so it comes with FLOW_CTS_ARGS.
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets $tree_roots -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
+  -apply_ndr none {*}[flow_env FLOW_CTS_ARGS ""]
+
+# Feed the forwarded clock from the leaf nearest its pin
 set pin_box [$forward_port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -156,6 +167,9 @@ foreach inst [$block getInsts] {
     set best $net
   }
 }
+if {$best eq ""} {
+  error "no leaf of the core tree drives a scan flop"
+}
 set port_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 if {$forward_buffer eq ""} {
   set forward_buffer [odb::dbInst_create $block $port_cell clk_core_out_buffer]
@@ -166,17 +180,44 @@ if {$forward_buffer eq ""} {
 [$forward_buffer findITerm A] connect $best
 $forward_buffer setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
 $forward_buffer setPlacementStatus PLACED
+set_dont_touch [get_cells [$forward_buffer getName]]
 puts [format "clk_core_out buffer %s fed from leaf net %s, %.1f um from the pin" \
   [$forward_buffer getName] [$best getName] [expr {$best_distance / $dbu}]]
 detailed_placement
 check_placement
 
-# Report
+# Time the ports against the tree
+# The port budgets count from the mean clock arrival, which the constraints find only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_latency
-report_clock_skew
-report_worst_slack -max
+report_stage_timing "after the tree"
+
+# Repair setup at the slow and fast corners
+repair_design
+repair_timing -setup
+
+# Repair hold with the scan enable free
+# Case analysis holds scan_en low in the functional constraints, which would leave the shift paths without hold
+# repair. Setup stays repaired under the functional case analysis, as sign-off times it.
+set hold_margin 10.0
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Report
+estimate_parasitics -placement
+report_design_area
+puts "hold with scan_en free:"
 report_worst_slack -min
+set_case_analysis 0 [get_ports scan_en]
+report_stage_timing "after repair"
+set forward_arrival [get_property [get_ports clk_core_out] arrival_max_rise]
+set out_clock_pins [get_fanin -to [get_ports {out_*}] -startpoints_only -flat]
+set out_mean [expr {[tcl::mathop::+ {*}[lmap pin $out_clock_pins {get_property $pin arrival_max_rise}]] / [llength $out_clock_pins]}]
+puts [format "clk_core_out at its pin %.1f ps, output registers' mean %.1f ps, offset %.1f ps (latest corner)" \
+  $forward_arrival $out_mean [expr {$forward_arrival - $out_mean}]]
 
 write_flow_stage cts

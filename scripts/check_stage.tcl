@@ -36,8 +36,6 @@ foreach line [split $unconstrained "\n"] {
         if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
             continue
         }
-    }
-    if {$pin ne ""} {
         set paths [find_timing_paths -to $pin -path_delay max]
         if {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] ne "INF"} {
             continue

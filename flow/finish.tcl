@@ -1,0 +1,53 @@
+# Finishing
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_flow_db [flow_env FLOW_FINISH_FROM route]
+set_flow_rc
+set_propagated_clock [all_clocks]
+
+# Fill the rows
+# Decap cells carry M1 shapes that can break spacing to the routed wires, so only plain fillers go in after routing.
+# Every flavour is offered, because a gap takes the filler whose implant matches its neighbours.
+set filler_cells {}
+foreach vt $vt_flavours {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Check the routes and the grid
+set failures 0
+set drc_report [file join $out_dir final_drc.rpt]
+drt::check_drc -output_file $drc_report
+set channel [open $drc_report]
+set rule_count [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+set antenna_count [check_antennas]
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    puts "power grid $net_name: $message"
+    incr failures
+  }
+}
+puts "final checks: $rule_count rule violations in $drc_report, $antenna_count antenna violations, $failures power grid faults"
+
+# Write the layout and the netlist before extraction
+write_flow_stage final
+write_verilog [file join $out_dir final.v]
+write_verilog -include_pwr_gnd [file join $out_dir final_pg.v]
+write_abstract_lef -bloat_occupied_layers [file join $out_dir ammolite_fdr.lef]
+
+# Extract and time the routed design
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+set spef_file [file join $out_dir final.spef]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef $spef_file
+read_spef $spef_file
+puts "timing of the routed design:"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
