@@ -1,0 +1,38 @@
+# Tool command lines for the Makefile
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_CMD = TMPDIR=/tmp SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl
+
+# Layout
+# A stage script runs in one session and ends it.
+LAYOUT_TOOL := laypnr
+LAYOUT_CMD = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+# Options of the layout tool's own, passed to the stage scripts
+# The tree builder aims its leaves at 50 ps of slew, where set_max_transition -clock_path would add a level of
+# buffers for the same aim. The ECO's setup repair moves no cells, so that few wires are taken up.
+LAYOUT_CTS_ARGS := -max_slew 50
+LAYOUT_ECO_REPAIR_ARGS := -skip_cell_moves
+
+# Simulation
+SIM_TOOL := poppy
+SIM_CMD = $(SIM_TOOL) sim
+
+# Netlist simulation
+# The scripts replace @TOP@ with the bench's top module and @FILES@ with a file list. Timing paths and
+# checks are off, because the netlist runs with zero delay.
+SIM_THREADS := 4
+SIM_NETLIST_CMD = $(SIM_CMD) -nospecify --threads $(SIM_THREADS) --seed 1 --top @TOP@ -f @FILES@
+
+# Equivalence check
+# The checker refuses inputs in its working folder and paths through links, so a job runs in the real
+# folder and reads its inputs from in/ below it.
+EQUIV_TOOL := eqcheck
+EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
+	--remove-port scan_out
+EQUIV_CMD = $(EQUIV_TOOL) --config
+EQUIV_JOB := tools/eqcheck.job
