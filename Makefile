@@ -1,0 +1,290 @@
+# Ammolite-FDR build
+
+# Stage environment
+# The layout scripts in flow/ read these variables:
+#   FLOW_NETLIST       synthesized netlist, read by the floorplan
+#   FLOW_SDC           constraints of a layout session (the wide mode)
+#   FLOW_IN_DB         database a stage starts from (empty: the previous stage's in FLOW_OUT_DIR)
+#   FLOW_OUT_DIR       folder where each stage writes STAGE.odb and STAGE.def
+#   FLOW_THREADS       threads of each run
+#   FLOW_VT            threshold flavours, the first giving flops, taps and clock buffers
+#   FLOW_CORNERS       corners of a layout session
+#   FLOW_PLATFORM_DIR  ASAP7 platform folder
+#   FLOW_CTS_ARGS      options of the tree builder (tools/tools.mk)
+#   FLOW_STOP_AFTER    global_route: the routing stage ends after the global route
+#   FLOW_FINISH_FROM   stage that finishing starts from, default route (eco after an ECO)
+#   FLOW_MODE          mode of a hand-off session, whose constraints FLOW_SDC names
+#   FLOW_HANDOFF_DIR   folder of the hand-off views
+#   FLOW_ECO_SPEF      parasitics that an ECO times with, default final.spef beside its input
+#   FLOW_ECO_REPAIR_ARGS  options of the ECO's setup repair (tools/tools.mk)
+#
+# A stage is redone when the content of its inputs or its command changes, not their dates. Each stage has a
+# content hash in build/stamps/STAGE.sha, which is rewritten only when it differs.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route finish gds handoff eco equiv early check clock-report ci signoff lock \
+	clean FORCE \
+	switch-test four-state scan-shift
+
+TOP := ammolite_fdr
+CONFIG := signoff/$(TOP).toml
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+EQUIV_DIR := $(BUILD)/equiv
+FLOW_OUT_DIR := $(BUILD)/flow
+
+all: place
+
+# Sources
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE := rtl
+RTL_HEADERS := $(wildcard rtl/*.svh)
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+# Libraries
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(FLOW_PLATFORM_DIR)/lib/NLDM
+FLOW_VT := L R SL
+FLOW_CORNERS := ss ff
+vt_name = $(if $(filter SL,$(1)),SLVT,$(if $(filter L,$(1)),LVT,RVT))
+cell_libs = $(foreach vt,$(FLOW_VT),$(foreach group,INVBUF_$(call vt_name,$(vt))_$(1)_nldm_220122 \
+	AO_$(call vt_name,$(vt))_$(1)_nldm_211120 OA_$(call vt_name,$(vt))_$(1)_nldm_211120 \
+	SIMPLE_$(call vt_name,$(vt))_$(1)_nldm_211120 SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123,\
+	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group).lib*)))
+CELL_LIBS := $(call cell_libs,SS)
+MACROS := fakeregfile_64x64 fakeram7_256x32 fakeram_256x64
+SYNTH_LIBS := $(CELL_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Synthesis settings
+# DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan. Flops of the other
+# flavours are barred so that every register takes the first flavour.
+SYNTH_SDC := constraints/wide.sdc
+SYNTH_THREADS := 8
+other_vt := $(wordlist 2,3,$(FLOW_VT))
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+	$(foreach vt,$(other_vt),DFF*_ASAP7_75t_$(vt) DHL*_ASAP7_75t_$(vt) DLL*_ASAP7_75t_$(vt))
+
+# Layout settings
+FLOW_SDC := constraints/wide.sdc
+FLOW_THREADS := 8
+
+include tools/tools.mk
+
+# Content hash of files and settings
+# Usage: $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+FORCE:
+
+# Synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(RTL_HEADERS) $(CONSTRAINTS) tools/synth.tcl,$(SYNTH_CMD))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@echo "== synthesis of $(TOP)"
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@python3 scripts/cell_count.py $(SYNTH_DIR)/cell_usage.txt
+
+# Layout stages
+FLOW_ENV = FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_OUT_DIR=$(FLOW_OUT_DIR) \
+	FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS="$(FLOW_CORNERS)" \
+	FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR)
+LAYOUT_SCRIPTS := flow/setup.tcl flow/scan.tcl
+
+floorplan: $(FLOW_OUT_DIR)/pdn.def
+
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl,$(FLOW_ENV) $(LAYOUT_CMD))
+
+$(FLOW_OUT_DIR)/pdn.def: $(STAMPS)/floorplan.sha
+	@echo "== floorplan and power grid"
+	@mkdir -p $(FLOW_OUT_DIR)
+	$(FLOW_ENV) $(LAYOUT_CMD) flow/floorplan.tcl 2>&1 | tee $(FLOW_OUT_DIR)/floorplan.log
+	$(FLOW_ENV) $(LAYOUT_CMD) flow/pdn.tcl 2>&1 | tee $(FLOW_OUT_DIR)/pdn.log
+
+place: $(FLOW_OUT_DIR)/place.checked
+
+$(STAMPS)/place.sha: $(FLOW_OUT_DIR)/pdn.def FORCE
+	$(call stamp,$(FLOW_OUT_DIR)/pdn.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/place.tcl,$(FLOW_ENV) $(LAYOUT_CMD))
+
+$(FLOW_OUT_DIR)/place.v: $(STAMPS)/place.sha
+	@echo "== global placement"
+	$(FLOW_ENV) $(LAYOUT_CMD) flow/place.tcl 2>&1 | tee $(FLOW_OUT_DIR)/place.log
+	$(FLOW_ENV) FLOW_STAGE=place $(LAYOUT_CMD) scripts/export_netlist.tcl 2>&1 | tee -a $(FLOW_OUT_DIR)/place.log
+
+# The placed design must have no unconstrained endpoint, no constraint that names nothing, no illegal macro
+# and no open supply pin.
+$(FLOW_OUT_DIR)/place.checked: $(FLOW_OUT_DIR)/place.v scripts/check_stage.tcl
+	@echo "== checks of the placed design"
+	@if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(addprefix $(FLOW_OUT_DIR)/,floorplan.log pdn.log place.log); then \
+		echo "FAIL the constraints name objects that the design lacks"; exit 1; fi
+	$(FLOW_ENV) FLOW_STAGE=place $(LAYOUT_CMD) scripts/check_stage.tcl 2>&1 | tee $(FLOW_OUT_DIR)/place_check.log
+	@touch $@
+
+# Clock tree and repair
+CTS_ENV = $(FLOW_ENV) FLOW_CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+
+cts: $(FLOW_OUT_DIR)/cts.def
+
+$(STAMPS)/cts.sha: $(FLOW_OUT_DIR)/place.v FORCE
+	$(call stamp,$(FLOW_OUT_DIR)/place.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl,$(CTS_ENV) $(LAYOUT_CMD))
+
+$(FLOW_OUT_DIR)/cts.def: $(STAMPS)/cts.sha
+	@echo "== clock tree and timing repair"
+	$(CTS_ENV) $(LAYOUT_CMD) flow/cts.tcl 2>&1 | tee $(FLOW_OUT_DIR)/cts.log
+
+# Global and detailed routing
+route: $(FLOW_OUT_DIR)/route.def
+
+$(STAMPS)/route.sha: $(FLOW_OUT_DIR)/cts.def FORCE
+	$(call stamp,$(FLOW_OUT_DIR)/cts.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/route.tcl,$(FLOW_ENV) $(LAYOUT_CMD))
+
+$(FLOW_OUT_DIR)/route.def: $(STAMPS)/route.sha
+	@echo "== global and detailed routing"
+	$(FLOW_ENV) $(LAYOUT_CMD) flow/route.tcl 2>&1 | tee $(FLOW_OUT_DIR)/route.log
+
+# Fill, final checks, netlist, abstract and parasitics
+FINAL_DEF := $(FLOW_OUT_DIR)/final.def
+FINAL_GDS := $(FLOW_OUT_DIR)/final.gds
+
+finish: $(FINAL_DEF)
+
+$(STAMPS)/finish.sha: $(FLOW_OUT_DIR)/route.def FORCE
+	$(call stamp,$(FLOW_OUT_DIR)/route.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/finish.tcl,$(FLOW_ENV) $(LAYOUT_CMD))
+
+$(FINAL_DEF): $(STAMPS)/finish.sha
+	@echo "== fill and final checks"
+	$(FLOW_ENV) $(LAYOUT_CMD) flow/finish.tcl 2>&1 | tee $(FLOW_OUT_DIR)/finish.log
+
+# GDS with the cells' own layouts
+# The SRAM views have no layout, so their cells stay empty and are read as black boxes.
+PYTHON_EXE ?= python3
+GDS_LEFS := $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(FLOW_PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,$(FLOW_VT),$(FLOW_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGE_GDS_CMD = $(PYTHON_EXE) scripts/merge_gds.py --tech $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) --allow-empty ^fake
+
+gds: $(FINAL_GDS)
+
+$(STAMPS)/gds.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) scripts/merge_gds.py,$(MERGE_GDS_CMD))
+
+$(FINAL_GDS): $(STAMPS)/gds.sha
+	@echo "== GDS"
+	$(MERGE_GDS_CMD) $(FINAL_DEF) $@ 2>&1 | tee $(FLOW_OUT_DIR)/gds.log
+
+# Hand-off views
+# Each timing view is written in a session of its own corner, and the constraints of each mode come from the
+# typical session.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := wide lowpower shift
+MODE_SDC_DIR := constraints
+HANDOFF_CORNERS := tt ss ff
+HANDOFF_CLOCKS := $(HANDOFF_DIR)/clocks.txt
+
+handoff: $(HANDOFF_CLOCKS)
+
+$(STAMPS)/handoff.sha: $(FINAL_GDS) FORCE
+	$(call stamp,$(FINAL_DEF) $(FINAL_GDS) $(CONSTRAINTS) flow/setup.tcl flow/handoff.tcl,$(FLOW_ENV) $(LAYOUT_CMD) $(HANDOFF_MODES) $(HANDOFF_CORNERS))
+
+$(HANDOFF_CLOCKS): $(STAMPS)/handoff.sha
+	@echo "== hand-off views"
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner FLOW_HANDOFF_DIR=$(HANDOFF_DIR) \
+			$(LAYOUT_CMD) flow/handoff.tcl 2>&1 | tee $(FLOW_OUT_DIR)/handoff_$${mode}_$$corner.log; done; done
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FLOW_OUT_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
+	cp $(FLOW_OUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FLOW_OUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
+	@{ printf '%-9s %-3s %9s %9s %9s %9s %9s\n' mode corner insertion skew out_mean forward offset; \
+		cat $(HANDOFF_DIR)/clocks_*.txt; } > $@.new
+	@rm -f $(HANDOFF_DIR)/clocks_*.txt && mv $@.new $@ && cat $@
+
+# Timing ECO on the finished layout
+# It is written as a layout of its own in build/eco, and is not part of the chain to sign-off.
+ECO_DIR := $(BUILD)/eco
+
+eco: $(FINAL_DEF)
+	@echo "== timing ECO"
+	@mkdir -p $(ECO_DIR)
+	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_DIR) FLOW_IN_DB=$(FLOW_OUT_DIR)/final.odb FLOW_ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)" \
+		$(LAYOUT_CMD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_DIR) FLOW_FINISH_FROM=eco $(LAYOUT_CMD) flow/finish.tcl 2>&1 | tee $(ECO_DIR)/finish.log
+	$(MERGE_GDS_CMD) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds 2>&1 | tee $(ECO_DIR)/gds.log
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(EQUIV_DIR)/equivalent
+
+$(STAMPS)/equiv.sha: $(FLOW_OUT_DIR)/place.v $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(FLOW_OUT_DIR)/place.v design.json $(RTL_FILES) $(RTL_HEADERS) $(EQUIV_JOB) scripts/drop_ports.py,$(EQUIV_REF_CMD) $(EQUIV_CMD))
+
+$(EQUIV_DIR)/equivalent: $(STAMPS)/equiv.sha
+	@echo "== equivalence of place.v with the RTL"
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF_CMD) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	python3 scripts/drop_ports.py --top $(TOP) --port scan_out $(FLOW_OUT_DIR)/place.v $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CMD) job.yaml
+	@touch $@
+
+comma := ,
+space := $(subst ,, )
+EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
+
+# Netlist simulations
+# Each takes its netlist from the command line (make switch-test SIM_NETLIST=FILE), by default the
+# synthesized one, and the scan shift the placed one with its chain list.
+SIM_NETLIST ?= $(SYNTH_NETLIST)
+SCAN_NETLIST ?= $(FLOW_OUT_DIR)/place.v
+SCAN_CHAINS ?= $(FLOW_OUT_DIR)/scan_chains.txt
+
+switch-test: $(SIM_NETLIST)
+	python3 scripts/switch_test/run_switch_test.py --netlist $(SIM_NETLIST) --simulator '$(SIM_NETLIST_CMD)'
+
+four-state: $(SIM_NETLIST)
+	python3 scripts/four_state/run_four_state.py --netlist $(SIM_NETLIST) --simulator '$(SIM_NETLIST_CMD)'
+
+scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift/run_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--simulator '$(SIM_NETLIST_CMD)'
+
+# Sign-off runs
+early: $(FLOW_OUT_DIR)/place.v
+	signoff run $(CONFIG) --early $(FLOW_OUT_DIR)/place.def
+
+check: $(FLOW_OUT_DIR)/place.v
+	python3 scripts/check_floorplan.py $(FLOW_OUT_DIR)/place.def
+	python3 scripts/slvt_share.py $(FLOW_OUT_DIR)/place.def
+
+clock-report: $(FLOW_OUT_DIR)/cts.def
+	$(FLOW_ENV) $(LAYOUT_CMD) scripts/clock_report.tcl
+
+lock:
+	signoff lock
+
+ci:
+	bash .ci/run
+
+# Full sign-off
+signoff: $(FINAL_GDS) check clock-report equiv
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_OUT_DIR) $(HANDOFF_DIR) $(ECO_DIR)

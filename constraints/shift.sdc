@@ -1,0 +1,27 @@
+# Ammolite-FDR scan shift mode
+
+# Set mode
+set core_source clk_test
+set fe_clock clk_test
+set ring_clock clk_test
+set out_budget 2000.0
+set async_pairs {clk_lp clk_core}
+set scan_pairs {}
+set constraint_dir [file dirname [info script]]
+
+# Read clocks
+source [file join $constraint_dir clocks.tcl]
+
+# Hold static inputs
+# test_mode selects clk_test at the core mux and at the test clock muxes of the clk_fe and clk_ring trees.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is high while the chains shift, so every scan flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Both source sides of the mux are held off while test_mode selects clk_test.
+set_case_analysis 0 [get_pins -hierarchical $mux_sys_enable_pin]
+# Both source sides of the mux are held off while test_mode selects clk_test.
+set_case_analysis 0 [get_pins -hierarchical $mux_lp_enable_pin]
+
+# Read ports and crossings
+source [file join $constraint_dir interfaces.tcl]
+source [file join $constraint_dir crossings.tcl]
