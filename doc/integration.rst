@@ -62,8 +62,8 @@ Clock the correlator bank from clk_core_out, which leaves the core tree near the
 0 to 120 ps after the mean clock arrival at the out_* registers, at every corner in both functional modes. out_* is
 timed against clk_core_out as well as against clk_core, with the same output delays. Sample out_* on the next rising
 edge of clk_core_out. The data change no earlier than 8 ps after the clk_core_out edge that launched them, and leave
-425 ps (wide) or 735 ps (low-power) before the next edge. The window measured on the routed block is reported in
-runs/ and replaces these targets in the hand-off timing views.
+425 ps (wide) or 735 ps (low-power) before the next edge. ``make handoff`` measures the window on the routed block
+for each mode and corner and writes it, with the insertion delay and skew, into ``build/handoff/clocks.txt``.
 
 Resets
 ------
@@ -71,7 +71,8 @@ Resets
 Each reset is asserted asynchronously and can be asserted alone at any time, in any order with the others. Its
 release is synchronized inside the block, so you need no phase relation to any clock. A domain's own logic leaves
 reset two edges of its clock after the port rises, and the copies in the other domains four edges of their clocks
-after it. What each reset alone does is in :doc:`interface`.
+after it. What each reset alone does is in :doc:`interface`. After rst_fe_n alone you must restart the bands that
+were running, because their FIFOs lose what they held.
 
 Change test_mode and scan_en only while rst_core_n is asserted. test_mode opens the scan bypass of the clock mux
 without synchronization, so a change while the core runs can cut a clock pulse.
@@ -124,6 +125,40 @@ The block has one supply pair. The M9 mesh is fed from the chip's bumps, one per
 pad. Because the block is one flat level, it takes the whole 3% static drop of each rail. The SRAMs draw 28 mW
 (1 mW per 64-word and 2 mW per 256-word macro) on top of the logic, and their clocks are gated by access.
 
+Building the block
+------------------
+
+The Makefile builds the block from its own checkout with the tools named in ``tools/README.rst`` and the ASAP7
+platform in ``$FLOW_HOME``. A stage is redone only when the content of its inputs or its command changes.
+
+================  ==========================================================================================
+target            what it does
+================  ==========================================================================================
+``synth``         synthesizes the RTL into ``build/synth/`` and prints the cell count
+``floorplan``     builds the floorplan and the power grid
+``place``         places the design, stitches the scan chains and checks the placed database (the default)
+``cts``           builds the clock tree and repairs timing
+``route``         routes the design
+``finish``        adds fill and runs the final checks
+``gds``           merges the GDS with the cells' own layouts
+``handoff``       writes the hand-off views and the clock table into ``build/handoff/``
+``eco``           runs the timing ECO on the finished layout into ``build/eco/``
+``equiv``         proves the placed netlist equal to the RTL
+``early``         runs the early sign-off on the placed design
+``check``         holds the placed design to the floorplan, scan and SLVT targets
+``clock-report``  measures core insertion delay and skew in both functional modes
+``switch-test``   simulates a netlist through wide, low-power and wide mode under traffic
+``four-state``    checks that no control output of a netlist is unknown after reset
+``scan-shift``    traces every scan chain of the placed netlist and shifts patterns through it
+``signoff``       builds to GDS, runs ``check``, ``clock-report`` and ``equiv``, then the whole sign-off
+``lock``          compares the locked sign-off files with their reference
+``ci``            runs the continuous integration script
+``clean``         removes the build folders of every stage
+================  ==========================================================================================
+
+The netlist simulations take ``SIM_NETLIST=FILE`` (the synthesized netlist by default), and ``scan-shift`` takes
+``SCAN_NETLIST`` and ``SCAN_CHAINS``. The testbench runs on the RTL with ``tb/run.sh``.
+
 Hand-off views
 --------------
 
@@ -134,9 +169,9 @@ view     contents
 =======  ========================================
 GDS      the merged layout with the macros
 LEF      the abstract, with pins on the edges above and obstructions on M1 to M7
-Liberty  timing views at SS and FF, written without the ports' modelled driving cells
+Liberty  timing views of each mode at TT, SS and FF, written without the ports' modelled driving cells
 netlist  the routed netlist with scan stitched
-SPEF     parasitics at each corner
+SPEF     parasitics of the finished layout
 SDC      the constraints of the three modes, wide, lowpower and shift, each exception with its reason
 =======  ========================================
 

@@ -57,9 +57,9 @@ phase accumulator             40     unsigned, bits 39:32 integer, 31:0 fraction
 mu                            12     unsigned, accumulator bits 31:20                        1/4096 sample
 RATE                          40     unsigned, same as the accumulator                       input samples per grid tick (0.4 to 1.0)
 COARSE                        9      unsigned                                                input samples
-PILOT_F1, PILOT_F2            32     unsigned phase step                                     2^32 = one turn per grid tick
+PILOT_F1, PILOT_F2            32     phase step, read as signed for their order              2^32 = one turn per grid tick
 CORDIC angle                  16     unsigned, counterclockwise                              2^16 = one turn
-OCC                           16     unsigned                                                input samples
+OCC                           16     signed                                                  input samples
 GD_EST halves                 32     signed                                                  2^24 per input sample
 PH_EST halves                 32     unsigned                                                2^32 per turn
 correction delta              32     signed, at most 1/4 sample per dump                     2^32 per input sample
@@ -87,23 +87,51 @@ Output stream
 
 Each issue produces one output sample exactly 34 core cycles after its issue edge. In that cycle out_valid is 1,
 out_band holds the band and out_i and out_q hold the sample. In wide mode the eight bands come out in ascending order
-at cycles 0 to 7 of every tick. In low-power mode the six bands of CONTROL.lp_bands come out in ascending order, one in
-every cycle. out_valid is 0 in every other cycle. out_i, out_q and out_band carry a sample only while out_valid is 1,
-and hold whatever the pipeline carries otherwise. out_i and out_q have no reset, so they are unknown until the first
-sample has passed. out_valid, out_band and out_epoch are 0 from reset.
+at cycles 0 to 7 of every tick. In low-power mode the kept bands come out in ascending order, one in every cycle.
+out_valid is 0 in every other cycle. out_i, out_q and out_band carry a sample only while out_valid is 1. out_i and
+out_q have no reset, so they are unknown until the first sample has passed. out_valid, out_band and out_epoch are 0
+from reset.
 
-An issue of grid tick ``t`` (counted from the band's start) interpolates at position
-``P(t) = -COARSE[b] + t * RATE[b] + C(t)`` input samples, where ``C(t)`` is the sum of the corrections applied before
-tick ``t``. Sample ``n`` lies at position ``n``. The output is zero, with out_valid 1, while the integer part
-of ``P(t)`` is below FARROW_TAPS/2 - 1 (warm-up), because the oldest tap would lie before sample 0. It is also zero
-while the band's window is being refilled after a start or a re-centre. The reference model gives every other output
-bit for bit.
+A band starts at a tick boundary, one or two ticks after the CONTROL write that raises its enable, and every band
+raised by one write starts in the same tick. Its tick index ``t`` counts grid ticks from there, parked ticks
+included. The issue of tick ``t`` interpolates at position
+``P(t) = -COARSE[b] + t * RATE[b] + C(t)`` input samples, where ``C(t)`` is the sum of the corrections that entered the
+accumulator before tick ``t``. Sample ``n`` lies at position ``n``. With ``n`` the integer part of ``P(t)``, the window
+holds samples ``n - 1`` to ``n + 2`` (FARROW_TAPS = 4). Samples before sample 0 read as zero, so the output is zero
+until the window reaches sample 0 and is interpolated from a partly zero window until ``n`` reaches 1 (warm-up). The
+output is also zero, with out_valid 1, while the band's window refills after a re-centre. The reference model gives
+every other output bit for bit.
 
 The epoch count advances once a grid tick and wraps after EPOCH_TICKS + 1 ticks. out_epoch is 1 with the first output
 sample in the tick whose count is 0, or with the first sample after it when that tick issues nothing, and 0
 otherwise. A re-centre steps the count with the bands.
 
 A band whose enable is 0 has no output. A parked band in low-power mode has no output.
+
+Bias loops
+----------
+
+Every band ends a dump each 2^(6 + dump_log2) of its ticks. A dump is kept only when every tick of it had a sample
+and no mode switch or re-centre fell inside it (a switch at its first tick does not count). A kept dump updates the
+band's LMS estimates and averages when CONTROL.loop_enable is 1. With loop_enable 0, dumps are still made and logged,
+but every estimate is held and no correction is made. The loop gains and loop_enable are read when the dump's result
+reaches the loops, a few cycles after its last sample.
+
+PILOT_F2 must lie above PILOT_F1 when both are read as signed 32-bit frequencies, because the group-delay error is
+taken from tone 1 against tone 2 and changes sign with their order.
+
+The change in the averaged group delay is the band's correction, limited to a quarter sample per dump. The averaged
+phase becomes the band's CORDIC angle. For a dump that ends with the sample of tick ``t``:
+
+=================================================  =========  =========
+effect                                             wide       low-power
+=================================================  =========  =========
+correction enters the accumulator add              tick t+4   tick t+7
+first output rotated by the new angle              tick t+4   tick t+6
+=================================================  =========  =========
+
+The output of the tick whose add carries a correction is still taken at the old position, and the next tick is the
+first at the corrected one. A band restart clears its estimates, averages and pending correction.
 
 Dump log records
 ----------------
@@ -114,15 +142,14 @@ When CONTROL.log_enable is 1, every dump, kept or not, writes one record into ea
 bits   field
 =====  ========================================
 63:61  band
-60     1 when the dump was kept and updated the loops
+60     1 when the dump was kept
 59:48  dump index since the band's start, wrapping
 47:32  error, bits 32:17 of the 33-bit error
 31:0   estimate after the update
 =====  ========================================
 
 The delay log holds the group-delay error and GD_EST bits 31:0, and the phase log the phase error and PH_EST bits
-31:0. A dump is kept only when every tick of it had a sample and no mode switch or re-centre fell inside it (a switch
-at its first tick does not count). A dump whose last tick has no sample produces no record.
+31:0. The kept bit does not depend on loop_enable. A dump whose last tick has no sample produces no record.
 
 Register ring
 -------------
@@ -149,9 +176,10 @@ hop count  action
 0x7F       an answer from a node further up the ring, passed on unchanged
 =========  ========================================
 
-A passed byte leaves two clk_ring cycles after it arrived. A node takes all 11 bytes of its packet, performs the
-access in the core domain, and then sends the answer as 11 bytes in consecutive cycles. The answer has hop count 0x7F,
-the same rw bit and address, the read data for a read or the written data for a write, and this status byte:
+A passed byte leaves two clk_ring cycles after it arrived. The node does not count the bytes that it passes, so after
+a passed first byte it passes every byte until the next first byte. A node takes the 11 bytes of its packet, performs
+the access in the core domain, and then sends the answer as 11 bytes in consecutive cycles. The answer has hop count
+0x7F, the same rw bit and address, the read data for a read or the data as sent for a write, and this status byte:
 
 ======  ========================================
 status  meaning
@@ -164,10 +192,13 @@ status  meaning
 The node holds one packet at a time. From the last byte of the packet it takes until the last byte of its answer, it
 drops every byte that arrives, packets for other nodes included. You must therefore keep one packet at a time on the
 ring and send the next one only after the answer to the last has come back. A new first byte inside a packet that the
-node is taking abandons that packet, and bytes that arrive outside a packet are dropped.
+node is taking abandons that packet. Bytes that arrive before any first byte since a reset or since the node's own
+answer are dropped.
 
-The access reaches the core domain through a level handshake. A write replaces the whole register in one core cycle.
-A round trip takes about 16 clk_ring cycles plus a few core cycles, and a read of LOG_READ a few core cycles more.
+The access reaches the core domain through a level handshake. Only data bits 39:0 cross, because no register holds
+more, and a write replaces the whole register in one core cycle. The answer's first byte leaves about six clk_ring
+cycles after the last byte of the packet (derived from the RTL with clk_core far faster than clk_ring). A read of
+LOG_READ takes a few core cycles more, and up to eight more while log writes hold the port.
 
 Registers
 ---------
@@ -192,7 +223,7 @@ address   name         access   reset                  contents
 0x28 + b  PILOT_F2[b]  RW       0                      tone 2 phase step per grid tick in bits 31:0
 0x30 + b  GD_EST[b]    RO       0                      averaged estimate in bits 63:32, LMS estimate in bits 31:0
 0x38 + b  PH_EST[b]    RO       0                      averaged estimate in bits 63:32, LMS estimate in bits 31:0
-0x40 + b  OCC[b]       RO       0                      occupancy in bits 15:0
+0x40 + b  OCC[b]       RO       0                      occupancy at the last tick in bits 15:0
 ========  ===========  =======  =====================  ========================================
 
 CONTROL fields:
@@ -201,8 +232,8 @@ CONTROL fields:
 bits   field        reset  meaning
 =====  ===========  =====  ========================================
 7:0    band_enable  0      bit ``b`` runs band ``b``, and a rise restarts it
-15:8   lp_bands     0x3F   bands kept in low-power mode, exactly six bits set (the six lowest are used)
-19:16  dump_log2    6      dump length 2^(6 + dump_log2) samples, values above 10 taken as 10
+15:8   lp_bands     0x3F   bands kept in low-power mode, the six lowest set bits are used (set exactly six)
+19:16  dump_log2    6      dump length 2^(6 + dump_log2) ticks, values above 10 act as 10
 23:20  gd_shift     6      group-delay LMS step 2^-gd_shift
 27:24  ph_shift     6      phase LMS step 2^-ph_shift
 31:28  avg_shift    4      averager factor 2^-avg_shift
@@ -216,7 +247,7 @@ STATUS fields:
 bits  field        access       meaning
 ====  ===========  ===========  ========================================
 7:0   recentre     sticky, W1C  bit ``b`` set when band ``b`` left the bounds and all bands were moved
-15:8  bound        sticky, W1C  bit ``b`` set when a correction of band ``b`` was clamped
+15:8  bound        sticky, W1C  bit ``b`` set when a correction of band ``b`` was held back at a bound
 16    lp_active    RO           the core's copy of the mode, 1 in low-power mode
 17    bad_address  sticky, W1C  an access outside the map was seen
 ====  ===========  ===========  ========================================
@@ -238,21 +269,41 @@ LOG_PTR         8     1 once the log has wrapped since log_enable last rose
 Resets
 ------
 
-Each reset acts on its own domain at the first edge of its clock after the port falls, and on the other side of each
-crossing through a fully synchronous copy, two edges of that side's clock later.
+Each reset acts on its own domain at the first edge of its clock after the port falls. Its far-side copy in each
+domain that shares a crossing with it is fully synchronous and acts two edges of that domain's clock later.
 
-===========  ==================================================================================================================================================================================================================================================================  ========================================
-reset alone  what happens                                                                                                                                                                                                                                                        ports meanwhile
-===========  ==================================================================================================================================================================================================================================================================  ========================================
-rst_core_n   Every core register returns to its reset value, including the register map, so every band stops. The FIFO write sides are held cleared through their copy of the reset. The dump log restarts at address 0. The clock mux has no reset and keeps clk_core running.  out_valid and out_epoch are 0. fe inputs are ignored. A ring packet for this node is answered with status 0x02.
-rst_fe_n     The FIFO write sides and input registers are cleared. Each core side discards what its FIFO held and stays empty for 64 core cycles after its copy of the reset is released. The bands keep running, so each band misses the samples that were lost.                fe inputs are ignored.
-rst_ring_n   The ring node returns to idle and drops any packet it holds. The core half of the handshake restarts from idle through its copy of the reset, and it serves a new request only after it has seen the request low. Register values and the datapath are untouched.   ring_out_valid is 0 and ring input is dropped.
-===========  ==================================================================================================================================================================================================================================================================  ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - reset alone
+     - what happens
+     - ports meanwhile
+   * - rst_core_n
+     - Every core register returns to its reset value, the register map included, so every band stops and its
+       estimates are cleared. The FIFO write sides are held cleared through their copy of the reset. The dump log
+       restarts at address 0. The clock mux has no reset and keeps clk_core running.
+     - out_valid and out_epoch are 0. fe inputs are ignored. A ring packet for this node is answered with status
+       0x02.
+   * - rst_fe_n
+     - The input registers and FIFO write sides are cleared, and every FIFO loses the samples it held. Each FIFO read
+       side stays empty for 64 core cycles after its copy of the reset is released. The core keeps running, so the
+       position of every running band moves on without its samples and its occupancy falls.
+     - fe inputs are ignored.
+   * - rst_ring_n
+     - The ring node returns to idle and drops any packet it holds. The core half of the handshake restarts from idle
+       through its copy of the reset, and it serves a new request only after it has seen the request low. Register
+       values and the datapath are untouched.
+     - ring_out_valid is 0 and ring input is dropped.
+
+After rst_fe_n you must restart every band that was running (clear its enable, then set it again) and start its
+samples as after any start, because its sample count no longer matches its position. Clear the enables before or
+during the reset where you can. A band left running can otherwise fall below the lower bound and re-centre every
+band, and you must then also clear STATUS.
 
 A ring write that the core had already performed when rst_ring_n fell stays performed, but it is never answered, so
-you must read the register back. No write is ever performed twice. After rst_fe_n alone, restart every running band
-(clear its enable, then set it) before you rely on its alignment, because its sample count no longer matches its
-position. No port accepts a transfer while the logic behind it is in reset.
+you must read the register back. No write is ever performed twice. No port accepts a transfer while the logic behind
+it is in reset.
 
 ==========================  ========================================
 port                        first transfer taken after the reset
@@ -277,30 +328,50 @@ writes into the line only while fewer than 255 of its words hold samples that th
 FIFO full and empty
 ~~~~~~~~~~~~~~~~~~~
 
-A FIFO that is empty gives nothing to its delay line, and the band's occupancy falls until the loop clamps or the
-band reaches the lower bound. A FIFO is never full in normal operation, because the upper occupancy bound lies 28
-samples below the band's capacity. If a sample still arrives at a full FIFO it is dropped, and the band's occupancy
-has then already crossed the upper bound and triggered a re-centre. A FIFO of a band whose enable is 0 is drained and
-its samples are dropped at the delay line.
+A FIFO drains into its delay line only while the line has a free word, so it fills only when the delay line is full.
+A FIFO is judged full against its copy of the read pointer in clk_fe, which lags by a few cycles. A sample that
+arrives while the FIFO is full is not written and not counted. Every later sample of the band then lies one position
+earlier than its count says, and you must restart the band to align it again. This cannot happen while the occupancy
+stays inside OCC_BOUNDS, because the upper bound lies 26 samples below the band's capacity. An empty FIFO gives
+nothing to its delay line, and the band's occupancy falls until a correction is held back or the band leaves the lower
+bound. A FIFO of a band whose enable is 0 is drained and its samples are dropped at the delay line.
 
-Fill bounds and re-centre
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Fill bounds and corrections
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A band's occupancy is the number of samples written into its FIFO minus the integer position of its accumulator. It
-is checked once a tick against OCC_BOUNDS. A correction that would take it outside the bounds is clamped to the bound,
-and STATUS.bound is set for that band. When a band's occupancy leaves the bounds, every enabled band moves at the same
-tick by the same whole number of grid ticks, so that the band that left comes back to the middle of the bounds. Each
-band's accumulator moves by that number times its own RATE, each tone oscillator by that number times its frequency
-word, and the epoch count by the same number. STATUS.recentre is set for the band that left the bounds, and the moved
-bands output zero until their windows are refilled.
+starts at COARSE, and it is measured once a tick and can be read in OCC. COARSE must therefore lie inside OCC_BOUNDS.
+
+A correction is held back in one direction once the occupancy is within one sample of a bound. At OCC_BOUNDS.low + 1
+or below, a correction that would advance the position waits, and at OCC_BOUNDS.high - 1 or above, one that would
+retard it waits. A held-back correction is not cut to the bound. It waits whole in the band's pending correction and
+enters at the first issue at which its direction is free again. STATUS.bound is set for the band at each issue that
+holds one back. Corrections also wait while the band's window refills.
+
+Re-centre
+~~~~~~~~~
+
+When a running band's occupancy is below OCC_BOUNDS.low or above OCC_BOUNDS.high at a tick, every running band is
+moved by the same whole number of ticks ``n``. The lowest-numbered such band sets ``n``, which is its occupancy minus
+its COARSE divided by its RATE, rounded to the nearest tick (at most 511). The move is built at one tick a cycle, and
+each band applies it at its next issue or parked advance by adding ``n`` times its own RATE to its accumulator. Each
+tone oscillator and dump counter steps by ``n`` ticks in the same way, and so does the epoch count. The violating band
+thus returns to its COARSE occupancy and the interband alignment is kept.
+
+STATUS.recentre is set for the violating band once its move is built. A moved band outputs zero until its window has
+refilled, and every dump that the move crosses is discarded. A new re-centre waits until every band has applied its
+move and 16 ticks have passed since the last one.
+
+The reference model moves every band at the same tick and holds back a correction only when the sum would leave the
+bounds, so it does not model the clamp and re-centre timing of the RTL bit for bit.
 
 Pending correction against an issue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A correction delta is forwarded into the band's next issue. When the delta is registered in a cycle in which the band
-has no issue (a parked or refilling band), it is added into the band's pending correction. An issue uses the pending
-value plus any delta forwarded in that cycle, and subtracts what it used from the pending value. The sum of
-the corrections applied to a band therefore always equals the sum of the deltas.
+has no issue (a parked, refilling or held-back band), it is added into the band's pending correction. An issue uses
+the pending value plus any delta forwarded in that cycle, and subtracts what it used from the pending value. The sum
+of the corrections applied to a band and its pending value therefore always equals the sum of its deltas.
 
 Log write against a ring read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,28 +384,46 @@ so a read waits at most eight cycles.
 Configuration writes in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A ring write replaces a whole register in one core cycle, so no issue sees a partly written value. RATE, PILOT_F1 and
-PILOT_F2 take effect at the band's next issue or tone step. COARSE takes effect at the band's next start only. A rise
-of a band_enable bit restarts that band, and a fall stops it at once and drops its samples, without affecting the
-other bands. lp_bands is latched at each switch into low-power mode, so a write takes effect at the next switch.
-dump_log2 is latched at each dump start. OCC_BOUNDS takes effect at the next tick.
+A ring write replaces a whole register in one core cycle, so no unit sees a partly written value.
+
+============  ========================================================================
+register      takes effect
+============  ========================================================================
+RATE          at the band's next issue or parked advance, and in a re-centre under way
+PILOT_F1, F2  at the next tone step
+COARSE        at the band's next start, and as the target of the next re-centre
+band_enable   a rise at the next tick, a fall at once and without effect on other bands
+lp_bands      at the next switch into low-power mode
+dump_log2     at the start of the band's next dump
+gains         when a dump's result reaches the loops
+log_enable    at the next dump, a rise restarting the log at address 0
+OCC_BOUNDS    at the next tick
+EPOCH_TICKS   at the next tick
+============  ========================================================================
 
 Mode switch
 ~~~~~~~~~~~
 
 The power controller raises pwr_lp_sel to enter low-power mode and lowers it to return. The sequence is given in
 :doc:`integration`. The core sees the new mode through a two-flop copy of the mux's state. The mode of each tick is
-fixed at its first cycle from that copy as it was in the last cycle of the previous tick, and a wide tick after a
-low-power one starts the 10, 10, 11, 10, 11 pattern from its beginning. After rst_core_n the scheduler starts in wide mode and
-takes low-power mode, if pwr_lp_active is 1, at the first tick boundary. Dumps that span the switch are discarded and the loop
+taken from that copy in the second last cycle of the tick before, and a wide tick after a low-power one starts the
+10, 10, 11, 10, 11 pattern from its beginning. After rst_core_n the scheduler starts in wide mode and takes low-power
+mode, if pwr_lp_active is 1, at the first tick boundary. Dumps that span the switch are discarded and the loop
 estimates are held. Output samples stay bit-exact with the model, and the output is aligned again within 64 core
 cycles of the first edge of the new source.
 
 Parked bands
 ~~~~~~~~~~~~
 
-In low-power mode the two bands outside CONTROL.lp_bands are parked. They keep accepting samples, their accumulators
-advance once a tick by their RATE on the second add path, and their tone oscillators advance once a tick. A parked
-band has no output and ends no dump, so its estimates are held. A delta that was on its way when the band was parked
-waits in the pending value and is applied at the first issue after the return to wide mode. The first output after
-the return is the one of the tick in which the band is issued again, and it is bit-exact with the model.
+In low-power mode the bands outside the kept set are parked. They keep accepting samples, their accumulators advance
+once a tick by their RATE on the second add path, and their tone oscillators advance once a tick. A parked band has
+no output and ends no dump, so its estimates are held. A delta that was on its way when the band was parked waits in
+the pending value and is applied at the first issue after the return to wide mode. The first output after the return
+is the one of the tick in which the band is issued again, and it is bit-exact with the model.
+
+Scan
+~~~~
+
+In shift mode (test_mode 1) every SRAM clock gate is held closed, because the access enables come from scan
+flip-flops and would clock the macros at random. The macros keep their contents and are not tested by the chains.
+The reset synchronizers are held released while test_mode is 1.

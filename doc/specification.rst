@@ -49,9 +49,41 @@ The correlator is shared because one band's sample leaves the rotator in any cyc
 correlators would each stand idle most of the time and would add about 30,000 cells. Each band still keeps its own tone
 oscillators, accumulators, dump timing and loop state.
 
+Size and FARROW_TAPS
+--------------------
+
 The size parameter is FARROW_TAPS, even, from 4 to 8, planned 6. It sets the length of each Farrow sub-filter and the
-width of every tap window. It is set at the first synthesis to the value whose cell count comes nearest 50,000 placed
-cells.
+width of every tap window, and it was set at the first synthesis to the value whose cell count comes nearest 50,000.
+That synthesis (``make synth``, full RTL, SRAMs included) counted 84,886 cells at 6 taps and 79,831 at 4, so
+FARROW_TAPS is 4. The synthesis of the current RTL counts 79,928. The block is therefore about 1.6 times the planned
+size, and the plan's 50,000 cells and the outline below are estimates. The count at 4 taps splits by unit as follows.
+
+==============================  ===========
+unit at FARROW_TAPS = 4         cells
+==============================  ===========
+pilot correlator                16,174
+band state file                 14,870
+bias loops                      9,448
+tap windows                     about 8,540
+Farrow interpolator             about 8,480
+CORDIC                          5,695
+configuration registers         5,029
+==============================  ===========
+
+The taps set mostly the tap windows and the Farrow, while the shared correlator, band state and loops hold most of
+the rest, so no tap count comes near 50,000. Four taps cost interpolation quality, which is accepted. The model's sine
+check (``tests/model/test_band.py``, a complex tone against the ideal at every position after the warm-up) gives
+these figures when it is run at each tap count.
+
+======================================  =========  =========
+tone (input rate)                       4 taps     6 taps
+======================================  =========  =========
+0.05 cycles per sample (102.3 MS/s)     78.4 dB    78.4 dB
+0.10 cycles per sample (81.84 MS/s)     39.6 dB    54.9 dB
+0.15 cycles per sample (40.92 MS/s)     37.1 dB    69.5 dB
+======================================  =========  =========
+
+At 102.3 MS/s mu is always 0, so that row shows the rounding alone.
 
 Grid and issue
 --------------
@@ -75,8 +107,8 @@ divided by 102.3 MS/s (0.4 to 1.0), so it does not depend on the mode. An issue 
 rate word and the correction in one 40-bit add, and writes the sum back in the same cycle. That single-cycle loop is
 what the 8-cycle correction bound of the bias loops requires.
 
-When a band starts (CONTROL.band_enable[b] rising, or reset) its sample counter is cleared and its accumulator is
-loaded with integer part ``(-COARSE[b]) mod 256`` and fraction 0. Sample ``n`` of the band is written at delay-line
+When a band starts (CONTROL.band_enable[b] rising) its sample counter is cleared, and at the next tick boundary its
+accumulator is loaded with integer part ``(-COARSE[b]) mod 256`` and fraction 0. Sample ``n`` of the band is written at delay-line
 address ``n mod 256``. A band's output values therefore depend only on its input sample sequence and on the number of
 grid ticks since its start, never on the timing of the clock crossings. The reference model works in this
 issue-index time.
@@ -88,19 +120,35 @@ re-centre, or a correction past the window's reserve) refills the window, and th
 Interpolation, rotation and output
 ----------------------------------
 
-The Farrow forms the four sub-filter outputs c0 to c3 from the band's window and evaluates
-``((c3 mu + c2) mu + c1) mu + c0``. Its coefficients are integer constants written by a generator in the model, which
-also writes the RTL include that holds them. The CORDIC rotates the 16-bit Farrow output by the band's averaged phase
-angle (16 bits, 2^16 = 2 pi) with its gain compensated. The output stage rounds to 14 bits with saturation and
-registers the sample, the band tag and the epoch strobe. The latency from the issue edge to the correlator input and to
-the out_* registers is padded to exactly 34 cycles, which fixes the loop timing below.
+The Farrow forms the sub-filter outputs c1 to c3 from the band's window and evaluates
+``((c3 mu + c2) mu + c1) mu + c0``, where c0 is the window sample at the position itself. Its coefficients are integer
+constants written by a generator in the model, which also writes the RTL include that holds them. The CORDIC rotates
+the 16-bit Farrow output by the band's averaged phase angle (16 bits, 2^16 = 2 pi) with its gain compensated. It does
+one micro-rotation in each of its 16 rotation stages, because two in one stage put two 21-bit adds behind the sign of
+the angle and miss the 700 ps stage budget at SS. The output stage rounds to 14 bits with saturation and registers the
+sample, the band tag and the epoch strobe. The latency from the issue edge to the correlator input and to the out_*
+registers is padded to exactly 34 cycles, which fixes the loop timing below.
+
+=======================================  ======
+stage                                    cycles
+=======================================  ======
+tap window select                        1
+Farrow (products, sums, Horner steps)    8
+CORDIC (angle select, quarter turn,      20
+16 micro-rotations, gain, saturation)
+rounding to 14 bits                      1
+padding                                  3
+out_* and correlator input registers     1
+issue edge to correlator input           34
+=======================================  ======
 
 Pilot correlator and bias loops
 -------------------------------
 
 Every band's correlator mixes the band's output samples with two pilot tones and accumulates four products (I and Q of
-each tone) over a dump of 2^(6+dump_log2) samples. Each tone has a 32-bit phase accumulator that advances by its
-frequency word (PILOT_F1[b], PILOT_F2[b]) once a grid tick for every band, issued or parked.
+each tone) over a dump of 2^(6+dump_log2) ticks, one sample each, with dump_log2 above 10 acting as 10. Each tone has
+a 32-bit phase accumulator that advances by its frequency word (PILOT_F1[b], PILOT_F2[b]) once a grid tick for every
+band, issued or parked.
 
 At the band's last pilot sample of a dump, the phase difference of the two tones gives the group-delay error and
 their mean phase gives the phase error. Each error updates an LMS estimate with a power-of-two step, and an exponential
@@ -125,10 +173,12 @@ cycle  step
 0      last pilot sample registered at the correlator input
 1      tone mixing products
 2      final accumulation, dump registered
-3, 4   cross product of the two tone dumps, normalization by the dump magnitude
-5      normalized error, LMS update with saturation
-6      exponential averager, correction delta registered
-7, 8   the band's next issue adds the delta to its accumulator
+3      each tone's dump normalized by its own leading one
+4      cross products of the two normalized tones
+5      LMS update with saturation, gains and loop_enable read
+6      averager step limited to a quarter sample, delta and log record registered
+7      group-delay average updated, or the band's issue adds the delta
+8      phase average updated (the new CORDIC angle), or the band's issue adds the delta
 =====  ==========================================================================
 
 The delta is forwarded into the third operand of the issue add. Because the issue-to-correlator latency is 34 cycles,
@@ -136,9 +186,14 @@ the band's next issue after cycle 6 falls 4 ticks after the issue that carried t
 wide mode) or 7 ticks after it (42 cycles in low-power mode). In issue-index time, a dump that ends with the sample
 of issue ``m`` applies its correction at issue ``m+4`` in wide mode and ``m+7`` in low-power mode.
 
-A delta that finds no issue of its band (a parked or refilling band) is added into the band's pending correction,
-which accumulates. The next issue adds the pending value and any forwarded delta, and subtracts what it used,
-so no delta is lost when the loop's write meets an issue.
+The rotator takes a sample's angle 10 cycles after its issue, so an angle written in cycle 8 first reaches the sample
+issued 32 cycles or more after the dump's last one. That is 4 ticks later in wide mode and 6 in low-power mode, for
+every band and every place in the 10, 10, 11, 10, 11 pattern. With the average one cycle earlier, the wide-mode lag
+would depend on that place, which the model does not follow.
+
+A delta that finds no issue of its band (a parked, refilling or held-back band) is added into the band's pending
+correction, which accumulates. The next issue adds the pending value and any forwarded delta, and subtracts what it
+used, so no delta is lost when the loop's write meets an issue.
 
 A dump is kept only when every tick of it had a sample and no mode switch or re-centre fell inside it. Any other
 dump leaves every estimate as it was. Each dump writes one record into each of the two log SRAMs.
@@ -149,23 +204,21 @@ Occupancy, fill bounds and re-centre
 A FIFO drains into its delay line only while the line has a free word, and a sample leaves the line once it is in the
 window. The FIFO, delay line and window together therefore hold the coarse delay. A band's occupancy is the number of
 samples written into its FIFO (the clk_fe count, passed as Gray code) minus the integer position of its accumulator,
-so it counts FIFO, delay line and window together. It is checked once a tick against the bounds in OCC_BOUNDS, and a
-loop correction is clamped so that the occupancy stays inside them.
-
-The bounds follow from the capacity of one band.
+so it counts FIFO, delay line and window together. It starts at COARSE when the band starts and is measured once a
+tick. The bounds follow from the capacity of one band (derived).
 
 =================================================================  ========  =====================================
-item                                                               samples   note
+item at FARROW_TAPS = 4                                            samples   note
 =================================================================  ========  =====================================
-FIFO                                                               64
+FIFO macro and its output register                                 65
 buffer between FIFO and delay line                                 1
 delay line, with one word kept free                                255
-tap window (FARROW_TAPS + 2, planned 6)                            8
-total capacity                                                     328
-margin for the Gray pointer passage and one mode switch            28        a switch slips the grid by a few
+window samples at or ahead of the position (FARROW_TAPS/2 + 3)     5         the window holds FARROW_TAPS + 2
+total capacity                                                     326
+margin for the Gray pointer passage and one mode switch            26        a switch slips the grid by a few
                                                                              samples, pointer passage by 2
 upper bound (OCC_BOUNDS.high reset value)                          300
-taps ahead of the position (FARROW_TAPS/2) and the window reserve  5
+window samples at or ahead of the position                         5
 transfer from FIFO write to window, one tick                       1
 margin for the Gray pointer passage and one mode switch            10
 lower bound (OCC_BOUNDS.low reset value)                           16
@@ -173,12 +226,17 @@ usable coarse range (high minus low)                               284       at 
                                                                              102.3 MS/s
 =================================================================  ========  =====================================
 
+A correction is held back in one direction from one sample inside each bound, because the check runs once a tick and
+a delta moves the position by up to a quarter sample. The held-back delta waits whole in the pending correction
+instead of being cut to the bound, so the applied corrections still add up to the change in the averaged estimate.
+
 The grid slips against clk_fe at every mode switch (the clock is stopped for a few cycles) and drifts with the offset
 between clk_fe and the system clocks. The slip is common to all bands, so re-centring one band alone would break the
-interband alignment. When any band reaches a bound, every band therefore moves at the same tick by the same whole
-number of grid ticks ``n``, which adds ``n`` times its own rate word to each accumulator and ``n`` times each frequency
-word to each tone oscillator, and advances the epoch count by ``n``. The band that reached the bound is flagged in
-STATUS.
+interband alignment. When a band leaves the bounds, every running band therefore moves by the same whole number of
+grid ticks ``n``, chosen to bring the violating band back to its COARSE occupancy. The band state builds the move at
+one rate word a cycle and each band adds it at its next issue or parked advance, so the accumulator add keeps its
+single extra operand. The tone oscillators, dump counters and epoch count step by ``n`` ticks one step a cycle. The
+rules that you see at the registers, and where the model differs, are given in :doc:`interface`.
 
 Modes and the mode switch
 -------------------------
@@ -247,7 +305,9 @@ g_band[0..7].u_delay_line      fakeram7_256x32    8.36 x 42.0      clk_core     
 u_log_delay, u_log_phase       fakeram_256x64     16.72 x 42.0     clk_core              one record per dump
 =============================  =================  ===============  ====================  ================================
 
-Every macro sits behind a wrapper that gates its clock with its access enable. Read data appears after the edge that
+Every macro sits behind a wrapper that gates its clock with its access enable. The gate is held closed while
+test_mode is 1, because in shift mode the access enables come from scan flip-flops and would clock the macros at
+random. Read data appears after the edge that
 samples the address and is registered beside the macro. Every write is a whole word, because the shipped fakeram model
 ORs a write into the old word. The shipped fakeregfile model has the wrong ports, so the project provides its own in
 the testbench models. The macro views are typical-only abstracts with 218 ps clock-to-output and 50 ps setup and
@@ -274,7 +334,9 @@ core area at 53% utilization                               23,747 um2
 core at 3:2, long side east-west                           188.7 x 125.8 um
 =========================================================  ===============
 
-The outline is set from the measured cell area at RTL freeze with the same rule. Note that the macros take almost half
+The outline is set from the measured cell area at RTL freeze with the same rule. The floorplan of the first
+synthesis (``make floorplan``) counted 17,937 um2 of instances, macros and taps included, and sized the core at
+233.3 x 155.5 um (36,280 um2), against the estimate above. Note that the macros take almost half
 of the placed area, so a 10% error in the cell estimate moves the core side by only about 2.5%.
 
 Placement
@@ -293,10 +355,10 @@ Placement
     +-------------------------------------------------------------------------+
     southwest: clock ports     south: resets, power controller, test, then ring ports
 
-The FIFOs stand in two columns of four at the west edge (112 um of the 126 um height), pins facing east to the core
+The FIFOs stand in two columns of four at the west edge (112 um of the 155.5 um height), pins facing east to the core
 logic. The fe inputs cross above their obstructions. The delay lines stand in a row of four along the north edge and a
 row of four along the south edge (33.4 um wide each), pins facing the channel to their west, so their read data
-converge on the tap windows between the rows. The 42 um between the rows holds the windows and the band state file.
+converge on the tap windows between the rows. The 71 um between the rows holds the windows and the band state file.
 The logs sit on the south side beside the ring node. The southwest corner is kept free of macros for the clock mux.
 Macros, pins and keep-outs are placed by a script that finds them by query and checks orientation and keep-outs.
 
@@ -312,7 +374,7 @@ north   scan_in, scan_out                                      24
 corner  clk_sys, clk_lp, clk_fe, clk_ring, clk_test (SW)       5
 ======  =====================================================  ====
 
-The 200 west pins on about 126 um leave 0.63 um per pin, many routing tracks on one pin layer.
+The 200 west pins on the 155.5 um west edge of that floorplan leave 0.78 um per pin, many routing tracks on one pin layer.
 
 Clock tree
 ~~~~~~~~~~
