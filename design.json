@@ -86,7 +86,7 @@
       "tests/cases"
     ],
     "timescale": "1fs/1fs",
-    "seconds": 25,
+    "seconds": 31,
     "plusargs": [
       "+test=wide",
       "+test=lowpower",
@@ -97,7 +97,9 @@
       "+test=reset_core",
       "+test=reset_fe",
       "+test=reset_ring",
-      "+test=fill"
+      "+test=fill",
+      "+test=full",
+      "+test=recentre"
     ]
   },
   "spec": "doc/specification.rst",

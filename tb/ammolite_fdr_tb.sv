@@ -103,6 +103,7 @@ module ammolite_fdr_tb;
   int fe_sent [NUM_BANDS];
   int fe_forced = 0;
   logic [7:0] fe_follow = '0;
+  int fe_pause [NUM_BANDS];
 
   // output scoreboard
   bit monitor_on = 1'b0;
@@ -129,6 +130,22 @@ module ammolite_fdr_tb;
   int log_records_checked = 0;
   int log_next [NUM_BANDS];
   int core_cycles = 0;
+  int epoch_ticks [$];
+
+  // bench-made stimulus, checked by sample index
+  bit own_stimulus = 1'b0;
+  int own_coarse [NUM_BANDS];
+  int own_offset [NUM_BANDS];
+  int own_start [NUM_BANDS];
+  bit own_seen [NUM_BANDS];
+  bit own_move_open [NUM_BANDS];
+  int own_move [NUM_BANDS];
+  int own_moves [NUM_BANDS];
+  int own_drop_floor [NUM_BANDS];
+  int own_dropped [NUM_BANDS];
+  int own_first_drop [NUM_BANDS];
+  int own_checked [NUM_BANDS];
+  int own_zero_reference = 0;
 
   // ring master state
   logic [63:0] shadow [256];
@@ -349,7 +366,9 @@ module ammolite_fdr_tb;
       fe_valid[b] = 1'b0;
       fe_i[12 * b +: 12] = 12'($urandom);
       fe_q[12 * b +: 12] = 12'($urandom);
-      if (fe_on[b]) begin
+      if (fe_on[b] && fe_pause[b] > 0)
+        fe_pause[b]--;
+      else if (fe_on[b]) begin
         if (next_phase[39:32] != fe_phase[b][39:32]) begin
           if (fe_sent[b] < input_count[b]) begin
             sample = input_samples[b * INPUT_DEPTH + fe_sent[b]];
@@ -435,6 +454,8 @@ module ammolite_fdr_tb;
     end
     band_tick[band] = tick;
     band_reference[band] = reference_outputs;
+    if (epoch)
+      epoch_ticks.push_back(band_tick[0]);
 
     // Follow the mode of the stream in band 0 ticks
     if (band == 0) begin
@@ -459,6 +480,11 @@ module ammolite_fdr_tb;
         align_cycles = core_cycles - switch_edge_count;
         note($sformatf("every band out again %0d core cycles after the new source", align_cycles));
       end
+    end
+
+    if (own_stimulus) begin
+      check_own(band, tick, sample);
+      return;
     end
 
     // Compare with the model
@@ -581,6 +607,16 @@ module ammolite_fdr_tb;
     fe_on[band] = 1'b0;
     fe_sent[band] = 0;
     fe_phase[band] = '0;
+    fe_pause[band] = 0;
+    own_offset[band] = -own_coarse[band];
+    own_start[band] = 0;
+    own_seen[band] = 1'b0;
+    own_move_open[band] = 1'b0;
+    own_move[band] = 0;
+    own_moves[band] = 0;
+    own_dropped[band] = 0;
+    own_first_drop[band] = -1;
+    own_checked[band] = 0;
   endtask
 
   // Configure a case up to its CONTROL write
@@ -745,6 +781,320 @@ module ammolite_fdr_tb;
       error($sformatf("%s %.2f MS/s is below %.1f", figure, rate, target));
   endtask
 
+  // Make and recognise the bench's own samples
+  function automatic logic [23:0] own_sample(input int band, input int index);
+    logic [31:0] mix;
+    mix = 32'(index) * 32'h9E37_79B1 + 32'(band + 1) * 32'h85EB_CA6B;
+    mix = mix ^ (mix >> 15);
+    mix = mix * 32'h2C1B_3C6D;
+    mix = mix ^ (mix >> 13);
+    return {mix[23:1], 1'b1};
+  endfunction
+
+  // At mu 0 and angle 0 the output is the input at twice its scale.
+  function automatic logic [27:0] own_output(input int band, input int index);
+    logic [23:0] sample;
+    sample = own_sample(band, index);
+    return {sample[23], sample[23:12], 1'b0, sample[11], sample[11:0], 1'b0};
+  endfunction
+
+  function automatic int find_own(input int band, input logic [27:0] sample, input int around);
+    for (int k = around; k < around + 700; k++)
+      if (k >= 0 && own_output(band, k) == sample)
+        return k;
+    for (int k = around - 1; k >= around - 300 && k >= 0; k--)
+      if (own_output(band, k) == sample)
+        return k;
+    return -1000000;
+  endfunction
+
+  // Check an output against the sample at the band's position
+  // Every band runs at RATE 1.0 with no correction, so tick t interpolates sample t - COARSE exactly. A jump of the
+  // index is a re-centre while one is expected, or samples dropped at a full FIFO, and an error otherwise.
+  task automatic check_own(input int band, input int tick, input logic [27:0] sample);
+    int index;
+    int found;
+    int step;
+    if (!own_seen[band] && tick == 0) begin
+      if (band == 0)
+        own_zero_reference = reference_outputs;
+      own_start[band] = reference_outputs - own_zero_reference;
+    end
+    index = tick + own_offset[band];
+    if (sample == '0) begin
+      if (index >= 1 && !own_move_open[band])
+        error($sformatf("band %0d tick %0d: zero output where sample %0d was due", band, tick, index));
+      return;
+    end
+    own_checked[band]++;
+    if (sample == own_output(band, index)) begin
+      own_seen[band] = 1'b1;
+      return;
+    end
+    found = find_own(band, sample, index);
+    if (found < 0) begin
+      error($sformatf("band %0d tick %0d: output I %0d Q %0d is no sample of the band, sample %0d was due", band,
+                      tick, $signed(sample[13:0]), $signed(sample[27:14]), index));
+      return;
+    end
+    step = found - index;
+    own_offset[band] += step;
+    own_seen[band] = 1'b1;
+    if (own_move_open[band]) begin
+      own_move_open[band] = 1'b0;
+      own_move[band] = step;
+      own_moves[band]++;
+      note($sformatf("band %0d moved by %0d samples at tick %0d", band, step, tick));
+    end
+    else if (step > 0 && own_drop_floor[band] >= 0 && index >= own_drop_floor[band]) begin
+      if (own_first_drop[band] < 0)
+        own_first_drop[band] = index;
+      own_dropped[band] += step;
+    end
+    else if (step > 0)
+      error($sformatf("band %0d tick %0d: samples %0d to %0d lost", band, tick, index, found - 1));
+    else
+      error($sformatf("band %0d tick %0d: sample %0d came again where sample %0d was due", band, tick, found,
+                      index));
+  endtask
+
+  // Set up every band at RATE 1.0 with the bench's own samples
+  task automatic configure_own(input logic [63:0] control, input logic [63:0] bounds);
+    own_stimulus = 1'b1;
+    case_control = control;
+    case_bands = control[7:0];
+    wide_set = case_bands;
+    lowpower_set = case_bands & control[15:8];
+    parked_mask = case_bands & ~control[15:8];
+    params[6] = '0;
+    params[14] = '0;
+    for (int b = 0; b < band_total; b++) begin
+      input_count[b] = INPUT_DEPTH;
+      expected_count[b] = 0;
+      loop_count[b] = 0;
+      fe_step[b] = 40'h01_0000_0000;
+      own_drop_floor[b] = -1;
+      for (int n = 0; n < INPUT_DEPTH; n++)
+        input_samples[b * INPUT_DEPTH + n] = {1'b0, own_sample(b, n)};
+      ring_write(REG_COARSE + 8'(b), 64'(own_coarse[b]));
+    end
+    ring_write(REG_OCC_BOUNDS, bounds);
+    ring_write(REG_EPOCH_TICKS, 64'd59);
+    ring_write(REG_CONTROL, control & ~64'hFF);
+  endtask
+
+  // Read every band's occupancy
+  task automatic read_occupancy(output int values [NUM_BANDS]);
+    logic [63:0] value;
+    for (int b = 0; b < band_total; b++) begin
+      ring_read(REG_OCC + 8'(b), value);
+      values[b] = int'(value[15:0]);
+    end
+  endtask
+
+  // Compare the occupancies of bands fed alike
+  // Every band takes a sample in the same clk_fe cycles, so OCC minus COARSE minus the start tick is common to all
+  // bands. It may step by one between reads, as the tick and the sample count pass each other.
+  task automatic check_occupancy(input string what, input logic [7:0] bands);
+    int values [NUM_BANDS];
+    int common;
+    int low;
+    int high;
+    string text;
+    low = 1 << 30;
+    high = -(1 << 30);
+    text = "";
+    repeat (2) begin
+      read_occupancy(values);
+      for (int b = 0; b < band_total; b++) begin
+        if (!bands[b])
+          continue;
+        common = values[b] - own_coarse[b] - own_start[b];
+        text = {text, $sformatf(" %0d:%0d", b, values[b])};
+        if (common < low)
+          low = common;
+        if (common > high)
+          high = common;
+      end
+    end
+    note($sformatf("%s: occupancies%s", what, text));
+    if (high - low > 1)
+      error($sformatf("%s: OCC less COARSE spans %0d to %0d over the bands, expected within one sample", what, low,
+                      high));
+  endtask
+
+  // Fill two FIFOs past their capacity
+  // Bands 0 and 1 hold more coarse delay than a band can store, so their FIFOs are full from about sample 320 until
+  // the window starts to take samples, and stay full after that. The upper bound is raised out of the way.
+  task automatic run_full();
+    int coarse [NUM_BANDS] = '{400, 420, 24, 60, 100, 150, 200, 250};
+    int last_tick;
+    int values [NUM_BANDS];
+    logic [63:0] status;
+    last_tick = 860;
+    for (int b = 0; b < band_total; b++)
+      own_coarse[b] = coarse[b];
+    configure_own(64'h4666_3FFF, 64'h01FF_0008);
+    start_bands();
+    for (int b = 0; b < 2; b++)
+      own_drop_floor[b] = 300;
+    wait_tick(0, 150);
+    check_occupancy("before the FIFOs fill", 8'hFF);
+
+    // Run clk_fe 1 % fast from here, so that a full FIFO stays full while its read pointer passes every value
+    fe_period = 9677418;
+    note($sformatf("clk_fe period %0d fs, 1 %% fast", fe_period));
+    wait_tick(0, last_tick);
+    for (int b = 0; b < band_total; b++) begin
+      note($sformatf("band %0d: %0d samples compared, %0d dropped from sample %0d", b, own_checked[b],
+                     own_dropped[b], own_first_drop[b]));
+      if (own_checked[b] < last_tick - own_coarse[b] - 20)
+        error($sformatf("band %0d: only %0d samples compared", b, own_checked[b]));
+      if (b < 2 && own_dropped[b] == 0)
+        error($sformatf("band %0d: no sample dropped, although COARSE %0d exceeds a band's capacity", b,
+                        own_coarse[b]));
+    end
+    ring_read(REG_STATUS, status);
+    if (status[15:0] !== 16'h0)
+      error($sformatf("STATUS %h shows a bound or re-centre flag, expected none below an upper bound of 511",
+                      status));
+
+    // Check that both overfed bands hold exactly a band's capacity, which they do only if every sample was
+    // dropped at a full FIFO and at no other time
+    repeat (2) begin
+      read_occupancy(values);
+      note($sformatf("bands 0 and 1 hold %0d and %0d samples", values[0], values[1]));
+      if (values[0] - values[1] > 1 || values[1] - values[0] > 1)
+        error($sformatf("bands 0 and 1 hold %0d and %0d samples, expected the same capacity", values[0],
+                        values[1]));
+    end
+  endtask
+
+  // Send no samples to one band until it leaves the lower bound
+  // The band leaves at one sample below the bound, or two when the check meets a sample edge, and every band must
+  // then move by the same whole number of ticks, so that the band that left is back in the middle of the bounds.
+  task automatic recentre_on(input int band, input string what);
+    int earlier [NUM_BANDS];
+    int later [NUM_BANDS];
+    int low;
+    int high;
+    int middle;
+    int pause;
+    int move;
+    int first_epoch;
+    int difference;
+    int interval;
+    int odd_intervals;
+    logic [63:0] status;
+    low = int'(shadow[REG_OCC_BOUNDS][8:0]);
+    high = int'(shadow[REG_OCC_BOUNDS][24:16]);
+    middle = (low + high) / 2;
+    ring_expect(REG_STATUS, 64'd0, 64'hFFFF, $sformatf("STATUS flags before the re-centre %s", what));
+    read_occupancy(earlier);
+    pause = earlier[band] - low + 2;
+    note($sformatf("band %0d gets no samples for %0d ticks %s, occupancy %0d, bounds %0d to %0d", band, pause, what,
+                   earlier[band], low, high));
+    for (int b = 0; b < band_total; b++)
+      own_move_open[b] = band_live[b];
+    first_epoch = epoch_ticks.size() - 1;
+    fe_pause[band] = pause;
+    wait_tick(0, band_tick[0] + pause + 130);
+    read_occupancy(later);
+    ring_read(REG_STATUS, status);
+
+    // Check the flags and the move of every band
+    if (status[7:0] !== 8'(1 << band) || status[15:8] !== 8'h00)
+      error($sformatf("re-centre %s: STATUS %h, expected only re-centre bit %0d", what, status, band));
+    move = own_move[band];
+    for (int b = 0; b < band_total; b++) begin
+      if (!band_live[b])
+        continue;
+      if (band_started[b] && !parked_mask[b] && (own_moves[b] != 1 || own_move[b] != move))
+        error($sformatf("re-centre %s: band %0d moved %0d times, last by %0d, band %0d by %0d", what, b,
+                        own_moves[b], own_move[b], band, move));
+      difference = later[b] - earlier[b] + (b == band ? pause : 0) + move;
+      if (difference < -1 || difference > 1)
+        error($sformatf("re-centre %s: band %0d occupancy %0d before and %0d after, expected a move of %0d", what, b,
+                        earlier[b], later[b], move));
+    end
+    if (move < low - 2 - middle || move > low - 1 - middle)
+      error($sformatf("re-centre %s: the bands moved by %0d samples, expected %0d to bring band %0d from %0d to the middle %0d",
+                      what, move, low - 1 - middle, band, low - 1, middle));
+    else
+      note($sformatf("re-centre %s: every band moved by %0d samples", what, move));
+
+    // Check that the epoch count moved with the bands
+    // The count wraps every 60 ticks, so the epoch that holds the move is shorter or longer by a multiple of 60.
+    odd_intervals = 0;
+    for (int k = first_epoch < 0 ? 1 : first_epoch + 1; k < epoch_ticks.size(); k++) begin
+      interval = epoch_ticks[k] - epoch_ticks[k - 1];
+      if (interval != 60) begin
+        odd_intervals++;
+        if ((interval + move + 600) % 60 != 0)
+          error($sformatf("re-centre %s: an epoch of %0d ticks, expected %0d less a multiple of 60", what, interval,
+                          120 - move));
+      end
+    end
+    if (odd_intervals != 1)
+      error($sformatf("re-centre %s: %0d epochs differ from 60 ticks, expected one", what, odd_intervals));
+
+    ring_write(REG_STATUS, 64'hFFFF);
+    ring_expect(REG_STATUS, 64'd0, 64'hFFFF, $sformatf("STATUS after clearing the re-centre %s", what));
+  endtask
+
+  // Re-centre in both modes
+  // In low-power mode band 6 is issued last in its tick, so its move lands just before the next occupancy check.
+  task automatic run_recentre();
+    for (int b = 0; b < band_total; b++)
+      own_coarse[b] = 40;
+    configure_own(64'h4666_5FFF, 64'h0047_0009);
+    start_bands();
+    wait_tick(0, 80);
+    recentre_on(6, "in wide mode");
+
+    note("restart the bands in low-power mode");
+    ring_write(REG_CONTROL, case_control & ~64'hFF);
+    enter_lowpower();
+    start_bands();
+    wait_tick(0, 80);
+    recentre_on(6, "in low-power mode");
+  endtask
+
+  // Hold one band between two close bounds until a correction is clamped
+  // The bounds are common to all bands, so the other bands are stopped first, and the output stream is no longer
+  // watched. A band below 102.3 MS/s moves between two occupancies, so the bounds lie one sample outside both.
+  task automatic check_bound_flag(input int band);
+    logic [63:0] value;
+    logic [63:0] status;
+    int low;
+    int high;
+    monitor_on = 1'b0;
+    ring_write(REG_CONTROL, case_control & ~64'hFF | 64'(1 << band));
+    low = 1 << 30;
+    high = 0;
+    repeat (2) begin
+      ring_read(REG_OCC + 8'(band), value);
+      if (int'(value[15:0]) < low)
+        low = int'(value[15:0]);
+      if (int'(value[15:0]) > high)
+        high = int'(value[15:0]);
+    end
+    note($sformatf("band %0d alone, occupancy %0d to %0d, bounds set to %0d and %0d", band, low, high, low - 1,
+                   high + 1));
+    ring_write(REG_OCC_BOUNDS, 64'((high + 1) << 16 | (low - 1)));
+    ring_write(REG_STATUS, 64'hFFFF);
+    status = '0;
+    for (int k = 0; k < 3 && status[15:8] == 8'h00; k++) begin
+      repeat (dump_length * 11) @(posedge clk_core_out);
+      ring_read(REG_STATUS, status);
+    end
+    if (status[15:0] !== 16'(1 << (8 + band)))
+      error($sformatf("STATUS %h after three dumps between close bounds, expected the bound flag of band %0d alone",
+                      status, band));
+    else
+      note($sformatf("STATUS %h with band %0d held between the bounds", status, band));
+  endtask
+
   // Run the selected test
   initial begin
     real period_ns;
@@ -774,6 +1124,8 @@ module ammolite_fdr_tb;
       "reset_core": run_reset_core();
       "reset_fe": run_reset_fe();
       "fill": run_fill();
+      "full": run_full();
+      "recentre": run_recentre();
       "settle64": run_settle("loop_dump64", "loop_dump128");
       "settle128": run_settle("loop_dump128", "loop_dump64");
       default: error($sformatf("unknown run %s", test_name));
@@ -978,6 +1330,7 @@ module ammolite_fdr_tb;
     start_bands();
     wait_tick(0, dump_length + 4);
     ring_write(REG_LOG_READ, 64'h000);
+    ring_write(REG_EPOCH_TICKS, 64'd59);
     records_read = 0;
     dumps = 3;
     note("stream LOG_READ across the dump ends");
@@ -994,6 +1347,7 @@ module ammolite_fdr_tb;
     if (pointer[7:0] < records_read)
       error($sformatf("LOG_PTR %0d is behind the %0d records read", pointer[7:0], records_read));
     ring_write(REG_LOG_READ, 64'h100);
+    ring_write(REG_OCC_BOUNDS, 64'h012C_0008);
     for (int k = 0; k < $countones(lowpower_set); k++) begin
       ring_read(REG_LOG_READ, record);
       check_log_record(1, k, record);
@@ -1303,6 +1657,8 @@ module ammolite_fdr_tb;
       check_estimates(b, "late in the run");
     wait_all_checked();
     check_complete();
+    if (dump_length == 128)
+      check_bound_flag(3);
 
     // Compare the mean settling over the bands, across pilot levels (bands 0 to 3 against 4 to 7) and across
     // dump lengths. A single band varies by up to three dumps with the noise on its estimate.

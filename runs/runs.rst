@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is one run that decided something. WNS, TNS and hold are in
+picoseconds at the slow corner (hold at the worst corner), in wide mode unless
+the row says otherwise. Area is standard-cell area in square micrometres,
+macros excluded. A dash means the run stopped before that figure existed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-taps6
+     - synthesis
+     - -111 (estimate)
+     - -21,588 (estimate)
+     - --
+     - --
+     - --
+     - 17,814
+     - `synth-taps6 <synth-taps6.rst>`_
+   * - synth-taps4
+     - synthesis
+     - -132 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 17,139
+     - `synth-taps6 <synth-taps6.rst>`_
+   * - trial-route
+     - detailed route
+     - -706
+     - -706
+     - +7.5 (wide), -268 (lowpower), -120 (shift)
+     - 0
+     - 2
+     - 19,238
+     - `trial-route <trial-route.rst>`_
