@@ -19,7 +19,8 @@
 #   FLOW_ECO_REPAIR_ARGS  options of the ECO's setup repair (tools/tools.mk)
 #
 # A stage is redone when the content of its inputs or its command changes, not their dates. Each stage has a
-# content hash in build/stamps/STAGE.sha, which is rewritten only when it differs.
+# content hash in build/stamps/STAGE.sha, which is rewritten only when it differs. Each make call writes the hash
+# to a file of its own first, so that make calls can run side by side.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -78,8 +79,8 @@ include tools/tools.mk
 # Usage: $(call stamp,FILES,SETTINGS)
 define stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+	@new=$@.$$$$.new; { printf '%s\n' '$(strip $(2))'; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
 endef
 
 FORCE:
@@ -267,7 +268,7 @@ scan-shift: $(SCAN_NETLIST)
 
 # Sign-off runs
 early: $(FLOW_OUT_DIR)/place.v
-	signoff run $(CONFIG) --early $(FLOW_OUT_DIR)/place.def
+	signoff run $(CONFIG) -D build=$(BUILD) --early $(FLOW_OUT_DIR)/place.def --out $(BUILD)/signoff/early
 
 check: $(FLOW_OUT_DIR)/place.v
 	python3 scripts/check_floorplan.py $(FLOW_OUT_DIR)/place.def
@@ -284,7 +285,7 @@ ci:
 
 # Full sign-off
 signoff: $(FINAL_GDS) check clock-report equiv
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) -D build=$(BUILD)
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_OUT_DIR) $(HANDOFF_DIR) $(ECO_DIR)

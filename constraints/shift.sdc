@@ -6,7 +6,6 @@ set fe_clock clk_test
 set ring_clock clk_test
 set out_budget 2000.0
 set async_pairs {clk_lp clk_core}
-set scan_pairs {}
 set constraint_dir [file dirname [info script]]
 
 # Read clocks

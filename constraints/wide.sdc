@@ -6,7 +6,6 @@ set fe_clock clk_fe
 set ring_clock clk_ring
 set out_budget 425.0
 set async_pairs {clk_fe clk_core  clk_core clk_fe  clk_ring clk_core  clk_core clk_ring  clk_sys clk_lp  clk_lp clk_sys  clk_lp clk_core}
-set scan_pairs {clk_fe clk_ring}
 set constraint_dir [file dirname [info script]]
 
 # Read clocks

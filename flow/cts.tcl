@@ -22,14 +22,6 @@ proc net_driver {net} {
   return ""
 }
 
-proc report_stage_timing {label} {
-  puts "timing $label:"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
-  report_clock_skew
-}
-
 # Find the core clock root at the mux output
 set root_pin [lindex [get_property [get_clocks clk_core] sources] 0]
 set root_net [$block findNet [get_full_name [get_nets -of_objects $root_pin]]]
@@ -100,13 +92,19 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
 set_dont_touch $trunk_buffers
 detailed_placement
 
-# Give the trunk double width and spacing
-# insert_buffer marks its nets as signals, so they are marked as clock nets to take the clock layer range.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Give the trunk double spacing on M6 and M7
+# The M6 and M7 width tables skip from 0.032 to 0.16 um, so a wire of twice the least width is refused and the
+# router would taper it to the default rule. The trunk keeps the least width and twice the spacing.
+create_ndr -name clock_trunk -spacing *2
+proc mark_trunk {trunk_nets} {
+  foreach trunk_net $trunk_nets {
+    $trunk_net setSigType CLOCK
+  }
+}
 foreach trunk_net $trunk_nets {
-  $trunk_net setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }
+mark_trunk $trunk_nets
 puts "trunk: $stages buffers on nets [lmap trunk_net $trunk_nets {$trunk_net getName}]"
 
 # Find the roots of the clk_fe and clk_ring trees behind their test clock muxes
@@ -138,6 +136,9 @@ puts "tree roots: $tree_roots"
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -clk_nets $tree_roots -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_buffers \
   -apply_ndr none {*}[flow_env FLOW_CTS_ARGS ""]
+
+# Mark the trunk as clock nets again, because the tree builder leaves them as signals
+mark_trunk $trunk_nets
 
 # Feed the forwarded clock from the leaf nearest its pin
 set pin_box [$forward_port getBBox]
@@ -186,34 +187,30 @@ puts [format "clk_core_out buffer %s fed from leaf net %s, %.1f um from the pin"
 detailed_placement
 check_placement
 
-# Time the ports against the tree
+# Time the ports against the tree in every mode
 # The port budgets count from the mean clock arrival, which the constraints find only once the tree is built.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_flow_modes
 estimate_parasitics -placement
-report_stage_timing "after the tree"
+report_mode_timing "after the tree"
+report_clock_skew
 
-# Repair setup at the slow and fast corners
+# Repair setup and hold in every mode at the slow and fast corners
+# The shift mode holds scan_en high and runs every tree from clk_test, so its hold repair covers the shift paths
+# and the paths between trees.
+set hold_margin 10.0
 repair_design
 repair_timing -setup
-
-# Repair hold with the scan enable free
-# Case analysis holds scan_en low in the functional constraints, which would leave the shift paths without hold
-# repair. Setup stays repaired under the functional case analysis, as sign-off times it.
-set hold_margin 10.0
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+global_connect
+mark_trunk $trunk_nets
 
 # Report
 estimate_parasitics -placement
 report_design_area
-puts "hold with scan_en free:"
-report_worst_slack -min
-set_case_analysis 0 [get_ports scan_en]
-report_stage_timing "after repair"
+report_mode_timing "after repair"
+report_clock_skew
 set forward_arrival [get_property [get_ports clk_core_out] arrival_max_rise]
 set out_clock_pins [get_fanin -to [get_ports {out_*}] -startpoints_only -flat]
 set out_mean [expr {[tcl::mathop::+ {*}[lmap pin $out_clock_pins {get_property $pin arrival_max_rise}]] / [llength $out_clock_pins]}]

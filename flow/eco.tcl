@@ -1,21 +1,17 @@
 # Timing ECO on the routed design
 
 source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
 read_flow_db final
+read_flow_modes
 set_flow_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $trunk_layers
-set_propagated_clock [all_clocks]
 
 # Read the extracted parasitics of the input design
 set input_db [flow_env FLOW_IN_DB [file join $out_dir final.odb]]
 set spef_file [flow_env FLOW_ECO_SPEF [file join [file dirname $input_db] final.spef]]
 read_spef $spef_file
-puts "timing before the ECO:"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+report_mode_timing "before the ECO"
 
 # Note each cell's master, place and nets
 proc cell_state {inst} {
@@ -41,11 +37,8 @@ set hold_margin 10.0
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_gate_cloning {*}[flow_env FLOW_ECO_REPAIR_ARGS ""]
 
-# Repair hold with the scan enable free
-# The shift paths get hold repair this way, while setup stays repaired under the functional case analysis.
-unset_case_analysis [get_ports scan_en]
+# Repair hold in every mode
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
 
 # Find the changed cells and hold the others in place
 set changed_nets [dict create]
@@ -101,8 +94,5 @@ global_connect
 
 # Report
 # The new nets have no parasitics until the finishing stage extracts the design again.
-puts "timing after the ECO, with the new nets unextracted:"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+report_mode_timing "after the ECO, with the new nets unextracted"
 write_flow_stage eco

@@ -1,10 +1,9 @@
 # Finishing
 
 source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
 read_flow_db [flow_env FLOW_FINISH_FROM route]
+read_flow_modes
 set_flow_rc
-set_propagated_clock [all_clocks]
 
 # Fill the rows
 # Decap cells carry M1 shapes that can break spacing to the routed wires, so only plain fillers go in after routing.
@@ -45,9 +44,6 @@ set spef_file [file join $out_dir final.spef]
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $spef_file
 read_spef $spef_file
-puts "timing of the routed design:"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+report_mode_timing "of the routed design"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

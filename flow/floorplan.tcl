@@ -93,22 +93,30 @@ if {[llength $fifos] != 8 || [llength $delay_lines] != 8 || [llength $logs] != 2
 # downward in the upper half of the core and upward in the lower half
 set m4_pitch 0.048
 set m4_offset 0.012
-proc put_macro {inst x y orientation} {
-  global margin m4_pitch m4_offset dbu core_height
-  place_macro -macro_name [$inst getName] -location [list [expr {$margin + $x}] [expr {$margin + $y}]] \
-    -orientation $orientation -exact
+proc track_shift {inst y} {
+  global m4_pitch m4_offset dbu core_height
   set pin_box [[lindex [$inst getITerms] 0] getBBox]
   set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   set steps [expr {($centre - $m4_offset) / $m4_pitch}]
   set steps [expr {$y > $core_height / 2 ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
-  set on_track [expr {$m4_offset + $steps * $m4_pitch}]
-  set shift [expr {round(($on_track - $centre) * $dbu)}]
+  return [expr {round(($m4_offset + $steps * $m4_pitch - $centre) * $dbu)}]
+}
+proc put_macro {inst x y orientation {shift ""}} {
+  global margin
+  place_macro -macro_name [$inst getName] -location [list [expr {$margin + $x}] [expr {$margin + $y}]] \
+    -orientation $orientation -exact
+  if {$shift eq ""} {
+    set shift [track_shift $inst $y]
+  }
   lassign [$inst getLocation] lx ly
   $inst setPlacementStatus PLACED
   $inst setLocation $lx [expr {$ly + $shift}]
+  return $shift
 }
 
 # FIFOs in two columns of four at the west edge, pins facing east
+# Each column moves onto the tracks as one piece. The pitch is a whole number of M4 tracks, so every FIFO's pins
+# stay on track and the 0.08 um gap keeps the 0.072 um spacing of wide M4 between the obstructions.
 set fifo_width 8.36
 set fifo_height 28.0
 set fifo_pitch 28.08
@@ -117,12 +125,20 @@ set corner_height 5.4
 if {4 * $fifo_pitch + $corner_height > $core_height} {
   error "a FIFO column of [expr {4 * $fifo_pitch}] um leaves no southwest corner in a core $core_height um high"
 }
+if {abs($fifo_pitch / $m4_pitch - round($fifo_pitch / $m4_pitch)) > 1e-6} {
+  error "the FIFO pitch $fifo_pitch um is not a whole number of M4 tracks"
+}
+set column_shift {}
 foreach inst $fifos {
   set band [band_of [$inst getName]]
   set column [expr {$band / 4}]
   set x [expr {$column * ($fifo_width + $fifo_channel)}]
   set y [expr {$core_height - ($band % 4) * $fifo_pitch - $fifo_height}]
-  put_macro $inst $x $y MY
+  if {[dict exists $column_shift $column]} {
+    put_macro $inst $x $y MY [dict get $column_shift $column]
+  } else {
+    dict set column_shift $column [put_macro $inst $x $y MY]
+  }
 }
 set fifo_east [expr {2 * ($fifo_width + $fifo_channel)}]
 
@@ -157,9 +173,19 @@ foreach inst [concat $fifos $delay_lines $logs] {
   $inst setPlacementStatus LOCKED
 }
 
-# Hold the clock muxes in the free southwest corner, next to the clock ports.
-# The cells are found from the clock ports through nets of few loads.
+# Hold the clock muxes in the free southwest corner, next to the clock ports
+# The walk goes from the clock ports through the mux cells' outputs and stops at any register, clock gate or cell
+# outside a clock mux, because a flop's output leads into the data logic.
 set clock_ports {clk_sys clk_lp clk_fe clk_ring clk_test}
+set mux_patterns {u_clock_mux.* u_fe_clock_mux.* u_ring_clock_mux.*}
+proc in_clock_mux {name} {
+  foreach pattern $::mux_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set mux_cells {}
 set frontier {}
 foreach port $clock_ports {
@@ -168,25 +194,27 @@ foreach port $clock_ports {
 while {[llength $frontier] > 0} {
   set net [lindex $frontier 0]
   set frontier [lrange $frontier 1 end]
-  if {[llength [$net getITerms]] > 8} {
-    continue
-  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[lsearch -exact $mux_cells $inst] >= 0 || [$inst isBlock] ||
-        [string match ICG* [[$inst getMaster] getName]]} {
+    if {[lsearch -exact $mux_cells $inst] >= 0 || [$inst isBlock] || ![in_clock_mux [$inst getName]]} {
       continue
     }
     lappend mux_cells $inst
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend frontier [$output getNet]
       }
     }
   }
+}
+if {[llength $mux_cells] > 40} {
+  error "the clock mux walk found [llength $mux_cells] cells, far more than the muxes hold"
 }
 set mux_box [list 0 0 14.0 8.1]
 set region [odb::dbRegion_create $block clock_mux]

@@ -49,10 +49,20 @@ foreach inst [$block getInsts] {
 # Stitch the scan chains by location
 scan_stitch_chains [file join $out_dir scan_chains.txt]
 
+# Connect the supplies of the lockup latches
+global_connect
+
 # Buffer the ports, the static ones by hand because buffer_ports leaves them out
 set port_buffer BUFx4_ASAP7_75t_$primary_vt
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach port {scan_en test_mode} {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# Buffer the clock ports that feed several mux cells
+# Every port needs one cell between it and its logic. clk_fe and clk_ring feed one gate each, which serves as that
+# cell.
+foreach port {clk_sys clk_lp clk_test} {
   insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 

@@ -1,21 +1,47 @@
 # Routing
 
 source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
 read_flow_db cts
+read_flow_modes
 set_flow_rc
 set_dont_use $dont_use_cells
-set_propagated_clock [all_clocks]
-
-proc report_stage_timing {label} {
-  puts "timing $label:"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
-}
 
 # Keep signals on M2 to M7, and the trunk and upper tree on M6 and M7
 set_routing_layers -signal $signal_layers -clock $trunk_layers
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clk_core_trunk_* [$net getName]]} {
+    $net setSigType CLOCK
+    lappend trunk_nets $net
+  }
+}
+if {[llength $trunk_nets] == 0} {
+  error "no clk_core_trunk nets in the clock tree"
+}
+
+# Measure the global routes of the trunk on each layer
+proc trunk_layers {trunk_nets} {
+  array set lengths {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net $trunk_nets {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      set lengths($layer) [expr {[info exists lengths($layer)] ? $lengths($layer) : 0.0}]
+      set lengths($layer) [expr {$lengths($layer) + max([$box dx], [$box dy]) / double($dbu)}]
+    }
+  }
+  set total 0.0
+  set upper 0.0
+  foreach layer [lsort [array names lengths]] {
+    set total [expr {$total + $lengths($layer)}]
+    if {$layer in {M6 M7}} {
+      set upper [expr {$upper + $lengths($layer)}]
+    }
+    puts [format "trunk guides on %s: %.1f um" $layer $lengths($layer)]
+  }
+  return [expr {$total > 0 ? $upper / $total : 0.0}]
+}
 
 # Leave room on the lower layers
 # M2 carries the cells' pin access and M3 the short hops between rows, so both keep more spare tracks than the
@@ -28,7 +54,7 @@ set_global_routing_layer_adjustment M4-M7 0.2
 set congestion_report [file join $out_dir global_route_congestion.rpt]
 global_route -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
-report_stage_timing "at global route"
+report_mode_timing "at global route"
 
 # Repair on the global routes
 set hold_margin 10.0
@@ -38,25 +64,29 @@ detailed_placement
 global_route -end_incremental
 repair_timing -setup
 
-# Repair hold with the scan enable free
-# Case analysis holds scan_en low in the functional constraints, which would leave the shift paths without hold
-# repair. Setup stays repaired under the functional case analysis, as sign-off times it.
-unset_case_analysis [get_ports scan_en]
+# Repair hold in every mode
 repair_timing -hold -hold_margin $hold_margin
-puts "hold with scan_en free:"
-report_worst_slack -min
-set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 check_placement
+global_connect
 
 # Report the global route
 estimate_parasitics -global_routing
 report_design_area
-report_stage_timing "after repair at global route"
+report_mode_timing "after repair at global route"
 report_clock_skew
+
 write_flow_stage global_route
+
+# Check that the trunk runs on M6 and M7, leaving only the pin access below
+set minimum_share 0.9
+set trunk_share [trunk_layers $trunk_nets]
+puts [format "trunk: %.0f%% of its global routes on M6 and M7" [expr {100.0 * $trunk_share}]]
+if {$trunk_share < $minimum_share} {
+  error "the clock trunk's global routes leave M6 and M7"
+}
 if {[flow_env FLOW_STOP_AFTER ""] eq "global_route"} {
   puts "stopping after the global route"
   exit

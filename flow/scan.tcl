@@ -221,7 +221,7 @@ proc scan_stitch_chains {chain_file} {
   set roots [lsort -command [list apply {{by_root a b} {
     expr {[llength [dict get $by_root $b]] - [llength [dict get $by_root $a]]}
   }} $by_root] [dict keys $by_root]]
-  set order {}
+  set tree_order {}
   foreach root $roots {
     set members [dict get $by_root $root]
     set bands [expr {max(1, round(double($scan_chain_count) * [llength $members] / $total))}]
@@ -232,21 +232,58 @@ proc scan_stitch_chains {chain_file} {
       set sort_x [expr {$band % 2 ? -$x : $x}]
       lappend keyed [list $band $sort_x $inst]
     }
-    foreach item [lsort -integer -index 1 $keyed] {
-      lappend banded([lindex $item 0]) [lindex $item 2]
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend ordered [lindex $item 2]
     }
-    for {set band 0} {$band < $bands} {incr band} {
-      if {[info exists banded($band)]} {
-        lappend order {*}$banded($band)
-      }
-    }
-    array unset banded
+    dict set tree_order $root $ordered
     puts "scan stitch: tree $root has [llength $members] flops in $bands bands"
   }
 
   # Cut into chains whose lengths differ by at most one
   set base [expr {$total / $scan_chain_count}]
   set extra [expr {$total % $scan_chain_count}]
+  set ends {}
+  set position 0
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    incr position [expr {$base + ($chain < $extra ? 1 : 0)}]
+    lappend ends $position
+  }
+
+  # Put each smaller tree at the end of a chain of its own, from the last chain backward, and fill the rest with
+  # the largest tree. A chain then changes trees at most once, and never between two of the smaller trees, which
+  # share no functional paths and so have no timing relation in functional modes.
+  set slots {}
+  set end $total
+  foreach root [lrange $roots 1 end] {
+    set size [llength [dict get $tree_order $root]]
+    set first [expr {$end - $size}]
+    if {$first < 0} {
+      error "scan trees do not fit in $scan_chain_count chains"
+    }
+    lappend slots [list $first $root]
+    set end $first
+    foreach chain_end [lreverse [concat 0 $ends]] {
+      if {$chain_end <= $end} {
+        set end $chain_end
+        break
+      }
+    }
+  }
+  set order {}
+  set main_tree [dict get $tree_order [lindex $roots 0]]
+  foreach slot [lsort -integer -index 0 $slots] {
+    lassign $slot first root
+    set take [expr {$first - [llength $order]}]
+    lappend order {*}[lrange $main_tree 0 [expr {$take - 1}]]
+    set main_tree [lrange $main_tree $take end]
+    lappend order {*}[dict get $tree_order $root]
+  }
+  lappend order {*}$main_tree
+  if {[llength $order] != $total} {
+    error "scan order holds [llength $order] of $total flops"
+  }
+
   set latch_master [$db findMaster DLLx1_ASAP7_75t_$primary_vt]
   set start 0
   set lockups 0
@@ -256,9 +293,11 @@ proc scan_stitch_chains {chain_file} {
     set members [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
 
-    # Move a first synchronizer stage away from the end of the chain
+    # Move a first synchronizer stage away from the end of the chain, within the last flop's tree
+    set last_root [dict get $root_of [[lindex $members end] getName]]
     for {set index [expr {$length - 1}]} {$index > 0} {incr index -1} {
-      if {![first_sync_stage $block [lindex $members $index] $root_of]} {
+      set inst [lindex $members $index]
+      if {[dict get $root_of [$inst getName]] eq $last_root && ![first_sync_stage $block $inst $root_of]} {
         break
       }
     }
@@ -266,6 +305,9 @@ proc scan_stitch_chains {chain_file} {
       set last [lindex $members end]
       lset members end [lindex $members $index]
       lset members $index $last
+    }
+    if {[first_sync_stage $block [lindex $members end] $root_of]} {
+      error "scan chain $chain can only end on a first synchronizer stage"
     }
 
     # Connect scan_in, the shift path and scan_out
@@ -293,11 +335,13 @@ proc scan_stitch_chains {chain_file} {
       set shift_net [output_net $block $inst QN]
       set previous $inst
     }
+
+    # Take the RTL's constant driver off scan_out
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$out_port getNet]
     if {$old_net ne "NULL"} {
       $out_port disconnect
-      remove_dangling_tie $block $old_net
+      remove_dead_drivers $block $old_net
     }
     $out_port connect $shift_net
     lappend chains $members
@@ -318,19 +362,35 @@ proc scan_stitch_chains {chain_file} {
   puts "scan stitch: $total flops in $scan_chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
 }
 
-# Remove a tie cell and its net once the scan output no longer uses them
-proc remove_dangling_tie {block net} {
+# Remove a net that feeds nothing, with the buffers and tie cells that drove only it
+proc remove_dead_drivers {block net} {
   if {[llength [$net getBTerms]] > 0} {
     return
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1} {
-    set inst [[lindex $iterms 0] getInst]
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
     }
-  } elseif {[llength $iterms] == 0} {
-    odb::dbNet_destroy $net
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return
+    }
+  }
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    puts "scan stitch: removing constant driver [$inst getName] ([[$inst getMaster] getName])"
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_drivers $block $input
   }
 }

@@ -126,6 +126,51 @@ proc write_flow_stage {stage} {
   write_def [file join $out_dir $stage.def]
 }
 
+# Modes timed together once the clock tree stands
+# Each mode's constraints sit beside the flow's own, under the mode's name. The first mode keeps the corners'
+# scenes, and every other mode gets a scene for each corner.
+set flow_modes {wide lowpower shift}
+proc read_flow_modes {} {
+  global flow_modes corners sdc_file
+  set ::clock_tree_built 1
+  foreach mode $flow_modes {
+    read_sdc -mode $mode [file join [file dirname $sdc_file] $mode.sdc]
+  }
+  foreach mode [lrange $flow_modes 1 end] {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+  foreach mode $flow_modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $flow_modes 0]
+}
+
+proc flow_scenes {} {
+  global flow_modes corners
+  set scenes $corners
+  foreach mode [lrange $flow_modes 1 end] {
+    foreach corner $corners {
+      lappend scenes ${mode}_$corner
+    }
+  }
+  return $scenes
+}
+
+# Print worst setup and hold slack and their totals for each mode and corner
+proc report_mode_timing {label} {
+  global flow_modes
+  puts "timing $label:"
+  puts [format "  %-12s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
+  foreach scene [flow_scenes] {
+    puts [format "  %-12s %10.1f %12.1f %10.1f %12.1f" [expr {$scene in $::corners ? "[lindex $flow_modes 0]_$scene" : $scene}] \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+}
+
 # Wire parasitics for estimates
 proc set_flow_rc {} {
   global platform_dir

@@ -12,6 +12,7 @@ UTILIZATION_TOLERANCE = 2.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 HALO = 1.0
+MACRO_SPACING = 0.072
 CLOCK_CORNER = (14.0, 5.4)
 CHAIN_COUNT = 12
 SIGNAL_TOP = 7
@@ -179,6 +180,20 @@ def check_layout(checks, def_path, lef_dir):
         checks.report("macro placement", False, "unplaced: %s" % ", ".join(unplaced))
         return
     boxes = {name: box_of(location, sizes[master]) for name, (master, location) in macros.items()}
+
+    # Facing macro edges keep the spacing of wide M4, because the obstructions fill the whole outline
+    tight = []
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            one, other = boxes[first], boxes[second]
+            x_gap = max(other[0] - one[2], one[0] - other[2])
+            y_gap = max(other[1] - one[3], one[1] - other[3])
+            gap = y_gap if x_gap < 0 else x_gap if y_gap < 0 else None
+            if gap is not None and -1e-6 < gap < MACRO_SPACING - 1e-6:
+                tight.append("%s and %s %.3f um apart" % (first, second, gap))
+    checks.report("macro spacing", not tight,
+                  "facing macros at least %.3f um apart" % MACRO_SPACING if not tight else "; ".join(tight[:4]))
 
     fifos = by_master.get("fakeregfile_64x64", [])
     columns = sorted({round(boxes[name][0], 2) for name, _ in fifos})

@@ -2,10 +2,14 @@
 include = "signoff/ammolite_fdr.limits.toml"
 design = "design.json"
 
+# Build folder, as make's BUILD (signoff run ... -D build=build/other)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/ammolite_fdr.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/ammolite_fdr.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 # Power
 # The feed points stand for the bumps over their pads. scripts/power_sources.py writes this table from the

@@ -29,6 +29,19 @@ def test_bad_layout_fails():
     assert re.search(r"^\d+ passed, [1-9]\d* failed$", result.stdout, re.M)
 
 
+def test_close_macros_fail(tmp_path):
+    close_def = tmp_path / "close_macros.def"
+    with open(BAD_DEF) as source:
+        text = source.read()
+    text = text.replace("fakeram7_256x32 + FIXED ( 2160 2160 ) N ;", "fakeram7_256x32 + FIXED ( 38390 2160 ) N ;")
+    close_def.write_text(text)
+    print("running check_floorplan.py on %s" % close_def.name)
+    result = subprocess.run([sys.executable, CHECK, str(close_def)], capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 1
+    assert re.search(r"^FAIL macro spacing: .* 0\.030 um apart", result.stdout, re.M)
+
+
 def test_bad_settings_fail(tmp_path):
     flow_dir = tmp_path / "flow"
     shutil.copytree(os.path.join(ROOT, "flow"), flow_dir)
