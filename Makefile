@@ -27,7 +27,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds handoff eco equiv early check clock-report ci signoff lock \
 	clean FORCE \
-	switch-test four-state scan-shift
+	switch-test four-state scan-shift routed-simulations picture
 
 TOP := ammolite_fdr
 CONFIG := signoff/$(TOP).toml
@@ -283,8 +283,22 @@ lock:
 ci:
 	bash .ci/run
 
+# Netlist simulations of the routed netlist
+FINAL_NETLIST := $(FLOW_OUT_DIR)/final.v
+
+routed-simulations: $(FINAL_GDS)
+	$(MAKE) switch-test four-state SIM_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+
+# Layout picture of the finished layout
+# doc/images/layout.png is a copy of this picture.
+picture: $(FINAL_GDS)
+	FLOW_OUT_DIR=$(FLOW_OUT_DIR) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_PICTURE_DEF=$(FLOW_OUT_DIR)/final.def \
+		FLOW_PICTURE=$(BUILD)/layout.png FLOW_PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl
+
 # Full sign-off
-signoff: $(FINAL_GDS) check clock-report equiv
+signoff: $(FINAL_GDS) check clock-report equiv routed-simulations
 	signoff run $(CONFIG) -D build=$(BUILD)
 
 clean:
