@@ -15,6 +15,8 @@ gds = "$build/flow/final.gds"
 # The feed points stand for the bumps over their pads. scripts/power_sources.py writes this table from the
 # power grid's DEF, and it must be written again whenever the outline changes.
 [power]
+# The bench speeds the ring up by default, so the workload runs it at its signed-off 50 MHz.
+workload = "test=wide +ring_period_fs=20000000"
 sources.VDD = [
     ["M9", 16.160, 20.435], ["M9", 16.160, 24.435], ["M9", 16.160, 28.435], ["M9", 16.160, 32.435],
     ["M9", 16.160, 36.435], ["M9", 72.160, 20.435], ["M9", 72.160, 24.435], ["M9", 72.160, 28.435],
