@@ -45,3 +45,21 @@ macros excluded. A dash means the run stopped before that figure existed.
      - 2
      - 19,238
      - `trial-route <trial-route.rst>`_
+   * - multimode-route
+     - GDS and hand-off views
+     - +19.9 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0 (1 gcell at the first pass)
+     - 0
+     - 19,389
+     - `multimode-route <multimode-route.rst>`_
+   * - release
+     - GDS, hand-off views and the whole sign-off
+     - +30.0 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0
+     - 19,412
+     - `release <release.rst>`_
