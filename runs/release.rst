@@ -85,3 +85,17 @@ clk_ring at 5 ns where the wide mode signs it off at 20 ns:
 
 The bench now takes the ring period as a plusarg, and the power workload
 sets 20 ns. Power and IR drop were then run again on their own.
+
+On the same layout, with the mended bench, gatesim passed 24 of 24 items, and
+power and IR drop passed in a run of their own:
+
+::
+
+   power_mw=63.9 (macro 32.3, sequential 19.6, clock 7.2, leakage 2.5)
+   drop/VDD 0.77571 % (at most 3), 5.43 mV at clkbuf_leaf_0_net5174 (39.096, 6.21)
+   drop/VSS 0.98643 % (at most 3), 6.9 mV at g_band[0].u_input_fifo.u_sram.u_macro (6.34, 140.592)
+
+The SRAM power is the specification's per-macro figure added to the views'
+clock-pin energy, so both figures are estimates. scripts/drop_map.py drew
+doc/images/drop_vdd.png and drop_vss.png from the check's voltage files (blue
+is no drop, red the worst pin).
