@@ -243,16 +243,22 @@ bits   field        reset  meaning
 
 STATUS fields:
 
-====  ===========  ===========  ========================================
-bits  field        access       meaning
-====  ===========  ===========  ========================================
-7:0   recentre     sticky, W1C  bit ``b`` set when band ``b`` left the bounds and all bands were moved
-15:8  bound        sticky, W1C  bit ``b`` set when a correction of band ``b`` was held back at a bound
-16    lp_active    RO           the core's copy of the mode, 1 in low-power mode
-17    bad_address  sticky, W1C  an access outside the map was seen
-====  ===========  ===========  ========================================
+=====  ===========  ===========  ========================================
+bits   field        access       meaning
+=====  ===========  ===========  ========================================
+7:0    recentre     sticky, W1C  bit ``b`` set when band ``b`` left the bounds and all bands were moved
+15:8   bound        sticky, W1C  bit ``b`` set when a correction of band ``b`` was held back at a bound
+16     lp_active    RO           the core's copy of the mode, 1 in low-power mode
+17     bad_address  sticky, W1C  an access outside the map was seen
+25:18  overflow     sticky, W1C  bit ``18 + b`` set when a sample of band ``b`` found its FIFO full and was dropped
+=====  ===========  ===========  ========================================
 
 A flag raised in the same cycle as the write that clears it stays set.
+
+STATUS.overflow is raised for each sample that is dropped at a full FIFO (see FIFO full and empty below), a few core
+cycles after the clk_fe edge that brought it, because the event passes a two-flop synchronizer into the core. Samples
+that arrive while rst_fe_n or rst_core_n holds the write side are ignored and raise nothing. Like every STATUS flag it
+is cleared by rst_core_n, and rst_fe_n leaves it as it is.
 
 LOG_READ and LOG_PTR:
 
@@ -330,8 +336,9 @@ FIFO full and empty
 
 A FIFO drains into its delay line only while the line has a free word, so it fills only when the delay line is full.
 A FIFO is judged full against its copy of the read pointer in clk_fe, which lags by a few cycles. A sample that
-arrives while the FIFO is full is not written and not counted. Every later sample of the band then lies one position
-earlier than its count says, and you must restart the band to align it again. This cannot happen while the occupancy
+arrives while the FIFO is full is not written and not counted, and it sets the band's bit of STATUS.overflow. Every
+later sample of the band then lies one position earlier than its count says, and you must restart the band to align
+it again. This cannot happen while the occupancy
 stays inside OCC_BOUNDS, because the upper bound lies 26 samples below the band's capacity. An empty FIFO gives
 nothing to its delay line, and the band's occupancy falls until a correction is held back or the band leaves the lower
 bound. A FIFO of a band whose enable is 0 is drained and its samples are dropped at the delay line.

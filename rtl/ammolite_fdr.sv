@@ -101,6 +101,7 @@ module ammolite_fdr
   logic [NUM_BANDS-1:0] fifo_not_empty;
   logic [NUM_BANDS-1:0][2*SAMPLE_WIDTH-1:0] fifo_data;
   logic [NUM_BANDS-1:0][15:0] band_received;
+  logic [NUM_BANDS-1:0] flag_overflow;
   logic [NUM_BANDS-1:0] line_read_request;
   logic [NUM_BANDS-1:0][7:0] line_read_address;
   logic [NUM_BANDS-1:0] line_read_valid;
@@ -293,7 +294,8 @@ module ammolite_fdr
       .pop(fifo_pop[b]),
       .not_empty(fifo_not_empty[b]),
       .pop_data(fifo_data[b]),
-      .received(band_received[b])
+      .received(band_received[b]),
+      .overflow(flag_overflow[b])
     );
 
     fdr_delay_line u_delay_line (
@@ -548,6 +550,7 @@ module ammolite_fdr
     .lp_active(lp_active_core),
     .flag_recentre(flag_recentre),
     .flag_bound(flag_bound),
+    .flag_overflow(flag_overflow),
     .gd_est(gd_est),
     .gd_avg(gd_avg),
     .ph_est(ph_est),

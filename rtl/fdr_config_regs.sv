@@ -13,6 +13,7 @@ module fdr_config_regs (
   input  logic             lp_active,
   input  logic [7:0]       flag_recentre,
   input  logic [7:0]       flag_bound,
+  input  logic [7:0]       flag_overflow,
   input  logic [7:0][31:0] gd_est,
   input  logic [7:0][31:0] gd_avg,
   input  logic [7:0][31:0] ph_est,
@@ -78,6 +79,7 @@ module fdr_config_regs (
   logic write_strobe;
   logic [63:0] read_value;
   logic [7:0] recentre_flags;
+  logic [7:0] overflow_flags;
   logic [7:0] bound_flags;
   logic bad_address;
 
@@ -170,6 +172,7 @@ module fdr_config_regs (
         read_value[15:8] = bound_flags;
         read_value[16] = lp_active;
         read_value[17] = bad_address;
+        read_value[25:18] = overflow_flags;
       end
       ADDRESS_EPOCH_TICKS: read_value[19:0] = cfg_epoch_ticks;
       ADDRESS_OCC_BOUNDS: begin
@@ -292,15 +295,18 @@ module fdr_config_regs (
       recentre_flags <= 8'h00;
       bound_flags <= 8'h00;
       bad_address <= 1'b0;
+      overflow_flags <= 8'h00;
     end else begin
       if (write_strobe && access_address == ADDRESS_STATUS) begin
         recentre_flags <= (recentre_flags & ~access_data[7:0]) | flag_recentre;
         bound_flags <= (bound_flags & ~access_data[15:8]) | flag_bound;
         bad_address <= (bad_address & ~access_data[17]) | (state == EXECUTE && !mapped);
+        overflow_flags <= (overflow_flags & ~access_data[25:18]) | flag_overflow;
       end else begin
         recentre_flags <= recentre_flags | flag_recentre;
         bound_flags <= bound_flags | flag_bound;
         bad_address <= bad_address | (state == EXECUTE && !mapped);
+        overflow_flags <= overflow_flags | flag_overflow;
       end
     end
   end

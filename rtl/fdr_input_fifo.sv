@@ -15,7 +15,8 @@ module fdr_input_fifo (
   input  logic        pop,
   output logic        not_empty,
   output logic [23:0] pop_data,
-  output logic [15:0] received
+  output logic [15:0] received,
+  output logic        overflow
 );
 
   function automatic logic [6:0] to_gray(input logic [6:0] value);
@@ -76,6 +77,22 @@ module fdr_input_fifo (
     end
   end
 
+  // Report each sample that finds the FIFO full
+  // The toggle changes at most once per clk_fe cycle, and clk_core samples it at least six times per clk_fe cycle in
+  // either mode, so the core sees every change. It is cleared with the write pointer.
+  logic drop;
+  logic drop_toggle_q;
+
+  assign drop = fe_valid_q && !write_hold && !write_clear_q && full;
+
+  always_ff @(posedge clk_fe) begin
+    if (write_clear_q) begin
+      drop_toggle_q <= 1'b0;
+    end else if (drop) begin
+      drop_toggle_q <= !drop_toggle_q;
+    end
+  end
+
   // Pointer synchronizers; the Gray buses are held to one clk_core period by the constraints
   logic [6:0] write_gray_core;
   logic [6:0] read_gray_q;
@@ -114,6 +131,24 @@ module fdr_input_fifo (
   end
 
   assign read_clear = read_hold || (settle_q != 6'h3F);
+
+  // Turn each change of the drop toggle into a one-cycle overflow pulse
+  // The toggle returns to 0 within four clk_fe edges of either reset, which lies inside the read side's hold, so a
+  // change seen while the read side is held is taken up without a pulse.
+  logic drop_toggle_core;
+  logic drop_seen_q;
+
+  fdr_sync_cell u_drop_sync (
+    .clk(clk),
+    .data_in(drop_toggle_q),
+    .data_out(drop_toggle_core)
+  );
+
+  always_ff @(posedge clk) begin
+    drop_seen_q <= drop_toggle_core;
+  end
+
+  assign overflow = !read_clear && (drop_toggle_core != drop_seen_q);
 
   // Fetch one word at a time into the output register
   logic [6:0] read_pointer_q;

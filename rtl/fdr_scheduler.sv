@@ -55,6 +55,18 @@ module fdr_scheduler
   logic step_forward;
   logic step_back;
 
+  // Entry of a slot table, 0 past its last entry
+  // In a low-power tick the offset stays below six. The 0 gives every other index a defined value, so that no read
+  // passes the end of a table.
+  function automatic logic [2:0] table_entry(input logic [LOWPOWER_SLOTS-1:0][2:0] table_in, input logic [2:0] index);
+    table_entry = 3'd0;
+    for (int i = 0; i < LOWPOWER_SLOTS; i++) begin
+      if (index == 3'(i)) begin
+        table_entry = table_in[i];
+      end
+    end
+  endfunction
+
   // Tick length of the lead cycle
   always_comb begin
     if (lead_mode) begin
@@ -165,9 +177,9 @@ module fdr_scheduler
       park_slot_band <= 3'd0;
     end else if (next_mode) begin
       slot_valid <= (next_offset < next_kept_count);
-      slot_band <= next_kept_table[next_offset[2:0]];
+      slot_band <= table_entry(next_kept_table, next_offset[2:0]);
       park_slot_valid <= (next_offset < next_parked_count);
-      park_slot_band <= next_parked_table[next_offset[2:0]];
+      park_slot_band <= table_entry(next_parked_table, next_offset[2:0]);
     end else begin
       slot_valid <= (next_offset < 4'(NUM_BANDS));
       slot_band <= next_offset[2:0];

@@ -157,6 +157,12 @@ scheme = "synchroniser"
 from = ["g_band[*].u_input_fifo.read_gray_q", "g_band[*].u_input_fifo.write_gray_q"]
 reason = "Gray-coded pointers, one synchronizer per bit, so a capture is off by at most one code"
 
+# Input FIFO overflow
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_band[*].u_input_fifo.drop_toggle_q"]
+reason = "the drop toggle changes at most once per clk_fe cycle and passes a two-flop synchronizer, whose output the core compares with its previous value"
+
 # Scan output
 [[crossing]]
 scheme = "other"
