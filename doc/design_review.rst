@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete cases through it and recomputing its
 budgets. Every finding below came with a failing case, and :doc:`specification` carries each fix. The last column
 names what covers it. A run name is a testbench entry (``tb/run.sh NAME``, see the testbench notes), and a make target
-is one of the project's own checks. None of the layout checks has run on a routed database yet.
+is one of the project's own checks.
 
 First review
 ------------
@@ -53,8 +53,9 @@ First review
      - A four-cell mux costs 224 ps in RVT at SS, and 316 um from the southwest corner to the far sink adds about
        245 ps, so insertion exceeded 350 ps.
      - serious
-     - Two inverting SLVT levels in the mux, an SLVT trunk on M6 and M7 with a double-width rule, SLVT leaves and a
-       trial tree on the first placement.
+     - Two inverting SLVT levels in the mux, an SLVT trunk on M6 and M7 (least width at double
+       spacing, since the width tables allow no double width there), SLVT leaves and a trial tree on the first
+       placement.
      - ``make clock-report`` in both modes at SS, TT and FF, on the trial tree and every routed run
    * - R6
      - Sign-off adds the stated SRAM power to the views' clock-pin energy, and 16 of 18 macros sit in the west 40%

@@ -379,8 +379,9 @@ The 200 west pins on the 155.5 um west edge of that floorplan leave 0.78 um per 
 Clock tree
 ~~~~~~~~~~
 
-The core tree starts at the mux in the southwest corner. A trunk of large SLVT buffers on M6 and M7 with a
-double-width rule runs to the centre of the logic, and a balanced tree of SLVT buffers runs from there to the leaves.
+The core tree starts at the mux in the southwest corner. A trunk of large SLVT buffers on M6 and M7 runs to the
+centre of the logic, and a balanced tree of SLVT buffers runs from there to the leaves. The trunk is drawn at the least
+width with twice the least spacing, because the M6 and M7 width tables allow no width between 0.032 and 0.16 um.
 SRAM clock pins hang on the register tree behind their gates. clk_core_out leaves from a leaf near the east edge.
 Insertion delay is measured from the clock port to every clk_core sink and must stay within 350 ps, with skew within
 80 ps, at every corner in both functional modes. The slow corner binds.

@@ -3,8 +3,9 @@ Runs
 
 Each row is one run that decided something. WNS, TNS and hold are in
 picoseconds at the slow corner (hold at the worst corner), in wide mode unless
-the row says otherwise. Area is standard-cell area in square micrometres,
-macros excluded. A dash means the run stopped before that figure existed.
+the row says otherwise. Area is the design area in square micrometres,
+standard cells and the 6,086 um2 of the 18 macros together, as the layout tool
+reports it (sign-off's cell_area_um2 leaves the macros out). A dash means the run stopped before that figure existed.
 
 .. list-table::
    :header-rows: 1
