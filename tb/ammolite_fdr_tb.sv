@@ -26,6 +26,7 @@ module ammolite_fdr_tb;
   localparam logic [7:0] REG_PH_EST = 8'h38;
   localparam logic [7:0] REG_OCC = 8'h40;
   localparam logic [63:0] ID_VALUE = 64'h0000_414D_4D4F_4644;
+  localparam logic [63:0] OVERFLOW_MASK = 64'h0000_0000_03FC_0000;
 
   // clock periods in fs
   longint sys_period = 939920;
@@ -144,6 +145,7 @@ module ammolite_fdr_tb;
   int own_drop_floor [NUM_BANDS];
   int own_dropped [NUM_BANDS];
   int own_first_drop [NUM_BANDS];
+  int own_first_resume [NUM_BANDS];
   int own_checked [NUM_BANDS];
   int own_zero_reference = 0;
 
@@ -345,6 +347,17 @@ module ammolite_fdr_tb;
     ring_read(address, seen);
     if ((seen & mask) !== (value & mask))
       error($sformatf("%s: register 0x%02h reads %h, expected %h (mask %h)", what, address, seen, value, mask));
+  endtask
+
+  // Fail on any overflow flag
+  task automatic check_no_overflow(input string what);
+    logic [63:0] status;
+    ring_read(REG_STATUS, status);
+    if (status[25:18] !== 8'h00)
+      error($sformatf("STATUS.overflow %02h %s, expected no band to have dropped a sample (STATUS %h)",
+                      status[25:18], what, status));
+    else
+      note($sformatf("STATUS.overflow clear %s (STATUS %h)", what, status));
   endtask
 
   // Drive each band at its own rate
@@ -616,6 +629,7 @@ module ammolite_fdr_tb;
     own_moves[band] = 0;
     own_dropped[band] = 0;
     own_first_drop[band] = -1;
+    own_first_resume[band] = -1;
     own_checked[band] = 0;
   endtask
 
@@ -847,8 +861,10 @@ module ammolite_fdr_tb;
       note($sformatf("band %0d moved by %0d samples at tick %0d", band, step, tick));
     end
     else if (step > 0 && own_drop_floor[band] >= 0 && index >= own_drop_floor[band]) begin
-      if (own_first_drop[band] < 0)
+      if (own_first_drop[band] < 0) begin
         own_first_drop[band] = index;
+        own_first_resume[band] = found;
+      end
       own_dropped[band] += step;
     end
     else if (step > 0)
@@ -931,33 +947,118 @@ module ammolite_fdr_tb;
     int last_tick;
     int values [NUM_BANDS];
     logic [63:0] status;
+    logic [7:0] first_flags;
+    logic [7:0] dropped_bands;
+    int sent;
+    int poll_sent;
+    int clear_sent;
+    int set_sent;
+    int pause_sent;
     last_tick = 860;
     for (int b = 0; b < band_total; b++)
       own_coarse[b] = coarse[b];
     configure_own(64'h4666_3FFF, 64'h01FF_0008);
+
+    // Send band 0 its first 84 samples while it is off, which its FIFO passes on to be dropped at the delay line.
+    // Its read pointer then stops at 85 once the band is full, whose Gray code has every bit set, while band 1
+    // stops at 1. A FIFO that misjudges a pointer bit in a long stop writes over samples that it still holds.
+    fe_on[0] = 1'b1;
+    while (fe_sent[0] < 84)
+      @(posedge clk_fe);
+    fe_on[0] = 1'b0;
+    repeat (4) @(posedge clk_fe);
+
     start_bands();
     for (int b = 0; b < 2; b++)
       own_drop_floor[b] = 300;
-    wait_tick(0, 150);
+    wait_tick(0, 40);
     check_occupancy("before the FIFOs fill", 8'hFF);
 
     // Run clk_fe 1 % fast from here, so that a full FIFO stays full while its read pointer passes every value
     fe_period = 9677418;
     note($sformatf("clk_fe period %0d fs, 1 %% fast", fe_period));
+
+    // Poll STATUS across the first drop
+    // Each read spans about 15 samples. The sample counts at the start of the last clear read and at the end of the
+    // first set read must enclose the first sample that the output shows dropped.
+    poll_sent = fe_sent[0];
+    clear_sent = -1;
+    set_sent = -1;
+    first_flags = '0;
+    for (int k = 0; k < 8 && set_sent < 0; k++) begin
+      sent = fe_sent[0];
+      ring_read(REG_STATUS, status);
+      if (status[25:18] == 8'h00)
+        clear_sent = sent;
+      else begin
+        set_sent = fe_sent[0];
+        first_flags = status[25:18];
+      end
+    end
+    note($sformatf("STATUS.overflow read from sample %0d, clear at the read from sample %0d, %02h by sample %0d",
+                   poll_sent, clear_sent, first_flags, set_sent));
+    if (clear_sent < 0)
+      error($sformatf("STATUS.overflow %02h at the first read, which began at sample %0d", first_flags, sent));
+    if (set_sent < 0)
+      error($sformatf("STATUS.overflow still clear at sample %0d", fe_sent[0]));
+
+    // Hold back the samples of both bands, so that nothing can be dropped, and clear the flags meanwhile. The
+    // windows take no sample before about tick 400, so the FIFOs are still full when the samples resume.
+    pause_sent = fe_sent[0];
+    fe_pause[0] = 40;
+    fe_pause[1] = 40;
+    repeat (3) @(posedge clk_fe);
+    ring_write(REG_STATUS, OVERFLOW_MASK);
+    ring_expect(REG_STATUS, 64'd0, OVERFLOW_MASK, "STATUS.overflow after its clearing write with no sample sent");
+    if (fe_pause[0] == 0)
+      error("the samples resumed before STATUS.overflow was read after its clearing write");
+    while (fe_pause[0] > 0)
+      @(negedge clk_fe);
+    repeat (4) @(posedge clk_fe);
+    ring_read(REG_STATUS, status);
+    note($sformatf("samples held back from sample %0d, STATUS.overflow %02h after they resumed", pause_sent,
+                   status[25:18]));
+    if (status[25:18] !== first_flags)
+      error($sformatf("STATUS.overflow %02h after the samples resumed at full FIFOs, expected %02h", status[25:18],
+                      first_flags));
+
     wait_tick(0, last_tick);
+    dropped_bands = '0;
     for (int b = 0; b < band_total; b++) begin
-      note($sformatf("band %0d: %0d samples compared, %0d dropped from sample %0d", b, own_checked[b],
-                     own_dropped[b], own_first_drop[b]));
+      if (own_dropped[b] == 0)
+        note($sformatf("band %0d: %0d samples compared, none dropped", b, own_checked[b]));
+      else
+        note($sformatf("band %0d: %0d samples compared, %0d dropped, the first run from sample %0d to %0d", b,
+                       own_checked[b], own_dropped[b], own_first_drop[b], own_first_resume[b] - 1));
       if (own_checked[b] < last_tick - own_coarse[b] - 20)
         error($sformatf("band %0d: only %0d samples compared", b, own_checked[b]));
       if (b < 2 && own_dropped[b] == 0)
         error($sformatf("band %0d: no sample dropped, although COARSE %0d exceeds a band's capacity", b,
                         own_coarse[b]));
+      if (own_dropped[b] == 0)
+        continue;
+      dropped_bands[b] = 1'b1;
+
+      // Tie the flags to the drops that the output shows
+      if (own_first_drop[b] < clear_sent - 2 || own_first_drop[b] >= set_sent)
+        error($sformatf("band %0d dropped sample %0d first, but STATUS.overflow rose between samples %0d and %0d",
+                        b, own_first_drop[b], clear_sent, set_sent));
+      if (own_first_resume[b] <= pause_sent)
+        error($sformatf("band %0d took sample %0d after the pause, so no drop set STATUS.overflow again", b,
+                        own_first_resume[b]));
     end
+    if (first_flags !== dropped_bands)
+      error($sformatf("STATUS.overflow rose as %02h, but bands %02h dropped samples", first_flags, dropped_bands));
+    if (own_first_drop[0] != own_first_drop[1])
+      error($sformatf("bands 0 and 1 dropped samples %0d and %0d first, expected the same capacity",
+                      own_first_drop[0], own_first_drop[1]));
     ring_read(REG_STATUS, status);
     if (status[15:0] !== 16'h0)
       error($sformatf("STATUS %h shows a bound or re-centre flag, expected none below an upper bound of 511",
                       status));
+    if (status[25:18] !== dropped_bands)
+      error($sformatf("STATUS.overflow %02h at the end, but bands %02h dropped samples", status[25:18],
+                      dropped_bands));
 
     // Check that both overfed bands hold exactly a band's capacity, which they do only if every sample was
     // dropped at a full FIFO and at no other time
@@ -968,17 +1069,44 @@ module ammolite_fdr_tb;
         error($sformatf("bands 0 and 1 hold %0d and %0d samples, expected the same capacity", values[0],
                         values[1]));
     end
+
+    // Check that a front-end reset leaves the flags as they are. The bands are stopped first, so that none can
+    // re-centre the others past their capacity once the FIFOs have lost their samples.
+    monitor_on = 1'b0;
+    ring_write(REG_CONTROL, case_control & ~64'hFF);
+    note("front-end reset with STATUS.overflow set");
+    @(posedge clk_fe);
+    #(fe_period / 3);
+    rst_fe_n = 1'b0;
+    repeat (8) @(posedge clk_fe);
+    rst_fe_n = 1'b1;
+    repeat (16) @(posedge clk_fe);
+    ring_read(REG_STATUS, status);
+    if (status[25:18] !== dropped_bands)
+      error($sformatf("STATUS.overflow %02h after the front-end reset, expected %02h as before", status[25:18],
+                      dropped_bands));
+
+    // Check that a core reset clears them
+    note("core reset with STATUS.overflow set");
+    @(posedge clk_sys);
+    #(sys_period / 3);
+    rst_core_n = 1'b0;
+    repeat (8) @(posedge clk_fe);
+    @(negedge clk_ring);
+    rst_core_n = 1'b1;
+    repeat (8) @(posedge clk_ring);
+    ring_expect(REG_STATUS, 64'd0, '1, "STATUS after the core reset");
   endtask
 
   // Send no samples to one band until it leaves the lower bound
   // The band leaves at one sample below the bound, or two when the check meets a sample edge, and every band must
-  // then move by the same whole number of ticks, so that the band that left is back in the middle of the bounds.
+  // then move by the same whole number of ticks, so that the band that left is back at its COARSE.
   task automatic recentre_on(input int band, input string what);
     int earlier [NUM_BANDS];
     int later [NUM_BANDS];
     int low;
     int high;
-    int middle;
+    int target;
     int pause;
     int move;
     int first_epoch;
@@ -988,14 +1116,16 @@ module ammolite_fdr_tb;
     logic [63:0] status;
     low = int'(shadow[REG_OCC_BOUNDS][8:0]);
     high = int'(shadow[REG_OCC_BOUNDS][24:16]);
-    middle = (low + high) / 2;
+    target = own_coarse[band];
     ring_expect(REG_STATUS, 64'd0, 64'hFFFF, $sformatf("STATUS flags before the re-centre %s", what));
     read_occupancy(earlier);
     pause = earlier[band] - low + 2;
     note($sformatf("band %0d gets no samples for %0d ticks %s, occupancy %0d, bounds %0d to %0d", band, pause, what,
                    earlier[band], low, high));
-    for (int b = 0; b < band_total; b++)
+    for (int b = 0; b < band_total; b++) begin
       own_move_open[b] = band_live[b];
+      own_moves[b] = 0;
+    end
     first_epoch = epoch_ticks.size() - 1;
     fe_pause[band] = pause;
     wait_tick(0, band_tick[0] + pause + 130);
@@ -1017,9 +1147,9 @@ module ammolite_fdr_tb;
         error($sformatf("re-centre %s: band %0d occupancy %0d before and %0d after, expected a move of %0d", what, b,
                         earlier[b], later[b], move));
     end
-    if (move < low - 2 - middle || move > low - 1 - middle)
-      error($sformatf("re-centre %s: the bands moved by %0d samples, expected %0d to bring band %0d from %0d to the middle %0d",
-                      what, move, low - 1 - middle, band, low - 1, middle));
+    if (move < low - 2 - target || move > low - 1 - target)
+      error($sformatf("re-centre %s: the bands moved by %0d samples, expected %0d to bring band %0d from %0d to %0d",
+                      what, move, low - 1 - target, band, low - 1, target));
     else
       note($sformatf("re-centre %s: every band moved by %0d samples", what, move));
 
@@ -1058,6 +1188,13 @@ module ammolite_fdr_tb;
     start_bands();
     wait_tick(0, 80);
     recentre_on(6, "in low-power mode");
+
+    // Lower the bound to 1, so that band 6 has too few samples for its window some ticks before its move applies.
+    // Its window must then restart its fill and output zero, never a sample that it has already passed. The other
+    // bands hold 22 samples more than band 6 since the last move, so the upper bound goes to 200.
+    ring_write(REG_OCC_BOUNDS, 64'h00C8_0001);
+    recentre_on(6, "with the window run dry");
+    check_no_overflow("at the end of the run");
   endtask
 
   // Hold one band between two close bounds until a correction is clamped
@@ -1146,6 +1283,7 @@ module ammolite_fdr_tb;
     wait_all_checked();
     check_complete();
     report_throughput("wide_msps", 8, 59, 818.4);
+    check_no_overflow("at the end of the run");
     note($sformatf("%0d compared samples carried a loop correction", corrections_matched));
     if (params[5] != 0 && corrections_matched == 0)
       error("no loop correction was seen in the compared samples");
@@ -1164,6 +1302,7 @@ module ammolite_fdr_tb;
     wait_all_checked();
     check_complete();
     report_throughput("lowpower_msps", 6, 59, 613.8);
+    check_no_overflow("at the end of the run");
     note($sformatf("%0d compared samples carried a loop correction", corrections_matched));
     if (params[5] != 0 && corrections_matched == 0)
       error("no loop correction was seen in the compared samples");
@@ -1212,6 +1351,7 @@ module ammolite_fdr_tb;
       if (parked_mask[b] && band_gaps[b] != 1)
         error($sformatf("parked band %0d returned %0d times", b, band_gaps[b]));
     end
+    check_no_overflow("at the end of the run");
   endtask
 
   // Give writable bits and reset values
@@ -1276,6 +1416,8 @@ module ammolite_fdr_tb;
     note("reset values");
     check_register(REG_ID, "reset value");
     ring_expect(REG_STATUS, 64'd0, '1, "STATUS after reset");
+    ring_write(REG_STATUS, OVERFLOW_MASK);
+    ring_expect(REG_STATUS, 64'd0, '1, "STATUS after writing 1 to the clear overflow bits");
     ring_expect(REG_LOG_PTR, 64'd0, '1, "LOG_PTR after reset");
     check_some_registers("reset value");
 
@@ -1325,6 +1467,7 @@ module ammolite_fdr_tb;
     logic [63:0] pointer;
     int records_read;
     int dumps;
+    bit flags_checked;
     load_case("lowpower_workload");
     case_control[33] = 1'b1;
     configure(59);
@@ -1338,10 +1481,18 @@ module ammolite_fdr_tb;
     note("stream LOG_READ across the dump ends");
     for (int b = 0; b < band_total; b++)
       log_next[b] = 0;
+    flags_checked = 1'b0;
     while (records_read < dumps * $countones(lowpower_set)) begin
       ring_read(REG_LOG_READ, record);
       check_log_record(0, records_read, record);
       records_read++;
+
+      // Read STATUS while every band still has samples. A band that has sent its last one falls below the lower
+      // bound, and its re-centres soon move the other bands past their capacity.
+      if (!flags_checked && samples_ending(150)) begin
+        check_no_overflow("before the first band runs out of samples");
+        flags_checked = 1'b1;
+      end
     end
     check_log_counts("delay", dumps);
     ring_read(REG_LOG_PTR, pointer);
@@ -1356,7 +1507,17 @@ module ammolite_fdr_tb;
     end
     check_log_counts("phase", 1);
     note($sformatf("%0d log records agree with the model", log_records_checked));
+    if (!flags_checked)
+      check_no_overflow("at the end of the log stream");
   endtask
+
+  // Tell whether a running band is about to send its last sample
+  function automatic bit samples_ending(input int margin);
+    for (int b = 0; b < band_total; b++)
+      if (fe_on[b] && fe_sent[b] + margin >= input_count[b])
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Check log records in order per band
 
@@ -1469,12 +1630,16 @@ module ammolite_fdr_tb;
     ring_wait_quiet(reply, received);
     if (received)
       error($sformatf("a packet held by the node at the ring reset was answered with status %02h", reply[87:80]));
+
+    // Return the ring to 200 MHz, so that the checks below end before the first band has sent its last sample
+    ring_period = 5000000;
     ring_read(REG_EPOCH_TICKS, value);
     if (value != shadow[REG_EPOCH_TICKS] && value != 64'd239)
       error($sformatf("EPOCH_TICKS reads %0d after a write cut by reset", value));
     shadow[REG_EPOCH_TICKS] = value;
     ring_write(REG_EPOCH_TICKS, 64'd59);
     check_some_registers("after the ring resets");
+    check_no_overflow("after the ring resets");
     ring_access(1'b0, REG_ID, '0, value, status);
     if (value !== ID_VALUE)
       error("ID read fails after the ring resets");
@@ -1482,6 +1647,7 @@ module ammolite_fdr_tb;
     note("the datapath ran on through the ring resets");
     wait_all_checked();
     check_complete();
+    check_no_overflow("at the end of the run");
   endtask
 
   task automatic check_ring_quiet(input string what);
@@ -1554,6 +1720,7 @@ module ammolite_fdr_tb;
     start_bands();
     wait_all_checked();
     check_complete();
+    check_no_overflow("at the end of the run");
   endtask
 
   // Reset the front end under traffic and restart the bands
@@ -1574,6 +1741,7 @@ module ammolite_fdr_tb;
     for (int b = 0; b < band_total; b++)
       fe_on[b] = 1'b0;
     check_some_registers("during the front-end reset");
+    check_no_overflow("during the front-end reset");
 
     // Restart the bands while the front end is still in reset. The samples at the first two clk_fe edges after
     // release must be ignored, so the case's first sample goes to the third.
@@ -1586,8 +1754,11 @@ module ammolite_fdr_tb;
     fe_follow = case_control[7:0];
     fe_forced = 2;
     note("samples from the first clk_fe edge after release, the first two to be ignored");
+    repeat (16) @(posedge clk_fe);
+    check_no_overflow("after the front-end reset");
     wait_all_checked();
     check_complete();
+    check_no_overflow("at the end of the run");
   endtask
 
   // Hold the fill bounds with clk_fe off the grid
@@ -1610,7 +1781,7 @@ module ammolite_fdr_tb;
     check_fill("after the return");
     wait_all_checked();
     check_complete();
-    ring_expect(REG_STATUS, 64'd0, 64'hFFFF, "STATUS bound and re-centre flags");
+    ring_expect(REG_STATUS, 64'd0, 64'hFFFF | OVERFLOW_MASK, "STATUS bound, re-centre and overflow flags");
   endtask
 
   task automatic check_fill(input string what);
@@ -1659,6 +1830,7 @@ module ammolite_fdr_tb;
     check_complete();
     if (dump_length == 128)
       check_bound_flag(3);
+    check_no_overflow("at the end of the run");
 
     // Compare the mean settling over the bands, across pilot levels (bands 0 to 3 against 4 to 7) and across
     // dump lengths. A single band varies by up to three dumps with the noise on its estimate.
