@@ -190,6 +190,41 @@ check_placement
 # Time the ports against the tree in every mode
 # The port budgets count from the mean clock arrival, which the constraints find only once the tree is built.
 read_flow_modes
+
+estimate_parasitics -placement
+
+# Delay clk_test into the fe and ring trees until they meet the core tree in test mode
+# The core tree adds its mux, the trunk and a larger tree, and reached its registers about 140 ps (SS) after the fe
+# and ring trees did. Paths between the trees, which scan capture uses, then missed hold by up to 110 ps. The delay
+# stands ahead of the test clock muxes, so the functional clk_fe and clk_ring trees keep their latency.
+set_mode shift
+set balance_scene shift_ss
+set test_gate_pins {u_fe_clock_mux.u_test_gate/A u_ring_clock_mux.u_test_gate/A}
+proc test_gate_arrival {scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins u_fe_clock_mux.u_test_gate/A]}
+  regexp {\(clk_test \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+set gap [expr {[mean_clock_arrival clk_core $balance_scene] - [mean_clock_arrival clk_test $balance_scene]}]
+set start [test_gate_arrival $balance_scene]
+lassign [[$block findInst u_fe_clock_mux.u_test_gate] getLocation] x y
+set delay_location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
+set delay_buffers {}
+set added 0.0
+set step 0.0
+while {$gap - $added > $step / 2.0 && [llength $delay_buffers] < 20} {
+  lappend delay_buffers [insert_buffer -load_pins $test_gate_pins -buffer_cell BUFx4_ASAP7_75t_SL \
+    -location $delay_location -buffer_name clk_test_delay -net_name clk_test_delay]
+  set now [expr {[test_gate_arrival $balance_scene] - $start}]
+  set step [expr {$now - $added}]
+  set added $now
+}
+set_dont_touch $delay_buffers
+set_mode [lindex $flow_modes 0]
+puts [format "clk_test delay: %d buffers add %.1f ps at SS for a gap of %.1f ps" [llength $delay_buffers] $added $gap]
+detailed_placement
+check_placement
+
 estimate_parasitics -placement
 report_mode_timing "after the tree"
 report_clock_skew

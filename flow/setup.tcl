@@ -141,6 +141,19 @@ proc read_flow_modes {} {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
     }
   }
+
+  foreach mode $flow_modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+
+  # Read the later modes again now that they have scenes
+  # A mode's port budgets count from its own registers' mean arrival, and on the first reading only the first
+  # mode's scenes were timed. clk_test reaches no register there, so the shift budgets started at the clk_test port.
+  foreach mode [lrange $flow_modes 1 end] {
+    set_mode $mode
+    read_sdc -mode $mode [file join [file dirname $sdc_file] $mode.sdc]
+  }
   foreach mode $flow_modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
