@@ -106,7 +106,9 @@ The epoch count advances once a grid tick and wraps after EPOCH_TICKS + 1 ticks.
 sample in the tick whose count is 0, or with the first sample after it when that tick issues nothing, and 0
 otherwise. A re-centre steps the count with the bands.
 
-A band whose enable is 0 has no output. A parked band in low-power mode has no output.
+A band whose enable is 0 has no output. A fall of the enable stops the band's issues from the first core cycle in
+which it is 0, and the outputs of the band's earlier issues still leave in the 34 core cycles that follow. A parked
+band in low-power mode has no output.
 
 Bias loops
 ----------

@@ -67,6 +67,7 @@ module fdr_band_state
   logic signed [MOVE_WIDTH-1:0] move_part;
   logic [WIDE_ACC-1:0] base_sum;
   logic pre_valid;
+  logic pre_live;
   logic [2:0] pre_band;
   logic [WIDE_ACC-1:0] pre_base;
   logic [39:0] pre_pos;
@@ -221,6 +222,10 @@ module fdr_band_state
     end
   end
 
+  // Drop an issue whose band was disabled after its slot was read
+  // The tap window clears in the cycle after the enable falls, so the issue would read an empty window.
+  assign pre_live = pre_valid && cfg_band_enable[pre_band];
+
   // Add the forwarded delta in the issue cycle
   assign hit_now = delta_valid && (delta_band == pre_band);
   assign hit_last = delta_last_valid && (delta_last_band == pre_band);
@@ -240,7 +245,7 @@ module fdr_band_state
 
   always_comb begin
     for (int b = 0; b < NUM_BANDS; b++) begin
-      issue_now[b] = pre_valid && (pre_band == 3'(b));
+      issue_now[b] = pre_live && (pre_band == 3'(b));
     end
   end
 
@@ -253,12 +258,12 @@ module fdr_band_state
       issue_epoch <= 1'b0;
       epoch_pending <= 1'b0;
     end else begin
-      issue_valid <= pre_valid;
+      issue_valid <= pre_live;
       issue_band <= pre_band;
       issue_pos <= pre_pos;
       issue_next_pos <= issue_sum[39:0];
-      issue_epoch <= pre_valid && (epoch_pending || epoch_start);
-      if (pre_valid) begin
+      issue_epoch <= pre_live && (epoch_pending || epoch_start);
+      if (pre_live) begin
         epoch_pending <= 1'b0;
       end else if (epoch_start) begin
         epoch_pending <= 1'b1;
@@ -276,7 +281,7 @@ module fdr_band_state
       issue_wb_sign <= 1'b0;
       issue_wb_carry <= 1'b0;
     end else begin
-      issue_wb_valid <= pre_valid;
+      issue_wb_valid <= pre_live;
       issue_wb_band <= pre_band;
       issue_wb_position <= issue_sum[39:32];
       issue_wb_high <= pre_base[47:40];

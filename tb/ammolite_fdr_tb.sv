@@ -9,6 +9,7 @@ module ammolite_fdr_tb;
   localparam int OUTPUT_DEPTH = 4096;
   localparam int LOOP_DEPTH = 64;
   localparam int RING_TIMEOUT_CYCLES = 400;
+  localparam int OUTPUT_LATENCY = 34;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -119,6 +120,8 @@ module ammolite_fdr_tb;
   int band_unchecked [NUM_BANDS];
   int band_mismatches [NUM_BANDS];
   int band_first_mismatch [NUM_BANDS];
+  int band_last_cycle [NUM_BANDS];
+  int band_stop_cycle [NUM_BANDS];
   logic [7:0] parked_mask = '0;
   logic [7:0] moved_bands = '0;
   int total_valid = 0;
@@ -156,6 +159,7 @@ module ammolite_fdr_tb;
   int ring_rx_length = 0;
   bit ring_watch = 1'b0;
   int ring_accesses = 0;
+  int answer_cycle = 0;
 
   // Report progress and errors
   function automatic real now_us();
@@ -241,6 +245,7 @@ module ammolite_fdr_tb;
         error("ring_out_valid or ring_out_sop unknown");
       else if (ring_out_valid) begin
         if (ring_out_sop) begin
+          answer_cycle = core_cycles;
           if (ring_rx_length != 0)
             error($sformatf("ring packet cut short after %0d bytes", ring_rx_length));
           ring_rx_length = 0;
@@ -441,10 +446,16 @@ module ammolite_fdr_tb;
       error($sformatf("band %0d output has unknown bits", band));
       return;
     end
+    if (band_stop_cycle[band] >= 0 && core_cycles > band_stop_cycle[band]) begin
+      error($sformatf("output of band %0d %0d core cycles after the answer to the write that cleared its enable", band,
+                      core_cycles - band_stop_cycle[band] + OUTPUT_LATENCY));
+      return;
+    end
     if (!band_live[band]) begin
       error($sformatf("output of band %0d, which is not running", band));
       return;
     end
+    band_last_cycle[band] = core_cycles;
 
     // Place the sample in its band's tick count
     if (!band_started[band]) begin
@@ -617,6 +628,8 @@ module ammolite_fdr_tb;
     band_unchecked[band] = 0;
     band_mismatches[band] = 0;
     band_first_mismatch[band] = 0;
+    band_last_cycle[band] = 0;
+    band_stop_cycle[band] = -1;
     fe_on[band] = 1'b0;
     fe_sent[band] = 0;
     fe_phase[band] = '0;
@@ -1181,9 +1194,9 @@ module ammolite_fdr_tb;
     start_bands();
     wait_tick(0, 80);
     recentre_on(6, "in wide mode");
+    sweep_stops(case_bands, 10, "wide");
 
     note("restart the bands in low-power mode");
-    ring_write(REG_CONTROL, case_control & ~64'hFF);
     enter_lowpower();
     start_bands();
     wait_tick(0, 80);
@@ -1194,7 +1207,131 @@ module ammolite_fdr_tb;
     // bands hold 22 samples more than band 6 since the last move, so the upper bound goes to 200.
     ring_write(REG_OCC_BOUNDS, 64'h00C8_0001);
     recentre_on(6, "with the window run dry");
+    sweep_stops(lowpower_set, 6, "low-power");
     check_no_overflow("at the end of the run");
+  endtask
+
+  // Clear every band enable and check the outputs that follow
+  // The write takes effect before its answer leaves, and an output leaves 34 core cycles after its issue edge, so
+  // no output may come more than 34 cycles after the answer's first byte. Issues stop at once, so the bands out in
+  // the last tick lead the tick's order and the others ended with the tick before. The task returns the number of
+  // bands out in the last tick.
+  task automatic stop_bands(input logic [7:0] order, input string what, output int cut);
+    logic [7:0] stopped;
+    int first;
+    int last_tick;
+    int latest;
+    bit leading;
+    for (int b = 0; b < band_total; b++)
+      stopped[b] = band_live[b];
+    ring_write(REG_CONTROL, case_control & ~64'hFF);
+    for (int b = 0; b < band_total; b++) begin
+      if (!stopped[b])
+        continue;
+      band_stop_cycle[b] = answer_cycle + OUTPUT_LATENCY;
+      if (band_last_cycle[b] > band_stop_cycle[b])
+        error($sformatf("%s: output of band %0d %0d core cycles after the answer to the write that cleared its enable",
+                        what, b, band_last_cycle[b] - answer_cycle));
+    end
+
+    // Watch for one more pipeline length, so that a late output is seen before the bands restart
+    while (core_cycles <= answer_cycle + 2 * OUTPUT_LATENCY)
+      @(posedge clk_core_out);
+
+    // Find where the last tick ends
+    cut = 0;
+    first = -1;
+    last_tick = 0;
+    latest = 0;
+    leading = 1'b1;
+    for (int b = 0; b < band_total; b++) begin
+      if (!order[b] || !stopped[b])
+        continue;
+      if (!band_started[b]) begin
+        error($sformatf("%s: band %0d had no output before its enable fell", what, b));
+        continue;
+      end
+      if (first < 0) begin
+        first = b;
+        last_tick = band_tick[b];
+      end
+      if (band_last_cycle[b] > latest)
+        latest = band_last_cycle[b];
+      if (leading && band_tick[b] == last_tick)
+        cut++;
+      else if (band_tick[b] == last_tick - 1)
+        leading = 1'b0;
+      else
+        error($sformatf("%s: band %0d ended with tick %0d and band %0d with tick %0d, not in one cycle", what, b,
+                        band_tick[b], first, last_tick));
+    end
+    for (int b = 0; b < band_total; b++)
+      if (stopped[b])
+        band_live[b] = 1'b0;
+    note($sformatf("%s: %0d bands out in the last tick, the last output %0d core cycles after the answer began", what,
+                   cut, latest - answer_cycle));
+  endtask
+
+  function automatic int band_in_place(input logic [7:0] order, input int place);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (order[b] && place == 0)
+        return b;
+      if (order[b])
+        place--;
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_missing(input logic [8:0] seen, input int needed);
+    for (int c = 1; c <= needed; c++)
+      if (!seen[c])
+        return c;
+    return needed + 1;
+  endfunction
+
+  // Clear the enables in each cycle of a tick
+  // Every band falls in the same core cycle, so the bands out in the last tick place the fall. When the first c bands
+  // of the order are out, the enables fell in the cycle after the slot of the next band was read, in which that
+  // band's issue must be dropped. In wide mode the cycles without a slot hide the fall that drops band 0, so only
+  // low-power mode covers it. The write leaves a set number of core cycles after an output of band 0, and the sweep
+  // adjusts that number from the counts that it sees. The bands restart between two falls.
+  task automatic sweep_stops(input logic [7:0] order, input int tick_cycles, input string mode);
+    int count;
+    int needed;
+    int phase;
+    int offset;
+    int waited;
+    int cut;
+    logic [8:0] seen;
+    count = $countones(order);
+    needed = (count == tick_cycles) ? count : count - 1;
+    seen = '0;
+    offset = -1;
+    for (int attempt = 0; attempt < 2 * tick_cycles && first_missing(seen, needed) <= needed; attempt++) begin
+      if (offset < 0)
+        phase = attempt % tick_cycles;
+      else
+        phase = (first_missing(seen, needed) - offset + tick_cycles) % tick_cycles;
+      if (attempt > 0) begin
+        start_bands();
+        wait_tick(0, own_coarse[0] + 4);
+      end
+
+      // Send the write a set number of core cycles after an output of band 0
+      waited = 0;
+      do begin
+        @(posedge clk_ring);
+        waited++;
+      end while (core_cycles - band_last_cycle[0] != phase && waited < 200);
+      stop_bands(order, $sformatf("fall %0d in %s mode, %0d core cycles after band 0", attempt + 1, mode, phase), cut);
+      seen[cut] = 1'b1;
+      if (cut >= 1 && cut < count)
+        offset = (cut - phase + tick_cycles) % tick_cycles;
+    end
+    for (int c = 1; c <= needed; c++)
+      if (!seen[c])
+        error($sformatf("no fall in %s mode came between the slot and the issue of band %0d", mode,
+                        band_in_place(order, c % count)));
   endtask
 
   // Hold one band between two close bounds until a correction is clamped
