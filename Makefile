@@ -127,12 +127,15 @@ $(FLOW_OUT_DIR)/place.v: $(STAMPS)/place.sha
 	$(FLOW_ENV) FLOW_STAGE=place $(LAYOUT_CMD) scripts/export_netlist.tcl 2>&1 | tee -a $(FLOW_OUT_DIR)/place.log
 
 # The placed design must have no unconstrained endpoint, no constraint that names nothing, no illegal macro
-# and no open supply pin.
-$(FLOW_OUT_DIR)/place.checked: $(FLOW_OUT_DIR)/place.v scripts/check_stage.tcl
+# and no open supply pin. In the low-power constraints, the flag's path into its synchronizer must be the only
+# path from clk_lp to clk_core.
+$(FLOW_OUT_DIR)/place.checked: $(FLOW_OUT_DIR)/place.v scripts/check_stage.tcl scripts/check_exceptions.tcl
 	@echo "== checks of the placed design"
 	@if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(addprefix $(FLOW_OUT_DIR)/,floorplan.log pdn.log place.log); then \
 		echo "FAIL the constraints name objects that the design lacks"; exit 1; fi
 	$(FLOW_ENV) FLOW_STAGE=place $(LAYOUT_CMD) scripts/check_stage.tcl 2>&1 | tee $(FLOW_OUT_DIR)/place_check.log
+	$(FLOW_ENV) FLOW_STAGE=place FLOW_SDC=constraints/lowpower.sdc $(LAYOUT_CMD) scripts/check_exceptions.tcl 2>&1 | \
+		tee $(FLOW_OUT_DIR)/place_exceptions.log
 	@touch $@
 
 # Clock tree and repair

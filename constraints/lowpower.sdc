@@ -23,10 +23,24 @@ set_case_analysis 0 [get_pins -hierarchical $mux_sys_enable_pin]
 source [file join $constraint_dir interfaces.tcl]
 source [file join $constraint_dir crossings.tcl]
 
+# Find the low-power flag and its first synchronizer stage
+set lp_active_register [get_cells -hierarchical *u_clock_mux.u_lp_active]
+set core_data_pins [all_registers -clock clk_core -data_pins]
+set lp_active_first_stage {}
+foreach pin [get_fanout -from [get_pins -of_objects $lp_active_register -filter "direction == output"] -endpoints_only] {
+    if {$pin in $core_data_pins} {
+        lappend lp_active_first_stage $pin
+    }
+}
+if {[llength $lp_active_first_stage] == 0} {
+    error "no clk_core register reads u_clock_mux.u_lp_active"
+}
+
 # Bound the low-power flag
 # clk_core runs from clk_lp in this mode, but u_clock_mux.u_lp_active changes only while the mux moves between its
-# sources, and the core reads it through a two-flop synchronizer as in wide mode. Its path is bounded like the
-# other crossings, because the mux and the trunk put the core tree a few hundred ps behind the clk_lp register.
-set_max_delay -ignore_clock_latency $period(clk_lp) -from [get_clocks clk_lp] -to [get_clocks clk_core]
+# sources, and the core reads it through the two-flop synchronizer u_lp_active_sync as in wide mode. This one path
+# is bounded like the crossings, because the mux and the trunk put the core tree a few hundred ps behind the clk_lp
+# register. Every other path from clk_lp to clk_core is timed as a path inside one clock.
+set_max_delay -ignore_clock_latency $period(clk_lp) -from $lp_active_register -to $lp_active_first_stage
 # No hold check applies, because the synchronizer takes the flag one cycle early or late without harm.
-set_false_path -hold -from [get_clocks clk_lp] -to [get_clocks clk_core]
+set_false_path -hold -from $lp_active_register -to $lp_active_first_stage
