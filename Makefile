@@ -13,8 +13,10 @@
 #   FLOW_CTS_ARGS      options of the tree builder (tools/tools.mk)
 #   FLOW_STOP_AFTER    global_route: the routing stage ends after the global route
 #   FLOW_FINISH_FROM   stage that finishing starts from, default route (eco after an ECO)
-#   FLOW_MODE          mode of a hand-off session, whose constraints FLOW_SDC names
+#   FLOW_MODE          mode of a hand-off or clock report session, whose constraints FLOW_SDC names
 #   FLOW_HANDOFF_DIR   folder of the hand-off views
+#   FLOW_READBACK_SDC  file that a hand-off session writes one-file constraints back into
+#   FLOW_REPORT_DIR    folder of the clock report
 #   FLOW_ECO_SPEF      parasitics that an ECO times with, default final.spef beside its input
 #   FLOW_ECO_REPAIR_ARGS  options of the ECO's setup repair (tools/tools.mk)
 #
@@ -193,32 +195,57 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	$(MERGE_GDS_CMD) $(FINAL_DEF) $@ 2>&1 | tee $(FLOW_OUT_DIR)/gds.log
 
 # Hand-off views
-# Each timing view is written in a session of its own corner, and the constraints of each mode come from the
-# typical session.
+# Each timing view and the constraints as signed off are written in a session of its own mode and corner, and the
+# constraint files of each mode are put in one file with the registers that the typical session picked. The LEF
+# takes the M8 and M9 straps, which the chip connects, as its supply pins. The views are checked against the netlist
+# and the sessions' own timing on the way out, and a failed check fails the target.
+# HANDOFF_THREADS bounds the sessions' threads without a change to the other stages' hashes.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_MODES := wide lowpower shift
 MODE_SDC_DIR := constraints
 HANDOFF_CORNERS := tt ss ff
-HANDOFF_CLOCKS := $(HANDOFF_DIR)/clocks.txt
+HANDOFF_THREADS := $(FLOW_THREADS)
+HANDOFF_SUPPLY_LAYERS := M8 M9
+HANDOFF_TOLERANCE := 2.0
+HANDOFF_CHECKS := $(HANDOFF_DIR)/checks.txt
+HANDOFF_SCRIPTS := flow/setup.tcl flow/handoff.tcl $(sort $(wildcard scripts/handoff_*))
+HANDOFF_ARGS = --top $(TOP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --figures $(FLOW_OUT_DIR)
 
-handoff: $(HANDOFF_CLOCKS)
+handoff: $(HANDOFF_CHECKS)
 
 $(STAMPS)/handoff.sha: $(FINAL_GDS) FORCE
-	$(call stamp,$(FINAL_DEF) $(FINAL_GDS) $(CONSTRAINTS) flow/setup.tcl flow/handoff.tcl,$(FLOW_ENV) $(LAYOUT_CMD) $(HANDOFF_MODES) $(HANDOFF_CORNERS))
+	$(call stamp,$(FINAL_DEF) $(FINAL_GDS) $(CONSTRAINTS) $(HANDOFF_SCRIPTS),$(FLOW_ENV) $(LAYOUT_CMD) \
+		$(HANDOFF_MODES) $(HANDOFF_CORNERS) $(HANDOFF_SUPPLY_LAYERS) $(HANDOFF_TOLERANCE))
 
-$(HANDOFF_CLOCKS): $(STAMPS)/handoff.sha
+$(HANDOFF_CHECKS): private FLOW_THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_CHECKS): $(STAMPS)/handoff.sha
 	@echo "== hand-off views"
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner FLOW_HANDOFF_DIR=$(HANDOFF_DIR) \
 			$(LAYOUT_CMD) flow/handoff.tcl 2>&1 | tee $(FLOW_OUT_DIR)/handoff_$${mode}_$$corner.log; done; done
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FLOW_OUT_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
-	cp $(FLOW_OUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(FLOW_OUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP).spef
 	@{ printf '%-9s %-3s %9s %9s %9s %9s %9s\n' mode corner insertion skew out_mean forward offset; \
-		cat $(HANDOFF_DIR)/clocks_*.txt; } > $@.new
-	@rm -f $(HANDOFF_DIR)/clocks_*.txt && mv $@.new $@ && cat $@
+		cat $(HANDOFF_DIR)/clocks_*.txt; } > $(HANDOFF_DIR)/clocks.txt
+	@rm -f $(HANDOFF_DIR)/clocks_*.txt && cat $(HANDOFF_DIR)/clocks.txt
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FLOW_OUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FLOW_OUT_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v
+	for corner in $(HANDOFF_CORNERS); do cp $(FLOW_OUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	python3 scripts/handoff_lef.py --def $(FINAL_DEF) $(addprefix --layer ,$(HANDOFF_SUPPLY_LAYERS)) \
+		$(FLOW_OUT_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
+	for mode in $(HANDOFF_MODES); do \
+		python3 scripts/handoff_sdc.py \
+			$(foreach corner,$(HANDOFF_CORNERS),--references $(corner)=$(FLOW_OUT_DIR)/handoff_$${mode}_$(corner).txt) \
+			$(MODE_SDC_DIR)/$$mode.sdc $(HANDOFF_DIR)/$(TOP)_$${mode}_source.sdc; \
+		$(FLOW_ENV) FLOW_SDC=$(HANDOFF_DIR)/$(TOP)_$${mode}_source.sdc FLOW_CORNERS=tt \
+			FLOW_READBACK_SDC=$(FLOW_OUT_DIR)/handoff_$${mode}_readback.sdc \
+			$(LAYOUT_CMD) scripts/handoff_readback.tcl 2>&1 | tee $(FLOW_OUT_DIR)/handoff_$${mode}_readback.log; done
+	python3 scripts/handoff_readme.py $(HANDOFF_ARGS) $(HANDOFF_DIR)
+	python3 scripts/handoff_check.py $(HANDOFF_ARGS) $(addprefix --supply-layer ,$(HANDOFF_SUPPLY_LAYERS)) \
+		--tolerance $(HANDOFF_TOLERANCE) --copy $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds \
+		--copy $(FLOW_OUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v --copy $(FLOW_OUT_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v \
+		$(foreach corner,$(HANDOFF_CORNERS),--copy $(FLOW_OUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+		$(HANDOFF_DIR) | tee $@
 
 # Timing ECO on the finished layout
 # It is written as a layout of its own in build/eco, and is not part of the chain to sign-off.
@@ -277,8 +304,33 @@ check: $(FLOW_OUT_DIR)/place.v
 	python3 scripts/check_floorplan.py $(FLOW_OUT_DIR)/place.def
 	python3 scripts/slvt_share.py $(FLOW_OUT_DIR)/place.def
 
-clock-report: $(FLOW_OUT_DIR)/cts.def
-	$(FLOW_ENV) $(LAYOUT_CMD) scripts/clock_report.tcl
+# Core clock report on the finished layout
+# Each mode and corner is timed in a session of its own, because generated clocks mix corners otherwise. A session
+# writes its row of the table and fails when the derated insertion or skew exceeds its limit.
+REPORT_DIR := $(BUILD)/reports
+CLOCK_REPORT := $(REPORT_DIR)/clock_report.txt
+CLOCK_REPORT_MODES := wide lowpower
+CLOCK_REPORT_CORNERS := ss tt ff
+CLOCK_REPORT_ROWS := $(foreach mode,$(CLOCK_REPORT_MODES),$(foreach corner,$(CLOCK_REPORT_CORNERS),$(mode)_$(corner)))
+
+clock-report: $(FINAL_DEF)
+	@mkdir -p $(REPORT_DIR) && rm -f $(REPORT_DIR)/clock_*.txt
+	@failures=0; for row in $(CLOCK_REPORT_ROWS); do mode=$${row%_*}; corner=$${row##*_}; \
+		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner FLOW_REPORT_DIR=$(REPORT_DIR) \
+			$(LAYOUT_CMD) scripts/clock_report.tcl 2>&1 | tee $(REPORT_DIR)/clock_$$row.log || failures=$$((failures + 1)); \
+	done; \
+	{ printf '%-16s %6s %17s %17s %25s %15s %15s\n' "" "" "tree as built" "derated (held)" clk_core_out clk_fe clk_ring; \
+	printf '%-9s %-6s %6s %9s %7s %9s %7s %8s %8s %7s %8s %6s %8s %6s  %s\n' mode corner sinks insertion skew \
+		insertion skew out_mean arrival offset mean offset mean offset verdict; \
+	for row in $(CLOCK_REPORT_ROWS); do cat $(REPORT_DIR)/clock_$$row.txt 2>/dev/null || echo "$$row: no result"; done; \
+	echo "Times in ps from the clock port, on final.odb with final.spef. Limits 350 ps insertion and 80 ps skew."; \
+	echo "Forwarded clock and port registers without derates, offset from the mean of their registers."; \
+	} > $(CLOCK_REPORT); \
+	cat $(CLOCK_REPORT); \
+	passed=$$(grep -c ' pass$$' $(CLOCK_REPORT) || true); \
+	if [ $$failures -ne 0 ] || [ $$passed -ne $(words $(CLOCK_REPORT_ROWS)) ]; then \
+		echo "clock report: FAIL, $$failures sessions failed, $$passed of $(words $(CLOCK_REPORT_ROWS)) rows pass"; exit 1; fi; \
+	echo "clock report: pass"
 
 lock:
 	signoff lock
@@ -298,11 +350,15 @@ routed-simulations: $(FINAL_GDS)
 picture: $(FINAL_GDS)
 	FLOW_OUT_DIR=$(FLOW_OUT_DIR) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_PICTURE_DEF=$(FLOW_OUT_DIR)/final.def \
 		FLOW_PICTURE=$(BUILD)/layout.png FLOW_PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit flow/picture.tcl
+		openroad -no_init -gui -exit flow/picture.tcl
 
 # Full sign-off
-signoff: $(FINAL_GDS) check clock-report equiv routed-simulations
-	signoff run $(CONFIG) -D build=$(BUILD)
+# SIGNOFF_ARGS passes options such as --record or --release to the sign-off run.
+SIGNOFF_ARGS :=
+SIGNOFF_THREADS := 12
+
+signoff: $(FINAL_GDS) check clock-report equiv routed-simulations handoff
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_OUT_DIR) $(HANDOFF_DIR) $(ECO_DIR)

@@ -64,6 +64,8 @@ timed against clk_core_out as well as against clk_core, with the same output del
 edge of clk_core_out. The data change no earlier than 8 ps after the clk_core_out edge that launched them, and leave
 425 ps (wide) or 735 ps (low-power) before the next edge. ``make handoff`` measures the window on the routed block
 for each mode and corner and writes it, with the insertion delay and skew, into ``build/handoff/clocks.txt``.
+``make clock-report`` writes the same window into ``build/reports/clock_report.txt``, with the core insertion delay and
+skew with and without derates and the clk_fe and clk_ring arrivals at the registers behind their ports.
 
 Resets
 ------
@@ -146,7 +148,7 @@ target            what it does
 ``equiv``         proves the placed netlist equal to the RTL
 ``early``         runs the early sign-off on the placed design
 ``check``         holds the placed design to the floorplan, scan and SLVT targets
-``clock-report``  measures core insertion delay and skew in both functional modes
+``clock-report``  measures the clocks of the finished layout in both functional modes at SS, TT and FF
 ``switch-test``   simulates a netlist through wide, low-power and wide mode under traffic
 ``four-state``    checks that no control output of a netlist is unknown after reset
 ``scan-shift``    traces every scan chain of the placed netlist and shifts patterns through it
@@ -162,17 +164,47 @@ The netlist simulations take ``SIM_NETLIST=FILE`` (the synthesized netlist by de
 Hand-off views
 --------------
 
-The Makefile builds every view from the one routed database on which all three modes sign off.
+``make handoff`` writes every view from the one routed database on which all three modes sign off into
+``build/handoff/``, and checks them on the way out. The folder's ``README.txt`` lists each file. In the names below,
+MODE is wide, lowpower or shift and CORNER is tt, ss or ff.
 
-=======  ========================================
-view     contents
-=======  ========================================
-GDS      the merged layout with the macros
-LEF      the abstract, with pins on the edges above and obstructions on M1 to M7
-Liberty  timing views of each mode at TT, SS and FF, written without the ports' modelled driving cells
-netlist  the routed netlist with scan stitched
-SPEF     parasitics of the finished layout
-SDC      the constraints of the three modes, wide, lowpower and shift, each exception with its reason
-=======  ========================================
+================================  ====================================================================================
+file                              contents
+================================  ====================================================================================
+``ammolite_fdr.gds``              the merged layout that DRC and LVS check, with the SRAMs as empty cells
+``ammolite_fdr.lef``              the abstract, with the pins on the edges above, VDD and VSS pins on the M8 and M9
+                                  straps, and obstructions on M1 to M7
+``ammolite_fdr.v``                the routed netlist with scan stitched
+``ammolite_fdr_pg.v``             the same netlist with its VDD and VSS connections
+``ammolite_fdr_MODE_CORNER.lib``  the timing view of a mode at a corner
+``ammolite_fdr_CORNER.spef``      the parasitics of the routed layout, the same extraction for every corner, because
+                                  ASAP7 has one set of extraction rules
+``ammolite_fdr_MODE_CORNER.sdc``  the constraints of a mode as the timing session of that corner read them
+``ammolite_fdr_MODE_source.sdc``  the constraint files of a mode in one file, with the reason of each exception
+``clocks.txt``                    the clock window of `Forwarded clock`_ with the core insertion delay and skew
+``checks.txt``                    the output of the checks
+================================  ====================================================================================
+
+Each timing view is written in a session of its own mode and corner, from the constraints without their
+set_driving_cell lines, so add your own drivers at the ports. The delay arcs (clock to output and the clock tree)
+carry no derate, so apply the block's 0.95 early and 1.05 late to them as its constraints do. The setup and hold
+constraints already include the derates. The views leave out exceptions that end with -to, so pwr_lp_active has plain
+clock-to-output arcs, and the resets and pwr_lp_sel, which sign-off only bounds, have setup arcs.
+
+The constraint files in ``constraints/`` source the sign-off helper, which picks the register at the mean clock
+arrival of each tree that the port delays count from. It picks on the extracted layout at each corner anew. The
+hand-off files name these registers instead and read without the helper. The written file of each corner holds its
+own registers, and the ``_source`` file names those of TT and gives the others in comments.
+
+The target fails unless every check passes:
+
+- The pins of the LEF and of every timing view equal the netlist's ports in name and direction, and VDD and VSS are
+  pins on M8 and M9.
+- Each view's clock-to-output arcs, with the derates applied, and its setup constraints agree within 2 ps with the
+  timing session of the same mode and corner, at that session's load and slew. The 2 ps cover the linear
+  interpolation of the views' tables between their load points.
+- Each ``_source`` file reads back to exactly the commands of the TT written file.
+- The GDS, netlists and SPEF files equal those of the layout.
+- A view whose arcs pass an SRAM is marked as an estimate in its header and in ``README.txt``.
 
 Every figure that rests on the SRAM views is an estimate, because those views are typical-only abstracts.

@@ -384,7 +384,10 @@ centre of the logic, and a balanced tree of SLVT buffers runs from there to the 
 width with twice the least spacing, because the M6 and M7 width tables allow no width between 0.032 and 0.16 um.
 SRAM clock pins hang on the register tree behind their gates. clk_core_out leaves from a leaf near the east edge.
 Insertion delay is measured from the clock port to every clk_core sink and must stay within 350 ps, with skew within
-80 ps, at every corner in both functional modes. The slow corner binds.
+80 ps, at every corner in both functional modes. The slow corner binds. The limits hold the routed tree with its
+extracted parasitics and the constraints' 5% derates (the latest sink taken late and the earliest early, common trunk
+included), because the budgets below count that derate and sign-off times the clock paths with it. The tree without
+derates is reported beside it.
 
 ================================================  ===========  ====================================================
 item at SS, 0.63 V, 100 C                         delay (ps)   note
