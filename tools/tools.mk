@@ -14,8 +14,10 @@ LAYOUT_CMD = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 # Options of the layout tool's own, passed to the stage scripts
 # The tree builder aims its leaves at 50 ps of slew, where set_max_transition -clock_path would add a level of
-# buffers for the same aim. The ECO's setup repair moves no cells, so that few wires are taken up.
-LAYOUT_CTS_ARGS := -max_slew 50
+# buffers for the same aim. Unbounded, it spent skew on the data paths, and one build came out with 44 ps of skew in
+# the tree (CTS-0901) where another had 17, which took the routed core tree over its limits. -max_skew bounds it.
+# The ECO's setup repair moves no cells, so that few wires are taken up.
+LAYOUT_CTS_ARGS := -max_slew 50 -max_skew 20
 LAYOUT_ECO_REPAIR_ARGS := -skip_cell_moves
 
 # Simulation
