@@ -332,6 +332,28 @@ clock-report: $(FINAL_DEF)
 		echo "clock report: FAIL, $$failures sessions failed, $$passed of $(words $(CLOCK_REPORT_ROWS)) rows pass"; exit 1; fi; \
 	echo "clock report: pass"
 
+# Timing exception report on the finished layout
+# Each mode is read at SS in a session of its own, which lists every exception of its constraints with the
+# endpoints that it covers and governs, and fails on one that it can't count, that lacks a written reason or that
+# governs no timed path.
+.PHONY: exception-report
+EXCEPTION_REPORT := $(REPORT_DIR)/exceptions.txt
+EXCEPTION_REPORT_MODES := wide lowpower shift
+
+exception-report: $(FINAL_DEF)
+	@mkdir -p $(REPORT_DIR) && rm -f $(REPORT_DIR)/exceptions_*.txt
+	@failures=0; for mode in $(EXCEPTION_REPORT_MODES); do \
+		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=ss FLOW_REPORT_DIR=$(REPORT_DIR) \
+			$(LAYOUT_CMD) scripts/exception_report.tcl 2>&1 | tee $(REPORT_DIR)/exceptions_$$mode.log || failures=$$((failures + 1)); \
+	done; \
+	{ printf '%-9s %-22s %7s %8s  %s\n' mode source covered governed "exception, then its written reason"; \
+	for mode in $(EXCEPTION_REPORT_MODES); do cat $(REPORT_DIR)/exceptions_$$mode.txt 2>/dev/null || echo "$$mode: no result"; done; \
+	echo "Endpoints are register data and asynchronous pins and output ports, on final.odb with final.spef at SS."; \
+	} > $(EXCEPTION_REPORT); \
+	cat $(EXCEPTION_REPORT); \
+	if [ $$failures -ne 0 ]; then echo "exception report: FAIL, $$failures of $(words $(EXCEPTION_REPORT_MODES)) sessions failed"; exit 1; fi; \
+	echo "exception report: pass"
+
 lock:
 	signoff lock
 
@@ -357,7 +379,7 @@ picture: $(FINAL_GDS)
 SIGNOFF_ARGS :=
 SIGNOFF_THREADS := 12
 
-signoff: $(FINAL_GDS) check clock-report equiv routed-simulations handoff
+signoff: $(FINAL_GDS) check clock-report exception-report equiv routed-simulations handoff
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:

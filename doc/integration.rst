@@ -55,6 +55,122 @@ out_* in wide mode       clk_core  none         425 ps
 out_* in low-power mode  clk_core  none         735 ps
 =======================  ========  ===========  ============
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each mode adds a few exceptions to its clock and port constraints. Every asynchronous input, clock-domain crossing and
+the pwr_lp_active output gets a max delay, which ignores clock latency, in place of the single-cycle check, and no hold
+check. The table lists every exception with its written reason and the endpoints that it matches on the release
+layout. The counts come from the release layout's exception report, which ``make exception-report`` writes into
+``build/reports/exceptions.txt``. An endpoint is a register data or asynchronous pin or an output port that the
+exception's start points reach, and on the release layout every one of them has a timed path that the exception
+governs. The report fails on an exception that matches no timed path, has no written reason or can't be counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 10 42
+
+   * - modes
+     - exception
+     - endpoints
+     - reason
+   * - wide, low-power, shift
+     - from rst_core_n, rst_fe_n, rst_ring_n and pwr_lp_sel, max delay 939.92 ps
+     - 16 (14 in shift)
+     - Resets and the power controller's select reach only synchronizer first stages. Their wires are bounded to one
+       clk_sys period to keep each capture window short.
+   * - wide, low-power, shift
+     - from the same inputs, no hold check
+     - 16 (14 in shift)
+     - No hold check applies, because their edges keep no phase to any clock.
+   * - wide, low-power, shift
+     - to pwr_lp_active, max delay 939.92 ps
+     - 1
+     - Only the wire is bounded, because pwr_lp_active leaves a clk_lp register for a receiver that synchronizes it.
+   * - wide, low-power, shift
+     - to pwr_lp_active, no hold check
+     - 1
+     - No hold check applies, because the receiver is asynchronous to clk_lp.
+   * - wide, low-power
+     - from clk_fe to clk_core, max delay 939.92 ps (wide) or 1629.19 ps (low-power)
+     - 65
+     - Every crossing is a synchronizer, a Gray pointer or a toggle handshake. A bound of the shorter period keeps each
+       bit inside one capture window and a Gray word inside one code step.
+   * - wide, low-power
+     - from clk_fe to clk_core, no hold check
+     - 65
+     - No hold check applies, because the two clocks keep no phase.
+   * - wide, low-power
+     - from clk_core to clk_fe, max delay 939.92 ps (wide) or 1629.19 ps (low-power)
+     - 57
+     - As for clk_fe to clk_core.
+   * - wide, low-power
+     - from clk_core to clk_fe, no hold check
+     - 57
+     - As for clk_fe to clk_core.
+   * - wide, low-power
+     - from clk_ring to clk_core, max delay 939.92 ps (wide) or 1629.19 ps (low-power)
+     - 51
+     - As for clk_fe to clk_core.
+   * - wide, low-power
+     - from clk_ring to clk_core, no hold check
+     - 51
+     - As for clk_fe to clk_core.
+   * - wide, low-power
+     - from clk_core to clk_ring, max delay 939.92 ps (wide) or 1629.19 ps (low-power)
+     - 67
+     - As for clk_fe to clk_core.
+   * - wide, low-power
+     - from clk_core to clk_ring, no hold check
+     - 67
+     - As for clk_fe to clk_core.
+   * - wide, low-power
+     - from clk_sys to clk_lp, max delay 939.92 ps
+     - 1
+     - As for clk_fe to clk_core.
+   * - wide, low-power
+     - from clk_sys to clk_lp, no hold check
+     - 1
+     - As for clk_fe to clk_core.
+   * - wide, low-power
+     - from clk_lp to clk_sys, max delay 939.92 ps
+     - 1
+     - As for clk_fe to clk_core.
+   * - wide, low-power
+     - from clk_lp to clk_sys, no hold check
+     - 1
+     - As for clk_fe to clk_core.
+   * - wide, shift
+     - from clk_lp to clk_core, max delay 939.92 ps (wide) or 1629.19 ps (shift)
+     - 1
+     - As for clk_fe to clk_core.
+   * - wide, shift
+     - from clk_lp to clk_core, no hold check
+     - 1
+     - As for clk_fe to clk_core.
+   * - low-power
+     - from u_clock_mux.u_lp_active to u_lp_active_sync.u_first/D, max delay 1629.19 ps
+     - 1
+     - clk_core runs from clk_lp in this mode, but u_clock_mux.u_lp_active changes only while the mux moves between its
+       sources, and the core reads it through the two-flop synchronizer u_lp_active_sync as in wide mode. This one path
+       is bounded like the crossings, because the mux and the trunk put the core tree a few hundred ps behind the clk_lp
+       register. Every other path from clk_lp to clk_core is timed as a path inside one clock.
+   * - low-power
+     - from u_clock_mux.u_lp_active to u_lp_active_sync.u_first/D, no hold check
+     - 1
+     - No hold check applies, because the synchronizer takes the flag one cycle early or late without harm.
+
+The 16 endpoints of the asynchronous inputs are the set and reset pins of both stages of the seven reset synchronizers
+and the first stages of the two mux synchronizers, which pwr_lp_sel drives. In shift mode the held test_mode stops
+pwr_lp_sel at two gates before the mux synchronizers, so only the reset pins remain. Each crossing between clk_core and clk_fe or clk_ring also
+counts one scan-chain hop (an SI pin behind a lockup latch, or the scan_out port), which is timed in the functional
+modes even though scan_en is low.
+
+The low-power flag's exception is the only one inside one clock, because clk_core is derived from clk_lp in low-power
+mode. It is safe because u_clock_mux.u_lp_active changes only while the mux moves between its sources, and its only
+path into clk_core is into the first stage of u_lp_active_sync. The checks of the placed design (``make place``) fail
+on any other path from clk_lp to clk_core, and on this one if it loses its max delay or keeps its hold check.
+
 Forwarded clock
 ~~~~~~~~~~~~~~~
 
@@ -133,30 +249,32 @@ Building the block
 The Makefile builds the block from its own checkout with the tools named in ``tools/README.rst`` and the ASAP7
 platform in ``$FLOW_HOME``. A stage is redone only when the content of its inputs or its command changes.
 
-================  ==========================================================================================
-target            what it does
-================  ==========================================================================================
-``synth``         synthesizes the RTL into ``build/synth/`` and prints the cell count
-``floorplan``     builds the floorplan and the power grid
-``place``         places the design, stitches the scan chains and checks the placed database (the default)
-``cts``           builds the clock tree and repairs timing
-``route``         routes the design
-``finish``        adds fill and runs the final checks
-``gds``           merges the GDS with the cells' own layouts
-``handoff``       writes the hand-off views and the clock table into ``build/handoff/``
-``eco``           runs the timing ECO on the finished layout into ``build/eco/``
-``equiv``         proves the placed netlist equal to the RTL
-``early``         runs the early sign-off on the placed design
-``check``         holds the placed design to the floorplan, scan and SLVT targets
-``clock-report``  measures the clocks of the finished layout in both functional modes at SS, TT and FF
-``switch-test``   simulates a netlist through wide, low-power and wide mode under traffic
-``four-state``    checks that no control output of a netlist is unknown after reset
-``scan-shift``    traces every scan chain of the placed netlist and shifts patterns through it
-``signoff``       builds to GDS, runs ``check``, ``clock-report`` and ``equiv``, then the whole sign-off
-``lock``          compares the locked sign-off files with their reference
-``ci``            runs the continuous integration script
-``clean``         removes the build folders of every stage
-================  ==========================================================================================
+====================  ==========================================================================================
+target                what it does
+====================  ==========================================================================================
+``synth``             synthesizes the RTL into ``build/synth/`` and prints the cell count
+``floorplan``         builds the floorplan and the power grid
+``place``             places the design, stitches the scan chains and checks the placed database (the default)
+``cts``               builds the clock tree and repairs timing
+``route``             routes the design
+``finish``            adds fill and runs the final checks
+``gds``               merges the GDS with the cells' own layouts
+``handoff``           writes the hand-off views and the clock table into ``build/handoff/``
+``eco``               runs the timing ECO on the finished layout into ``build/eco/``
+``equiv``             proves the placed netlist equal to the RTL
+``early``             runs the early sign-off on the placed design
+``check``             holds the placed design to the floorplan, scan and SLVT targets
+``clock-report``      measures the clocks of the finished layout in both functional modes at SS, TT and FF
+``exception-report``  counts the endpoints of every timing exception on the finished layout in each mode at SS
+``switch-test``       simulates a netlist through wide, low-power and wide mode under traffic
+``four-state``        checks that no control output of a netlist is unknown after reset
+``scan-shift``        traces every scan chain of the placed netlist and shifts patterns through it
+``signoff``           builds to GDS, runs ``check``, ``clock-report``, ``exception-report`` and ``equiv``, then
+                      the whole sign-off
+``lock``              compares the locked sign-off files with their reference
+``ci``                runs the continuous integration script
+``clean``             removes the build folders of every stage
+====================  ==========================================================================================
 
 The netlist simulations take ``SIM_NETLIST=FILE`` (the synthesized netlist by default), and ``scan-shift`` takes
 ``SCAN_NETLIST`` and ``SCAN_CHAINS``. The testbench runs on the RTL with ``tb/run.sh``.
