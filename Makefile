@@ -12,12 +12,10 @@
 #   FLOW_PLATFORM_DIR  ASAP7 platform folder
 #   FLOW_CTS_ARGS      options of the tree builder (tools/tools.mk)
 #   FLOW_STOP_AFTER    global_route: the routing stage ends after the global route
-#   FLOW_FINISH_FROM   stage that finishing starts from, default route (eco after an ECO)
 #   FLOW_MODE          mode of a hand-off or clock report session, whose constraints FLOW_SDC names
 #   FLOW_HANDOFF_DIR   folder of the hand-off views
 #   FLOW_READBACK_SDC  file that a hand-off session writes one-file constraints back into
 #   FLOW_REPORT_DIR    folder of the clock report
-#   FLOW_ECO_SPEF      parasitics that an ECO times with, default final.spef beside its input
 #   FLOW_ECO_REPAIR_ARGS  options of the ECO's setup repair (tools/tools.mk)
 #
 # A stage is redone when the content of its inputs or its command changes, not their dates. Each stage has a
@@ -162,14 +160,28 @@ $(FLOW_OUT_DIR)/route.def: $(STAMPS)/route.sha
 	@echo "== global and detailed routing"
 	$(FLOW_ENV) $(LAYOUT_CMD) flow/route.tcl 2>&1 | tee $(FLOW_OUT_DIR)/route.log
 
+# Timing ECO on the routed wires
+# The routed design is extracted, the last setup and hold misses are repaired, and only the touched nets are routed
+# again.
+ECO_ENV = $(FLOW_ENV) FLOW_ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)"
+
+eco: $(FLOW_OUT_DIR)/eco.def
+
+$(STAMPS)/eco.sha: $(FLOW_OUT_DIR)/route.def FORCE
+	$(call stamp,$(FLOW_OUT_DIR)/route.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/eco.tcl,$(ECO_ENV) $(LAYOUT_CMD))
+
+$(FLOW_OUT_DIR)/eco.def: $(STAMPS)/eco.sha
+	@echo "== timing ECO on the routed design"
+	$(ECO_ENV) $(LAYOUT_CMD) flow/eco.tcl 2>&1 | tee $(FLOW_OUT_DIR)/eco.log
+
 # Fill, final checks, netlist, abstract and parasitics
 FINAL_DEF := $(FLOW_OUT_DIR)/final.def
 FINAL_GDS := $(FLOW_OUT_DIR)/final.gds
 
 finish: $(FINAL_DEF)
 
-$(STAMPS)/finish.sha: $(FLOW_OUT_DIR)/route.def FORCE
-	$(call stamp,$(FLOW_OUT_DIR)/route.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/finish.tcl,$(FLOW_ENV) $(LAYOUT_CMD))
+$(STAMPS)/finish.sha: $(FLOW_OUT_DIR)/eco.def FORCE
+	$(call stamp,$(FLOW_OUT_DIR)/eco.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/finish.tcl,$(FLOW_ENV) $(LAYOUT_CMD))
 
 $(FINAL_DEF): $(STAMPS)/finish.sha
 	@echo "== fill and final checks"
@@ -246,18 +258,6 @@ $(HANDOFF_CHECKS): $(STAMPS)/handoff.sha
 		--copy $(FLOW_OUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v --copy $(FLOW_OUT_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v \
 		$(foreach corner,$(HANDOFF_CORNERS),--copy $(FLOW_OUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
 		$(HANDOFF_DIR) | tee $@
-
-# Timing ECO on the finished layout
-# It is written as a layout of its own in build/eco, and is not part of the chain to sign-off.
-ECO_DIR := $(BUILD)/eco
-
-eco: $(FINAL_DEF)
-	@echo "== timing ECO"
-	@mkdir -p $(ECO_DIR)
-	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_DIR) FLOW_IN_DB=$(FLOW_OUT_DIR)/final.odb FLOW_ECO_REPAIR_ARGS="$(LAYOUT_ECO_REPAIR_ARGS)" \
-		$(LAYOUT_CMD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
-	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_DIR) FLOW_FINISH_FROM=eco $(LAYOUT_CMD) flow/finish.tcl 2>&1 | tee $(ECO_DIR)/finish.log
-	$(MERGE_GDS_CMD) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds 2>&1 | tee $(ECO_DIR)/gds.log
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_DIR)/equivalent
@@ -383,4 +383,4 @@ signoff: $(FINAL_GDS) check clock-report exception-report equiv routed-simulatio
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_OUT_DIR) $(HANDOFF_DIR) $(ECO_DIR)
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_OUT_DIR) $(HANDOFF_DIR)

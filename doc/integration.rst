@@ -162,8 +162,8 @@ governs. The report fails on an exception that matches no timed path, has no wri
 
 The 16 endpoints of the asynchronous inputs are the set and reset pins of both stages of the seven reset synchronizers
 and the first stages of the two mux synchronizers, which pwr_lp_sel drives. In shift mode the held test_mode stops
-pwr_lp_sel at two gates before the mux synchronizers, so only the reset pins remain. Each crossing between clk_core and clk_fe or clk_ring also
-counts one scan-chain hop (an SI pin behind a lockup latch, or the scan_out port), which is timed in the functional
+pwr_lp_sel at two gates before the mux synchronizers, so only the reset pins remain. Each crossing between clk_core
+and clk_fe or clk_ring also counts one scan-chain hop (an SI pin behind a lockup latch, or the scan_out port), which is timed in the functional
 modes even though scan_en is low.
 
 The low-power flag's exception is the only one inside one clock, because clk_core is derived from clk_lp in low-power
@@ -182,6 +182,73 @@ edge of clk_core_out. The data change no earlier than 8 ps after the clk_core_ou
 for each mode and corner and writes it, with the insertion delay and skew, into ``build/handoff/clocks.txt``.
 ``make clock-report`` writes the same window into ``build/reports/clock_report.txt``, with the core insertion delay and
 skew with and without derates and the clk_fe and clk_ring arrivals at the registers behind their ports.
+
+Clock latency and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the release layout's clock report (``make clock-report``), in ps from the clock port. Insertion is the
+latest arrival at a clk_core sink and skew the spread of arrivals over all 13,749 sinks. The derated figures take the
+latest sink with the 5% late derate and the earliest with the early one, and are held to the limits of 350 ps and
+80 ps. clk_core_out is given against the mean arrival at the out_* registers, and clk_fe and clk_ring as the mean
+arrival at the registers behind their ports and the largest offset from it, without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - insertion / skew as built
+     - insertion / skew derated
+     - out_* registers, clk_core_out (offset)
+     - clk_fe registers (offset)
+     - clk_ring registers (offset)
+   * - wide
+     - SS
+     - 321.8 / 41.3
+     - 337.8 / 71.4
+     - 314.2, 345.9 (31.7)
+     - 152.7 (4.7)
+     - 131.2 (0.5)
+   * - wide
+     - TT
+     - 248.1 / 30.5
+     - 260.5 / 53.8
+     - 243.4, 267.4 (24.0)
+     - 116.5 (3.4)
+     - 103.1 (0.3)
+   * - wide
+     - FF
+     - 210.6 / 26.5
+     - 221.1 / 46.2
+     - 206.5, 226.1 (19.6)
+     - 97.2 (3.3)
+     - 88.7 (0.3)
+   * - low-power
+     - SS
+     - 326.2 / 40.1
+     - 342.6 / 70.8
+     - 318.7, 350.4 (31.7)
+     - 152.7 (4.7)
+     - 131.2 (0.5)
+   * - low-power
+     - TT
+     - 251.5 / 29.4
+     - 264.1 / 53.1
+     - 246.8, 270.8 (24.0)
+     - 116.5 (3.4)
+     - 103.1 (0.3)
+   * - low-power
+     - FF
+     - 213.7 / 25.4
+     - 224.4 / 45.5
+     - 209.6, 229.2 (19.6)
+     - 97.2 (3.3)
+     - 88.7 (0.3)
+
+The clock ports carry the modelled BUFx4 driver here. The hand-off views are written without it, so the latencies in
+``clocks.txt`` of the hand-off folder are about 8 ps shorter. In shift mode clk_test reaches the core, fe and ring
+registers through one tree each, and a delay of seven SLVT buffers ahead of the fe and ring test clock gates brings
+their arrival to that of the core tree, so that the paths between the trees need few hold buffers in test mode.
 
 Resets
 ------
@@ -257,10 +324,10 @@ target                what it does
 ``place``             places the design, stitches the scan chains and checks the placed database (the default)
 ``cts``               builds the clock tree and repairs timing
 ``route``             routes the design
+``eco``               extracts the routed design and repairs its last timing misses on the routed wires
 ``finish``            adds fill and runs the final checks
 ``gds``               merges the GDS with the cells' own layouts
 ``handoff``           writes the hand-off views and the clock table into ``build/handoff/``
-``eco``               runs the timing ECO on the finished layout into ``build/eco/``
 ``equiv``             proves the placed netlist equal to the RTL
 ``early``             runs the early sign-off on the placed design
 ``check``             holds the placed design to the floorplan, scan and SLVT targets
@@ -326,3 +393,22 @@ The target fails unless every check passes:
 - A view whose arcs pass an SRAM is marked as an estimate in its header and in ``README.txt``.
 
 Every figure that rests on the SRAM views is an estimate, because those views are typical-only abstracts.
+
+Known weaknesses and open items
+-------------------------------
+
+- The block has 80,270 cells after synthesis, 1.6 times the planned 50,000, at the smallest Farrow that the
+  specification allows (FARROW_TAPS = 4). At 4 taps the interpolation error is about 40 dB below the signal at 0.10
+  cycles per sample.
+- The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
+- rst_fe_n alone leaves the running bands one FIFO's worth out of step until you restart them (see :doc:`interface`).
+- Scan capture is not timed as a mode of its own. The shift mode checks the functional D pins of the scan flops with
+  clk_test on every tree, which stands in for it.
+- The data synchronizers (FIFO pointers, the ring handshake and the low-power flag) are on the scan chains, while
+  the reset and clock-mux synchronizers are not. The comment in the synchronizer cell says that both stages stay off
+  the chains, which holds only for the latter.
+- The reason written for the asynchronous inputs' exception says that they reach only synchronizer first stages. The
+  resets reach the set and reset pins of both stages of each reset synchronizer, which the exception covers too.
+- Two mutants of the draw survive, because neither changes what is seen at the ports (see the testbench notes).
+- Hold repair leaves 3,130 hold buffers in the layout. About 1,100 of them come from the repair at global route,
+  which sizes every cell for slack and area and so shortens some short paths.

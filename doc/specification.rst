@@ -588,4 +588,4 @@ mode switch on the netlist                   no mux pulse shorter than 469.96 ps
 ===========================================  =========================================  ===========================
 
 The switch test runs on a zero-delay netlist at 1 fs resolution, where a steady wide-mode pulse is exactly half the
-clk_sys period. None of these figures has been measured on a layout yet. The results are recorded in runs/.
+clk_sys period. The measured figures are recorded in runs/.

@@ -1,15 +1,17 @@
 # Timing ECO on the routed design
 
 source [file join [file dirname [info script]] setup.tcl]
-read_flow_db final
+read_flow_db route
 read_flow_modes
 set_flow_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
-# Read the extracted parasitics of the input design
-set input_db [flow_env FLOW_IN_DB [file join $out_dir final.odb]]
-set spef_file [flow_env FLOW_ECO_SPEF [file join [file dirname $input_db] final.spef]]
+# Extract the routed design and time it on its own wires
+# The repairs before routing worked on estimates, and the last hold misses show only on the extracted wires.
+set spef_file [file join $out_dir eco_input.spef]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef $spef_file
 read_spef $spef_file
 report_mode_timing "before the ECO"
 
@@ -31,14 +33,34 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# Repair on the routed wires
+# Repair setup on the routed wires
 # Pins are not swapped, so that every change shows in a cell's master, place or nets.
-set hold_margin 10.0
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_gate_cloning {*}[flow_env FLOW_ECO_REPAIR_ARGS ""]
 
-# Repair hold in every mode
-repair_timing -hold -hold_margin $hold_margin
+# Pad the last hold misses one endpoint at a time
+# Sign-off picks the register that a port budget counts from at each corner on its own, and saw the fe ports in shift
+# mode at FF 6 ps worse than this session does, so every endpoint under 8 ps in any scene gets a buffer in front of
+# it. The hold repair of the earlier stages aims well past its margin, and here it padded some 1,100 scan paths that
+# sign-off passes.
+set hold_margin 8.0
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_endpoints {}
+foreach scene [flow_scenes] {
+  foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
+      -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend hold_endpoints [get_full_name [get_property $path_end endpoint]]
+  }
+}
+foreach endpoint [lsort -unique $hold_endpoints] {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} {
+    error "hold under $hold_margin ps at the port $endpoint, which no buffer can pad"
+  }
+  insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+  puts "hold: padded $endpoint"
+}
+puts "hold: [llength [lsort -unique $hold_endpoints]] endpoints under $hold_margin ps padded"
 
 # Find the changed cells and hold the others in place
 set changed_nets [dict create]

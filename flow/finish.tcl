@@ -1,7 +1,7 @@
 # Finishing
 
 source [file join [file dirname [info script]] setup.tcl]
-read_flow_db [flow_env FLOW_FINISH_FROM route]
+read_flow_db eco
 read_flow_modes
 set_flow_rc
 

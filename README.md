@@ -52,9 +52,9 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make place` | places the design, stitches the scan chains and checks the placed database |
 | `make cts` | builds the clock tree and repairs timing in all three modes |
 | `make route` | routes the design |
+| `make eco` | extracts the routed design and repairs its last timing misses on the routed wires |
 | `make gds` | finishes the layout and writes the GDS |
 | `make handoff` | writes the hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC) |
-| `make eco` | runs the timing ECO on the finished layout |
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | runs the early sign-off on the placed design |
 | `make check` | holds the placed design to the floorplan, scan and SLVT targets |
