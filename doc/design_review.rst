@@ -143,3 +143,98 @@ The second review worked through the reset crossings, the re-centre, the fill ch
      - clk_core_out must reach its pin 0 to 120 ps after the output registers' mean clock, and out_* are also timed
        against clk_core_out.
      - sign-off timing of out_* against clk_core_out, and the offset column of the clock table of ``make handoff``
+
+Review of the landed design
+---------------------------
+
+The third review read the design as it stood after its first whole sign-off, with its records, and looked for
+faults that the checks let pass. The RTL changes in rows L1, L2 and L10 were made after the RTL freeze for the
+reasons given here. Rows L10 to L12 came up while the findings were worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A sample that reaches a full input FIFO is dropped with no flag, so software cannot tell that a band has
+       slipped by one sample.
+     - serious
+     - STATUS bits 25:18 hold a sticky overflow flag per band, set by each dropped sample through a toggle and a
+       two-flop synchronizer into the core, and cleared by writing 1 or by rst_core_n.
+     - ``full`` (clear before the overfill, set for bands 0 and 1 only, cleared and set again), every other run
+       (clear at its end and after each reset), the model's STATUS tests
+   * - L2
+     - The scheduler's slot tables were read past their six entries where the slot is not valid, so synthesis
+       warned and the equivalence proof rested on a don't-care.
+     - minor
+     - The tables are read through a function that gives 0 past the last entry.
+     - synthesis gives no such warning, ``make equiv``
+   * - L3
+     - The low-power constraints bounded every path from clk_lp to clk_core with a maximum delay and removed their
+       hold checks, though clk_core is derived from clk_lp in that mode and the written proof covers one path.
+     - serious
+     - The exception names only the lp_active register and the first stage of its synchronizer, found by query.
+       The placed-design check lists every clk_lp to clk_core path and fails when there is any other.
+     - ``make place`` (the exception report), its test on a netlist with a second such path
+   * - L4
+     - Two mutants survived as having no test inside the specification: a frozen pointer bit and a window shift past
+       its fill.
+     - minor
+     - The ``full`` run parks a FIFO read pointer at a Gray code of all ones, and the ``recentre`` run lets a
+       window run dry before its move. Both mutants are now caught, and the two left are listed in the testbench
+       notes with the reason they are not seen at the ports.
+     - the mutant check (29 of 30, 19 of 20)
+   * - L5
+     - The insertion figure held to 350 ps was a placement estimate, and the routed figure had no derates.
+     - moderate
+     - ``make clock-report`` runs on the routed and extracted layout in both functional modes at SS, TT and FF,
+       holds the derated figures to the limits and runs in ``make signoff``.
+     - ``make clock-report``
+   * - L6
+     - Hold repair added about 3,800 buffers, most on shift-mode paths between clock trees.
+     - moderate
+     - The shift constraints are read once the shift scenes exist, so port budgets count from the fe and ring
+       registers, and a delay on clk_test ahead of the fe and ring test clock gates brings the three trees together
+       in test mode.
+     - the clock-tree stage's hold buffer count (3,876 before, 2,132 after, on the same netlist), and the finished
+       layouts (5,198 hold buffers with the earlier scripts, 3,134 in the closure layout)
+   * - L7
+     - The records said that the area column left out the macros, that no layout check had run on a routed
+       database and that the trunk had a double-width rule, and the release record named no worst path.
+     - minor
+     - The records were corrected, and the release record lists the worst setup and hold paths.
+     - ``runs/``
+   * - L8
+     - CI took about 27 minutes on a loaded machine, against an aim of 20.
+     - minor
+     - The flow to global placement starts at once, beside the bench and the mutants, so the early sign-off that
+       follows it starts about two minutes sooner.
+     - CI on a clean checkout of 9a93c76: 10 steps passed in 761 s, beside a running sign-off
+   * - L9
+     - The README's picture showed routing only, so the floorplan could not be read from it.
+     - minor
+     - The picture shows the macros, the cells coloured by unit and the clock trunk.
+     - ``make picture``
+   * - L10
+     - A band disabled in the cycle after its slot was read was still issued once, with its window already
+       cleared, and gave one zero output after the fall.
+     - moderate
+     - The issue is dropped when the band's enable is 0 in the issue cycle.
+     - ``recentre``
+   * - L11
+     - The tree builder, left without a bound on skew, spent skew on the data paths, and the first layout of the
+       changed RTL missed the clock limits after routing (351.6 ps and 86.0 ps derated, wide SS).
+     - serious
+     - The tree builder's skew is bounded to 20 ps.
+     - ``make clock-report`` (337.8 ps and 71.4 ps on the closure layout)
+   * - L12
+     - Sign-off saw one fe input register in shift mode at FF 0.086 ps short of hold, where the layout's own timing
+       gave +5.7 ps, because sign-off picks the port budgets' reference register at each corner on its own.
+     - serious
+     - A timing ECO on the extracted routed wires pads every endpoint under 8 ps of hold with one buffer.
+     - the sign-off's hold check in all three modes

@@ -3,9 +3,11 @@ Runs
 
 Each row is one run that decided something. WNS, TNS and hold are in
 picoseconds at the slow corner (hold at the worst corner), in wide mode unless
-the row says otherwise. Area is the design area in square micrometres,
+the row says otherwise. "Layout" marks the layout's own timing of the routed
+design, "sign-off" the sign-off's. Area is the design area in square micrometres,
 standard cells and the 6,086 um2 of the 18 macros together, as the layout tool
-reports it (sign-off's cell_area_um2 leaves the macros out). A dash means the run stopped before that figure existed.
+reports it (sign-off's cell_area_um2 leaves the macros out). A dash means the
+run stopped before that figure existed.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +66,48 @@ reports it (sign-off's cell_area_um2 leaves the macros out). A dash means the ru
      - 0
      - 19,412
      - `release <release.rst>`_
+   * - base
+     - GDS
+     - +23.7 (layout)
+     - 0
+     - +8.5 (FF, layout)
+     - 0
+     - 0
+     - 19,412
+     - `shift-hold <shift-hold.rst>`_
+   * - shift-hold
+     - clock tree
+     - +19.3 (layout)
+     - 0
+     - +10.0 (FF, layout)
+     - --
+     - --
+     - 19,127
+     - `shift-hold <shift-hold.rst>`_
+   * - tree-skew
+     - GDS and the project's clock report
+     - +21.0 (layout)
+     - 0
+     - +6.7 (FF, layout)
+     - 0
+     - 0
+     - 19,174
+     - `tree-skew <tree-skew.rst>`_
+   * - port-hold
+     - GDS and the whole sign-off, stopped after its failing item
+     - +21.6 (sign-off)
+     - 0
+     - -0.086 (shift FF, sign-off)
+     - 0
+     - 0
+     - 19,281
+     - `port-hold <port-hold.rst>`_
+   * - closure
+     - GDS, hand-off views and the whole sign-off
+     - +21.6 (sign-off)
+     - 0
+     - +3.6 (shift FF, sign-off)
+     - 0
+     - 0
+     - 19,281
+     - `closure <closure.rst>`_

@@ -4,41 +4,49 @@ Ammolite-FDR is the band fractional-delay resampler and interband bias calibrato
 
 The block is one flat level with 18 SRAM macros. Its core clock comes from a glitch-free mux of clk_sys (wide mode) and clk_lp (low-power mode), with a scan bypass to clk_test. The three modes (wide, lowpower, shift) are timed on one routed database with one clock tree.
 
-![Routed layout, 233.2 x 156.9 um](doc/images/layout.png)
+![Floorplan of the routed layout, 233.6 x 157.1 um: SRAMs outlined, cells coloured by unit, clock trunk in yellow](doc/images/layout.png)
 
-The FIFOs stand in two columns at the west edge, the delay lines in rows along the north and south edges, and the two dump logs on the south side. The clock mux sits in the southwest corner beside the clock ports.
+The FIFOs (F0 to F7) stand in two columns at the west edge, the delay lines (D0 to D7) in rows along the north and south edges, and the two dump logs on the south side. The clock mux sits in the southwest corner beside the clock ports, and the trunk runs from it to the centre of the logic. The tap windows lie next to the FIFO columns, the Farrow and CORDIC in the north, and the correlators and loops in the east near the output pins.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of the release layout gave `SIGNOFF FAIL` with 24 checks passed (timing in all three modes at SS, TT and FF, DRC, LVS, routing, equivalence, crossings, coverage and mutants among them). Of the rest, `clocks` failed only on a pending row that was already stale, `gatesim` failed one gate-level run on a bench check that holds for the RTL alone, and `power` and `ir` could not judge the workload because the bench ran the ring four times too fast. After the bench and the workload were mended, `gatesim` (24 of 24 items) and `power` and `ir` passed in runs of their own on the same layout, so `signoff/pending` is empty. A whole run of the current commit has not been made, and until one gives `SIGNOFF PASS` the design is not signed off.
+The design is **signed off**: the whole sign-off of the layout that `make signoff` built from a clean folder on commit 9a93c76 gave `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels, faults and record have nothing to judge here), with the project's own checks passing beside it on the same layout. All three modes (wide, lowpower, shift) sign off from the one routed database, and the switch test passes on its routed netlist.
 
-The figures below come from the layout built from commit 54c0a11 (run `release` in `runs/runs.rst`). The RTL has been frozen since commit e0e7b28: a later RTL change needs a reason from a report, a review or a failing test.
+The figures below come from the layout that `make signoff` built from commit 9a93c76 and from that whole sign-off run (run `closure` in `runs/runs.rst`, with excerpts of its report). Later commits change documents and records only, never an input of the layout.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | no negative slack | worst +30.0 ps (wide SS); lowpower +381.3 ps, shift +146.0 ps | release, sign-off |
-| hold, every mode, SS and FF | no negative slack | worst +8.1 ps (wide and lowpower FF), +24.6 ps at SS | release, sign-off |
-| port budgets | fe 4.4 ns, ring 9 ns, out 425 ps (wide), 735 ps (low-power) | timed in the slack check above | release, sign-off |
-| core insertion delay and skew, wide and lowpower | 350 ps and 80 ps | 343.2 ps and 37.4 ps worst at SS after the tree (placement estimate); 315.5 ps and 40.3 ps extracted after routing, without derates | release, `make clock-report`, `make handoff` |
-| planned size | about 50,000 placed cells | 85,039 placed cells (79,928 after synthesis at FARROW_TAPS = 4) | release |
-| SLVT share | at most 35% of cells | 8.9% | release, `make check` |
-| utilization and outline | 53%, 3:2 | 54.0% placed, 56% routed; core 228.9 x 152.6 um (1.500) | release, `make check` |
-| static IR drop | 3% per rail | VDD 0.78%, VSS 0.99% at 63.9 mW of workload power (estimate: SRAM power from the specification's figures); maps in `doc/images/drop_*.png` | release, sign-off (power and ir run) |
-| scan | 12 balanced chains | 12 chains of 1,185 and 1,186 flops, every chain flushed on the routed netlist | release, `make scan-shift` |
-| throughput | 818.4 MS/s wide, 613.8 MS/s low-power | 818.40 and 613.80 MS/s | testbench on RTL |
-| delay-correction loop | 8 core cycles | 7 or 8 cycles, held by an assertion in every bench run | testbench on RTL |
-| mode switch on the netlist | no mux pulse under 469.96 ps, no sample lost or repeated, estimates held, aligned within 64 cycles | shortest phase 469.96 ps, 9,054 FIFO samples in order, estimates held, aligned after 49 cycles | release, `make switch-test` on the routed netlist |
-| forwarded clock | clk_core_out 0 to 120 ps after the output registers' mean | 19.8 to 34.5 ps at every corner and mode | release, `make handoff` |
+| setup, every mode, SS with 5% OCV | no negative slack | worst +21.6 ps (wide SS); lowpower +391.0, shift +391.0 ps; TT and FF in `runs/closure.rst` | closure, sign-off |
+| hold, every mode, SS and FF | no negative slack | worst +3.6 ps (shift FF), +8.8 ps (wide and lowpower FF), +21.4 ps at SS | closure, sign-off |
+| port budgets | fe 4.4 ns, ring 9 ns, out 425 ps (wide), 735 ps (low-power) | timed in the slack check above, out_* also against clk_core_out | closure, sign-off |
+| core insertion delay and skew, wide and lowpower | 350 ps and 80 ps | 342.6 ps (lowpower SS) and 71.4 ps (wide SS), routed and extracted, with the 5% derates; 326.2 ps and 41.3 ps without them | closure, `make clock-report` |
+| forwarded clock | clk_core_out 0 to 120 ps after the output registers' mean | 19.6 to 31.7 ps at every corner and mode | closure, `make clock-report` |
+| planned size | about 50,000 placed cells | 86,208 placed cells (80,270 after synthesis at FARROW_TAPS = 4), 89,517 in the finished layout | closure |
+| SLVT share | at most 35% of cells | 7.9% | closure, `make check` |
+| utilization and outline | 53%, 3:2, die at most 37,300 um2 | 54.1% placed, 55% routed; core 229.2 x 152.8 um (1.500); die 233.6 x 157.1 um, 36,700 um2 | closure, `make check` and sign-off |
+| static IR drop | 3% per rail | VDD 0.72%, VSS 0.99% at 63.8 mW of workload power (estimate: SRAM power from the specification's figures); maps in `doc/images/drop_*.png` | closure, sign-off |
+| scan | 12 balanced chains | 12 chains of 1,188 and 1,189 flops, every chain flushed on the routed netlist | closure, `make check` and `make scan-shift` |
+| throughput | 818.4 MS/s wide, 613.8 MS/s low-power | 818.40 and 613.80 MS/s | closure, sign-off (bench) |
+| delay-correction loop | 8 core cycles | 7 or 8 cycles, held by an assertion in every bench run | closure, sign-off (bench) |
+| mode switch on the netlist | no mux pulse under 469.96 ps, no sample lost or repeated, estimates held, aligned within 64 cycles | shortest phase 469.96 ps, 9,054 FIFO samples in order, estimates held, aligned after 49 cycles both ways | closure, `make switch-test` on the routed netlist |
+| verification | | 12 bench runs; coverage, mutants (29 of 30, 19 of 20 in control logic), equivalence and gate-level runs passed in sign-off | closure, sign-off |
 
-Closed: the testbench (12 runs, coverage 99.0% of lines and 98.7% of branches, mutants 28 of 30 over all modules and 18 of 20 in control logic), the switch test, four-state check and scan flush on the routed netlist, the clock tree targets, scan, utilization and the SLVT share. Open: a whole sign-off run of the current commit. The size is 1.6 times the planned 50,000 cells at the smallest allowed Farrow, which `doc/specification.rst` explains.
+Closed: every target of the table, the whole sign-off in all three modes, the project's own checks (floorplan and scan targets, SLVT share, clock and exception reports, equivalence, switch test, four-state check and scan flush on the routed netlist, hand-off views with their 22 checks), and CI (10 steps passed in 761 s on a clean checkout of 9a93c76, on a machine that was running the sign-off at the same time).
+
+Open: nothing in `signoff/pending`. The size stays 1.6 times the planned 50,000 cells at the smallest allowed Farrow, which `doc/specification.rst` explains.
 
 Known weaknesses:
 - At FARROW_TAPS = 4 the interpolation error is about 40 dB below the signal at 0.10 cycles per sample and 37 dB at 0.15, against 55 dB at 6 taps. The model's own sine check still runs at 6 taps.
-- The model does not follow the occupancy clamp, the re-centre timing, FIFO overflow or a refill after a large jump bit for bit, so the `full` and `recentre` runs check those by sample index and by the STATUS and OCC registers.
-- Four mutants survive the draw: two have no effect at the ports (a write enable that the clock gate already implies, and a flag that the reset clears one edge later anyway), and two (a frozen pointer bit that starts at 0, and a window shift past its fill) have no test that stays inside the specification.
-- A sample arriving at a full FIFO is dropped without a STATUS flag, and rst_fe_n alone leaves the running bands one FIFO's worth out of step until they are restarted (`doc/interface.rst`).
+- The block has 80,270 cells after synthesis, 1.6 times the planned 50,000, at the smallest Farrow that the specification allows.
+- The model does not follow the occupancy clamp, the re-centre timing, FIFO overflow or a refill after a large jump bit for bit, so the `full` and `recentre` runs check those by sample index and by the STATUS and OCC registers. The model holds the set and clear rules of the STATUS flags.
+- Two mutants survive the draw, because neither changes anything at the ports: a write enable that the clock gate already implies, and a flag that the core reset clears one edge later anyway (`tb/README.rst`).
+- rst_fe_n alone leaves the running bands one FIFO's worth out of step until they are restarted (`doc/interface.rst`).
 - The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
-- The scheduler's slot tables are indexed past their six entries in cycles where the slot is not valid. Synthesis warns about it, and the equivalence check treats those reads as don't-care.
+- Scan capture is not timed as a mode of its own. The shift mode's checks at the scan flops' functional inputs, with clk_test on every tree, stand in for it.
+- The data synchronizers are on the scan chains, while the comment in the synchronizer cell says that both stages stay off them, which holds only for the reset and clock-mux synchronizers. The reason written for the asynchronous inputs' exception says that they reach only synchronizer first stages, where the resets reach both stages' set and reset pins. Both texts are left as they were, because a change would change the signed-off inputs.
+- The layout keeps 3,134 hold buffers. About 1,100 come from the repair at global route, which sizes every cell for slack and area and so shortens some short paths. A repair restricted to failing paths was not tried.
+- The testbench does not check a STATUS flag raised in the cycle of its clearing write (the model's tests do), a front-end reset after drops, or the fall of one band's enable alone. When an epoch count is stepped through 0 during a re-centre, one extra epoch strobe may appear; the bench's rule allows one odd epoch, and the case was seen only on an earlier RTL.
+- Verilator mis-simulates the kit's UDP flip-flop models, so the bench uses behavioural models of the SLVT sequential cells (`tb/models/`).
 
 ## Building
 
@@ -58,10 +66,11 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | runs the early sign-off on the placed design |
 | `make check` | holds the placed design to the floorplan, scan and SLVT targets |
-| `make clock-report` | measures insertion delay and skew in both functional modes at SS, TT and FF |
+| `make clock-report` | measures insertion delay and skew of the finished layout in both functional modes at SS, TT and FF, and fails above 350 ps or 80 ps |
+| `make exception-report` | lists every timing exception of each mode with the endpoints it matches on the finished layout |
 | `make switch-test`, `four-state`, `scan-shift` | netlist simulations (`SIM_NETLIST=`, `SCAN_NETLIST=` choose the netlist) |
-| `make picture` | draws the finished layout |
-| `make signoff` | builds the design to GDS, runs the project's checks on it and the whole sign-off |
+| `make picture` | draws the floorplan of the finished layout into `build/layout.png` |
+| `make signoff` | builds the design to GDS, runs the project's checks on it (floorplan and scan targets, SLVT share, clock and exception reports, equivalence, the netlist simulations on the routed netlist, the hand-off views) and then the whole sign-off; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make lock` | compares the locked files with their reference |
 | `make ci` | runs the continuous integration script `.ci/run` |
 
