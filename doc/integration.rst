@@ -53,7 +53,12 @@ ring_in_*                clk_ring  9 ns         none
 ring_out_*               clk_ring  none         9 ns
 out_* in wide mode       clk_core  none         425 ps
 out_* in low-power mode  clk_core  none         735 ps
+scan_in, scan_out        clk_core  half period  half period
 =======================  ========  ===========  ============
+
+Every minimum delay is 0, so a port's hold is checked against the same mean arrival. In shift mode clk_test drives
+every tree and the budgets stay as above against it, with out_* at 2 ns. The resets, pwr_lp_sel and pwr_lp_active
+carry no budget and are only bounded to one clk_sys period of wire (see the exceptions below).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
