@@ -111,3 +111,12 @@ run stopped before that figure existed.
      - 0
      - 19,281
      - `closure <closure.rst>`_
+   * - release-1.0
+     - the whole sign-off with the release bars, on the closure layout
+     - +21.6 (sign-off)
+     - 0
+     - +3.6 (shift FF, sign-off)
+     - 0
+     - 0
+     - 19,281
+     - `release-1.0 <release-1.0.rst>`_

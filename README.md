@@ -10,7 +10,7 @@ The FIFOs (F0 to F7) stand in two columns at the west edge, the delay lines (D0 
 
 ## Status
 
-The design is **signed off**: the whole sign-off of the layout that `make signoff` built from a clean folder on commit 9a93c76 gave `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels, faults and record have nothing to judge here), with the project's own checks passing beside it on the same layout. All three modes (wide, lowpower, shift) sign off from the one routed database, and the switch test passes on its routed netlist.
+The design is **signed off**: the whole sign-off of the layout that `make signoff` built from a clean folder on commit 9a93c76 gave `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels, faults and record have nothing to judge here), with the project's own checks passing beside it on the same layout. All three modes (wide, lowpower, shift) sign off from the one routed database, and the switch test passes on its routed netlist. This is release 1.0: the sign-off with the release bars (`--release`, nothing open, figures within the record) also gave `SIGNOFF PASS` on that layout (run `release-1.0`).
 
 The figures below come from the layout that `make signoff` built from commit 9a93c76 and from that whole sign-off run (run `closure` in `runs/runs.rst`, with excerpts of its report). Later commits change documents and records only, never an input of the layout.
 
