@@ -74,7 +74,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make lock` | compares the locked files with their reference |
 | `make ci` | runs the continuous integration script `.ci/run` |
 
-From a clean checkout, `bash tb/run.sh` takes about two minutes, and `make signoff` about half an hour to the GDS and the project's checks and an hour more for the sign-off, on 15 cores with up to 36 GB of memory. `make handoff` (also run by `make signoff`) leaves the views in `build/handoff/`, and `doc/integration.rst` says what each holds. The sign-off's lock check compares the locked limits with `../shared/lock` where that folder exists, and has nothing to judge elsewhere. `make ci` takes about 13 minutes.
+From a clean checkout, `bash tb/run.sh` takes about two minutes, and `make signoff` about half an hour to the GDS and the project's checks and an hour more for the sign-off, on 15 cores with up to 36 GB of memory. `make handoff` (also run by `make signoff`) leaves the views in `build/handoff/`, and `doc/integration.rst` says what each holds. `make ci` takes about 13 minutes.
 
 `make BUILD=DIR ...` builds into another folder. A stage is rebuilt only when the content of its inputs or its command changes. Each stage keeps a hash of them in `build/stamps/`.
 
