@@ -41,8 +41,9 @@ set_output_delay {*}$core_reference -min 0.0 [get_ports {scan_out[*]}]
 
 # Bound asynchronous inputs
 set async_inputs [get_ports {rst_core_n rst_fe_n rst_ring_n pwr_lp_sel}]
-# Resets and the power controller's select reach only synchronizer first stages. Their wires are bounded to one
-# clk_sys period to keep each capture window short.
+# The resets reach the asynchronous reset pin of the first stage and the set pin of the second stage of every reset
+# synchronizer, and pwr_lp_sel reaches only the first stages of the two clock-mux synchronizers. Their wires are
+# bounded to one clk_sys period to keep each capture window short.
 set_max_delay -ignore_clock_latency $period(clk_sys) -from $async_inputs
 # No hold check applies, because their edges keep no phase to any clock.
 set_false_path -hold -from $async_inputs

@@ -82,8 +82,9 @@ governs. The report fails on an exception that matches no timed path, has no wri
    * - wide, low-power, shift
      - from rst_core_n, rst_fe_n, rst_ring_n and pwr_lp_sel, max delay 939.92 ps
      - 16 (14 in shift)
-     - Resets and the power controller's select reach only synchronizer first stages. Their wires are bounded to one
-       clk_sys period to keep each capture window short.
+     - The resets reach the asynchronous reset pin of the first stage and the set pin of the second stage of every
+       reset synchronizer, and pwr_lp_sel reaches only the first stages of the two clock-mux synchronizers. Their
+       wires are bounded to one clk_sys period to keep each capture window short.
    * - wide, low-power, shift
      - from the same inputs, no hold check
      - 16 (14 in shift)
@@ -262,7 +263,11 @@ Each reset is asserted asynchronously and can be asserted alone at any time, in 
 release is synchronized inside the block, so you need no phase relation to any clock. A domain's own logic leaves
 reset two edges of its clock after the port rises, and the copies in the other domains four edges of their clocks
 after it. What each reset alone does is in :doc:`interface`. After rst_fe_n alone you must restart the bands that
-were running, because their FIFOs lose what they held.
+were running, because their FIFOs lose what they held. STATUS.fe_reset marks each of them.
+
+Keep clk_fe running for at least three edges while rst_fe_n is asserted. The FIFO write pointers are cleared on a
+clk_fe edge, so a reset while clk_fe is stopped leaves them until the clock returns, after the read sides have left
+their hold, and a band enabled in between would take the old words as samples with no flag raised.
 
 Change test_mode and scan_en only while rst_core_n is asserted. test_mode opens the scan bypass of the clock mux
 without synchronization, so a change while the core runs can cut a clock pulse.
@@ -409,11 +414,10 @@ Known weaknesses and open items
 - rst_fe_n alone leaves the running bands one FIFO's worth out of step until you restart them (see :doc:`interface`).
 - Scan capture is not timed as a mode of its own. The shift mode checks the functional D pins of the scan flops with
   clk_test on every tree, which stands in for it.
-- The data synchronizers (FIFO pointers, the ring handshake and the low-power flag) are on the scan chains, while
-  the reset and clock-mux synchronizers are not. The comment in the synchronizer cell says that both stages stay off
-  the chains, which holds only for the latter.
-- The reason written for the asynchronous inputs' exception says that they reach only synchronizer first stages. The
-  resets reach the set and reset pins of both stages of each reset synchronizer, which the exception covers too.
+- The scan step keeps only the clock-mux and reset synchronizers off the chains. The data synchronizers
+  (fdr_sync_cell and fdr_sync_bus, which carry the FIFO pointers, the ring handshake and the low-power flag) are
+  scanned like any other flip-flop. The synchronizer cell's comment in release 1.0 says that both its stages stay off
+  the chains, and release 1.1 corrects it.
 - Two mutants of the draw survive, because neither changes what is seen at the ports (see the testbench notes).
 - Hold repair leaves 3,130 hold buffers in the layout. About 1,100 of them come from the repair at global route,
   which sizes every cell for slack and area and so shortens some short paths.

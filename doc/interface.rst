@@ -253,14 +253,20 @@ bits   field        access       meaning
 16     lp_active    RO           the core's copy of the mode, 1 in low-power mode
 17     bad_address  sticky, W1C  an access outside the map was seen
 25:18  overflow     sticky, W1C  bit ``18 + b`` set when a sample of band ``b`` found its FIFO full and was dropped
+33:26  fe_reset     sticky, W1C  bit ``26 + b`` set when band ``b`` was enabled while the front end was in reset
 =====  ===========  ===========  ========================================
 
 A flag raised in the same cycle as the write that clears it stays set.
 
 STATUS.overflow is raised for each sample that is dropped at a full FIFO (see FIFO full and empty below), a few core
 cycles after the clk_fe edge that brought it, because the event passes a two-flop synchronizer into the core. Samples
-that arrive while rst_fe_n or rst_core_n holds the write side are ignored and raise nothing. Like every STATUS flag it
-is cleared by rst_core_n, and rst_fe_n leaves it as it is.
+that arrive while rst_fe_n or rst_core_n holds the write side are ignored and raise nothing. It is cleared by
+rst_core_n like every STATUS flag, and rst_fe_n leaves it as it is.
+
+STATUS.fe_reset is raised for band ``b`` in every core cycle in which the core's copy of rst_fe_n is asserted and
+CONTROL.band_enable bit ``b`` is 1. The copy asserts and releases a few core cycles after the port (see Resets
+below). A write of 1 made while the copy is still asserted therefore leaves the bit set, and you should clear it only
+after rst_fe_n has risen. The bit is cleared by rst_core_n, and rst_fe_n alone clears no STATUS flag.
 
 LOG_READ and LOG_PTR:
 
@@ -296,7 +302,8 @@ domain that shares a crossing with it is fully synchronous and acts two edges of
    * - rst_fe_n
      - The input registers and FIFO write sides are cleared, and every FIFO loses the samples it held. Each FIFO read
        side stays empty for 64 core cycles after its copy of the reset is released. The core keeps running, so the
-       position of every running band moves on without its samples and its occupancy falls.
+       position of every running band moves on without its samples and its occupancy falls. STATUS.fe_reset is set
+       for every band that is enabled while the core's copy of the reset is asserted.
      - fe inputs are ignored.
    * - rst_ring_n
      - The ring node returns to idle and drops any packet it holds. The core half of the handshake restarts from idle
@@ -304,10 +311,13 @@ domain that shares a crossing with it is fully synchronous and acts two edges of
        values and the datapath are untouched.
      - ring_out_valid is 0 and ring input is dropped.
 
-After rst_fe_n you must restart every band that was running (clear its enable, then set it again) and start its
-samples as after any start, because its sample count no longer matches its position. Clear the enables before or
-during the reset where you can. A band left running can otherwise fall below the lower bound and re-centre every
-band, and you must then also clear STATUS.
+STATUS.fe_reset tells you that the front end was reset and which bands were running through it. After rst_fe_n you
+must restart every band whose bit is set (clear its enable, then set it again) and start its samples as after any
+start, because its sample count no longer matches its position. Once rst_fe_n has risen, write 1 to those bits to
+clear them. A band that you enable again while the reset is still asserted has its bit set again, although it is
+restarted, so clear the bits after the reset in every case. Clear the
+enables before or during the reset where you can. A band left running can otherwise fall below the lower bound and
+re-centre every band, and you must then also clear STATUS.
 
 A ring write that the core had already performed when rst_ring_n fell stays performed, but it is never answered, so
 you must read the register back. No write is ever performed twice. No port accepts a transfer while the logic behind

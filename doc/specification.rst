@@ -292,7 +292,11 @@ flip-flops have no asynchronous reset. Each reset is also passed as a far-side c
 crossing with it (rst_fe_n into clk_core, rst_core_n into clk_fe, rst_ring_n into clk_core, rst_core_n into clk_ring).
 A far-side copy passes its synchronizer and then two more flip-flops on the receiving clock, and only the last output
 is used. Both its edges are thus synchronous, so an assertion cannot cut a multi-bit write or a FIFO read half way.
-What each reset alone does at the ports is given in :doc:`interface`.
+What each reset alone does at the ports is given in :doc:`interface`. A front-end reset alone empties every input FIFO,
+whose two sides are both held and cleared, while each running band's position moves on, so every running band falls
+out of step. The configuration registers
+take the core-side copy of rst_fe_n and set STATUS.fe_reset for every band that is enabled while it is asserted, so
+that software can tell which bands to restart.
 
 Memories
 --------

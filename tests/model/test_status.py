@@ -36,3 +36,58 @@ def test_fifo_drops_only_when_full():
     fifo.drain()
     assert not fifo.arrive()
     assert fifo.received == FIFO_WORDS + 1
+
+
+def test_fe_reset_marks_enabled_bands():
+    status = StatusRegister()
+    status.cycle(band_enable=0xFF)
+    assert status.fe_reset == 0
+    status.cycle(fe_in_reset=1, band_enable=0x00)
+    assert status.fe_reset == 0
+    status.cycle(fe_in_reset=1, band_enable=0x05)
+    assert status.fe_reset == 0x05
+    status.cycle(fe_in_reset=1, band_enable=0x09)
+    status.cycle(band_enable=0xFF)
+    assert status.fe_reset == 0x0D
+
+
+def test_fe_reset_leaves_other_flags():
+    status = StatusRegister()
+    status.cycle(overflow=0x02, recentre=0x10, bound=0x40, bad_address=1)
+    before = status.read()
+    status.cycle(fe_in_reset=1, band_enable=0x03)
+    assert status.read() == before | (0x03 << 26)
+
+
+def test_fe_reset_write_one_to_clear():
+    status = StatusRegister()
+    status.cycle(fe_in_reset=1, band_enable=0x0F)
+    status.cycle(write=0x05 << 26, band_enable=0x0F)
+    assert status.fe_reset == 0x0A
+    status.cycle(write=0xFF << 18, band_enable=0x0F)
+    assert status.fe_reset == 0x0A
+    status.cycle(write=0x0A << 26, band_enable=0x0F)
+    assert status.fe_reset == 0
+
+
+def test_fe_reset_write_during_reset_keeps_flag():
+    status = StatusRegister()
+    status.cycle(fe_in_reset=1, band_enable=0x06)
+    status.cycle(write=0xFF << 26, fe_in_reset=1, band_enable=0x06)
+    assert status.fe_reset == 0x06
+    status.cycle(write=0xFF << 26, band_enable=0x06)
+    assert status.fe_reset == 0
+
+
+def test_core_reset_clears_fe_reset():
+    status = StatusRegister()
+    status.cycle(fe_in_reset=1, band_enable=0xFF, overflow=0x01)
+    status.reset()
+    assert status.read() == 0
+
+
+def test_fe_reset_read_position():
+    status = StatusRegister()
+    status.cycle(fe_in_reset=1, band_enable=0x81, overflow=0xFF)
+    assert status.read() == (0x81 << 26) | (0xFF << 18)
+    assert status.read() >> 34 == 0
