@@ -128,7 +128,20 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def check_layout(checks, def_path, lef_dir):
+def cell_area_of(components, sizes):
+    """Standard-cell area without fill and decap, and macro area."""
+    cell_area = 0.0
+    macro_area = 0.0
+    for name, (master, location) in components.items():
+        width, height = sizes.get(master, (0.0, 0.0))
+        if master.startswith(("fakeram", "fakeregfile")):
+            macro_area += width * height
+        elif not master.startswith(NOT_COUNTED):
+            cell_area += width * height
+    return cell_area, macro_area
+
+
+def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0):
     sizes = read_lef_sizes(lef_dir)
     if not sizes:
         sys.exit("no LEF sizes found in %s" % lef_dir)
@@ -158,9 +171,23 @@ def check_layout(checks, def_path, lef_dir):
             cell_area += width * height
             cells.append((name, master, location))
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    checks.report("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  "%.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%% within %.0f points"
-                  % (utilization, cell_area, macro_area, TARGET_UTILIZATION, UTILIZATION_TOLERANCE))
+    if base_path is None:
+        checks.report("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      "%.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%% within %.0f points"
+                      % (utilization, cell_area, macro_area, TARGET_UTILIZATION, UTILIZATION_TOLERANCE))
+    else:
+        # Judge an ECO layout at the placement of its base, which set the outline
+        # An ECO only adds cells to a finished layout, so its own figure is reported beside the base's.
+        base_components = read_def(base_path)[2]
+        base_cells, base_macros = cell_area_of(base_components, sizes)
+        base_utilization = 100.0 * (base_cells + base_macros) / (core_width * core_height)
+        added = {name: master for name, (master, location) in base_components.items()}
+        added_area, _ = cell_area_of({name: value for name, value in components.items() if name not in added}, sizes)
+        checks.report("utilization", abs(base_utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      "%.1f%% at the base placement (cells %.0f um2, macros %.0f um2), target %.0f%% within %.0f "
+                      "points; this layout %.2f%%, of which the cells that the base lacks %.1f um2"
+                      % (base_utilization, base_cells, base_macros, TARGET_UTILIZATION, UTILIZATION_TOLERANCE,
+                         utilization, added_area))
 
     # Outline
     aspect = core_width / core_height
@@ -281,7 +308,9 @@ def check_layout(checks, def_path, lef_dir):
     checks.report("pin layers", not high_pins, "signal pins at or below M%d" % SIGNAL_TOP if not high_pins else
                   "above M%d: %s" % (SIGNAL_TOP, high_pins[:3]))
 
-    # Scan chains, traced from scan_in to scan_out through SI and QN, lockup latches and buffers
+    # Scan chains, traced from scan_in to scan_out through SI and QN, lockup latches, buffers and inverters
+    # Repair after the scan step can put an inverter pair on a shift path, so a trace that stops at buffers alone
+    # loses whole chains on a finished layout.
     scan_flops = {name for name, (master, location) in components.items() if master.startswith("SDF")}
     driven = {}
     for net, terminals in nets.items():
@@ -307,7 +336,7 @@ def check_layout(checks, def_path, lef_dir):
                     loads.append(inst)
                 elif pin == "D" and master.startswith("DLL"):
                     loads.append(inst)
-                elif pin == "A" and master.startswith(("BUF", "HB")) and inst in driven:
+                elif pin == "A" and master.startswith(("BUF", "HB", "INV")) and inst in driven:
                     pending.append(driven[inst])
         return loads, ports
 
@@ -343,6 +372,53 @@ def check_layout(checks, def_path, lef_dir):
                   % (len(lengths), min(lengths), max(lengths), sum(lengths), len(scan_flops))
                   + ("" if not problems else "; " + "; ".join(problems[:3])))
 
+    if spare_clusters:
+        check_spares(checks, components, nets, spare_clusters)
+
+
+# Spare cells of an ECO layout
+# Each cluster must hold its cells, with every input on the cluster's tie-low net, the flip-flop's clock on a clock
+# leaf, and no output in use. Spare flip-flops are plain flops, so the scan chain count above leaves them out: they
+# stay off the chains so that a metal fix can take one without breaking a chain.
+SPARE_KINDS = ("INVx1", "INVx1", "NAND2x1", "NAND2x1", "NOR2x1", "NOR2x1", "AO22x1", "DFFHQNx1", "TIEHIx1",
+               "TIELOx1")
+
+
+def check_spares(checks, components, nets, expected):
+    clusters = {}
+    for name, (master, location) in components.items():
+        match = re.match(r"(spare_r\d+_c\d+)_", name)
+        if match:
+            clusters.setdefault(match.group(1), []).append((name, master))
+    pins_of = {}
+    for net, terminals in nets.items():
+        for inst, pin in terminals:
+            pins_of.setdefault(inst, {})[pin] = net
+    problems = []
+    for cluster, members in sorted(clusters.items()):
+        kinds = sorted(master.split("_")[0] for name, master in members)
+        if kinds != sorted(SPARE_KINDS):
+            problems.append("%s holds %s" % (cluster, " ".join(kinds)))
+        low = "%s_low" % cluster
+        for name, master in members:
+            pins = pins_of.get(name, {})
+            kind = master.split("_")[0]
+            for pin, net in pins.items():
+                if pin in ("Y", "QN", "H"):
+                    problems.append("%s/%s drives %s" % (name, pin, net))
+                elif pin == "CLK":
+                    if not net.startswith("clknet_leaf_"):
+                        problems.append("%s/CLK on %s" % (name, net))
+                elif pin != "L" and net != low:
+                    problems.append("%s/%s on %s" % (name, pin, net))
+            if kind not in ("TIEHIx1", "TIELOx1") and not pins:
+                problems.append("%s has no connection" % name)
+            if kind == "DFFHQNx1" and "CLK" not in pins:
+                problems.append("%s has no clock" % name)
+    checks.report("spare cells", len(clusters) == expected and not problems,
+                  "%d clusters of %d expected" % (len(clusters), expected)
+                  + ("" if not problems else "; " + "; ".join(problems[:3])))
+
 
 def check_settings(checks, flow_dir):
     def read(name):
@@ -367,6 +443,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--flow-dir", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+    parser.add_argument("--base", help="placed DEF of the base layout of an ECO, at which utilization is judged")
+    parser.add_argument("--spare-clusters", type=int, default=0, help="spare cell clusters that the layout holds")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     args = parser.parse_args()
@@ -375,7 +453,9 @@ def main():
 
     checks = Checks()
     print("checking %s" % args.def_file)
-    check_layout(checks, args.def_file, args.lef_dir)
+    if args.base and not os.path.exists(args.base):
+        sys.exit("missing %s" % args.base)
+    check_layout(checks, args.def_file, args.lef_dir, args.base, args.spare_clusters)
     print("checking settings in %s" % os.path.normpath(args.flow_dir))
     check_settings(checks, args.flow_dir)
     print("%d passed, %d failed" % (checks.passed, checks.failed))

@@ -1,15 +1,23 @@
 # Ammolite-FDR sign-off configuration
 include = "signoff/ammolite_fdr.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
 # Build folder, as make's BUILD (signoff run ... -D build=build/other)
 [vars]
 build = "build"
 
+# Release 1.1 is a functional ECO on the finished layout of release 1.0. The synthesized netlist of 1.0 with the
+# same netlist patch stands for the synthesized netlist, so that equivalence compares netlists of one structure.
 [files]
-synth = "$build/synth/ammolite_fdr.v"
-def = "$build/flow/final.def"
-gds = "$build/flow/final.gds"
+synth = "$build/eco/synth.v"
+def = "$build/eco/final.def"
+gds = "$build/eco/final.gds"
+
+[frozen]
+start = "$build/flow/final.def"
+keep = ["placement", "ports", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "the ECO takes the fillers out so that its new cells find free sites, and fills the rows again afterwards; every other cell of release 1.0 stays in place"
 
 # Power
 # The feed points stand for the bumps over their pads. scripts/power_sources.py writes this table from the
@@ -114,6 +122,11 @@ reason = "flip-flops are swapped for scan flops after the floorplan and stitched
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "spare cells for later metal fixes, 35 clusters spread over the core, with inputs tied low and outputs open until a fix connects them"
 
 # Asynchronous inputs
 [[crossing]]
