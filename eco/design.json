@@ -79,7 +79,7 @@
   "bench": {
     "top": "ammolite_fdr_tb",
     "files": [
-      "tb/ammolite_fdr_tb.sv"
+      "build/eco/src/tb/ammolite_fdr_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -27,6 +27,8 @@ module tb_register_ring;
 
   logic [7:0] flag_recentre = 8'h00;
   logic [7:0] flag_bound = 8'h00;
+  logic [7:0] flag_overflow = 8'h00;
+  logic fe_in_reset = 1'b0;
   logic [7:0][31:0] gd_est;
   logic [7:0][31:0] gd_avg;
   logic [7:0][31:0] ph_est;
@@ -65,6 +67,9 @@ module tb_register_ring;
   logic [7:0] answer [11];
   logic [63:0] answer_data;
   bit log_burst = 1'b0;
+  int core_cycle = 0;
+  int ack_cycle = -1;
+  bit ack_last = 1'b0;
 
   // Drive the clocks
   always #10 clk_ring = ~clk_ring;
@@ -112,6 +117,10 @@ module tb_register_ring;
     .lp_active(1'b1),
     .flag_recentre(flag_recentre),
     .flag_bound(flag_bound),
+    .flag_overflow(flag_overflow),
+`ifdef FE_RESET_FLAG
+    .fe_in_reset(fe_in_reset),
+`endif
     .gd_est(gd_est),
     .gd_avg(gd_avg),
     .ph_est(ph_est),
@@ -156,6 +165,18 @@ module tb_register_ring;
     .write_pointer(log_write_pointer),
     .wrapped(log_wrapped)
   );
+
+  // Count core edges, and note the edge that performs an access
+  // acknowledge rises on the edge that registers the access, which is the edge at which a write to STATUS clears
+  // its flags.
+  always @(posedge clk_core)
+    core_cycle++;
+
+  always @(negedge clk_core) begin
+    if (acknowledge && !ack_last)
+      ack_cycle = core_cycle;
+    ack_last = acknowledge;
+  end
 
   // Compare one value
   task automatic check(input string name, input logic [63:0] got, input logic [63:0] want);
@@ -233,6 +254,132 @@ module tb_register_ring;
     end
     @(negedge clk_core);
     log_valid = 1'b0;
+  endtask
+
+  // Drive one flag input for the next core edge alone, from a falling edge
+  task automatic pulse_flag(input int kind, input int bit_index);
+    case (kind)
+      0: flag_recentre[bit_index] = 1'b1;
+      1: flag_bound[bit_index - 8] = 1'b1;
+      default: flag_overflow[bit_index - 18] = 1'b1;
+    endcase
+    @(negedge clk_core);
+    flag_recentre = 8'h00;
+    flag_bound = 8'h00;
+    flag_overflow = 8'h00;
+  endtask
+
+  // Sweep a one-edge flag across the edge of its clearing write
+  // The pulse is registered by the edge after it is driven, and the write by the edge on which acknowledge rises,
+  // a few edges after request rises, as the synchronizer meets it. The flag must be set after the write
+  // when the pulse's edge is the write's edge or a later one, and clear when it is earlier. Eight trials step the
+  // pulse from one to eight edges after the request, and more trials then aim at the write's edge of the trial
+  // before until two have landed on it.
+  task automatic flag_against_clear(input string name, input int kind, input int bit_index);
+    int request_edge;
+    int write_offset;
+    int target;
+    int pulse_edge;
+    int landed;
+    bit expected;
+    logic [63:0] mask;
+    mask = 64'd1 << bit_index;
+    landed = 0;
+    target = 1;
+    for (int trial = 0; trial < 24 && (trial < 8 || landed < 2); trial++) begin
+      ack_cycle = -1;
+      fork
+        access({name, " clearing write"}, 1'b1, 8'h02, mask, mask, 8'h01);
+        begin
+          @(posedge request);
+          request_edge = core_cycle;
+          @(negedge clk_core);
+          while (core_cycle + 1 < request_edge + target)
+            @(negedge clk_core);
+          pulse_edge = core_cycle + 1;
+          pulse_flag(kind, bit_index);
+        end
+      join
+      write_offset = ack_cycle - request_edge;
+      expected = pulse_edge >= ack_cycle;
+      if (pulse_edge == ack_cycle)
+        landed++;
+      $display("- %s pulse on edge %0d, write on edge %0d", name, pulse_edge - request_edge,
+               ack_cycle - request_edge);
+      access({name, " after the clearing write"}, 1'b0, 8'h02, 64'd0, expected ? mask | 64'h1_0000 : 64'h1_0000,
+             8'h01);
+      if (expected)
+        access({name, " clear"}, 1'b1, 8'h02, mask, mask, 8'h01);
+      target = (trial < 7) ? trial + 2 : write_offset;
+    end
+    $display("    %s: %0d pulses on the edge of the clearing write", name, landed);
+    check({name, " pulses on the clearing edge"}, 64'(landed >= 2), 64'd1);
+  endtask
+
+  // Check the front-end reset flags
+  // A flag is raised in every edge in which fe_in_reset is 1 and the band's enable is 1, so a clearing write while
+  // fe_in_reset lasts leaves it set, and a band whose enable is 0 is not flagged. The sweep drops fe_in_reset around
+  // the write's edge as above: the flag must stay set when its last raise is that edge or a later one.
+  task automatic fe_reset_flags();
+    int request_edge;
+    int write_offset;
+    int target;
+    int last_edge;
+    int landed;
+    bit expected;
+    access("CONTROL bands 1 and 6", 1'b1, 8'h01, 64'h4666_3F42, 64'h4666_3F42, 8'h01);
+    @(negedge clk_core);
+    fe_in_reset = 1'b1;
+    repeat (3) @(negedge clk_core);
+    access("fe_reset while held", 1'b0, 8'h02, 64'd0, 64'h1_0000 | (64'h42 << 26), 8'h01);
+    access("fe_reset clearing write while held", 1'b1, 8'h02, 64'hFF << 26, 64'hFF << 26, 8'h01);
+    access("fe_reset after the clearing write while held", 1'b0, 8'h02, 64'd0, 64'h1_0000 | (64'h42 << 26), 8'h01);
+    access("CONTROL band 6 alone", 1'b1, 8'h01, 64'h4666_3F40, 64'h4666_3F40, 8'h01);
+    access("fe_reset clearing write of band 1", 1'b1, 8'h02, 64'h02 << 26, 64'h02 << 26, 8'h01);
+    access("fe_reset of a band off while held", 1'b0, 8'h02, 64'd0, 64'h1_0000 | (64'h40 << 26), 8'h01);
+    landed = 0;
+    target = 1;
+    for (int trial = 0; trial < 24 && (trial < 8 || landed < 2); trial++) begin
+      @(negedge clk_core);
+      fe_in_reset = 1'b1;
+      ack_cycle = -1;
+      fork
+        access("fe_reset clearing write at the release", 1'b1, 8'h02, 64'h40 << 26, 64'h40 << 26, 8'h01);
+        begin
+          @(posedge request);
+          request_edge = core_cycle;
+          @(negedge clk_core);
+          while (core_cycle < request_edge + target)
+            @(negedge clk_core);
+          last_edge = core_cycle;
+          fe_in_reset = 1'b0;
+        end
+      join
+      write_offset = ack_cycle - request_edge;
+      expected = last_edge >= ack_cycle;
+      if (last_edge == ack_cycle)
+        landed++;
+      $display("- fe_reset last raised on edge %0d, write on edge %0d", last_edge - request_edge,
+               ack_cycle - request_edge);
+      access("fe_reset after the release", 1'b0, 8'h02, 64'd0, 64'h1_0000 | (expected ? 64'h40 << 26 : 64'd0),
+             8'h01);
+      if (expected)
+        access("fe_reset clear", 1'b1, 8'h02, 64'h40 << 26, 64'h40 << 26, 8'h01);
+      target = (trial < 7) ? trial + 2 : write_offset;
+    end
+    $display("    fe_reset: %0d last raises on the edge of the clearing write", landed);
+    check("fe_reset released on the clearing edge", 64'(landed >= 2), 64'd1);
+
+    // Clear with the core reset
+    fe_in_reset = 1'b1;
+    repeat (3) @(negedge clk_core);
+    fe_in_reset = 1'b0;
+    access("fe_reset before the core reset", 1'b0, 8'h02, 64'd0, 64'h1_0000 | (64'h40 << 26), 8'h01);
+    core_rst_n = 1'b0;
+    repeat (3) @(negedge clk_core);
+    core_rst_n = 1'b1;
+    repeat (3) @(negedge clk_ring);
+    access("fe_reset after the core reset", 1'b0, 8'h02, 64'd0, 64'h1_0000, 8'h01);
   endtask
 
   // Release the resets in the order of the synchronizers
@@ -403,6 +550,16 @@ module tb_register_ring;
     check("no stray write", {44'd0, cfg_epoch_ticks}, 64'd1023);
     access("first access after ring reset", 1'b1, 8'h03, 64'h55, 64'h55, 8'h01);
     check("EPOCH_TICKS written", {44'd0, cfg_epoch_ticks}, 64'h55);
+
+    // Raise a flag in the edges around the clearing write
+    $display("  flag raised in the cycle of its clearing write");
+    flag_against_clear("recentre", 0, 3);
+    flag_against_clear("bound", 1, 14);
+    flag_against_clear("overflow", 2, 20);
+`ifdef FE_RESET_FLAG
+    $display("  front-end reset flag");
+    fe_reset_flags();
+`endif
 
     $display("%0d passed, %0d failed", passes, failures);
     $finish;
