@@ -104,7 +104,9 @@ every other output bit for bit.
 
 The epoch count advances once a grid tick and wraps after EPOCH_TICKS + 1 ticks. out_epoch is 1 with the first output
 sample in the tick whose count is 0, or with the first sample after it when that tick issues nothing, and 0
-otherwise. A re-centre steps the count with the bands.
+otherwise. A re-centre steps the count with the bands, one step at a time, and out_epoch stays 0 while steps are still
+due, so a move gives exactly one epoch that is shorter or longer by ``n`` ticks (modulo EPOCH_TICKS + 1). Release 1.0
+gave a second strobe when a step passed the count through 0 at a tick on its way, which split that epoch in two.
 
 A band whose enable is 0 has no output. A fall of the enable stops the band's issues from the first core cycle in
 which it is 0, and the outputs of the band's earlier issues still leave in the 34 core cycles that follow. A parked

@@ -1,6 +1,6 @@
-diff -ru a/rtl/ammolite_fdr.sv b_nofix/rtl/ammolite_fdr.sv
+diff -ru a/rtl/ammolite_fdr.sv b/rtl/ammolite_fdr.sv
 --- a/rtl/ammolite_fdr.sv
-+++ b_nofix/rtl/ammolite_fdr.sv
++++ b/rtl/ammolite_fdr.sv
 @@ -551,6 +551,7 @@
      .flag_recentre(flag_recentre),
      .flag_bound(flag_bound),
@@ -9,9 +9,9 @@ diff -ru a/rtl/ammolite_fdr.sv b_nofix/rtl/ammolite_fdr.sv
      .gd_est(gd_est),
      .gd_avg(gd_avg),
      .ph_est(ph_est),
-diff -ru a/rtl/fdr_config_regs.sv b_nofix/rtl/fdr_config_regs.sv
+diff -ru a/rtl/fdr_config_regs.sv b/rtl/fdr_config_regs.sv
 --- a/rtl/fdr_config_regs.sv
-+++ b_nofix/rtl/fdr_config_regs.sv
++++ b/rtl/fdr_config_regs.sv
 @@ -14,6 +14,7 @@
    input  logic [7:0]       flag_recentre,
    input  logic [7:0]       flag_bound,
@@ -70,9 +70,54 @@ diff -ru a/rtl/fdr_config_regs.sv b_nofix/rtl/fdr_config_regs.sv
        end
      end
    end
-diff -ru a/rtl/fdr_sync_cell.sv b_nofix/rtl/fdr_sync_cell.sv
+diff -ru a/rtl/fdr_scheduler.sv b/rtl/fdr_scheduler.sv
+--- a/rtl/fdr_scheduler.sv
++++ b/rtl/fdr_scheduler.sv
+@@ -52,6 +52,7 @@
+   logic [19:0] epoch_count;
+   logic [19:0] epoch_next;
+   logic signed [9:0] recentre_due;
++  logic signed [9:0] recentre_due_next;
+   logic step_forward;
+   logic step_back;
+ 
+@@ -197,15 +198,19 @@
+     if (!rst_n) begin
+       recentre_due <= 10'sd0;
+     end else begin
+-      recentre_due <= recentre_due
+-                      + (recentre && !recentre_back ? 10'sd1 : 10'sd0)
+-                      - (recentre && recentre_back ? 10'sd1 : 10'sd0)
+-                      - (step_forward ? 10'sd1 : 10'sd0)
+-                      + (step_back ? 10'sd1 : 10'sd0);
++      recentre_due <= recentre_due_next;
+     end
+   end
+ 
++  assign recentre_due_next = recentre_due
++                             + (recentre && !recentre_back ? 10'sd1 : 10'sd0)
++                             - (recentre && recentre_back ? 10'sd1 : 10'sd0)
++                             - (step_forward ? 10'sd1 : 10'sd0)
++                             + (step_back ? 10'sd1 : 10'sd0);
++
+   // Count the epoch
++  // No strobe is given while re-centre steps are still due. A step can pass the count through 0 at a tick on its way,
++  // which would otherwise split the epoch in two.
+   always_comb begin
+     epoch_next = epoch_count;
+     if (tick || step_forward) begin
+@@ -221,7 +226,7 @@
+       epoch_start <= 1'b0;
+     end else begin
+       epoch_count <= epoch_next;
+-      epoch_start <= (lead_offset == 4'd0) && (epoch_next == 20'd0);
++      epoch_start <= (lead_offset == 4'd0) && (epoch_next == 20'd0) && !recentre && (recentre_due_next == 10'sd0);
+     end
+   end
+ 
+diff -ru a/rtl/fdr_sync_cell.sv b/rtl/fdr_sync_cell.sv
 --- a/rtl/fdr_sync_cell.sv
-+++ b_nofix/rtl/fdr_sync_cell.sv
++++ b/rtl/fdr_sync_cell.sv
 @@ -7,8 +7,9 @@
  
    logic first_n;
@@ -85,9 +130,9 @@ diff -ru a/rtl/fdr_sync_cell.sv b_nofix/rtl/fdr_sync_cell.sv
    DFFHQNx1_ASAP7_75t_SL u_first (
      .CLK(clk),
      .D(data_in),
-diff -ru a/tb/ammolite_fdr_tb.sv b_nofix/tb/ammolite_fdr_tb.sv
+diff -ru a/tb/ammolite_fdr_tb.sv b/tb/ammolite_fdr_tb.sv
 --- a/tb/ammolite_fdr_tb.sv
-+++ b_nofix/tb/ammolite_fdr_tb.sv
++++ b/tb/ammolite_fdr_tb.sv
 @@ -28,6 +28,8 @@
    localparam logic [7:0] REG_OCC = 8'h40;
    localparam logic [63:0] ID_VALUE = 64'h0000_414D_4D4F_4644;

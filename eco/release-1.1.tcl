@@ -1,6 +1,7 @@
 # Release 1.1 netlist patch
 
-# The patch adds STATUS.fe_reset (bits 33:26) to a netlist of release 1.0, the synthesized one or the finished one.
+# The patch adds STATUS.fe_reset (bits 33:26) to a netlist of release 1.0, the synthesized one or the finished one,
+# and holds the epoch strobe while re-centre steps are due.
 # It finds every existing signal at a register's output pin, because register names are the same in both netlists
 # and net names are not. The caller sets eco_flop_master, and reads eco_new_flops and eco_new_cells afterwards.
 #
@@ -132,5 +133,36 @@ for {set band 0} {$band < 8} {incr band} {
   set answer_new [eco_cell eco_fe_reset_answer_$band OR2x2 Y [list A $answer_old B $term]]
   $answer_d connect $answer_new
 }
+
+# Hold the epoch strobe while re-centre steps are due
+# recentre_due_next is 0 exactly when no re-centre pulse comes and the count of due steps is 0, or is 1 or -1 with a
+# step taken in this cycle, which is any cycle without a tick. That reads registers alone, so the hold is ready early
+# and only one fast AND2 joins the strobe's own late path.
+set due_n {}
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend due_n [eco_register_net "u_scheduler.recentre_due\[$bit\]"]
+}
+lassign $due_n due0_n due1_n due2_n due3_n due4_n due5_n due6_n due7_n due8_n due9_n
+set no_tick [eco_register_net u_scheduler.tick]
+set upper_clear_high [eco_cell eco_epoch_upper_clear_high AND5x1 Y [list \
+  A $due9_n B $due8_n C $due7_n D $due6_n E $due5_n]]
+set upper_clear_low [eco_cell eco_epoch_upper_clear_low AND4x1 Y [list A $due4_n B $due3_n C $due2_n D $due1_n]]
+set upper_set_high [eco_cell eco_epoch_upper_set_high OR5x1 Y [list \
+  A $due9_n B $due8_n C $due7_n D $due6_n E $due5_n]]
+set upper_set_low [eco_cell eco_epoch_upper_set_low OR4x1 Y [list A $due4_n B $due3_n C $due2_n D $due1_n]]
+set none_or_last [eco_cell eco_epoch_none_or_last OA211x2 Y [list \
+  A1 $due0_n A2 $no_tick B $upper_clear_high C $upper_clear_low]]
+set minus_one [eco_cell eco_epoch_minus_one NOR3x1 Y [list A $upper_set_high B $upper_set_low C $due0_n]]
+set last_back [eco_cell eco_epoch_last_back AND2x2 Y [list A $minus_one B $no_tick]]
+set settled [eco_cell eco_epoch_settled OR2x2 Y [list A $none_or_last B $last_back]]
+set quiet [eco_cell eco_epoch_quiet AND2x2 Y [list A $settled B [eco_register_net u_band_state.recentre]]]
+set strobe [eco_register u_scheduler.epoch_start]
+set strobe_d [$strobe findITerm D]
+set strobe_old [$strobe_d getNet]
+$strobe_d disconnect
+set eco_library_vt SL
+set strobe_new [eco_cell eco_epoch_strobe AND2x2 Y [list A $strobe_old B $quiet]]
+set eco_library_vt L
+$strobe_d connect $strobe_new
 
 puts "patch: [llength $eco_new_flops] flops and [llength $eco_new_cells] gates added"

@@ -494,6 +494,7 @@ foreach entry $scan_inserted {
 for {set bit 26} {$bit < 34} {incr bit} {
   lappend eco_endpoints [[eco_register "u_config_regs.response_data\[$bit\]"] findITerm D]
 }
+lappend eco_endpoints [[eco_register u_scheduler.epoch_start] findITerm D]
 
 proc endpoint_slacks {} {
   set rows {}
