@@ -86,14 +86,16 @@ endef
 FORCE:
 
 # Release 1.1 sources
-# The RTL of release 1.0 stays in rtl/, so that make rebuilds the released layout from it. The change of release 1.1
-# is a patch in eco/, applied to a copy whose path eco/design.json names. The copy does not follow BUILD.
+# The RTL and testbench of release 1.0 stay in rtl/ and tb/, so that make rebuilds the released layout from them.
+# The change of release 1.1 is a patch in eco/, applied to a copy whose paths eco/design.json names. The copy does
+# not follow BUILD.
 ECO_PATCH := eco/release-1.1.patch
 ECO_SOURCE := build/eco/src
 
 eco-rtl:
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tb
 	@cp -r rtl $(ECO_SOURCE)/rtl
+	@cp tb/ammolite_fdr_tb.sv $(ECO_SOURCE)/tb/
 	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
 
 # Synthesis
@@ -383,7 +385,8 @@ check: $(FLOW_OUT_DIR)/place.v
 SPARE_CLUSTERS := 35
 
 eco-check: $(ECO_DEF)
-	python3 scripts/check_floorplan.py --base $(FLOW_OUT_DIR)/place.def --spare-clusters $(SPARE_CLUSTERS) $(ECO_DEF)
+	python3 scripts/check_floorplan.py --base $(FLOW_OUT_DIR)/place.def --start $(FINAL_DEF) \
+		--spare-clusters $(SPARE_CLUSTERS) $(ECO_DEF)
 	python3 scripts/slvt_share.py $(ECO_DEF)
 
 # Core clock report on the finished layout

@@ -141,7 +141,7 @@ def cell_area_of(components, sizes):
     return cell_area, macro_area
 
 
-def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0):
+def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0, start_path=None):
     sizes = read_lef_sizes(lef_dir)
     if not sizes:
         sys.exit("no LEF sizes found in %s" % lef_dir)
@@ -181,13 +181,15 @@ def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0):
         base_components = read_def(base_path)[2]
         base_cells, base_macros = cell_area_of(base_components, sizes)
         base_utilization = 100.0 * (base_cells + base_macros) / (core_width * core_height)
-        added = {name: master for name, (master, location) in base_components.items()}
-        added_area, _ = cell_area_of({name: value for name, value in components.items() if name not in added}, sizes)
-        checks.report("utilization", abs(base_utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                      "%.1f%% at the base placement (cells %.0f um2, macros %.0f um2), target %.0f%% within %.0f "
-                      "points; this layout %.2f%%, of which the cells that the base lacks %.1f um2"
-                      % (base_utilization, base_cells, base_macros, TARGET_UTILIZATION, UTILIZATION_TOLERANCE,
-                         utilization, added_area))
+        detail = ("%.1f%% at the base placement (cells %.0f um2, macros %.0f um2), target %.0f%% within %.0f points; "
+                  "this layout %.2f%%" % (base_utilization, base_cells, base_macros, TARGET_UTILIZATION,
+                                          UTILIZATION_TOLERANCE, utilization))
+        if start_path is not None:
+            start = set(read_def(start_path)[2])
+            added_area, _ = cell_area_of({name: value for name, value in components.items() if name not in start},
+                                         sizes)
+            detail += ", of which %.1f um2 in cells that the ECO added" % added_area
+        checks.report("utilization", abs(base_utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, detail)
 
     # Outline
     aspect = core_width / core_height
@@ -444,6 +446,7 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--flow-dir", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
     parser.add_argument("--base", help="placed DEF of the base layout of an ECO, at which utilization is judged")
+    parser.add_argument("--start", help="finished DEF that an ECO started from, to count the cells that it added")
     parser.add_argument("--spare-clusters", type=int, default=0, help="spare cell clusters that the layout holds")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
@@ -453,9 +456,10 @@ def main():
 
     checks = Checks()
     print("checking %s" % args.def_file)
-    if args.base and not os.path.exists(args.base):
-        sys.exit("missing %s" % args.base)
-    check_layout(checks, args.def_file, args.lef_dir, args.base, args.spare_clusters)
+    for path in (args.base, args.start):
+        if path and not os.path.exists(path):
+            sys.exit("missing %s" % path)
+    check_layout(checks, args.def_file, args.lef_dir, args.base, args.spare_clusters, args.start)
     print("checking settings in %s" % os.path.normpath(args.flow_dir))
     check_settings(checks, args.flow_dir)
     print("%d passed, %d failed" % (checks.passed, checks.failed))

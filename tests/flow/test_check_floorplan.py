@@ -119,6 +119,6 @@ def test_spare_faults_fail(tmp_path):
 
 def test_eco_utilization_at_base(tmp_path):
     eco = spare_def(tmp_path, "eco.def", "clknet_leaf_1_net1")
-    result = run_spares(eco, "--base", BAD_DEF)
-    assert re.search(r"^FAIL utilization: .* at the base placement .* cells that the base lacks \d+\.\d um2",
+    result = run_spares(eco, "--base", BAD_DEF, "--start", BAD_DEF)
+    assert re.search(r"^FAIL utilization: .* at the base placement .* in cells that the ECO added$",
                      result.stdout, re.M)
