@@ -247,7 +247,7 @@ $(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sha
 
 eco-equiv: $(ECO_EQUIV_DIR)/equivalent
 
-$(STAMPS)/eco_equiv.sha: $(ECO_SYNTH_NETLIST) FORCE
+$(STAMPS)/eco_equiv.sha: $(ECO_SYNTH_NETLIST) eco-rtl FORCE
 	$(call stamp,$(ECO_SYNTH_NETLIST) eco/design.json $(ECO_RTL_FILES) $(EQUIV_JOB) scripts/drop_ports.py,$(ECO_EQUIV_REF_CMD) $(EQUIV_CMD))
 
 $(ECO_EQUIV_DIR)/equivalent: $(STAMPS)/eco_equiv.sha
@@ -465,7 +465,7 @@ picture: $(ECO_GDS)
 SIGNOFF_ARGS :=
 SIGNOFF_THREADS := 12
 
-signoff: $(ECO_GDS) check eco-check clock-report exception-report equiv eco-equiv routed-simulations handoff
+signoff: eco-rtl $(ECO_GDS) check eco-check clock-report exception-report equiv eco-equiv routed-simulations handoff
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
