@@ -123,10 +123,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for later metal fixes, 35 clusters spread over the core, with inputs tied low and outputs open until a fix connects them"
+# The spare cells (spare_*) need no structure allowance: their inputs are tied and their outputs open, which the
+# structure check does not report, and an allowance that matches no finding fails.
 
 # Asynchronous inputs
 [[crossing]]
