@@ -75,6 +75,20 @@ foreach inst [$block getInsts] {
 lassign [[$block findInst u_clock_mux.u_merge] getLocation] x y
 gui::add_label [expr {$x / $dbu + 12}] [expr {$y / $dbu + 4}] "clock mux" "left center" white 8
 
+# Mark the spare cell clusters at the centre of their gates
+set spare_points [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_r\d+_c\d+)_} [$inst getName] - cluster] && ![string match DFF* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend spare_points $cluster [list $x $y]
+  }
+}
+dict for {cluster points} $spare_points {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]) / $dbu}]
+  gui::add_label $x $y "+" center white 10
+}
+
 # Write the legend under the die
 set die [$block getDieArea]
 set width [expr {double([$die dx]) / $dbu}]
@@ -88,7 +102,11 @@ foreach {group colour label patterns} [concat $units {- #ffff00 "clock trunk" {}
   incr entry
 }
 set y [expr {-6 - 7 * ($entry / 4)}]
-gui::add_label 2 $y "F, D and log mark the FIFO, delay-line and log SRAMs" "left center" #e0e0e0 8
+set note "F, D and log mark the FIFO, delay-line and log SRAMs"
+if {[dict size $spare_points] > 0} {
+  append note ", + a cluster of spare cells"
+}
+gui::add_label 2 $y $note "left center" #e0e0e0 8
 
 # Draw the die and the legend at the width asked for
 set pixels [flow_env FLOW_PICTURE_WIDTH 1200]
