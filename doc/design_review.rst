@@ -238,3 +238,129 @@ reasons given here. Rows L10 to L12 came up while the findings were worked.
      - serious
      - A timing ECO on the extracted routed wires pads every endpoint under 8 ps of hold with one buffer.
      - the sign-off's hold check in all three modes
+
+Review of release 1.1
+---------------------
+
+This review worked the release 1.1 change plan and its RTL patch through the cases below, against the netlists and
+layout of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The routed layout of 1.0 stands at 55.05% against the floorplan check's 53% within 2 points, and an ECO only
+       adds cells, so the utilization check fails on the ECO layout.
+     - serious
+     - Utilization is judged as in 1.0, at the base's placement (54.1%), and the ECO's added cell area is reported
+       beside it.
+     - ``make eco-check`` (utilization 54.1% at the base placement, 41.9 um2 added by the ECO)
+   * - E2
+     - ``make scan-shift`` compares the traced chains with the chain list that the scan step of 1.0 wrote, so every
+       chain that gains a flop fails the flush.
+     - serious
+     - The ECO stage writes the new chain list, and the checks read that list.
+     - ``make scan-shift`` on the ECO netlist with the ECO's chain list, in ``make signoff``
+   * - E3
+     - A spare flip-flop with its clock pin tied is an unclocked register in every mode, which fails sign-off's
+       constrained check, and sign-off has no allowance for it.
+     - serious
+     - Each spare flip-flop is clocked from a clk_core leaf away from both ends of the arrival spread, beside the
+       leaf's buffer.
+     - sign-off's constrained check on the ECO layout, and ``make clock-report``
+   * - E4
+     - The routed database from before the timing ECO of 1.0 lacks its hold buffers and setup repairs, and sign-off
+       cannot read the layout tool's own database.
+     - serious
+     - The ECO starts from the base's final.def and final netlist, and takes the fill out and puts it back.
+     - sign-off's frozen check against the base's final.def
+   * - E5
+     - A flat synthesis of the 1.1 RTL may restructure cones that did not change, and an undecided point fails
+       sign-off's equiv.
+     - serious
+     - files.synth is the synthesized netlist of 1.0 with the same patch, proved equal to the 1.1 RTL by the
+       project's equivalence job.
+     - the equivalence job on the patched synthesized netlist, and sign-off's equiv and rtl checks
+   * - E6
+     - The plan puts [frozen] and the files of 1.1 into the block's only sign-off configuration. That file then no
+       longer judges the 1.0 layout that make still builds, and a release run of 1.0 from this checkout reads the
+       1.1 RTL, whose fe_reset_flags registers the 1.0 netlist lacks, so its rtl check fails.
+     - serious
+     - Not taken. The block's configuration judges the release that the checkout builds, now 1.1, with the
+       [frozen] table against the base. Release 1.0 keeps its configuration, bench and record at its release commit
+       (a4ed40c), from which make builds and signs it off, as the README says.
+     - the whole sign-off of 1.0 at its release commit (run ``release-1.0``) and of 1.1 (run ``release-1.1``)
+   * - E7
+     - The patch changes no test and no document. No run reads STATUS bits 33:26 after rst_fe_n (``reset_fe`` reads
+       only bits 25:18), so a flag that never rises passes all twelve runs, and the STATUS table of
+       :doc:`interface` still ends at bit 25 and says that unused bits read 0.
+     - serious
+     - The patch in eco/ also carries the bench checks, inside the existing runs because the bench already has the
+       twelve that sign-off allows. ``reset_fe`` expects the enabled bands' bits after the reset, a clearing write
+       during and after it, and a rst_fe_n pulse shorter than a core cycle. ``full`` expects 0 where the bands stop
+       before the reset, and ``reset_core`` expects 0. The STATUS table and the rst_fe_n row of :doc:`interface`
+       describe the field, and so does the model.
+     - phases ``fe_flag`` of ``reset_fe``, ``reset_after_drops`` of ``full`` and ``band_fall`` of ``reset_core``,
+       on the RTL and both netlists in sign-off
+   * - E8
+     - The documented recovery clears and sets the band enables while rst_fe_n is still low, as ``reset_fe`` does,
+       and the bands come out aligned. Each of them is enabled while the core copy of the reset is asserted, so its
+       bit is set and asks for a restart that is not needed. A band enabled while rst_fe_n is held after rst_core_n
+       has ended, as at power-up, sets its bit too.
+     - minor
+     - :doc:`interface` states the exact rule. The bit is set in every core cycle in which the band is enabled while
+       the core copy of rst_fe_n is asserted, which lasts from the second core edge after the port falls to the
+       fourth after it rises. Software that restarts bands during the reset clears their bits by writing 1 once the
+       reset has ended.
+     - ``reset_fe`` (bits set after the restart during the reset, cleared by a write after it)
+   * - E9
+     - rst_fe_n pulses while clk_fe is stopped and no band is enabled. The core copy asserts and releases on clk_core
+       as usual, and 64 core cycles later the read side takes the old write pointer. The write pointer goes to 0 only
+       at the second clk_fe edge after clk_fe restarts, so the FIFO then shows up to 127 stale words, which take
+       about 250 core cycles to drain. A band enabled in that time takes them as samples, and no STATUS bit marks
+       it.
+     - minor
+     - :doc:`integration` requires clk_fe to run for at least three edges while rst_fe_n is low. STATUS.fe_reset
+       can't cover this case, and the documents say so.
+     - not covered by a run: the rule stands in :doc:`integration`, and the bench keeps clk_fe running
+   * - E10
+     - The floorplan check traces chains through buffers only and reads no chain list. On the final.def of 1.0 it
+       follows 886 of 14,264 scan flops and fails, because chain 0 already stops at the inverter that timing repair
+       put behind scan_in[0]. It therefore fails on any ECO layout.
+     - serious
+     - The floorplan check now traces through inverters too, and follows all 14,264 scan flops of the 1.0 finished
+       layout and all 14,272 of the ECO layout. ``make scan-shift`` flushes the chains against the ECO's list.
+     - ``make eco-check`` and ``make scan-shift`` on the ECO layout
+   * - E11
+     - The synthesized netlist has DFFHQNx1 flops without SI or SE pins, so the scan part of the patch (each new
+       flop's SI from a neighbour's QN, and the neighbour's SI from the new flop) cannot be applied to it as the plan
+       says.
+     - minor
+     - The netlist patch takes the flop's cell from its caller, DFFHQNx1 for the synthesized netlist and SDFHx1 for
+       the layout, and the ECO stage alone stitches the chains, as the scan step of 1.0 does, so the [[inserted]]
+       entry still holds.
+     - the equivalence job on the patched synthesized netlist, and sign-off's equiv on the ECO layout
+   * - E12
+     - Chains within one flop of each other need one new flop in each of chains 8 to 11 (1,188 flops each). Their
+       nearest clk_core flops lie 56, 69, 82 and 94 um from u_config_regs (about x 152, y 48 um), so four new flops
+       can't sit both next to the logic they join and next to their chain neighbours.
+     - minor
+     - The four are stitched through SI wires of 52 to 90 um. A buffer beside the previous link's driver takes the
+       long wire, because without it the extra load took a functional path from that flop to -2.6 ps of setup slack
+       in the flow's timing, and every new endpoint keeps at least 19 ps of hold there.
+     - ``make scan-shift`` and sign-off's shift-mode hold on the ECO layout
+   * - E13
+     - The bench's epoch sweep (phase ``epoch_zero`` of ``recentre``) moved every band by -32 ticks, 8 times in each
+       mode. In wide mode one move and in low-power mode two gave a second out_epoch strobe, where a step passed the
+       epoch count through 0 at a tick with steps still due, which split that epoch into 6 and 26 ticks (1.0 and 1.1
+       RTL alike).
+     - serious
+     - The scheduler raises epoch_start only when no re-centre pulse comes and no step is due after the cycle. The
+       netlist patch builds the same condition from registers, proved equal by the equivalence job.
+     - ``recentre`` (phase ``epoch_zero``), which fails on the 1.0 RTL

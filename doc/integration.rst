@@ -192,8 +192,9 @@ skew with and without derates and the clk_fe and clk_ring arrivals at the regist
 Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the release layout's clock report (``make clock-report``), in ps from the clock port. Insertion is the
-latest arrival at a clk_core sink and skew the spread of arrivals over all 13,749 sinks. The derated figures take the
+The table gives the clock report of the release layout (``make clock-report``, run release-1.1), in ps from the clock port. Insertion is the
+latest arrival at a clk_core sink and skew the spread of arrivals over all 13,792 sinks (release 1.0 had 13,749; the
+ECO added 8 flag and 35 spare flip-flops). The derated figures take the
 latest sink with the 5% late derate and the earliest with the early one, and are held to the limits of 350 ps and
 80 ps. clk_core_out is given against the mean arrival at the out_* registers, and clk_fe and clk_ring as the mean
 arrival at the registers behind their ports and the largest offset from it, without derates.
@@ -210,44 +211,44 @@ arrival at the registers behind their ports and the largest offset from it, with
      - clk_ring registers (offset)
    * - wide
      - SS
-     - 321.8 / 41.3
-     - 337.8 / 71.4
-     - 314.2, 345.9 (31.7)
-     - 152.7 (4.7)
+     - 322.0 / 41.1
+     - 338.1 / 71.3
+     - 314.4, 346.2 (31.7)
+     - 152.7 (4.6)
      - 131.2 (0.5)
    * - wide
      - TT
-     - 248.1 / 30.5
-     - 260.5 / 53.8
-     - 243.4, 267.4 (24.0)
+     - 248.4 / 30.5
+     - 260.8 / 53.8
+     - 243.6, 267.6 (24.0)
      - 116.5 (3.4)
      - 103.1 (0.3)
    * - wide
      - FF
-     - 210.6 / 26.5
-     - 221.1 / 46.2
-     - 206.5, 226.1 (19.6)
+     - 210.8 / 26.5
+     - 221.3 / 46.2
+     - 206.7, 226.3 (19.6)
      - 97.2 (3.3)
      - 88.7 (0.3)
    * - low-power
      - SS
-     - 326.2 / 40.1
-     - 342.6 / 70.8
-     - 318.7, 350.4 (31.7)
-     - 152.7 (4.7)
+     - 326.4 / 40.0
+     - 342.7 / 70.7
+     - 318.8, 350.6 (31.7)
+     - 152.7 (4.6)
      - 131.2 (0.5)
    * - low-power
      - TT
-     - 251.5 / 29.4
-     - 264.1 / 53.1
-     - 246.8, 270.8 (24.0)
+     - 251.7 / 29.4
+     - 264.3 / 53.1
+     - 247.0, 270.9 (24.0)
      - 116.5 (3.4)
      - 103.1 (0.3)
    * - low-power
      - FF
-     - 213.7 / 25.4
-     - 224.4 / 45.5
-     - 209.6, 229.2 (19.6)
+     - 213.9 / 25.4
+     - 224.6 / 45.5
+     - 209.7, 229.4 (19.6)
      - 97.2 (3.3)
      - 88.7 (0.3)
 
@@ -336,25 +337,240 @@ target                what it does
 ``route``             routes the design
 ``eco``               extracts the routed design and repairs its last timing misses on the routed wires
 ``finish``            adds fill and runs the final checks
-``gds``               merges the GDS with the cells' own layouts
+``gds``               merges the GDS of release 1.0's finished layout, the base of release 1.1
+``eco-rtl``           writes the release 1.1 RTL and testbench (release 1.0's with ``eco/release-1.1.patch``) into
+                      ``build/eco/src/``
+``eco-synth``         applies the netlist patch ``eco/release-1.1.tcl`` to the synthesized netlist
+``eco-equiv``         proves the patched synthesized netlist equal to the release 1.1 RTL
+``functional-eco``    applies the netlist patch to the finished layout of release 1.0, adds the spare cells, and
+                      writes the release layout into ``build/eco/``
+``eco-gds``           merges the GDS of the release layout
+``eco-check``         holds the release layout to the floorplan, scan, spare cell and SLVT targets
 ``handoff``           writes the hand-off views and the clock table into ``build/handoff/``
 ``equiv``             proves the placed netlist equal to the RTL
 ``early``             runs the early sign-off on the placed design
 ``check``             holds the placed design to the floorplan, scan and SLVT targets
-``clock-report``      measures the clocks of the finished layout in both functional modes at SS, TT and FF
-``exception-report``  counts the endpoints of every timing exception on the finished layout in each mode at SS
+``clock-report``      measures the clocks of the release layout in both functional modes at SS, TT and FF
+``exception-report``  counts the endpoints of every timing exception on the release layout in each mode at SS
 ``switch-test``       simulates a netlist through wide, low-power and wide mode under traffic
 ``four-state``        checks that no control output of a netlist is unknown after reset
 ``scan-shift``        traces every scan chain of the placed netlist and shifts patterns through it
-``signoff``           builds to GDS, runs ``check``, ``clock-report``, ``exception-report`` and ``equiv``, then
-                      the whole sign-off
+``signoff``           builds the release layout, runs ``check``, ``eco-check``, ``clock-report``,
+                      ``exception-report``, ``equiv``, ``eco-equiv``, the netlist simulations of the routed
+                      netlist and ``handoff``, then the whole sign-off
 ``lock``              compares the locked sign-off files with their reference
 ``ci``                runs the continuous integration script
 ``clean``             removes the build folders of every stage
 ====================  ==========================================================================================
 
 The netlist simulations take ``SIM_NETLIST=FILE`` (the synthesized netlist by default), and ``scan-shift`` takes
-``SCAN_NETLIST`` and ``SCAN_CHAINS``. The testbench runs on the RTL with ``tb/run.sh``.
+``SCAN_NETLIST`` and ``SCAN_CHAINS``. The testbench runs on the release 1.1 RTL with ``tb/run.sh``.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with two changes of function, carried into release 1.0's finished layout as an ECO, so that
+every cell of 1.0 keeps its place and only the nets that the change touches are routed again.
+
+- STATUS.fe_reset (bits 33:26) flags each band that was enabled while the front end was in reset (see
+  :doc:`interface`). It adds 8 flip-flops and 60 gates beside the configuration registers.
+- out_epoch no longer gives a second strobe when a re-centre steps the epoch count through 0 at a tick. The scheduler
+  holds the strobe while steps are due, which adds 10 gates in front of one register.
+
+The RTL of release 1.0 stays in ``rtl/``, so that make rebuilds release 1.0's layout, and the change is the patch
+``eco/release-1.1.patch``. The netlist patch ``eco/release-1.1.tcl`` was written by hand from it, because the change
+is small and a patch written against register pins applies to the synthesized netlist and to the finished netlist
+alike. The patched synthesized netlist is proved equal to the release 1.1 RTL (``make eco-equiv``) and is the netlist
+that sign-off compares the layout with. A flat synthesis of the 1.1 RTL would have given a netlist whose unchanged
+cones need not match the layout's.
+
+The ECO stage (``make functional-eco``) takes the fill out of the finished layout, applies the patch, stitches the 8
+new flip-flops into the scan chains, adds the spare cells, places the new cells with every cell of 1.0 locked, routes
+the touched nets, pads any new endpoint under 8 ps of hold, and fills the rows again.
+
+=============================================  ==============
+figure                                         value
+=============================================  ==============
+cells added                                    436
+of which patch flip-flops                      8
+of which patch gates and scan buffers          78
+of which spare cells                           350
+of which hold buffers                          0
+area of the added cells                        42.98 um2
+cells of release 1.0 moved or removed          0
+nets routed again                              224
+=============================================  ==============
+
+The new flip-flops join the core clock tree on leaves that carry no path under 30 ps of setup slack and lie away from
+both ends of the tree's arrival spread, at most two new sinks a leaf, and each stands beside its leaf's buffer. The
+chains take one new flip-flop each where they were shortest and stay within one flop of each other (1,189 or 1,190). A
+buffer beside the previous link's driver takes the long scan wire to each new flop, so that no functional net of 1.0
+gains more than one pin.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 35 clusters of spare cells for later fixes in the metal layers alone. Each holds two INVx1, two
+NAND2x1, two NOR2x1, an AO22x1 (a 2:1 multiplexer with one of the inverters), a DFFHQNx1 flip-flop, a TIEHIx1 and a
+TIELOx1, all LVT. The clusters stand on a grid of 7 by 5 across the core, 32.7 um apart in x and 30.6 um in y, so a
+fix anywhere in the core finds a cluster within about 16 um in each direction. A grid point over a macro moves east
+until it is clear of it. The gates' inputs are tied to the cluster's tie-low
+cell and their outputs are open. The flip-flop's data input is tied low too, and its clock comes from a usable clk_core
+leaf as above, because a register without a clock is unconstrained in every mode. It stands beside that leaf's buffer,
+7 um from its gates at the median and 50 um at most, because the first trial with the flip-flops at the grid points
+gave 20 to 50 um of clock wire and made a spare flip-flop the latest sink of the tree. The spare flip-flops stay off
+the scan chains, so that a fix can use one without breaking a chain and the chain list. ``make eco-check`` checks
+every cluster.
+
+The table is printed by ``scripts/spare_table.py`` from the release layout's ``final.def``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - gates and ties, x and y span (um)
+     - flip-flop at (um)
+     - flip-flop clock leaf
+   * - spare_r0_c0
+     - 17.4 to 19.1, 16.7 to 17.8
+     - 21.9, 19.4
+     - clknet_leaf_13_net7571
+   * - spare_r0_c1
+     - 50.6 to 51.6, 17.0 to 17.6
+     - 30.6, 16.5
+     - clknet_leaf_12_net7571
+   * - spare_r0_c2
+     - 95.4 to 96.4, 17.0 to 17.6
+     - 82.5, 49.7
+     - clknet_leaf_39_net7571
+   * - spare_r0_c3
+     - 118.1 to 119.1, 17.0 to 17.6
+     - 155.1, 15.4
+     - clknet_leaf_226_net7571
+   * - spare_r0_c4
+     - 148.7 to 150.1, 16.7 to 17.3
+     - 154.3, 16.5
+     - clknet_leaf_226_net7571
+   * - spare_r0_c5
+     - 181.4 to 182.5, 16.7 to 17.8
+     - 175.2, 16.7
+     - clknet_leaf_219_net7571
+   * - spare_r0_c6
+     - 213.8 to 215.5, 17.0 to 17.8
+     - 216.8, 13.5
+     - clknet_leaf_237_net7571
+   * - spare_r1_c0
+     - 30.0 to 30.8, 47.5 to 48.1
+     - 25.4, 31.9
+     - clknet_leaf_21_net7571
+   * - spare_r1_c1
+     - 50.5 to 51.8, 47.5 to 48.3
+     - 53.9, 47.8
+     - clknet_leaf_27_net7571
+   * - spare_r1_c2
+     - 82.8 to 84.4, 47.2 to 48.6
+     - 82.5, 50.5
+     - clknet_leaf_39_net7571
+   * - spare_r1_c3
+     - 115.5 to 117.0, 47.2 to 48.1
+     - 111.0, 80.7
+     - clknet_leaf_93_net7571
+   * - spare_r1_c4
+     - 148.8 to 150.0, 47.2 to 48.3
+     - 155.5, 22.7
+     - clknet_leaf_225_net7571
+   * - spare_r1_c5
+     - 181.5 to 182.8, 47.2 to 48.3
+     - 186.8, 47.2
+     - clknet_leaf_268_net7571
+   * - spare_r1_c6
+     - 214.2 to 215.9, 47.5 to 48.6
+     - 211.4, 55.6
+     - clknet_leaf_260_net7571
+   * - spare_r2_c0
+     - 29.9 to 30.8, 78.0 to 78.8
+     - 43.1, 71.8
+     - clknet_leaf_37_net7571
+   * - spare_r2_c1
+     - 51.0 to 52.1, 78.3 to 78.8
+     - 51.2, 75.9
+     - clknet_leaf_38_net7571
+   * - spare_r2_c2
+     - 82.6 to 84.7, 77.8 to 78.8
+     - 82.2, 81.8
+     - clknet_leaf_75_net7571
+   * - spare_r2_c3
+     - 115.6 to 117.2, 78.3 to 79.1
+     - 111.1, 80.5
+     - clknet_leaf_93_net7571
+   * - spare_r2_c4
+     - 148.8 to 149.8, 78.0 to 78.8
+     - 144.2, 89.1
+     - clknet_leaf_127_net7571
+   * - spare_r2_c5
+     - 181.0 to 182.7, 78.0 to 79.1
+     - 196.9, 76.7
+     - clknet_leaf_174_net7571
+   * - spare_r2_c6
+     - 214.1 to 215.3, 77.8 to 79.1
+     - 213.1, 79.4
+     - clknet_leaf_303_net7571
+   * - spare_r3_c0
+     - 30.0 to 30.8, 108.8 to 109.3
+     - 46.1, 105.3
+     - clknet_leaf_68_net7571
+   * - spare_r3_c1
+     - 50.8 to 52.1, 109.1 to 109.6
+     - 51.2, 108.0
+     - clknet_leaf_67_net7571
+   * - spare_r3_c2
+     - 83.3 to 84.3, 108.5 to 109.3
+     - 80.6, 108.0
+     - clknet_leaf_72_net7571
+   * - spare_r3_c3
+     - 116.2 to 117.3, 108.8 to 109.6
+     - 114.2, 118.3
+     - clknet_leaf_102_net7571
+   * - spare_r3_c4
+     - 148.8 to 149.7, 108.8 to 109.3
+     - 144.4, 127.2
+     - clknet_leaf_134_net7571
+   * - spare_r3_c5
+     - 181.4 to 182.6, 108.3 to 109.3
+     - 182.7, 127.7
+     - clknet_leaf_186_net7571
+   * - spare_r3_c6
+     - 214.5 to 215.3, 108.8 to 109.3
+     - 210.9, 109.1
+     - clknet_leaf_201_net7571
+   * - spare_r4_c0
+     - 29.9 to 30.9, 139.3 to 139.9
+     - 45.3, 104.0
+     - clknet_leaf_68_net7571
+   * - spare_r4_c1
+     - 50.6 to 51.6, 139.3 to 139.9
+     - 50.9, 108.3
+     - clknet_leaf_67_net7571
+   * - spare_r4_c2
+     - 95.3 to 96.6, 139.3 to 140.1
+     - 99.6, 132.3
+     - clknet_leaf_82_net7571
+   * - spare_r4_c3
+     - 116.2 to 117.2, 139.3 to 139.9
+     - 117.8, 140.7
+     - clknet_leaf_107_net7571
+   * - spare_r4_c4
+     - 149.0 to 150.1, 139.1 to 140.1
+     - 150.9, 140.9
+     - clknet_leaf_143_net7571
+   * - spare_r4_c5
+     - 181.4 to 183.0, 138.8 to 139.9
+     - 176.8, 139.1
+     - clknet_leaf_141_net7571
+   * - spare_r4_c6
+     - 214.2 to 215.6, 139.3 to 140.1
+     - 211.9, 141.2
+     - clknet_leaf_190_net7571
 
 Hand-off views
 --------------
@@ -411,7 +627,10 @@ Known weaknesses and open items
   specification allows (FARROW_TAPS = 4). At 4 taps the interpolation error is about 40 dB below the signal at 0.10
   cycles per sample.
 - The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
-- rst_fe_n alone leaves the running bands one FIFO's worth out of step until you restart them (see :doc:`interface`).
+- rst_fe_n alone leaves the running bands one FIFO's worth out of step until you restart them. STATUS.fe_reset names
+  them, but a reset while clk_fe is stopped is not flagged (see Resets).
+- The netlist patch of release 1.1 was written by hand. The equivalence job and sign-off's equivalence and RTL checks
+  prove it, but a later change of the RTL needs a patch of its own in the same way.
 - Scan capture is not timed as a mode of its own. The shift mode checks the functional D pins of the scan flops with
   clk_test on every tree, which stands in for it.
 - The scan step keeps only the clock-mux and reset synchronizers off the chains. The data synchronizers
