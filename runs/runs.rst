@@ -120,3 +120,21 @@ run stopped before that figure existed.
      - 0
      - 19,281
      - `release-1.0 <release-1.0.rst>`_
+   * - eco-trials
+     - functional ECO on the finished layout of 9a93c76, five trials
+     - +8.9 to -2.6, then +14.6 (layout)
+     - 0 to -2.6 (layout)
+     - +9.0 (FF, layout)
+     - 0
+     - 0
+     - 19,324
+     - `release-1.1 <release-1.1.rst>`_
+   * - release-1.1
+     - ECO layout, hand-off views and the whole sign-off
+     - +21.6 (sign-off)
+     - 0
+     - +2.3 (shift FF, sign-off)
+     - 0
+     - 0
+     - 19,324
+     - `release-1.1 <release-1.1.rst>`_
