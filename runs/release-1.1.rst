@@ -178,3 +178,45 @@ CI (``.ci/run``) passed its 12 steps in 13 min 52 s on a clean checkout of 5893a
 
 Left open: the shift-mode hold at the fe inputs stays thin (2.3 ps). The ECO stage judges its own endpoints with the
 layout's timing, which put the thinnest at 19 ps of hold, and sign-off agreed that none of them is the worst.
+
+Release bars
+------------
+
+The same folder then ran the release bars with the record of this run in ``runs/signoff.csv``
+(``signoff run signoff/ammolite_fdr.toml -D build=build -j 12 --release``, 57 min)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 140 s
+   PASS  design       14 of 14 items passed, 169 s
+   PASS  structure    7 of 7 items passed, 189 s
+   PASS  bench        19 of 19 items passed, 194 s
+   PASS  coverage     3 of 3 items passed, 269 s
+   PASS  frozen       5 of 5 items passed, 690 s
+   PASS  mutants      2 of 2 items passed, 721 s
+   PASS  equiv        6 of 6 items passed, 856 s
+   PASS  crossings    16 of 16 items passed, 862 s
+   PASS  grid         7 of 7 items passed, 936 s
+   PASS  lvs          7 of 7 items passed, 1021 s
+   PASS  placement    4 of 4 items passed, 1048 s
+   PASS  electrical   19 of 19 items passed, 1186 s
+   PASS  parasitics   3 of 3 items passed, 1193 s
+   PASS  slack        72 of 72 items passed, 1208 s
+   PASS  corners      14 of 14 items passed, 1212 s
+   PASS  gatesim      24 of 24 items passed, 1779 s
+   PASS  macros       15 of 15 items passed, 1830 s
+   PASS  drc          3 of 3 items passed, 1948 s
+   PASS  power        7 of 7 items passed, 1965 s
+   PASS  rtl          7 of 7 items passed, 2519 s
+   PASS  ir           2 of 2 items passed, 2534 s
+   PASS  routing      6 of 6 items passed, 2964 s
+   PASS  exceptions   3 of 3 items passed, 3420 s
+   PASS  clocks       30 of 30 items passed, 3421 s
+   PASS  constrained  26 of 26 items passed, 3421 s
+   PASS  sdc          33 of 33 items passed, 3421 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ammolite_fdr: 30 passed; not applicable: antenna, rebuilt, levels, faults

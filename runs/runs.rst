@@ -138,3 +138,12 @@ run stopped before that figure existed.
      - 0
      - 19,324
      - `release-1.1 <release-1.1.rst>`_
+   * - release-1.1 bars
+     - the whole sign-off with the release bars, on the release-1.1 layout
+     - +21.6 (sign-off)
+     - 0
+     - +2.3 (shift FF, sign-off)
+     - 0
+     - 0
+     - 19,324
+     - `release-1.1 <release-1.1.rst>`_
