@@ -1,5 +1,5 @@
 release-1.1: the functional ECO of release 1.1 on the layout of release 1.0
-==========================================================================
+===========================================================================
 
 This run built the release layout with ``make signoff SIGNOFF_ARGS=--record`` in a clean folder on commit
 5893af2 and ran the project's own checks and the whole sign-off on it. The build first makes release 1.0's
@@ -42,7 +42,7 @@ The ECO
 -------
 
 The netlist patch was written by hand against register pins, so one file patches the synthesized netlist and the
-finished one. The equivalence job proved the patched synthesized netlist equal to the release 1.1 RTL. Three trials on
+finished one. The equivalence job proved the patched synthesized netlist equal to the release 1.1 RTL. Four trials on
 the layout of 9a93c76 decided the stage's rules, each judged by the flow's own timing and the clock report:
 
 ==================================================  =============================  ==========================

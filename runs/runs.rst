@@ -121,7 +121,7 @@ run stopped before that figure existed.
      - 19,281
      - `release-1.0 <release-1.0.rst>`_
    * - eco-trials
-     - functional ECO on the finished layout of 9a93c76, five trials
+     - functional ECO trials on the finished layout of 9a93c76
      - +8.9 to -2.6, then +14.6 (layout)
      - 0 to -2.6 (layout)
      - +9.0 (FF, layout)
