@@ -31,7 +31,7 @@ The figures below come from the layout that `make signoff` built from a clean fo
 | mode switch on the netlist | no mux pulse under 469.96 ps, no sample lost or repeated, estimates held, aligned within 64 cycles | shortest phase 469.96 ps, 9,054 FIFO samples in order, estimates held, aligned after 49 cycles both ways | release-1.1, `make switch-test` on the routed netlist |
 | verification | | 12 bench runs on the 1.1 RTL; coverage 99.0% of lines and 98.7% of branches; mutants 29 of 30 and 19 of 20 in control logic; equivalence, RTL comparison and gate-level runs passed in sign-off | release-1.1, sign-off |
 
-Closed: every target of the table, the whole sign-off in all three modes with the frozen check (placement, ports, pins, pin order and outline unchanged from release 1.0), the project's own checks (floorplan, scan and spare cell targets, SLVT share, clock and exception reports, both equivalence jobs, switch test, four-state check and scan flush on the routed netlist, hand-off views with their 22 checks), and CI (12 steps passed in 13 min 52 s on a clean checkout of 5893af2, beside a sign-off run).
+Closed: every target of the table, the whole sign-off in all three modes with the frozen check (placement, ports, pins, pin order and outline unchanged from release 1.0), the project's own checks (floorplan, scan and spare cell targets, SLVT share, clock and exception reports, both equivalence jobs, switch test, four-state check and scan flush on the routed netlist, hand-off views with their 22 checks), and CI (12 steps passed in 11 min 17 s on a clean checkout of 48a2219, and in 13 min 52 s on 5893af2 beside a sign-off run).
 
 Open: nothing in `signoff/pending`. The spare cells are not listed in the sign-off's structure allowances: they raise no structure finding, and an allowance that matches none fails, so their reason stands in `signoff/ammolite_fdr.toml` as a comment. The size stays 1.6 times the planned 50,000 cells at the smallest allowed Farrow, which `doc/specification.rst` explains.
 
