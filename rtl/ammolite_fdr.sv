@@ -551,6 +551,7 @@ module ammolite_fdr
     .flag_recentre(flag_recentre),
     .flag_bound(flag_bound),
     .flag_overflow(flag_overflow),
+    .fe_in_reset(!fe_core_rst_n),
     .gd_est(gd_est),
     .gd_avg(gd_avg),
     .ph_est(ph_est),

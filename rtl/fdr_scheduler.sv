@@ -52,6 +52,7 @@ module fdr_scheduler
   logic [19:0] epoch_count;
   logic [19:0] epoch_next;
   logic signed [9:0] recentre_due;
+  logic signed [9:0] recentre_due_next;
   logic step_forward;
   logic step_back;
 
@@ -197,15 +198,19 @@ module fdr_scheduler
     if (!rst_n) begin
       recentre_due <= 10'sd0;
     end else begin
-      recentre_due <= recentre_due
-                      + (recentre && !recentre_back ? 10'sd1 : 10'sd0)
-                      - (recentre && recentre_back ? 10'sd1 : 10'sd0)
-                      - (step_forward ? 10'sd1 : 10'sd0)
-                      + (step_back ? 10'sd1 : 10'sd0);
+      recentre_due <= recentre_due_next;
     end
   end
 
+  assign recentre_due_next = recentre_due
+                             + (recentre && !recentre_back ? 10'sd1 : 10'sd0)
+                             - (recentre && recentre_back ? 10'sd1 : 10'sd0)
+                             - (step_forward ? 10'sd1 : 10'sd0)
+                             + (step_back ? 10'sd1 : 10'sd0);
+
   // Count the epoch
+  // No strobe is given while re-centre steps are still due. A step can pass the count through 0 at a tick on its way,
+  // which would otherwise split the epoch in two.
   always_comb begin
     epoch_next = epoch_count;
     if (tick || step_forward) begin
@@ -221,7 +226,7 @@ module fdr_scheduler
       epoch_start <= 1'b0;
     end else begin
       epoch_count <= epoch_next;
-      epoch_start <= (lead_offset == 4'd0) && (epoch_next == 20'd0);
+      epoch_start <= (lead_offset == 4'd0) && (epoch_next == 20'd0) && !recentre && (recentre_due_next == 10'sd0);
     end
   end
 

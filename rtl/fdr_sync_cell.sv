@@ -7,8 +7,9 @@ module fdr_sync_cell (
 
   logic first_n;
 
-  // Keep both stages as plain cells so that they stay off the scan chains.
-  // Each stage inverts, so the pair passes the bit through unchanged.
+  // Instantiate both stages as cells so that synthesis keeps them as a pair. The scan step swaps
+  // them for scan flops like any other register; only the clock mux and reset synchronizers stay
+  // off the chains. Each stage inverts, so the pair passes the bit through unchanged.
   DFFHQNx1_ASAP7_75t_SL u_first (
     .CLK(clk),
     .D(data_in),
