@@ -6,6 +6,7 @@
     "rtl/fdr_reset_sync.sv",
     "rtl/fdr_sync_bus.sv",
     "rtl/fdr_clock_gate.sv",
+    "rtl/fdr_register_gate.sv",
     "rtl/fdr_clock_mux.sv",
     "rtl/fdr_test_clock_mux.sv",
     "rtl/fdr_sram_fifo.sv",
