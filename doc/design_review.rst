@@ -364,3 +364,101 @@ layout of release 1.0.
      - The scheduler raises epoch_start only when no re-centre pulse comes and no step is due after the cycle. The
        netlist patch builds the same condition from registers, proved equal by the equivalence job.
      - ``recentre`` (phase ``epoch_zero``), which fails on the 1.0 RTL
+
+Release 1.2 review
+------------------
+
+The change of the clock architecture for register clock gating in release 1.2 was reviewed in the same way, against
+its plan and the layout and clock reports of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A gate that the tree builder takes as a sink with a child tree of its own, as it takes the SRAM gates, adds
+       about 15 ps, which gives about 357 ps of derated insertion and 87 ps of skew against 342.7 and 71.3 ps in
+       release 1.1. The smaller outline once counted on shortens the trunk by only about 1.4 ps.
+     - serious
+     - The gate is a stage of its own in the tree's budget (mux, trunk, tree, gate, leaf net). A script places the
+       gates as leaf drivers, each sized to its bank's load, and the tree builder takes them as its sinks.
+     - ``make clock-report`` on the trial layout and on every routed layout
+   * - G2
+     - A total of 2,000 hold buffers leaves 49 beyond the 1,951 that the tree stage's repair added in release 1.0,
+       and gated banks that take data from ungated registers add short paths.
+     - moderate
+     - The repair at global route adds at most 200 hold buffers, and the finished layout holds fewer than 3,134.
+     - the hold buffer count of each stage in the trial and release builds
+   * - G3
+     - A power target of 52 mW asks for more than 6,500 gated flip-flops can save, which is 11.3 mW at the very
+       best.
+     - moderate
+     - The target is 56.0 mW, derived from the table of gates.
+     - sign-off's power check, with sequential and clock power reported beside the total
+   * - G4
+     - A test enable on test_mode contradicts the scan step, which connects it to scan_en, and the equivalence jobs
+       hold only scan_en at 0, so every gated register would fail them.
+     - serious
+     - The gate's test enable is scan_en.
+     - the equivalence job in CI, sign-off's equiv and rtl checks, and ``make scan-shift`` on the routed netlist
+   * - G5
+     - The routed ECO takes the fill out by a rule that also removes the decap cells, and the finish stage puts
+       back fillers only, so the decaps are lost.
+     - moderate
+     - Every stage removes the fill by master name and keeps the decaps.
+     - the decap count of the final DEF against the recorded count, with sign-off's routing and DRC checks clean
+   * - G6
+     - Nothing puts the gate's delay ahead of the ungated sinks (scheduler, synchronizers, ring node, Farrow, CORDIC
+       and output). The tree builder balances each gate's clock pin with them, as it does the SRAM gates today,
+       whose macros are the latest sinks of release 1.1 (u_log_phase at 342.7 ps). A gated bank then arrives one
+       gate later, 40.6 ps at SS for an ICGx8DC into 46 fF and 42.6 ps derated, which gives about 114 ps of skew
+       and 385 ps of insertion. The read of a band's gated accumulator into the ungated precomputed base loses the
+       same 40.6 ps of setup, twice the 21 ps that the stage budget keeps for wire. At FF every path from an
+       ungated register into a gated bank loses 22 ps of hold.
+     - serious
+     - Each gate's clock pin is aimed earlier than the ungated sinks by its own delay and leaf net at SS. The tree
+       builder takes that figure as the gate's insertion delay, or where it cannot, the script puts a matching
+       delay ahead of the ungated sinks after the tree is built.
+     - ``make clock-report`` on the trial layout, with the arrival of gated and ungated flip-flops reported apart,
+       and the hold buffer count on paths into gated banks
+   * - G7
+     - The gate stage is balanced at FF, but skew binds at wide SS with 8.7 ps left, and gates and buffers scale
+       differently between the corners. Into 46 fF an ICGx4DC takes 32.8 ps at FF and 63.7 ps at SS, and a
+       BUFx12f 21.4 and 36.2 ps. A branch balanced exactly at FF with that gate is 8.2 ps late at SS, 8.6 ps
+       derated, which takes the whole margin.
+     - moderate
+     - The gate stage is balanced at SS in both functional modes, and FF is checked for hold. Each gate is sized so
+       that its delay scales between the corners like that of the leaf buffers beside it (SS over FF into 46 fF,
+       1.83 for an ICGx8DC and 1.82 for a BUFx6f).
+     - ``make clock-report`` at SS, TT and FF, with the spread of the gate stage at each corner
+   * - G8
+     - The rule that an enable comes from a register or one gate after one can't hold for the listed banks once
+       their hold multiplexers go. A tap window's samples (1,152 flip-flops at FARROW_TAPS = 4) shift by a step
+       formed from an 8-bit subtract of base_q from next_integer and two compares, and a band's accumulator loads on
+       pre_valid, the band's enable selected by pre_band, and a decode. Registering such an enable a cycle early
+       needs the step from issue_sum, on the single-cycle accumulator path. The rule is not a budget either. The
+       gate's enable setup at SS is 77 ps, not a flop's 30 ps, and its clock pin is 42.6 ps ahead of its bank, so an
+       enable has about 636 ps of logic before derate in wide mode, less than a stage's 700 ps.
+     - moderate
+     - The specification gives that budget in place of the rule. Sign-off times every gate's enable in every
+       mode, and a bank whose exact enable misses the budget keeps its hold multiplexer.
+     - SS timing of the gate enables in ``make early`` and ``make signoff``, and tests/unit/clock_gate
+   * - G9
+     - The gate opens for a write or for rst_n, but some banks change without either. With rst_fe_n alone in
+       mid-traffic, STATUS.fe_reset is set from the core copy of the reset, and the overflow bits from the drop
+       toggles, with no ring write, so a configuration bank gated by its write never raises them. A tap window's
+       control registers (31 flip-flops a band) are cleared while the band's enable is 0. With that clear outside
+       the enable, a band stopped and started again keeps started_q, so its start leaves base_q at the old position
+       and the window refills there. With the clear wired into rst_n instead, the gate of every disabled band stays
+       open.
+     - serious
+     - A bank's enable covers every cycle in which its next value differs from the present one (writes, flags set
+       by the logic, clears and starts), and the wrapper's rst_n carries the domain reset alone. A clear that lasts
+       many cycles enters the enable in its first cycle only, because one edge loads the constant.
+     - ``reset_fe`` (phase ``fe_flag``), ``full`` (the overflow bits), ``recentre`` (a band stopped and started
+       again), and tests/unit/clock_gate with a second synchronous clear
