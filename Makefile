@@ -25,7 +25,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds handoff eco eco-rtl equiv early check clock-report ci signoff lock \
+.PHONY: all synth floorplan place cts route finish gds handoff eco equiv early check clock-report ci signoff lock \
 	clean FORCE \
 	switch-test four-state scan-shift routed-simulations picture
 
@@ -84,19 +84,6 @@ define stamp
 endef
 
 FORCE:
-
-# Release 1.1 sources
-# The RTL and testbench of release 1.0 stay in rtl/ and tb/, so that make rebuilds the released layout from them.
-# The change of release 1.1 is a patch in eco/, applied to a copy whose paths eco/design.json names. The copy does
-# not follow BUILD.
-ECO_PATCH := eco/release-1.1.patch
-ECO_SOURCE := build/eco/src
-
-eco-rtl:
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tb
-	@cp -r rtl $(ECO_SOURCE)/rtl
-	@cp tb/ammolite_fdr_tb.sv $(ECO_SOURCE)/tb/
-	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
 
 # Synthesis
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -219,67 +206,25 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	@echo "== GDS"
 	$(MERGE_GDS_CMD) $(FINAL_DEF) $@ 2>&1 | tee $(FLOW_OUT_DIR)/gds.log
 
-# Release 1.1: functional ECO on the finished layout
-# The netlist patch goes into the synthesized netlist, which the equivalence job proves against the release 1.1 RTL,
-# and into the finished layout, whose cells all stay in place. ECO_DIR holds the release layout under the same file
-# names as the flow's own, so the reports, views and simulations below read it like any finished layout.
+# Functional ECO on the finished layout
+# A change that must keep a signed-off layout is a netlist patch (ECO_PATCH=eco/NAME.tcl, written against register
+# pins). It goes into the synthesized netlist, for the equivalence job against the changed RTL, and into the finished
+# layout, whose cells all stay in place. The ECO layout is written into ECO_DIR under the flow's own file names.
+ECO_PATCH :=
 ECO_DIR := $(BUILD)/eco
-ECO_NETLIST_PATCH := eco/release-1.1.tcl
-ECO_SYNTH_NETLIST := $(ECO_DIR)/synth.v
-ECO_DEF := $(ECO_DIR)/final.def
-ECO_GDS := $(ECO_DIR)/final.gds
-ECO_EQUIV_DIR := $(ECO_DIR)/equiv
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_RTL_INCLUDE := $(ECO_SOURCE)/rtl
-RELEASE_ENV = $(FLOW_ENV) FLOW_OUT_DIR=$(ECO_DIR)
-.PHONY: eco-synth eco-equiv functional-eco eco-gds eco-check
+.PHONY: eco-synth functional-eco
 
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(STAMPS)/eco_synth.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(ECO_NETLIST_PATCH) flow/setup.tcl flow/patch_netlist.tcl,$(FLOW_ENV) $(LAYOUT_CMD))
-
-$(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sha
-	@echo "== netlist patch of the synthesized netlist"
+eco-synth: $(SYNTH_NETLIST)
+	@test -n "$(ECO_PATCH)" || { echo "set ECO_PATCH to the netlist patch"; exit 1; }
 	@mkdir -p $(ECO_DIR)
-	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_DIR) FLOW_PATCH=$(ECO_NETLIST_PATCH) FLOW_PATCHED_NETLIST=$@ \
+	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_DIR) FLOW_PATCH=$(ECO_PATCH) FLOW_PATCHED_NETLIST=$(ECO_DIR)/synth.v \
 		$(LAYOUT_CMD) flow/patch_netlist.tcl 2>&1 | tee $(ECO_DIR)/patch_netlist.log
 
-eco-equiv: $(ECO_EQUIV_DIR)/equivalent
-
-$(STAMPS)/eco_equiv.sha: $(ECO_SYNTH_NETLIST) eco-rtl FORCE
-	$(call stamp,$(ECO_SYNTH_NETLIST) eco/design.json $(ECO_RTL_FILES) $(EQUIV_JOB) scripts/drop_ports.py,$(ECO_EQUIV_REF_CMD) $(EQUIV_CMD))
-
-$(ECO_EQUIV_DIR)/equivalent: $(STAMPS)/eco_equiv.sha
-	@echo "== equivalence of the patched netlist with the release 1.1 RTL"
-	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
-	$(ECO_EQUIV_REF_CMD) -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL_FILES)
-	python3 scripts/drop_ports.py --top $(TOP) --port scan_out $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
-	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_JOB) > $(ECO_EQUIV_DIR)/job.yaml
-	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_CMD) job.yaml
-	@touch $@
-
-functional-eco: $(ECO_DEF)
-
-$(STAMPS)/functional_eco.sha: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) $(FLOW_OUT_DIR)/scan_chains.txt $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(ECO_NETLIST_PATCH) \
-		flow/functional_eco.tcl,$(RELEASE_ENV) $(LAYOUT_CMD))
-
-$(ECO_DEF): $(STAMPS)/functional_eco.sha
-	@echo "== functional ECO on the finished layout"
+functional-eco: $(FINAL_DEF)
+	@test -n "$(ECO_PATCH)" || { echo "set ECO_PATCH to the netlist patch"; exit 1; }
 	@mkdir -p $(ECO_DIR)
-	$(RELEASE_ENV) FLOW_BASE_DIR=$(FLOW_OUT_DIR) FLOW_PATCH=$(ECO_NETLIST_PATCH) \
+	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_DIR) FLOW_BASE_DIR=$(FLOW_OUT_DIR) FLOW_PATCH=$(ECO_PATCH) \
 		$(LAYOUT_CMD) flow/functional_eco.tcl 2>&1 | tee $(ECO_DIR)/functional_eco.log
-
-eco-gds: $(ECO_GDS)
-
-$(STAMPS)/eco_gds.sha: $(ECO_DEF) FORCE
-	$(call stamp,$(ECO_DEF) scripts/merge_gds.py,$(MERGE_GDS_CMD))
-
-$(ECO_GDS): $(STAMPS)/eco_gds.sha
-	@echo "== GDS of the ECO layout"
-	$(MERGE_GDS_CMD) $(ECO_DEF) $@ 2>&1 | tee $(ECO_DIR)/gds.log
 
 # Hand-off views
 # Each timing view and the constraints as signed off are written in a session of its own mode and corner, and the
@@ -296,12 +241,12 @@ HANDOFF_SUPPLY_LAYERS := M8 M9
 HANDOFF_TOLERANCE := 2.0
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks.txt
 HANDOFF_SCRIPTS := flow/setup.tcl flow/handoff.tcl $(sort $(wildcard scripts/handoff_*))
-HANDOFF_ARGS = --top $(TOP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --figures $(ECO_DIR)
+HANDOFF_ARGS = --top $(TOP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --figures $(FLOW_OUT_DIR)
 
 handoff: $(HANDOFF_CHECKS)
 
-$(STAMPS)/handoff.sha: $(ECO_GDS) FORCE
-	$(call stamp,$(ECO_DEF) $(ECO_GDS) $(CONSTRAINTS) $(HANDOFF_SCRIPTS),$(RELEASE_ENV) $(LAYOUT_CMD) \
+$(STAMPS)/handoff.sha: $(FINAL_GDS) FORCE
+	$(call stamp,$(FINAL_DEF) $(FINAL_GDS) $(CONSTRAINTS) $(HANDOFF_SCRIPTS),$(FLOW_ENV) $(LAYOUT_CMD) \
 		$(HANDOFF_MODES) $(HANDOFF_CORNERS) $(HANDOFF_SUPPLY_LAYERS) $(HANDOFF_TOLERANCE))
 
 $(HANDOFF_CHECKS): private FLOW_THREADS = $(HANDOFF_THREADS)
@@ -309,29 +254,29 @@ $(HANDOFF_CHECKS): $(STAMPS)/handoff.sha
 	@echo "== hand-off views"
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-		$(RELEASE_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner FLOW_HANDOFF_DIR=$(HANDOFF_DIR) \
-			$(LAYOUT_CMD) flow/handoff.tcl 2>&1 | tee $(ECO_DIR)/handoff_$${mode}_$$corner.log; done; done
+		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner FLOW_HANDOFF_DIR=$(HANDOFF_DIR) \
+			$(LAYOUT_CMD) flow/handoff.tcl 2>&1 | tee $(FLOW_OUT_DIR)/handoff_$${mode}_$$corner.log; done; done
 	@{ printf '%-9s %-3s %9s %9s %9s %9s %9s\n' mode corner insertion skew out_mean forward offset; \
 		cat $(HANDOFF_DIR)/clocks_*.txt; } > $(HANDOFF_DIR)/clocks.txt
 	@rm -f $(HANDOFF_DIR)/clocks_*.txt && cat $(HANDOFF_DIR)/clocks.txt
-	cp $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(ECO_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(ECO_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v
-	for corner in $(HANDOFF_CORNERS); do cp $(ECO_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
-	python3 scripts/handoff_lef.py --def $(ECO_DEF) $(addprefix --layer ,$(HANDOFF_SUPPLY_LAYERS)) \
-		$(ECO_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FLOW_OUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FLOW_OUT_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v
+	for corner in $(HANDOFF_CORNERS); do cp $(FLOW_OUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	python3 scripts/handoff_lef.py --def $(FINAL_DEF) $(addprefix --layer ,$(HANDOFF_SUPPLY_LAYERS)) \
+		$(FLOW_OUT_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
 	for mode in $(HANDOFF_MODES); do \
 		python3 scripts/handoff_sdc.py \
-			$(foreach corner,$(HANDOFF_CORNERS),--references $(corner)=$(ECO_DIR)/handoff_$${mode}_$(corner).txt) \
+			$(foreach corner,$(HANDOFF_CORNERS),--references $(corner)=$(FLOW_OUT_DIR)/handoff_$${mode}_$(corner).txt) \
 			$(MODE_SDC_DIR)/$$mode.sdc $(HANDOFF_DIR)/$(TOP)_$${mode}_source.sdc; \
-		$(RELEASE_ENV) FLOW_SDC=$(HANDOFF_DIR)/$(TOP)_$${mode}_source.sdc FLOW_CORNERS=tt \
-			FLOW_READBACK_SDC=$(ECO_DIR)/handoff_$${mode}_readback.sdc \
-			$(LAYOUT_CMD) scripts/handoff_readback.tcl 2>&1 | tee $(ECO_DIR)/handoff_$${mode}_readback.log; done
+		$(FLOW_ENV) FLOW_SDC=$(HANDOFF_DIR)/$(TOP)_$${mode}_source.sdc FLOW_CORNERS=tt \
+			FLOW_READBACK_SDC=$(FLOW_OUT_DIR)/handoff_$${mode}_readback.sdc \
+			$(LAYOUT_CMD) scripts/handoff_readback.tcl 2>&1 | tee $(FLOW_OUT_DIR)/handoff_$${mode}_readback.log; done
 	python3 scripts/handoff_readme.py $(HANDOFF_ARGS) $(HANDOFF_DIR)
 	python3 scripts/handoff_check.py $(HANDOFF_ARGS) $(addprefix --supply-layer ,$(HANDOFF_SUPPLY_LAYERS)) \
-		--tolerance $(HANDOFF_TOLERANCE) --copy $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds \
-		--copy $(ECO_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v --copy $(ECO_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v \
-		$(foreach corner,$(HANDOFF_CORNERS),--copy $(ECO_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+		--tolerance $(HANDOFF_TOLERANCE) --copy $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds \
+		--copy $(FLOW_OUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v --copy $(FLOW_OUT_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v \
+		$(foreach corner,$(HANDOFF_CORNERS),--copy $(FLOW_OUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
 		$(HANDOFF_DIR) | tee $@
 
 # Equivalence of the placed netlist with the RTL
@@ -379,16 +324,6 @@ check: $(FLOW_OUT_DIR)/place.v
 	python3 scripts/check_floorplan.py $(FLOW_OUT_DIR)/place.def
 	python3 scripts/slvt_share.py $(FLOW_OUT_DIR)/place.def
 
-# Floorplan and scan targets of the ECO layout
-# Utilization is judged at the base's placement, as for release 1.0, with the ECO's added area beside it. The chains
-# and the spare cells are read from the ECO layout itself.
-SPARE_CLUSTERS := 35
-
-eco-check: $(ECO_DEF)
-	python3 scripts/check_floorplan.py --base $(FLOW_OUT_DIR)/place.def --start $(FINAL_DEF) \
-		--spare-clusters $(SPARE_CLUSTERS) $(ECO_DEF)
-	python3 scripts/slvt_share.py $(ECO_DEF)
-
 # Core clock report on the finished layout
 # Each mode and corner is timed in a session of its own, because generated clocks mix corners otherwise. A session
 # writes its row of the table and fails when the derated insertion or skew exceeds its limit.
@@ -398,10 +333,10 @@ CLOCK_REPORT_MODES := wide lowpower
 CLOCK_REPORT_CORNERS := ss tt ff
 CLOCK_REPORT_ROWS := $(foreach mode,$(CLOCK_REPORT_MODES),$(foreach corner,$(CLOCK_REPORT_CORNERS),$(mode)_$(corner)))
 
-clock-report: $(ECO_DEF)
+clock-report: $(FINAL_DEF)
 	@mkdir -p $(REPORT_DIR) && rm -f $(REPORT_DIR)/clock_*.txt
 	@failures=0; for row in $(CLOCK_REPORT_ROWS); do mode=$${row%_*}; corner=$${row##*_}; \
-		$(RELEASE_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner FLOW_REPORT_DIR=$(REPORT_DIR) \
+		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner FLOW_REPORT_DIR=$(REPORT_DIR) \
 			$(LAYOUT_CMD) scripts/clock_report.tcl 2>&1 | tee $(REPORT_DIR)/clock_$$row.log || failures=$$((failures + 1)); \
 	done; \
 	{ printf '%-16s %6s %17s %17s %25s %15s %15s\n' "" "" "tree as built" "derated (held)" clk_core_out clk_fe clk_ring; \
@@ -425,10 +360,10 @@ clock-report: $(ECO_DEF)
 EXCEPTION_REPORT := $(REPORT_DIR)/exceptions.txt
 EXCEPTION_REPORT_MODES := wide lowpower shift
 
-exception-report: $(ECO_DEF)
+exception-report: $(FINAL_DEF)
 	@mkdir -p $(REPORT_DIR) && rm -f $(REPORT_DIR)/exceptions_*.txt
 	@failures=0; for mode in $(EXCEPTION_REPORT_MODES); do \
-		$(RELEASE_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=ss FLOW_REPORT_DIR=$(REPORT_DIR) \
+		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=ss FLOW_REPORT_DIR=$(REPORT_DIR) \
 			$(LAYOUT_CMD) scripts/exception_report.tcl 2>&1 | tee $(REPORT_DIR)/exceptions_$$mode.log || failures=$$((failures + 1)); \
 	done; \
 	{ printf '%-9s %-22s %7s %8s  %s\n' mode source covered governed "exception, then its written reason"; \
@@ -446,26 +381,26 @@ ci:
 	bash .ci/run
 
 # Netlist simulations of the routed netlist
-# The release layout is the ECO's, with the chain list that the ECO wrote.
-FINAL_NETLIST := $(ECO_DIR)/final.v
+FINAL_NETLIST := $(FLOW_OUT_DIR)/final.v
 
-routed-simulations: $(ECO_GDS)
+routed-simulations: $(FINAL_GDS)
 	$(MAKE) switch-test four-state SIM_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FLOW_OUT_DIR)/scan_chains.txt
 
 # Layout picture of the finished layout
 # doc/images/layout.png is a copy of this picture.
-picture: $(ECO_GDS)
-	FLOW_OUT_DIR=$(ECO_DIR) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_PICTURE_DEF=$(ECO_DEF) \
+picture: $(FINAL_GDS)
+	FLOW_OUT_DIR=$(FLOW_OUT_DIR) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_PICTURE_DEF=$(FINAL_DEF) \
 		FLOW_PICTURE=$(BUILD)/layout.png FLOW_PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -gui -exit flow/picture.tcl
 
 # Full sign-off
+# make signoff builds the layout from the RTL, runs the project's own checks on it and then the whole sign-off.
 # SIGNOFF_ARGS passes options such as --record or --release to the sign-off run.
 SIGNOFF_ARGS :=
 SIGNOFF_THREADS := 12
 
-signoff: eco-rtl $(ECO_GDS) check eco-check clock-report exception-report equiv eco-equiv routed-simulations handoff
+signoff: $(FINAL_GDS) check clock-report exception-report equiv routed-simulations handoff
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:

@@ -1,23 +1,15 @@
 # Ammolite-FDR sign-off configuration
 include = "signoff/ammolite_fdr.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 # Build folder, as make's BUILD (signoff run ... -D build=build/other)
 [vars]
 build = "build"
 
-# Release 1.1 is a functional ECO on the finished layout of release 1.0. The synthesized netlist of 1.0 with the
-# same netlist patch stands for the synthesized netlist, so that equivalence compares netlists of one structure.
 [files]
-synth = "$build/eco/synth.v"
-def = "$build/eco/final.def"
-gds = "$build/eco/final.gds"
-
-# The ECO takes the fillers out and fills the rows again, and the frozen check finds every start cell as it was,
-# so nothing is excepted.
-[frozen]
-start = "$build/flow/final.def"
-keep = ["placement", "ports", "pins", "pin_order", "outline"]
+synth = "$build/synth/ammolite_fdr.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 # Power
 # The feed points stand for the bumps over their pads. scripts/power_sources.py writes this table from the
@@ -220,3 +212,15 @@ output_ns = [0.0, 2.0]
 name = "scan_*"
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# Power targets of release 1.2, on the wide workload
+# Register clock gating is expected to take about 8 mW of flop and tree power off release 1.1's 63.86 mW, of which
+# the SRAMs drew 32.4 mW. The derivation is in the specification's gate table.
+[[goal]]
+figure = "power_mw"
+max = 56.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 23.6

@@ -8,12 +8,7 @@ build=${BENCH_BUILD:-$root/build/bench}
 mkdir -p "$build/models" "$build/logs"
 
 # Read the design description
-# The default is release 1.1, whose RTL and testbench are the patched copies that make writes.
-design_json=${DESIGN_JSON:-eco/design.json}
-if [ "$design_json" = eco/design.json ]; then
-    echo "writing the release 1.1 sources"
-    make -s eco-rtl || exit 2
-fi
+design_json=${DESIGN_JSON:-design.json}
 python3 - "$design_json" "$build/setup.sh" <<'EOF' || { echo "run.sh: $design_json is missing or incomplete"; exit 2; }
 import json, shlex, sys
 design = json.load(open(sys.argv[1]))
