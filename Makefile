@@ -403,5 +403,14 @@ SIGNOFF_THREADS := 12
 signoff: $(FINAL_GDS) check clock-report exception-report equiv routed-simulations handoff
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
+# Power by unit and by cell class
+# It reads the instance power table of the last whole sign-off run, so it follows make signoff.
+.PHONY: power-report
+POWER_TABLE := $(BUILD)/signoff/$(TOP)/power/instances.tsv
+
+power-report:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/power_by_unit.py $(POWER_TABLE) $(FINAL_DEF) | tee $(REPORT_DIR)/power_by_unit.txt
+
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_OUT_DIR) $(HANDOFF_DIR)
