@@ -36,7 +36,5 @@ SIM_NETLIST_CMD = $(SIM_CMD) -nospecify --threads $(SIM_THREADS) --seed 1 --top 
 EQUIV_TOOL := eqcheck
 EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
 	--remove-port scan_out
-ECO_EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -I ,$(ECO_RTL_INCLUDE)) \
-	--remove-port scan_out
 EQUIV_CMD = $(EQUIV_TOOL) --config
 EQUIV_JOB := tools/eqcheck.job
