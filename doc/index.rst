@@ -10,4 +10,5 @@ built on ASAP7 for 1063.92 MHz. Start with the specification, which holds the pl
    specification
    interface
    integration
+   releases
    design_review

@@ -65,11 +65,12 @@ Timing exceptions
 
 Each mode adds a few exceptions to its clock and port constraints. Every asynchronous input, clock-domain crossing and
 the pwr_lp_active output gets a max delay, which ignores clock latency, in place of the single-cycle check, and no hold
-check. The table lists every exception with its written reason and the endpoints that it matches on the release
-layout. The counts come from the release layout's exception report, which ``make exception-report`` writes into
-``build/reports/exceptions.txt``. An endpoint is a register data or asynchronous pin or an output port that the
-exception's start points reach, and on the release layout every one of them has a timed path that the exception
-governs. The report fails on an exception that matches no timed path, has no written reason or can't be counted.
+check. The table lists every exception with its written reason and the endpoints that it matches on release 1.1's
+layout. The counts come from that layout's exception report (run release-1.1), which ``make exception-report``
+writes into ``build/reports/exceptions.txt`` for the finished layout. An endpoint is a register data or asynchronous
+pin or an output port that the exception's start points reach, and on release 1.1's layout every one of them has a
+timed path that the exception governs. The report fails on an exception that matches no timed path, has no written
+reason or can't be counted.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +193,10 @@ skew with and without derates and the clk_fe and clk_ring arrivals at the regist
 Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the clock report of the release layout (``make clock-report``, run release-1.1), in ps from the clock port. Insertion is the
-latest arrival at a clk_core sink and skew the spread of arrivals over all 13,792 sinks (release 1.0 had 13,749; the
-ECO added 8 flag and 35 spare flip-flops). The derated figures take the
-latest sink with the 5% late derate and the earliest with the early one, and are held to the limits of 350 ps and
-80 ps. clk_core_out is given against the mean arrival at the out_* registers, and clk_fe and clk_ring as the mean
+The table gives the clock report of release 1.1's layout (``make clock-report``, run release-1.1), in ps from the
+clock port. Insertion is the latest arrival at a clk_core sink and skew the spread of arrivals over all 13,792 sinks,
+the 35 spare flip-flops included. The derated figures take the latest sink with the 5% late derate and the earliest
+with the early one, and are held to the limits of 350 ps and 80 ps. clk_core_out is given against the mean arrival at the out_* registers, and clk_fe and clk_ring as the mean
 arrival at the registers behind their ports and the largest offset from it, without derates.
 
 .. list-table::
@@ -321,256 +321,70 @@ The block has one supply pair. The M9 mesh is fed from the chip's bumps, one per
 pad. Because the block is one flat level, it takes the whole 3% static drop of each rail. The SRAMs draw 28 mW
 (1 mW per 64-word and 2 mW per 256-word macro) on top of the logic, and their clocks are gated by access.
 
-Building the block
-------------------
-
-The Makefile builds the block from its own checkout with the tools named in ``tools/README.rst`` and the ASAP7
-platform in ``$FLOW_HOME``. A stage is redone only when the content of its inputs or its command changes.
-
-====================  ==========================================================================================
-target                what it does
-====================  ==========================================================================================
-``synth``             synthesizes the RTL into ``build/synth/`` and prints the cell count
-``floorplan``         builds the floorplan and the power grid
-``place``             places the design, stitches the scan chains and checks the placed database (the default)
-``cts``               builds the clock tree and repairs timing
-``route``             routes the design
-``eco``               extracts the routed design and repairs its last timing misses on the routed wires
-``finish``            adds fill and runs the final checks
-``gds``               merges the GDS of release 1.0's finished layout, the base of release 1.1
-``eco-rtl``           writes the release 1.1 RTL and testbench (release 1.0's with ``eco/release-1.1.patch``) into
-                      ``build/eco/src/``
-``eco-synth``         applies the netlist patch ``eco/release-1.1.tcl`` to the synthesized netlist
-``eco-equiv``         proves the patched synthesized netlist equal to the release 1.1 RTL
-``functional-eco``    applies the netlist patch to the finished layout of release 1.0, adds the spare cells, and
-                      writes the release layout into ``build/eco/``
-``eco-gds``           merges the GDS of the release layout
-``eco-check``         holds the release layout to the floorplan, scan, spare cell and SLVT targets
-``handoff``           writes the hand-off views and the clock table into ``build/handoff/``
-``equiv``             proves the placed netlist equal to the RTL
-``early``             runs the early sign-off on the placed design
-``check``             holds the placed design to the floorplan, scan and SLVT targets
-``clock-report``      measures the clocks of the release layout in both functional modes at SS, TT and FF
-``exception-report``  counts the endpoints of every timing exception on the release layout in each mode at SS
-``switch-test``       simulates a netlist through wide, low-power and wide mode under traffic
-``four-state``        checks that no control output of a netlist is unknown after reset
-``scan-shift``        traces every scan chain of the placed netlist and shifts patterns through it
-``signoff``           builds the release layout, runs ``check``, ``eco-check``, ``clock-report``,
-                      ``exception-report``, ``equiv``, ``eco-equiv``, the netlist simulations of the routed
-                      netlist and ``handoff``, then the whole sign-off
-``lock``              compares the locked sign-off files with their reference
-``ci``                runs the continuous integration script
-``clean``             removes the build folders of every stage
-====================  ==========================================================================================
-
-The netlist simulations take ``SIM_NETLIST=FILE`` (the synthesized netlist by default), and ``scan-shift`` takes
-``SCAN_NETLIST`` and ``SCAN_CHAINS``. The testbench runs on the release 1.1 RTL with ``tb/run.sh``.
-
-Release 1.1
------------
-
-Release 1.1 is release 1.0 with two changes of function, carried into release 1.0's finished layout as an ECO, so that
-every cell of 1.0 keeps its place and only the nets that the change touches are routed again.
-
-- STATUS.fe_reset (bits 33:26) flags each band that was enabled while the front end was in reset (see
-  :doc:`interface`). It adds 8 flip-flops and 60 gates beside the configuration registers.
-- out_epoch no longer gives a second strobe when a re-centre steps the epoch count through 0 at a tick. The scheduler
-  holds the strobe while steps are due, which adds 10 gates in front of one register.
-
-The RTL of release 1.0 stays in ``rtl/``, so that make rebuilds release 1.0's layout, and the change is the patch
-``eco/release-1.1.patch``. The netlist patch ``eco/release-1.1.tcl`` was written by hand from it, because the change
-is small and a patch written against register pins applies to the synthesized netlist and to the finished netlist
-alike. The patched synthesized netlist is proved equal to the release 1.1 RTL (``make eco-equiv``) and is the netlist
-that sign-off compares the layout with. A flat synthesis of the 1.1 RTL would have given a netlist whose unchanged
-cones need not match the layout's.
-
-The ECO stage (``make functional-eco``) takes the fill out of the finished layout, applies the patch, stitches the 8
-new flip-flops into the scan chains, adds the spare cells, places the new cells with every cell of 1.0 locked, routes
-the touched nets, pads any new endpoint under 8 ps of hold, and fills the rows again.
-
-=============================================  ==============
-figure                                         value
-=============================================  ==============
-cells added                                    436
-of which patch flip-flops                      8
-of which patch gates and scan buffers          78
-of which spare cells                           350
-of which hold buffers                          0
-area of the added cells                        42.98 um2
-cells of release 1.0 moved or removed          0
-nets routed again                              224
-=============================================  ==============
-
-The new flip-flops join the core clock tree on leaves that carry no path under 30 ps of setup slack and lie away from
-both ends of the tree's arrival spread, at most two new sinks a leaf, and each stands beside its leaf's buffer. The
-chains take one new flip-flop each where they were shortest and stay within one flop of each other (1,189 or 1,190). A
-buffer beside the previous link's driver takes the long scan wire to each new flop, so that no functional net of 1.0
-gains more than one pin.
-
 Spare cells
-~~~~~~~~~~~
+-----------
 
 The layout carries 35 clusters of spare cells for later fixes in the metal layers alone. Each holds two INVx1, two
 NAND2x1, two NOR2x1, an AO22x1 (a 2:1 multiplexer with one of the inverters), a DFFHQNx1 flip-flop, a TIEHIx1 and a
 TIELOx1, all LVT. The clusters stand on a grid of 7 by 5 across the core, 32.7 um apart in x and 30.6 um in y, so a
 fix anywhere in the core finds a cluster within about 16 um in each direction. A grid point over a macro moves east
-until it is clear of it. The gates' inputs are tied to the cluster's tie-low
-cell and their outputs are open. The flip-flop's data input is tied low too, and its clock comes from a usable clk_core
-leaf as above, because a register without a clock is unconstrained in every mode. It stands beside that leaf's buffer,
-7 um from its gates at the median and 50 um at most, because the first trial with the flip-flops at the grid points
-gave 20 to 50 um of clock wire and made a spare flip-flop the latest sink of the tree. The spare flip-flops stay off
-the scan chains, so that a fix can use one without breaking a chain and the chain list. ``make eco-check`` checks
-every cluster.
+until it is clear of it. The gates' inputs are tied to the cluster's tie-low cell and their outputs are open. The
+flip-flop's data input is tied low too, and its clock pin is on the core clock net, because a register without a
+clock is unconstrained in every mode. The spare flip-flops stay off the scan chains, so that a fix can use one without
+breaking a chain and the chain list.
 
-The table is printed by ``scripts/spare_table.py`` from the release layout's ``final.def``.
+The base flow places the clusters at placement, before the clock tree is built, so the tree reaches the spare
+flip-flops as any other sink. ``scripts/spare_table.py`` prints the table of clusters, with the span of each
+cluster's gates, its flip-flop's location and clock leaf, from the finished layout's ``final.def``.
 
-.. list-table::
-   :header-rows: 1
+Building the block
+------------------
 
-   * - cluster
-     - gates and ties, x and y span (um)
-     - flip-flop at (um)
-     - flip-flop clock leaf
-   * - spare_r0_c0
-     - 17.4 to 19.1, 16.7 to 17.8
-     - 21.9, 19.4
-     - clknet_leaf_13_net7571
-   * - spare_r0_c1
-     - 50.6 to 51.6, 17.0 to 17.6
-     - 30.6, 16.5
-     - clknet_leaf_12_net7571
-   * - spare_r0_c2
-     - 95.4 to 96.4, 17.0 to 17.6
-     - 82.5, 49.7
-     - clknet_leaf_39_net7571
-   * - spare_r0_c3
-     - 118.1 to 119.1, 17.0 to 17.6
-     - 155.1, 15.4
-     - clknet_leaf_226_net7571
-   * - spare_r0_c4
-     - 148.7 to 150.1, 16.7 to 17.3
-     - 154.3, 16.5
-     - clknet_leaf_226_net7571
-   * - spare_r0_c5
-     - 181.4 to 182.5, 16.7 to 17.8
-     - 175.2, 16.7
-     - clknet_leaf_219_net7571
-   * - spare_r0_c6
-     - 213.8 to 215.5, 17.0 to 17.8
-     - 216.8, 13.5
-     - clknet_leaf_237_net7571
-   * - spare_r1_c0
-     - 30.0 to 30.8, 47.5 to 48.1
-     - 25.4, 31.9
-     - clknet_leaf_21_net7571
-   * - spare_r1_c1
-     - 50.5 to 51.8, 47.5 to 48.3
-     - 53.9, 47.8
-     - clknet_leaf_27_net7571
-   * - spare_r1_c2
-     - 82.8 to 84.4, 47.2 to 48.6
-     - 82.5, 50.5
-     - clknet_leaf_39_net7571
-   * - spare_r1_c3
-     - 115.5 to 117.0, 47.2 to 48.1
-     - 111.0, 80.7
-     - clknet_leaf_93_net7571
-   * - spare_r1_c4
-     - 148.8 to 150.0, 47.2 to 48.3
-     - 155.5, 22.7
-     - clknet_leaf_225_net7571
-   * - spare_r1_c5
-     - 181.5 to 182.8, 47.2 to 48.3
-     - 186.8, 47.2
-     - clknet_leaf_268_net7571
-   * - spare_r1_c6
-     - 214.2 to 215.9, 47.5 to 48.6
-     - 211.4, 55.6
-     - clknet_leaf_260_net7571
-   * - spare_r2_c0
-     - 29.9 to 30.8, 78.0 to 78.8
-     - 43.1, 71.8
-     - clknet_leaf_37_net7571
-   * - spare_r2_c1
-     - 51.0 to 52.1, 78.3 to 78.8
-     - 51.2, 75.9
-     - clknet_leaf_38_net7571
-   * - spare_r2_c2
-     - 82.6 to 84.7, 77.8 to 78.8
-     - 82.2, 81.8
-     - clknet_leaf_75_net7571
-   * - spare_r2_c3
-     - 115.6 to 117.2, 78.3 to 79.1
-     - 111.1, 80.5
-     - clknet_leaf_93_net7571
-   * - spare_r2_c4
-     - 148.8 to 149.8, 78.0 to 78.8
-     - 144.2, 89.1
-     - clknet_leaf_127_net7571
-   * - spare_r2_c5
-     - 181.0 to 182.7, 78.0 to 79.1
-     - 196.9, 76.7
-     - clknet_leaf_174_net7571
-   * - spare_r2_c6
-     - 214.1 to 215.3, 77.8 to 79.1
-     - 213.1, 79.4
-     - clknet_leaf_303_net7571
-   * - spare_r3_c0
-     - 30.0 to 30.8, 108.8 to 109.3
-     - 46.1, 105.3
-     - clknet_leaf_68_net7571
-   * - spare_r3_c1
-     - 50.8 to 52.1, 109.1 to 109.6
-     - 51.2, 108.0
-     - clknet_leaf_67_net7571
-   * - spare_r3_c2
-     - 83.3 to 84.3, 108.5 to 109.3
-     - 80.6, 108.0
-     - clknet_leaf_72_net7571
-   * - spare_r3_c3
-     - 116.2 to 117.3, 108.8 to 109.6
-     - 114.2, 118.3
-     - clknet_leaf_102_net7571
-   * - spare_r3_c4
-     - 148.8 to 149.7, 108.8 to 109.3
-     - 144.4, 127.2
-     - clknet_leaf_134_net7571
-   * - spare_r3_c5
-     - 181.4 to 182.6, 108.3 to 109.3
-     - 182.7, 127.7
-     - clknet_leaf_186_net7571
-   * - spare_r3_c6
-     - 214.5 to 215.3, 108.8 to 109.3
-     - 210.9, 109.1
-     - clknet_leaf_201_net7571
-   * - spare_r4_c0
-     - 29.9 to 30.9, 139.3 to 139.9
-     - 45.3, 104.0
-     - clknet_leaf_68_net7571
-   * - spare_r4_c1
-     - 50.6 to 51.6, 139.3 to 139.9
-     - 50.9, 108.3
-     - clknet_leaf_67_net7571
-   * - spare_r4_c2
-     - 95.3 to 96.6, 139.3 to 140.1
-     - 99.6, 132.3
-     - clknet_leaf_82_net7571
-   * - spare_r4_c3
-     - 116.2 to 117.2, 139.3 to 139.9
-     - 117.8, 140.7
-     - clknet_leaf_107_net7571
-   * - spare_r4_c4
-     - 149.0 to 150.1, 139.1 to 140.1
-     - 150.9, 140.9
-     - clknet_leaf_143_net7571
-   * - spare_r4_c5
-     - 181.4 to 183.0, 138.8 to 139.9
-     - 176.8, 139.1
-     - clknet_leaf_141_net7571
-   * - spare_r4_c6
-     - 214.2 to 215.6, 139.3 to 140.1
-     - 211.9, 141.2
-     - clknet_leaf_190_net7571
+The Makefile builds the block from its own checkout with the tools that the tool notes in ``tools/`` name and the
+ASAP7 platform in ``$FLOW_HOME``. A stage is redone only when the content of its inputs or its command changes.
+
+======================  ========================================================================================
+target                  what it does
+======================  ========================================================================================
+``synth``               synthesizes the RTL into ``build/synth/`` and prints the cell count
+``floorplan``           builds the floorplan and the power grid
+``place``               places the design and the spare cells, stitches the scan chains and checks the placed
+                        database (the default)
+``cts``                 builds the clock tree and repairs timing
+``route``               routes the design
+``eco``                 extracts the routed design and repairs its last timing misses on the routed wires
+``finish``              adds fill and runs the final checks
+``gds``                 merges the GDS of the finished layout in ``build/flow/``
+``handoff``             writes the hand-off views and the clock table into ``build/handoff/``
+``equiv``               proves the placed netlist equal to the RTL
+``early``               runs the early sign-off on the placed design
+``check``               holds the placed design to the floorplan, scan and SLVT targets
+``clock-report``        measures the clocks of the finished layout in both functional modes at SS, TT and FF
+``exception-report``    counts the endpoints of every timing exception on the finished layout in each mode at SS
+``switch-test``         simulates a netlist through wide, low-power and wide mode under traffic
+``four-state``          checks that no control output of a netlist is unknown after reset
+``scan-shift``          traces every scan chain of the placed netlist and shifts patterns through it
+``routed-simulations``  runs the three netlist simulations on the routed netlist
+``picture``             draws the floorplan of the finished layout into ``build/layout.png``
+``signoff``             builds the layout, runs ``check``, ``clock-report``, ``exception-report``, ``equiv``, the
+                        netlist simulations of the routed netlist and ``handoff``, then the whole sign-off
+``power-report``        prints the power of each unit and cell class from the instance power of the last whole
+                        sign-off run into ``build/reports/power_by_unit.txt``
+``eco-synth``           applies the netlist patch ``ECO_PATCH=eco/NAME.tcl`` to the synthesized netlist
+``functional-eco``      applies the netlist patch ``ECO_PATCH`` to the finished layout with every cell kept in place,
+                        and writes the ECO layout into ``build/eco/``
+``lock``                compares the locked sign-off files with their reference
+``ci``                  runs the continuous integration script
+``clean``               removes the build folders of every stage
+======================  ========================================================================================
+
+The netlist simulations take ``SIM_NETLIST=FILE`` (the synthesized netlist by default), and ``scan-shift`` takes
+``SCAN_NETLIST`` and ``SCAN_CHAINS``. ``SIGNOFF_ARGS`` passes ``--record`` or ``--release`` to the sign-off run. The
+testbench runs on the RTL with ``bash tb/run.sh``.
+
+``eco-synth`` and ``functional-eco`` serve a later change that must keep a signed-off layout. Such a change comes as a
+netlist patch written against register pins, so that one file applies to the synthesized netlist and to the finished
+one. The repository holds no patch at present. :doc:`releases` tells how release 1.1 was built this way.
 
 Hand-off views
 --------------
@@ -623,20 +437,15 @@ Every figure that rests on the SRAM views is an estimate, because those views ar
 Known weaknesses and open items
 -------------------------------
 
-- The block has 80,270 cells after synthesis, 1.6 times the planned 50,000, at the smallest Farrow that the
-  specification allows (FARROW_TAPS = 4). At 4 taps the interpolation error is about 40 dB below the signal at 0.10
+- The synthesized block has 1.6 times the planned 50,000 cells (80,270 in run closure) at the smallest Farrow that
+  the specification allows (FARROW_TAPS = 4). At 4 taps the interpolation error is about 40 dB below the signal at 0.10
   cycles per sample.
 - The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
 - rst_fe_n alone leaves the running bands one FIFO's worth out of step until you restart them. STATUS.fe_reset names
   them, but a reset while clk_fe is stopped is not flagged (see Resets).
-- The netlist patch of release 1.1 was written by hand. The equivalence job and sign-off's equivalence and RTL checks
-  prove it, but a later change of the RTL needs a patch of its own in the same way.
 - Scan capture is not timed as a mode of its own. The shift mode checks the functional D pins of the scan flops with
   clk_test on every tree, which stands in for it.
-- The scan step keeps only the clock-mux and reset synchronizers off the chains. The data synchronizers
-  (fdr_sync_cell and fdr_sync_bus, which carry the FIFO pointers, the ring handshake and the low-power flag) are
-  scanned like any other flip-flop. The synchronizer cell's comment in release 1.0 says that both its stages stay off
-  the chains, and release 1.1 corrects it.
+- The scan step keeps only the clock-mux and reset synchronizers and the spare flip-flops off the chains. The data
+  synchronizers (fdr_sync_cell and fdr_sync_bus, which carry the FIFO pointers, the ring handshake and the low-power
+  flag) are scanned like any other flip-flop.
 - Two mutants of the draw survive, because neither changes what is seen at the ports (see the testbench notes).
-- Hold repair leaves 3,130 hold buffers in the layout. About 1,100 of them come from the repair at global route,
-  which sizes every cell for slack and area and so shortens some short paths.

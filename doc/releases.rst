@@ -1,0 +1,147 @@
+Release notes
+=============
+
+Each release of Ammolite-FDR is a layout that passed the whole sign-off with the release bars, and each is tied to a
+release commit. The commit holds the sources, flow scripts, sign-off configuration, bench entries and run records of
+its release, so you rebuild a release from a checkout of its commit, never from a later one.
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout that ``make signoff`` built from a clean folder on commit 9a93c76. Its whole sign-off gave
+``SIGNOFF PASS`` in all three modes (run closure), and the release bars on the same layout gave ``SIGNOFF PASS`` with
+29 checks passed (run release-1.0). The commits after 9a93c76 change documents and records only, and the release
+commit is a4ed40c.
+
+===========================================  ====================================================
+figure                                       release 1.0 (runs closure and release-1.0)
+===========================================  ====================================================
+worst setup slack                            +21.6 ps (wide SS)
+worst hold slack                             +3.6 ps (shift FF), +8.8 ps (wide and lowpower FF)
+core insertion delay and skew, derated       342.6 ps (lowpower SS) and 71.4 ps (wide SS)
+cells after synthesis (FARROW_TAPS = 4)      80,270
+placed cells, cells in the finished layout   86,208 and 89,517
+utilization and die                          54.1% placed, 233.6 x 157.1 um (36,700 um2)
+scan chains                                  12 chains of 1,188 and 1,189 flops
+workload power (estimate)                    63.78 mW, static drop VDD 0.72% and VSS 0.99%
+throughput                                   818.4 MS/s wide, 613.8 MS/s low-power
+===========================================  ====================================================
+
+To rebuild release 1.0, check out its release commit beside your checkout and run the sign-off there::
+
+    git worktree add ../ammolite-1.0 a4ed40c
+    cd ../ammolite-1.0
+    make signoff
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with two changes of function:
+
+- STATUS.fe_reset (bits 33:26) flags each band that was enabled while the front end was in reset. The flag is sticky,
+  cleared by a write of 1 and by rst_core_n (see :doc:`interface`). It added 8 flip-flops and 60 gates beside the
+  configuration registers.
+- out_epoch no longer gives a second strobe when a re-centre steps the epoch count through 0 at a tick. Release 1.0
+  split such an epoch in two. The scheduler now holds the strobe while steps are due, which added 10 gates in front of
+  one register.
+
+The bench checks of both changes went in before the RTL changed, as phases of existing runs (fe_flag in reset_fe,
+reset_after_drops in full, band_fall in reset_core and epoch_zero in recentre), with a flag raised on the edge of its
+clearing write checked in the register unit bench. The release 1.1 bench failed reset_fe, full and recentre on the
+release 1.0 RTL and passed all 12 runs on the release 1.1 RTL. The testbench notes describe each check.
+
+The ECO
+~~~~~~~
+
+Release 1.1 was carried into release 1.0's finished layout as a functional ECO, so that every cell of 1.0 kept its
+place and only the nets that the change touched were routed again. The RTL change was kept as a patch beside the
+release 1.0 sources, and a netlist patch was written by hand from it against register pins, so that the one file
+applied to the synthesized netlist and to the finished one alike. The equivalence job proved the patched synthesized
+netlist equal to the release 1.1 RTL, and sign-off compared the layout with that netlist. A flat synthesis of the 1.1
+RTL would have given a netlist whose unchanged cones need not match the layout's.
+
+The ECO stage took the fill out of the finished layout, applied the patch, stitched the 8 new flip-flops into the scan
+chains, added 35 clusters of spare cells, placed the new cells with every cell of 1.0 locked, routed the touched nets,
+padded any new endpoint under 8 ps of hold and filled the rows again. The new flip-flops joined the core clock tree on
+leaves that carried no path under 30 ps of setup slack and lay away from both ends of the tree's arrival spread, at
+most two new sinks a leaf, each beside its leaf's buffer. The chains took one new flip-flop each where they were
+shortest. A buffer beside the previous link's driver took the long scan wire to each new flop, so that no functional
+net of 1.0 gained more than one pin. The spare flip-flops stood beside a usable clk_core leaf's buffer, 7 um from
+their gates at the median and 50 um at most, because a first trial with them at their grid points gave 20 to 50 um
+of clock wire and made a spare flip-flop the latest sink of the tree.
+
+The release layout was built by ``make signoff`` from a clean folder on commit 5893af2 (run release-1.1). Its whole
+sign-off gave ``SIGNOFF PASS`` with 29 checks passed, the frozen check against release 1.0's ``final.def`` among them,
+and the release bars on the same layout gave ``SIGNOFF PASS`` with 30 checks passed. CI passed its 12 steps on clean
+checkouts of 5893af2 and 48a2219. The release commit is e54a68d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure (run release-1.1)
+     - value
+   * - cells added by the ECO stage's count
+     - 436 (8 patch flip-flops, 78 patch gates and scan buffers, 350 spare cells, no hold buffer)
+   * - area of the added cells
+     - 42.98 um2
+   * - cells of release 1.0 moved or removed, by the stage
+     - 0
+   * - nets routed again, by the stage
+     - 224
+   * - sign-off's frozen check
+     - 401 cells added, 0 removed, 0 resized, 0 moved, 241 nets rerouted; placement, ports, pins, pin order and
+       outline unchanged
+   * - core clock sinks
+     - 13,792 (13,749 in release 1.0)
+   * - worst setup slack
+     - +21.6 ps (wide SS), as in release 1.0
+   * - worst hold slack
+     - +2.3 ps (shift FF), +8.8 ps (wide and lowpower FF)
+   * - core insertion delay and skew, derated
+     - 342.7 ps (lowpower SS) and 71.3 ps (wide SS)
+   * - cells after synthesis, patched netlist
+     - 80,348
+   * - cells in the finished layout, by sign-off's count
+     - 89,935
+   * - utilization
+     - 55.16% (54.1% at release 1.0's placement)
+   * - SLVT share
+     - 7.2%
+   * - scan chains
+     - 12 chains of 1,189 and 1,190 flops, the spare flip-flops off the chains
+   * - workload power (estimate)
+     - 63.86 mW, static drop VDD 0.72% and VSS 0.99%
+
+The stage counts by its own rules, so its 436 cells and 224 nets differ from the frozen check's 401 cells and 241
+nets. Two texts were corrected with the release: the synchronizer cell's comment, which now says that only the
+clock-mux and reset synchronizers stay off the scan chains, and the written reason of the asynchronous inputs'
+exception. Release 1.0's layout was rebuilt byte for byte after the second one.
+
+To rebuild release 1.1, check out its release commit and run the sign-off there::
+
+    git worktree add ../ammolite-1.1 e54a68d
+    cd ../ammolite-1.1
+    make signoff
+
+At that commit ``make signoff`` first builds release 1.0's finished layout from its own ``rtl/`` and then the ECO
+on it, with the patch and the frozen check of that commit.
+
+Weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The netlist patch was written by hand from the RTL patch. The equivalence job and sign-off proved it, but it served
+  this change alone.
+- The shift-mode hold margin at the fe input registers was thin, +2.3 ps at FF against 3.6 ps in release 1.0. The ECO
+  did not touch those paths. Their budget counts from a reference register that sign-off picks from the clock
+  arrivals, and the 43 new clk_core sinks most likely moved it, which was not traced further.
+- The layout kept 3,134 hold buffers from release 1.0. About 1,100 came from the repair at global route, which sizes
+  every cell for slack and area and so shortens some short paths.
+- The spare cells were not listed in the sign-off's structure allowances, because they raise no structure finding
+  and an allowance that matches none fails. Their reason stood in the sign-off configuration as a comment.
+
+Release 1.2
+-----------
+
+Release 1.2 gates the clocks of the register banks and is built as a new layout from the RTL, not as an ECO. Its
+figures follow with its sign-off.
