@@ -4,7 +4,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-# RTL_DIR picks the sources (build/eco/src/rtl for release 1.1), UNIT_BUILD the work folder.
+# RTL_DIR picks the sources (rtl/ by default), UNIT_BUILD the work folder.
 rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
 work="${UNIT_BUILD:-$root/build/infra/unit/register_ring}"
 kit="${FLOW_HOME:?FLOW_HOME must point at the flow installation}/platforms/asap7/verilog"
