@@ -170,8 +170,8 @@ reason or can't be counted.
 The 16 endpoints of the asynchronous inputs are the set and reset pins of both stages of the seven reset synchronizers
 and the first stages of the two mux synchronizers, which pwr_lp_sel drives. In shift mode the held test_mode stops
 pwr_lp_sel at two gates before the mux synchronizers, so only the reset pins remain. Each crossing between clk_core
-and clk_fe or clk_ring also counts one scan-chain hop (an SI pin behind a lockup latch, or the scan_out port), which is timed in the functional
-modes even though scan_en is low.
+and clk_fe or clk_ring also counts one scan-chain hop (an SI pin behind a lockup latch, or the scan_out port), which
+is timed in the functional modes even though scan_en is low.
 
 The low-power flag's exception is the only one inside one clock, because clk_core is derived from clk_lp in low-power
 mode. It is safe because u_clock_mux.u_lp_active changes only while the mux moves between its sources, and its only
@@ -196,8 +196,9 @@ Clock latency and skew
 The table gives the clock report of release 1.1's layout (``make clock-report``, run release-1.1), in ps from the
 clock port. Insertion is the latest arrival at a clk_core sink and skew the spread of arrivals over all 13,792 sinks,
 the 35 spare flip-flops included. The derated figures take the latest sink with the 5% late derate and the earliest
-with the early one, and are held to the limits of 350 ps and 80 ps. clk_core_out is given against the mean arrival at the out_* registers, and clk_fe and clk_ring as the mean
-arrival at the registers behind their ports and the largest offset from it, without derates.
+with the early one, and are held to the limits of 350 ps and 80 ps. clk_core_out is given against the mean arrival
+at the out_* registers, and clk_fe and clk_ring as the mean arrival at the registers behind their ports and the
+largest offset from it, without derates.
 
 .. list-table::
    :header-rows: 1
