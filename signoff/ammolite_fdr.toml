@@ -5,6 +5,9 @@ design = "design.json"
 # Build folder, as make's BUILD (signoff run ... -D build=build/other)
 [vars]
 build = "build"
+# Workload of the power check: the low-power one is run with -D power_mode=lowpower -D power_workload="test=lowpower ..."
+power_mode = "wide"
+power_workload = "test=wide +ring_period_fs=20000000"
 
 [files]
 synth = "$build/synth/ammolite_fdr.v"
@@ -16,7 +19,8 @@ gds = "$build/flow/final.gds"
 # power grid's DEF, and it must be written again whenever the outline changes.
 [power]
 # The bench speeds the ring up by default, so the workload runs it at its signed-off 50 MHz.
-workload = "test=wide +ring_period_fs=20000000"
+mode = "$power_mode"
+workload = "$power_workload"
 sources.VDD = [
     ["M9", 16.160, 20.435], ["M9", 16.160, 24.435], ["M9", 16.160, 28.435], ["M9", 16.160, 32.435],
     ["M9", 16.160, 36.435], ["M9", 72.160, 20.435], ["M9", 72.160, 24.435], ["M9", 72.160, 28.435],
