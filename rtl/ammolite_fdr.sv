@@ -14,8 +14,8 @@ module ammolite_fdr
   output logic        pwr_lp_active,
   input  logic        test_mode,
   // Scan chains are stitched after placement.
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [11:0] scan_out,
@@ -467,6 +467,7 @@ module ammolite_fdr
   fdr_pilot_correlator u_pilot_correlator (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .tick(tick),
     .lp_mode(lp_mode),
     .band_start(band_start),

@@ -4,6 +4,7 @@ module fdr_pilot_correlator
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             tick,
   input  logic             lp_mode,
   input  logic [7:0]       band_start,
@@ -42,9 +43,11 @@ module fdr_pilot_correlator
   logic mode_changed;
   logic [7:0] start_now;
   logic signed [9:0] recentre_due;
+  logic signed [9:0] recentre_due_next;
   logic recentre_forward;
   logic recentre_reverse;
   logic recentre_busy;
+  logic oscillator_step;
 
   // Issue lookahead
   logic [LOOKAHEAD-1:0] ahead_valid;
@@ -89,6 +92,8 @@ module fdr_pilot_correlator
 
   // Mixing and accumulation
   logic m_valid;
+  logic m_dump;
+  logic [7:0] accumulate;
   logic [2:0] m_band;
   logic m_first;
   logic m_last;
@@ -105,6 +110,8 @@ module fdr_pilot_correlator
   logic [7:0][3:0][DUMP_WIDTH-1:0] accumulator;
   logic [3:0][DUMP_WIDTH-1:0] previous;
   logic [3:0][DUMP_WIDTH-1:0] sum;
+  logic [4*DUMP_WIDTH+15:0] dump_next;
+  logic [4*DUMP_WIDTH+15:0] dump_bank;
 
   // Delay the tick and the starts to the lookahead stage
   // Every band's oscillators and dump counters step at the same edge, LOOKAHEAD cycles after
@@ -143,20 +150,27 @@ module fdr_pilot_correlator
   end
 
   // Queue the re-centre steps
-  // They wait for cycles without a tick step. The dumps they cross are discarded.
-  assign recentre_forward = !step && (recentre_due > 10'sd0);
-  assign recentre_reverse = !step && (recentre_due < 10'sd0);
+  // They wait for cycles without a tick step. The dumps they cross are discarded. Both step
+  // flags and the oscillator enable are registered from the next count, because they open
+  // the oscillators' clock gates.
   assign recentre_busy = recentre || (recentre_due != 10'sd0);
+  assign recentre_due_next = recentre_due
+                             + (recentre && !recentre_back ? 10'sd1 : 10'sd0)
+                             - (recentre && recentre_back ? 10'sd1 : 10'sd0)
+                             - (recentre_forward ? 10'sd1 : 10'sd0)
+                             + (recentre_reverse ? 10'sd1 : 10'sd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recentre_due <= 10'sd0;
+      recentre_forward <= 1'b0;
+      recentre_reverse <= 1'b0;
+      oscillator_step <= 1'b0;
     end else begin
-      recentre_due <= recentre_due
-                      + (recentre && !recentre_back ? 10'sd1 : 10'sd0)
-                      - (recentre && recentre_back ? 10'sd1 : 10'sd0)
-                      - (recentre_forward ? 10'sd1 : 10'sd0)
-                      + (recentre_reverse ? 10'sd1 : 10'sd0);
+      recentre_due <= recentre_due_next;
+      recentre_forward <= !tick_delay[LOOKAHEAD-2] && (recentre_due_next > 10'sd0);
+      recentre_reverse <= !tick_delay[LOOKAHEAD-2] && (recentre_due_next < 10'sd0);
+      oscillator_step <= tick_delay[LOOKAHEAD-2] || (recentre_due_next != 10'sd0);
     end
   end
 
@@ -183,47 +197,85 @@ module fdr_pilot_correlator
     end
   end
 
+  // Gate each band's oscillators and dump counters
+  // All of them move together on a tick step or a re-centre step, so one enable serves
+  // every band. A band start falls on a tick step.
+  for (genvar b = 0; b < NUM_BANDS; b++) begin : g_oscillator
+    logic clk_tone1;
+    logic clk_tone2;
+
+    fdr_register_gate u_cg_tone1 (
+      .clk(clk),
+      .enable(oscillator_step),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_tone1)
+    );
+
+    fdr_register_gate u_cg_tone2 (
+      .clk(clk),
+      .enable(oscillator_step),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_tone2)
+    );
+
+    always_ff @(posedge clk_tone1) begin
+      if (!rst_n) begin
+        tone1_phase[b] <= '0;
+        dump_count[b] <= '0;
+      end else if (start_now[b]) begin
+        tone1_phase[b] <= '0;
+        dump_count[b] <= '0;
+      end else if (recentre_reverse) begin
+        tone1_phase[b] <= tone1_phase[b] - cfg_pilot_f1[b];
+        dump_count[b] <= (dump_count[b] == '0) ? dump_last[b] : dump_count[b] - 16'd1;
+      end else begin
+        tone1_phase[b] <= tone1_phase[b] + cfg_pilot_f1[b];
+        dump_count[b] <= (dump_count[b] == dump_last[b]) ? '0 : dump_count[b] + 16'd1;
+      end
+    end
+
+    always_ff @(posedge clk_tone2) begin
+      if (!rst_n) begin
+        tone2_phase[b] <= '0;
+        dump_last[b] <= '0;
+      end else begin
+        if (start_now[b]) begin
+          tone2_phase[b] <= '0;
+        end else if (recentre_reverse) begin
+          tone2_phase[b] <= tone2_phase[b] - cfg_pilot_f2[b];
+        end else begin
+          tone2_phase[b] <= tone2_phase[b] + cfg_pilot_f2[b];
+        end
+        if (start_now[b] || (step && dump_count[b] == dump_last[b])) begin
+          dump_last[b] <= next_dump_last[b];
+        end
+      end
+    end
+  end
+
+  // Track the dump flags and indices
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tone1_phase <= '0;
-      tone2_phase <= '0;
-      dump_count <= '0;
-      dump_last <= '0;
       spoiled <= '1;
       sampled <= '0;
       band_dump_index <= '0;
     end else begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         if (start_now[b]) begin
-          tone1_phase[b] <= '0;
-          tone2_phase[b] <= '0;
-          dump_count[b] <= '0;
-          dump_last[b] <= next_dump_last[b];
           spoiled[b] <= 1'b0;
           sampled[b] <= 1'b0;
           band_dump_index[b] <= '0;
         end else if (step) begin
-          tone1_phase[b] <= tone1_phase[b] + cfg_pilot_f1[b];
-          tone2_phase[b] <= tone2_phase[b] + cfg_pilot_f2[b];
           sampled[b] <= 1'b0;
           if (dump_count[b] == dump_last[b]) begin
-            dump_count[b] <= '0;
-            dump_last[b] <= next_dump_last[b];
             spoiled[b] <= recentre_busy;
           end else begin
-            dump_count[b] <= dump_count[b] + 16'd1;
             spoiled[b] <= spoiled[b] || mode_changed || recentre_busy
                           || !(sampled[b] || (select_valid && select_band == 3'(b)));
           end
-        end else if (recentre_forward) begin
-          tone1_phase[b] <= tone1_phase[b] + cfg_pilot_f1[b];
-          tone2_phase[b] <= tone2_phase[b] + cfg_pilot_f2[b];
-          dump_count[b] <= (dump_count[b] == dump_last[b]) ? '0 : dump_count[b] + 16'd1;
-          spoiled[b] <= 1'b1;
-        end else if (recentre_reverse) begin
-          tone1_phase[b] <= tone1_phase[b] - cfg_pilot_f1[b];
-          tone2_phase[b] <= tone2_phase[b] - cfg_pilot_f2[b];
-          dump_count[b] <= (dump_count[b] == '0) ? dump_last[b] : dump_count[b] - 16'd1;
+        end else if (recentre_forward || recentre_reverse) begin
           spoiled[b] <= 1'b1;
         end else if (select_valid && select_band == 3'(b)) begin
           sampled[b] <= 1'b1;
@@ -302,6 +354,8 @@ module fdr_pilot_correlator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
+      m_dump <= 1'b0;
+      accumulate <= '0;
       m_band <= 3'd0;
       m_first <= 1'b0;
       m_last <= 1'b0;
@@ -317,6 +371,8 @@ module fdr_pilot_correlator
       i_sin2 <= '0;
     end else begin
       m_valid <= corr_valid && t_valid;
+      m_dump <= corr_valid && t_valid && t_last;
+      accumulate <= (corr_valid && t_valid) ? 8'(1 << corr_band) : '0;
       m_band <= corr_band;
       m_first <= t_first;
       m_last <= t_last;
@@ -342,28 +398,58 @@ module fdr_pilot_correlator
     sum[3] = previous[3] + DUMP_WIDTH'(q_cos2) - DUMP_WIDTH'(i_sin2);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accumulator <= '0;
-    end else if (m_valid) begin
-      accumulator[m_band] <= sum;
+  // Gate each band's accumulators, one gate per product
+  for (genvar b = 0; b < NUM_BANDS; b++) begin : g_accumulator
+    for (genvar k = 0; k < 4; k++) begin : g_product
+      logic clk_accumulator;
+
+      fdr_register_gate u_cg_accumulator (
+        .clk(clk),
+        .enable(accumulate[b]),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .clk_gated(clk_accumulator)
+      );
+
+      always_ff @(posedge clk_accumulator) begin
+        if (!rst_n) begin
+          accumulator[b][k] <= '0;
+        end else begin
+          accumulator[b][k] <= sum[k];
+        end
+      end
     end
   end
 
+  // Register the dump at the last sample, in four gated slices
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dump_valid <= 1'b0;
-      dump_band <= 3'd0;
-      dump_keep <= 1'b0;
-      dump_index <= '0;
-      dump_value <= '0;
     end else begin
-      dump_valid <= m_valid && m_last;
-      if (m_valid && m_last) begin
-        dump_band <= m_band;
-        dump_keep <= m_keep;
-        dump_index <= m_index;
-        dump_value <= sum;
+      dump_valid <= m_dump;
+    end
+  end
+
+  assign dump_next = {m_index, m_keep, m_band, sum};
+  assign {dump_index, dump_keep, dump_band, dump_value} = dump_bank;
+
+  for (genvar g = 0; g < 4; g++) begin : g_dump
+    localparam int SLICE = (4 * DUMP_WIDTH + 16) / 4;
+    logic clk_dump;
+
+    fdr_register_gate u_cg_dump (
+      .clk(clk),
+      .enable(m_dump),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_dump)
+    );
+
+    always_ff @(posedge clk_dump) begin
+      if (!rst_n) begin
+        dump_bank[SLICE*g +: SLICE] <= '0;
+      end else begin
+        dump_bank[SLICE*g +: SLICE] <= dump_next[SLICE*g +: SLICE];
       end
     end
   end
