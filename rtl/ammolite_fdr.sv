@@ -494,6 +494,7 @@ module ammolite_fdr
   fdr_bias_loops u_bias_loops (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cfg_gd_shift(cfg_gd_shift),
     .cfg_ph_shift(cfg_ph_shift),
     .cfg_avg_shift(cfg_avg_shift),

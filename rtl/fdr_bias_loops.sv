@@ -4,6 +4,7 @@ module fdr_bias_loops
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       cfg_gd_shift,
   input  logic [3:0]       cfg_ph_shift,
   input  logic [3:0]       cfg_avg_shift,
@@ -85,6 +86,13 @@ module fdr_bias_loops
   logic [2:0] p_band;
   logic signed [31:0] p_ph_increment;
 
+  // Gate enables, one bit per band
+  logic [7:0] estimate_hit;
+  logic [7:0] average_hit;
+  logic [7:0] phase_hit;
+  logic [127:0] log_next;
+  logic [127:0] log_bank;
+
   // Count the leading sign bits of each tone's dump
   function automatic logic [5:0] leading_zeros(input logic [DUMP_WIDTH-1:0] re, input logic [DUMP_WIDTH-1:0] im);
     logic [DUMP_WIDTH-2:0] magnitude;
@@ -135,6 +143,7 @@ module fdr_bias_loops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
+      estimate_hit <= '0;
       c_band <= 3'd0;
       c_keep <= 1'b0;
       c_index <= '0;
@@ -142,6 +151,7 @@ module fdr_bias_loops
       cross_r <= '0;
     end else begin
       c_valid <= n_valid;
+      estimate_hit <= (n_valid && n_keep) ? 8'(1 << n_band) : '0;
       c_band <= n_band;
       c_keep <= n_keep;
       c_index <= n_index;
@@ -190,19 +200,41 @@ module fdr_bias_loops
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gd_est <= '0;
-      ph_est <= '0;
-    end else begin
-      for (int b = 0; b < NUM_BANDS; b++) begin
-        if (loop_clear[b]) begin
-          gd_est[b] <= '0;
-          ph_est[b] <= '0;
-        end else if (use_dump && c_band == 3'(b)) begin
-          gd_est[b] <= gd_next;
-          ph_est[b] <= ph_next;
-        end
+  // Gate each band's estimates
+  // The gate opens for a kept dump of the band with the loop enabled, or for the band's clear.
+  for (genvar b = 0; b < NUM_BANDS; b++) begin : g_estimate
+    logic clk_gd_est;
+    logic clk_ph_est;
+
+    fdr_register_gate u_cg_gd_est (
+      .clk(clk),
+      .enable(loop_clear[b] || (estimate_hit[b] && cfg_loop_enable)),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_gd_est)
+    );
+
+    fdr_register_gate u_cg_ph_est (
+      .clk(clk),
+      .enable(loop_clear[b] || (estimate_hit[b] && cfg_loop_enable)),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_ph_est)
+    );
+
+    always_ff @(posedge clk_gd_est) begin
+      if (!rst_n || loop_clear[b]) begin
+        gd_est[b] <= '0;
+      end else begin
+        gd_est[b] <= gd_next;
+      end
+    end
+
+    always_ff @(posedge clk_ph_est) begin
+      if (!rst_n || loop_clear[b]) begin
+        ph_est[b] <= '0;
+      end else begin
+        ph_est[b] <= ph_next;
       end
     end
   end
@@ -230,6 +262,7 @@ module fdr_bias_loops
       delta_band <= 3'd0;
       delta <= '0;
       a_valid <= 1'b0;
+      average_hit <= '0;
       a_band <= 3'd0;
       a_gd_increment <= '0;
       a_ph_increment <= '0;
@@ -238,6 +271,7 @@ module fdr_bias_loops
       delta_band <= e_band;
       delta <= {gd_increment, 8'd0};
       a_valid <= e_valid && e_use;
+      average_hit <= (e_valid && e_use) ? 8'(1 << e_band) : '0;
       a_band <= e_band;
       a_gd_increment <= gd_increment;
       a_ph_increment <= ph_increment;
@@ -245,16 +279,22 @@ module fdr_bias_loops
   end
 
   // Move the group-delay average a cycle after the delta
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gd_avg <= '0;
-    end else begin
-      for (int b = 0; b < NUM_BANDS; b++) begin
-        if (loop_clear[b]) begin
-          gd_avg[b] <= '0;
-        end else if (a_valid && a_band == 3'(b)) begin
-          gd_avg[b] <= gd_avg[b] + 32'(a_gd_increment);
-        end
+  for (genvar b = 0; b < NUM_BANDS; b++) begin : g_gd_average
+    logic clk_gd_avg;
+
+    fdr_register_gate u_cg_gd_avg (
+      .clk(clk),
+      .enable(loop_clear[b] || average_hit[b]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_gd_avg)
+    );
+
+    always_ff @(posedge clk_gd_avg) begin
+      if (!rst_n || loop_clear[b]) begin
+        gd_avg[b] <= '0;
+      end else begin
+        gd_avg[b] <= gd_avg[b] + 32'(a_gd_increment);
       end
     end
   end
@@ -266,25 +306,33 @@ module fdr_bias_loops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p_valid <= 1'b0;
+      phase_hit <= '0;
       p_band <= 3'd0;
       p_ph_increment <= '0;
     end else begin
       p_valid <= a_valid;
+      phase_hit <= average_hit;
       p_band <= a_band;
       p_ph_increment <= a_ph_increment;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ph_avg <= '0;
-    end else begin
-      for (int b = 0; b < NUM_BANDS; b++) begin
-        if (loop_clear[b]) begin
-          ph_avg[b] <= '0;
-        end else if (p_valid && p_band == 3'(b)) begin
-          ph_avg[b] <= ph_avg[b] + p_ph_increment;
-        end
+  for (genvar b = 0; b < NUM_BANDS; b++) begin : g_ph_average
+    logic clk_ph_avg;
+
+    fdr_register_gate u_cg_ph_avg (
+      .clk(clk),
+      .enable(loop_clear[b] || phase_hit[b]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_ph_avg)
+    );
+
+    always_ff @(posedge clk_ph_avg) begin
+      if (!rst_n || loop_clear[b]) begin
+        ph_avg[b] <= '0;
+      end else begin
+        ph_avg[b] <= ph_avg[b] + p_ph_increment;
       end
     end
   end
@@ -296,17 +344,37 @@ module fdr_bias_loops
   end
 
   // Log every dump, kept or not
+  // The records load only with a dump, which is the only cycle whose record the log writes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       log_valid <= 1'b0;
       log_band <= 3'd0;
-      log_delay_record <= '0;
-      log_phase_record <= '0;
     end else begin
       log_valid <= e_valid;
       log_band <= e_band;
-      log_delay_record <= {e_band, e_keep, e_index, e_gd_error, e_gd};
-      log_phase_record <= {e_band, e_keep, e_index, e_ph_error, e_ph};
+    end
+  end
+
+  assign log_next = {{e_band, e_keep, e_index, e_gd_error, e_gd}, {e_band, e_keep, e_index, e_ph_error, e_ph}};
+  assign {log_delay_record, log_phase_record} = log_bank;
+
+  for (genvar g = 0; g < 4; g++) begin : g_log
+    logic clk_log;
+
+    fdr_register_gate u_cg_log (
+      .clk(clk),
+      .enable(e_valid),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_log)
+    );
+
+    always_ff @(posedge clk_log) begin
+      if (!rst_n) begin
+        log_bank[32*g +: 32] <= '0;
+      end else begin
+        log_bank[32*g +: 32] <= log_next[32*g +: 32];
+      end
     end
   end
 
