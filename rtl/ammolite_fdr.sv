@@ -429,6 +429,7 @@ module ammolite_fdr
   fdr_band_state u_band_state (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .tick(tick),
     .tick_next(tick_next),
     .lp_mode(lp_mode),

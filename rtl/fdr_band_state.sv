@@ -4,6 +4,7 @@ module fdr_band_state
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             tick,
   input  logic             tick_next,
   input  logic             lp_mode,
@@ -132,6 +133,12 @@ module fdr_band_state
   logic [2:0] violating_band;
   logic [7:0] pending_in;
   logic [7:0] pending_out;
+
+  // Gate enables
+  logic [7:0] issue_hit_next;
+  logic [7:0] park_hit_next;
+  logic [7:0] acc_write;
+  logic [7:0] position_write;
 
   // Detect band starts
   // A start waits for the last cycle of a tick, so the band's tick 0 is the next tick in every mode.
@@ -339,48 +346,138 @@ module fdr_band_state
     end
   end
 
-  // Write the accumulators
+  // Register the issue and park hits a cycle ahead
+  // A gate opens on its hit or on the band's start, and only while the band is enabled,
+  // which is what the write condition checks in its own cycle.
+  always_comb begin
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      issue_hit_next[b] = slot_valid && (slot_band == 3'(b))
+                          && (running[b] || start_apply[b]) && cfg_band_enable[b];
+      park_hit_next[b] = park_slot_valid && (park_slot_band == 3'(b))
+                         && (running[b] || start_apply[b]) && cfg_band_enable[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_write <= '0;
+      position_write <= '0;
+    end else begin
+      acc_write <= issue_hit_next | park_hit_next;
+      position_write <= issue_now | park_now;
+    end
+  end
+
+  // Keep the run and arm flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= '0;
-      acc <= '0;
-      position <= '0;
       armed <= '0;
-      move <= '0;
     end else begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         if (!cfg_band_enable[b]) begin
           running[b] <= 1'b0;
           armed[b] <= 1'b0;
-          move[b] <= '0;
         end else if (start_apply[b]) begin
           running[b] <= 1'b1;
-          acc[b] <= start_value[b][39:0];
-          position[b] <= start_value[b][47:32];
           armed[b] <= 1'b0;
-          move[b] <= '0;
-        end else begin
-          if (issue_now[b]) begin
-            acc[b] <= issue_sum[39:0];
-          end else if (park_now[b]) begin
-            acc[b] <= park_pre_base[39:0];
-          end
-
-          if (issue_wb_valid && issue_wb_band == 3'(b)) begin
-            position[b] <= {issue_wb_high + {8{issue_wb_sign}} + 8'(issue_wb_carry), issue_wb_position};
-          end else if (park_wb_valid && park_wb_band == 3'(b)) begin
-            position[b] <= park_wb_position;
-          end
-
-          if ((issue_now[b] && pre_armed) || (park_now[b] && park_pre_armed)) begin
-            armed[b] <= 1'b0;
-            move[b] <= '0;
-          end else if (step_done && step_mask[b]) begin
-            armed[b] <= 1'b1;
-          end else if (stepping && step_mask[b]) begin
-            move[b] <= step_back ? move[b] - MOVE_WIDTH'(cfg_rate[b]) : move[b] + MOVE_WIDTH'(cfg_rate[b]);
-          end
+        end else if ((issue_now[b] && pre_armed) || (park_now[b] && park_pre_armed)) begin
+          armed[b] <= 1'b0;
+        end else if (step_done && step_mask[b]) begin
+          armed[b] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Gate each band's accumulator, position, move and pending correction
+  for (genvar b = 0; b < NUM_BANDS; b++) begin : g_band
+    logic clk_acc;
+    logic clk_position;
+    logic clk_move;
+    logic clk_pending;
+
+    fdr_register_gate u_cg_acc (
+      .clk(clk),
+      .enable((acc_write[b] && cfg_band_enable[b]) || start_apply[b]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_acc)
+    );
+
+    fdr_register_gate u_cg_position (
+      .clk(clk),
+      .enable((position_write[b] && cfg_band_enable[b]) || start_apply[b]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_position)
+    );
+
+    // Open the move gate while any re-centre step is under way or the band is armed
+    // The move holds in the last step cycle and in bands outside the step mask, so its
+    // hold terms stay behind this gate.
+    fdr_register_gate u_cg_move (
+      .clk(clk),
+      .enable(stepping || armed[b] || !cfg_band_enable[b]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_move)
+    );
+
+    // Open the pending gate for any delta, the band's issue, a waiting start or a disabled band
+    // The pending sum holds by itself when none of its terms is active.
+    fdr_register_gate u_cg_pending (
+      .clk(clk),
+      .enable(acc_write[b] || delta_valid || start_request[b] || !cfg_band_enable[b]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_pending)
+    );
+
+    always_ff @(posedge clk_acc) begin
+      if (!rst_n) begin
+        acc[b] <= '0;
+      end else if (start_apply[b]) begin
+        acc[b] <= start_value[b][39:0];
+      end else if (issue_now[b]) begin
+        acc[b] <= issue_sum[39:0];
+      end else begin
+        acc[b] <= park_pre_base[39:0];
+      end
+    end
+
+    always_ff @(posedge clk_position) begin
+      if (!rst_n) begin
+        position[b] <= '0;
+      end else if (start_apply[b]) begin
+        position[b] <= start_value[b][47:32];
+      end else if (issue_wb_valid && issue_wb_band == 3'(b)) begin
+        position[b] <= {issue_wb_high + {8{issue_wb_sign}} + 8'(issue_wb_carry), issue_wb_position};
+      end else begin
+        position[b] <= park_wb_position;
+      end
+    end
+
+    always_ff @(posedge clk_move) begin
+      if (!rst_n) begin
+        move[b] <= '0;
+      end else if (!cfg_band_enable[b] || start_apply[b]
+                   || (issue_now[b] && pre_armed) || (park_now[b] && park_pre_armed)) begin
+        move[b] <= '0;
+      end else if (stepping && step_mask[b] && !step_done) begin
+        move[b] <= step_back ? move[b] - MOVE_WIDTH'(cfg_rate[b]) : move[b] + MOVE_WIDTH'(cfg_rate[b]);
+      end
+    end
+
+    always_ff @(posedge clk_pending) begin
+      if (!rst_n || !cfg_band_enable[b] || start_apply[b]) begin
+        pending[b] <= '0;
+      end else begin
+        pending[b] <= pending[b]
+                      + (pending_in[b] ? PENDING_WIDTH'($signed(delta)) : '0)
+                      - (pending_out[b] ? pre_pending_used : '0)
+                      - ((pending_out[b] && hit_last && !hit_now && forward_ok)
+                         ? PENDING_WIDTH'($signed(delta_last)) : '0);
       end
     end
   end
@@ -392,24 +489,6 @@ module fdr_band_state
     for (int b = 0; b < NUM_BANDS; b++) begin
       pending_in[b] = delta_valid && (delta_band == 3'(b)) && !(issue_now[b] && forward_ok);
       pending_out[b] = issue_now[b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= '0;
-    end else begin
-      for (int b = 0; b < NUM_BANDS; b++) begin
-        if (!cfg_band_enable[b] || start_apply[b]) begin
-          pending[b] <= '0;
-        end else begin
-          pending[b] <= pending[b]
-                        + (pending_in[b] ? PENDING_WIDTH'($signed(delta)) : '0)
-                        - (pending_out[b] ? pre_pending_used : '0)
-                        - ((pending_out[b] && hit_last && !hit_now && forward_ok)
-                           ? PENDING_WIDTH'($signed(delta_last)) : '0);
-        end
-      end
     end
   end
 
@@ -434,17 +513,33 @@ module fdr_band_state
     end
   end
 
-  // Measure the occupancy once a tick
+  // Measure the occupancy once a tick, two bands to a gate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupancy <= '0;
       check_valid <= 1'b0;
     end else begin
       check_valid <= tick;
-      if (tick) begin
-        for (int b = 0; b < NUM_BANDS; b++) begin
-          occupancy[b] <= band_received[b] - position[b];
-        end
+    end
+  end
+
+  for (genvar g = 0; g < NUM_BANDS / 2; g++) begin : g_occupancy
+    logic clk_occupancy;
+
+    fdr_register_gate u_cg_occupancy (
+      .clk(clk),
+      .enable(tick),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_occupancy)
+    );
+
+    always_ff @(posedge clk_occupancy) begin
+      if (!rst_n) begin
+        occupancy[2*g] <= '0;
+        occupancy[2*g+1] <= '0;
+      end else begin
+        occupancy[2*g] <= band_received[2*g] - position[2*g];
+        occupancy[2*g+1] <= band_received[2*g+1] - position[2*g+1];
       end
     end
   end
@@ -462,11 +557,21 @@ module fdr_band_state
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_bounds;
+
+  fdr_register_gate u_cg_bounds (
+    .clk(clk),
+    .enable(check_valid),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_bounds)
+  );
+
+  always_ff @(posedge clk_bounds) begin
     if (!rst_n) begin
       block_up <= '0;
       block_down <= '0;
-    end else if (check_valid) begin
+    end else begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         block_up[b] <= $signed({occupancy[b][15], occupancy[b]}) <= occupancy_low + 17'sd1;
         block_down[b] <= $signed({occupancy[b][15], occupancy[b]}) >= occupancy_high - 17'sd1;
