@@ -543,6 +543,7 @@ module ammolite_fdr
     .clk(clk_core),
     .rst_n(core_rst_n),
     .rst_ring_n(ring_core_rst_n),
+    .scan_en(scan_en),
     .request(ring_request),
     .request_write(ring_request_write),
     .request_address(ring_request_address),

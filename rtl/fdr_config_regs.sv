@@ -3,6 +3,7 @@ module fdr_config_regs (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rst_ring_n,
+  input  logic             scan_en,
   input  logic             request,
   input  logic             request_write,
   input  logic [7:0]       request_address,
@@ -84,6 +85,16 @@ module fdr_config_regs (
   logic [7:0] fe_reset_flags;
   logic [7:0] bound_flags;
   logic bad_address;
+  logic capture;
+  logic executing;
+  logic answer_load;
+  logic write_control;
+  logic write_epoch_ticks;
+  logic write_occ_bounds;
+  logic write_coarse;
+  logic [7:0] write_rate;
+  logic [7:0] write_pilot_f1;
+  logic [7:0] write_pilot_f2;
 
   // Bring the ring request into clk_core
   fdr_sync_cell u_request_sync (
@@ -97,6 +108,41 @@ module fdr_config_regs (
   assign band = access_address[2:0];
   assign mapped = (access_address <= ADDRESS_LOG_PTR) || (group >= GROUP_RATE && group <= GROUP_OCC);
   assign write_strobe = (state == EXECUTE) && access_write;
+
+  // Decode a write at its capture
+  // The decoded selects and the execute flag are registers, because they open the clock gates
+  // of the fields in the execute cycle.
+  assign capture = (state == IDLE) && armed && request_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_ring_n) begin
+      executing <= 1'b0;
+    end else begin
+      executing <= capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_control <= 1'b0;
+      write_epoch_ticks <= 1'b0;
+      write_occ_bounds <= 1'b0;
+      write_coarse <= 1'b0;
+      write_rate <= '0;
+      write_pilot_f1 <= '0;
+      write_pilot_f2 <= '0;
+    end else if (capture) begin
+      write_control <= request_write && request_address == ADDRESS_CONTROL;
+      write_epoch_ticks <= request_write && request_address == ADDRESS_EPOCH_TICKS;
+      write_occ_bounds <= request_write && request_address == ADDRESS_OCC_BOUNDS;
+      write_coarse <= request_write && request_address[7:3] == GROUP_COARSE;
+      write_rate <= (request_write && request_address[7:3] == GROUP_RATE) ? 8'(1 << request_address[2:0]) : '0;
+      write_pilot_f1 <= (request_write && request_address[7:3] == GROUP_PILOT_F1)
+                        ? 8'(1 << request_address[2:0]) : '0;
+      write_pilot_f2 <= (request_write && request_address[7:3] == GROUP_PILOT_F2)
+                        ? 8'(1 << request_address[2:0]) : '0;
+    end
+  end
 
   // Step the handshake
   // After either reset the node must first see the request low, so a request left
@@ -142,12 +188,22 @@ module fdr_config_regs (
 
   // Capture the request
   // The ring node holds these bits still while its request is high.
-  always_ff @(posedge clk) begin
+  logic clk_access;
+
+  fdr_register_gate u_cg_access (
+    .clk(clk),
+    .enable(capture),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_access)
+  );
+
+  always_ff @(posedge clk_access) begin
     if (!rst_n) begin
       access_write <= 1'b0;
       access_address <= 8'h00;
       access_data <= 40'd0;
-    end else if (state == IDLE && armed && request_sync) begin
+    end else begin
       access_write <= request_write;
       access_address <= request_address;
       access_data <= request_data;
@@ -202,17 +258,35 @@ module fdr_config_regs (
   end
 
   // Answer the ring
+  assign answer_load = (executing && !access_write) || (state == LOG_WAIT && log_read_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_data <= 64'd0;
       response_error <= 1'b0;
     end else if (state == EXECUTE) begin
       response_error <= !mapped;
-      if (!access_write) begin
-        response_data <= read_value;
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_response
+    logic clk_response;
+
+    fdr_register_gate u_cg_response (
+      .clk(clk),
+      .enable(answer_load),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_response)
+    );
+
+    always_ff @(posedge clk_response) begin
+      if (!rst_n) begin
+        response_data[32*g +: 32] <= '0;
+      end else if (state == EXECUTE) begin
+        response_data[32*g +: 32] <= read_value[32*g +: 32];
+      end else begin
+        response_data[32*g +: 32] <= log_read_data[32*g +: 32];
       end
-    end else if (state == LOG_WAIT && log_read_valid) begin
-      response_data <= log_read_data;
     end
   end
 
@@ -235,7 +309,19 @@ module fdr_config_regs (
   end
 
   // Write the control fields
-  always_ff @(posedge clk) begin
+  logic clk_control;
+  logic clk_epoch_ticks;
+  logic clk_occ_bounds;
+
+  fdr_register_gate u_cg_control (
+    .clk(clk),
+    .enable(executing && write_control),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_control)
+  );
+
+  always_ff @(posedge clk_control) begin
     if (!rst_n) begin
       cfg_band_enable <= 8'h00;
       cfg_lp_bands <= 8'h3F;
@@ -245,7 +331,7 @@ module fdr_config_regs (
       cfg_avg_shift <= 4'd4;
       cfg_loop_enable <= 1'b0;
       cfg_log_enable <= 1'b0;
-    end else if (write_strobe && access_address == ADDRESS_CONTROL) begin
+    end else begin
       cfg_band_enable <= access_data[7:0];
       cfg_lp_bands <= access_data[15:8];
       cfg_dump_log2 <= access_data[19:16];
@@ -258,36 +344,111 @@ module fdr_config_regs (
   end
 
   // Write the grid and bound fields
-  always_ff @(posedge clk) begin
+  fdr_register_gate u_cg_epoch_ticks (
+    .clk(clk),
+    .enable(executing && write_epoch_ticks),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_epoch_ticks)
+  );
+
+  fdr_register_gate u_cg_occ_bounds (
+    .clk(clk),
+    .enable(executing && write_occ_bounds),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_occ_bounds)
+  );
+
+  always_ff @(posedge clk_epoch_ticks) begin
     if (!rst_n) begin
       cfg_epoch_ticks <= 20'd1023;
+    end else begin
+      cfg_epoch_ticks <= access_data[19:0];
+    end
+  end
+
+  always_ff @(posedge clk_occ_bounds) begin
+    if (!rst_n) begin
       cfg_occ_low <= 9'd16;
       cfg_occ_high <= 9'd300;
-    end else if (write_strobe && access_address == ADDRESS_EPOCH_TICKS) begin
-      cfg_epoch_ticks <= access_data[19:0];
-    end else if (write_strobe && access_address == ADDRESS_OCC_BOUNDS) begin
+    end else begin
       cfg_occ_low <= access_data[8:0];
       cfg_occ_high <= access_data[24:16];
     end
   end
 
   // Write the band registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int b = 0; b < 8; b++) begin
+  // The coarse delays share one gate, so each keeps its own band select behind it.
+  for (genvar b = 0; b < 8; b++) begin : g_band
+    logic clk_rate;
+    logic clk_pilot_f1;
+    logic clk_pilot_f2;
+
+    fdr_register_gate u_cg_rate (
+      .clk(clk),
+      .enable(executing && write_rate[b]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_rate)
+    );
+
+    fdr_register_gate u_cg_pilot_f1 (
+      .clk(clk),
+      .enable(executing && write_pilot_f1[b]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_pilot_f1)
+    );
+
+    fdr_register_gate u_cg_pilot_f2 (
+      .clk(clk),
+      .enable(executing && write_pilot_f2[b]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_pilot_f2)
+    );
+
+    always_ff @(posedge clk_rate) begin
+      if (!rst_n) begin
         cfg_rate[b] <= RATE_RESET;
-        cfg_coarse[b] <= 9'd0;
-        cfg_pilot_f1[b] <= 32'd0;
-        cfg_pilot_f2[b] <= 32'd0;
+      end else begin
+        cfg_rate[b] <= access_data[39:0];
       end
-    end else if (write_strobe) begin
-      case (group)
-        GROUP_RATE: cfg_rate[band] <= access_data[39:0];
-        GROUP_COARSE: cfg_coarse[band] <= access_data[8:0];
-        GROUP_PILOT_F1: cfg_pilot_f1[band] <= access_data[31:0];
-        GROUP_PILOT_F2: cfg_pilot_f2[band] <= access_data[31:0];
-        default: ;
-      endcase
+    end
+
+    always_ff @(posedge clk_pilot_f1) begin
+      if (!rst_n) begin
+        cfg_pilot_f1[b] <= 32'd0;
+      end else begin
+        cfg_pilot_f1[b] <= access_data[31:0];
+      end
+    end
+
+    always_ff @(posedge clk_pilot_f2) begin
+      if (!rst_n) begin
+        cfg_pilot_f2[b] <= 32'd0;
+      end else begin
+        cfg_pilot_f2[b] <= access_data[31:0];
+      end
+    end
+  end
+
+  logic clk_coarse;
+
+  fdr_register_gate u_cg_coarse (
+    .clk(clk),
+    .enable(executing && write_coarse),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_coarse)
+  );
+
+  always_ff @(posedge clk_coarse) begin
+    if (!rst_n) begin
+      cfg_coarse <= '0;
+    end else begin
+      cfg_coarse[band] <= access_data[8:0];
     end
   end
 
