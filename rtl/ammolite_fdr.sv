@@ -525,6 +525,7 @@ module ammolite_fdr
     .test_mode(test_mode),
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .log_enable(cfg_log_enable),
     .log_valid(log_valid),
     .log_delay_record(log_delay_record),

@@ -3,6 +3,7 @@ module fdr_dump_log (
   input  logic        test_mode,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        log_enable,
   input  logic        log_valid,
   input  logic [63:0] log_delay_record,
@@ -100,13 +101,29 @@ module fdr_dump_log (
       read_issued <= 1'b0;
       issued_select <= 1'b0;
       read_valid <= 1'b0;
-      read_data <= 64'd0;
     end else begin
       read_issued <= read_now;
       issued_select <= pending_select;
       read_valid <= read_issued;
-      if (read_issued) begin
-        read_data <= issued_select ? phase_read_data : delay_read_data;
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_record
+    logic clk_record;
+
+    fdr_register_gate u_cg_record (
+      .clk(clk),
+      .enable(read_issued),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_record)
+    );
+
+    always_ff @(posedge clk_record) begin
+      if (!rst_n) begin
+        read_data[32*g +: 32] <= '0;
+      end else begin
+        read_data[32*g +: 32] <= issued_select ? phase_read_data[32*g +: 32] : delay_read_data[32*g +: 32];
       end
     end
   end
