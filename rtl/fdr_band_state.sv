@@ -413,22 +413,24 @@ module fdr_band_state
       .clk_gated(clk_position)
     );
 
-    // Open the move gate while any re-centre step is under way or the band is armed
+    // Open the move gate while any re-centre step is under way, the band is armed or it stops
     // The move holds in the last step cycle and in bands outside the step mask, so its
-    // hold terms stay behind this gate.
+    // hold terms stay behind this gate. A stopped band's move is cleared in its first
+    // disabled cycle and stays zero, so the gate need not stay open while it is disabled.
     fdr_register_gate u_cg_move (
       .clk(clk),
-      .enable(stepping || armed[b] || !cfg_band_enable[b]),
+      .enable(stepping || armed[b] || (enable_last[b] && !cfg_band_enable[b])),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .clk_gated(clk_move)
     );
 
-    // Open the pending gate for any delta, the band's issue, a waiting start or a disabled band
-    // The pending sum holds by itself when none of its terms is active.
+    // Open the pending gate for any delta, the band's issue, a waiting start or the band's stop
+    // The pending sum holds by itself when none of its terms is active, and it stays zero
+    // from the first disabled cycle on.
     fdr_register_gate u_cg_pending (
       .clk(clk),
-      .enable(acc_write[b] || delta_valid || start_request[b] || !cfg_band_enable[b]),
+      .enable(acc_write[b] || delta_valid || start_request[b] || (enable_last[b] && !cfg_band_enable[b])),
       .rst_n(rst_n),
       .scan_en(scan_en),
       .clk_gated(clk_pending)
