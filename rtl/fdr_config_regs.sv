@@ -91,7 +91,9 @@ module fdr_config_regs (
   logic write_control;
   logic write_epoch_ticks;
   logic write_occ_bounds;
-  logic write_coarse;
+  logic [1:0] write_coarse;
+  logic [48:0] access_next;
+  logic [48:0] access_bank;
   logic [7:0] write_rate;
   logic [7:0] write_pilot_f1;
   logic [7:0] write_pilot_f2;
@@ -127,7 +129,7 @@ module fdr_config_regs (
       write_control <= 1'b0;
       write_epoch_ticks <= 1'b0;
       write_occ_bounds <= 1'b0;
-      write_coarse <= 1'b0;
+      write_coarse <= '0;
       write_rate <= '0;
       write_pilot_f1 <= '0;
       write_pilot_f2 <= '0;
@@ -135,7 +137,7 @@ module fdr_config_regs (
       write_control <= request_write && request_address == ADDRESS_CONTROL;
       write_epoch_ticks <= request_write && request_address == ADDRESS_EPOCH_TICKS;
       write_occ_bounds <= request_write && request_address == ADDRESS_OCC_BOUNDS;
-      write_coarse <= request_write && request_address[7:3] == GROUP_COARSE;
+      write_coarse <= (request_write && request_address[7:3] == GROUP_COARSE) ? 2'(1 << request_address[2]) : '0;
       write_rate <= (request_write && request_address[7:3] == GROUP_RATE) ? 8'(1 << request_address[2:0]) : '0;
       write_pilot_f1 <= (request_write && request_address[7:3] == GROUP_PILOT_F1)
                         ? 8'(1 << request_address[2:0]) : '0;
@@ -186,27 +188,30 @@ module fdr_config_regs (
     end
   end
 
-  // Capture the request
+  // Capture the request, in two gated slices
   // The ring node holds these bits still while its request is high.
-  logic clk_access;
+  assign access_next = {request_write, request_address, request_data};
+  assign {access_write, access_address, access_data} = access_bank;
 
-  fdr_register_gate u_cg_access (
-    .clk(clk),
-    .enable(capture),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .clk_gated(clk_access)
-  );
+  for (genvar g = 0; g < 2; g++) begin : g_access
+    localparam int LOW = 25 * g;
+    localparam int WIDTH = 25 - g;
+    logic clk_access;
 
-  always_ff @(posedge clk_access) begin
-    if (!rst_n) begin
-      access_write <= 1'b0;
-      access_address <= 8'h00;
-      access_data <= 40'd0;
-    end else begin
-      access_write <= request_write;
-      access_address <= request_address;
-      access_data <= request_data;
+    fdr_register_gate u_cg_access (
+      .clk(clk),
+      .enable(capture),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_access)
+    );
+
+    always_ff @(posedge clk_access) begin
+      if (!rst_n) begin
+        access_bank[LOW +: WIDTH] <= '0;
+      end else begin
+        access_bank[LOW +: WIDTH] <= access_next[LOW +: WIDTH];
+      end
     end
   end
 
@@ -379,7 +384,6 @@ module fdr_config_regs (
   end
 
   // Write the band registers
-  // The coarse delays share one gate, so each keeps its own band select behind it.
   for (genvar b = 0; b < 8; b++) begin : g_band
     logic clk_rate;
     logic clk_pilot_f1;
@@ -434,21 +438,25 @@ module fdr_config_regs (
     end
   end
 
-  logic clk_coarse;
+  // Write the coarse delays, four bands to a gate
+  // Each half keeps its own band select behind its gate.
+  for (genvar g = 0; g < 2; g++) begin : g_coarse
+    logic clk_coarse;
 
-  fdr_register_gate u_cg_coarse (
-    .clk(clk),
-    .enable(executing && write_coarse),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .clk_gated(clk_coarse)
-  );
+    fdr_register_gate u_cg_coarse (
+      .clk(clk),
+      .enable(executing && write_coarse[g]),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_coarse)
+    );
 
-  always_ff @(posedge clk_coarse) begin
-    if (!rst_n) begin
-      cfg_coarse <= '0;
-    end else begin
-      cfg_coarse[band] <= access_data[8:0];
+    always_ff @(posedge clk_coarse) begin
+      if (!rst_n) begin
+        cfg_coarse[4*g +: 4] <= '0;
+      end else begin
+        cfg_coarse[4*g + band[1:0]] <= access_data[8:0];
+      end
     end
   end
 
