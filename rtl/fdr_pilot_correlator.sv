@@ -248,6 +248,7 @@ module fdr_pilot_correlator
         end else begin
           tone2_phase[b] <= tone2_phase[b] + cfg_pilot_f2[b];
         end
+        // Load the dump length only at a start or a dump's end, behind the oscillator gate
         if (start_now[b] || (step && dump_count[b] == dump_last[b])) begin
           dump_last[b] <= next_dump_last[b];
         end
