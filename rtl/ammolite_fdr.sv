@@ -14,8 +14,8 @@ module ammolite_fdr
   output logic        pwr_lp_active,
   input  logic        test_mode,
   // Scan chains are stitched after placement.
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [11:0] scan_out,
@@ -429,6 +429,7 @@ module ammolite_fdr
   fdr_band_state u_band_state (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .tick(tick),
     .tick_next(tick_next),
     .lp_mode(lp_mode),
@@ -467,6 +468,7 @@ module ammolite_fdr
   fdr_pilot_correlator u_pilot_correlator (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .tick(tick),
     .lp_mode(lp_mode),
     .band_start(band_start),
@@ -493,6 +495,7 @@ module ammolite_fdr
   fdr_bias_loops u_bias_loops (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cfg_gd_shift(cfg_gd_shift),
     .cfg_ph_shift(cfg_ph_shift),
     .cfg_avg_shift(cfg_avg_shift),
@@ -522,6 +525,7 @@ module ammolite_fdr
     .test_mode(test_mode),
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .log_enable(cfg_log_enable),
     .log_valid(log_valid),
     .log_delay_record(log_delay_record),
@@ -540,6 +544,7 @@ module ammolite_fdr
     .clk(clk_core),
     .rst_n(core_rst_n),
     .rst_ring_n(ring_core_rst_n),
+    .scan_en(scan_en),
     .request(ring_request),
     .request_write(ring_request_write),
     .request_address(ring_request_address),
