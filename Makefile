@@ -320,8 +320,10 @@ scan-shift: $(SCAN_NETLIST)
 early: $(FLOW_OUT_DIR)/place.v
 	signoff run $(CONFIG) -D build=$(BUILD) --early $(FLOW_OUT_DIR)/place.def --out $(BUILD)/signoff/early
 
+SPARE_CLUSTERS := 35
+
 check: $(FLOW_OUT_DIR)/place.v
-	python3 scripts/check_floorplan.py $(FLOW_OUT_DIR)/place.def
+	python3 scripts/check_floorplan.py $(FLOW_OUT_DIR)/place.def --spare-clusters $(SPARE_CLUSTERS)
 	python3 scripts/slvt_share.py $(FLOW_OUT_DIR)/place.def
 
 # Core clock report on the finished layout

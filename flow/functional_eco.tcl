@@ -46,9 +46,44 @@ proc touch {net} {
   }
 }
 
+# Note the nets of the spare cells
+# A patch takes a spare by connecting its pins, so the nets of every spare whose pins changed are routed again.
+proc spare_pins {} {
+  set pins [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      dict set pins [$inst getName]/[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $pins
+}
+set spares_before [spare_pins]
+puts "ECO: [llength [lsort -unique [lmap pin [dict keys $spares_before] {lindex [split $pin /] 0}]]] spare cells in the base"
+
 # Apply the patch with scan flops
 set eco_flop_master SDFHx1_ASAP7_75t_$primary_vt
 source $patch_file
+
+# Find the spares that the patch took
+set spares_used {}
+dict for {pin net} [spare_pins] {
+  set old_net [dict get $spares_before $pin]
+  if {$net eq $old_net} {
+    continue
+  }
+  foreach name [list $net $old_net] {
+    if {$name ne ""} {
+      touch [$block findNet $name]
+    }
+  }
+  lappend spares_used [lindex [split $pin /] 0]
+}
+set spares_used [lsort -unique $spares_used]
+puts "ECO: [llength $spares_used] spare cells taken by the patch"
 foreach name [concat $eco_new_flops $eco_new_cells] {
   foreach iterm [[$block findInst $name] getITerms] {
     touch [$iterm getNet]
@@ -344,92 +379,8 @@ set lengths [lmap chain [dict keys $chains] {set counts($chain)}]
 puts "scan: [llength $scan_inserted] flops stitched, chains of [tcl::mathfunc::min {*}$lengths] to\
   [tcl::mathfunc::max {*}$lengths]"
 
-# Spread spare cells over the core
-# A cluster stands every 33 um across and 31 um up, 7 by 5 over the core, so a metal fix anywhere reaches a spare
-# within about 16 um in each direction. Each holds two inverters, two NAND2, two NOR2, an AO22 (a multiplexer with
-# one inverter), a flip-flop, and a tie-high and a tie-low cell. Inputs are tied low and outputs left open. The
-# flip-flop hangs on the nearest usable clk_core leaf, because a flop without a clock is unconstrained, and it stays
-# off the scan chains so that a fix can use it without breaking a chain. It stands beside its leaf's buffer rather
-# than at the grid point, because 20 to 50 um of clock wire made a spare flop the latest sink of the tree.
-set spare_columns 7
-set spare_rows 5
-set spare_kinds {INVx1 INVx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AO22x1 DFFHQNx1}
-set core [$block getCoreArea]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
-      [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
-  }
-}
-proc in_macro {x y} {
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set spare_cells {}
-set spare_clusters {}
-for {set row 0} {$row < $spare_rows} {incr row} {
-  for {set column 0} {$column < $spare_columns} {incr column} {
-    set x [expr {[$core xMin] + ([$core dx] * (2 * $column + 1)) / (2 * $spare_columns)}]
-    set y [expr {[$core yMin] + ([$core dy] * (2 * $row + 1)) / (2 * $spare_rows)}]
-
-    # Step clear of a macro along the row
-    set step [expr {2 * $dbu}]
-    set tries 0
-    while {[in_macro $x $y] && $tries < 40} {
-      set x [expr {$x + $step}]
-      incr tries
-    }
-    if {[in_macro $x $y] || $x > [$core xMax]} {
-      error "spare cluster $row.$column: no room near its grid point"
-    }
-    set prefix "spare_r${row}_c${column}"
-    set tie_low [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_$primary_vt] ${prefix}_tie_low]
-    set tie_high [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_$primary_vt] ${prefix}_tie_high]
-    set low [odb::dbNet_create $block ${prefix}_low]
-    [$tie_low findITerm L] connect $low
-    set names [list [$tie_low getName] [$tie_high getName]]
-    set index 0
-    foreach kind $spare_kinds {
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${kind}_ASAP7_75t_$primary_vt] \
-        ${prefix}_[string tolower [regsub {x.*} $kind ""]]_$index]
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
-          continue
-        }
-        if {[$mterm getName] eq "CLK"} {
-          set leaf [nearest_leaf [list $x $y]]
-          $iterm connect $leaf
-          touch $leaf
-          set flop_target [lindex [dict get $core_leaves [$leaf getName]] 0]
-        } else {
-          $iterm connect $low
-        }
-      }
-      lappend names [$inst getName]
-      incr index
-    }
-    foreach name $names {
-      dict set eco_targets $name [list $x $y]
-    }
-    dict set eco_targets [lindex $names end] $flop_target
-    touch $low
-    set spare_cells [concat $spare_cells $names]
-    lappend spare_clusters [list $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-}
-puts "spares: [llength $spare_clusters] clusters, [llength $spare_cells] cells"
-
 # Place the new cells with every base cell held
-set new_cells [concat $eco_new_flops $eco_new_cells $spare_cells]
+set new_cells [concat $eco_new_flops $eco_new_cells]
 foreach name $new_cells {
   set inst [$block findInst $name]
   lassign [dict get $eco_targets $name] x y
@@ -588,22 +539,13 @@ foreach name $new_cells {
   set master [[$block findInst $name] getMaster]
   set added_area [expr {$added_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-puts [format "ECO figures: %d cells added (%d patch flops, %d patch gates and scan buffers, %d spares, %d hold buffers),\
-  %.2f um2, %d base cells moved, %d base cells removed, %d nets routed again, %d fillers taken out" \
-  [llength $new_cells] [llength $eco_new_flops] [llength $eco_new_cells] [llength $spare_cells] $padded \
+puts [format "ECO figures: %d cells added (%d patch flops, %d patch gates and scan buffers, %d hold buffers),\
+  %d spare cells taken, %.2f um2, %d base cells moved, %d base cells removed, %d nets routed again, %d fillers taken out" \
+  [llength $new_cells] [llength $eco_new_flops] [llength $eco_new_cells] $padded [llength $spares_used] \
   $added_area $moved $removed [dict size $rerouted_nets] $fill_count]
 if {$moved > 0} {
   error "ECO: $moved base cells moved"
 }
-
-# Write the spare cluster table
-set channel [open [file join $out_dir spare_clusters.txt] w]
-puts $channel [format "%-14s %8s %8s  %s" cluster x_um y_um cells]
-foreach cluster $spare_clusters {
-  lassign $cluster prefix x y
-  puts $channel [format "%-14s %8.2f %8.2f  %s" $prefix $x $y [join $spare_kinds " "]]
-}
-close $channel
 
 # Check the routes and the grid
 set failures 0

@@ -46,6 +46,102 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spread spare cells over the core
+# A cluster stands every 33 um across and 31 um up, 7 by 5 over the core, so a metal fix anywhere reaches a spare
+# within about 16 um in each direction. Each holds two inverters, two NAND2, two NOR2, an AO22 (a multiplexer with
+# one inverter), a flip-flop, and a tie-high and a tie-low cell. Inputs are tied low and outputs left open. The
+# flip-flop hangs on the core clock net, so the tree builder clocks it like any other register, and the scan stitch
+# leaves it out so that a fix can use it without breaking a chain.
+# The gates and ties are kept from repair by set_dont_touch. The flip-flop is not, because the tree builder must
+# move its clock pin to a leaf.
+set spare_columns 7
+set spare_rows 5
+set spare_kinds {INVx1 INVx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AO22x1 DFFHQNx1}
+set core [$block getCoreArea]
+set core_clock_pin [lindex [get_property [get_clocks clk_core] sources] 0]
+set core_clock_net [$block findNet [get_full_name [get_nets -of_objects $core_clock_pin]]]
+if {$core_clock_net eq "NULL"} {
+  error "no net at the clk_core source [get_full_name $core_clock_pin]"
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+      [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+  }
+}
+proc in_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spare_count 0
+set spare_fixed {}
+set spare_nets {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set x [expr {[$core xMin] + ([$core dx] * (2 * $column + 1)) / (2 * $spare_columns)}]
+    set y [expr {[$core yMin] + ([$core dy] * (2 * $row + 1)) / (2 * $spare_rows)}]
+
+    # Step clear of a macro along the row
+    set tries 0
+    while {[in_macro $x $y] && $tries < 40} {
+      set x [expr {$x + 2 * $dbu}]
+      incr tries
+    }
+    if {[in_macro $x $y] || $x > [$core xMax]} {
+      error "spare cluster $row.$column: no room near its grid point"
+    }
+
+    # Build the cluster round its tie-low net
+    set prefix "spare_r${row}_c${column}"
+    set tie_low [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_$primary_vt] ${prefix}_tie_low]
+    set tie_high [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_$primary_vt] ${prefix}_tie_high]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    [$tie_low findITerm L] connect $low
+    set cluster [list $tie_low $tie_high]
+    set index 0
+    foreach kind $spare_kinds {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${kind}_ASAP7_75t_$primary_vt] \
+        ${prefix}_[string tolower [regsub {x.*} $kind ""]]_$index]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[$mterm getName] eq "CLK"} {
+          $iterm connect $core_clock_net
+        } else {
+          $iterm connect $low
+        }
+      }
+      lappend cluster $inst
+      incr index
+    }
+
+    # Put the cluster at its grid point for the legalizer
+    foreach inst $cluster {
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+      if {![string match DFF* [$master getName]]} {
+        lappend spare_fixed [$inst getName]
+      }
+    }
+    lappend spare_nets [$low getName]
+    incr spare_count [llength $cluster]
+  }
+}
+set_dont_touch [get_cells $spare_fixed]
+set_dont_touch [get_nets $spare_nets]
+puts "spares: [expr {$spare_rows * $spare_columns}] clusters, $spare_count cells"
+
 # Stitch the scan chains by location
 scan_stitch_chains [file join $out_dir scan_chains.txt]
 

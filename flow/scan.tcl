@@ -1,7 +1,7 @@
 # Scan insertion
 
-# Flops that stay off the chains: clock mux and reset synchronizers
-set scan_excluded_patterns {*u_clock_mux[./]* *u_reset_*}
+# Flops that stay off the chains: clock mux, reset synchronizers and spare cells
+set scan_excluded_patterns {*u_clock_mux[./]* *u_reset_* spare_*}
 set scan_first_stage_patterns {*sync*[./]u_first}
 set scan_chain_count 12
 set scan_async_ports {rst_core_n rst_fe_n rst_ring_n pwr_lp_sel}
@@ -205,7 +205,7 @@ proc scan_stitch_chains {chain_file} {
   set root_of {}
   set by_root {}
   foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [scan_excluded [$inst getName]]} {
       continue
     }
     set root [clock_root [$inst findITerm CLK]]

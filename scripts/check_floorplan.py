@@ -378,10 +378,11 @@ def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0, st
         check_spares(checks, components, nets, spare_clusters)
 
 
-# Spare cells of an ECO layout
+# Spare cells
 # Each cluster must hold its cells, with every input on the cluster's tie-low net, the flip-flop's clock on a clock
-# leaf, and no output in use. Spare flip-flops are plain flops, so the scan chain count above leaves them out: they
-# stay off the chains so that a metal fix can take one without breaking a chain.
+# leaf or on a net that clocks other registers (the core clock net before the tree), and no output in use. Spare
+# flip-flops are plain flops, so the scan chain count above leaves them out: they stay off the chains so that a metal
+# fix can take one without breaking a chain.
 SPARE_KINDS = ("INVx1", "INVx1", "NAND2x1", "NAND2x1", "NOR2x1", "NOR2x1", "AO22x1", "DFFHQNx1", "TIEHIx1",
                "TIELOx1")
 
@@ -393,9 +394,12 @@ def check_spares(checks, components, nets, expected):
         if match:
             clusters.setdefault(match.group(1), []).append((name, master))
     pins_of = {}
+    register_clocks = set()
     for net, terminals in nets.items():
         for inst, pin in terminals:
             pins_of.setdefault(inst, {})[pin] = net
+            if pin == "CLK" and not inst.startswith("spare_"):
+                register_clocks.add(net)
     problems = []
     for cluster, members in sorted(clusters.items()):
         kinds = sorted(master.split("_")[0] for name, master in members)
@@ -409,7 +413,7 @@ def check_spares(checks, components, nets, expected):
                 if pin in ("Y", "QN", "H"):
                     problems.append("%s/%s drives %s" % (name, pin, net))
                 elif pin == "CLK":
-                    if not net.startswith("clknet_leaf_"):
+                    if not net.startswith("clknet_leaf_") and net not in register_clocks:
                         problems.append("%s/CLK on %s" % (name, net))
                 elif pin != "L" and net != low:
                     problems.append("%s/%s on %s" % (name, pin, net))

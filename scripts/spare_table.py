@@ -27,7 +27,7 @@ def read_spares(def_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", help="finished DEF of the ECO layout")
+    parser.add_argument("def_file", help="placed or finished DEF")
     args = parser.parse_args()
     print("reading spare cells from %s" % args.def_file, file=sys.stderr)
     clusters, clocks = read_spares(args.def_file)
@@ -41,7 +41,7 @@ def main():
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    for heading in ("cluster", "gates and ties, x and y span (um)", "flip-flop at (um)", "flip-flop clock leaf"):
+    for heading in ("cluster", "gates and ties, x and y span (um)", "flip-flop at (um)", "flip-flop clock net"):
         print("   %s %s" % ("* -" if heading == "cluster" else "  -", heading))
     for cluster in sorted(clusters, key=order):
         cells = clusters[cluster]

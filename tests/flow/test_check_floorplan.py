@@ -107,6 +107,14 @@ def test_good_spare_cluster_passes(tmp_path):
     assert re.search(r"^PASS spare cells: 1 clusters of 1 expected$", result.stdout, re.M)
 
 
+def test_spare_on_core_clock_passes(tmp_path):
+    placed = spare_def(tmp_path, "placed.def", "core_clock")
+    text = placed.read_text().replace("( spare_r0_c0_dffhqn_7 CLK )", "( flop_a CLK ) ( spare_r0_c0_dffhqn_7 CLK )")
+    placed.write_text(text)
+    result = run_spares(placed)
+    assert re.search(r"^PASS spare cells: 1 clusters of 1 expected$", result.stdout, re.M)
+
+
 def test_spare_faults_fail(tmp_path):
     unclocked = run_spares(spare_def(tmp_path, "unclocked.def", "spare_r0_c0_low_clock"))
     assert re.search(r"^FAIL spare cells: .*CLK on spare_r0_c0_low_clock", unclocked.stdout, re.M)
