@@ -376,6 +376,17 @@ exception-report: $(FINAL_DEF)
 	if [ $$failures -ne 0 ]; then echo "exception report: FAIL, $$failures of $(words $(EXCEPTION_REPORT_MODES)) sessions failed"; exit 1; fi; \
 	echo "exception report: pass"
 
+# Hold buffers by the stage that inserted them
+# Each stage's DEF is read in flow order, and the buffers of the finished layout are followed into registers on gated
+# clocks.
+.PHONY: hold-report
+HOLD_REPORT := $(REPORT_DIR)/hold_buffers.txt
+HOLD_STAGES := tree=$(FLOW_OUT_DIR)/cts.def global_route=$(FLOW_OUT_DIR)/global_route.def eco=$(FLOW_OUT_DIR)/eco.def
+
+hold-report: $(FINAL_DEF)
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/hold_buffers.py $(addprefix --stage ,$(HOLD_STAGES)) $(FINAL_DEF) | tee $(HOLD_REPORT)
+
 lock:
 	signoff lock
 
