@@ -186,6 +186,7 @@ $(STAMPS)/finish.sha: $(FLOW_OUT_DIR)/eco.def FORCE
 $(FINAL_DEF): $(STAMPS)/finish.sha
 	@echo "== fill and final checks"
 	$(FLOW_ENV) $(LAYOUT_CMD) flow/finish.tcl 2>&1 | tee $(FLOW_OUT_DIR)/finish.log
+	python3 scripts/decap_count.py $@ 2>&1 | tee -a $(FLOW_OUT_DIR)/finish.log
 
 # GDS with the cells' own layouts
 # The SRAM views have no layout, so their cells stay empty and are read as black boxes.

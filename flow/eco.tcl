@@ -27,7 +27,7 @@ proc cell_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] $nets
 }
 set block [ord::get_db_block]
-remove_fillers
+puts "ECO: [remove_filler_cells] fillers taken out"
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]

@@ -6,8 +6,10 @@ read_flow_modes
 set_flow_rc
 
 # Fill the rows
-# Decap cells carry M1 shapes that can break spacing to the routed wires, so only plain fillers go in after routing.
-# Every flavour is offered, because a gap takes the filler whose implant matches its neighbours.
+# The decap cells went in before detailed routing, because their M1 shapes can break spacing to routed wires, so only
+# plain fillers go in here. Fill that stands is taken out by master name first, which keeps the decaps. Every flavour
+# is offered, because a gap takes the filler whose implant matches its neighbours.
+puts "finish: [remove_filler_cells] fillers taken out"
 set filler_cells {}
 foreach vt $vt_flavours {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt

@@ -27,14 +27,9 @@ foreach inst [$block getInsts] {
 puts "ECO: base of [dict size $base_cells] cells"
 
 # Take the fill out
-# Only fillers are taken out. They go back once the new cells stand, under new names.
-set fill_count 0
-foreach inst [$block getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
-    incr fill_count
-  }
-}
-remove_fillers
+# Only fillers are taken out, by master name, so the decap cells stay. The fillers go back once the new cells stand,
+# under new names.
+set fill_count [remove_filler_cells]
 puts "ECO: $fill_count fillers taken out"
 global_route -start_incremental
 

@@ -107,6 +107,79 @@ if {$antenna_count > 0} {
   check_antennas
 }
 
+# Put decap cells into part of the free sites
+# Every gap first takes decaps as it would take fillers, and the rule below decides which stay. Within 5 um of a
+# clock mux cell, a trunk driver or a clock gate all of them stay, because those cells switch the largest loads on
+# every edge. Elsewhere they keep a fifth of the area that they took, spread evenly along the rows, so that the
+# routed ECO and a later patch still find free sites beside any cell and the router keeps room for pin access.
+# The decaps are all an even number of sites wide, and the fill step refuses a gap that it can't close, so fillers
+# close the rest of each gap and come out again at once.
+set decap_cells {}
+foreach vt $vt_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend decap_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set decap_reach 5.0
+set decap_share 0.2
+filler_placement -prefix DECAP_ $decap_cells
+remove_filler_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($decap_reach * $dbu)}]
+set anchors {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_clock_mux* $name] || [string match clk_core_trunk_* $name] ||
+      [string match ICG* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend anchors [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
+proc near_anchor {x y} {
+  foreach box $::anchors {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Thin the decaps out away from the clock drivers
+set near_count 0
+set kept_count 0
+set removed_count 0
+set seen_area 0.0
+set kept_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match DECAP* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[near_anchor [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+    incr near_count
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set seen_area [expr {$seen_area + $area}]
+  if {$kept_area + $area <= $decap_share * $seen_area} {
+    set kept_area [expr {$kept_area + $area}]
+    incr kept_count
+  } else {
+    odb::dbInst_destroy $inst
+    incr removed_count
+  }
+}
+global_connect
+check_placement
+puts [format "decaps: %d beside %d clock drivers and gates, %d elsewhere (%.0f%% of their room), %d taken back" \
+  $near_count [llength $anchors] $kept_count [expr {100.0 * $kept_area / max($seen_area, 1.0)}] $removed_count]
+
 # Route in detail
 set drc_report [file join $out_dir route_drc.rpt]
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

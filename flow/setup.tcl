@@ -126,6 +126,19 @@ proc write_flow_stage {stage} {
   write_def [file join $out_dir $stage.def]
 }
 
+# Take the fillers out by master name
+# remove_fillers takes every spacer cell, and the kit's decap cells are spacers too, so it would take them as well.
+proc remove_filler_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr count
+    }
+  }
+  return $count
+}
+
 # Modes timed together once the clock tree stands
 # Each mode's constraints sit beside the flow's own, under the mode's name. The first mode keeps the corners'
 # scenes, and every other mode gets a scene for each corner.
