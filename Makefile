@@ -186,6 +186,7 @@ $(STAMPS)/finish.sha: $(FLOW_OUT_DIR)/eco.def FORCE
 $(FINAL_DEF): $(STAMPS)/finish.sha
 	@echo "== fill and final checks"
 	$(FLOW_ENV) $(LAYOUT_CMD) flow/finish.tcl 2>&1 | tee $(FLOW_OUT_DIR)/finish.log
+	python3 scripts/decap_count.py $@ 2>&1 | tee -a $(FLOW_OUT_DIR)/finish.log
 
 # GDS with the cells' own layouts
 # The SRAM views have no layout, so their cells stay empty and are read as black boxes.
@@ -320,8 +321,10 @@ scan-shift: $(SCAN_NETLIST)
 early: $(FLOW_OUT_DIR)/place.v
 	signoff run $(CONFIG) -D build=$(BUILD) --early $(FLOW_OUT_DIR)/place.def --out $(BUILD)/signoff/early
 
+SPARE_CLUSTERS := 35
+
 check: $(FLOW_OUT_DIR)/place.v
-	python3 scripts/check_floorplan.py $(FLOW_OUT_DIR)/place.def
+	python3 scripts/check_floorplan.py $(FLOW_OUT_DIR)/place.def --spare-clusters $(SPARE_CLUSTERS)
 	python3 scripts/slvt_share.py $(FLOW_OUT_DIR)/place.def
 
 # Core clock report on the finished layout
@@ -373,6 +376,17 @@ exception-report: $(FINAL_DEF)
 	cat $(EXCEPTION_REPORT); \
 	if [ $$failures -ne 0 ]; then echo "exception report: FAIL, $$failures of $(words $(EXCEPTION_REPORT_MODES)) sessions failed"; exit 1; fi; \
 	echo "exception report: pass"
+
+# Hold buffers by the stage that inserted them
+# Each stage's DEF is read in flow order, and the buffers of the finished layout are followed into registers on gated
+# clocks.
+.PHONY: hold-report
+HOLD_REPORT := $(REPORT_DIR)/hold_buffers.txt
+HOLD_STAGES := tree=$(FLOW_OUT_DIR)/cts.def global_route=$(FLOW_OUT_DIR)/global_route.def eco=$(FLOW_OUT_DIR)/eco.def
+
+hold-report: $(FINAL_DEF)
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/hold_buffers.py $(addprefix --stage ,$(HOLD_STAGES)) $(FINAL_DEF) | tee $(HOLD_REPORT)
 
 lock:
 	signoff lock
