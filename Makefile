@@ -324,27 +324,39 @@ check: $(FLOW_OUT_DIR)/place.v
 	python3 scripts/check_floorplan.py $(FLOW_OUT_DIR)/place.def
 	python3 scripts/slvt_share.py $(FLOW_OUT_DIR)/place.def
 
-# Core clock report on the finished layout
+# Core clock report
 # Each mode and corner is timed in a session of its own, because generated clocks mix corners otherwise. A session
-# writes its row of the table and fails when the derated insertion or skew exceeds its limit.
+# writes its row of the table and fails when the derated insertion or skew exceeds its limit. The finished layout is
+# read with its extracted parasitics. CLOCK_REPORT_STAGE=cts reads the trial tree with the placement estimate instead,
+# holds it to 10 ps inside each limit and writes into build/reports/cts.
 REPORT_DIR := $(BUILD)/reports
-CLOCK_REPORT := $(REPORT_DIR)/clock_report.txt
+CLOCK_REPORT_STAGE := final
+CLOCK_REPORT_DIR := $(REPORT_DIR)$(if $(filter-out final,$(CLOCK_REPORT_STAGE)),/$(CLOCK_REPORT_STAGE))
+CLOCK_REPORT := $(CLOCK_REPORT_DIR)/clock_report.txt
 CLOCK_REPORT_MODES := wide lowpower
 CLOCK_REPORT_CORNERS := ss tt ff
 CLOCK_REPORT_ROWS := $(foreach mode,$(CLOCK_REPORT_MODES),$(foreach corner,$(CLOCK_REPORT_CORNERS),$(mode)_$(corner)))
 
-clock-report: $(FINAL_DEF)
-	@mkdir -p $(REPORT_DIR) && rm -f $(REPORT_DIR)/clock_*.txt
+clock-report: $(FLOW_OUT_DIR)/$(CLOCK_REPORT_STAGE).def
+	@mkdir -p $(CLOCK_REPORT_DIR) && rm -f $(CLOCK_REPORT_DIR)/clock_*.txt $(CLOCK_REPORT_DIR)/gates_*.txt
 	@failures=0; for row in $(CLOCK_REPORT_ROWS); do mode=$${row%_*}; corner=$${row##*_}; \
-		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner FLOW_REPORT_DIR=$(REPORT_DIR) \
-			$(LAYOUT_CMD) scripts/clock_report.tcl 2>&1 | tee $(REPORT_DIR)/clock_$$row.log || failures=$$((failures + 1)); \
+		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner \
+			FLOW_REPORT_DIR=$(CLOCK_REPORT_DIR) FLOW_REPORT_STAGE=$(CLOCK_REPORT_STAGE) \
+			$(LAYOUT_CMD) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_$$row.log || failures=$$((failures + 1)); \
 	done; \
 	{ printf '%-16s %6s %17s %17s %25s %15s %15s\n' "" "" "tree as built" "derated (held)" clk_core_out clk_fe clk_ring; \
 	printf '%-9s %-6s %6s %9s %7s %9s %7s %8s %8s %7s %8s %6s %8s %6s  %s\n' mode corner sinks insertion skew \
 		insertion skew out_mean arrival offset mean offset mean offset verdict; \
-	for row in $(CLOCK_REPORT_ROWS); do cat $(REPORT_DIR)/clock_$$row.txt 2>/dev/null || echo "$$row: no result"; done; \
-	echo "Times in ps from the clock port, on final.odb with final.spef. Limits 350 ps insertion and 80 ps skew."; \
+	for row in $(CLOCK_REPORT_ROWS); do cat $(CLOCK_REPORT_DIR)/clock_$$row.txt 2>/dev/null || echo "$$row: no result"; done; \
+	echo; \
+	printf '%-16s %37s %44s %19s\n' "" "sinks behind no register gate" "sinks behind register gates" "gate stage"; \
+	printf '%-9s %-6s %6s %8s %8s %8s %6s %6s %8s %8s %8s %6s %5s %6s %6s\n' mode corner sinks earliest mean latest \
+		skew sinks earliest mean latest skew gates least most; \
+	for row in $(CLOCK_REPORT_ROWS); do cat $(CLOCK_REPORT_DIR)/gates_$$row.txt 2>/dev/null || echo "$$row: no result"; done; \
+	echo "Times in ps from the clock port, on $(CLOCK_REPORT_STAGE).odb$(if $(filter final,$(CLOCK_REPORT_STAGE)), with final.spef, with the placement estimate)."; \
+	echo "Limits 350 ps insertion and 80 ps skew$(if $(filter final,$(CLOCK_REPORT_STAGE)),, less 10 ps of margin for routing)."; \
 	echo "Forwarded clock and port registers without derates, offset from the mean of their registers."; \
+	echo "Gated and ungated sinks and the gate stage (clock pin to output) with derates."; \
 	} > $(CLOCK_REPORT); \
 	cat $(CLOCK_REPORT); \
 	passed=$$(grep -c ' pass$$' $(CLOCK_REPORT) || true); \
