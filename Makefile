@@ -119,7 +119,7 @@ $(FLOW_OUT_DIR)/pdn.def: $(STAMPS)/floorplan.sha
 place: $(FLOW_OUT_DIR)/place.checked
 
 $(STAMPS)/place.sha: $(FLOW_OUT_DIR)/pdn.def FORCE
-	$(call stamp,$(FLOW_OUT_DIR)/pdn.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/place.tcl,$(FLOW_ENV) $(LAYOUT_CMD))
+	$(call stamp,$(FLOW_OUT_DIR)/pdn.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/place.tcl flow/gates.tcl,$(FLOW_ENV) $(LAYOUT_CMD))
 
 $(FLOW_OUT_DIR)/place.v: $(STAMPS)/place.sha
 	@echo "== global placement"

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Place globally with timing
 set place_density 0.6
 global_placement -timing_driven -density $place_density
+source [file join $flow_dir gates.tcl]
 
 # Pull each SRAM clock gate to its macro clock pin and strengthen it.
 # The macro clock pins load 25 fF, which an ICGx1 drives at several hundred ps of slew.
