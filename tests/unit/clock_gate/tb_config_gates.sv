@@ -262,14 +262,16 @@ module tb_config_gates;
   endfunction
 
   // Tell whether an address holds a gated field
+  localparam int CAPTURE_GATES = 2;
+
   function automatic bit gated_field(input logic [7:0] address);
     return address == 8'h01 || address == 8'h03 || address == 8'h04 ||
            (address[7:3] >= 5'h02 && address[7:3] <= 5'h05);
   endfunction
 
   // Perform one access and check its gated edges and the fields
-  // An access captures the request behind one gate. A write then opens the gate of its field for one edge, and a
-  // read opens both response gates, once more for the record of a log read.
+  // An access captures the request behind its two capture gates. A write then opens the gate of its field for one
+  // edge, and a read opens both response gates, once more for the record of a log read.
   task automatic access(input bit write, input logic [7:0] address, input logic [39:0] data);
     int edges;
     int want_edges;
@@ -330,7 +332,7 @@ module tb_config_gates;
     end
     compare_fields({"fields after a ", kind});
 
-    want_edges = write ? 1 + int'(gated_field(address)) : (address == 8'h05 ? 5 : 3);
+    want_edges = write ? CAPTURE_GATES + int'(gated_field(address)) : CAPTURE_GATES + (address == 8'h05 ? 4 : 2);
     check("gated edges of an access", edges == want_edges,
           $sformatf("%s of %h: %0d gated edges, want %0d", kind, address, edges, want_edges));
   endtask
@@ -449,6 +451,8 @@ module tb_config_gates;
     epoch_ticks_model = pattern[19:0];
     occ_low_model = pattern[8:0];
     occ_high_model = pattern[24:16];
+    // Each half of the coarse delays has its own gate and loads the selected band's slot of its half.
+    coarse_model[1] = pattern[8:0];
     coarse_model[5] = pattern[8:0];
     for (int b = 0; b < 8; b++) begin
       rate_model[b] = pattern;

@@ -11,6 +11,7 @@ echo "building"
 rm -rf "$work/obj"
 verilator --binary --timing --assert -j 1 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
   -I"$root/rtl" --top-module tb_loops --Mdir "$work/obj" -o bench \
+  "$root/tb/models/asap7_sl_cells.sv" "$root/rtl/fdr_register_gate.sv" \
   "$root/rtl/fdr_pkg.sv" "$root/rtl/fdr_scheduler.sv" "$root/rtl/fdr_band_state.sv" \
   "$root/rtl/fdr_sincos_table.sv" "$root/rtl/fdr_pilot_correlator.sv" "$root/rtl/fdr_bias_loops.sv" \
   "$here/tb_loops.sv" > "$work/build.log" 2>&1 \

@@ -32,7 +32,7 @@ verilator --binary --timing -j 1 --build-jobs 2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD "${defines[@]}" \
   --top-module tb_register_ring --Mdir "$work/obj" -o bench \
   "$root/tb/models/asap7_sl_cells.sv" "$work/fakeram_256x64.v" \
-  "$rtl/fdr_sync_cell.sv" "$rtl/fdr_clock_gate.sv" "$rtl/fdr_sram_log.sv" \
+  "$rtl/fdr_register_gate.sv" "$rtl/fdr_sync_cell.sv" "$rtl/fdr_clock_gate.sv" "$rtl/fdr_sram_log.sv" \
   "$rtl/fdr_dump_log.sv" "$rtl/fdr_config_regs.sv" "$rtl/fdr_ring_node.sv" \
   "$here/tb_register_ring.sv" > "$work/build.log" 2>&1 \
   || { grep -m 5 '%Error' "$work/build.log"; echo "FAIL build"; exit 1; }
