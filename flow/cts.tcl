@@ -131,6 +131,20 @@ foreach port {clk_fe clk_ring} {
 }
 puts "tree roots: $tree_roots"
 
+# Give the register gates to the tree builder as leaves
+# Each gate was placed and sized as the leaf driver of its bank at placement. As a leaf gate it gets no tree below it,
+# and the builder hangs its clock pin early enough that its bank arrives with the ungated registers.
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|\.)u_cg_[^.]+\.u_icg$} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend register_gates [$inst getName]
+  }
+}
+if {[llength $register_gates] > 0} {
+  set_cts_config -leaf_gates $register_gates
+}
+puts "register gates: [llength $register_gates] leaves of the tree"
+
 # Build the trees of SLVT buffers
 # The slew aim at the leaves is an option of the tree builder, so it comes with FLOW_CTS_ARGS.
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
