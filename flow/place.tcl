@@ -158,9 +158,11 @@ foreach port {scan_en test_mode} {
 
 # Buffer the clock ports that feed several mux cells
 # Every port needs one cell between it and its logic. clk_fe and clk_ring feed one gate each, which serves as that
-# cell.
+# cell. The buffers are SLVT like the mux, because they stand in the core tree's insertion delay, where an LVT
+# BUFx4 took 36 ps at SS.
+set clock_port_buffer BUFx4f_ASAP7_75t_SL
 foreach port {clk_sys clk_lp clk_test} {
-  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  insert_buffer -net $port -buffer_cell $clock_port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
 # Repair slew, load and fanout, including the scan enable tree
