@@ -20,6 +20,14 @@ LAYOUT_CMD = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 LAYOUT_CTS_ARGS := -max_slew 50 -max_skew 20
 LAYOUT_ECO_REPAIR_ARGS := -skip_cell_moves
 
+# The repair at global route changes failing paths alone. Without -few_cells the setup repair sizes all cells
+# together before detailed routing, most of them on paths that already meet (RSZ-9969), and the faster paths then
+# need hold buffers. Without -hold_missed_only the hold repair also pads ends that already meet its margin, to keep
+# slack in hand: on the tree of the release 1.2 flow it put 1,048 buffers on 98 missing ends, and 86 with the option,
+# at the same 10 ps margin.
+LAYOUT_ROUTE_SETUP_ARGS := -few_cells
+LAYOUT_ROUTE_HOLD_ARGS := -hold_missed_only
+
 # Simulation
 SIM_TOOL := poppy
 SIM_CMD = $(SIM_TOOL) sim
