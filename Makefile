@@ -17,6 +17,7 @@
 #   FLOW_READBACK_SDC  file that a hand-off session writes one-file constraints back into
 #   FLOW_REPORT_DIR    folder of the clock report
 #   FLOW_ECO_REPAIR_ARGS  options of the ECO's setup repair (tools/tools.mk)
+#   FLOW_ROUTE_SETUP_ARGS, FLOW_ROUTE_HOLD_ARGS  options of the repairs at global route (tools/tools.mk)
 #
 # A stage is redone when the content of its inputs or its command changes, not their dates. Each stage has a
 # content hash in build/stamps/STAGE.sha, which is rewritten only when it differs. Each make call writes the hash
@@ -151,14 +152,16 @@ $(FLOW_OUT_DIR)/cts.def: $(STAMPS)/cts.sha
 	$(CTS_ENV) $(LAYOUT_CMD) flow/cts.tcl 2>&1 | tee $(FLOW_OUT_DIR)/cts.log
 
 # Global and detailed routing
+ROUTE_ENV = $(FLOW_ENV) FLOW_ROUTE_SETUP_ARGS="$(LAYOUT_ROUTE_SETUP_ARGS)" FLOW_ROUTE_HOLD_ARGS="$(LAYOUT_ROUTE_HOLD_ARGS)"
+
 route: $(FLOW_OUT_DIR)/route.def
 
 $(STAMPS)/route.sha: $(FLOW_OUT_DIR)/cts.def FORCE
-	$(call stamp,$(FLOW_OUT_DIR)/cts.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/route.tcl,$(FLOW_ENV) $(LAYOUT_CMD))
+	$(call stamp,$(FLOW_OUT_DIR)/cts.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/route.tcl,$(ROUTE_ENV) $(LAYOUT_CMD))
 
 $(FLOW_OUT_DIR)/route.def: $(STAMPS)/route.sha
 	@echo "== global and detailed routing"
-	$(FLOW_ENV) $(LAYOUT_CMD) flow/route.tcl 2>&1 | tee $(FLOW_OUT_DIR)/route.log
+	$(ROUTE_ENV) $(LAYOUT_CMD) flow/route.tcl 2>&1 | tee $(FLOW_OUT_DIR)/route.log
 
 # Timing ECO on the routed wires
 # The routed design is extracted, the last setup and hold misses are repaired, and only the touched nets are routed

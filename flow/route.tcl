@@ -57,20 +57,18 @@ estimate_parasitics -global_routing
 report_mode_timing "at global route"
 
 # Repair on the global routes
-# Before detailed routing the setup repair sizes all cells together, most of them on paths that already meet
-# (RSZ-9969). The faster passing paths then missed hold, and the hold repair below buffered them. -few_cells keeps
-# the setup repair to the cells of failing paths.
+# The repairs change failing paths alone, because cells that were sized on passing paths made hold paths that this
+# stage then buffered. The options that limit them are the repair's own, so they come with FLOW_ROUTE_SETUP_ARGS and
+# FLOW_ROUTE_HOLD_ARGS.
 set hold_margin 10.0
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-repair_timing -setup -few_cells
+repair_timing -setup {*}[flow_env FLOW_ROUTE_SETUP_ARGS ""]
 
 # Repair hold in every mode, at the ends that miss the margin
-# By default the hold repair also pads ends that already meet the margin, to keep slack in hand. At 98 missing ends
-# it inserted 1,048 buffers. -hold_missed_only leaves the ends that meet the margin alone, and the margin stays.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[flow_env FLOW_ROUTE_HOLD_ARGS ""]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
