@@ -421,9 +421,10 @@ its plan and the layout and clock reports of release 1.1.
        same 40.6 ps of setup, twice the 21 ps that the stage budget keeps for wire. At FF every path from an
        ungated register into a gated bank loses 22 ps of hold.
      - serious
-     - Each gate's clock pin is aimed earlier than the ungated sinks by its own delay and leaf net at SS. The tree
-       builder takes that figure as the gate's insertion delay, or where it cannot, the script puts a matching
-       delay ahead of the ungated sinks after the tree is built.
+     - Each gate's clock pin is aimed earlier than the ungated sinks by its own delay and leaf net. The tree builder
+       takes every register gate as a leaf, builds nothing below it and balances the gated registers with the rest
+       by the gate's delay. A script that hung the gates on the leaf level after the tree was built was tried and
+       dropped, because the core tree has only 13 nets above its 341 leaf buffers (runs/gated-tree).
      - ``make clock-report`` on the trial layout, with the arrival of gated and ungated flip-flops reported apart,
        and the hold buffer count on paths into gated banks
    * - G7
@@ -432,10 +433,10 @@ its plan and the layout and clock reports of release 1.1.
        BUFx12f 21.4 and 36.2 ps. A branch balanced exactly at FF with that gate is 8.2 ps late at SS, 8.6 ps
        derated, which takes the whole margin.
      - moderate
-     - The gate stage is balanced at SS in both functional modes, and FF is checked for hold. Each gate is sized so
-       that its delay scales between the corners like that of the leaf buffers beside it (SS over FF into 46 fF,
-       1.83 for an ICGx8DC and 1.82 for a BUFx6f).
-     - ``make clock-report`` at SS, TT and FF, with the spread of the gate stage at each corner
+     - The gate stage is balanced at SS, where the tree is built, and FF is checked for hold. Each gate is sized at
+       placement to the delay of a leaf buffer at SS (38 ps), from ICGx1 to ICGx8DC, so that it scales between the
+       corners like the leaf buffers beside it.
+     - ``make clock-report`` at SS, TT and FF, with the gated and ungated registers and the gate stage apart
    * - G8
      - The rule that an enable comes from a register or one gate after one can't hold for the listed banks once
        their hold multiplexers go. A tap window's samples (1,152 flip-flops at FARROW_TAPS = 4) shift by a step
@@ -445,9 +446,11 @@ its plan and the layout and clock reports of release 1.1.
        gate's enable setup at SS is 77 ps, not a flop's 30 ps, and its clock pin is 42.6 ps ahead of its bank, so an
        enable has about 636 ps of logic before derate in wide mode, less than a stage's 700 ps.
      - moderate
-     - The specification gives that budget in place of the rule. Sign-off times every gate's enable in every
-       mode, and a bank whose exact enable misses the budget keeps its hold multiplexer.
-     - SS timing of the gate enables in ``make early`` and ``make signoff``, and tests/unit/clock_gate
+     - Where a write condition was deeper logic, it is computed a cycle earlier into a register, and the enables
+       of the band state's accumulator, position and pending banks combine a few such registers in one or two
+       gates. The tap windows stay ungated, because their exact enable needs the issue sum. Every gate's enable is
+       timed as the gate's setup check in every mode.
+     - the setup checks of the gates in ``make signoff``, and tests/unit/clock_gate
    * - G9
      - The gate opens for a write or for rst_n, but some banks change without either. With rst_fe_n alone in
        mid-traffic, STATUS.fe_reset is set from the core copy of the reset, and the overflow bits from the drop
@@ -457,8 +460,9 @@ its plan and the layout and clock reports of release 1.1.
        and the window refills there. With the clear wired into rst_n instead, the gate of every disabled band stays
        open.
      - serious
-     - A bank's enable covers every cycle in which its next value differs from the present one (writes, flags set
-       by the logic, clears and starts), and the wrapper's rst_n carries the domain reset alone. A clear that lasts
-       many cycles enters the enable in its first cycle only, because one edge loads the constant.
-     - ``reset_fe`` (phase ``fe_flag``), ``full`` (the overflow bits), ``recentre`` (a band stopped and started
-       again), and tests/unit/clock_gate with a second synchronous clear
+     - A bank's enable covers every cycle in which its next value differs from the present one (writes, clears,
+       starts and stops), and the wrapper's rst_n carries the domain reset alone. The sticky STATUS flags and the
+       tap windows stay ungated. The band state's move and pending banks open at a band's stop, not through the
+       whole time that the band is disabled.
+     - ``reset_fe`` (phase ``fe_flag``), ``full`` (the overflow bits), ``reset_core`` (phase ``band_fall``) and
+       ``recentre``, all passing on the gated RTL

@@ -283,6 +283,86 @@ high. A NAND3 merges the two NAND2 outputs with the gated clk_test branch. Each 
 inverting SLVT levels in the mux. The cells are instantiated in RTL behind wrapper modules. In shift mode ``test_mode``
 also selects clk_test at a test clock mux at the root of the clk_fe and clk_ring trees.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Most of the core's registers hold per-band state that changes at most once in eight core cycles in wide mode (once in
+six in low-power mode). Each such bank of 16 or more flip-flops takes its clock from a gate of its own, and the hold
+multiplexer in front of it is gone. The gate is ``fdr_register_gate``, an integrated clock gate (ICG) behind a wrapper.
+Its enable is forced on while the bank's synchronous reset is asserted, so that a reset reaches every gated flip-flop,
+and its test enable is scan_en, so that every gated flip-flop shifts while capture still sees the functional enable.
+The SRAM gates keep their own rule and stay off in test mode. A gate drives at most 48 flip-flops, because it is the
+leaf driver of its bank in the clock tree. Every gate instance is named ``u_cg_*``, and the layout finds the gates by
+that name.
+
+The enable of a gate comes from a register, or from one or two gates after registers, because the gate's clock pin
+sits one leaf level earlier in the tree than its bank. Where the write condition of a bank was deeper logic, it is
+computed one cycle earlier into a register, so the cycle behaviour at every port is unchanged. The enable is timed as
+the gate's setup check, against the earlier clock of the gate.
+
+=================================================  =====  =====  ==============================================  ======
+bank (instances)                                   gates  flops  enable                                          active
+=================================================  =====  =====  ==============================================  ======
+pilot correlator accumulators                      32     42     accumulate[b], one band's product cycle         6.31%
+(g_accumulator[*].g_product[*].u_cg_accumulator)
+pilot correlator tone oscillators (u_cg_tone1,     16     48     oscillator_step, once a tick                    9.60%
+u_cg_tone2)
+pilot correlator dump registers (u_cg_dump)        4      46     m_dump                                          0.77%
+band state accumulators (u_cg_acc)                 8      40     acc_write[b] and band enabled, or a start       6.33%
+band state positions (u_cg_position)               8      16     position_write[b] and band enabled, or a start  6.33%
+band state pending corrections (u_cg_pending)      8      40     acc_write[b], delta_valid, a start, or a stop   7.05%
+band state moves (u_cg_move)                       8      42     stepping, armed[b], or a stop                   0.00%
+band state occupancies (u_cg_occupancy)            4      32     tick                                            9.62%
+band state bound flags (u_cg_bounds)               1      16     check_valid                                     9.62%
+bias loop estimates (u_cg_gd_est, u_cg_ph_est)     16     32     loop_clear[b], or a dump of the band with the   0.10%
+                                                                 loops on
+bias loop averages (u_cg_gd_avg, u_cg_ph_avg)      16     32     loop_clear[b], or the band's average update     0.10%
+bias loop log records (u_cg_log)                   4      32     e_valid                                         0.77%
+configuration fields (rate, pilot frequencies,     30     18 to  an executed write of the field                  0.01%
+coarse delays, CONTROL, EPOCH_TICKS, OCC_BOUNDS)          40
+captured request and response (u_cg_access,        4      24 to  capture, answer_load                            0.33%
+u_cg_response)                                            32
+dump log read records (u_cg_record)                2      32     read_issued                                     0.00%
+total                                              160    5,849
+=================================================  =====  =====  ==============================================  ======
+
+The active share is the share of core cycles with the enable high in the wide workload (``+test=wide``), as
+``scripts/gate_activity.py`` measures it from the testbench, over every cycle after reset and the configuration phase
+included. Weighted by flip-flops it is 3.9%. The gates are ICGx5p33DC to ICGx8DC of the SLVT flavour, sized by the
+layout to their banks.
+
+These registers stay ungated: the scheduler's counters, every synchronizer and reset synchronizer, the clock mux and
+the ring node's clk_ring side, which need every edge; the tap windows (1,152 flip-flops), whose write condition
+depends on the issue sum and cannot be made one register deep without a new port on the sample path; and the Farrow,
+CORDIC and output pipeline (3,128 flip-flops), which is busy in 77% of wide-mode cycles and in every low-power cycle,
+so that gating by valid would save at most 23% of its clock power in wide mode and nothing in low-power mode.
+
+Power of the gating
+^^^^^^^^^^^^^^^^^^^
+
+The gain is derived from release 1.1's instance power on the wide workload (run release-1.1), before any layout of the
+gated design. An idle flip-flop there draws 1.30 to 1.41 uW (bias loops 1.298, configuration registers 1.338, band
+state 1.382, pilot correlator 1.405 uW a flip-flop), nearly all of it in its clock pin. A gated flip-flop keeps that
+power only in its active share of cycles.
+
+==========================  ============  ===========
+item                        gated flops   saving (mW)
+==========================  ============  ===========
+pilot correlator            2,296         3.00
+band state file             1,248         1.64
+bias loops                  1,152         1.49
+configuration registers     1,089         1.45
+dump log                    64            0.09
+leaf nets below the gates   5,849         about 1.7
+gates, 160 ICGs                           about -0.5
+total                                     about 8.9
+==========================  ============  ===========
+
+The leaf nets carry about 0.3 uW a sink of the clock tree's 6.9 mW in release 1.1, and they now switch only when
+their gate is open. The gates take the place of about as many leaf buffers, and their latches draw somewhat more. From
+63.86 mW the gating is thus expected to give about 55.0 mW on the wide workload, and 22.6 mW without the SRAMs. The
+measured figures of the layout stand in runs/.
+
 Resets
 ------
 
