@@ -28,6 +28,14 @@ LAYOUT_ECO_REPAIR_ARGS := -skip_cell_moves
 LAYOUT_ROUTE_SETUP_ARGS := -few_cells
 LAYOUT_ROUTE_HOLD_ARGS := -hold_missed_only
 
+# The tree stage's hold repair pads only the ends that miss its margin, for the same reason. With the register gates
+# it otherwise put 3,209 buffers into the tree stage alone.
+LAYOUT_CTS_HOLD_ARGS := -hold_missed_only
+
+# The tree builder takes the register gates as leaves: it builds nothing below a gate and balances the gated
+# registers with the rest by the gate's own delay.
+LAYOUT_CTS_GATE_HOOK := tools/leaf_gates.tcl
+
 # Simulation
 SIM_TOOL := poppy
 SIM_CMD = $(SIM_TOOL) sim
