@@ -11,6 +11,8 @@
 #   FLOW_CORNERS       corners of a layout session
 #   FLOW_PLATFORM_DIR  ASAP7 platform folder
 #   FLOW_CTS_ARGS      options of the tree builder (tools/tools.mk)
+#   FLOW_CTS_HOLD_ARGS options of the tree stage's hold repair (tools/tools.mk)
+#   FLOW_CTS_GATE_HOOK script that hands the register gates to the tree builder as leaves (tools/)
 #   FLOW_STOP_AFTER    global_route: the routing stage ends after the global route
 #   FLOW_MODE          mode of a hand-off or clock report session, whose constraints FLOW_SDC names
 #   FLOW_HANDOFF_DIR   folder of the hand-off views
@@ -140,12 +142,13 @@ $(FLOW_OUT_DIR)/place.checked: $(FLOW_OUT_DIR)/place.v scripts/check_stage.tcl s
 	@touch $@
 
 # Clock tree and repair
-CTS_ENV = $(FLOW_ENV) FLOW_CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+CTS_ENV = $(FLOW_ENV) FLOW_CTS_ARGS="$(LAYOUT_CTS_ARGS)" FLOW_CTS_HOLD_ARGS="$(LAYOUT_CTS_HOLD_ARGS)" \
+	FLOW_CTS_GATE_HOOK=$(LAYOUT_CTS_GATE_HOOK)
 
 cts: $(FLOW_OUT_DIR)/cts.def
 
 $(STAMPS)/cts.sha: $(FLOW_OUT_DIR)/place.v FORCE
-	$(call stamp,$(FLOW_OUT_DIR)/place.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl,$(CTS_ENV) $(LAYOUT_CMD))
+	$(call stamp,$(FLOW_OUT_DIR)/place.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl $(LAYOUT_CTS_GATE_HOOK),$(CTS_ENV) $(LAYOUT_CMD))
 
 $(FLOW_OUT_DIR)/cts.def: $(STAMPS)/cts.sha
 	@echo "== clock tree and timing repair"

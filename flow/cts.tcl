@@ -132,18 +132,23 @@ foreach port {clk_fe clk_ring} {
 puts "tree roots: $tree_roots"
 
 # Give the register gates to the tree builder as leaves
-# Each gate was placed and sized as the leaf driver of its bank at placement. As a leaf gate it gets no tree below it,
-# and the builder hangs its clock pin early enough that its bank arrives with the ungated registers.
+# Each gate was placed at the centre of its bank and sized at placement. As a leaf it gets no tree below it, and the
+# builder hangs its clock pin early enough that its bank arrives with the ungated registers. The builder's own
+# command for this stands in the tools' hook.
 set register_gates {}
 foreach inst [$block getInsts] {
   if {[regexp {(^|\.)u_cg_[^.]+\.u_icg$} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
     lappend register_gates [$inst getName]
   }
 }
-if {[llength $register_gates] > 0} {
-  set_cts_config -leaf_gates $register_gates
-}
 puts "register gates: [llength $register_gates] leaves of the tree"
+set leaf_gate_hook [flow_env FLOW_CTS_GATE_HOOK ""]
+if {[llength $register_gates] > 0} {
+  if {$leaf_gate_hook eq ""} {
+    error "the register gates need FLOW_CTS_GATE_HOOK to reach the tree builder as leaves"
+  }
+  source $leaf_gate_hook
+}
 
 # Build the trees of SLVT buffers
 # The slew aim at the leaves is an option of the tree builder, so it comes with FLOW_CTS_ARGS.
@@ -249,7 +254,7 @@ report_clock_skew
 set hold_margin 10.0
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[flow_env FLOW_CTS_HOLD_ARGS ""]
 detailed_placement
 check_placement
 global_connect
