@@ -17,7 +17,10 @@ LAYOUT_CMD = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 # buffers for the same aim. Unbounded, it spent skew on the data paths, and one build came out with 44 ps of skew in
 # the tree (CTS-0901) where another had 17, which took the routed core tree over its limits. -max_skew bounds it.
 # The ECO's setup repair moves no cells, so that few wires are taken up.
-LAYOUT_CTS_ARGS := -max_slew 50 -max_skew 20
+# With the register gates as leaves, the tree builder also padded branches for data-path timing, and its latency
+# rose from 159.2 - 178.5 ps to 178.3 - 197.0 ps between two builds of one netlist. -no_timing balances the tree
+# alone and gave 163.1 - 179.3 ps and 16.2 ps of skew, with setup met after the repair (run gated-tree).
+LAYOUT_CTS_ARGS := -max_slew 50 -max_skew 20 -no_timing
 LAYOUT_ECO_REPAIR_ARGS := -skip_cell_moves
 
 # The repair at global route changes failing paths alone. Without -few_cells the setup repair sizes all cells
