@@ -88,8 +88,10 @@ foreach gate $register_gates {
 # The gate drives its bank's leaf net in a leaf buffer's place, so every gate is sized to the delay of a leaf buffer
 # at the slow corner (about 38 ps), which keeps the gate stage even across the banks. The size that comes nearest the
 # aim is kept, the smallest on a tie. Clocks are still ideal here, so the gates are timed with the slew that the
-# tree's upper levels give (about 30 ps) and the ideal slew is put back afterwards.
-set gate_sizes {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+# tree's upper levels give (about 30 ps) and the ideal slew is put back afterwards. Gates below ICGx4 are left out:
+# an ICGx1 picked here took 78 ps in the built tree, and the tree builder hangs a gate early by its delay, which
+# delayed the whole tree.
+set gate_sizes {ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
 set gate_delay_aim 38.0
 set_clock_transition 30.0 [all_clocks]
 estimate_parasitics -placement
