@@ -335,8 +335,170 @@ clock is unconstrained in every mode. The spare flip-flops stay off the scan cha
 breaking a chain and the chain list.
 
 The base flow places the clusters at placement, before the clock tree is built, so the tree reaches the spare
-flip-flops as any other sink. ``scripts/spare_table.py`` prints the table of clusters, with the span of each
-cluster's gates, its flip-flop's location and clock leaf, from the finished layout's ``final.def``.
+flip-flops as any other sink. The table below was printed by ``scripts/spare_table.py`` from the finished layout of
+run release-1.2 (``final.def``), and a new layout needs it printed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - gates and ties, x and y span (um)
+     - flip-flop at (um)
+     - flip-flop clock net
+   * - spare_r0_c0
+     - 17.9 to 18.6, 16.7 to 17.6
+     - 17.2, 17.0
+     - clknet_leaf_219_net6413
+   * - spare_r0_c1
+     - 51.8 to 52.5, 16.5 to 17.3
+     - 51.1, 16.7
+     - clknet_leaf_213_net6413
+   * - spare_r0_c2
+     - 94.7 to 95.4, 15.9 to 16.7
+     - 94.0, 16.5
+     - clknet_leaf_303_net6413
+   * - spare_r0_c3
+     - 116.7 to 117.3, 16.7 to 17.3
+     - 116.6, 16.5
+     - clknet_leaf_303_net6413
+   * - spare_r0_c4
+     - 147.0 to 148.2, 16.7 to 17.3
+     - 147.3, 17.8
+     - clknet_leaf_361_net6413
+   * - spare_r0_c5
+     - 179.2 to 180.9, 16.5 to 17.6
+     - 179.7, 16.7
+     - clknet_leaf_364_net6413
+   * - spare_r0_c6
+     - 211.7 to 212.3, 17.8 to 18.6
+     - 211.5, 17.6
+     - clknet_leaf_374_net6413
+   * - spare_r1_c0
+     - 29.7 to 30.6, 48.1 to 48.6
+     - 29.4, 48.6
+     - clknet_leaf_248_net6413
+   * - spare_r1_c1
+     - 49.7 to 51.0, 46.7 to 47.8
+     - 49.9, 47.0
+     - clknet_leaf_251_net6413
+   * - spare_r1_c2
+     - 82.8 to 83.9, 47.0 to 47.8
+     - 81.8, 48.1
+     - clknet_leaf_301_net6413
+   * - spare_r1_c3
+     - 114.9 to 115.8, 47.0 to 47.8
+     - 114.4, 47.2
+     - clknet_leaf_136_net6413
+   * - spare_r1_c4
+     - 146.8 to 148.2, 46.7 to 47.5
+     - 145.9, 47.0
+     - clknet_leaf_151_net6413
+   * - spare_r1_c5
+     - 178.7 to 181.7, 47.2 to 48.1
+     - 179.8, 48.9
+     - clknet_leaf_156_net6413
+   * - spare_r1_c6
+     - 211.1 to 212.5, 46.4 to 47.0
+     - 210.8, 46.7
+     - clknet_leaf_378_net6413
+   * - spare_r2_c0
+     - 29.9 to 30.7, 77.8 to 78.6
+     - 29.3, 78.3
+     - clknet_leaf_264_net6413
+   * - spare_r2_c1
+     - 49.3 to 51.1, 77.5 to 78.0
+     - 50.5, 77.2
+     - clknet_leaf_265_net6413
+   * - spare_r2_c2
+     - 82.6 to 83.9, 77.2 to 78.0
+     - 82.1, 77.5
+     - clknet_leaf_296_net6413
+   * - spare_r2_c3
+     - 114.4 to 116.4, 77.2 to 78.0
+     - 114.3, 77.8
+     - clknet_leaf_307_net6413
+   * - spare_r2_c4
+     - 148.1 to 149.5, 76.7 to 77.5
+     - 148.4, 77.0
+     - clknet_leaf_154_net6413
+   * - spare_r2_c5
+     - 180.7 to 182.7, 76.7 to 77.5
+     - 183.3, 77.5
+     - clknet_leaf_169_net6413
+   * - spare_r2_c6
+     - 211.8 to 212.5, 77.0 to 77.8
+     - 211.9, 78.0
+     - clknet_leaf_390_net6413
+   * - spare_r3_c0
+     - 29.8 to 30.6, 106.9 to 107.5
+     - 30.2, 107.5
+     - clknet_leaf_60_net6413
+   * - spare_r3_c1
+     - 50.3 to 51.4, 107.5 to 108.0
+     - 49.5, 107.7
+     - clknet_leaf_60_net6413
+   * - spare_r3_c2
+     - 82.8 to 83.6, 107.5 to 108.3
+     - 82.1, 107.7
+     - clknet_leaf_118_net6413
+   * - spare_r3_c3
+     - 115.0 to 116.0, 107.5 to 108.3
+     - 114.4, 107.7
+     - clknet_leaf_321_net6413
+   * - spare_r3_c4
+     - 146.5 to 148.4, 107.7 to 108.5
+     - 148.2, 108.0
+     - clknet_leaf_77_net6413
+   * - spare_r3_c5
+     - 179.2 to 181.3, 107.7 to 108.3
+     - 179.1, 107.5
+     - clknet_leaf_115_net6413
+   * - spare_r3_c6
+     - 211.0 to 212.4, 107.2 to 108.3
+     - 210.7, 107.5
+     - clknet_leaf_168_net6413
+   * - spare_r4_c0
+     - 30.1 to 31.4, 138.5 to 139.1
+     - 29.9, 138.5
+     - clknet_leaf_60_net6413
+   * - spare_r4_c1
+     - 52.1 to 52.9, 138.2 to 139.1
+     - 51.5, 138.5
+     - clknet_leaf_60_net6413
+   * - spare_r4_c2
+     - 94.7 to 95.7, 137.7 to 138.5
+     - 93.6, 138.2
+     - clknet_leaf_64_net6413
+   * - spare_r4_c3
+     - 114.9 to 115.9, 137.7 to 138.2
+     - 115.0, 137.4
+     - clknet_leaf_69_net6413
+   * - spare_r4_c4
+     - 147.0 to 147.9, 137.4 to 138.5
+     - 146.6, 137.7
+     - clknet_leaf_343_net6413
+   * - spare_r4_c5
+     - 179.5 to 180.3, 137.4 to 138.2
+     - 178.9, 138.0
+     - clknet_leaf_100_net6413
+   * - spare_r4_c6
+     - 211.6 to 212.6, 137.4 to 138.2
+     - 211.6, 137.7
+     - clknet_leaf_93_net6413
+
+
+Decap cells
+-----------
+
+Part of the free sites carries the kit's decap cells (DECAPx1 to DECAPx10 of each flavour), placed before detailed
+routing. Within 5 um of a clock mux cell, a trunk driver or a clock gate every free site takes a decap, because those
+cells switch the largest loads on every edge. Elsewhere the decaps keep a fifth of the free area, spread evenly along
+the rows, so that the routed ECO and a later patch still find free sites beside any cell. Plain fillers close the rest
+of the rows at the finish. The decaps are spacer cells like the fillers, so every stage that takes the fill out
+(the routed ECO, the finish and the functional ECO) removes cells by their master name (FILLER*) and leaves the decaps
+in place. ``scripts/decap_count.py`` prints their count from the finished layout's ``final.def``, and the finish stage
+fails without any. The kit's Liberty has no decap cell, so their leakage is not in the power figures, which are
+estimates on that account too.
 
 Building the block
 ------------------
@@ -360,7 +522,11 @@ target                  what it does
 ``equiv``               proves the placed netlist equal to the RTL
 ``early``               runs the early sign-off on the placed design
 ``check``               holds the placed design to the floorplan, scan and SLVT targets
-``clock-report``        measures the clocks of the finished layout in both functional modes at SS, TT and FF
+``clock-report``        measures the clocks of the finished layout in both functional modes at SS, TT and FF,
+                        with the registers behind the register gates apart (``CLOCK_REPORT_STAGE=cts`` reads the
+                        tree stage with the placement estimate and holds it 10 ps inside the limits)
+``hold-report``         counts the hold buffers by the stage that inserted them, and those whose fan-out reaches a
+                        gated register
 ``exception-report``    counts the endpoints of every timing exception on the finished layout in each mode at SS
 ``switch-test``         simulates a netlist through wide, low-power and wide mode under traffic
 ``four-state``          checks that no control output of a netlist is unknown after reset

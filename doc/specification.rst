@@ -473,16 +473,24 @@ extracted parasitics and the constraints' 5% derates (the latest sink taken late
 included), because the budgets below count that derate and sign-off times the clock paths with it. The tree without
 derates is reported beside it.
 
+A gated bank's clock passes the mux, the trunk and the tree like any other, and then its register gate in the place
+of a leaf buffer, so the gate is a stage of its own (mux, trunk, tree, gate, leaf net). Each gate is placed at the
+centre of its bank's flip-flops after global placement, with the flip-flops drawn to within 8 um of it, and sized from
+ICGx4 to ICGx8DC to the delay of a leaf buffer at SS (38 ps). The tree builder takes every gate as a leaf. It builds
+nothing below a gate and drives the gate's clock pin early by the gate's delay, so the bank arrives with the ungated
+registers. The clock report gives the gated and ungated registers and the gate stage apart.
+
 ================================================  ===========  ====================================================
 item at SS, 0.63 V, 100 C                         delay (ps)   note
 ================================================  ===========  ====================================================
-port and wire to the mux                          10
-NAND2 and NAND3 in the mux                        60           about 25 and 30 ps in SLVT with slew
-trunk to the centre of the logic                  140          about 160 um, buffers every 50 um
-leaf levels                                       90           three levels
-subtotal                                          300
-late derate, 5%                                   15
-margin                                            35
+port buffer and wire to the mux                   25           SLVT BUFx4f, 18 to 21 ps
+NAND2 and NAND3 in the mux                        50           about 10 and 35 ps in SLVT with slew
+trunk to the centre of the logic                  80           three BUFx16f
+tree levels above the leaves                      130          four levels
+leaf buffer or register gate, and leaf net        40           gates sized to a leaf buffer's 38 ps
+subtotal                                          325
+late derate, 5%                                   16
+margin                                            9
 insertion limit                                   350
 ================================================  ===========  ====================================================
 

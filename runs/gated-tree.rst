@@ -69,6 +69,38 @@ not counted.
      - --
      - --
      - --
+   * - release-1.2
+     - leaves, gates ICGx4 and up, tree without data paths
+     - 362.0
+     - 70.7
+     - 355.0
+     - 72.0
 
 The control run already misses 350 ps after routing, 10.8 ps above release 1.1, with the spare flip-flops on the
 tree and the decaps in the rows. Its latest path spends 36 ps in the LVT BUFx4 at the clk_lp port, ahead of the mux.
+
+The tree of release 1.2
+-----------------------
+
+Two causes were taken out for the release build. The LVT BUFx4 at each clock port became an SLVT BUFx4f (18 to 21 ps
+in place of 31 to 36 ps), and gates below ICGx4 were left out of the sizing, because the one ICGx1 that the sizing had
+picked took 78 ps in the built tree and the builder hung it that much early. The tree builder's own padding of
+branches for the data paths made its latency swing by 19 ps between two builds of one netlist, so the tree is now
+built without the data paths (``-no_timing``), with the same skew bound of 20 ps. The tree stage's hold repair pads
+only the ends that miss its margin. On the first placement this gave::
+
+   [INFO CTS-0901]  Latency 163.1 - 179.3 ps, skew 16.2 ps, largest slew at a register 77.1 ps, wire 21063 um
+
+and after routing (``make clock-report`` of run release-1.2)::
+
+   wide      ss      13860     334.2    41.6     351.0    72.9  ...  FAIL
+   lowpower  ss      13860     338.1    40.2     355.0    72.0  ...  FAIL
+
+   mode      corner  sinks earliest     mean   latest   skew  sinks earliest     mean   latest   skew gates  least   most
+   lowpower  ss       8011    283.7    339.7    351.4   67.7   5849    283.0    343.9    355.0   72.0   160   20.1   42.1
+
+Skew meets its limit in every mode and corner, and insertion misses 350 ps at SS by 1.0 ps in wide mode and 5.0 ps in
+low-power mode. The ungated registers alone reach 351.4 ps, and the gated banks arrive 4.2 ps later on the mean,
+because the gate stage (20.1 to 42.1 ps) is slower than the leaf buffers beside it. The miss stands in
+``signoff/pending``. What is left to try is a faster common path (the mux output drives the first trunk piece at 68 to
+75 ps of slew) and gates on smaller banks where the gate stage exceeds the leaf buffer's.
