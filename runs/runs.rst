@@ -147,3 +147,21 @@ run stopped before that figure existed.
      - 0
      - 19,324
      - `release-1.1 <release-1.1.rst>`_
+   * - gated-tree trials
+     - tree stage, and routed for the third trial and the control
+     - +23.6 to -387.3 (layout, after the tree)
+     - --
+     - +10.0 to -222.3 (layout)
+     - 0
+     - 0
+     - 18,947 to 19,017
+     - `gated-tree <gated-tree.rst>`_
+   * - release-1.2
+     - GDS, hand-off views and the whole sign-off of the gated RTL
+     - +37.0 (sign-off)
+     - 0
+     - +2.5 (shift FF, sign-off)
+     - 0
+     - 0
+     - 18,760
+     - `release-1.2 <release-1.2.rst>`_

@@ -2,43 +2,50 @@
 
 Ammolite-FDR is the band fractional-delay resampler and interband bias calibrator of a multi-frequency GNSS receiver, on ASAP7 at 1063.92 MHz. It aligns eight bands of 12-bit I/Q in time through a two-clock SRAM FIFO and a delay line per band, resamples them onto one 102.3 MS/s grid with a cubic Farrow interpolator, removes each band's phase bias with a CORDIC, and drives its group-delay and phase loops from a pilot correlator. The output is a 14-bit I/Q stream with a band tag and an epoch strobe, at 818.4 MS/s in wide mode and 613.8 MS/s in low-power mode. Control comes over a daisy-chained register ring.
 
-The block is one flat level with 18 SRAM macros, and its three modes (wide, lowpower, shift) are timed on one routed database with one clock tree.
+The block is one flat level with 18 SRAM macros, and its three modes (wide, lowpower, shift) are timed on one routed database with one clock tree. The banks of per-band state take their clocks from 160 register clock gates.
 
-![Floorplan of the release 1.1 layout, 233.6 x 157.1 um: SRAMs outlined, cells coloured by unit, clock trunk in yellow, spare cell clusters marked +](doc/images/layout.png)
+![Floorplan of the release 1.2 layout, 233.6 x 157.1 um: SRAMs outlined, cells coloured by unit, clock trunk in yellow, spare cell clusters marked +](doc/images/layout.png)
 
 ## Status
 
-The sources in `rtl/` and `tb/` are those of release 1.1. Release 1.1 was signed off as an ECO on release 1.0's finished layout, and its release commit is e54a68d. To rebuild that layout, check the commit out beside this one (`git worktree add ../ammolite-1.1 e54a68d`) and run `make signoff` there. Release 1.2, which gates the clocks of the register banks on a new layout, is in progress. The release notes in `doc/` give the history.
+These are the sources of **release 1.2**: release 1.1's function with register clock gating, built as a new layout from the RTL. The layout that `make signoff` built from a clean folder on commit c32cebd (run release-1.2) gave **SIGNOFF PASS** in its whole sign-off (28 checks passed, the two power goals among them), and the project's own checks passed on it except the clock report. The release is **not closed**: the core insertion delay misses 350 ps by up to 5 ps at SS, the hold buffer targets are missed, utilization is outside the band that keeps the outline, and the low-power workload's power was not measured. These stand in `signoff/pending`, and the release bars were not run. Later commits change documents, records and the power check's feed points only.
 
-The results below are release 1.1's, from run release-1.1 on the layout that `make signoff` built on commit 5893af2.
+Releases 1.0 and 1.1 stay buildable at their release commits a4ed40c and e54a68d (`git worktree add ../ammolite-1.1 e54a68d`, then `make signoff` there). `doc/releases.rst` has their history.
 
-| target | limit | measured in release 1.1 | source |
+| target | limit | release 1.2 (run release-1.2) | release 1.1 |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | no negative slack | +21.6 ps (wide SS) | sign-off |
-| hold, every mode, SS and FF | no negative slack | +2.3 ps (shift FF) | sign-off |
-| port budgets | fe 4.4 ns, ring 9 ns, out 425 ps (wide) and 735 ps (low-power) | met, in the slack check | sign-off |
-| core insertion delay and skew | 350 ps and 80 ps | 342.7 ps and 71.3 ps, derated | `make clock-report` |
-| forwarded clock | clk_core_out 0 to 120 ps after the output registers' mean | 19.6 to 31.7 ps | `make clock-report` |
-| planned size | about 50,000 placed cells | 89,935 | sign-off |
-| SLVT share | at most 35% of cells | 7.2% | project checks |
-| utilization and outline | 53%, 3:2, die at most 37,300 um2 | 55.16%, aspect 1.500, die 36,700 um2 | sign-off |
-| static IR drop | 3% per rail | VDD 0.72%, VSS 0.99% (estimate) | sign-off |
-| scan | 12 balanced chains | 1,189 and 1,190 flops | `make scan-shift` |
-| throughput | 818.4 MS/s wide, 613.8 MS/s low-power | 818.40 and 613.80 MS/s | sign-off (bench) |
-| delay-correction loop | 8 core cycles | 7 or 8 cycles | sign-off (bench) |
-| mode switch on the netlist | no pulse under 469.96 ps, no sample lost, aligned in 64 cycles | 469.96 ps, none lost, aligned after 49 cycles | `make switch-test` |
-| verification | | 12 bench runs, 99.0% line and 98.7% branch coverage, mutants 29 of 30 | sign-off |
+| setup, every mode, SS with 5% OCV | no negative slack | +37.0 ps (wide SS), lowpower and shift +388.8 ps (sign-off) | +21.6 ps |
+| hold, every mode, SS and FF | no negative slack | +2.5 ps (shift FF), +4.8 ps (wide and lowpower FF), +18.8 ps at SS (sign-off) | +2.3 ps |
+| port budgets | fe 4.4 ns, ring 9 ns, out 425 ps (wide), 735 ps (low-power) | met, in the slack check (sign-off) | met |
+| core insertion delay and skew, derated | 350 ps and 80 ps | **355.0 ps** (lowpower SS), **351.0 ps** (wide SS) and 72.9 ps; gated registers 4.2 ps later than ungated on the mean (`make clock-report`) | 342.7 and 71.3 ps |
+| forwarded clock | clk_core_out 0 to 120 ps after the output registers' mean | 16.4 to 31.6 ps (`make clock-report`) | 19.6 to 31.7 ps |
+| power, wide workload (goal) | at most 56.0 mW | 55.73 mW (estimate: SRAMs from the specification's figures) | 63.86 mW |
+| power without the SRAMs (goal) | at most 23.6 mW | 23.32 mW: sequential 12.37, clock 6.57, combinational 4.38, leakage 2.49 | 31.45 mW |
+| power, low-power workload | reported | **not measured**: the locked bench fails its lowpower run with the ring at 50 MHz | not measured |
+| register clock gates | banks of 16 or more idle flops | 160 gates, 5,849 flops (40.7% of registers), 3.9% active on the wide workload | none |
+| hold buffers | at most 200 at global route, fewer than 3,134 in all | **361** at global route, **3,210** in all, 2,824 from the tree stage (`make hold-report`) | 1,179 and 3,134 |
+| standard cell area | below 13,037 um2 | 12,674 um2 (sign-off) | 13,037 um2 |
+| planned size | about 50,000 placed cells | 84,652 placed cells, 75,145 after synthesis (sign-off) | 89,935 |
+| SLVT share | at most 35% of cells | 5.4% (`make check`) | 7.2% |
+| utilization and outline | 53%, 3:2, die at most 37,300 um2 | **54.4%** at placement, core 226.4 x 150.9 um (1.500), die 35,823 um2 (`make check`, sign-off) | 54.1%, 36,700 um2 |
+| static IR drop | 3% per rail | 1.08% worst rail (estimate) | 0.99% |
+| scan | 12 balanced chains | 12 chains of 1,195 flops, each flushed on the routed netlist (`make check`, `make scan-shift`) | 1,189 and 1,190 |
+| throughput | 818.4 MS/s wide, 613.8 MS/s low-power | 818.4 and 613.8 MS/s (sign-off bench) | same |
+| delay-correction loop | 8 core cycles | held by the bench's assertion in every run (sign-off bench) | same |
+| mode switch on the netlist | no pulse under 469.96 ps, no sample lost, aligned in 64 cycles | 469.96 ps, none lost, aligned after 49 cycles (`make switch-test`, routed netlist) | same |
+| verification | | 12 bench runs, 99.1% line and 98.7% branch coverage, mutants 26 of 30 and 17 of 20, equivalence and gate-level runs (sign-off) | 99.0%, 29 of 30 |
 
-Closed: every target of the table, the whole sign-off of release 1.1 in all three modes with and without the release bars, the project's own checks on the same layout, and CI.
+Closed: the whole sign-off of the release 1.2 layout in all three modes with both power goals, the cell area, the gating itself, scan, the switch test, the four-state check, the equivalence of the placed netlist, the exception report, the hand-off views and CI.
 
-Open: nothing is pending for release 1.1. The size stays 1.6 times the plan at the smallest Farrow that the specification allows, and release 1.2 has no signed-off layout yet.
+Open (`signoff/pending`): the insertion delay (5.0 ps over at lowpower SS), the hold buffer counts, utilization outside 53 +/- 1%, and the low-power workload's power. Seven mutants survive, five of which a unit bench could catch (`tb/README.rst`).
 
 Known weaknesses:
 - At FARROW_TAPS = 4 the interpolation error is about 40 dB below the signal at 0.10 cycles per sample, against 55 dB at 6 taps.
-- The block is 1.6 times its planned size (80,348 cells after synthesis in run release-1.1).
-- The SRAM views are typical-only, so power and macro timing are estimates.
+- The block is 1.5 times its planned size (75,145 cells after synthesis).
+- The SRAM views are typical-only and the kit's Liberty has no decap cell, so power and macro timing are estimates.
 - Scan capture is not timed as a mode of its own.
 - Verilator mis-simulates the kit's UDP flip-flop models, so the bench uses models of its own (`tb/models/`).
+- The tap windows, the Farrow, CORDIC and output pipeline and a few small banks stay ungated (the specification gives why).
 - The bench leaves some cases unchecked, which the testbench notes list.
 
 ## Building
@@ -52,7 +59,7 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make place`, `cts`, `route` | floorplan, placement with the scan chains, clock tree, routing |
 | `make eco`, `finish`, `gds` | timing repair on the routed wires, fill, and the finished layout with its GDS in `build/flow/` |
 | `make check`, `equiv`, `early` | targets, equivalence and early sign-off of the placed design |
-| `make clock-report`, `exception-report` | clocks and timing exceptions of the finished layout |
+| `make clock-report`, `exception-report`, `hold-report` | clocks (gated and ungated registers apart), timing exceptions and hold buffers by stage of the finished layout |
 | `make switch-test`, `four-state`, `scan-shift` | netlist simulations (`SIM_NETLIST=`, `SCAN_NETLIST=` choose the netlist) |
 | `make handoff` | the hand-off views in `build/handoff/` |
 | `make signoff` | builds the layout, runs `check`, `clock-report`, `exception-report`, `equiv`, the routed netlist simulations and `handoff`, then the whole sign-off |
@@ -60,6 +67,6 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make eco-synth`, `functional-eco` | a later ECO from a netlist patch (`ECO_PATCH=eco/NAME.tcl`) |
 | `make lock`, `ci` | the lock check and the continuous integration script |
 
-In run release-1.1, `make signoff` took 29 min to the layout and checks and 64 min more for the sign-off, on 15 cores. `make BUILD=DIR ...` builds into another folder.
+In run release-1.2, `make signoff` took 26 min to the layout and checks and 60 min more for the sign-off, on 15 cores. `bash .ci/run` took 12 min 41 s on commit c32cebd. `make BUILD=DIR ...` builds into another folder.
 
 The documents are in `doc/` and the run records in `runs/`.
