@@ -143,5 +143,19 @@ Weaknesses of release 1.1
 Release 1.2
 -----------
 
-Release 1.2 gates the clocks of the register banks and is built as a new layout from the RTL, not as an ECO. Its
-figures follow with its sign-off.
+Release 1.2 keeps release 1.1's function and gates the clocks of the register banks. It was built as a new layout
+from the RTL, not as an ECO, and the locked testbench of release 1.1 judged its function unchanged.
+
+- 160 register clock gates (``fdr_register_gate``) clock 5,849 flip-flops of the pilot correlator, the band state
+  file, the bias loops, the configuration registers and the dump log, whose hold multiplexers are gone. Write
+  conditions that were deeper logic are computed a cycle earlier into registers. The specification has the table of
+  gates.
+- Each gate is placed at the centre of its bank and sized at placement, and the tree builder takes the gates as
+  leaves. The clock ports are buffered with SLVT cells.
+- The repair at global route and the tree stage's hold repair touch failing paths alone.
+- The spare cell clusters are placed by the base flow, and decap cells fill part of the rows before detailed routing.
+
+The layout that ``make signoff`` built from a clean folder on commit c32cebd (run release-1.2) passed the whole
+sign-off with the power goals of the release, 55.73 mW on the wide workload (63.86 mW in release 1.1) and 23.32 mW
+without the SRAMs (31.45 mW). Its core insertion delay misses 350 ps by 5.0 ps at SS in low-power mode, and its hold
+buffer counts miss their targets, so release 1.2 is not closed. The run records give the figures.
