@@ -604,8 +604,8 @@ Every figure that rests on the SRAM views is an estimate, because those views ar
 Known weaknesses and open items
 -------------------------------
 
-- The synthesized block has 1.6 times the planned 50,000 cells (80,270 in run closure) at the smallest Farrow that
-  the specification allows (FARROW_TAPS = 4). At 4 taps the interpolation error is about 40 dB below the signal at 0.10
+- The synthesized block has 1.5 times the planned 50,000 cells (75,145 in run release-1.2) at the smallest Farrow
+  that the specification allows (FARROW_TAPS = 4). At 4 taps the interpolation error is about 40 dB below the signal at 0.10
   cycles per sample.
 - The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
 - rst_fe_n alone leaves the running bands one FIFO's worth out of step until you restart them. STATUS.fe_reset names
@@ -615,4 +615,12 @@ Known weaknesses and open items
 - The scan step keeps only the clock-mux and reset synchronizers and the spare flip-flops off the chains. The data
   synchronizers (fdr_sync_cell and fdr_sync_bus, which carry the FIFO pointers, the ring handshake and the low-power
   flag) are scanned like any other flip-flop.
-- Two mutants of the draw survive, because neither changes what is seen at the ports (see the testbench notes).
+- Seven mutants of the draw survive on the gated sources. Two change nothing that the ports show, and five need a unit
+  bench that no one has written yet (see the testbench notes).
+- The core insertion delay of run release-1.2 is 355.0 ps at SS in low-power mode and 351.0 ps in wide mode, over the
+  specification's 350 ps. Budget the core clock's latency at the boundary from the clock report of the hand-off
+  views, not from the specification.
+- The layout of run release-1.2 carries 3,210 hold buffers, 361 of them from the repair at global route.
+- The power of the low-power workload is not measured, because the testbench's lowpower run fails with the ring at
+  its signed-off 50 MHz.
+- The decap cells have no Liberty view, so their leakage is missing from the power figures.
