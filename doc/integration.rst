@@ -65,10 +65,10 @@ Timing exceptions
 
 Each mode adds a few exceptions to its clock and port constraints. Every asynchronous input, clock-domain crossing and
 the pwr_lp_active output gets a max delay, which ignores clock latency, in place of the single-cycle check, and no hold
-check. The table lists every exception with its written reason and the endpoints that it matches on release 1.1's
-layout. The counts come from that layout's exception report (run release-1.1), which ``make exception-report``
+check. The table lists every exception with its written reason and the endpoints that it matches on release 1.2's
+layout. The counts come from that layout's exception report (run release-1.2), which ``make exception-report``
 writes into ``build/reports/exceptions.txt`` for the finished layout. An endpoint is a register data or asynchronous
-pin or an output port that the exception's start points reach, and on release 1.1's layout every one of them has a
+pin or an output port that the exception's start points reach, and on release 1.2's layout every one of them has a
 timed path that the exception governs. The report fails on an exception that matches no timed path, has no written
 reason or can't be counted.
 
@@ -117,11 +117,11 @@ reason or can't be counted.
      - As for clk_fe to clk_core.
    * - wide, low-power
      - from clk_ring to clk_core, max delay 939.92 ps (wide) or 1629.19 ps (low-power)
-     - 51
+     - 80
      - As for clk_fe to clk_core.
    * - wide, low-power
      - from clk_ring to clk_core, no hold check
-     - 51
+     - 80
      - As for clk_fe to clk_core.
    * - wide, low-power
      - from clk_core to clk_ring, max delay 939.92 ps (wide) or 1629.19 ps (low-power)
@@ -193,12 +193,12 @@ skew with and without derates and the clk_fe and clk_ring arrivals at the regist
 Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the clock report of release 1.1's layout (``make clock-report``, run release-1.1), in ps from the
-clock port. Insertion is the latest arrival at a clk_core sink and skew the spread of arrivals over all 13,792 sinks,
-the 35 spare flip-flops included. The derated figures take the latest sink with the 5% late derate and the earliest
-with the early one, and are held to the limits of 350 ps and 80 ps. clk_core_out is given against the mean arrival
-at the out_* registers, and clk_fe and clk_ring as the mean arrival at the registers behind their ports and the
-largest offset from it, without derates.
+The table gives the clock report of release 1.2's layout (``make clock-report``, run release-1.2), in ps from the
+clock port. Insertion is the latest arrival at a clk_core sink and skew the spread of arrivals over all 13,860 sinks,
+the 5,849 gated flip-flops and the 35 spare flip-flops included. The derated figures take the latest sink with the 5%
+late derate and the earliest with the early one, and are held to the limits of 350 ps and 80 ps, which insertion
+misses at SS. clk_core_out is given against the mean arrival at the out_* registers, and clk_fe and clk_ring as the
+mean arrival at the registers behind their ports and the largest offset from it, without derates.
 
 .. list-table::
    :header-rows: 1
@@ -212,46 +212,89 @@ largest offset from it, without derates.
      - clk_ring registers (offset)
    * - wide
      - SS
-     - 322.0 / 41.1
-     - 338.1 / 71.3
-     - 314.4, 346.2 (31.7)
-     - 152.7 (4.6)
-     - 131.2 (0.5)
+     - 334.2 / 41.6
+     - 351.0 / 72.9
+     - 322.5, 354.1 (31.6)
+     - 172.3 (3.8)
+     - 138.0 (5.9)
    * - wide
      - TT
-     - 248.4 / 30.5
-     - 260.8 / 53.8
-     - 243.6, 267.6 (24.0)
-     - 116.5 (3.4)
-     - 103.1 (0.3)
+     - 256.3 / 32.9
+     - 269.1 / 56.8
+     - 248.0, 269.9 (21.9)
+     - 132.2 (3.0)
+     - 106.3 (5.1)
    * - wide
      - FF
-     - 210.8 / 26.5
-     - 221.3 / 46.2
-     - 206.7, 226.3 (19.6)
-     - 97.2 (3.3)
-     - 88.7 (0.3)
+     - 215.9 / 30.0
+     - 226.7 / 50.1
+     - 208.6, 225.0 (16.4)
+     - 110.8 (2.7)
+     - 89.8 (4.8)
    * - low-power
      - SS
-     - 326.4 / 40.0
-     - 342.7 / 70.7
-     - 318.8, 350.6 (31.7)
-     - 152.7 (4.6)
-     - 131.2 (0.5)
+     - 338.1 / 40.2
+     - 355.0 / 72.0
+     - 326.4, 358.0 (31.6)
+     - 172.3 (3.8)
+     - 138.0 (5.9)
    * - low-power
      - TT
-     - 251.7 / 29.4
-     - 264.3 / 53.1
-     - 247.0, 270.9 (24.0)
-     - 116.5 (3.4)
-     - 103.1 (0.3)
+     - 259.2 / 31.6
+     - 272.1 / 55.9
+     - 250.9, 272.8 (21.9)
+     - 132.2 (3.0)
+     - 106.3 (5.1)
    * - low-power
      - FF
-     - 213.9 / 25.4
-     - 224.6 / 45.5
-     - 209.7, 229.4 (19.6)
-     - 97.2 (3.3)
-     - 88.7 (0.3)
+     - 218.5 / 28.8
+     - 229.5 / 49.2
+     - 211.2, 227.6 (16.4)
+     - 110.8 (2.7)
+     - 89.8 (4.8)
+   * - wide
+     - SS
+     - 278.7 / 335.6
+     - 347.3 / 68.6
+     - 5849, 278.0 (339.8)
+     - 351.0 (72.9)
+     - 160 (20.1)
+   * - wide
+     - TT
+     - 212.7 / 256.7
+     - 265.7 / 52.9
+     - 5849, 212.3 (259.8)
+     - 269.1 (56.8)
+     - 160 (14.8)
+   * - wide
+     - FF
+     - 177.6 / 215.1
+     - 225.1 / 47.5
+     - 5849, 176.6 (217.6)
+     - 226.7 (50.1)
+     - 160 (11.9)
+   * - low-power
+     - SS
+     - 283.7 / 339.7
+     - 351.4 / 67.7
+     - 5849, 283.0 (343.9)
+     - 355.0 (72.0)
+     - 160 (20.1)
+   * - low-power
+     - TT
+     - 216.7 / 259.8
+     - 268.7 / 52.0
+     - 5849, 216.2 (262.8)
+     - 272.1 (55.9)
+     - 160 (14.8)
+   * - low-power
+     - FF
+     - 181.3 / 217.8
+     - 227.9 / 46.6
+     - 5849, 180.3 (220.4)
+     - 229.5 (49.2)
+     - 160 (11.9)
+
 
 The clock ports carry the modelled BUFx4 driver here. The hand-off views are written without it, so the latencies in
 ``clocks.txt`` of the hand-off folder are about 8 ps shorter. In shift mode clk_test reaches the core, fe and ring
