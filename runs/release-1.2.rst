@@ -84,8 +84,13 @@ decap cells                                 0                 26,368
 The floorplan script derives the outline from the synthesized area, so the smaller netlist gave a core of 226.4 x
 150.9 um (aspect 1.500) against 229.2 x 152.8 um. The macro and pin placement follow the same rules and the power grid
 the same pitches. The feed points of the power check moved 0.81 um along their straps with the new outline; the whole
-run used the old table, which still lay on the straps, and the table was written again from the new grid afterwards
-(run release-1.2-ir).
+run used the old table, which still lay on the straps, and the table was written again from the new grid afterwards.
+With it, ``signoff run --only power,ir`` on the same layout (run release-1.2-ir, commit bec785d) gave::
+
+   PASS  power        7 of 7 items passed, 1196 s
+   PASS  ir           2 of 2 items passed, 1692 s
+
+at the same 55.73 mW, with a worst static drop of 1.02% (7.2 mV) against 1.08% with the old table.
 
 What is open
 ------------

@@ -165,3 +165,12 @@ run stopped before that figure existed.
      - 0
      - 18,760
      - `release-1.2 <release-1.2.rst>`_
+   * - release-1.2-ir
+     - power and IR drop of the release-1.2 layout with the feed points of its outline
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 18,760
+     - `release-1.2 <release-1.2.rst>`_

@@ -28,7 +28,7 @@ Releases 1.0 and 1.1 stay buildable at their release commits a4ed40c and e54a68d
 | planned size | about 50,000 placed cells | 84,652 placed cells, 75,145 after synthesis (sign-off) | 89,935 |
 | SLVT share | at most 35% of cells | 5.4% (`make check`) | 7.2% |
 | utilization and outline | 53%, 3:2, die at most 37,300 um2 | **54.4%** at placement, core 226.4 x 150.9 um (1.500), die 35,823 um2 (`make check`, sign-off) | 54.1%, 36,700 um2 |
-| static IR drop | 3% per rail | 1.08% worst rail (estimate) | 0.99% |
+| static IR drop | 3% per rail | 1.08% worst rail in the whole run, 1.02% with the feed points of the new outline (run release-1.2-ir; estimate) | 0.99% |
 | scan | 12 balanced chains | 12 chains of 1,195 flops, each flushed on the routed netlist (`make check`, `make scan-shift`) | 1,189 and 1,190 |
 | throughput | 818.4 MS/s wide, 613.8 MS/s low-power | 818.4 and 613.8 MS/s (sign-off bench) | same |
 | delay-correction loop | 8 core cycles | held by the bench's assertion in every run (sign-off bench) | same |
