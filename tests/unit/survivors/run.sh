@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Run the survivor unit benches
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+start=$SECONDS
+
+# RTL_DIR picks the sources and UNIT_BUILD the work folder
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
+work="${UNIT_BUILD:-$root/build/unit/survivors}"
+mkdir -p "$work"
+echo "sources in $rtl, work folder $work"
+failed=()
+
+# Names on the command line pick benches
+selected=("$@")
+
+# Write the model's vectors
+echo "writing the model vectors"
+if ! python3 "$here/vectors.py" "$work/vectors"; then
+  echo "FAIL vectors"
+  exit 1
+fi
+
+# Build one bench with one thread and run it
+# The C++ compiles without optimization, because each bench runs for a few seconds at most and the
+# optimizer takes far longer than that on the bench code.
+run_bench() {
+  local name=$1 top=$2
+  shift 2
+  if [ ${#selected[@]} -gt 0 ] && [[ " ${selected[*]} " != *" $name "* ]]; then
+    return
+  fi
+  echo "building $name in $work/$name"
+  rm -rf "$work/$name"
+  if ! verilator --binary --timing -j 1 --build-jobs 2 \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      --top-module "$top" --Mdir "$work/$name" -o bench \
+      "$@" > "$work/$name.build.log" 2>&1; then
+    grep -m 5 '%Error' "$work/$name.build.log" || true
+    echo "FAIL $name: build"
+    failed+=("$name")
+    return
+  fi
+  echo "simulating $name"
+  local status=0
+  timeout 60 "$work/$name/bench" +vectors="$work/vectors" > "$work/$name.log" 2>&1 || status=$?
+  grep -v '^- ' "$work/$name.log" || true
+  if [ "$status" -ne 0 ] || ! grep -Eq "^[0-9]+ passed, 0 failed$" "$work/$name.log"; then
+    echo "FAIL $name (exit $status), log in $work/$name.log"
+    failed+=("$name")
+  fi
+}
+
+# Check the rotator against the model
+run_bench rotator tb_rotator "$rtl/fdr_cordic.sv" "$here/tb_rotator.sv"
+
+# Report
+if [ ${#failed[@]} -eq 0 ]; then
+  echo "PASS survivor benches in $((SECONDS - start)) s"
+else
+  echo "FAIL survivor benches (${failed[*]}) in $((SECONDS - start)) s"
+  exit 1
+fi
