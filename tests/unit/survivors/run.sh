@@ -54,6 +54,13 @@ run_bench() {
   fi
 }
 
+cells="$root/tb/models/asap7_sl_cells.sv"
+gate="$rtl/fdr_register_gate.sv"
+
+# Check that the estimates hold with the loops off
+run_bench bias_loops tb_bias_loops "$cells" "$gate" "$rtl/fdr_pkg.sv" "$rtl/fdr_bias_loops.sv" \
+  "$here/tb_bias_loops.sv"
+
 # Check the rotator against the model
 run_bench rotator tb_rotator "$rtl/fdr_cordic.sv" "$here/tb_rotator.sv"
 
