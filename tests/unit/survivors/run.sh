@@ -61,6 +61,10 @@ gate="$rtl/fdr_register_gate.sv"
 run_bench bias_loops tb_bias_loops "$cells" "$gate" "$rtl/fdr_pkg.sv" "$rtl/fdr_bias_loops.sv" \
   "$here/tb_bias_loops.sv"
 
+# Check the parked advance of every parked band
+run_bench band_state tb_band_state "$cells" "$gate" "$rtl/fdr_pkg.sv" "$rtl/fdr_scheduler.sv" \
+  "$rtl/fdr_band_state.sv" "$here/tb_band_state.sv"
+
 # Check the rotator against the model
 run_bench rotator tb_rotator "$rtl/fdr_cordic.sv" "$here/tb_rotator.sv"
 
