@@ -65,6 +65,11 @@ run_bench bias_loops tb_bias_loops "$cells" "$gate" "$rtl/fdr_pkg.sv" "$rtl/fdr_
 run_bench band_state tb_band_state "$cells" "$gate" "$rtl/fdr_pkg.sv" "$rtl/fdr_scheduler.sv" \
   "$rtl/fdr_band_state.sv" "$here/tb_band_state.sv"
 
+# Check the dump timing after re-centre moves
+run_bench correlator tb_correlator "$cells" "$gate" "$rtl/fdr_pkg.sv" "$rtl/fdr_scheduler.sv" \
+  "$rtl/fdr_band_state.sv" "$rtl/fdr_sincos_table.sv" "$rtl/fdr_pilot_correlator.sv" \
+  "$here/tb_correlator.sv"
+
 # Check the rotator against the model
 run_bench rotator tb_rotator "$rtl/fdr_cordic.sv" "$here/tb_rotator.sv"
 
