@@ -57,6 +57,9 @@ run_bench() {
 cells="$root/tb/models/asap7_sl_cells.sv"
 gate="$rtl/fdr_register_gate.sv"
 
+# Check the tap window at a band start that meets a jump
+run_bench tap_window tb_tap_window "$rtl/fdr_tap_window_band.sv" "$here/tb_tap_window.sv"
+
 # Check that the estimates hold with the loops off
 run_bench bias_loops tb_bias_loops "$cells" "$gate" "$rtl/fdr_pkg.sv" "$rtl/fdr_bias_loops.sv" \
   "$here/tb_bias_loops.sv"

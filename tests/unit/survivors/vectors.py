@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Survivor bench vectors
-
-Writes the stimulus and the model's answers for the rotator and bias loop benches.
-"""
+"""Model vectors of the survivor benches"""
 
 import argparse
 import pathlib
