@@ -15,6 +15,12 @@ failed=()
 
 # Names on the command line pick benches
 selected=("$@")
+for name in "${selected[@]}"; do
+  case "$name" in
+    tap_window | bias_loops | band_state | correlator | rotator) ;;
+    *) echo "FAIL no bench named $name"; exit 1 ;;
+  esac
+done
 
 # Write the model's vectors
 echo "writing the model vectors"
