@@ -47,12 +47,23 @@ for {set round 0} {$round < 5} {incr round} {
   set taps [expr {$height / $row_height * ($width / $tap_distance + 2.0)}]
   set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $target_utilization}]
 }
-set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
-set sites [expr {int(round($rows * $row_height * $aspect / $site_width))}]
+set derived_rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
+set derived_sites [expr {int(round($derived_rows * $row_height * $aspect / $site_width))}]
+puts [format "derived core: %d rows of %d sites, %.3f x %.3f um, estimated %.0f taps" $derived_rows \
+  $derived_sites [expr {$derived_sites * $site_width}] [expr {$derived_rows * $row_height}] $taps]
+
+# Keep the outline that was set at RTL freeze
+# The outline was set from the measured area of the release 1.1 netlist, and stays while the placed design lies
+# within 53 +/- 1% of it, which the floorplan check holds. The register gates of release 1.2 took out about 3% of
+# the cell area, which derived anew would shrink each side of the core by about 1%: 54.4% at placement, outside the
+# band, where the kept outline gives 53.1%.
+set rows 566
+set sites 4245
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "core: %d rows of %d sites, %.3f x %.3f um, estimated %.0f taps" \
-  $rows $sites $core_width $core_height $taps]
+puts [format "core: %d rows of %d sites, %.3f x %.3f um, %.1f%% of it for the netlist and estimated taps" \
+  $rows $sites $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 
 # Keep the margin a whole number of rows and sites
 set margin 2.16

@@ -22,65 +22,65 @@ gds = "$build/flow/final.gds"
 mode = "$power_mode"
 workload = "$power_workload"
 sources.VDD = [
-    ["M9", 16.160, 19.625], ["M9", 16.160, 23.625], ["M9", 16.160, 27.625], ["M9", 16.160, 31.625],
-    ["M9", 16.160, 35.625], ["M9", 72.160, 19.625], ["M9", 72.160, 23.625], ["M9", 72.160, 27.625],
-    ["M9", 72.160, 31.625], ["M9", 72.160, 35.625], ["M9", 64.160, 19.625], ["M9", 64.160, 23.625],
-    ["M9", 64.160, 27.625], ["M9", 64.160, 31.625], ["M9", 64.160, 35.625], ["M9", 120.160, 19.625],
-    ["M9", 120.160, 23.625], ["M9", 120.160, 27.625], ["M9", 120.160, 31.625], ["M9", 120.160, 35.625],
-    ["M9", 112.160, 19.625], ["M9", 112.160, 23.625], ["M9", 112.160, 27.625], ["M9", 112.160, 31.625],
-    ["M9", 112.160, 35.625], ["M9", 168.160, 19.625], ["M9", 168.160, 23.625], ["M9", 168.160, 27.625],
-    ["M9", 168.160, 31.625], ["M9", 168.160, 35.625], ["M9", 160.160, 19.625], ["M9", 160.160, 23.625],
-    ["M9", 160.160, 27.625], ["M9", 160.160, 31.625], ["M9", 160.160, 35.625], ["M9", 216.160, 19.625],
-    ["M9", 216.160, 23.625], ["M9", 216.160, 27.625], ["M9", 216.160, 31.625], ["M9", 216.160, 35.625],
-    ["M9", 16.160, 69.625], ["M9", 16.160, 73.625], ["M9", 16.160, 77.625], ["M9", 16.160, 81.625],
-    ["M9", 16.160, 85.625], ["M9", 72.160, 69.625], ["M9", 72.160, 73.625], ["M9", 72.160, 77.625],
-    ["M9", 72.160, 81.625], ["M9", 72.160, 85.625], ["M9", 64.160, 69.625], ["M9", 64.160, 73.625],
-    ["M9", 64.160, 77.625], ["M9", 64.160, 81.625], ["M9", 64.160, 85.625], ["M9", 120.160, 69.625],
-    ["M9", 120.160, 73.625], ["M9", 120.160, 77.625], ["M9", 120.160, 81.625], ["M9", 120.160, 85.625],
-    ["M9", 112.160, 69.625], ["M9", 112.160, 73.625], ["M9", 112.160, 77.625], ["M9", 112.160, 81.625],
-    ["M9", 112.160, 85.625], ["M9", 168.160, 69.625], ["M9", 168.160, 73.625], ["M9", 168.160, 77.625],
-    ["M9", 168.160, 81.625], ["M9", 168.160, 85.625], ["M9", 160.160, 69.625], ["M9", 160.160, 73.625],
-    ["M9", 160.160, 77.625], ["M9", 160.160, 81.625], ["M9", 160.160, 85.625], ["M9", 216.160, 69.625],
-    ["M9", 216.160, 73.625], ["M9", 216.160, 77.625], ["M9", 216.160, 81.625], ["M9", 216.160, 85.625],
-    ["M9", 16.160, 119.625], ["M9", 16.160, 123.625], ["M9", 16.160, 127.625], ["M9", 16.160, 131.625],
-    ["M9", 16.160, 135.625], ["M9", 72.160, 119.625], ["M9", 72.160, 123.625], ["M9", 72.160, 127.625],
-    ["M9", 72.160, 131.625], ["M9", 72.160, 135.625], ["M9", 64.160, 119.625], ["M9", 64.160, 123.625],
-    ["M9", 64.160, 127.625], ["M9", 64.160, 131.625], ["M9", 64.160, 135.625], ["M9", 120.160, 119.625],
-    ["M9", 120.160, 123.625], ["M9", 120.160, 127.625], ["M9", 120.160, 131.625], ["M9", 120.160, 135.625],
-    ["M9", 112.160, 119.625], ["M9", 112.160, 123.625], ["M9", 112.160, 127.625], ["M9", 112.160, 131.625],
-    ["M9", 112.160, 135.625], ["M9", 168.160, 119.625], ["M9", 168.160, 123.625], ["M9", 168.160, 127.625],
-    ["M9", 168.160, 131.625], ["M9", 168.160, 135.625], ["M9", 160.160, 119.625], ["M9", 160.160, 123.625],
-    ["M9", 160.160, 127.625], ["M9", 160.160, 131.625], ["M9", 160.160, 135.625], ["M9", 216.160, 119.625],
-    ["M9", 216.160, 123.625], ["M9", 216.160, 127.625], ["M9", 216.160, 131.625], ["M9", 216.160, 135.625],
+    ["M9", 16.160, 20.570], ["M9", 16.160, 24.570], ["M9", 16.160, 28.570], ["M9", 16.160, 32.570],
+    ["M9", 16.160, 36.570], ["M9", 72.160, 20.570], ["M9", 72.160, 24.570], ["M9", 72.160, 28.570],
+    ["M9", 72.160, 32.570], ["M9", 72.160, 36.570], ["M9", 64.160, 20.570], ["M9", 64.160, 24.570],
+    ["M9", 64.160, 28.570], ["M9", 64.160, 32.570], ["M9", 64.160, 36.570], ["M9", 120.160, 20.570],
+    ["M9", 120.160, 24.570], ["M9", 120.160, 28.570], ["M9", 120.160, 32.570], ["M9", 120.160, 36.570],
+    ["M9", 112.160, 20.570], ["M9", 112.160, 24.570], ["M9", 112.160, 28.570], ["M9", 112.160, 32.570],
+    ["M9", 112.160, 36.570], ["M9", 168.160, 20.570], ["M9", 168.160, 24.570], ["M9", 168.160, 28.570],
+    ["M9", 168.160, 32.570], ["M9", 168.160, 36.570], ["M9", 160.160, 20.570], ["M9", 160.160, 24.570],
+    ["M9", 160.160, 28.570], ["M9", 160.160, 32.570], ["M9", 160.160, 36.570], ["M9", 216.160, 20.570],
+    ["M9", 216.160, 24.570], ["M9", 216.160, 28.570], ["M9", 216.160, 32.570], ["M9", 216.160, 36.570],
+    ["M9", 16.160, 70.570], ["M9", 16.160, 74.570], ["M9", 16.160, 78.570], ["M9", 16.160, 82.570],
+    ["M9", 16.160, 86.570], ["M9", 72.160, 70.570], ["M9", 72.160, 74.570], ["M9", 72.160, 78.570],
+    ["M9", 72.160, 82.570], ["M9", 72.160, 86.570], ["M9", 64.160, 70.570], ["M9", 64.160, 74.570],
+    ["M9", 64.160, 78.570], ["M9", 64.160, 82.570], ["M9", 64.160, 86.570], ["M9", 120.160, 70.570],
+    ["M9", 120.160, 74.570], ["M9", 120.160, 78.570], ["M9", 120.160, 82.570], ["M9", 120.160, 86.570],
+    ["M9", 112.160, 70.570], ["M9", 112.160, 74.570], ["M9", 112.160, 78.570], ["M9", 112.160, 82.570],
+    ["M9", 112.160, 86.570], ["M9", 168.160, 70.570], ["M9", 168.160, 74.570], ["M9", 168.160, 78.570],
+    ["M9", 168.160, 82.570], ["M9", 168.160, 86.570], ["M9", 160.160, 70.570], ["M9", 160.160, 74.570],
+    ["M9", 160.160, 78.570], ["M9", 160.160, 82.570], ["M9", 160.160, 86.570], ["M9", 216.160, 70.570],
+    ["M9", 216.160, 74.570], ["M9", 216.160, 78.570], ["M9", 216.160, 82.570], ["M9", 216.160, 86.570],
+    ["M9", 16.160, 120.570], ["M9", 16.160, 124.570], ["M9", 16.160, 128.570], ["M9", 16.160, 132.570],
+    ["M9", 16.160, 136.570], ["M9", 72.160, 120.570], ["M9", 72.160, 124.570], ["M9", 72.160, 128.570],
+    ["M9", 72.160, 132.570], ["M9", 72.160, 136.570], ["M9", 64.160, 120.570], ["M9", 64.160, 124.570],
+    ["M9", 64.160, 128.570], ["M9", 64.160, 132.570], ["M9", 64.160, 136.570], ["M9", 120.160, 120.570],
+    ["M9", 120.160, 124.570], ["M9", 120.160, 128.570], ["M9", 120.160, 132.570], ["M9", 120.160, 136.570],
+    ["M9", 112.160, 120.570], ["M9", 112.160, 124.570], ["M9", 112.160, 128.570], ["M9", 112.160, 132.570],
+    ["M9", 112.160, 136.570], ["M9", 168.160, 120.570], ["M9", 168.160, 124.570], ["M9", 168.160, 128.570],
+    ["M9", 168.160, 132.570], ["M9", 168.160, 136.570], ["M9", 160.160, 120.570], ["M9", 160.160, 124.570],
+    ["M9", 160.160, 128.570], ["M9", 160.160, 132.570], ["M9", 160.160, 136.570], ["M9", 216.160, 120.570],
+    ["M9", 216.160, 124.570], ["M9", 216.160, 128.570], ["M9", 216.160, 132.570], ["M9", 216.160, 136.570]
 ]
 sources.VSS = [
-    ["M9", 44.160, 19.625], ["M9", 44.160, 23.625], ["M9", 44.160, 27.625], ["M9", 44.160, 31.625],
-    ["M9", 44.160, 35.625], ["M9", 36.160, 19.625], ["M9", 36.160, 23.625], ["M9", 36.160, 27.625],
-    ["M9", 36.160, 31.625], ["M9", 36.160, 35.625], ["M9", 92.160, 19.625], ["M9", 92.160, 23.625],
-    ["M9", 92.160, 27.625], ["M9", 92.160, 31.625], ["M9", 92.160, 35.625], ["M9", 84.160, 19.625],
-    ["M9", 84.160, 23.625], ["M9", 84.160, 27.625], ["M9", 84.160, 31.625], ["M9", 84.160, 35.625],
-    ["M9", 140.160, 19.625], ["M9", 140.160, 23.625], ["M9", 140.160, 27.625], ["M9", 140.160, 31.625],
-    ["M9", 140.160, 35.625], ["M9", 196.160, 19.625], ["M9", 196.160, 23.625], ["M9", 196.160, 27.625],
-    ["M9", 196.160, 31.625], ["M9", 196.160, 35.625], ["M9", 188.160, 19.625], ["M9", 188.160, 23.625],
-    ["M9", 188.160, 27.625], ["M9", 188.160, 31.625], ["M9", 188.160, 35.625], ["M9", 44.160, 69.625],
-    ["M9", 44.160, 73.625], ["M9", 44.160, 77.625], ["M9", 44.160, 81.625], ["M9", 44.160, 85.625],
-    ["M9", 36.160, 69.625], ["M9", 36.160, 73.625], ["M9", 36.160, 77.625], ["M9", 36.160, 81.625],
-    ["M9", 36.160, 85.625], ["M9", 92.160, 69.625], ["M9", 92.160, 73.625], ["M9", 92.160, 77.625],
-    ["M9", 92.160, 81.625], ["M9", 92.160, 85.625], ["M9", 84.160, 69.625], ["M9", 84.160, 73.625],
-    ["M9", 84.160, 77.625], ["M9", 84.160, 81.625], ["M9", 84.160, 85.625], ["M9", 140.160, 69.625],
-    ["M9", 140.160, 73.625], ["M9", 140.160, 77.625], ["M9", 140.160, 81.625], ["M9", 140.160, 85.625],
-    ["M9", 196.160, 69.625], ["M9", 196.160, 73.625], ["M9", 196.160, 77.625], ["M9", 196.160, 81.625],
-    ["M9", 196.160, 85.625], ["M9", 188.160, 69.625], ["M9", 188.160, 73.625], ["M9", 188.160, 77.625],
-    ["M9", 188.160, 81.625], ["M9", 188.160, 85.625], ["M9", 44.160, 119.625], ["M9", 44.160, 123.625],
-    ["M9", 44.160, 127.625], ["M9", 44.160, 131.625], ["M9", 44.160, 135.625], ["M9", 36.160, 119.625],
-    ["M9", 36.160, 123.625], ["M9", 36.160, 127.625], ["M9", 36.160, 131.625], ["M9", 36.160, 135.625],
-    ["M9", 92.160, 119.625], ["M9", 92.160, 123.625], ["M9", 92.160, 127.625], ["M9", 92.160, 131.625],
-    ["M9", 92.160, 135.625], ["M9", 84.160, 119.625], ["M9", 84.160, 123.625], ["M9", 84.160, 127.625],
-    ["M9", 84.160, 131.625], ["M9", 84.160, 135.625], ["M9", 140.160, 119.625], ["M9", 140.160, 123.625],
-    ["M9", 140.160, 127.625], ["M9", 140.160, 131.625], ["M9", 140.160, 135.625], ["M9", 196.160, 119.625],
-    ["M9", 196.160, 123.625], ["M9", 196.160, 127.625], ["M9", 196.160, 131.625], ["M9", 196.160, 135.625],
-    ["M9", 188.160, 119.625], ["M9", 188.160, 123.625], ["M9", 188.160, 127.625], ["M9", 188.160, 131.625],
-    ["M9", 188.160, 135.625],
+    ["M9", 44.160, 20.570], ["M9", 44.160, 24.570], ["M9", 44.160, 28.570], ["M9", 44.160, 32.570],
+    ["M9", 44.160, 36.570], ["M9", 36.160, 20.570], ["M9", 36.160, 24.570], ["M9", 36.160, 28.570],
+    ["M9", 36.160, 32.570], ["M9", 36.160, 36.570], ["M9", 92.160, 20.570], ["M9", 92.160, 24.570],
+    ["M9", 92.160, 28.570], ["M9", 92.160, 32.570], ["M9", 92.160, 36.570], ["M9", 148.160, 20.570],
+    ["M9", 148.160, 24.570], ["M9", 148.160, 28.570], ["M9", 148.160, 32.570], ["M9", 148.160, 36.570],
+    ["M9", 140.160, 20.570], ["M9", 140.160, 24.570], ["M9", 140.160, 28.570], ["M9", 140.160, 32.570],
+    ["M9", 140.160, 36.570], ["M9", 196.160, 20.570], ["M9", 196.160, 24.570], ["M9", 196.160, 28.570],
+    ["M9", 196.160, 32.570], ["M9", 196.160, 36.570], ["M9", 188.160, 20.570], ["M9", 188.160, 24.570],
+    ["M9", 188.160, 28.570], ["M9", 188.160, 32.570], ["M9", 188.160, 36.570], ["M9", 44.160, 70.570],
+    ["M9", 44.160, 74.570], ["M9", 44.160, 78.570], ["M9", 44.160, 82.570], ["M9", 44.160, 86.570],
+    ["M9", 36.160, 70.570], ["M9", 36.160, 74.570], ["M9", 36.160, 78.570], ["M9", 36.160, 82.570],
+    ["M9", 36.160, 86.570], ["M9", 92.160, 70.570], ["M9", 92.160, 74.570], ["M9", 92.160, 78.570],
+    ["M9", 92.160, 82.570], ["M9", 92.160, 86.570], ["M9", 148.160, 70.570], ["M9", 148.160, 74.570],
+    ["M9", 148.160, 78.570], ["M9", 148.160, 82.570], ["M9", 148.160, 86.570], ["M9", 140.160, 70.570],
+    ["M9", 140.160, 74.570], ["M9", 140.160, 78.570], ["M9", 140.160, 82.570], ["M9", 140.160, 86.570],
+    ["M9", 196.160, 70.570], ["M9", 196.160, 74.570], ["M9", 196.160, 78.570], ["M9", 196.160, 82.570],
+    ["M9", 196.160, 86.570], ["M9", 188.160, 70.570], ["M9", 188.160, 74.570], ["M9", 188.160, 78.570],
+    ["M9", 188.160, 82.570], ["M9", 188.160, 86.570], ["M9", 44.160, 120.570], ["M9", 44.160, 124.570],
+    ["M9", 44.160, 128.570], ["M9", 44.160, 132.570], ["M9", 44.160, 136.570], ["M9", 36.160, 120.570],
+    ["M9", 36.160, 124.570], ["M9", 36.160, 128.570], ["M9", 36.160, 132.570], ["M9", 36.160, 136.570],
+    ["M9", 92.160, 120.570], ["M9", 92.160, 124.570], ["M9", 92.160, 128.570], ["M9", 92.160, 132.570],
+    ["M9", 92.160, 136.570], ["M9", 148.160, 120.570], ["M9", 148.160, 124.570], ["M9", 148.160, 128.570],
+    ["M9", 148.160, 132.570], ["M9", 148.160, 136.570], ["M9", 140.160, 120.570], ["M9", 140.160, 124.570],
+    ["M9", 140.160, 128.570], ["M9", 140.160, 132.570], ["M9", 140.160, 136.570], ["M9", 196.160, 120.570],
+    ["M9", 196.160, 124.570], ["M9", 196.160, 128.570], ["M9", 196.160, 132.570], ["M9", 196.160, 136.570],
+    ["M9", 188.160, 120.570], ["M9", 188.160, 124.570], ["M9", 188.160, 128.570], ["M9", 188.160, 132.570],
+    ["M9", 188.160, 136.570]
 ]
 
 # Modes
