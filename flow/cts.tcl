@@ -254,7 +254,7 @@ report_clock_skew
 set hold_margin 10.0
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin {*}[flow_env FLOW_CTS_HOLD_ARGS ""]
+repair_hold -hold_margin $hold_margin {*}[flow_env FLOW_CTS_HOLD_ARGS ""]
 detailed_placement
 check_placement
 global_connect

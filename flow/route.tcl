@@ -68,7 +68,7 @@ global_route -end_incremental
 repair_timing -setup {*}[flow_env FLOW_ROUTE_SETUP_ARGS ""]
 
 # Repair hold in every mode, at the ends that miss the margin
-repair_timing -hold -hold_margin $hold_margin {*}[flow_env FLOW_ROUTE_HOLD_ARGS ""]
+repair_hold -hold_margin $hold_margin {*}[flow_env FLOW_ROUTE_HOLD_ARGS ""]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -93,6 +93,17 @@ proc read_flow_lefs {} {
 # Cells kept out of synthesis and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4* DFFLQx4*}
 
+# Hold repair with the kit's delay cells
+# The HB delay cells fall under the bar on weak *xp* cells, which keeps them out of setup repair. Hold repair may
+# take them: each gives several times the delay of the BUFx2 that it otherwise adds, so a hold miss takes fewer cells.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells $::hold_delay_cells]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}
+
 # Design loading
 proc read_flow_design {} {
   global sdc_file
