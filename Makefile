@@ -417,7 +417,7 @@ FINAL_NETLIST := $(FLOW_OUT_DIR)/final.v
 
 routed-simulations: $(FINAL_GDS)
 	$(MAKE) switch-test four-state SIM_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FLOW_OUT_DIR)/scan_chains.txt
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FLOW_OUT_DIR)/scan_chains_tree.txt
 
 # Layout picture of the finished layout
 # doc/images/layout.png is a copy of this picture.

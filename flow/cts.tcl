@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir scan.tcl]
 read_flow_db place
 set_flow_rc
 set_dont_use $dont_use_cells
@@ -205,6 +206,9 @@ puts [format "clk_core_out buffer %s fed from leaf net %s, %.1f um from the pin"
   [$forward_buffer getName] [$best getName] [expr {$best_distance / $dbu}]]
 detailed_placement
 check_placement
+
+# Order the scan chains by leaf net
+scan_order_by_leaf [file join $out_dir scan_chains.txt] [file join $out_dir scan_chains_tree.txt]
 
 # Time the ports against the tree in every mode
 # The port budgets count from the mean clock arrival, which the constraints find only once the tree is built.

@@ -276,7 +276,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # Read the chain list of the base
-set chain_file [file join $base_dir scan_chains.txt]
+set chain_file [file join $base_dir scan_chains_tree.txt]
 set chains [dict create]
 set channel [open $chain_file]
 foreach line [split [read $channel] "\n"] {
@@ -362,7 +362,7 @@ foreach name $eco_new_flops {
 }
 
 # Write the new chain list
-set channel [open [file join $out_dir scan_chains.txt] w]
+set channel [open [file join $out_dir scan_chains_tree.txt] w]
 dict for {chain members} $chains {
   puts $channel "chain $chain [llength $members]"
   foreach member $members {

@@ -394,3 +394,134 @@ proc remove_dead_drivers {block net} {
     remove_dead_drivers $block $input
   }
 }
+
+# Order each chain by clock leaf once the tree stands
+# Chains stitched by location hop between leaf nets and register gates at almost every flop, and each such shift
+# path meets the skew between two leaves with no common path to take it off, so most hold repair went into
+# shift paths. Each run of flops of one tree keeps its first and last flop, which hold the chain's scan_in,
+# lockup latch and scan_out, and its other flops are grouped by the net at their clock pin, the groups in the
+# order of their members' mean place in the chain.
+proc scan_order_by_leaf {chain_file tree_chain_file} {
+  set block [ord::get_db_block]
+  set chains {}
+  set current ""
+  set channel [open $chain_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^chain (\d+) (\d+)$} $line -> chain count]} {
+      set current $chain
+      dict set chains $chain {}
+    } elseif {[string trim $line] ne ""} {
+      dict lappend chains $current [string trim $line]
+    }
+  }
+  close $channel
+
+  set hops_before 0
+  set hops_after 0
+  set ordered_chains {}
+  dict for {chain names} $chains {
+    set members [lmap name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan flop $name of chain $chain is missing"
+      }
+      set inst
+    }]
+
+    # Split the chain into runs of one tree
+    set runs {}
+    set run {}
+    set run_root ""
+    foreach inst $members {
+      set root [clock_root [$inst findITerm CLK]]
+      if {$run ne {} && $root ne $run_root} {
+        lappend runs $run
+        set run {}
+      }
+      set run_root $root
+      lappend run $inst
+    }
+    lappend runs $run
+
+    # Group the inner flops of each run by leaf net
+    set order {}
+    foreach run $runs {
+      set length [llength $run]
+      if {$length < 4} {
+        lappend order {*}$run
+        continue
+      }
+      set groups [dict create]
+      set index 0
+      foreach inst [lrange $run 1 end-1] {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+        incr index
+      }
+      set keyed {}
+      dict for {leaf items} $groups {
+        set sum 0
+        foreach item $items {
+          incr sum [lindex $item 0]
+        }
+        lappend keyed [list [expr {double($sum) / [llength $items]}] $items]
+      }
+      lappend order [lindex $run 0]
+      foreach group [lsort -real -index 0 $keyed] {
+        foreach item [lsort -integer -index 0 [lindex $group 1]] {
+          lappend order [lindex $item 1]
+        }
+      }
+      lappend order [lindex $run end]
+    }
+    if {[llength $order] != [llength $members]} {
+      error "chain $chain holds [llength $order] flops after ordering, [llength $members] before"
+    }
+
+    # Count the hops between leaf nets before and after
+    foreach list [list $members $order] counter {hops_before hops_after} {
+      set previous ""
+      foreach inst $list {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} {
+          incr $counter
+        }
+        set previous $leaf
+      }
+    }
+
+    # Connect each flop's SI to its new predecessor
+    set dead_nets {}
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set inst [lindex $order $index]
+      set previous [lindex $order [expr {$index - 1}]]
+      if {[lindex $members $index] eq $inst && [lindex $members [expr {$index - 1}]] eq $previous} {
+        continue
+      }
+      if {[clock_root [$inst findITerm CLK]] ne [clock_root [$previous findITerm CLK]]} {
+        continue
+      }
+      set si [$inst findITerm SI]
+      set old_net [$si getNet]
+      $si disconnect
+      $si connect [output_net $block $previous QN]
+      if {$old_net ne "NULL"} {
+        lappend dead_nets $old_net
+      }
+    }
+    foreach net [lsort -unique $dead_nets] {
+      remove_dead_drivers $block $net
+    }
+    dict set ordered_chains $chain $order
+  }
+
+  # Write the chain order for the shift test
+  set channel [open $tree_chain_file w]
+  dict for {chain order} $ordered_chains {
+    puts $channel "chain $chain [llength $order]"
+    foreach inst $order {
+      puts $channel "  [$inst getName]"
+    }
+  }
+  close $channel
+  puts "scan order: $hops_before hops between leaf nets before, $hops_after after"
+}
