@@ -73,7 +73,9 @@ puts [format "trunk from (%.1f, %.1f) toward the sink centre (%.1f, %.1f), %d si
 
 # Lay the trunk from the mux toward the centre
 # insert_buffer leaves the root net on the load side, so each new buffer lands between the previous one and the
-# loads, and its input net becomes the next piece of trunk.
+# loads, and its input net becomes the next piece of trunk. The first buffer stands at the mux, whose NAND3 output
+# is too weak for a wire: driving the first third of the trunk it took 38 ps with 72 ps of slew, and the next buffer
+# 35 ps more for that slew (release 1.2, low-power SS). The last buffer drives the last piece to the tree's root.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_step 90.0
 set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
@@ -81,7 +83,7 @@ set stages [expr {max(1, int(ceil($length / $trunk_step)))}]
 set trunk_nets {}
 set trunk_buffers {}
 for {set stage 1} {$stage <= $stages} {incr stage} {
-  set share [expr {double($stage) / $stages}]
+  set share [expr {double($stage - 1) / $stages}]
   set x [expr {$start_x + $share * ($centre_x - $start_x)}]
   set y [expr {$start_y + $share * ($centre_y - $start_y)}]
   set buffer [insert_buffer -net [$root_net getName] -buffer_cell $trunk_buffer -location [list $x $y] \
