@@ -217,8 +217,9 @@ proc set_flow_rc {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
-  # Estimate clock wires on M5 (19 ohm/um) rather than the platform's 51 ohm/um,
-  # because the tree is routed on M5 and above.
+  # Estimate clock wires on M5 (19 ohm/um) rather than the platform's 51 ohm/um.
+  # The estimate prices clock nets by the layers that they will be routed on, so this stands only where a net has
+  # no layer range: a trial with M6 here gave the same tree and layout (run clock-closure).
   set_wire_rc -clock -layer M5
 }
 
