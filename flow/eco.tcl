@@ -15,6 +15,76 @@ write_spef $spef_file
 read_spef $spef_file
 report_mode_timing "before the ECO"
 
+# Slow the earliest clock branches by threshold voltage
+# The tree builder balances its leaves on estimated wires. Routed, some branches came out faster than it planned,
+# the long ones to the SRAM gates by up to 16 ps, and the derated skew of the core tree reached its 80 ps limit at
+# SS. Each leaf driver (leaf buffer, register gate or SRAM gate) whose earliest sink at SS lies more than the aimed
+# skew before the latest sink takes the next slower threshold voltage, a round at a time. A flavor of the same cell
+# keeps its footprint and pins, so no wire changes and the extracted parasitics stay valid. Arrivals are read at
+# each driver's first and last sink in the functional scenes at SS, one scene at a time.
+set skew_aim 74.0
+set slower_flavor {_SL _L _L _R}
+set skew_scenes [lsearch -all -inline -not [lsearch -all -inline [flow_scenes] *ss] shift*]
+set block [ord::get_db_block]
+set leaf_sinks [dict create]
+foreach pin [all_registers -clock_pins -clock clk_core] {
+  set output [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  dict lappend leaf_sinks [get_full_name [get_cells -of_objects $output]] $pin
+}
+proc clock_arrival {scene pin} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk_core arrival at [get_full_name $pin] in scene $scene"
+  }
+  list $early $late
+}
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set probes [dict create]
+  dict for {driver pins} $leaf_sinks {
+    set ordered [lsort -real -index 1 [lmap pin $pins {list $pin [get_property $pin arrival_max_rise]}]]
+    dict set probes $driver [list [lindex $ordered 0 0] [lindex $ordered end 0]]
+  }
+  set early_drivers {}
+  foreach scene $skew_scenes {
+    set arrivals [dict create]
+    dict for {driver pair} $probes {
+      dict set arrivals $driver [list [lindex [clock_arrival $scene [lindex $pair 0]] 0] \
+        [lindex [clock_arrival $scene [lindex $pair 1]] 1]]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pair [dict values $arrivals] {lindex $pair 1}]]
+    set earliest [tcl::mathfunc::min {*}[lmap pair [dict values $arrivals] {lindex $pair 0}]]
+    puts [format "skew round %d, scene %s: sinks of %d leaf drivers from %.1f (early) to %.1f ps (late)" $round \
+      $scene [dict size $probes] $earliest $latest]
+    dict for {driver pair} $arrivals {
+      if {[lindex $pair 0] < $latest - $skew_aim} {
+        lappend early_drivers $driver
+      }
+    }
+  }
+  set changed 0
+  foreach driver [lsort -unique $early_drivers] {
+    set inst [$block findInst $driver]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master] || ![regexp {^(.*)(_SL|_L|_R)$} $master -> base flavor]} {
+      error "leaf driver $driver is a $master"
+    }
+    set next [string map $slower_flavor $flavor]
+    if {$next eq $flavor} {
+      puts "skew: $driver ($master) has no slower flavor"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $base$next]
+    puts "skew: $driver from $master to $base$next"
+    incr changed
+  }
+  incr swapped $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "skew: $swapped flavor swaps at leaf drivers"
+
 # Note each cell's master, place and nets
 proc cell_state {inst} {
   set nets {}
