@@ -174,3 +174,30 @@ run stopped before that figure existed.
      - --
      - 18,760
      - `release-1.2 <release-1.2.rst>`_
+   * - clock-closure
+     - trials a to h on the release-1.2 netlist, to the GDS (figures of trial h, the flow's own timing)
+     - +31.4 (layout)
+     - 0
+     - +4.6 (FF, layout)
+     - 708 at global route
+     - 0
+     - 18,742
+     - `clock-closure <clock-closure.rst>`_
+   * - release-1.2b
+     - GDS, hand-off views and the whole sign-off of release 1.2 with the closure changes
+     - +42.2 (sign-off)
+     - 0
+     - +2.5 (wide FF, sign-off)
+     - 708 at global route
+     - 0
+     - 18,742
+     - `release-1.2b <release-1.2b.rst>`_
+   * - release-1.2b-lowpower
+     - power check of the release-1.2b layout with the low-power workload (failed: the bench fails)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 18,742
+     - `release-1.2b <release-1.2b.rst>`_

@@ -4,17 +4,17 @@ ammolite_fdr,bench_settle_dumps_128,12.75
 ammolite_fdr,bench_settle_dumps_64,13.12
 ammolite_fdr,bench_switch_align_cycles,55
 ammolite_fdr,bench_wide_msps,818.4
-ammolite_fdr,cell_area_um2,12673.9
-ammolite_fdr,core_area_um2,34173.9
-ammolite_fdr,die_area_um2,35822.7
+ammolite_fdr,cell_area_um2,12455.2
+ammolite_fdr,core_area_um2,35030.9
+ammolite_fdr,die_area_um2,36700
 ammolite_fdr,excepted_endpoints,1192
 ammolite_fdr,exceptions,18
-ammolite_fdr,hold_slack_ns,0.002471
-ammolite_fdr,logic_power_mw,23.3211
+ammolite_fdr,hold_slack_ns,0.00251
+ammolite_fdr,logic_power_mw,22.5954
 ammolite_fdr,max_delays_ns,2.56911
 ammolite_fdr,period_ns,0.93992
-ammolite_fdr,power_mw,55.7339
-ammolite_fdr,setup_slack_ns,0.03701
+ammolite_fdr,power_mw,55.0078
+ammolite_fdr,setup_slack_ns,0.042221
 ammolite_fdr,synth_cells,75145
 ammolite_fdr,timed_endpoints,88146
-ammolite_fdr,wire_length_um,594290
+ammolite_fdr,wire_length_um,595660
