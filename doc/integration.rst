@@ -66,7 +66,7 @@ Timing exceptions
 Each mode adds a few exceptions to its clock and port constraints. Every asynchronous input, clock-domain crossing and
 the pwr_lp_active output gets a max delay, which ignores clock latency, in place of the single-cycle check, and no hold
 check. The table lists every exception with its written reason and the endpoints that it matches on release 1.2's
-layout. The counts come from that layout's exception report (run release-1.2), which ``make exception-report``
+layout. The counts come from that layout's exception report (run release-1.2b), which ``make exception-report``
 writes into ``build/reports/exceptions.txt`` for the finished layout. An endpoint is a register data or asynchronous
 pin or an output port that the exception's start points reach, and on release 1.2's layout every one of them has a
 timed path that the exception governs. The report fails on an exception that matches no timed path, has no written
@@ -193,12 +193,12 @@ skew with and without derates and the clk_fe and clk_ring arrivals at the regist
 Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the clock report of release 1.2's layout (``make clock-report``, run release-1.2), in ps from the
+The table gives the clock report of release 1.2's layout (``make clock-report``, run release-1.2b), in ps from the
 clock port. Insertion is the latest arrival at a clk_core sink and skew the spread of arrivals over all 13,860 sinks,
 the 5,849 gated flip-flops and the 35 spare flip-flops included. The derated figures take the latest sink with the 5%
-late derate and the earliest with the early one, and are held to the limits of 350 ps and 80 ps, which insertion
-misses at SS. clk_core_out is given against the mean arrival at the out_* registers, and clk_fe and clk_ring as the
-mean arrival at the registers behind their ports and the largest offset from it, without derates.
+late derate and the earliest with the early one, and are held to the limits of 350 ps and 80 ps. clk_core_out is
+given against the mean arrival at the out_* registers, and clk_fe and clk_ring as the mean arrival at the registers
+behind their ports and the largest offset from it, without derates.
 
 .. list-table::
    :header-rows: 1
@@ -212,88 +212,103 @@ mean arrival at the registers behind their ports and the largest offset from it,
      - clk_ring registers (offset)
    * - wide
      - SS
-     - 334.2 / 41.6
-     - 351.0 / 72.9
-     - 322.5, 354.1 (31.6)
-     - 172.3 (3.8)
-     - 138.0 (5.9)
+     - 316.4 / 44.7
+     - 332.3 / 74.1
+     - 302.1, 336.8 (34.7)
+     - 148.3 (5.8)
+     - 136.9 (2.0)
    * - wide
      - TT
-     - 256.3 / 32.9
-     - 269.1 / 56.8
-     - 248.0, 269.9 (21.9)
-     - 132.2 (3.0)
-     - 106.3 (5.1)
+     - 245.0 / 34.1
+     - 257.3 / 56.9
+     - 235.1, 260.4 (25.3)
+     - 113.2 (5.8)
+     - 106.7 (2.5)
    * - wide
      - FF
-     - 215.9 / 30.0
-     - 226.7 / 50.1
-     - 208.6, 225.0 (16.4)
-     - 110.8 (2.7)
-     - 89.8 (4.8)
+     - 208.7 / 30.2
+     - 219.1 / 49.5
+     - 200.5, 220.6 (20.2)
+     - 94.5 (6.0)
+     - 90.9 (3.3)
    * - low-power
      - SS
-     - 338.1 / 40.2
-     - 355.0 / 72.0
-     - 326.4, 358.0 (31.6)
-     - 172.3 (3.8)
-     - 138.0 (5.9)
+     - 320.3 / 43.0
+     - 336.3 / 72.9
+     - 305.9, 340.6 (34.7)
+     - 148.3 (5.8)
+     - 136.9 (2.0)
    * - low-power
      - TT
-     - 259.2 / 31.6
-     - 272.1 / 55.9
-     - 250.9, 272.8 (21.9)
-     - 132.2 (3.0)
-     - 106.3 (5.1)
+     - 248.0 / 32.9
+     - 260.4 / 56.1
+     - 238.0, 263.3 (25.3)
+     - 113.2 (5.8)
+     - 106.7 (2.5)
    * - low-power
      - FF
-     - 218.5 / 28.8
-     - 229.5 / 49.2
-     - 211.2, 227.6 (16.4)
-     - 110.8 (2.7)
-     - 89.8 (4.8)
+     - 211.1 / 28.9
+     - 221.6 / 48.6
+     - 202.9, 223.0 (20.2)
+     - 94.5 (6.0)
+     - 90.9 (3.3)
+
+The second table splits the derated arrivals into the 8,011 sinks behind no register gate (SRAM gates and their
+macros among them) and the 5,849 flip-flops behind the 160 register gates, and gives the delay of the gate stage
+from each gate's clock pin to its output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - ungated: earliest / mean / latest
+     - ungated skew
+     - gated: earliest / mean / latest
+     - gated skew
+     - gate stage, least to most
    * - wide
      - SS
-     - 278.7 / 335.6
-     - 347.3 / 68.6
-     - 5849, 278.0 (339.8)
-     - 351.0 (72.9)
-     - 160 (20.1)
+     - 258.2 / 315.3 / 331.8
+     - 73.6
+     - 258.5 / 321.1 / 332.3
+     - 73.7
+     - 18.8 to 44.1
    * - wide
      - TT
-     - 212.7 / 256.7
-     - 265.7 / 52.9
-     - 5849, 212.3 (259.8)
-     - 269.1 (56.8)
-     - 160 (14.8)
+     - 200.4 / 244.1 / 256.9
+     - 56.6
+     - 201.2 / 247.8 / 257.3
+     - 56.1
+     - 13.8 to 30.0
    * - wide
      - FF
-     - 177.6 / 215.1
-     - 225.1 / 47.5
-     - 5849, 176.6 (217.6)
-     - 226.7 (50.1)
-     - 160 (11.9)
+     - 169.6 / 207.4 / 217.6
+     - 48.0
+     - 169.6 / 209.8 / 219.1
+     - 49.5
+     - 11.0 to 22.2
    * - low-power
      - SS
-     - 283.7 / 339.7
-     - 351.4 / 67.7
-     - 5849, 283.0 (343.9)
-     - 355.0 (72.0)
-     - 160 (20.1)
+     - 263.4 / 319.3 / 335.8
+     - 72.4
+     - 263.8 / 325.1 / 336.3
+     - 72.5
+     - 18.8 to 44.1
    * - low-power
      - TT
-     - 216.7 / 259.8
-     - 268.7 / 52.0
-     - 5849, 216.2 (262.8)
-     - 272.1 (55.9)
-     - 160 (14.8)
+     - 204.3 / 247.2 / 260.0
+     - 55.7
+     - 205.1 / 250.9 / 260.4
+     - 55.3
+     - 13.8 to 30.0
    * - low-power
      - FF
-     - 181.3 / 217.8
-     - 227.9 / 46.6
-     - 5849, 180.3 (220.4)
-     - 229.5 (49.2)
-     - 160 (11.9)
+     - 173.0 / 210.0 / 220.1
+     - 47.0
+     - 173.0 / 212.3 / 221.6
+     - 48.6
+     - 11.0 to 22.2
 
 
 The clock ports carry the modelled BUFx4 driver here. The hand-off views are written without it, so the latencies in
@@ -379,7 +394,7 @@ breaking a chain and the chain list.
 
 The base flow places the clusters at placement, before the clock tree is built, so the tree reaches the spare
 flip-flops as any other sink. The table below was printed by ``scripts/spare_table.py`` from the finished layout of
-run release-1.2 (``final.def``), and a new layout needs it printed again.
+run release-1.2b (``final.def``), and a new layout needs it printed again.
 
 .. list-table::
    :header-rows: 1
@@ -389,146 +404,145 @@ run release-1.2 (``final.def``), and a new layout needs it printed again.
      - flip-flop at (um)
      - flip-flop clock net
    * - spare_r0_c0
-     - 17.9 to 18.6, 16.7 to 17.6
-     - 17.2, 17.0
-     - clknet_leaf_219_net6413
+     - 17.9 to 18.7, 16.7 to 17.6
+     - 17.3, 17.0
+     - clknet_leaf_69_net5951
    * - spare_r0_c1
-     - 51.8 to 52.5, 16.5 to 17.3
-     - 51.1, 16.7
-     - clknet_leaf_213_net6413
+     - 51.1 to 51.8, 16.5 to 17.3
+     - 50.4, 17.0
+     - clknet_leaf_87_net5951
    * - spare_r0_c2
-     - 94.7 to 95.4, 15.9 to 16.7
-     - 94.0, 16.5
-     - clknet_leaf_303_net6413
+     - 95.5 to 96.4, 16.2 to 16.7
+     - 95.6, 15.9
+     - clknet_leaf_116_net5951
    * - spare_r0_c3
-     - 116.7 to 117.3, 16.7 to 17.3
-     - 116.6, 16.5
-     - clknet_leaf_303_net6413
+     - 117.9 to 118.8, 16.2 to 16.7
+     - 117.2, 16.5
+     - clknet_leaf_189_net5951
    * - spare_r0_c4
-     - 147.0 to 148.2, 16.7 to 17.3
-     - 147.3, 17.8
-     - clknet_leaf_361_net6413
+     - 149.0 to 149.8, 16.7 to 17.6
+     - 149.0, 16.5
+     - clknet_leaf_189_net5951
    * - spare_r0_c5
-     - 179.2 to 180.9, 16.5 to 17.6
-     - 179.7, 16.7
-     - clknet_leaf_364_net6413
+     - 181.9 to 182.5, 16.7 to 17.3
+     - 181.8, 17.6
+     - clknet_leaf_283_net5951
    * - spare_r0_c6
-     - 211.7 to 212.3, 17.8 to 18.6
-     - 211.5, 17.6
-     - clknet_leaf_374_net6413
+     - 215.2 to 216.5, 17.3 to 18.1
+     - 215.5, 17.3
+     - clknet_leaf_271_net5951
    * - spare_r1_c0
-     - 29.7 to 30.6, 48.1 to 48.6
-     - 29.4, 48.6
-     - clknet_leaf_248_net6413
+     - 30.3 to 31.5, 47.8 to 48.3
+     - 29.6, 48.1
+     - clknet_leaf_86_net5951
    * - spare_r1_c1
-     - 49.7 to 51.0, 46.7 to 47.8
-     - 49.9, 47.0
-     - clknet_leaf_251_net6413
+     - 50.7 to 51.6, 47.5 to 48.1
+     - 50.7, 48.3
+     - clknet_leaf_100_net5951
    * - spare_r1_c2
-     - 82.8 to 83.9, 47.0 to 47.8
-     - 81.8, 48.1
-     - clknet_leaf_301_net6413
+     - 83.8 to 84.6, 47.5 to 48.3
+     - 83.3, 47.8
+     - clknet_leaf_113_net5951
    * - spare_r1_c3
-     - 114.9 to 115.8, 47.0 to 47.8
-     - 114.4, 47.2
-     - clknet_leaf_136_net6413
+     - 116.2 to 116.9, 47.5 to 48.3
+     - 115.5, 47.8
+     - clknet_leaf_199_net5951
    * - spare_r1_c4
-     - 146.8 to 148.2, 46.7 to 47.5
-     - 145.9, 47.0
-     - clknet_leaf_151_net6413
+     - 148.4 to 149.9, 48.1 to 48.3
+     - 148.8, 47.5
+     - clknet_leaf_202_net5951
    * - spare_r1_c5
-     - 178.7 to 181.7, 47.2 to 48.1
-     - 179.8, 48.9
-     - clknet_leaf_156_net6413
+     - 181.7 to 182.5, 47.5 to 48.3
+     - 181.2, 47.8
+     - clknet_leaf_278_net5951
    * - spare_r1_c6
-     - 211.1 to 212.5, 46.4 to 47.0
-     - 210.8, 46.7
-     - clknet_leaf_378_net6413
+     - 214.3 to 215.3, 47.5 to 48.3
+     - 213.9, 48.1
+     - clknet_leaf_276_net5951
    * - spare_r2_c0
-     - 29.9 to 30.7, 77.8 to 78.6
-     - 29.3, 78.3
-     - clknet_leaf_264_net6413
+     - 30.0 to 31.4, 78.0 to 78.3
+     - 30.3, 77.8
+     - clknet_leaf_88_net5951
    * - spare_r2_c1
-     - 49.3 to 51.1, 77.5 to 78.0
-     - 50.5, 77.2
-     - clknet_leaf_265_net6413
+     - 50.8 to 51.6, 78.0 to 78.8
+     - 50.2, 78.8
+     - clknet_leaf_49_net5951
    * - spare_r2_c2
-     - 82.6 to 83.9, 77.2 to 78.0
-     - 82.1, 77.5
-     - clknet_leaf_296_net6413
+     - 83.6 to 84.6, 78.0 to 79.1
+     - 83.4, 78.6
+     - clknet_leaf_120_net5951
    * - spare_r2_c3
-     - 114.4 to 116.4, 77.2 to 78.0
-     - 114.3, 77.8
-     - clknet_leaf_307_net6413
+     - 116.5 to 117.8, 78.0 to 78.8
+     - 115.4, 78.6
+     - clknet_leaf_140_net5951
    * - spare_r2_c4
-     - 148.1 to 149.5, 76.7 to 77.5
-     - 148.4, 77.0
-     - clknet_leaf_154_net6413
+     - 150.2 to 151.3, 79.1 to 80.2
+     - 149.8, 79.9
+     - clknet_leaf_207_net5951
    * - spare_r2_c5
-     - 180.7 to 182.7, 76.7 to 77.5
-     - 183.3, 77.5
-     - clknet_leaf_169_net6413
+     - 182.2 to 183.7, 77.8 to 78.8
+     - 182.6, 79.1
+     - clknet_leaf_279_net5951
    * - spare_r2_c6
-     - 211.8 to 212.5, 77.0 to 77.8
-     - 211.9, 78.0
-     - clknet_leaf_390_net6413
+     - 214.0 to 215.5, 78.0 to 78.8
+     - 214.4, 78.6
+     - clknet_leaf_290_net5951
    * - spare_r3_c0
-     - 29.8 to 30.6, 106.9 to 107.5
-     - 30.2, 107.5
-     - clknet_leaf_60_net6413
+     - 30.0 to 31.4, 109.3 to 109.6
+     - 30.3, 109.1
+     - clknet_leaf_46_net5951
    * - spare_r3_c1
-     - 50.3 to 51.4, 107.5 to 108.0
-     - 49.5, 107.7
-     - clknet_leaf_60_net6413
+     - 50.8 to 51.7, 108.3 to 109.3
+     - 50.4, 109.3
+     - clknet_leaf_48_net5951
    * - spare_r3_c2
-     - 82.8 to 83.6, 107.5 to 108.3
-     - 82.1, 107.7
-     - clknet_leaf_118_net6413
+     - 83.6 to 85.0, 108.5 to 109.3
+     - 83.0, 108.8
+     - clknet_leaf_150_net5951
    * - spare_r3_c3
-     - 115.0 to 116.0, 107.5 to 108.3
-     - 114.4, 107.7
-     - clknet_leaf_321_net6413
+     - 116.2 to 117.0, 108.5 to 109.3
+     - 115.6, 109.1
+     - clknet_leaf_137_net5951
    * - spare_r3_c4
-     - 146.5 to 148.4, 107.7 to 108.5
-     - 148.2, 108.0
-     - clknet_leaf_77_net6413
+     - 149.1 to 150.2, 108.5 to 109.3
+     - 148.3, 108.8
+     - clknet_leaf_211_net5951
    * - spare_r3_c5
-     - 179.2 to 181.3, 107.7 to 108.3
-     - 179.1, 107.5
-     - clknet_leaf_115_net6413
+     - 181.8 to 182.9, 108.5 to 109.6
+     - 181.6, 109.1
+     - clknet_leaf_217_net5951
    * - spare_r3_c6
-     - 211.0 to 212.4, 107.2 to 108.3
-     - 210.7, 107.5
-     - clknet_leaf_168_net6413
+     - 214.5 to 215.2, 108.5 to 109.3
+     - 213.8, 108.8
+     - clknet_leaf_247_net5951
    * - spare_r4_c0
-     - 30.1 to 31.4, 138.5 to 139.1
-     - 29.9, 138.5
-     - clknet_leaf_60_net6413
+     - 30.1 to 31.6, 140.7 to 141.2
+     - 30.2, 140.7
+     - clknet_leaf_48_net5951
    * - spare_r4_c1
-     - 52.1 to 52.9, 138.2 to 139.1
-     - 51.5, 138.5
-     - clknet_leaf_60_net6413
+     - 51.0 to 51.8, 139.6 to 140.4
+     - 50.4, 139.9
+     - clknet_leaf_48_net5951
    * - spare_r4_c2
-     - 94.7 to 95.7, 137.7 to 138.5
-     - 93.6, 138.2
-     - clknet_leaf_64_net6413
+     - 95.2 to 96.6, 139.3 to 140.1
+     - 95.0, 139.6
+     - clknet_leaf_185_net5951
    * - spare_r4_c3
-     - 114.9 to 115.9, 137.7 to 138.2
-     - 115.0, 137.4
-     - clknet_leaf_69_net6413
+     - 116.0 to 117.0, 139.3 to 140.1
+     - 116.2, 139.6
+     - clknet_leaf_168_net5951
    * - spare_r4_c4
-     - 147.0 to 147.9, 137.4 to 138.5
-     - 146.6, 137.7
-     - clknet_leaf_343_net6413
+     - 149.0 to 150.1, 139.3 to 139.9
+     - 148.3, 139.6
+     - clknet_leaf_147_net5951
    * - spare_r4_c5
-     - 179.5 to 180.3, 137.4 to 138.2
-     - 178.9, 138.0
-     - clknet_leaf_100_net6413
+     - 181.6 to 182.7, 139.3 to 140.1
+     - 181.2, 139.6
+     - clknet_leaf_254_net5951
    * - spare_r4_c6
-     - 211.6 to 212.6, 137.4 to 138.2
-     - 211.6, 137.7
-     - clknet_leaf_93_net6413
-
+     - 214.4 to 215.4, 139.1 to 139.9
+     - 214.4, 139.3
+     - clknet_leaf_262_net5951
 
 Decap cells
 -----------
@@ -556,9 +570,10 @@ target                  what it does
 ``floorplan``           builds the floorplan and the power grid
 ``place``               places the design and the spare cells, stitches the scan chains and checks the placed
                         database (the default)
-``cts``                 builds the clock tree and repairs timing
+``cts``                 builds the clock tree, orders the scan chains by leaf net and repairs timing
 ``route``               routes the design
-``eco``                 extracts the routed design and repairs its last timing misses on the routed wires
+``eco``                 extracts the routed design, slows the earliest clock leaf drivers by threshold voltage
+                        and repairs its last timing misses on the routed wires
 ``finish``              adds fill and runs the final checks
 ``gds``                 merges the GDS of the finished layout in ``build/flow/``
 ``handoff``             writes the hand-off views and the clock table into ``build/handoff/``
@@ -647,7 +662,7 @@ Every figure that rests on the SRAM views is an estimate, because those views ar
 Known weaknesses and open items
 -------------------------------
 
-- The synthesized block has 1.5 times the planned 50,000 cells (75,145 in run release-1.2) at the smallest Farrow
+- The synthesized block has 1.5 times the planned 50,000 cells (75,145 in run release-1.2b) at the smallest Farrow
   that the specification allows (FARROW_TAPS = 4). At 4 taps the interpolation error is about 40 dB below the signal at 0.10
   cycles per sample.
 - The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
@@ -658,12 +673,11 @@ Known weaknesses and open items
 - The scan step keeps only the clock-mux and reset synchronizers and the spare flip-flops off the chains. The data
   synchronizers (fdr_sync_cell and fdr_sync_bus, which carry the FIFO pointers, the ring handshake and the low-power
   flag) are scanned like any other flip-flop.
-- Seven mutants of the draw survive on the gated sources. Two change nothing that the ports show, and five need a unit
-  bench that no one has written yet (see the testbench notes).
-- The core insertion delay of run release-1.2 is 355.0 ps at SS in low-power mode and 351.0 ps in wide mode, over the
-  specification's 350 ps. Budget the core clock's latency at the boundary from the clock report of the hand-off
-  views, not from the specification.
-- The layout of run release-1.2 carries 3,210 hold buffers, 361 of them from the repair at global route.
+- Seven mutants of the draw survive the testbench on the gated sources. Two change nothing that the ports show. Unit
+  benches in ``tests/unit/survivors/`` catch four of the other five, and the fifth changes no register (see the
+  testbench notes).
+- The routed ECO moves early clock leaf drivers to slower threshold voltages to hold the skew (43 cells in run
+  release-1.2b). A new layout can need a different set, so read the skew from its clock report.
 - The power of the low-power workload is not measured, because the testbench's lowpower run fails with the ring at
   its signed-off 50 MHz.
 - The decap cells have no Liberty view, so their leakage is missing from the power figures.

@@ -152,10 +152,14 @@ from the RTL, not as an ECO, and the locked testbench of release 1.1 judged its 
   gates.
 - Each gate is placed at the centre of its bank and sized at placement, and the tree builder takes the gates as
   leaves. The clock ports are buffered with SLVT cells.
-- The repair at global route and the tree stage's hold repair touch failing paths alone.
+- The repair at global route and the tree stage's hold repair touch failing paths alone, and hold repair may use
+  the kit's HB delay cells.
+- The scan chains are ordered by clock leaf net once the tree stands.
+- The first trunk buffer stands at the mux, and the routed ECO slows the earliest clock leaf drivers by threshold
+  voltage to hold the skew.
+- The outline of release 1.1 stays (53.1% at placement).
 - The spare cell clusters are placed by the base flow, and decap cells fill part of the rows before detailed routing.
 
-The layout that ``make signoff`` built from a clean folder on commit c32cebd (run release-1.2) passed the whole
-sign-off with the power goals of the release, 55.73 mW on the wide workload (63.86 mW in release 1.1) and 23.32 mW
-without the SRAMs (31.45 mW). Its core insertion delay misses 350 ps by 5.0 ps at SS in low-power mode, and its hold
-buffer counts miss their targets, so release 1.2 is not closed. The run records give the figures.
+The first layout (run release-1.2, commit c32cebd) passed the whole sign-off with the power goals of the release, but
+missed the insertion limit by 5.0 ps, the hold buffer targets and the utilization band. The second (run release-1.2b)
+closed those with the changes above. The run records give the figures.

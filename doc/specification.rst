@@ -361,7 +361,7 @@ total                                     about 8.9
 The leaf nets carry about 0.3 uW a sink of the clock tree's 6.9 mW in release 1.1, and they now switch only when
 their gate is open. The gates take the place of about as many leaf buffers, and their latches draw somewhat more. From
 63.86 mW the gating is thus expected to give about 55.0 mW on the wide workload, and 22.6 mW without the SRAMs. The
-measured figures of the layout stand in runs/.
+sign-off of run release-1.2b measured 55.01 mW and 22.60 mW, and the run records have the figures by unit.
 
 Resets
 ------
@@ -463,9 +463,11 @@ The 200 west pins on the 155.5 um west edge of that floorplan leave 0.78 um per 
 Clock tree
 ~~~~~~~~~~
 
-The core tree starts at the mux in the southwest corner. A trunk of large SLVT buffers on M6 and M7 runs to the
-centre of the logic, and a balanced tree of SLVT buffers runs from there to the leaves. The trunk is drawn at the least
-width with twice the least spacing, because the M6 and M7 width tables allow no width between 0.032 and 0.16 um.
+The core tree starts at the mux in the southwest corner. A trunk of three BUFx16f SLVT buffers on M6 and M7 runs
+toward the centre of the logic, and a balanced tree of SLVT buffers runs from its end to the leaves. The first trunk
+buffer stands at the mux, because the mux's NAND3 cannot drive a length of wire at a clock's slew, and the others
+stand at one and two thirds of the way. The trunk is drawn at the least width with twice the least spacing, because
+the M6 and M7 width tables allow no width between 0.032 and 0.16 um.
 SRAM clock pins hang on the register tree behind their gates. clk_core_out leaves from a leaf near the east edge.
 Insertion delay is measured from the clock port to every clk_core sink and must stay within 350 ps, with skew within
 80 ps, at every corner in both functional modes. The slow corner binds. The limits hold the routed tree with its
@@ -480,19 +482,29 @@ ICGx4 to ICGx8DC to the delay of a leaf buffer at SS (38 ps). The tree builder t
 nothing below a gate and drives the gate's clock pin early by the gate's delay, so the bank arrives with the ungated
 registers. The clock report gives the gated and ungated registers and the gate stage apart.
 
-================================================  ===========  ====================================================
-item at SS, 0.63 V, 100 C                         delay (ps)   note
-================================================  ===========  ====================================================
-port buffer and wire to the mux                   25           SLVT BUFx4f, 18 to 21 ps
-NAND2 and NAND3 in the mux                        50           about 10 and 35 ps in SLVT with slew
-trunk to the centre of the logic                  80           three BUFx16f
-tree levels above the leaves                      130          four levels
-leaf buffer or register gate, and leaf net        40           gates sized to a leaf buffer's 38 ps
-subtotal                                          325
-late derate, 5%                                   16
-margin                                            9
-insertion limit                                   350
-================================================  ===========  ====================================================
+The tree builder balances the leaves on estimated wires. Routed, the long branches (those to the SRAM gates in the
+west above all) come out up to 16 ps faster than it planned. The routed ECO therefore reads the earliest and the
+latest sink of each leaf driver (leaf buffer, register gate or SRAM gate) in both functional modes at SS, with the
+derates, and moves a driver whose earliest sink lies more than 74 ps before the latest sink to the next slower
+threshold voltage. The cell keeps its footprint and pins, so no wire moves.
+
+==========================================  ======  ========  ===============================================
+item at SS, 0.63 V, 100 C                   budget  measured  note
+==========================================  ======  ========  ===============================================
+port buffer and wire to the mux             25      26        SLVT BUFx4f
+NAND2 and NAND3 in the mux                  50      32        the NAND3 drives only the first trunk buffer
+trunk toward the centre of the logic        80      77        three BUFx16f, the first at the mux
+tree levels above the leaves                130     156       four levels
+leaf buffer or register gate, and leaf net  40      42        gates sized to a leaf buffer's 38 ps
+subtotal                                    325     333
+late derate, 5%                             16      in above
+margin                                      9       14
+insertion limit                             350     350
+==========================================  ======  ========  ===============================================
+
+The measured column follows the clock path to a register on the latest leaf net of run release-1.2b in low-power mode
+at SS, with its derates (333 ps). The latest sink arrives at 336.3 ps, which leaves 13.7 ps of margin. The trunk ends
+a third of the way short of the centre, so the tree's first level carries that last third.
 
 The far sink lies about 316 um (Manhattan) from the mux, so a trunk in RVT or on lower layers would not meet the
 limit. The two sources differ only in their own NAND2, so insertion depends on the mode by a few ps.
@@ -653,9 +665,12 @@ Scan
 
 Full scan runs in 12 chains whose lengths differ by at most one. Flip-flops are swapped for scan cells after the
 floorplan and stitched by location after the first global placement, with a lockup latch where a chain crosses from
-one clock tree to another. The clock mux synchronizers and the reset synchronizers are left off the chains, because a
-shifted value would reach a clock enable or a reset. They are plain flip-flops in wrapper modules. No chain ends on a
-synchronizer's first stage, and scan_en gets a buffer tree.
+one clock tree to another. Once the clock tree stands, each chain is reordered so that the flops of one leaf net or
+register gate follow each other. The chain keeps its members, its ends and its lockup latches. A shift path inside one
+leaf net has no clock skew to pad. With the HB delay cells in hold repair, this took the hold buffers of the layout
+from 3,210 (run release-1.2) to 1,027 (run release-1.2b). The clock mux synchronizers and the reset synchronizers are
+left off the chains, because a shifted value would reach a clock enable or a reset. They are plain flip-flops in
+wrapper modules. No chain ends on a synchronizer's first stage, and scan_en gets a buffer tree.
 
 Targets
 -------
