@@ -71,6 +71,6 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make eco-synth`, `functional-eco` | a later ECO from a netlist patch (`ECO_PATCH=eco/NAME.tcl`) |
 | `make lock`, `ci` | the lock check and the continuous integration script |
 
-In run release-1.2b, `make signoff` took 23 min to the layout and checks and 61 min more for the sign-off, on 15 cores. `bash .ci/run` took 12 min 41 s on commit c32cebd. `make BUILD=DIR ...` builds into another folder.
+In run release-1.2b, `make signoff` took 23 min to the layout and checks and 61 min more for the sign-off, on 15 cores. `bash .ci/run` took 10 min 25 s on commit b4c4e00 with an empty HOME (12 steps passed). `make BUILD=DIR ...` builds into another folder.
 
 The documents are in `doc/` and the run records in `runs/`.
