@@ -201,3 +201,12 @@ run stopped before that figure existed.
      - --
      - 18,742
      - `release-1.2b <release-1.2b.rst>`_
+   * - release-1.2b-release
+     - the release bars on the release-1.2b layout (sign-off with --release)
+     - +42.2 (sign-off)
+     - 0
+     - +2.5 (wide FF, sign-off)
+     - 708 at global route
+     - 0
+     - 18,742
+     - `release-1.2b <release-1.2b.rst>`_

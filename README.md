@@ -10,7 +10,7 @@ The block is one flat level with 18 SRAM macros, and its three modes (wide, lowp
 
 These are the sources of **release 1.2**: release 1.1's function with register clock gating, built as a new layout from the RTL. The layout that `make signoff` built from a clean folder on commit d6c2234 (run release-1.2b) gave **SIGNOFF PASS** in its whole sign-off (28 checks passed, the two power goals among them), and every project check passed on it: floorplan and scan targets, SLVT share, the clock report, the exception report, equivalence, and the switch test, four-state check and scan flush on the routed netlist, and the hand-off views. The figures below come from that run unless a row names another.
 
-One item stays open in `signoff/pending`: the low-power workload's power is not measured, because the locked testbench's lowpower run fails with the ring at its signed-off 50 MHz and the power check refuses a faster ring. For that reason the release bars (`signoff run --release`) were not run. Later commits change documents, records and the order of the CI steps only.
+The release bars (`signoff run --release`) then passed on the same layout with the sources of commit b4c4e00, whose flow inputs equal d6c2234's (29 checks passed, the record of figures among them). One item stays open in `signoff/pending`: the low-power workload's power is not measured, because the locked testbench's lowpower run fails with the ring at its signed-off 50 MHz and the power check refuses a faster ring. Later commits change documents, records and the order of the CI steps only.
 
 Releases 1.0 and 1.1 stay buildable at their release commits a4ed40c and e54a68d (`git worktree add ../ammolite-1.1 e54a68d`, then `make signoff` there). `doc/releases.rst` has their history, and `runs/` the records of every run.
 
