@@ -164,7 +164,7 @@ The first layout (run release-1.2, commit c32cebd) passed the whole sign-off wit
 missed the insertion limit by 5.0 ps, the hold buffer targets and the utilization band. The second (run release-1.2b,
 commit d6c2234) closed those with the changes above and passed the whole sign-off: 55.01 mW on the wide workload
 (63.86 mW in release 1.1), 22.60 mW without the SRAMs (31.45 mW), 12,455 um2 of cells (13,037), 1,027 hold buffers
-(3,134), and 336.3 ps of insertion and 74.1 ps of skew at SS. The release bars on the same layout gave ``SIGNOFF PASS`` with 29
-checks passed, and CI passed its 12 steps in 625 s. The power of the low-power workload is not measured,
-because the locked testbench's lowpower run fails with the ring at its signed-off 50 MHz. The run records give the
-figures.
+(3,134), and 336.3 ps of insertion and 74.1 ps of skew at SS. The release bars on the same layout gave ``SIGNOFF
+PASS`` with 29 checks passed, and CI passed its 12 steps in 625 s. The power of the low-power workload is not
+measured, because the locked testbench's lowpower run fails with the ring at its signed-off 50 MHz. The run records
+give the figures.
