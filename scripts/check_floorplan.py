@@ -312,13 +312,32 @@ def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0, st
 
     # Scan chains, traced from scan_in to scan_out through SI and QN, lockup latches, buffers and inverters
     # Repair after the scan step can put an inverter pair on a shift path, so a trace that stops at buffers alone
-    # loses whole chains on a finished layout.
+    # loses whole chains on a finished layout. A plain flop that a metal ECO took from the spares shifts through an
+    # AO22 in front of its D, whose A1 is on the scan enable tree and A2 takes the chain: such a flop counts as a
+    # scan flop once a chain reaches it.
     scan_flops = {name for name, (master, location) in components.items() if master.startswith("SDF")}
     driven = {}
+    inputs = {}
     for net, terminals in nets.items():
         for inst, pin in terminals:
             if pin in ("QN", "Q", "Y"):
                 driven[inst] = net
+            else:
+                inputs.setdefault(inst, {})[pin] = net
+    scan_enable_nets = set()
+    pending = [net for net, terminals in nets.items() if ("PIN", "scan_en") in terminals]
+    while pending:
+        current = pending.pop()
+        if current in scan_enable_nets:
+            continue
+        scan_enable_nets.add(current)
+        for inst, pin in nets.get(current, []):
+            master = components.get(inst, ("",))[0]
+            if pin == "A" and master.startswith(("BUF", "HB")) and inst in driven:
+                pending.append(driven[inst])
+    scan_muxes = {inst for inst, pins in inputs.items()
+                  if components.get(inst, ("",))[0].startswith("AO22") and pins.get("A1") in scan_enable_nets}
+    muxed_flops = set()
     def shift_loads(net):
         """Scan inputs and ports reached from a net, through buffers."""
         loads = []
@@ -338,6 +357,11 @@ def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0, st
                     loads.append(inst)
                 elif pin == "D" and master.startswith("DLL"):
                     loads.append(inst)
+                elif pin == "A2" and inst in scan_muxes and inst in driven:
+                    for flop, flop_pin in nets.get(driven[inst], []):
+                        if flop_pin == "D" and components.get(flop, ("",))[0].startswith("DFFHQN"):
+                            loads.append(flop)
+                            muxed_flops.add(flop)
                 elif pin == "A" and master.startswith(("BUF", "HB", "INV")) and inst in driven:
                     pending.append(driven[inst])
         return loads, ports
@@ -363,31 +387,33 @@ def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0, st
                 break
             inst = loads[0]
             seen.add(inst)
-            if inst in scan_flops:
+            if inst in scan_flops or inst in muxed_flops:
                 length += 1
             net = driven.get(inst)
         lengths.append(length)
     balanced = bool(lengths) and max(lengths) - min(lengths) <= 1
-    complete = sum(lengths) == len(scan_flops)
+    complete = sum(lengths) == len(scan_flops) + len(muxed_flops)
     checks.report("scan chains", not problems and balanced and complete,
                   "%d chains of %d to %d, %d of %d scan flops"
-                  % (len(lengths), min(lengths), max(lengths), sum(lengths), len(scan_flops))
+                  % (len(lengths), min(lengths), max(lengths), sum(lengths), len(scan_flops) + len(muxed_flops))
+                  + (", %d of them plain flops behind a scan multiplexer" % len(muxed_flops) if muxed_flops else "")
                   + ("" if not problems else "; " + "; ".join(problems[:3])))
 
     if spare_clusters:
-        check_spares(checks, components, nets, spare_clusters)
+        check_spares(checks, components, nets, spare_clusters, eco=start_path is not None)
 
 
 # Spare cells
 # Each cluster must hold its cells, with every input on the cluster's tie-low net, the flip-flop's clock on a clock
 # leaf or on a net that clocks other registers (the core clock net before the tree), and no output in use. Spare
 # flip-flops are plain flops, so the scan chain count above leaves them out: they stay off the chains so that a metal
-# fix can take one without breaking a chain.
+# fix can take one without breaking a chain. On an ECO layout, a spare whose pins left the tie-low net is counted as
+# taken, and only the spares that stay free are held to these rules.
 SPARE_KINDS = ("INVx1", "INVx1", "NAND2x1", "NAND2x1", "NOR2x1", "NOR2x1", "AO22x1", "DFFHQNx1", "TIEHIx1",
                "TIELOx1")
 
 
-def check_spares(checks, components, nets, expected):
+def check_spares(checks, components, nets, expected, eco=False):
     clusters = {}
     for name, (master, location) in components.items():
         match = re.match(r"(spare_r\d+_c\d+)_", name)
@@ -401,6 +427,7 @@ def check_spares(checks, components, nets, expected):
             if pin == "CLK" and not inst.startswith("spare_"):
                 register_clocks.add(net)
     problems = []
+    taken = []
     for cluster, members in sorted(clusters.items()):
         kinds = sorted(master.split("_")[0] for name, master in members)
         if kinds != sorted(SPARE_KINDS):
@@ -409,6 +436,10 @@ def check_spares(checks, components, nets, expected):
         for name, master in members:
             pins = pins_of.get(name, {})
             kind = master.split("_")[0]
+            if eco and kind not in ("TIEHIx1", "TIELOx1") and any(
+                    (pin in ("Y", "QN")) or (pin not in ("CLK", "L", "H") and net != low) for pin, net in pins.items()):
+                taken.append(name)
+                continue
             for pin, net in pins.items():
                 if pin in ("Y", "QN", "H"):
                     problems.append("%s/%s drives %s" % (name, pin, net))
@@ -423,6 +454,7 @@ def check_spares(checks, components, nets, expected):
                 problems.append("%s has no clock" % name)
     checks.report("spare cells", len(clusters) == expected and not problems,
                   "%d clusters of %d expected" % (len(clusters), expected)
+                  + ("" if not eco else ", %d spare cells taken by the ECO" % len(taken))
                   + ("" if not problems else "; " + "; ".join(problems[:3])))
 
 

@@ -31,6 +31,7 @@ class Netlist:
             self.join(net_name(left), net_name(right))
         self.cells = {}
         self.loads = {}
+        self.scan_enable = None
         for cell, name, body in INSTANCE.findall(text):
             if cell in KEYWORDS:
                 continue
@@ -56,11 +57,31 @@ class Netlist:
             self.alias[left] = right
 
 
+def scan_enable_nets(netlist):
+    """Return the nets of the scan enable tree, from the port through buffers."""
+    nets = set()
+    pending = [netlist.find("scan_en")]
+    while pending:
+        net = pending.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        for name, pin in netlist.loads.get(net, []):
+            cell, pins = netlist.cells[name]
+            if cell.startswith(("BUF", "HB")) and pin == "A" and "Y" in pins:
+                pending.append(pins["Y"])
+    return nets
+
+
 def follow(netlist, start, end_net):
     """Return the shift elements reached from a net through buffers and inverters.
 
-    Each result is (kind, instance, inverted), kind being 'flop', 'latch' or 'port'.
+    Each result is (kind, instance, inverted), kind being 'flop', 'latch' or 'port'. A plain flop that a metal ECO
+    took from the spares shifts through an AO22 in front of its D, with A1 on the scan enable tree and the chain on
+    A2, and counts as a flop of the chain.
     """
+    if netlist.scan_enable is None:
+        netlist.scan_enable = scan_enable_nets(netlist)
     reached = []
     pending = [(start, False)]
     seen = set()
@@ -77,6 +98,11 @@ def follow(netlist, start, end_net):
                 reached.append(("flop", name, inverted))
             elif cell.startswith(("DLL", "DHL")) and pin == "D" and name.startswith("scan_lockup"):
                 reached.append(("latch", name, inverted))
+            elif (cell.startswith("AO22") and pin == "A2" and netlist.cells[name][1].get("A1") in netlist.scan_enable
+                  and "Y" in netlist.cells[name][1]):
+                for flop, flop_pin in netlist.loads.get(netlist.cells[name][1]["Y"], []):
+                    if flop_pin == "D" and netlist.cells[flop][0].startswith("DFFHQN"):
+                        reached.append(("flop", flop, inverted))
             elif cell.startswith(("BUF", "HB")) and pin == "A" and "Y" in netlist.cells[name][1]:
                 pending.append((netlist.cells[name][1]["Y"], inverted))
             elif cell.startswith("INV") and pin == "A" and "Y" in netlist.cells[name][1]:

@@ -28,10 +28,12 @@ HEADER = """module ammolite_fdr(clk_sys, clk_lp, clk_fe, clk_ring, clk_test, rst
 """
 
 
-def netlist_text(unclocked_chain=None, bypassed_chain=None, valid_without_reset=False):
+def netlist_text(unclocked_chain=None, bypassed_chain=None, valid_without_reset=False, muxed_chain=None,
+                 mux_enable="scan_en"):
     """Return a small netlist with twelve three-flop chains and a few control registers.
 
-    Chain 0 has a buffer after scan_in, chain 1 an inverter before scan_out and chain 2 a lockup latch.
+    Chain 0 has a buffer after scan_in, chain 1 an inverter before scan_out and chain 2 a lockup latch. A muxed
+    chain has a plain flop behind an AO22 scan multiplexer after its first flop, as a metal ECO stitches a spare flop.
     """
     lines = [HEADER]
 
@@ -57,6 +59,14 @@ def netlist_text(unclocked_chain=None, bypassed_chain=None, valid_without_reset=
             lines.append(f"  SDFHx1_ASAP7_75t_L \\chain_{chain}.flop_{flop}  (.CLK({clock}), .D(tie), .SE(scan_en), "
                          f".SI({shift}), .QN({outputs[flop]}));")
             shift = outputs[flop]
+            if chain == muxed_chain and flop == 0:
+                lines.append(f"  wire chain_{chain}_mux, chain_{chain}_spare_q, scan_en_n;")
+                lines.append("  INVx1_ASAP7_75t_L u_scan_en_inv (.A(scan_en), .Y(scan_en_n));")
+                lines.append(f"  AO22x1_ASAP7_75t_L u_spare_mux (.A1({mux_enable}), .A2({shift}), .B1(scan_en_n), "
+                             f".B2(tie), .Y(chain_{chain}_mux));")
+                lines.append(f"  DFFHQNx1_ASAP7_75t_L \\chain_{chain}.spare  (.CLK(clk_core_out), .D(chain_{chain}_mux), "
+                             f".QN(chain_{chain}_spare_q));")
+                shift = f"chain_{chain}_spare_q"
             if chain == 2 and flop == 0:
                 lines.append("  wire scan_lockup_2_0_q;")
                 lines.append(f"  DLLx1_ASAP7_75t_L scan_lockup_2_0 (.CLK(clk_core_out), .D({shift}), "

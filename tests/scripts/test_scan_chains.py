@@ -44,3 +44,23 @@ def test_fails_against_another_chain_list(tmp_path):
     chains, problems = scan_chains.trace_all(netlist, chain_list)
     print(problems)
     assert any("chain 4" in problem for problem in problems)
+
+
+def test_traces_a_spare_flop_behind_a_scan_multiplexer(tmp_path):
+    netlist, chain_list = write_block(tmp_path, muxed_chain=3)
+    with open(chain_list) as source:
+        text = source.read()
+    with open(chain_list, "w") as target:
+        target.write(text.replace("chain 3 3\n  chain_3.flop_0\n", "chain 3 4\n  chain_3.flop_0\n  chain_3.spare\n"))
+    chains, problems = scan_chains.trace_all(netlist, chain_list)
+    print(problems)
+    assert problems == []
+    assert chains[3]["length"] == 4
+    assert chains[3]["members"][1] == "chain_3.spare"
+
+
+def test_fails_on_a_multiplexer_off_the_scan_enable(tmp_path):
+    netlist, chain_list = write_block(tmp_path, muxed_chain=3, mux_enable="test_mode")
+    chains, problems = scan_chains.trace_all(netlist, chain_list)
+    print(problems)
+    assert any(problem.startswith("chain 3") for problem in problems)
