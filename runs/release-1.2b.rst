@@ -98,8 +98,102 @@ changed documents, records, ``signoff/pending`` and the order of the CI steps). 
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS ammolite_fdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Global-route overflow
+---------------------
+
+Global routing of this layout ended with 708 tracks over the adjusted capacity on 659 gcell edges (456 tracks on 430
+edges in run release-1.2), and the route stage went on to detailed routing. The rule is that detailed routing starts
+only without overflow, but the stage does not enforce it. The router accepted the overflow because every edge still had
+free tracks in the share that the layer adjustments hold back, and ``flow/route.tcl`` does not look at the result. The
+incremental routes after the repairs left 652 tracks on 619 edges, which is the state that
+``global_route_congestion.rpt`` holds (493 gcells of 0.57 um). Detailed routing still ended without a marker, so the
+layout itself is clean, but in these gcells it used up the margin that the adjustments keep for it.
+
+By layer, from the router's final congestion table of the first global route (M5 and M7 had none in any run):
+
+=============================  ===================  ===================  ===================
+figure                         release 1.1          release-1.2          release-1.2b
+=============================  ===================  ===================  ===================
+tracks over, M2                0                    253                  428
+tracks over, M3                0                    2                    5
+tracks over, M4                0                    169                  223
+tracks over, M6                0                    32                   52
+tracks over, total             0                    456                  708
+demand on M2 / M4 / M6         90,852 / 197,743 /   108,727 / 238,146 /  116,430 / 250,600 /
+                               127,717              167,144              177,599
+wirelength (um)                699,508              769,798              776,108
+=============================  ===================  ===================  ===================
+
+.. image:: ../doc/images/congestion_1.2.png
+
+Every overflowing gcell of the report lies in the standard cells east of the dump log's SRAMs, between x 145 and
+182 um and y 11 and 102 um of the die, and 490 of the 493 are horizontal. None is near a macro (the nearest,
+u_dump_log.u_log_phase.u_macro, ends at x 137.8 um and y 44.2 um), a macro channel, the clock trunk (it ends at
+x 87 um), the clock mux corner or a pin edge, and only 38 of them carry a clock net. They form three narrow columns
+where the configuration registers meet the units that they feed. The cell density is the area of the cells within
+2 um of each column:
+
+==============================  ======================================================  ======  ======  =======
+region (die coordinates, um)    cells under it                                          gcells  tracks  density
+==============================  ======================================================  ======  ======  =======
+x 144.8 to 150.5, y 51 to 102   u_config_regs cfg_rate, cfg_pilot_f1 and cfg_pilot_f2,  219     274     80%
+                                u_band_state move
+x 150.5 to 154.5, y 35 to 71    u_bias_loops ph_est and gd_est, u_config_regs           111     167     78%
+                                cfg_pilot_f1, cfg_pilot_f2, access_bank, response_data
+x 157.3 to 166.4, y 54 to 102   u_pilot_correlator tone1_phase and tone2_phase,         148     196     88%
+                                u_config_regs cfg_rate, cfg_pilot_f1 and cfg_pilot_f2,
+                                u_band_state move
+x 169 to 182, y 11 to 84        u_pilot_correlator, u_bias_loops                        15      15      64%
+total                                                                                   493     652
+==============================  ======================================================  ======  ======  =======
+
+The worst gcell lies on the register ring's captured request and response flops (u_config_regs.access_bank[27],
+u_config_regs.response_data[18] and their neighbours)::
+
+   violation type: Horizontal congestion
+           comment: capacity:15 usage:20 congestion:5
+           bbox = (153.3300, 57.5700) - (153.9000, 58.1400) on Layer -
+
+The demand comes from wide buses. cfg_rate (8 x 40 bits), cfg_pilot_f1 and cfg_pilot_f2 (8 x 32 bits each) run east
+into the move accumulators of u_band_state and the tone1_phase and tone2_phase accumulators of u_pilot_correlator, and
+the bias loops' gd_est and ph_est run west into the register block's read mux. About 2,090 nets cross the line
+x = 147.9 um between y 40 and 112 um, 16.5 for each gcell row, while the gcells there have mostly 15 to 19 horizontal
+tracks. The cells in x 145 to 170 um, y 40 to 115 um fill 79% of that area, and 38 of its 75 windows of 5 um reach
+85%, against 47% and 47 of 919 windows in the rest of the core, where the placer aimed at 60%.
+
+The horizontal layers are the short side. After the adjustments (M2 50%, M3 35%, M4 to M7 20%) they offer 1.92
+million tracks against 2.47 million vertical ones, while their demand is the larger (545,000 against 494,000 tracks).
+M2, whose 50% is kept for pin access, takes 428 of the 708 tracks. The M6 straps cost about four tracks in the gcell
+rows that they cross, but the hot gcells meet them no more often than other rows (24% against 22%), so they are not
+the cause. Macro blockages and halos play no part.
+
+The density arose after the placer's last look at routing. Global placement saw no hot spot (its routing estimate put
+the top 1% of gcells at 0.785 of the target), and the register bank step after it then drew 4,637 flops to within 8 um
+of their gate, the farthest of them from 71.9 um out. The placement's HPWL rose from 402,654 um at the end of global
+placement to 547,450 um before legalization, against 406,066 to 468,696 um in release 1.1, which had no register gates
+and ended global routing without overflow. The rise against release-1.2 came with u_band_state's move registers, whose
+nets make 159 of the crossings at x = 147.9 um, against 34 in release-1.2.
+
+The fix belongs to the next placement, because the metal ECO under way moves no cell:
+
+- Pad the flops of cfg_rate, cfg_pilot_f1 and cfg_pilot_f2, of tone1_phase and tone2_phase and of u_band_state's move by
+  one site on each side (``set_placement_padding``), which detailed placement also keeps after the bank step, and cap
+  global placement in x 143 to 168 um, y 33 to 113 um with a partial blockage (``create_blockage -region ...
+  -max_density 50``). - Estimate routing again after the bank step, and let the route stage stop when the congestion
+  report of the first global route lists any gcell. - Keep the layer adjustments. A lower M2 adjustment would hand the
+  router the tracks that pin access in these rows needs most, and M4 and M6 at 10% would clear the one-track edges only
+  by moving the bar. No channel is involved, so the channel blockages stay as they are.
+
+The report gives only the direction of each gcell, so the split by layer above is that of the first global route,
+not of the report's 652 tracks. No database is written between global placement and the bank step, so its share of
+the density is inferred from the HPWL and the placer's estimate, not measured. Why the move registers moved between
+release-1.2 and release-1.2b was not traced, and no trial placement with the padding or the blockage was run. The
+picture shows the report's gcells (orange to red by tracks over) on the cell density of ``global_route.def`` in 3 um
+bins, with the SRAMs in blue.
+
 What is open
 ------------
 
 - Power on the low-power workload (above).
+- Global-route overflow where the configuration registers meet their loads (above), for the next placement.
 - The worst hold slack is +2.5 ps at FF in the functional modes, thin as in every release.
