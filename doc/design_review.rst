@@ -466,3 +466,53 @@ its plan and the layout and clock reports of release 1.1.
        whole time that the band is disabled.
      - ``reset_fe`` (phase ``fe_flag``), ``full`` (the overflow bits), ``reset_core`` (phase ``band_fall``) and
        ``recentre``, all passing on the gated RTL
+
+Release 1.3 review
+------------------
+
+The change of function of release 1.3 and its metal ECO on release 1.2's layout were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - With the lp_active synchronizer reset to 0, a core reset in low-power mode sets STATUS.mode_switch with no
+       switch, because the edge register follows the synchronizer to 0 and the synchronizer loads 1 again two cycles
+       after release.
+     - serious
+     - Neither the synchronizer nor the edge register has a reset, as the synchronizer has none in release 1.2, so
+       both follow the mode through a core reset. Only the sticky register takes rst_core_n.
+     - ``reset_core`` of the ECO's testbench (rst_core_n in mid-traffic in each mode, STATUS read ten cycles after
+       release)
+   * - M2
+     - The frozen-design check starts from a rebuild of release 1.2, and a rebuild that moved one filler would pass a
+       base-layer comparison against itself.
+     - serious
+     - A fingerprint of release 1.2's base layers (every instance's master, place and orientation, fill and decaps
+       included) is committed, and the ECO build compares the rebuilt start with it.
+     - the fingerprint check of the ECO build, seen to fail once on a start with one cell moved
+   * - M3
+     - The ECO's copy of the testbench is outside the lock, so a change to it could weaken a check unseen.
+     - serious
+     - The copy changes only the ID value, the new bit in every STATUS check, and added cases. These are written from
+       the specification independently of the RTL patch, and the copy's diff is listed in the run record.
+     - the 12 runs, unchanged, at the default ring
+   * - M4
+     - Two unscanned flip-flops break full scan.
+     - minor
+     - An AO22x1 scan multiplexer on scan_en and its inverse in front of each new flip-flop, which is stitched in
+       metal into a chain.
+     - the scan flush of all 12 chains on the ECO's routed netlist
+   * - M5
+     - A switch seen in the cycle of a STATUS write that clears bit 34 is lost if the clear wins.
+     - minor
+     - The set wins, as for every STATUS flag.
+     - the unit bench of the patched configuration registers (``tests/unit/mode_switch``), which drives both in one
+       cycle and was seen to fail on a copy in which the clear wins, and the equivalence proof, which carries it to
+       the ECO netlist

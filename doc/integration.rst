@@ -354,7 +354,8 @@ Returning to wide mode:
 3. The clk_sys branch opens 0.5 to 2.5 clk_sys periods after that. Keep clk_lp running until pwr_lp_active has
    fallen.
 
-clk_core stops for at most about 6.4 ns at a switch, less than one grid tick. Its low phase at the switch is never
+Every switch sets STATUS.mode_switch, so software sees a switch that fell between two reads of STATUS. clk_core
+stops for at most about 6.4 ns at a switch, less than one grid tick. Its low phase at the switch is never
 shorter than half a period of the new source, and no high phase is cut. The core follows at the next grid tick, and
 the output is aligned again within 64 core cycles of the first edge of the new source. The slip of the grid against
 clk_fe at each switch is taken up by the occupancy bounds.
@@ -390,7 +391,8 @@ fix anywhere in the core finds a cluster within about 16 um in each direction. A
 until it is clear of it. The gates' inputs are tied to the cluster's tie-low cell and their outputs are open. The
 flip-flop's data input is tied low too, and its clock pin is on the core clock net, because a register without a
 clock is unconstrained in every mode. The spare flip-flops stay off the scan chains, so that a fix can use one without
-breaking a chain and the chain list.
+breaking a chain and the chain list. A fix that uses one stitches it into a chain in metal, behind an AO22x1 on
+scan_en and its inverse, as release 1.3 does with two of them.
 
 The base flow places the clusters at placement, before the clock tree is built, so the tree reaches the spare
 flip-flops as any other sink. The table below was printed by ``scripts/spare_table.py`` from the finished layout of
@@ -592,7 +594,9 @@ target                  what it does
 ``routed-simulations``  runs the three netlist simulations on the routed netlist
 ``picture``             draws the floorplan of the finished layout into ``build/layout.png``
 ``signoff``             builds the layout, runs ``check``, ``clock-report``, ``exception-report``, ``equiv``, the
-                        netlist simulations of the routed netlist and ``handoff``, then the whole sign-off
+                        netlist simulations of the routed netlist and ``handoff``, then the whole sign-off, and
+                        also applies the release 1.3 ECO to release 1.2's layout and signs off both (see
+                        `Release 1.3`_)
 ``power-report``        prints the power of each unit and cell class from the instance power of the last whole
                         sign-off run into ``build/reports/power_by_unit.txt``
 ``eco-synth``           applies the netlist patch ``ECO_PATCH=eco/NAME.tcl`` to the synthesized netlist
@@ -609,7 +613,46 @@ testbench runs on the RTL with ``bash tb/run.sh``.
 
 ``eco-synth`` and ``functional-eco`` serve a later change that must keep a signed-off layout. Such a change comes as a
 netlist patch written against register pins, so that one file applies to the synthesized netlist and to the finished
-one. The repository holds no patch at present. :doc:`releases` tells how release 1.1 was built this way.
+one. :doc:`releases` tells how release 1.1 was built this way. Release 1.3 keeps every cell of release 1.2 and
+changes the metal alone (see `Release 1.3`_).
+
+Release 1.3
+-----------
+
+Release 1.3 changes two register fields and nothing else that you connect to. Both are in the core domain, so no
+crossing is added, and the ports, pins, clocks and constraints are those of release 1.2.
+
+- ID.revision (bits 55:48) reads 0x01, so ID reads 0x0001_414D_4D4F_4644. Release 1.2 reads 0x00 there, and
+  software can tell the two parts apart by this field.
+- STATUS.mode_switch (bit 34) is set by every change of the core's copy of the mode, and is cleared by a write of 1
+  and by rst_core_n. A switch to low-power mode and back between two reads of STATUS thus leaves a trace. Release
+  1.2 reads 0 there.
+
+:doc:`interface` gives both fields in full. The layout is release 1.2's, changed in the metal layers alone. Every
+cell keeps its master, place and orientation, and fill and decaps stay. The change uses two spare flip-flops and
+about 25 spare gates of the clusters (see Spare cells above), and only the nets that it changes are routed again.
+The two flip-flops join two of the 12 scan chains, so two chains hold 1,196 flops and the other ten 1,195, and scan
+stays full.
+
+Building release 1.3 and release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the release 1.3 commit, ``make signoff`` builds release 1.2's finished database from its RTL as before and checks
+it against a committed fingerprint of release 1.2's base layers. The fingerprint holds every instance's master,
+place and orientation, fill and decaps included, and the check fails on any difference. The build then applies the
+ECO and signs off both configurations. ``signoff/ammolite_fdr.toml`` judges the base, and
+``signoff/ammolite_fdr_eco.toml`` judges the ECO.
+
+Release 1.2 stays buildable on its own. Check out commit f1d5108 beside your checkout and run the sign-off there::
+
+    git worktree add ../ammolite-1.2 f1d5108
+    cd ../ammolite-1.2
+    make signoff
+
+Spare cells
+~~~~~~~~~~~
+
+The table of the spare cells that release 1.3 uses, by cluster, and of those that remain follows from the ECO's run.
 
 Hand-off views
 --------------

@@ -214,7 +214,7 @@ answer. Unused bits read as 0.
 ========  ===========  =======  =====================  ========================================
 address   name         access   reset                  contents
 ========  ===========  =======  =====================  ========================================
-0x00      ID           RO       0x0000_414D_4D4F_4644  block identifier
+0x00      ID           RO       0x0001_414D_4D4F_4644  block identifier and revision
 0x01      CONTROL      RW       0x0000_0000_4666_3F00  band enables, kept bands, dump length, loop gains
 0x02      STATUS       RO, W1C  0                      sticky flags and the mode
 0x03      EPOCH_TICKS  RW       1023                   grid ticks per epoch, less one, in bits 19:0
@@ -256,6 +256,7 @@ bits   field        access       meaning
 17     bad_address  sticky, W1C  an access outside the map was seen
 25:18  overflow     sticky, W1C  bit ``18 + b`` set when a sample of band ``b`` found its FIFO full and was dropped
 33:26  fe_reset     sticky, W1C  bit ``26 + b`` set when band ``b`` was enabled while the front end was in reset
+34     mode_switch  sticky, W1C  set when the core's copy of the mode changed
 =====  ===========  ===========  ========================================
 
 A flag raised in the same cycle as the write that clears it stays set.
@@ -269,6 +270,25 @@ STATUS.fe_reset is raised for band ``b`` in every core cycle in which the core's
 CONTROL.band_enable bit ``b`` is 1. The copy asserts and releases a few core cycles after the port (see Resets
 below). A write of 1 made while the copy is still asserted therefore leaves the bit set, and you should clear it only
 after rst_fe_n has risen. The bit is cleared by rst_core_n, and rst_fe_n alone clears no STATUS flag.
+
+STATUS.mode_switch is set in every core cycle in which STATUS.lp_active differs from its value one core cycle
+earlier. It therefore records a switch into low-power mode and the switch back, even when both fall between two
+reads of STATUS and lp_active reads the same each time. Read STATUS, and if bit 34 is set, the mode has switched
+since you last cleared the bit, and the parked bands may have held their estimates and stopped their output
+meanwhile. Write 1 to bit 34 to clear it. Like every STATUS flag, it stays set when a switch is seen in the cycle of
+the clearing write. rst_core_n clears the bit too. The core's copy of the mode and its value one cycle earlier have
+no reset and follow the mode through a core reset, so a core reset in either mode does not set the bit. Release 1.2
+and earlier releases read 0 in bit 34.
+
+ID fields:
+
+=====  ==========  ==================  ========================================
+bits   field       value               meaning
+=====  ==========  ==================  ========================================
+63:56              0
+55:48  revision    0x01                0x00 in release 1.2 and earlier releases
+47:0   identifier  0x414D_4D4F_4644    the block, the same in every release
+=====  ==========  ==================  ========================================
 
 LOG_READ and LOG_PTR:
 
@@ -298,7 +318,8 @@ domain that shares a crossing with it is fully synchronous and acts two edges of
    * - rst_core_n
      - Every core register returns to its reset value, the register map included, so every band stops and its
        estimates are cleared. The FIFO write sides are held cleared through their copy of the reset. The dump log
-       restarts at address 0. The clock mux has no reset and keeps clk_core running.
+       restarts at address 0. The clock mux has no reset and keeps clk_core running, and STATUS.lp_active keeps
+       following the mode.
      - out_valid and out_epoch are 0. fe inputs are ignored. A ring packet for this node is answered with status
        0x02.
    * - rst_fe_n
@@ -428,10 +449,10 @@ Mode switch
 The power controller raises pwr_lp_sel to enter low-power mode and lowers it to return. The sequence is given in
 :doc:`integration`. The core sees the new mode through a two-flop copy of the mux's state. The mode of each tick is
 taken from that copy in the second last cycle of the tick before, and a wide tick after a low-power one starts the
-10, 10, 11, 10, 11 pattern from its beginning. After rst_core_n the scheduler starts in wide mode and takes low-power
-mode, if pwr_lp_active is 1, at the first tick boundary. Dumps that span the switch are discarded and the loop
-estimates are held. Output samples stay bit-exact with the model, and the output is aligned again within 64 core
-cycles of the first edge of the new source.
+10, 10, 11, 10, 11 pattern from its beginning. Each change of the copy sets STATUS.mode_switch. After rst_core_n the
+scheduler starts in wide mode and takes low-power mode, if pwr_lp_active is 1, at the first tick boundary. Dumps that
+span the switch are discarded and the loop estimates are held. Output samples stay bit-exact with the model, and the
+output is aligned again within 64 core cycles of the first edge of the new source.
 
 Parked bands
 ~~~~~~~~~~~~

@@ -168,3 +168,29 @@ commit d6c2234) closed those with the changes above and passed the whole sign-of
 PASS`` with 29 checks passed, and CI passed its 12 steps in 625 s. The power of the low-power workload is not
 measured, because the locked testbench's lowpower run fails with the ring at its signed-off 50 MHz. The run records
 give the figures.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with two changes of function in the configuration registers, both in the core domain, so
+no crossing is added:
+
+- STATUS.mode_switch (bit 34) is set whenever the core's copy of the mode changes, so a switch to low-power mode and
+  back between two reads of STATUS is no longer lost. The flag is sticky, cleared by a write of 1 and by rst_core_n,
+  and a core reset in either mode does not set it (see :doc:`interface`).
+- ID.revision (bits 55:48) reads 0x01, so ID reads 0x0001_414D_4D4F_4644 and software can tell release 1.3 from
+  release 1.2.
+
+Release 1.3 is built as a metal ECO on release 1.2's finished database. No cell is added, moved or removed, fill and
+decaps stay, and the change takes its flip-flops and gates from the spare cell clusters of release 1.2. Only the
+changed nets are routed again, and timing and hold are repaired by rerouting or by spare inverter pairs. The two new
+flip-flops join two scan chains behind their own scan multiplexers, so scan stays full. :doc:`specification` describes
+the change.
+
+At the release commit ``make signoff`` first builds release 1.2's finished database, checks it against the committed
+fingerprint of its base layers, then applies the ECO and signs off both configurations. To build release 1.2 alone,
+check out commit f1d5108 and run the sign-off there::
+
+    git worktree add ../ammolite-1.2 f1d5108
+    cd ../ammolite-1.2
+    make signoff

@@ -4,7 +4,8 @@ Ammolite-FDR specification
 Ammolite-FDR is the band fractional-delay resampler and interband bias calibrator of a multi-frequency GNSS receiver.
 It takes eight bands from the digital front end, delays each by its own coarse and fractional delay, resamples every
 band onto one 102.3 MS/s grid and removes each band's group-delay and phase bias before the correlator bank sees
-them. The block is built on ASAP7 for a core clock of 1063.92 MHz and is laid out as one flat level.
+them. The block is built on ASAP7 for a core clock of 1063.92 MHz and is laid out as one flat level. Release 1.3 is
+release 1.2's layout with a change of function in the metal layers alone (see Release 1.3 metal ECO).
 
 Data flow
 ---------
@@ -255,8 +256,61 @@ scheduler changes the tick length and the issue set only at a tick boundary. In 
 keep filling their FIFOs and delay lines, their accumulators advance once a tick on the band state file's second add
 path, and their tone oscillators advance with every other band's. A parked band therefore returns aligned, with loop
 estimates that still match its pilots. Dumps that span a switch are discarded and every loop estimate is held. The
-output must be aligned again within 64 core cycles of the first edge of the new source. The handshake with the power
-controller is given in :doc:`integration`.
+output must be aligned again within 64 core cycles of the first edge of the new source. Each change of the core's
+copy sets STATUS.mode_switch (see Configuration registers). The handshake with the power controller is given in
+:doc:`integration`.
+
+Configuration registers
+-----------------------
+
+The register map is held in fdr_config_regs in the core domain. The ring node passes each access to it through a
+level handshake, and the read value is registered in the answer register, which the ring node sends back. The fields
+are given in :doc:`interface`. Two of them change in release 1.3, and both stay in the core domain, so no crossing
+is added.
+
+========  =====  ===========  ===========  ========================================================
+register  bits   field        release 1.2  release 1.3
+========  =====  ===========  ===========  ========================================================
+STATUS    34     mode_switch  reads 0      sticky, W1C, set when STATUS.lp_active changes
+ID        55:48  revision     0x00         0x01, so ID reads 0x0001_414D_4D4F_4644
+========  =====  ===========  ===========  ========================================================
+
+STATUS.lp_active is the output of the lp_active synchronizer, the core's two-flop copy of the mode. An edge register
+holds that copy one core cycle later, and STATUS.mode_switch is set in each core cycle in which the two differ. The
+bit is cleared by rst_core_n and by a STATUS write with bit 34 set, and a set in the cycle of the clearing write
+wins, as for every STATUS flag. In release 1.2 a switch to low-power mode and back between two reads of STATUS left no
+trace, although the parked bands held their estimates and stopped their output meanwhile. The revision lets software
+tell the two releases apart.
+
+The lp_active synchronizer has no reset, and the edge register gets none, so both follow the mode through a core
+reset and a core reset in either mode never sets mode_switch. A reset to 0 would set the bit after a core reset in
+low-power mode, because the edge register would follow the synchronizer to 0 and the synchronizer would load 1 again
+two cycles after release. Only the sticky register takes rst_core_n, through the core's reset synchronizer like
+every STATUS flag.
+
+Release 1.3 metal ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is made on release 1.2's finished database in the metal layers alone. No cell is added, moved or removed,
+and the fill and the decaps stay. The base layers of release 1.2 are therefore kept, only the metal masks change, and
+its placement and clock tree stand as signed off. The change is small enough for the 35 spare cell clusters that
+release 1.2 carries for such fixes.
+
+The netlist change takes two spare DFFHQNx1 flip-flops, the edge register and the sticky register, and about 25 spare
+gates (INVx1, NAND2x1, NOR2x1 and AO22x1). The gates form the XOR of STATUS.lp_active and the edge register, the set
+and clear of the sticky register, the STATUS and ID address decodes, an OR into bits 34 and 48 of the read value ahead
+of the answer register, and a scan multiplexer in front of each new flip-flop. The DFFHQNx1 has no reset and only a
+QN output, so the sticky register's synchronous reset is folded into its D input. The spare flip-flops are clock
+sinks of release 1.2 already, and the clock tree does not change.
+
+Because a spare flip-flop has no scan input, an AO22x1 driven by scan_en and its inverse selects its functional or
+its scan input. Both new flip-flops are stitched in metal into two of the 12 chains. Two chains then hold 1,196 flops
+and the other ten 1,195, and scan stays full with the chains within one flop of each other.
+
+The ECO routes only the changed nets, in metal. Timing and hold are repaired only by rerouting or by a pair of spare
+inverters, because a buffer would be a new cell. The build holds the rebuilt release 1.2 database to a committed
+fingerprint of its base layers (every instance's master, place and orientation, fill and decaps included) before the
+ECO is applied.
 
 Clocks
 ------
@@ -670,7 +724,8 @@ register gate follow each other. The chain keeps its members, its ends and its l
 leaf net has no clock skew to pad. With the HB delay cells in hold repair, this took the hold buffers of the layout
 from 3,210 (run release-1.2) to 1,027 (run release-1.2b). The clock mux synchronizers and the reset synchronizers are
 left off the chains, because a shifted value would reach a clock enable or a reset. They are plain flip-flops in
-wrapper modules. No chain ends on a synchronizer's first stage, and scan_en gets a buffer tree.
+wrapper modules. No chain ends on a synchronizer's first stage, and scan_en gets a buffer tree. The spare flip-flops
+are off the chains as well, except the two that release 1.3 uses (see Release 1.3 metal ECO).
 
 Targets
 -------
@@ -688,6 +743,7 @@ insertion delay and skew                     350 ps and 80 ps                   
 utilization and outline                      53%, 3:2                                   project script
 SLVT share                                   at most 35% of cells                       project script
 scan                                         12 balanced chains, every chain flushed    project script
+release 1.3 base layers                      equal to release 1.2's fingerprint         the ECO build
 delay-correction loop                        8 core cycles                              testbench assertion
 mode switch on the netlist                   no mux pulse shorter than 469.96 ps, no    project script
                                              FIFO sample lost or repeated, estimates
