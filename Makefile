@@ -30,7 +30,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route finish gds handoff eco equiv early check clock-report ci signoff lock \
 	clean FORCE \
-	switch-test four-state scan-shift routed-simulations picture
+	switch-test four-state scan-shift routed-simulations picture \
+	eco-rtl eco-synth base-fingerprint metal-eco eco-gds eco-check eco-equiv eco-bench signoff-runs
 
 TOP := ammolite_fdr
 CONFIG := signoff/$(TOP).toml
@@ -213,27 +214,90 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	@echo "== GDS"
 	$(MERGE_GDS_CMD) $(FINAL_DEF) $@ 2>&1 | tee $(FLOW_OUT_DIR)/gds.log
 
-# Functional ECO on the finished layout
-# A change that must keep a signed-off layout is a netlist patch (ECO_PATCH=eco/NAME.tcl, written against register
-# pins). It goes into the synthesized netlist, for the equivalence job against the changed RTL, and into the finished
-# layout, whose cells all stay in place. The ECO layout is written into ECO_DIR under the flow's own file names.
-ECO_PATCH :=
+# Release 1.3: metal ECO on the finished layout of release 1.2
+# The RTL and testbench change is a patch, applied to a copy in ECO_SOURCE whose paths eco/design.json names. The
+# finished layout of release 1.2 is rebuilt by the stages above, held to the committed fingerprint of its base
+# layers, and changed in metal alone: the patch script takes spare cells and routes only the nets that it changed.
+# The ECO layout is written into ECO_FLOW_DIR under the flow's own file names, so the reports, views and
+# simulations below read it like any finished layout. The copy does not follow BUILD, because eco/design.json
+# names it.
 ECO_DIR := $(BUILD)/eco
-.PHONY: eco-synth functional-eco
+ECO_SOURCE := build/eco/src
+ECO_RTL_PATCH := eco/release-1.3.patch
+ECO_NETLIST_PATCH := eco/release-1.3.tcl
+ECO_FINGERPRINT := eco/release-1.2.fingerprint
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_DEF := $(ECO_FLOW_DIR)/final.def
+ECO_GDS := $(ECO_FLOW_DIR)/final.gds
+ECO_EQUIV_DIR := $(ECO_DIR)/equiv
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_PATCHED := $(ECO_SOURCE)/.patched
 
-eco-synth: $(SYNTH_NETLIST)
-	@test -n "$(ECO_PATCH)" || { echo "set ECO_PATCH to the netlist patch"; exit 1; }
-	@mkdir -p $(ECO_DIR)
-	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_DIR) FLOW_PATCH=$(ECO_PATCH) FLOW_PATCHED_NETLIST=$(ECO_DIR)/synth.v \
-		$(LAYOUT_CMD) flow/patch_netlist.tcl 2>&1 | tee $(ECO_DIR)/patch_netlist.log
+# Apply the patch to a copy of the RTL and the testbench
+eco-rtl: $(ECO_PATCHED)
 
-functional-eco: $(FINAL_DEF)
-	@test -n "$(ECO_PATCH)" || { echo "set ECO_PATCH to the netlist patch"; exit 1; }
-	@mkdir -p $(ECO_DIR)
-	$(FLOW_ENV) FLOW_OUT_DIR=$(ECO_DIR) FLOW_BASE_DIR=$(FLOW_OUT_DIR) FLOW_PATCH=$(ECO_PATCH) \
-		$(LAYOUT_CMD) flow/functional_eco.tcl 2>&1 | tee $(ECO_DIR)/functional_eco.log
+$(STAMPS)/eco_rtl.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(RTL_HEADERS) tb/ammolite_fdr_tb.sv $(ECO_RTL_PATCH),eco-rtl)
+
+$(ECO_PATCHED): $(STAMPS)/eco_rtl.sha
+	@echo "== patch of the RTL and testbench copy"
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tb
+	@cp -r rtl $(ECO_SOURCE)/rtl
+	@cp tb/ammolite_fdr_tb.sv $(ECO_SOURCE)/tb/
+	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_RTL_PATCH)
+	@touch $@
+
+# Synthesize the patched RTL
+# It stands for the synthesized netlist in the ECO's sign-off, which compares the ECO netlist with it.
+eco-synth: $(ECO_PATCHED)
+	$(MAKE) --no-print-directory synth STAMPS=$(STAMPS)/eco SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE=$(ECO_SOURCE)/rtl RTL_HEADERS="$(wildcard $(ECO_SOURCE)/rtl/*.svh)"
+
+# Hold the rebuilt base layers to the fingerprint of release 1.2
+# The ECO stops here when the rebuilt start differs from the signed-off layout in any instance's master, place or
+# orientation, fill and decaps included.
+base-fingerprint: $(FLOW_OUT_DIR)/base.fingerprint.ok
+
+$(FLOW_OUT_DIR)/base.fingerprint.ok: $(FINAL_DEF) $(ECO_FINGERPRINT) scripts/base_fingerprint.py
+	@echo "== base layers against the fingerprint of release 1.2"
+	python3 scripts/base_fingerprint.py check $(FINAL_DEF) $(ECO_FINGERPRINT) | tee $@.log
+	@mv $@.log $@
+
+# Map the change onto spare cells and route it in metal
+METAL_ECO_ENV = $(FLOW_ENV) FLOW_OUT_DIR=$(ECO_FLOW_DIR) FLOW_BASE_DIR=$(FLOW_OUT_DIR) FLOW_PATCH=$(ECO_NETLIST_PATCH)
+
+metal-eco: $(ECO_DEF)
+
+$(STAMPS)/metal_eco.sha: $(FLOW_OUT_DIR)/base.fingerprint.ok FORCE
+	$(call stamp,$(FINAL_DEF) $(FLOW_OUT_DIR)/scan_chains_tree.txt $(CONSTRAINTS) $(LAYOUT_SCRIPTS) \
+		$(ECO_NETLIST_PATCH) flow/metal_eco.tcl,$(METAL_ECO_ENV) $(LAYOUT_CMD))
+
+$(ECO_DEF): $(STAMPS)/metal_eco.sha
+	@echo "== metal ECO on the finished layout"
+	@rm -rf $(ECO_FLOW_DIR) && mkdir -p $(ECO_FLOW_DIR)
+	$(METAL_ECO_ENV) $(LAYOUT_CMD) flow/metal_eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/metal_eco.log
+	python3 scripts/base_fingerprint.py check $@ $(ECO_FINGERPRINT) 2>&1 | tee -a $(ECO_FLOW_DIR)/metal_eco.log
+	python3 scripts/rerouted_nets.py $(FINAL_DEF) $@ 2>&1 | tee $(ECO_FLOW_DIR)/rerouted_nets.txt
+
+eco-gds: $(ECO_GDS)
+
+$(STAMPS)/eco_gds.sha: $(ECO_DEF) FORCE
+	$(call stamp,$(ECO_DEF) scripts/merge_gds.py,$(MERGE_GDS_CMD))
+
+$(ECO_GDS): $(STAMPS)/eco_gds.sha
+	@echo "== GDS of the ECO layout"
+	$(MERGE_GDS_CMD) $(ECO_DEF) $@ 2>&1 | tee $(ECO_FLOW_DIR)/gds.log
+
+# The finished layout that the reports, views and simulations below read: the ECO's by default
+RELEASE_DIR := $(ECO_FLOW_DIR)
+RELEASE_DEF := $(RELEASE_DIR)/final.def
+RELEASE_GDS := $(RELEASE_DIR)/final.gds
 
 # Hand-off views
+# They are written from the finished layout in RELEASE_DIR, the ECO's.
 # Each timing view and the constraints as signed off are written in a session of its own mode and corner, and the
 # constraint files of each mode are put in one file with the registers that the typical session picked. The LEF
 # takes the M8 and M9 straps, which the chip connects, as its supply pins. The views are checked against the netlist
@@ -248,12 +312,12 @@ HANDOFF_SUPPLY_LAYERS := M8 M9
 HANDOFF_TOLERANCE := 2.0
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks.txt
 HANDOFF_SCRIPTS := flow/setup.tcl flow/handoff.tcl $(sort $(wildcard scripts/handoff_*))
-HANDOFF_ARGS = --top $(TOP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --figures $(FLOW_OUT_DIR)
+HANDOFF_ARGS = --top $(TOP) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --figures $(RELEASE_DIR)
 
 handoff: $(HANDOFF_CHECKS)
 
-$(STAMPS)/handoff.sha: $(FINAL_GDS) FORCE
-	$(call stamp,$(FINAL_DEF) $(FINAL_GDS) $(CONSTRAINTS) $(HANDOFF_SCRIPTS),$(FLOW_ENV) $(LAYOUT_CMD) \
+$(STAMPS)/handoff.sha: $(RELEASE_GDS) FORCE
+	$(call stamp,$(RELEASE_DEF) $(RELEASE_GDS) $(CONSTRAINTS) $(HANDOFF_SCRIPTS),$(FLOW_ENV) $(LAYOUT_CMD) \
 		$(HANDOFF_MODES) $(HANDOFF_CORNERS) $(HANDOFF_SUPPLY_LAYERS) $(HANDOFF_TOLERANCE))
 
 $(HANDOFF_CHECKS): private FLOW_THREADS = $(HANDOFF_THREADS)
@@ -261,29 +325,29 @@ $(HANDOFF_CHECKS): $(STAMPS)/handoff.sha
 	@echo "== hand-off views"
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner FLOW_HANDOFF_DIR=$(HANDOFF_DIR) \
-			$(LAYOUT_CMD) flow/handoff.tcl 2>&1 | tee $(FLOW_OUT_DIR)/handoff_$${mode}_$$corner.log; done; done
+		$(FLOW_ENV) FLOW_OUT_DIR=$(RELEASE_DIR) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner FLOW_HANDOFF_DIR=$(HANDOFF_DIR) \
+			$(LAYOUT_CMD) flow/handoff.tcl 2>&1 | tee $(RELEASE_DIR)/handoff_$${mode}_$$corner.log; done; done
 	@{ printf '%-9s %-3s %9s %9s %9s %9s %9s\n' mode corner insertion skew out_mean forward offset; \
 		cat $(HANDOFF_DIR)/clocks_*.txt; } > $(HANDOFF_DIR)/clocks.txt
 	@rm -f $(HANDOFF_DIR)/clocks_*.txt && cat $(HANDOFF_DIR)/clocks.txt
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	cp $(FLOW_OUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(FLOW_OUT_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v
-	for corner in $(HANDOFF_CORNERS); do cp $(FLOW_OUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
-	python3 scripts/handoff_lef.py --def $(FINAL_DEF) $(addprefix --layer ,$(HANDOFF_SUPPLY_LAYERS)) \
-		$(FLOW_OUT_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
+	cp $(RELEASE_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(RELEASE_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(RELEASE_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v
+	for corner in $(HANDOFF_CORNERS); do cp $(RELEASE_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	python3 scripts/handoff_lef.py --def $(RELEASE_DEF) $(addprefix --layer ,$(HANDOFF_SUPPLY_LAYERS)) \
+		$(RELEASE_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef
 	for mode in $(HANDOFF_MODES); do \
 		python3 scripts/handoff_sdc.py \
-			$(foreach corner,$(HANDOFF_CORNERS),--references $(corner)=$(FLOW_OUT_DIR)/handoff_$${mode}_$(corner).txt) \
+			$(foreach corner,$(HANDOFF_CORNERS),--references $(corner)=$(RELEASE_DIR)/handoff_$${mode}_$(corner).txt) \
 			$(MODE_SDC_DIR)/$$mode.sdc $(HANDOFF_DIR)/$(TOP)_$${mode}_source.sdc; \
-		$(FLOW_ENV) FLOW_SDC=$(HANDOFF_DIR)/$(TOP)_$${mode}_source.sdc FLOW_CORNERS=tt \
-			FLOW_READBACK_SDC=$(FLOW_OUT_DIR)/handoff_$${mode}_readback.sdc \
-			$(LAYOUT_CMD) scripts/handoff_readback.tcl 2>&1 | tee $(FLOW_OUT_DIR)/handoff_$${mode}_readback.log; done
+		$(FLOW_ENV) FLOW_OUT_DIR=$(RELEASE_DIR) FLOW_SDC=$(HANDOFF_DIR)/$(TOP)_$${mode}_source.sdc FLOW_CORNERS=tt \
+			FLOW_READBACK_SDC=$(RELEASE_DIR)/handoff_$${mode}_readback.sdc \
+			$(LAYOUT_CMD) scripts/handoff_readback.tcl 2>&1 | tee $(RELEASE_DIR)/handoff_$${mode}_readback.log; done
 	python3 scripts/handoff_readme.py $(HANDOFF_ARGS) $(HANDOFF_DIR)
 	python3 scripts/handoff_check.py $(HANDOFF_ARGS) $(addprefix --supply-layer ,$(HANDOFF_SUPPLY_LAYERS)) \
-		--tolerance $(HANDOFF_TOLERANCE) --copy $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds \
-		--copy $(FLOW_OUT_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v --copy $(FLOW_OUT_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v \
-		$(foreach corner,$(HANDOFF_CORNERS),--copy $(FLOW_OUT_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+		--tolerance $(HANDOFF_TOLERANCE) --copy $(RELEASE_GDS) $(HANDOFF_DIR)/$(TOP).gds \
+		--copy $(RELEASE_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v --copy $(RELEASE_DIR)/final_pg.v $(HANDOFF_DIR)/$(TOP)_pg.v \
+		$(foreach corner,$(HANDOFF_CORNERS),--copy $(RELEASE_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
 		$(HANDOFF_DIR) | tee $@
 
 # Equivalence of the placed netlist with the RTL
@@ -334,7 +398,7 @@ check: $(FLOW_OUT_DIR)/place.v
 	python3 scripts/slvt_share.py $(FLOW_OUT_DIR)/place.def
 
 # Core clock report
-# Each mode and corner is timed in a session of its own, because generated clocks mix corners otherwise. A session
+# The finished layout is the one in RELEASE_DIR, the ECO's. Each mode and corner is timed in a session of its own, because generated clocks mix corners otherwise. A session
 # writes its row of the table and fails when the derated insertion or skew exceeds its limit. The finished layout is
 # read with its extracted parasitics. CLOCK_REPORT_STAGE=cts reads the trial tree with the placement estimate instead,
 # holds it to 10 ps inside each limit and writes into build/reports/cts.
@@ -346,10 +410,12 @@ CLOCK_REPORT_MODES := wide lowpower
 CLOCK_REPORT_CORNERS := ss tt ff
 CLOCK_REPORT_ROWS := $(foreach mode,$(CLOCK_REPORT_MODES),$(foreach corner,$(CLOCK_REPORT_CORNERS),$(mode)_$(corner)))
 
-clock-report: $(FLOW_OUT_DIR)/$(CLOCK_REPORT_STAGE).def
+CLOCK_REPORT_LAYOUT = $(if $(filter final,$(CLOCK_REPORT_STAGE)),$(RELEASE_DIR),$(FLOW_OUT_DIR))
+
+clock-report: $(CLOCK_REPORT_LAYOUT)/$(CLOCK_REPORT_STAGE).def
 	@mkdir -p $(CLOCK_REPORT_DIR) && rm -f $(CLOCK_REPORT_DIR)/clock_*.txt $(CLOCK_REPORT_DIR)/gates_*.txt
 	@failures=0; for row in $(CLOCK_REPORT_ROWS); do mode=$${row%_*}; corner=$${row##*_}; \
-		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner \
+		$(FLOW_ENV) FLOW_OUT_DIR=$(CLOCK_REPORT_LAYOUT) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=$$corner \
 			FLOW_REPORT_DIR=$(CLOCK_REPORT_DIR) FLOW_REPORT_STAGE=$(CLOCK_REPORT_STAGE) \
 			$(LAYOUT_CMD) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_REPORT_DIR)/clock_$$row.log || failures=$$((failures + 1)); \
 	done; \
@@ -381,10 +447,10 @@ clock-report: $(FLOW_OUT_DIR)/$(CLOCK_REPORT_STAGE).def
 EXCEPTION_REPORT := $(REPORT_DIR)/exceptions.txt
 EXCEPTION_REPORT_MODES := wide lowpower shift
 
-exception-report: $(FINAL_DEF)
+exception-report: $(RELEASE_DEF)
 	@mkdir -p $(REPORT_DIR) && rm -f $(REPORT_DIR)/exceptions_*.txt
 	@failures=0; for mode in $(EXCEPTION_REPORT_MODES); do \
-		$(FLOW_ENV) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=ss FLOW_REPORT_DIR=$(REPORT_DIR) \
+		$(FLOW_ENV) FLOW_OUT_DIR=$(RELEASE_DIR) FLOW_MODE=$$mode FLOW_SDC=$(MODE_SDC_DIR)/$$mode.sdc FLOW_CORNERS=ss FLOW_REPORT_DIR=$(REPORT_DIR) \
 			$(LAYOUT_CMD) scripts/exception_report.tcl 2>&1 | tee $(REPORT_DIR)/exceptions_$$mode.log || failures=$$((failures + 1)); \
 	done; \
 	{ printf '%-9s %-22s %7s %8s  %s\n' mode source covered governed "exception, then its written reason"; \
@@ -413,36 +479,72 @@ ci:
 	bash .ci/run
 
 # Netlist simulations of the routed netlist
-FINAL_NETLIST := $(FLOW_OUT_DIR)/final.v
+FINAL_NETLIST := $(RELEASE_DIR)/final.v
 
-routed-simulations: $(FINAL_GDS)
+routed-simulations: $(RELEASE_GDS)
 	$(MAKE) switch-test four-state SIM_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FLOW_OUT_DIR)/scan_chains_tree.txt
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(RELEASE_DIR)/scan_chains_tree.txt
 
 # Layout picture of the finished layout
 # doc/images/layout.png is a copy of this picture.
-picture: $(FINAL_GDS)
-	FLOW_OUT_DIR=$(FLOW_OUT_DIR) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_PICTURE_DEF=$(FINAL_DEF) \
+picture: $(RELEASE_GDS)
+	FLOW_OUT_DIR=$(RELEASE_DIR) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_PICTURE_DEF=$(RELEASE_DEF) \
 		FLOW_PICTURE=$(BUILD)/layout.png FLOW_PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -gui -exit flow/picture.tcl
 
+# Floorplan and scan targets of the ECO layout
+# Utilization is judged at the base's placement, with what the ECO added beside it. The chains and the spare cells
+# are read from the ECO layout itself.
+eco-check: $(ECO_DEF)
+	python3 scripts/check_floorplan.py --base $(FLOW_OUT_DIR)/place.def --start $(FINAL_DEF) \
+		--spare-clusters $(SPARE_CLUSTERS) $(ECO_DEF)
+	python3 scripts/slvt_share.py $(ECO_DEF)
+
+# Equivalence of the ECO netlist with the patched RTL
+eco-equiv: $(ECO_EQUIV_DIR)/equivalent
+
+$(STAMPS)/eco_equiv.sha: $(ECO_DEF) eco-synth FORCE
+	$(call stamp,$(ECO_FLOW_DIR)/final.v eco/design.json $(ECO_RTL_FILES) $(EQUIV_JOB) scripts/drop_ports.py,$(EQUIV_REF_CMD) $(EQUIV_CMD))
+
+$(ECO_EQUIV_DIR)/equivalent: $(STAMPS)/eco_equiv.sha
+	@echo "== equivalence of the ECO netlist with the patched RTL"
+	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	$(EQUIV_REF_CMD) -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL_FILES)
+	python3 scripts/drop_ports.py --top $(TOP) --port scan_out $(ECO_FLOW_DIR)/final.v $(ECO_EQUIV_DIR)/in/net.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_JOB) > $(ECO_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_CMD) job.yaml
+	@touch $@
+
+# Testbench of the patched copy, on the RTL
+eco-bench: $(ECO_PATCHED)
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+
 # Full sign-off
-# make signoff builds the layout from the RTL, runs the project's own checks on it and then the whole sign-off.
-# SIGNOFF_ARGS passes options such as --record or --release to the sign-off run.
+# make signoff rebuilds release 1.2's layout, holds it to the fingerprint, applies the ECO, runs the project's own
+# checks on the ECO layout and then the whole sign-off of both configurations: the base on the rebuilt start, the
+# ECO on its layout. SIGNOFF_ARGS passes options such as --record or --release to both runs.
 SIGNOFF_ARGS :=
 SIGNOFF_THREADS := 12
 
-signoff: $(FINAL_GDS) check clock-report exception-report equiv routed-simulations handoff
-	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+signoff: base-fingerprint $(ECO_GDS) eco-synth check eco-check clock-report exception-report eco-equiv \
+		routed-simulations handoff
+	$(MAKE) --no-print-directory signoff-runs
+
+signoff-runs:
+	@failures=0; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failures=$$((failures + 1)); \
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failures=$$((failures + 1)); \
+	if [ $$failures -ne 0 ]; then echo "sign-off: $$failures of 2 configurations failed"; exit 1; fi
 
 # Power by unit and by cell class
-# It reads the instance power table of the last whole sign-off run, so it follows make signoff.
+# It reads the instance power table of the last whole sign-off run of the ECO, so it follows make signoff.
 .PHONY: power-report
-POWER_TABLE := $(BUILD)/signoff/$(TOP)/power/instances.tsv
+POWER_TABLE := $(BUILD)/signoff/$(TOP)_eco/power/instances.tsv
 
 power-report:
 	@mkdir -p $(REPORT_DIR)
-	python3 scripts/power_by_unit.py $(POWER_TABLE) $(FINAL_DEF) | tee $(REPORT_DIR)/power_by_unit.txt
+	python3 scripts/power_by_unit.py $(POWER_TABLE) $(RELEASE_DEF) | tee $(REPORT_DIR)/power_by_unit.txt
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_OUT_DIR) $(HANDOFF_DIR)
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_OUT_DIR) $(HANDOFF_DIR) $(ECO_DIR)
