@@ -324,17 +324,21 @@ def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0, st
                 driven[inst] = net
             else:
                 inputs.setdefault(inst, {})[pin] = net
-    scan_enable_nets = set()
-    pending = [net for net, terminals in nets.items() if ("PIN", "scan_en") in terminals]
+    # The scan enable tree is buffered with inverters too, so its nets are followed with their polarity
+    scan_enable_polarity = {}
+    pending = [(net, True) for net, terminals in nets.items() if ("PIN", "scan_en") in terminals]
     while pending:
-        current = pending.pop()
-        if current in scan_enable_nets:
+        current, polarity = pending.pop()
+        if current in scan_enable_polarity:
             continue
-        scan_enable_nets.add(current)
+        scan_enable_polarity[current] = polarity
         for inst, pin in nets.get(current, []):
             master = components.get(inst, ("",))[0]
             if pin == "A" and master.startswith(("BUF", "HB")) and inst in driven:
-                pending.append(driven[inst])
+                pending.append((driven[inst], polarity))
+            elif pin == "A" and master.startswith("INV") and inst in driven:
+                pending.append((driven[inst], not polarity))
+    scan_enable_nets = {net for net, polarity in scan_enable_polarity.items() if polarity}
     scan_muxes = {inst for inst, pins in inputs.items()
                   if components.get(inst, ("",))[0].startswith("AO22") and pins.get("A1") in scan_enable_nets}
     muxed_flops = set()

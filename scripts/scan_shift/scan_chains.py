@@ -58,19 +58,21 @@ class Netlist:
 
 
 def scan_enable_nets(netlist):
-    """Return the nets of the scan enable tree, from the port through buffers."""
-    nets = set()
-    pending = [netlist.find("scan_en")]
+    """Return the nets that carry scan_en itself, from the port through buffers and pairs of inverters."""
+    polarity_of = {}
+    pending = [(netlist.find("scan_en"), True)]
     while pending:
-        net = pending.pop()
-        if net in nets:
+        net, polarity = pending.pop()
+        if net in polarity_of:
             continue
-        nets.add(net)
+        polarity_of[net] = polarity
         for name, pin in netlist.loads.get(net, []):
             cell, pins = netlist.cells[name]
             if cell.startswith(("BUF", "HB")) and pin == "A" and "Y" in pins:
-                pending.append(pins["Y"])
-    return nets
+                pending.append((pins["Y"], polarity))
+            elif cell.startswith("INV") and pin == "A" and "Y" in pins:
+                pending.append((pins["Y"], not polarity))
+    return {net for net, polarity in polarity_of.items() if polarity}
 
 
 def follow(netlist, start, end_net):

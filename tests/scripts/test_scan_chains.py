@@ -64,3 +64,10 @@ def test_fails_on_a_multiplexer_off_the_scan_enable(tmp_path):
     chains, problems = scan_chains.trace_all(netlist, chain_list)
     print(problems)
     assert any(problem.startswith("chain 3") for problem in problems)
+
+
+def test_fails_on_a_multiplexer_on_the_inverted_scan_enable(tmp_path):
+    netlist, chain_list = write_block(tmp_path, muxed_chain=3, mux_enable="scan_en_n")
+    chains, problems = scan_chains.trace_all(netlist, chain_list)
+    print(problems)
+    assert any(problem.startswith("chain 3") for problem in problems)
