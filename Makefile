@@ -20,6 +20,10 @@
 #   FLOW_REPORT_DIR    folder of the clock report
 #   FLOW_ECO_REPAIR_ARGS  options of the ECO's setup repair (tools/tools.mk)
 #   FLOW_ROUTE_SETUP_ARGS, FLOW_ROUTE_HOLD_ARGS  options of the repairs at global route (tools/tools.mk)
+#   FLOW_BASE_DIR      finished layout that the metal ECO starts from
+#   FLOW_PATCH         patch script of the metal ECO, sourced on the base database
+#   FLOW_ECO_ROUTE     held (default): the metal ECO routes its nets in a second session in which every other net is
+#                      held as a special net, and splices their wiring back; plain: the router may move neighbours
 #
 # A stage is redone when the content of its inputs or its command changes, not their dates. Each stage has a
 # content hash in build/stamps/STAGE.sha, which is rewritten only when it differs. Each make call writes the hash

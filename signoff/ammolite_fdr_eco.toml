@@ -19,12 +19,13 @@ synth = "$build/eco/synth/ammolite_fdr.v"
 def = "$build/eco/flow/final.def"
 gds = "$build/eco/flow/final.gds"
 
-# The ECO changes wires and vias from M2 up to M7 and the pins of spare cells alone. Cells, fill and decaps, the
-# first metal, the supply layers, the pins and the clock tree stay as release 1.2 left them.
+# The ECO routes its nets on M2 to M7, and lands them on the cells' M1 pins with V1 vias, whose M1 pads count as M1
+# changes. Cells, fill and decaps, the pins, the clock tree and every layer above M7, which carry only the supply
+# straps, stay as release 1.2 left them.
 [frozen]
 start = "$build/flow/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M8", "M9", "V8"]
+layers = ["V7", "M8", "V8", "M9"]
 
 # Power
 # The feed points stand for the bumps over their pads. scripts/power_sources.py writes this table from the
