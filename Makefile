@@ -527,19 +527,29 @@ eco-bench: $(ECO_PATCHED)
 # Full sign-off
 # make signoff rebuilds release 1.2's layout, holds it to the fingerprint, applies the ECO, runs the project's own
 # checks on the ECO layout and then the whole sign-off of both configurations: the base on the rebuilt start, the
-# ECO on its layout. SIGNOFF_ARGS passes options such as --record or --release to both runs.
+# ECO on its layout, and the ECO's power on the low-power workload. A failed project check does not hold back the
+# sign-off runs, which take most of the time, but it fails the target. SIGNOFF_ARGS passes options such as --record
+# or --release to both whole runs.
 SIGNOFF_ARGS :=
 SIGNOFF_THREADS := 12
+PROJECT_CHECKS := base-fingerprint eco-gds eco-synth check eco-check clock-report exception-report eco-equiv \
+	routed-simulations handoff
+LOWPOWER_WORKLOAD := test=lowpower +ring_period_fs=20000000
 
-signoff: base-fingerprint $(ECO_GDS) eco-synth check eco-check clock-report exception-report eco-equiv \
-		routed-simulations handoff
-	$(MAKE) --no-print-directory signoff-runs
+signoff:
+	@failures=0; \
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || failures=$$((failures + 1)); \
+	[ -f $(ECO_GDS) ] || { echo "sign-off: no ECO layout"; exit 1; }; \
+	$(MAKE) --no-print-directory signoff-runs || failures=$$((failures + 1)); \
+	if [ $$failures -ne 0 ]; then echo "make signoff: the project checks or the sign-off failed"; exit 1; fi
 
 signoff-runs:
 	@failures=0; \
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failures=$$((failures + 1)); \
 	signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failures=$$((failures + 1)); \
-	if [ $$failures -ne 0 ]; then echo "sign-off: $$failures of 2 configurations failed"; exit 1; fi
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --only power -D power_mode=lowpower \
+		-D power_workload="$(LOWPOWER_WORKLOAD)" --out $(BUILD)/signoff/$(TOP)_eco_lowpower || failures=$$((failures + 1)); \
+	if [ $$failures -ne 0 ]; then echo "sign-off: $$failures of 3 runs failed"; exit 1; fi
 
 # Power by unit and by cell class
 # It reads the instance power table of the last whole sign-off run of the ECO, so it follows make signoff.
