@@ -386,9 +386,9 @@ Spare cells
 
 The layout carries 35 clusters of spare cells for later fixes in the metal layers alone. Each holds two INVx1, two
 NAND2x1, two NOR2x1, an AO22x1 (a 2:1 multiplexer with one of the inverters), a DFFHQNx1 flip-flop, a TIEHIx1 and a
-TIELOx1, all LVT. The clusters stand on a grid of 7 by 5 across the core, 32.7 um apart in x and 30.6 um in y, so a
-fix anywhere in the core finds a cluster within about 16 um in each direction. A grid point over a macro moves east
-until it is clear of it. The gates' inputs are tied to the cluster's tie-low cell and their outputs are open. The
+TIELOx1. The gates and ties are LVT and the flip-flops RVT. The clusters stand on a grid of 7 by 5 across the core,
+32.7 um apart in x and 30.6 um in y, so a fix anywhere in the core finds a cluster within about 16 um in each
+direction. A grid point over a macro moves east until it is clear of it. The gates' inputs are tied to the cluster's tie-low cell and their outputs are open. The
 flip-flop's data input is tied low too, and its clock pin is on the core clock net, because a register without a
 clock is unconstrained in every mode. The spare flip-flops stay off the scan chains, so that a fix can use one without
 breaking a chain and the chain list. A fix that uses one stitches it into a chain in metal, behind an AO22x1 on
@@ -652,7 +652,41 @@ Release 1.2 stays buildable on its own. Check out commit f1d5108 beside your che
 Spare cells
 ~~~~~~~~~~~
 
-The table of the spare cells that release 1.3 uses, by cluster, and of those that remain follows from the ECO's run.
+Release 1.3 takes 20 spare cells from five clusters next to the configuration registers. The netlist of release 1.2
+already decodes EXECUTE, addresses 0x00 and 0x02 and the STATUS write strobe for its read multiplexer and sticky
+flags, so the ECO reads those nets and needs no decode of its own. The two NOR2x1 of spare_r2_c4 stand about 32 um
+north of the configuration registers, because the nearer clusters had no NOR2x1 left.
+
+===========  ============  =====================================================================
+cluster      cell          function in release 1.3
+===========  ============  =====================================================================
+spare_r1_c3  dffhqn_7      edge register (lp_active one core cycle earlier), scan chain 2
+spare_r1_c3  ao22_6        scan multiplexer of the edge register
+spare_r1_c3  inv_1         scan_en inverted, for both scan multiplexers
+spare_r1_c3  inv_0         the edge register's value
+spare_r1_c3  nand2_2       lp_active rising, inverted
+spare_r1_c3  nand2_3       mode_changed, the XOR of lp_active and the edge register
+spare_r1_c3  nor2_4        next value of mode_switch, with the core reset
+spare_r1_c3  nor2_5        mode_switch set or kept, inverted
+spare_r0_c3  nand2_3       lp_active falling, inverted
+spare_r1_c4  dffhqn_7      mode_switch, scan chain 3
+spare_r1_c4  ao22_6        scan multiplexer of mode_switch
+spare_r1_c4  nor2_4        EXECUTE of a STATUS access
+spare_r1_c4  nor2_5        EXECUTE of an ID access
+spare_r1_c4  nand2_2       mode_switch on a STATUS read, inverted
+spare_r1_c4  inv_1         old D of answer bit 34, inverted
+spare_r1_c4  nand2_3       new D of answer bit 34 (OR of the old D and mode_switch)
+spare_r0_c4  ao22_6        new D of answer bit 48 (OR of the old D and the ID revision)
+spare_r0_c4  nor2_5        mode_switch and the core reset, for the STATUS read
+spare_r2_c4  nor2_4        mode_switch kept
+spare_r2_c4  nor2_5        clear of mode_switch by a STATUS write with bit 34 set
+===========  ============  =====================================================================
+
+Left for later fixes are 260 usable spares: the 30 untouched clusters hold 2 INVx1, 2 NAND2x1, 2 NOR2x1, an AO22x1
+and a DFFHQNx1 each, and of the five taken from, spare_r1_c3 has nothing left, spare_r1_c4 one INVx1, spare_r0_c3
+two INVx1, a NAND2x1, two NOR2x1, the AO22x1 and the flip-flop, spare_r0_c4 two INVx1, two NAND2x1, a NOR2x1 and
+the flip-flop, and spare_r2_c4 two INVx1, two NAND2x1, the AO22x1 and the flip-flop. Every spare input that the ECO
+did not take stays on its cluster's tie-low net.
 
 Hand-off views
 --------------
