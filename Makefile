@@ -281,7 +281,7 @@ $(STAMPS)/metal_eco.sha: $(FLOW_OUT_DIR)/base.fingerprint.ok FORCE
 
 $(ECO_DEF): $(STAMPS)/metal_eco.sha
 	@echo "== metal ECO on the finished layout"
-	@rm -rf $(ECO_FLOW_DIR) && mkdir -p $(ECO_FLOW_DIR)
+	@mkdir -p $(ECO_FLOW_DIR)
 	$(METAL_ECO_ENV) $(LAYOUT_CMD) flow/metal_eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/metal_eco.log
 	python3 scripts/base_fingerprint.py check $@ $(ECO_FINGERPRINT) 2>&1 | tee -a $(ECO_FLOW_DIR)/metal_eco.log
 	python3 scripts/rerouted_nets.py $(FINAL_DEF) $@ 2>&1 | tee $(ECO_FLOW_DIR)/rerouted_nets.txt

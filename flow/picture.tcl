@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
   set taken 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isClock] || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     if {[$iterm isOutputSignal] || [$net getName] ne "${cluster}_low"} {
