@@ -129,10 +129,10 @@ foreach {group colour label patterns} [concat $units {- #ffff00 "clock trunk" {}
 set y [expr {-6 - 7 * ($entry / 4)}]
 set note "F, D and log mark the FIFO, delay-line and log SRAMs"
 if {[dict size $spare_points] > 0} {
-  append note ", + a cluster of spare cells"
+  append note ", + a spare cell cluster"
 }
 if {$taken_count > 0} {
-  append note ", red dots the $taken_count spare cells of the metal ECO"
+  append note ", red the $taken_count spares of the ECO"
 }
 gui::add_label 2 $y $note "left center" #e0e0e0 8
 
