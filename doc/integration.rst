@@ -591,17 +591,23 @@ target                  what it does
 ``switch-test``         simulates a netlist through wide, low-power and wide mode under traffic
 ``four-state``          checks that no control output of a netlist is unknown after reset
 ``scan-shift``          traces every scan chain of the placed netlist and shifts patterns through it
-``routed-simulations``  runs the three netlist simulations on the routed netlist
-``picture``             draws the floorplan of the finished layout into ``build/layout.png``
-``signoff``             builds the layout, runs ``check``, ``clock-report``, ``exception-report``, ``equiv``, the
-                        netlist simulations of the routed netlist and ``handoff``, then the whole sign-off, and
-                        also applies the release 1.3 ECO to release 1.2's layout and signs off both (see
-                        `Release 1.3`_)
+``routed-simulations``  runs the three netlist simulations on the routed netlist of the ECO
+``picture``             draws the floorplan of the ECO layout into ``build/layout.png``
+``signoff``             rebuilds release 1.2's layout, holds it to the fingerprint, applies the release 1.3 ECO,
+                        runs ``check``, ``eco-check``, ``clock-report``, ``exception-report``, ``eco-equiv``, the
+                        netlist simulations of the routed ECO netlist and ``handoff``, then the whole sign-off of
+                        both configurations and the ECO's power on the low-power workload (see `Release 1.3`_)
 ``power-report``        prints the power of each unit and cell class from the instance power of the last whole
-                        sign-off run into ``build/reports/power_by_unit.txt``
-``eco-synth``           applies the netlist patch ``ECO_PATCH=eco/NAME.tcl`` to the synthesized netlist
-``functional-eco``      applies the netlist patch ``ECO_PATCH`` to the finished layout with every cell kept in place,
-                        and writes the ECO layout into ``build/eco/``
+                        sign-off run of the ECO into ``build/reports/power_by_unit.txt``
+``eco-rtl``             patches a copy of the RTL and the testbench with ``eco/release-1.3.patch`` into
+                        ``build/eco/src/``
+``eco-bench``           runs the testbench copy on the patched RTL
+``eco-synth``           synthesizes the patched RTL into ``build/eco/synth/``
+``base-fingerprint``    holds release 1.2's rebuilt layout to ``eco/release-1.2.fingerprint``
+``metal-eco``           maps the change onto spare cells and routes the changed nets into ``build/eco/flow/``
+``eco-gds``             merges the GDS of the ECO layout
+``eco-check``           holds the ECO layout to the floorplan, scan, spare cell and SLVT targets
+``eco-equiv``           proves the routed ECO netlist equal to the patched RTL
 ``lock``                compares the locked sign-off files with their reference
 ``ci``                  runs the continuous integration script
 ``clean``               removes the build folders of every stage
@@ -611,10 +617,10 @@ The netlist simulations take ``SIM_NETLIST=FILE`` (the synthesized netlist by de
 ``SCAN_NETLIST`` and ``SCAN_CHAINS``. ``SIGNOFF_ARGS`` passes ``--record`` or ``--release`` to the sign-off run. The
 testbench runs on the RTL with ``bash tb/run.sh``.
 
-``eco-synth`` and ``functional-eco`` serve a later change that must keep a signed-off layout. Such a change comes as a
-netlist patch written against register pins, so that one file applies to the synthesized netlist and to the finished
-one. :doc:`releases` tells how release 1.1 was built this way. Release 1.3 keeps every cell of release 1.2 and
-changes the metal alone (see `Release 1.3`_).
+The clock report, the exception report, the netlist simulations of the routed netlist, the hand-off views and the
+picture read the finished layout in ``build/eco/flow/``, the ECO's. Release 1.3 keeps every cell of release 1.2 and
+changes the metal alone (see `Release 1.3`_). :doc:`releases` tells how release 1.1 was built as a functional ECO
+that added cells.
 
 Release 1.3
 -----------
