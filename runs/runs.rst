@@ -210,3 +210,66 @@ run stopped before that figure existed.
      - 0
      - 18,742
      - `release-1.2b <release-1.2b.rst>`_
+   * - release-1.2-rebuild
+     - release 1.2 rebuilt to GDS from f1d5108, byte for byte equal to release-1.2b
+     - as release-1.2b
+     - 0
+     - as release-1.2b
+     - 708 at global route, as release-1.2b
+     - 0
+     - 18,742
+     - `release-1.3-trials <release-1.3-trials.rst>`_
+   * - fingerprint-fault
+     - the base-layer fingerprint check on a start with one cell moved: fails
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `release-1.3-trials <release-1.3-trials.rst>`_
+   * - eco-route
+     - metal ECO on 20 spare cells, routed plain (46 nets rerouted) and held (39)
+     - +31.4 (layout)
+     - 0
+     - +4.6 (wide FF, layout)
+     - 0 in the ECO's own route
+     - 0
+     - 18,742
+     - `release-1.3-trials <release-1.3-trials.rst>`_
+   * - eco-frozen
+     - the frozen check of the ECO layout: fails on M1, which the V1 landings change
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `release-1.3-trials <release-1.3-trials.rst>`_
+   * - eco-checks
+     - project checks of the ECO layout: the chain trace and the hand-off fail, then pass
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 18,742
+     - `release-1.3-trials <release-1.3-trials.rst>`_
+   * - eco-bench0, eco-bench
+     - testbench on the patched RTL: the locked bench fails its ID check, the copy passes all 12 runs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `release-1.3-trials <release-1.3-trials.rst>`_
+   * - eco-coverage-mutants
+     - coverage 99.1% and 98.7%, mutants 26 of 30 and 17 of 20 on the patched RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `release-1.3-trials <release-1.3-trials.rst>`_
