@@ -56,4 +56,11 @@ EQUIV_TOOL := eqcheck
 EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
 	--remove-port scan_out
 EQUIV_CMD = $(EQUIV_TOOL) --config
+# The checker's search takes 11 to 18 minutes on the ECO netlist in most runs, but on the same inputs it has also run
+# out of its budget with exit 2 (no answer). A job that ends with exit 2 is tried again, up to EQUIV_TRIES times in
+# all, each try with the job's own budget. Exit 0 alone passes, and exit 1 (a difference) is never tried again.
+EQUIV_TRIES := 3
+EQUIV_RUN = rc=2; for try in $$(seq $(EQUIV_TRIES)); do \
+	$(EQUIV_CMD) job.yaml; rc=$$?; [ $$rc -eq 2 ] || break; \
+	echo "equivalence: no answer on try $$try of $(EQUIV_TRIES)"; done; exit $$rc
 EQUIV_JOB := tools/eqcheck.job
