@@ -358,7 +358,7 @@ $(HANDOFF_CHECKS): $(STAMPS)/handoff.sha
 equiv: $(EQUIV_DIR)/equivalent
 
 $(STAMPS)/equiv.sha: $(FLOW_OUT_DIR)/place.v $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(FLOW_OUT_DIR)/place.v design.json $(RTL_FILES) $(RTL_HEADERS) $(EQUIV_JOB) scripts/drop_ports.py,$(EQUIV_REF_CMD) $(EQUIV_CMD))
+	$(call stamp,$(FLOW_OUT_DIR)/place.v design.json $(RTL_FILES) $(RTL_HEADERS) $(EQUIV_JOB) scripts/drop_ports.py,$(EQUIV_REF_CMD) $(EQUIV_RUN))
 
 $(EQUIV_DIR)/equivalent: $(STAMPS)/equiv.sha
 	@echo "== equivalence of place.v with the RTL"
@@ -367,7 +367,7 @@ $(EQUIV_DIR)/equivalent: $(STAMPS)/equiv.sha
 	python3 scripts/drop_ports.py --top $(TOP) --port scan_out $(FLOW_OUT_DIR)/place.v $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CMD) job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN)
 	@touch $@
 
 comma := ,
@@ -508,7 +508,7 @@ eco-check: $(ECO_DEF)
 eco-equiv: $(ECO_EQUIV_DIR)/equivalent
 
 $(STAMPS)/eco_equiv.sha: $(ECO_DEF) eco-synth FORCE
-	$(call stamp,$(ECO_FLOW_DIR)/final.v eco/design.json $(ECO_RTL_FILES) $(EQUIV_JOB) scripts/drop_ports.py,$(EQUIV_REF_CMD) $(EQUIV_CMD))
+	$(call stamp,$(ECO_FLOW_DIR)/final.v eco/design.json $(ECO_RTL_FILES) $(EQUIV_JOB) scripts/drop_ports.py,$(EQUIV_REF_CMD) $(EQUIV_RUN))
 
 $(ECO_EQUIV_DIR)/equivalent: $(STAMPS)/eco_equiv.sha
 	@echo "== equivalence of the ECO netlist with the patched RTL"
@@ -517,7 +517,7 @@ $(ECO_EQUIV_DIR)/equivalent: $(STAMPS)/eco_equiv.sha
 	python3 scripts/drop_ports.py --top $(TOP) --port scan_out $(ECO_FLOW_DIR)/final.v $(ECO_EQUIV_DIR)/in/net.v
 	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_JOB) > $(ECO_EQUIV_DIR)/job.yaml
-	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_CMD) job.yaml
+	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN)
 	@touch $@
 
 # Testbench of the patched copy, on the RTL
