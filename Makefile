@@ -525,21 +525,21 @@ eco-bench: $(ECO_PATCHED)
 	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
 
 # Full sign-off
-# make signoff rebuilds release 1.2's layout, holds it to the fingerprint, applies the ECO, runs the project's own
-# checks on the ECO layout and then the whole sign-off of both configurations: the base on the rebuilt start, the
-# ECO on its layout, and the ECO's power on the low-power workload. A failed project check does not hold back the
+# make signoff rebuilds release 1.2's layout and its GDS, holds the layout to the fingerprint, applies the ECO, runs
+# the project's own checks on the ECO layout and then the whole sign-off of both configurations: the base on the
+# rebuilt start, the ECO on its layout, and the ECO's power on the low-power workload. A failed project check does not hold back the
 # sign-off runs, which take most of the time, but it fails the target. SIGNOFF_ARGS passes options such as --record
 # or --release to both whole runs.
 SIGNOFF_ARGS :=
 SIGNOFF_THREADS := 12
-PROJECT_CHECKS := base-fingerprint eco-gds eco-synth check eco-check clock-report exception-report eco-equiv \
+PROJECT_CHECKS := gds base-fingerprint eco-gds eco-synth check eco-check clock-report exception-report eco-equiv \
 	routed-simulations handoff
 LOWPOWER_WORKLOAD := test=lowpower +ring_period_fs=20000000
 
 signoff:
 	@failures=0; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || failures=$$((failures + 1)); \
-	[ -f $(ECO_GDS) ] || { echo "sign-off: no ECO layout"; exit 1; }; \
+	for gds in $(FINAL_GDS) $(ECO_GDS); do [ -f $$gds ] || { echo "sign-off: no layout $$gds"; exit 1; }; done; \
 	$(MAKE) --no-print-directory signoff-runs || failures=$$((failures + 1)); \
 	if [ $$failures -ne 0 ]; then echo "make signoff: the project checks or the sign-off failed"; exit 1; fi
 
