@@ -194,3 +194,14 @@ check out commit f1d5108 and run the sign-off there::
     git worktree add ../ammolite-1.2 f1d5108
     cd ../ammolite-1.2
     make signoff
+
+Run release-1.3 built both from a clean folder: the rebuild of release 1.2 equalled the fingerprint, and the ECO
+took 20 spare cells from five clusters near the configuration registers and rerouted 39 nets, with 0 cells added,
+removed, moved or resized by the sign-off's frozen check. The ECO configuration's whole sign-off gave ``SIGNOFF
+PASS`` with 28 checks passed. Its timing equals release 1.2's in every mode and corner but one, the wide mode's
+setup slack at FF (+297.3 ps against +298.0), and its worst hold slack stays +2.5 ps at FF; the new and changed
+endpoints have +21.0 ps of hold or more. Power is 55.01 mW on the wide workload, as in release 1.2, and 51.00 mW on
+the low-power workload with clk_lp driving the core (32.38 mW of it in the SRAMs), measured for the first time. Two
+chains hold 1,196 flops and ten 1,195. The release bars of the ECO configuration gave ``SIGNOFF PASS``
+with 30 checks, and the base configuration's whole sign-off on the rebuilt start gave ``SIGNOFF PASS`` with 28. The
+run record gives the figures and the two faults of the make target that the run found.

@@ -273,3 +273,41 @@ run stopped before that figure existed.
      - --
      - --
      - `release-1.3-trials <release-1.3-trials.rst>`_
+   * - release-1.3
+     - ``make signoff`` at 1f7c34b from a clean folder: the ECO's whole sign-off SIGNOFF PASS; the base's failed
+       drc and lvs for want of release 1.2's GDS, and the ECO's equivalence gave no answer in 3,029 s
+     - +42.2 (sign-off)
+     - 0
+     - +2.5 (wide FF, sign-off)
+     - 0 in the ECO's own route
+     - 0
+     - 18,742
+     - `release-1.3 <release-1.3.rst>`_
+   * - equiv-copy
+     - the ECO's equivalence job on a copy of the same inputs: EQUIVALENT in 660 s
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `release-1.3 <release-1.3.rst>`_
+   * - release-1.3-finish
+     - the same build folder at 96c0924: release 1.2's GDS, the project checks again (equivalence in 844 s) and
+       the base's whole sign-off: SIGNOFF PASS, 28 checks
+     - +42.2 (sign-off)
+     - 0
+     - +2.5 (wide FF, sign-off)
+     - as release-1.2b
+     - 0
+     - 18,742
+     - `release-1.3 <release-1.3.rst>`_
+   * - release-1.3-release
+     - the ECO's release bars on the same layout: SIGNOFF PASS, 30 checks
+     - +42.2 (sign-off)
+     - 0
+     - +2.5 (wide FF, sign-off)
+     - 0 in the ECO's own route
+     - 0
+     - 18,742
+     - `release-1.3 <release-1.3.rst>`_

@@ -4,73 +4,69 @@ Ammolite-FDR is the band fractional-delay resampler and interband bias calibrato
 
 The block is one flat level with 18 SRAM macros, and its three modes (wide, lowpower, shift) are timed on one routed database with one clock tree. The banks of per-band state take their clocks from 160 register clock gates.
 
-![Floorplan of the release 1.2 layout, 233.6 x 157.1 um: SRAMs outlined, cells coloured by unit, clock trunk in yellow, spare cell clusters marked +](doc/images/layout.png)
+![Layout of release 1.3, 233.6 x 157.1 um: SRAMs outlined, cells coloured by unit, clock trunk in yellow, spare cell clusters marked +, and the 20 spare cells that the release 1.3 ECO took in red](doc/images/layout.png)
 
 ## Status
 
-These are the sources of **release 1.2**: release 1.1's function with register clock gating, built as a new layout from the RTL. The layout that `make signoff` built from a clean folder on commit d6c2234 (run release-1.2b) gave **SIGNOFF PASS** in its whole sign-off (28 checks passed, the two power goals among them), and every project check passed on it: floorplan and scan targets, SLVT share, the clock report, the exception report, equivalence, and the switch test, four-state check and scan flush on the routed netlist, and the hand-off views. The figures below come from that run unless a row names another.
+These are the sources of **release 1.3**: release 1.2 with STATUS.mode_switch (bit 34) and the ID revision 0x01, built as a metal-only ECO on release 1.2's finished layout. The ECO takes 20 of the layout's spare cells and routes the 39 nets that it changes, and no cell is added, moved or removed. Release 1.2 is frozen: its RTL, constraints and database scripts are as they were at f1d5108, `make` rebuilds its layout, and the rebuild must equal a committed fingerprint of its base layers before the ECO starts.
 
-The release bars (`signoff run --release`) then passed on the same layout with the sources of commit b4c4e00, whose flow inputs equal d6c2234's (29 checks passed, the record of figures among them). One item stays open in `signoff/pending`: the low-power workload's power is not measured, because the locked testbench's lowpower run fails with the ring at its signed-off 50 MHz and the power check refuses a faster ring. Later commits change documents, records and the order of the CI steps only.
+The figures below come from run release-1.3 (`runs/release-1.3.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 1f7c34b, finished on the same build folder at commit 96c0924, whose design, layout scripts, patch and sign-off configurations equal 1f7c34b's. The ECO configuration (`signoff/ammolite_fdr_eco.toml`) gives **SIGNOFF PASS** in its whole run (28 checks) and in the release bars (`--release`, 30 checks). The base configuration (`signoff/ammolite_fdr.toml`) gives **SIGNOFF PASS** on the rebuilt start database (whole run with `--record`, 28 checks).
 
-Releases 1.0 and 1.1 stay buildable at their release commits a4ed40c and e54a68d (`git worktree add ../ammolite-1.1 e54a68d`, then `make signoff` there). `doc/releases.rst` has their history, and `runs/` the records of every run.
-
-| target | limit | release 1.2 (run release-1.2b) | release 1.1 |
+| target | limit | release 1.3 (run release-1.3) | release 1.2 (run release-1.2b) |
 |---|---|---|---|
-| setup, every mode, SS with 5% OCV | no negative slack | +42.2 ps (wide SS), lowpower and shift +389.0 ps (sign-off) | +21.6 ps |
-| hold, every mode, SS and FF | no negative slack | +2.5 ps (wide and lowpower FF), +6.1 ps (shift FF), +16.6 ps at SS (sign-off) | +2.3 ps |
-| port budgets | fe 4.4 ns, ring 9 ns, out 425 ps (wide), 735 ps (low-power) | met, in the slack check (sign-off) | met |
-| core insertion delay and skew, derated | 350 ps and 80 ps | 336.3 ps and 72.9 ps (lowpower SS), 332.3 ps and 74.1 ps (wide SS) (`make clock-report`) | 342.7 and 71.3 ps |
-| forwarded clock | clk_core_out 0 to 120 ps after the output registers' mean | 20.2 to 34.7 ps (`make clock-report`) | 19.6 to 31.7 ps |
-| power, wide workload (goal) | at most 56.0 mW | 55.01 mW (estimate: SRAMs from the specification's figures) | 63.86 mW |
-| power without the SRAMs (goal) | at most 23.6 mW | 22.60 mW: sequential 12.44, clock 5.77, combinational 4.39, leakage 2.52 | 31.45 mW |
-| power, low-power workload | reported | **not measured**: the locked bench fails its lowpower run with the ring at 50 MHz (run release-1.2b-lowpower) | not measured |
-| register clock gates | banks of 16 or more idle flops | 160 gates, 5,849 flops (40.7% of registers), 3.9% active on the wide workload | none |
-| hold buffers | at most 200 at global route, fewer than 3,134 in all | 112 at global route, 1,027 in all, 893 from the tree stage (`make hold-report`) | 1,179 and 3,134 |
-| standard cell area | below 13,037 um2 | 12,455 um2 (sign-off) | 13,037 um2 |
-| planned size | about 50,000 placed cells | 82,048 placed cells, 75,145 after synthesis (sign-off) | 89,935 |
-| SLVT share | at most 35% of cells | 7.6% (`make check`) | 7.2% |
-| utilization and outline | 53%, 3:2, die at most 37,300 um2 | 53.1% at placement, release 1.1's core of 229.2 x 152.8 um (1.500), die 36,700 um2 (`make check`, sign-off) | 54.1%, 36,700 um2 |
-| static IR drop | 3% per rail | 1.06% worst rail (sign-off, estimate) | 0.99% |
-| scan | 12 balanced chains | 12 chains of 1,195 flops, ordered by clock leaf, each flushed on the routed netlist (`make check`, `make scan-shift`) | 1,189 and 1,190 |
-| throughput | 818.4 MS/s wide, 613.8 MS/s low-power | 818.4 and 613.8 MS/s (sign-off bench) | same |
-| delay-correction loop | 8 core cycles | held by the bench's assertion in every run (sign-off bench) | same |
-| mode switch on the netlist | no pulse under 469.96 ps, no sample lost, aligned in 64 cycles | 469.96 ps, none lost, aligned after 49 cycles (`make switch-test`, routed netlist) | same |
-| verification | | 12 bench runs, 99.1% line and 98.7% branch coverage, mutants 26 of 30 and 17 of 20, equivalence and gate-level runs (sign-off), unit benches in `tests/unit/` | 99.0%, 29 of 30 |
+| STATUS.mode_switch, ID revision | in the function | bench on RTL and ECO netlist, unit bench of the set in the clearing cycle, equivalence of the ECO netlist with the patched RTL (`make eco-equiv`) | absent |
+| cells added, removed, moved | 0, 0, 0 | 0, 0, 0 (sign-off's frozen check) | |
+| nets rerouted | at most 100 | 39 (sign-off's frozen check) | |
+| base layers against the fingerprint of release 1.2 | equal | equal, on the rebuilt start and on the ECO layout (`make base-fingerprint`, ECO stage) | |
+| worst setup slack, SS and FF | at least 0 in each mode | wide +42.2 and +297.3 ps, lowpower and shift +389.0 and +411.7 ps (sign-off) | wide +42.2 and +298.0 ps, the others the same |
+| worst hold slack, SS and FF | at least 0; no new path below release 1.2's worst | wide and lowpower +23.0 and +2.5 ps, shift +16.6 and +6.1 ps (sign-off); new and changed endpoints +21.0 ps or more (ECO stage, extracted) | the same |
+| core insertion delay and skew, derated | 350 ps and 80 ps | 336.3 and 72.9 ps (lowpower SS), 332.3 and 74.1 ps (wide SS) (`make clock-report`) | the same |
+| forwarded clock | clk_core_out 0 to 120 ps after the output registers' mean | 20.2 to 34.7 ps (`make clock-report`) | the same |
+| scan | 12 balanced chains, full scan | 12 chains: 2 of 1,196 with a spare flop each, 10 of 1,195, each flushed on the routed netlist (`make eco-check`, `make scan-shift`) | 12 chains of 1,195 |
+| power, wide workload | at most 56.0 mW | 55.01 mW at TT, 32.41 of it in the SRAMs (sign-off) | 55.01 mW |
+| power, low-power workload | reported | 51.00 mW at TT with clk_lp driving the core, 32.38 of it in the SRAMs (sign-off, low-power workload) | not measured |
+| static IR drop | 3% per rail | 1.06% (sign-off, estimate) | 1.06% |
+| utilization and outline | 53%, 3:2, die at most 37,300 um2 | release 1.2's: 53.1% at placement, core 229.2 x 152.8 um, die 36,700 um2 (`make eco-check`) | the same |
+| SLVT share | at most 35% of cells | 13.2% of 82,048 cells in the finished layout (`make eco-check`) | 7.6% of 80,747 cells at placement (`make check`) |
+| throughput | 818.4 MS/s wide, 613.8 MS/s low-power | 818.4 and 613.8 MS/s (sign-off bench) | the same |
+| mode switch on the netlist | no pulse under 469.96 ps, no sample lost, aligned in 64 cycles | 469.96 ps, none lost, aligned after 49 cycles (`make switch-test`, routed ECO netlist) | the same |
+| verification | | 12 bench runs of the patched copy, 99.1% line and 98.7% branch coverage, mutants 26 of 30 and 17 of 20 on the patched RTL, equivalence and gate-level runs (sign-off), unit benches in `tests/unit/` | 99.1%, 26 of 30 |
 
-Closed: the whole sign-off of the release 1.2 layout in all three modes with both power goals, the clock limits, the hold buffer and cell area targets, utilization within the band that keeps release 1.1's outline, the gating itself, scan, the switch test, the four-state check, the equivalence of the placed netlist, the exception report, the hand-off views and CI.
+Closed: every target in the table, the ECO's whole sign-off and release bars, the frozen check (0 cells added, removed or moved, 39 nets rerouted) and the fingerprint of release 1.2's base layers, which was also seen to fail on a start with one cell moved. `signoff/pending` is empty.
 
-Open (`signoff/pending`): the low-power workload's power. Seven mutants survive the testbench. Unit benches in `tests/unit/survivors/` catch four of them, one changes no register, and two change nothing at the ports (`tb/README.rst`).
+Open:
+- `make signoff` did not pass in one go on one commit. At 1f7c34b the target built no GDS of release 1.2, so the base's drc and lvs could not run, and the equivalence of the ECO netlist found no answer within its budget. The fixed target (the base GDS at 7dccf92, equivalence tries at 2f397c3) was run in parts on the same build folder, and has not yet run from a clean folder end to end.
 
 Known weaknesses:
+- The ECO's STATUS read comes 254 to 441 core cycles after a core reset in the testbench, not ten, because no ring access reaches the core sooner. A set in the cycle of the clearing write is checked only by the unit bench, and a mode change during a core reset by no bench.
+- None of the 50 mutants of the patched RTL lies in the new logic, and the sign-off's proof model can't try survivors for equivalence, because it gives `cfg_coarse` two drivers (`tb/README.rst`).
+- The equivalence of the ECO netlist with the patched RTL took 11 to 14 min in three runs and found no answer in 50 min in two others, on the same inputs; the target tries up to three times (`tools/README.rst`).
+- Release 1.2's global route ended with 708 overflowing tracks east of the phase log SRAM, which the metal ECO can't cure; the fix for the next layout is in `runs/release-1.2b.rst`.
 - At FARROW_TAPS = 4 the interpolation error is about 40 dB below the signal at 0.10 cycles per sample, against 55 dB at 6 taps.
-- The block is 1.5 times its planned size (75,145 cells after synthesis).
+- The block is 1.5 times its planned size (75,145 cells after synthesis of release 1.2).
 - The SRAM views are typical-only and the kit's Liberty has no decap cell, so power and macro timing are estimates.
-- The worst hold slack is +2.5 ps at FF.
-- Scan capture is not timed as a mode of its own.
-- The routed ECO holds the skew by moving early clock leaf drivers to slower threshold voltages (43 cells), so a new layout may need another set.
+- The worst hold slack is thin at FF, and scan capture is not timed as a mode of its own.
 - Verilator mis-simulates the kit's UDP flip-flop models, so the bench uses models of its own (`tb/models/`).
-- The tap windows, the Farrow, CORDIC and output pipeline and a few small banks stay ungated (the specification gives why).
-- The bench leaves some cases unchecked, which the testbench notes list.
 
 ## Building
 
-You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with NumPy and pytest, and the `signoff` command, which is the project's sign-off and must be installed on the machine. The tool notes in `tools/` name the tools of synthesis, layout, simulation and equivalence.
+You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Verilator, KLayout, Python 3 with NumPy and pytest, GNU patch, and the `signoff` command, which is the project's sign-off and must be installed on the machine. The tool notes in `tools/` name the tools of synthesis, layout, simulation and equivalence.
+
+`make signoff` on a clean checkout builds both releases: it rebuilds release 1.2's layout from its frozen sources, holds it to `eco/release-1.2.fingerprint`, patches a copy of the RTL and testbench with `eco/release-1.3.patch`, runs the metal ECO (`flow/metal_eco.tcl` with `eco/release-1.3.tcl`) into `build/eco/flow/`, runs the project's checks on the ECO layout, and then the whole sign-off of `signoff/ammolite_fdr.toml` (release 1.2, on the rebuilt start) and of `signoff/ammolite_fdr_eco.toml` (release 1.3), and the ECO's power on the low-power workload. Release 1.2 alone stays buildable at f1d5108, and releases 1.1 and 1.0 at e54a68d and a4ed40c (`git worktree add ../ammolite-1.2 f1d5108`, then `make signoff` there).
 
 | command | what it does |
 |---|---|
-| `bash tb/run.sh` | builds the testbench and runs its 12 runs on the RTL |
-| `make synth` | synthesizes the RTL into `build/synth/` |
-| `make place`, `cts`, `route` | floorplan, placement with the scan chains, clock tree, routing |
-| `make eco`, `finish`, `gds` | timing repair on the routed wires, fill, and the finished layout with its GDS in `build/flow/` |
-| `make check`, `equiv`, `early` | targets, equivalence and early sign-off of the placed design |
-| `make clock-report`, `exception-report`, `hold-report` | clocks (gated and ungated registers apart), timing exceptions and hold buffers by stage of the finished layout |
-| `make switch-test`, `four-state`, `scan-shift` | netlist simulations (`SIM_NETLIST=`, `SCAN_NETLIST=` choose the netlist) |
-| `make handoff` | the hand-off views in `build/handoff/` |
-| `make signoff` | builds the layout, runs `check`, `clock-report`, `exception-report`, `equiv`, the routed netlist simulations and `handoff`, then the whole sign-off |
-| `make power-report` | power by unit and cell class from the last sign-off run |
-| `make eco-synth`, `functional-eco` | a later ECO from a netlist patch (`ECO_PATCH=eco/NAME.tcl`) |
+| `bash tb/run.sh` | builds the locked testbench and runs its 12 runs on the RTL of release 1.2 |
+| `make eco-rtl`, `eco-bench` | the patched copy in `build/eco/src/`, and its testbench runs on the patched RTL |
+| `make synth`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | release 1.2's layout, stage by stage, in `build/flow/` |
+| `make base-fingerprint`, `metal-eco`, `eco-gds` | the rebuilt start against the fingerprint, the metal ECO and its GDS in `build/eco/flow/` |
+| `make check`, `equiv`, `early` | targets, equivalence and early sign-off of release 1.2's placed design |
+| `make eco-check`, `eco-synth`, `eco-equiv` | targets of the ECO layout, and the equivalence of its netlist with the patched RTL |
+| `make clock-report`, `exception-report`, `routed-simulations`, `handoff`, `picture` | clocks, exceptions, switch test, four-state check, scan flush, hand-off views and picture of the ECO layout |
+| `make signoff` | all of the above, then both configurations' whole sign-off (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make power-report` | power by unit and cell class from the last sign-off run of the ECO |
 | `make lock`, `ci` | the lock check and the continuous integration script |
 
-In run release-1.2b, `make signoff` took 23 min to the layout and checks and 61 min more for the sign-off, on 15 cores. `bash .ci/run` took 10 min 25 s on commit b4c4e00 with an empty HOME (12 steps passed). `make BUILD=DIR ...` builds into another folder.
+In run release-1.3, `make signoff` took 2 h 33 min on 15 cores: 9 min to release 1.2's finished layout, 4 min for the ECO and its GDS, 54 min for the project checks (51 of them in the equivalence try that found no answer; the passing try took 14 min), 36 min for the base's whole sign-off, 37 min for the ECO's and 12 min for the low-power power run. CI takes about 10 min. `make BUILD=DIR ...` builds the layouts into another folder.
 
-The documents are in `doc/` and the run records in `runs/`.
+The documents are in `doc/`, and the run records in `runs/`.
