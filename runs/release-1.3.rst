@@ -201,3 +201,22 @@ reset_core_under_traffic, new      STATUS after release must read its reset valu
 
 The bench checks that the STATUS read after the core reset comes at least ten core cycles after release; in the
 runs it came 254 to 441 core cycles after, since no ring access reaches the core sooner.
+
+The clean run at 96c0924 (run release-1.3-clean)
+------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 96c0924 at the project's usual place, with its build
+folder an empty folder outside the clone, ran from start to end in 2 h 27 min on 15 cores. It started while the base's whole run above was still going,
+and a script held its own sign-off for 11 min until that run had ended, so that only one whole sign-off ran at a
+time. It rebuilt release 1.2's layout and GDS, passed the fingerprint on the rebuilt start and on the ECO layout, and
+every project check passed, the equivalence of the ECO netlist on its first try in 680 s. Both whole runs
+gave the figures above::
+
+   PASS  base layers equal the fingerprint (all d23844480a32fb614fbd7bc6d1d72a5b70b1239c06a710737382afa0913f0bc4)
+   Verdict: EQUIVALENT (exit 0) [...] (eco-equiv, first try, 680 s)
+   hand-off checks: 22 passed, 0 failed
+   SIGNOFF PASS ammolite_fdr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ammolite_fdr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  power        7 of 7 items passed (low-power workload, power_mw=51.001)
+
+``runs/signoff.csv`` did not change.

@@ -311,3 +311,13 @@ run stopped before that figure existed.
      - 0
      - 18,742
      - `release-1.3 <release-1.3.rst>`_
+   * - release-1.3-clean
+     - ``make signoff`` at 96c0924 from a clean folder, start to end: every project check and both whole
+       sign-offs passed (SIGNOFF PASS, 28 and 29 checks)
+     - +42.2 (sign-off)
+     - 0
+     - +2.5 (wide FF, sign-off)
+     - 0 in the ECO's own route
+     - 0
+     - 18,742
+     - `release-1.3 <release-1.3.rst>`_

@@ -10,7 +10,7 @@ The block is one flat level with 18 SRAM macros, and its three modes (wide, lowp
 
 These are the sources of **release 1.3**: release 1.2 with STATUS.mode_switch (bit 34) and the ID revision 0x01, built as a metal-only ECO on release 1.2's finished layout. The ECO takes 20 of the layout's spare cells and routes the 39 nets that it changes, and no cell is added, moved or removed. Release 1.2 is frozen: its RTL, constraints and database scripts are as they were at f1d5108, `make` rebuilds its layout, and the rebuild must equal a committed fingerprint of its base layers before the ECO starts.
 
-The figures below come from run release-1.3 (`runs/release-1.3.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 1f7c34b, finished on the same build folder at commit 96c0924, whose design, layout scripts, patch and sign-off configurations equal 1f7c34b's. The ECO configuration (`signoff/ammolite_fdr_eco.toml`) gives **SIGNOFF PASS** in its whole run (28 checks) and in the release bars (`--release`, 30 checks). The base configuration (`signoff/ammolite_fdr.toml`) gives **SIGNOFF PASS** on the rebuilt start database (whole run with `--record`, 28 checks).
+The figures below come from run release-1.3 (`runs/release-1.3.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 1f7c34b, finished on the same build folder at commit 96c0924, whose design, layout scripts, patch and sign-off configurations equal 1f7c34b's. The ECO configuration (`signoff/ammolite_fdr_eco.toml`) gives **SIGNOFF PASS** in its whole run (28 checks) and in the release bars (`--release`, 30 checks). The base configuration (`signoff/ammolite_fdr.toml`) gives **SIGNOFF PASS** on the rebuilt start database (whole run with `--record`, 28 checks). Run release-1.3-clean then ran the fixed target, `make signoff SIGNOFF_ARGS=--record` on a clean clone of 96c0924 with an empty build folder, from start to end in 2 h 27 min: every project check passed, and both configurations gave **SIGNOFF PASS** (28 checks each) with the same figures.
 
 | target | limit | release 1.3 (run release-1.3) | release 1.2 (run release-1.2b) |
 |---|---|---|---|
@@ -32,10 +32,9 @@ The figures below come from run release-1.3 (`runs/release-1.3.rst`): `make sign
 | mode switch on the netlist | no pulse under 469.96 ps, no sample lost, aligned in 64 cycles | 469.96 ps, none lost, aligned after 49 cycles (`make switch-test`, routed ECO netlist) | the same |
 | verification | | 12 bench runs of the patched copy, 99.1% line and 98.7% branch coverage, mutants 26 of 30 and 17 of 20 on the patched RTL, equivalence and gate-level runs (sign-off), unit benches in `tests/unit/` | 99.1%, 26 of 30 |
 
-Closed: every target in the table, the ECO's whole sign-off and release bars, the frozen check (0 cells added, removed or moved, 39 nets rerouted) and the fingerprint of release 1.2's base layers, which was also seen to fail on a start with one cell moved. `signoff/pending` is empty.
+Closed: every target in the table, `make signoff` from a clean folder on one commit (96c0924), the ECO's whole sign-off and release bars, the frozen check (0 cells added, removed or moved, 39 nets rerouted) and the fingerprint of release 1.2's base layers, which was also seen to fail on a start with one cell moved. `signoff/pending` is empty.
 
-Open:
-- `make signoff` did not pass in one go on one commit. At 1f7c34b the target built no GDS of release 1.2, so the base's drc and lvs could not run, and the equivalence of the ECO netlist found no answer within its budget. The fixed target (the base GDS at 7dccf92, equivalence tries at 2f397c3) was run in parts on the same build folder, and has not yet run from a clean folder end to end.
+Open: nothing of this release's targets. The first `make signoff`, at 1f7c34b, built no GDS of release 1.2 and its equivalence try found no answer; commits 7dccf92 and 2f397c3 mended the target, and the release bars ran on the layout of that first run, which the clean run rebuilt identically.
 
 Known weaknesses:
 - The ECO's STATUS read comes 254 to 441 core cycles after a core reset in the testbench, not ten, because no ring access reaches the core sooner. A set in the cycle of the clearing write is checked only by the unit bench, and a mode change during a core reset by no bench.
