@@ -206,8 +206,8 @@ The clean run at 96c0924 (run release-1.3-clean)
 ------------------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 96c0924 at the project's usual place, with its build
-folder an empty folder outside the clone, ran from start to end in 2 h 27 min on 15 cores. It started while the base's whole run above was still going,
-and a script held its own sign-off for 11 min until that run had ended, so that only one whole sign-off ran at a
+folder an empty folder outside the clone, ran from start to end in 2 h 27 min on 15 cores. It started while the base's whole run above was still
+going, and a script held its own sign-off for 11 min until that run had ended, so that only one whole sign-off ran at a
 time. It rebuilt release 1.2's layout and GDS, passed the fingerprint on the rebuilt start and on the ECO layout, and
 every project check passed, the equivalence of the ECO netlist on its first try in 680 s. Both whole runs
 gave the figures above::

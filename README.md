@@ -10,7 +10,7 @@ The block is one flat level with 18 SRAM macros, and its three modes (wide, lowp
 
 These are the sources of **release 1.3**: release 1.2 with STATUS.mode_switch (bit 34) and the ID revision 0x01, built as a metal-only ECO on release 1.2's finished layout. The ECO takes 20 of the layout's spare cells and routes the 39 nets that it changes, and no cell is added, moved or removed. Release 1.2 is frozen: its RTL, constraints and database scripts are as they were at f1d5108, `make` rebuilds its layout, and the rebuild must equal a committed fingerprint of its base layers before the ECO starts.
 
-The figures below come from run release-1.3 (`runs/release-1.3.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 1f7c34b, finished on the same build folder at commit 96c0924, whose design, layout scripts, patch and sign-off configurations equal 1f7c34b's. The ECO configuration (`signoff/ammolite_fdr_eco.toml`) gives **SIGNOFF PASS** in its whole run (28 checks) and in the release bars (`--release`, 30 checks). The base configuration (`signoff/ammolite_fdr.toml`) gives **SIGNOFF PASS** on the rebuilt start database (whole run with `--record`, 28 checks). Run release-1.3-clean then ran the fixed target, `make signoff SIGNOFF_ARGS=--record` on a clean clone of 96c0924 with an empty build folder, from start to end in 2 h 27 min: every project check passed, and both configurations gave **SIGNOFF PASS** (28 checks each) with the same figures.
+The figures below come from run release-1.3 (`runs/release-1.3.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 1f7c34b, finished on the same build folder at commit 96c0924, whose design, layout scripts, patch and sign-off configurations equal 1f7c34b's. The ECO configuration (`signoff/ammolite_fdr_eco.toml`) gives **SIGNOFF PASS** in its whole run (28 checks) and in the release bars (`--release`, 30 checks). The base configuration (`signoff/ammolite_fdr.toml`) gives **SIGNOFF PASS** on the rebuilt start database (whole run with `--record`, 28 checks). Run release-1.3-clean then ran the fixed target, `make signoff SIGNOFF_ARGS=--record` on a clean clone of 96c0924 with an empty build folder, from start to end in 2 h 27 min: every project check passed, and both configurations gave **SIGNOFF PASS** (28 and 29 checks, the lock included) with the same figures, and the low-power power run passed at 51.00 mW.
 
 | target | limit | release 1.3 (run release-1.3) | release 1.2 (run release-1.2b) |
 |---|---|---|---|
