@@ -97,7 +97,13 @@ static IR drop, worst rail             1.06%                   1.06%
 clock insertion / skew, wide SS        332.3 / 74.1 ps         332.3 / 74.1 ps
 =====================================  ======================  ======================
 
-The only slack that moved is the wide mode's setup at FF, by 0.7 ps; which path now binds there was not read.
+The only slack that moved is the wide mode's setup at FF, by 0.7 ps. The setup reports of the two runs of
+release-1.3-clean (``timing/wide/FF/setup.rpt`` of each configuration) show the same binding path in both,
+``u_pilot_correlator.tone1_phase[95]`` to ``scan_out[6]``, with its launch clock and data arrival within 0.1 ps. The
+difference lies in the register whose clock arrival the output delay counts from, which the sign-off picks near the
+mean arrival of the clk_core sinks: with the two new flip-flops among them it took
+``u_tap_window.g_band[4].u_band.pending_q[1]`` (clock 1,142.7 ps) in place of ``u_pilot_correlator.q_cos1[11]``
+(1,143.4 ps). No data path of the base got slower.
 
 The ECO's own stage read the new and changed endpoints (the two spare flip-flops, the two scan successors and
 response_data bits 34 and 48) after extraction. Its worst setup slack was +122.7 ps (response_data[34], wide SS) and
