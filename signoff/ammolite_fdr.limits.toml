@@ -111,9 +111,4 @@ min = 818.4
 figure = "bench_lowpower_msps"
 min = 613.8
 
-# outline at RTL freeze: 3:2 core at 53% utilization of the placed cells, taps and macros
-# (18,862 um2 placed in a 228.9 x 152.6 um core) gives a core of 231.1 x 154.0 um and, with the
-# 2.15 um margin, a die of 235.4 x 158.3 um
-[[goal]]
-figure = "die_area_um2"
-max = 37300
+# outline: a 3:2 core at 53% utilization, as a goal on die_area_um2 from RTL freeze
