@@ -59,7 +59,7 @@ module fdr_config_regs (
   localparam logic [4:0] GROUP_GD_EST = 5'h06;
   localparam logic [4:0] GROUP_PH_EST = 5'h07;
   localparam logic [4:0] GROUP_OCC = 5'h08;
-  localparam logic [63:0] ID_VALUE = 64'h0000_414D_4D4F_4644;
+  localparam logic [63:0] ID_VALUE = 64'h0001_414D_4D4F_4644;
   localparam logic [39:0] RATE_RESET = 40'h01_0000_0000;
 
   typedef enum logic [1:0] {
@@ -237,6 +237,7 @@ module fdr_config_regs (
         read_value[17] = bad_address;
         read_value[25:18] = overflow_flags;
         read_value[33:26] = fe_reset_flags;
+        read_value[34] = mode_switch;
       end
       ADDRESS_EPOCH_TICKS: read_value[19:0] = cfg_epoch_ticks;
       ADDRESS_OCC_BOUNDS: begin
@@ -466,10 +467,23 @@ module fdr_config_regs (
 
   assign flag_fe_reset = cfg_band_enable & {8{fe_in_reset}};
 
+  // Note each change of the core's mode
+  // The edge register has no reset, like the synchronizer before it, so a core reset in either mode sets no flag.
+  logic lp_active_previous;
+  logic mode_switch;
+  logic mode_changed;
+
+  always_ff @(posedge clk) begin
+    lp_active_previous <= lp_active;
+  end
+
+  assign mode_changed = lp_active ^ lp_active_previous;
+
   // Keep the sticky flags
   // A flag raised in the cycle of its clearing write stays set, so no event is lost.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      mode_switch <= 1'b0;
       recentre_flags <= 8'h00;
       bound_flags <= 8'h00;
       bad_address <= 1'b0;
@@ -482,12 +496,14 @@ module fdr_config_regs (
         bad_address <= (bad_address & ~access_data[17]) | (state == EXECUTE && !mapped);
         overflow_flags <= (overflow_flags & ~access_data[25:18]) | flag_overflow;
         fe_reset_flags <= (fe_reset_flags & ~access_data[33:26]) | flag_fe_reset;
+        mode_switch <= (mode_switch & ~access_data[34]) | mode_changed;
       end else begin
         recentre_flags <= recentre_flags | flag_recentre;
         bound_flags <= bound_flags | flag_bound;
         bad_address <= bad_address | (state == EXECUTE && !mapped);
         overflow_flags <= overflow_flags | flag_overflow;
         fe_reset_flags <= fe_reset_flags | flag_fe_reset;
+        mode_switch <= mode_switch | mode_changed;
       end
     end
   end
