@@ -385,6 +385,7 @@ module ammolite_fdr
 
   // Round and drive the output stream
   fdr_output #(
+    .INPUT_LATENCY(WINDOW_LATENCY + FARROW_LATENCY + CORDIC_LATENCY),
     .TOTAL_LATENCY(ISSUE_TO_CORRELATOR)
   ) u_output (
     .clk(clk_core),
@@ -540,7 +541,9 @@ module ammolite_fdr
   );
 
   // Hold the registers
-  fdr_config_regs u_config_regs (
+  fdr_config_regs #(
+    .FARROW_TAPS(FARROW_TAPS)
+  ) u_config_regs (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .rst_ring_n(ring_core_rst_n),

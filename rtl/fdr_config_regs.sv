@@ -1,5 +1,7 @@
 // Configuration and status registers
-module fdr_config_regs (
+module fdr_config_regs #(
+  parameter int FARROW_TAPS = 6
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rst_ring_n,
@@ -59,8 +61,16 @@ module fdr_config_regs (
   localparam logic [4:0] GROUP_GD_EST = 5'h06;
   localparam logic [4:0] GROUP_PH_EST = 5'h07;
   localparam logic [4:0] GROUP_OCC = 5'h08;
-  localparam logic [63:0] ID_VALUE = 64'h0001_414D_4D4F_4644;
+  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [63:0] ID_VALUE = {4'h0, 4'(FARROW_TAPS), REVISION, 48'h414D_4D4F_4644};
   localparam logic [39:0] RATE_RESET = 40'h01_0000_0000;
+
+  // Occupancy bounds from the band's capacity
+  // The window holds FARROW_TAPS / 2 + 3 samples at or ahead of the position. The upper bound keeps 26 samples of
+  // the capacity (FIFO 65, buffer 1, delay line 255, window) free, and the lower bound keeps 11 above the window.
+  localparam int WINDOW_AHEAD = FARROW_TAPS / 2 + 3;
+  localparam logic [8:0] OCC_HIGH_RESET = 9'(65 + 1 + 255 + WINDOW_AHEAD - 26);
+  localparam logic [8:0] OCC_LOW_RESET = 9'(WINDOW_AHEAD + 1 + 10);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -376,8 +386,8 @@ module fdr_config_regs (
 
   always_ff @(posedge clk_occ_bounds) begin
     if (!rst_n) begin
-      cfg_occ_low <= 9'd16;
-      cfg_occ_high <= 9'd300;
+      cfg_occ_low <= OCC_LOW_RESET;
+      cfg_occ_high <= OCC_HIGH_RESET;
     end else begin
       cfg_occ_low <= access_data[8:0];
       cfg_occ_high <= access_data[24:16];
@@ -443,6 +453,7 @@ module fdr_config_regs (
   // Each half keeps its own band select behind its gate.
   for (genvar g = 0; g < 2; g++) begin : g_coarse
     logic clk_coarse;
+    logic [3:0][8:0] coarse_q;
 
     fdr_register_gate u_cg_coarse (
       .clk(clk),
@@ -454,12 +465,14 @@ module fdr_config_regs (
 
     always_ff @(posedge clk_coarse) begin
       if (!rst_n) begin
-        cfg_coarse[4*g +: 4] <= '0;
+        coarse_q <= '0;
       end else begin
-        cfg_coarse[4*g + band[1:0]] <= access_data[8:0];
+        coarse_q[band[1:0]] <= access_data[8:0];
       end
     end
   end
+
+  assign cfg_coarse = {g_coarse[1].coarse_q, g_coarse[0].coarse_q};
 
   // Flag the bands that run while the front end is in reset
   // Their FIFOs lose the write pointer, so each such band is out of step until software restarts it.

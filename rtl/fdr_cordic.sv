@@ -16,7 +16,7 @@ module fdr_cordic (
   output logic [15:0]      out_q
 );
 
-  localparam int LATENCY = 20;
+  localparam int LATENCY = fdr_pkg::CORDIC_LATENCY;
   localparam int GUARD = 3;
   localparam int DATA_WIDTH = 21;
   localparam int ANGLE_FRAC = 4;

@@ -18,7 +18,7 @@ module fdr_farrow #(
   output logic [15:0]                   out_q
 );
 
-  localparam int LATENCY = 8;
+  localparam int LATENCY = fdr_pkg::FARROW_LATENCY;
 
   // Interpolate I and Q
   fdr_farrow_lane #(

@@ -2,7 +2,7 @@
 package fdr_pkg;
 
   // interpolator size
-  localparam int FARROW_TAPS = 4;
+  localparam int FARROW_TAPS = 6;
 
   // bands
   localparam int NUM_BANDS = 8;
@@ -20,5 +20,12 @@ package fdr_pkg;
 
   // issue edge to correlator input
   localparam int ISSUE_TO_CORRELATOR = 34;
+
+  // sample path stages from the issue
+  // The rotator takes a band's angle as a sample enters it, at the issue plus WINDOW_LATENCY + FARROW_LATENCY + 1,
+  // which the delay-correction loop and the model's angle lag count on.
+  localparam int WINDOW_LATENCY = 1;
+  localparam int FARROW_LATENCY = 8;
+  localparam int CORDIC_LATENCY = 20;
 
 endpackage
