@@ -66,6 +66,10 @@ module fdr_band_state
   logic select_pending_ok;
   logic signed [PENDING_WIDTH-1:0] pending_part;
   logic signed [MOVE_WIDTH-1:0] move_part;
+  logic running_pending_ok;
+  logic signed [PENDING_WIDTH-1:0] running_pending;
+  logic [WIDE_ACC-1:0] running_sum;
+  logic [WIDE_ACC-1:0] start_sum;
   logic [WIDE_ACC-1:0] base_sum;
   logic pre_valid;
   logic pre_live;
@@ -89,6 +93,7 @@ module fdr_band_state
   logic forward_ok;
   logic [31:0] forward;
   logic [40:0] issue_sum;
+  logic [7:0] issue_slot;
   logic [7:0] issue_now;
   logic epoch_pending;
 
@@ -170,22 +175,24 @@ module fdr_band_state
   // Precompute the issue base
   // The base holds acc + rate + pending + move for the band announced for the next cycle,
   // so the issue cycle itself only adds the forwarded delta.
+  // A start takes no pending part and no move, so the running sum is formed without the start select, which only
+  // picks between the two sums at the end.
   always_comb begin
-    if (start_apply[slot_band]) begin
-      select_acc = start_value[slot_band];
-      select_pending = '0;
-    end else begin
-      select_acc = {position[slot_band][15:8], acc[slot_band]};
-      select_pending = pending[slot_band];
-    end
+    select_acc = {position[slot_band][15:8], acc[slot_band]};
+    select_pending = start_apply[slot_band] ? '0 : pending[slot_band];
     select_pending_ok = !refilling[slot_band]
                         && !(select_pending[PENDING_WIDTH-1] ? block_down[slot_band] : block_up[slot_band]);
     pending_part = select_pending_ok ? select_pending : '0;
-    move_part = (armed[slot_band] && !start_apply[slot_band]) ? move[slot_band] : '0;
-    base_sum = select_acc
-               + WIDE_ACC'(cfg_rate[slot_band])
-               + WIDE_ACC'(pending_part)
-               + WIDE_ACC'(move_part);
+    running_pending_ok = !refilling[slot_band]
+                         && !(pending[slot_band][PENDING_WIDTH-1] ? block_down[slot_band] : block_up[slot_band]);
+    running_pending = running_pending_ok ? pending[slot_band] : '0;
+    move_part = armed[slot_band] ? move[slot_band] : '0;
+    running_sum = select_acc
+                  + WIDE_ACC'(cfg_rate[slot_band])
+                  + WIDE_ACC'(running_pending)
+                  + WIDE_ACC'(move_part);
+    start_sum = start_value[slot_band] + WIDE_ACC'(cfg_rate[slot_band]);
+    base_sum = start_apply[slot_band] ? start_sum : running_sum;
   end
 
   always_ff @(posedge clk) begin
@@ -252,6 +259,7 @@ module fdr_band_state
 
   always_comb begin
     for (int b = 0; b < NUM_BANDS; b++) begin
+      issue_slot[b] = pre_valid && (pre_band == 3'(b));
       issue_now[b] = pre_live && (pre_band == 3'(b));
     end
   end
@@ -487,10 +495,11 @@ module fdr_band_state
   // Collect deltas that no issue took
   // An issue subtracts exactly the pending part that its base held plus a delta forwarded from
   // the last cycle, so a delta that meets the issue is counted once.
+  // A disabled band's pending value is cleared, so these take the issue before the enable check.
   always_comb begin
     for (int b = 0; b < NUM_BANDS; b++) begin
-      pending_in[b] = delta_valid && (delta_band == 3'(b)) && !(issue_now[b] && forward_ok);
-      pending_out[b] = issue_now[b];
+      pending_in[b] = delta_valid && (delta_band == 3'(b)) && !(issue_slot[b] && forward_ok);
+      pending_out[b] = issue_slot[b];
     end
   end
 

@@ -220,6 +220,14 @@ module fdr_pilot_correlator
       .clk_gated(clk_tone2)
     );
 
+    // Count both ways ahead of the direction select
+    // The re-centre direction reaches every band's counter, so it only picks between the two counts.
+    logic [15:0] count_forward;
+    logic [15:0] count_back;
+
+    assign count_forward = (dump_count[b] == dump_last[b]) ? '0 : dump_count[b] + 16'd1;
+    assign count_back = (dump_count[b] == '0) ? dump_last[b] : dump_count[b] - 16'd1;
+
     always_ff @(posedge clk_tone1) begin
       if (!rst_n) begin
         tone1_phase[b] <= '0;
@@ -229,10 +237,10 @@ module fdr_pilot_correlator
         dump_count[b] <= '0;
       end else if (recentre_reverse) begin
         tone1_phase[b] <= tone1_phase[b] - cfg_pilot_f1[b];
-        dump_count[b] <= (dump_count[b] == '0) ? dump_last[b] : dump_count[b] - 16'd1;
+        dump_count[b] <= count_back;
       end else begin
         tone1_phase[b] <= tone1_phase[b] + cfg_pilot_f1[b];
-        dump_count[b] <= (dump_count[b] == dump_last[b]) ? '0 : dump_count[b] + 16'd1;
+        dump_count[b] <= count_forward;
       end
     end
 

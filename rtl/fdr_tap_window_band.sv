@@ -57,6 +57,17 @@ module fdr_tap_window_band #(
     end
   end
 
+  // Precompute the start position from the coarse delay
+  // COARSE changes only by a ring write, which lands long before the band's start, so the start takes the values of
+  // the cycle before.
+  logic [9:0] start_base_q;
+  logic [9:0] start_negative_q;
+
+  always_ff @(posedge clk) begin
+    start_base_q <= 10'd0 - 10'(coarse) - 10'(LEAD);
+    start_negative_q <= 10'(coarse) + 10'(LEAD);
+  end
+
   // Step to the next position or jump
   logic [7:0] target;
   logic [7:0] step;
@@ -103,8 +114,8 @@ module fdr_tap_window_band #(
       pending_q <= '0;
       discard_q <= discard_q + pending_q + 3'(read_request) - 3'(arrival_dropped || arrival_kept);
       if (band_start && !started_q) begin
-        base_q <= 10'd0 - 10'(coarse) - 10'(LEAD);
-        negative_q <= 10'(coarse) + 10'(LEAD);
+        base_q <= start_base_q;
+        negative_q <= start_negative_q;
       end else if (band_start) begin
         negative_q <= '0;
       end else begin
