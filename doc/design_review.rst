@@ -516,3 +516,63 @@ The change of function of release 1.3 and its metal ECO on release 1.2's layout 
      - the unit bench of the patched configuration registers (``tests/unit/mode_switch``), which drives both in one
        cycle and was seen to fail on a copy in which the clear wins, and the equivalence proof, which carries it to
        the ECO netlist
+
+Release 2.0 review
+------------------
+
+The plan of the six-tap derivative was reviewed in the same way, against the specification and the RTL, model and
+run records of release 1.3, at mode switches, at resets and against the budgets of cells, outline, clock insertion,
+power, Farrow timing and coarse range. The review's own recomputation agreed with the specification's estimates:
+about 80,000 cells after synthesis and 87,000 placed, a die of about 238 x 160 um, about 343 ps of derated insertion
+and a coarse range of 284 samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The first six-tap synthesis missed the Farrow's stage by 111 ps, so a stage more is likely, and it made the
+       issue-to-correlator latency 35 cycles. In wide mode the band's next issue then falls in loop cycle 6 for
+       dumps that end at two of the five places of the 10, 10, 11, 10, 11 pattern, the delta misses it and enters
+       in cycle 17 against the bound of 8, and the model's correction lag is wrong for those dumps. Keeping the 34
+       cycles by dropping a padding register alone moves the angle read to issue plus 11, and a sample issued 32
+       cycles after the dump's last then reads the new angle a tick early. The output stage's input latency was a
+       literal 29 while the correlator's look-ahead follows the 34, so a split left unedited would misroute every
+       low-power dump.
+     - serious
+     - The 34 cycles and the angle read at issue plus 10 stand. The output stage's input latency is derived from
+       the window's, the Farrow's and the rotator's latencies. Placed at SS the six-tap sums meet their stage
+       (+4.9 ps, run rtl-paths), so the Farrow keeps 8 stages and the angle select stays in the rotator. A split
+       would take its cycle out of the padding and move the angle select one stage earlier.
+     - bench assertions of the loop bound at every wide-mode place of the pattern and of the angle lag, and every
+       bench run against the model
+   * - J2
+     - The plan let the bench change only the ID. At six taps OCC_BOUNDS resets to 301 and 17 (6 window samples at
+       or ahead of the position, a capacity of 327), which the ``ring`` run checks against 300 and 16, and the
+       configuration register, register ring and clock gate unit benches hold the old ID and bounds.
+     - serious
+     - The specification lists every tap-dependent constant once. The bench's author changes exactly those, from
+       the list and not from the RTL, in the top bench and the unit benches.
+     - the bench's diff against release 1.3's patched copy, listed in the run record and checked against the
+       specification's list, and ``ring`` reading the new reset values
+   * - J3
+     - The plan put the 384 new window flip-flops under their band's register gate, but the tap windows are
+       ungated because their write condition depends on the issue add.
+     - minor
+     - The new window flip-flops and the Farrow's new stage flip-flops (856 in all with the start positions of the windows) are ungated
+       sinks, counted in the clock tree and power budgets. The power estimate was derived again (about 58.0 mW),
+       and the goal of 58.5 mW stands.
+     - the sign-off's power on the wide workload against the goal, and the power by unit (``make power-report``)
+       against release 1.3
+   * - J4
+     - Taking release 1.2's die area goal of 37,300 um2 out of the locked limits reads as a relaxed target.
+     - minor
+     - Not adopted as proposed (keep the goal and list it as pending). The figure is the four-tap outline at 53%.
+       The rule of a 3:2 core at 53% is unchanged and held by the project's floorplan check, and the derivative's
+       own die area joins the limits as a goal at its RTL freeze, as the four-tap part's did.
+     - the floorplan check (``make check``) on every placement, and the die area goal at closure

@@ -6,6 +6,11 @@ ring along the south edge. All clock sources enter at the southwest corner besid
 what the chip must provide at each interface and what the block gives back. The behaviour at the ports and registers is
 in :doc:`interface`.
 
+These notes describe release 2.0, the six-tap derivative. You connect it as you connect release 1.3, with the same
+ports, pin edges, clocks, constraints and handshakes, and `Release 2.0 against release 1.3`_ lists what differs.
+Where a table below was measured on release 1.2's layout, which release 1.3 shares, it says so, and the derivative's
+own layout will replace it.
+
 Pins
 ----
 
@@ -70,7 +75,8 @@ layout. The counts come from that layout's exception report (run release-1.2b), 
 writes into ``build/reports/exceptions.txt`` for the finished layout. An endpoint is a register data or asynchronous
 pin or an output port that the exception's start points reach, and on release 1.2's layout every one of them has a
 timed path that the exception governs. The report fails on an exception that matches no timed path, has no written
-reason or can't be counted.
+reason or can't be counted. The derivative has the same exceptions, and its own counts are open until its layout is
+finished.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +205,10 @@ the 5,849 gated flip-flops and the 35 spare flip-flops included. The derated fig
 late derate and the earliest with the early one, and are held to the limits of 350 ps and 80 ps. clk_core_out is
 given against the mean arrival at the out_* registers, and clk_fe and clk_ring as the mean arrival at the registers
 behind their ports and the largest offset from it, without derates.
+
+The derivative's die reaches about 5 um further east and 3 um further north, and its tree has about 1,000 sinks
+more. :doc:`specification` estimates its derated insertion at about 343 ps and its skew at about 75 ps, and its own
+clock report will replace these tables.
 
 .. list-table::
    :header-rows: 1
@@ -387,164 +397,17 @@ Spare cells
 The layout carries 35 clusters of spare cells for later fixes in the metal layers alone. Each holds two INVx1, two
 NAND2x1, two NOR2x1, an AO22x1 (a 2:1 multiplexer with one of the inverters), a DFFHQNx1 flip-flop, a TIEHIx1 and a
 TIELOx1. The gates and ties are LVT and the flip-flops RVT. The clusters stand on a grid of 7 by 5 across the core,
-32.7 um apart in x and 30.6 um in y, so a fix anywhere in the core finds a cluster within about 16 um in each
-direction. A grid point over a macro moves east until it is clear of it. The gates' inputs are tied to the cluster's tie-low cell and their outputs are open. The
-flip-flop's data input is tied low too, and its clock pin is on the core clock net, because a register without a
-clock is unconstrained in every mode. The spare flip-flops stay off the scan chains, so that a fix can use one without
-breaking a chain and the chain list. A fix that uses one stitches it into a chain in metal, behind an AO22x1 on
-scan_en and its inverse, as release 1.3 does with two of them.
+about 33 um apart in x and 31 um in y, so a fix anywhere in the core finds a cluster within about 16 um in each
+direction. A grid point over a macro moves east until it is clear of it. The gates' inputs are tied to the cluster's
+tie-low cell and their outputs are open. The flip-flop's data input is tied low too, and its clock pin is on the core
+clock net, because a register without a clock is unconstrained in every mode. The spare flip-flops stay off the scan
+chains, so that a fix can use one without breaking a chain and the chain list. A fix that uses one stitches it into a
+chain in metal, behind an AO22x1 on scan_en and its inverse, as release 1.3's metal ECO did with two of them.
 
 The base flow places the clusters at placement, before the clock tree is built, so the tree reaches the spare
-flip-flops as any other sink. The table below was printed by ``scripts/spare_table.py`` from the finished layout of
-run release-1.2b (``final.def``), and a new layout needs it printed again.
-
-.. list-table::
-   :header-rows: 1
-
-   * - cluster
-     - gates and ties, x and y span (um)
-     - flip-flop at (um)
-     - flip-flop clock net
-   * - spare_r0_c0
-     - 17.9 to 18.7, 16.7 to 17.6
-     - 17.3, 17.0
-     - clknet_leaf_69_net5951
-   * - spare_r0_c1
-     - 51.1 to 51.8, 16.5 to 17.3
-     - 50.4, 17.0
-     - clknet_leaf_87_net5951
-   * - spare_r0_c2
-     - 95.5 to 96.4, 16.2 to 16.7
-     - 95.6, 15.9
-     - clknet_leaf_116_net5951
-   * - spare_r0_c3
-     - 117.9 to 118.8, 16.2 to 16.7
-     - 117.2, 16.5
-     - clknet_leaf_189_net5951
-   * - spare_r0_c4
-     - 149.0 to 149.8, 16.7 to 17.6
-     - 149.0, 16.5
-     - clknet_leaf_189_net5951
-   * - spare_r0_c5
-     - 181.9 to 182.5, 16.7 to 17.3
-     - 181.8, 17.6
-     - clknet_leaf_283_net5951
-   * - spare_r0_c6
-     - 215.2 to 216.5, 17.3 to 18.1
-     - 215.5, 17.3
-     - clknet_leaf_271_net5951
-   * - spare_r1_c0
-     - 30.3 to 31.5, 47.8 to 48.3
-     - 29.6, 48.1
-     - clknet_leaf_86_net5951
-   * - spare_r1_c1
-     - 50.7 to 51.6, 47.5 to 48.1
-     - 50.7, 48.3
-     - clknet_leaf_100_net5951
-   * - spare_r1_c2
-     - 83.8 to 84.6, 47.5 to 48.3
-     - 83.3, 47.8
-     - clknet_leaf_113_net5951
-   * - spare_r1_c3
-     - 116.2 to 116.9, 47.5 to 48.3
-     - 115.5, 47.8
-     - clknet_leaf_199_net5951
-   * - spare_r1_c4
-     - 148.4 to 149.9, 48.1 to 48.3
-     - 148.8, 47.5
-     - clknet_leaf_202_net5951
-   * - spare_r1_c5
-     - 181.7 to 182.5, 47.5 to 48.3
-     - 181.2, 47.8
-     - clknet_leaf_278_net5951
-   * - spare_r1_c6
-     - 214.3 to 215.3, 47.5 to 48.3
-     - 213.9, 48.1
-     - clknet_leaf_276_net5951
-   * - spare_r2_c0
-     - 30.0 to 31.4, 78.0 to 78.3
-     - 30.3, 77.8
-     - clknet_leaf_88_net5951
-   * - spare_r2_c1
-     - 50.8 to 51.6, 78.0 to 78.8
-     - 50.2, 78.8
-     - clknet_leaf_49_net5951
-   * - spare_r2_c2
-     - 83.6 to 84.6, 78.0 to 79.1
-     - 83.4, 78.6
-     - clknet_leaf_120_net5951
-   * - spare_r2_c3
-     - 116.5 to 117.8, 78.0 to 78.8
-     - 115.4, 78.6
-     - clknet_leaf_140_net5951
-   * - spare_r2_c4
-     - 150.2 to 151.3, 79.1 to 80.2
-     - 149.8, 79.9
-     - clknet_leaf_207_net5951
-   * - spare_r2_c5
-     - 182.2 to 183.7, 77.8 to 78.8
-     - 182.6, 79.1
-     - clknet_leaf_279_net5951
-   * - spare_r2_c6
-     - 214.0 to 215.5, 78.0 to 78.8
-     - 214.4, 78.6
-     - clknet_leaf_290_net5951
-   * - spare_r3_c0
-     - 30.0 to 31.4, 109.3 to 109.6
-     - 30.3, 109.1
-     - clknet_leaf_46_net5951
-   * - spare_r3_c1
-     - 50.8 to 51.7, 108.3 to 109.3
-     - 50.4, 109.3
-     - clknet_leaf_48_net5951
-   * - spare_r3_c2
-     - 83.6 to 85.0, 108.5 to 109.3
-     - 83.0, 108.8
-     - clknet_leaf_150_net5951
-   * - spare_r3_c3
-     - 116.2 to 117.0, 108.5 to 109.3
-     - 115.6, 109.1
-     - clknet_leaf_137_net5951
-   * - spare_r3_c4
-     - 149.1 to 150.2, 108.5 to 109.3
-     - 148.3, 108.8
-     - clknet_leaf_211_net5951
-   * - spare_r3_c5
-     - 181.8 to 182.9, 108.5 to 109.6
-     - 181.6, 109.1
-     - clknet_leaf_217_net5951
-   * - spare_r3_c6
-     - 214.5 to 215.2, 108.5 to 109.3
-     - 213.8, 108.8
-     - clknet_leaf_247_net5951
-   * - spare_r4_c0
-     - 30.1 to 31.6, 140.7 to 141.2
-     - 30.2, 140.7
-     - clknet_leaf_48_net5951
-   * - spare_r4_c1
-     - 51.0 to 51.8, 139.6 to 140.4
-     - 50.4, 139.9
-     - clknet_leaf_48_net5951
-   * - spare_r4_c2
-     - 95.2 to 96.6, 139.3 to 140.1
-     - 95.0, 139.6
-     - clknet_leaf_185_net5951
-   * - spare_r4_c3
-     - 116.0 to 117.0, 139.3 to 140.1
-     - 116.2, 139.6
-     - clknet_leaf_168_net5951
-   * - spare_r4_c4
-     - 149.0 to 150.1, 139.3 to 139.9
-     - 148.3, 139.6
-     - clknet_leaf_147_net5951
-   * - spare_r4_c5
-     - 181.6 to 182.7, 139.3 to 140.1
-     - 181.2, 139.6
-     - clknet_leaf_254_net5951
-   * - spare_r4_c6
-     - 214.4 to 215.4, 139.1 to 139.9
-     - 214.4, 139.3
-     - clknet_leaf_262_net5951
+flip-flops as any other sink. ``make spare-table`` writes each cluster's span, the place of its flip-flop and that
+flip-flop's clock net from the finished layout into ``build/reports/spare_cells.rst``. The derivative's clusters
+stand on a larger core than release 1.2's, so their table comes with its finished layout.
 
 Decap cells
 -----------
@@ -554,7 +417,7 @@ routing. Within 5 um of a clock mux cell, a trunk driver or a clock gate every f
 cells switch the largest loads on every edge. Elsewhere the decaps keep a fifth of the free area, spread evenly along
 the rows, so that the routed ECO and a later patch still find free sites beside any cell. Plain fillers close the rest
 of the rows at the finish. The decaps are spacer cells like the fillers, so every stage that takes the fill out
-(the routed ECO, the finish and the functional ECO) removes cells by their master name (FILLER*) and leaves the decaps
+(the routed ECO and the finish) removes cells by their master name (FILLER*) and leaves the decaps
 in place. ``scripts/decap_count.py`` prints their count from the finished layout's ``final.def``, and the finish stage
 fails without any. The kit's Liberty has no decap cell, so their leakage is not in the power figures, which are
 estimates on that account too.
@@ -573,15 +436,20 @@ target                  what it does
 ``place``               places the design and the spare cells, stitches the scan chains and checks the placed
                         database (the default)
 ``cts``                 builds the clock tree, orders the scan chains by leaf net and repairs timing
-``route``               routes the design
+``route``               routes the design, and stops before detailed routing when the first global route reports
+                        any overflow
+``congestion-picture``  draws the congestion map of the global route
 ``eco``                 extracts the routed design, slows the earliest clock leaf drivers by threshold voltage
                         and repairs its last timing misses on the routed wires
 ``finish``              adds fill and runs the final checks
 ``gds``                 merges the GDS of the finished layout in ``build/flow/``
 ``handoff``             writes the hand-off views and the clock table into ``build/handoff/``
 ``equiv``               proves the placed netlist equal to the RTL
+``routed-equiv``        proves the netlist of the finished layout equal to the RTL
 ``early``               runs the early sign-off on the placed design
 ``check``               holds the placed design to the floorplan, scan and SLVT targets
+``routed-check``        holds the finished layout to the same targets, with utilization judged at its placement
+``spare-table``         writes the spare cell table of the finished layout
 ``clock-report``        measures the clocks of the finished layout in both functional modes at SS, TT and FF,
                         with the registers behind the register gates apart (``CLOCK_REPORT_STAGE=cts`` reads the
                         tree stage with the placement estimate and holds it 10 ps inside the limits)
@@ -591,108 +459,52 @@ target                  what it does
 ``switch-test``         simulates a netlist through wide, low-power and wide mode under traffic
 ``four-state``          checks that no control output of a netlist is unknown after reset
 ``scan-shift``          traces every scan chain of the placed netlist and shifts patterns through it
-``routed-simulations``  runs the three netlist simulations on the routed netlist of the ECO
-``picture``             draws the floorplan of the ECO layout into ``build/layout.png``
-``signoff``             rebuilds release 1.2's layout, holds it to the fingerprint, applies the release 1.3 ECO,
-                        runs ``check``, ``eco-check``, ``clock-report``, ``exception-report``, ``eco-equiv``, the
-                        netlist simulations of the routed ECO netlist and ``handoff``, then the whole sign-off of
-                        both configurations and the ECO's power on the low-power workload (see `Release 1.3`_)
+``routed-simulations``  runs the three netlist simulations on the routed netlist
+``picture``             draws the floorplan of the finished layout into ``build/layout.png``
+``signoff``             builds the layout, runs the project's checks on it (``gds``, ``check``, ``routed-check``,
+                        ``clock-report``, ``exception-report``, ``equiv``, ``routed-equiv``,
+                        ``routed-simulations`` and ``handoff``), then the whole sign-off of
+                        ``signoff/ammolite_fdr.toml`` and the power on the low-power workload
 ``power-report``        prints the power of each unit and cell class from the instance power of the last whole
-                        sign-off run of the ECO into ``build/reports/power_by_unit.txt``
-``eco-rtl``             patches a copy of the RTL and the testbench with ``eco/release-1.3.patch`` into
-                        ``build/eco/src/``
-``eco-bench``           runs the testbench copy on the patched RTL
-``eco-synth``           synthesizes the patched RTL into ``build/eco/synth/``
-``base-fingerprint``    holds release 1.2's rebuilt layout to ``eco/release-1.2.fingerprint``
-``metal-eco``           maps the change onto spare cells and routes the changed nets into ``build/eco/flow/``
-``eco-gds``             merges the GDS of the ECO layout
-``eco-check``           holds the ECO layout to the floorplan, scan, spare cell and SLVT targets
-``eco-equiv``           proves the routed ECO netlist equal to the patched RTL
-``lock``                compares the locked sign-off files with their reference
+                        sign-off run into ``build/reports/power_by_unit.txt``
+``lock``                compares the locked limits file with its reference
 ``ci``                  runs the continuous integration script
 ``clean``               removes the build folders of every stage
 ======================  ========================================================================================
 
 The netlist simulations take ``SIM_NETLIST=FILE`` (the synthesized netlist by default), and ``scan-shift`` takes
 ``SCAN_NETLIST`` and ``SCAN_CHAINS``. ``SIGNOFF_ARGS`` passes ``--record`` or ``--release`` to the sign-off run. The
-testbench runs on the RTL with ``bash tb/run.sh``.
+testbench runs on the RTL with ``bash tb/run.sh``. The clock report, the exception report, the netlist simulations of
+the routed netlist, the hand-off views and the picture read the finished layout in ``build/flow/``.
 
-The clock report, the exception report, the netlist simulations of the routed netlist, the hand-off views and the
-picture read the finished layout in ``build/eco/flow/``, the ECO's. Release 1.3 keeps every cell of release 1.2 and
-changes the metal alone (see `Release 1.3`_). :doc:`releases` tells how release 1.1 was built as a functional ECO
-that added cells.
+The project's main branch builds release 2.0 alone. To build a signed-off release, check out its release commit
+beside your checkout and run the sign-off there, as :doc:`releases` describes. For release 1.3::
 
-Release 1.3
------------
-
-Release 1.3 changes two register fields and nothing else that you connect to. Both are in the core domain, so no
-crossing is added, and the ports, pins, clocks and constraints are those of release 1.2.
-
-- ID.revision (bits 55:48) reads 0x01, so ID reads 0x0001_414D_4D4F_4644. Release 1.2 reads 0x00 there, and
-  software can tell the two parts apart by this field.
-- STATUS.mode_switch (bit 34) is set by every change of the core's copy of the mode, and is cleared by a write of 1
-  and by rst_core_n. A switch to low-power mode and back between two reads of STATUS thus leaves a trace. Release
-  1.2 reads 0 there.
-
-:doc:`interface` gives both fields in full. The layout is release 1.2's, changed in the metal layers alone. Every
-cell keeps its master, place and orientation, and fill and decaps stay. The change uses two spare flip-flops and
-about 25 spare gates of the clusters (see Spare cells above), and only the nets that it changes are routed again.
-The two flip-flops join two of the 12 scan chains, so two chains hold 1,196 flops and the other ten 1,195, and scan
-stays full.
-
-Building release 1.3 and release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-At the release 1.3 commit, ``make signoff`` builds release 1.2's finished database from its RTL as before and checks
-it against a committed fingerprint of release 1.2's base layers. The fingerprint holds every instance's master,
-place and orientation, fill and decaps included, and the check fails on any difference. The build then applies the
-ECO and signs off both configurations. ``signoff/ammolite_fdr.toml`` judges the base, and
-``signoff/ammolite_fdr_eco.toml`` judges the ECO.
-
-Release 1.2 stays buildable on its own. Check out commit f1d5108 beside your checkout and run the sign-off there::
-
-    git worktree add ../ammolite-1.2 f1d5108
-    cd ../ammolite-1.2
+    git worktree add ../ammolite-1.3 662735d
+    cd ../ammolite-1.3
     make signoff
 
-Spare cells
-~~~~~~~~~~~
+Release 2.0 against release 1.3
+-------------------------------
 
-Release 1.3 takes 20 spare cells from five clusters next to the configuration registers. The netlist of release 1.2
-already decodes EXECUTE, addresses 0x00 and 0x02 and the STATUS write strobe for its read multiplexer and sticky
-flags, so the ECO reads those nets and needs no decode of its own. The two NOR2x1 of spare_r2_c4 stand about 32 um
-north of the configuration registers, because the nearer clusters had no NOR2x1 left.
+Release 2.0 has release 1.3's function with six Farrow taps instead of four. Its ports, pin edges, clocks, port
+budgets, timing exceptions, resets and power-controller handshake are those of release 1.3, and so is its output
+stream, 34 core cycles after each issue with the same group delay in input samples. What differs for you:
 
-===========  ============  =====================================================================
-cluster      cell          function in release 1.3
-===========  ============  =====================================================================
-spare_r1_c3  dffhqn_7      edge register (lp_active one core cycle earlier), scan chain 2
-spare_r1_c3  ao22_6        scan multiplexer of the edge register
-spare_r1_c3  inv_1         scan_en inverted, for both scan multiplexers
-spare_r1_c3  inv_0         the edge register's value
-spare_r1_c3  nand2_2       lp_active rising, inverted
-spare_r1_c3  nand2_3       mode_changed, the XOR of lp_active and the edge register
-spare_r1_c3  nor2_4        next value of mode_switch, with the core reset
-spare_r1_c3  nor2_5        mode_switch set or kept, inverted
-spare_r0_c3  nand2_3       lp_active falling, inverted
-spare_r1_c4  dffhqn_7      mode_switch, scan chain 3
-spare_r1_c4  ao22_6        scan multiplexer of mode_switch
-spare_r1_c4  nor2_4        EXECUTE of a STATUS access
-spare_r1_c4  nor2_5        EXECUTE of an ID access
-spare_r1_c4  nand2_2       mode_switch on a STATUS read, inverted
-spare_r1_c4  inv_1         old D of answer bit 34, inverted
-spare_r1_c4  nand2_3       new D of answer bit 34 (OR of the old D and mode_switch)
-spare_r0_c4  ao22_6        new D of answer bit 48 (OR of the old D and the ID revision)
-spare_r0_c4  nor2_5        mode_switch and the core reset, for the STATUS read
-spare_r2_c4  nor2_4        mode_switch kept
-spare_r2_c4  nor2_5        clear of mode_switch by a STATUS write with bit 34 set
-===========  ============  =====================================================================
-
-Left for later fixes are 260 usable spares: the 30 untouched clusters hold 2 INVx1, 2 NAND2x1, 2 NOR2x1, an AO22x1
-and a DFFHQNx1 each, and of the five taken from, spare_r1_c3 has nothing left, spare_r1_c4 one INVx1, spare_r0_c3
-two INVx1, a NAND2x1, two NOR2x1, the AO22x1 and the flip-flop, spare_r0_c4 two INVx1, two NAND2x1, a NOR2x1 and
-the flip-flop, and spare_r2_c4 two INVx1, two NAND2x1, the AO22x1 and the flip-flop. Every spare input that the ECO
-did not take stays on its cluster's tie-low net.
+- ID reads 0x0602_414D_4D4F_4644 (taps 6, revision 0x02) against 0x0001_414D_4D4F_4644 for release 1.3. Let your
+  software tell the parts apart by it.
+- OCC_BOUNDS resets to 17 and 301 against 16 and 300, and the usable coarse range stays 284 samples. Software that
+  writes release 1.3's bounds to release 2.0 leaves one sample less margin at the lower bound, so write the bounds
+  that match the part.
+- The interpolation error at 0.10 cycles per sample lies about 55 dB below the signal, against about 40 dB.
+- The outline is larger. The estimate is a die of about 238.4 x 160.3 um (38,200 um2) against 233.6 x 157.1 um
+  (36,700 um2), and the measured outline comes with the derivative's first placement. The pins stay on the same
+  edges, and the southwest corner with the clock ports stays where it is. Take the LEF and the spare cell table
+  from the derivative's own layout.
+- The estimate of power on the wide workload is about 58.0 mW, against 55.01 mW measured on release 1.3 (run
+  release-1.3), and the goal is at most 58.5 mW.
+- STATUS.mode_switch and the ID revision are part of the design. Release 1.3 added them to release 1.2's layout as a
+  metal ECO on spare cells, and in release 2.0 every spare cell is free and every spare flip-flop is off the chains.
 
 Hand-off views
 --------------
@@ -745,9 +557,10 @@ Every figure that rests on the SRAM views is an estimate, because those views ar
 Known weaknesses and open items
 -------------------------------
 
-- The synthesized block has 1.5 times the planned 50,000 cells (75,145 in run release-1.2b) at the smallest Farrow
-  that the specification allows (FARROW_TAPS = 4). At 4 taps the interpolation error is about 40 dB below the signal at 0.10
-  cycles per sample.
+- Release 2.0 is not laid out yet. Its size, outline, clock insertion and power are estimates from release 1.3's
+  figures, and the tables of exceptions and clock latency above are release 1.2's.
+- The block is about 1.7 times the planned 50,000 cells (about 87,000 placed cells estimated at six taps, 82,048 in
+  release 1.3).
 - The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
 - rst_fe_n alone leaves the running bands one FIFO's worth out of step until you restart them. STATUS.fe_reset names
   them, but a reset while clk_fe is stopped is not flagged (see Resets).
@@ -760,7 +573,7 @@ Known weaknesses and open items
   benches in ``tests/unit/survivors/`` catch four of the other five, and the fifth changes no register (see the
   testbench notes).
 - The routed ECO moves early clock leaf drivers to slower threshold voltages to hold the skew (43 cells in run
-  release-1.2b). A new layout can need a different set, so read the skew from its clock report.
-- The power of the low-power workload is not measured, because the testbench's lowpower run fails with the ring at
-  its signed-off 50 MHz.
+  release-1.2b). The derivative's layout will need a set of its own, so read the skew from its clock report.
+- The low-power workload has no power goal. Release 1.3 drew 51.00 mW on it over the whole run (run release-1.3), which
+  starts in wide mode, and release 2.0 reports it over the part of the run in low-power mode.
 - The decap cells have no Liberty view, so their leakage is missing from the power figures.

@@ -96,9 +96,11 @@ A band starts at a tick boundary, one or two ticks after the CONTROL write that 
 raised by one write starts in the same tick. Its tick index ``t`` counts grid ticks from there, parked ticks
 included. The issue of tick ``t`` interpolates at position
 ``P(t) = -COARSE[b] + t * RATE[b] + C(t)`` input samples, where ``C(t)`` is the sum of the corrections that entered the
-accumulator before tick ``t``. Sample ``n`` lies at position ``n``. With ``n`` the integer part of ``P(t)``, the window
-holds samples ``n - 1`` to ``n + 2`` (FARROW_TAPS = 4). Samples before sample 0 read as zero, so the output is zero
-until the window reaches sample 0 and is interpolated from a partly zero window until ``n`` reaches 1 (warm-up). The
+accumulator before tick ``t``. Sample ``n`` lies at position ``n``. With ``n`` the integer part of ``P(t)``, the output
+is interpolated from samples ``n - 2`` to ``n + 3`` (FARROW_TAPS = 6), and at a fraction of 0 it is sample ``n`` itself.
+Samples before sample 0 read as zero, so the output is zero until ``n + 3`` reaches sample 0 and is interpolated from
+a partly zero window until ``n`` reaches 2 (warm-up). Release 1.3 and earlier releases, at four taps, use samples
+``n - 1`` to ``n + 2`` and end the warm-up at ``n = 1``, with the same group delay. The
 output is also zero, with out_valid 1, while the band's window refills after a re-centre. The reference model gives
 every other output bit for bit.
 
@@ -214,11 +216,11 @@ answer. Unused bits read as 0.
 ========  ===========  =======  =====================  ========================================
 address   name         access   reset                  contents
 ========  ===========  =======  =====================  ========================================
-0x00      ID           RO       0x0001_414D_4D4F_4644  block identifier and revision
+0x00      ID           RO       0x0602_414D_4D4F_4644  block identifier, taps and revision
 0x01      CONTROL      RW       0x0000_0000_4666_3F00  band enables, kept bands, dump length, loop gains
 0x02      STATUS       RO, W1C  0                      sticky flags and the mode
 0x03      EPOCH_TICKS  RW       1023                   grid ticks per epoch, less one, in bits 19:0
-0x04      OCC_BOUNDS   RW       0x0000_0000_012C_0010  lower bound in bits 8:0, upper in bits 24:16
+0x04      OCC_BOUNDS   RW       0x0000_0000_012D_0011  lower bound in bits 8:0, upper in bits 24:16
 0x05      LOG_READ     RW       0                      dump log selection on write, log record on read
 0x06      LOG_PTR      RO       0                      dump log write pointer
 0x10 + b  RATE[b]      RW       0x01_0000_0000         rate word of band ``b`` in bits 39:0
@@ -282,13 +284,23 @@ and earlier releases read 0 in bit 34.
 
 ID fields:
 
-=====  ==========  ==================  ========================================
+=====  ==========  ==================  ===============================================================
 bits   field       value               meaning
-=====  ==========  ==================  ========================================
-63:56              0
-55:48  revision    0x01                0x00 in release 1.2 and earlier releases
+=====  ==========  ==================  ===============================================================
+63:60              0
+59:56  taps        6                   FARROW_TAPS, the Farrow's tap count, 0 in release 1.3 and
+                                       earlier releases
+55:48  revision    0x02                0x01 in release 1.3, 0x00 in release 1.2 and earlier releases
 47:0   identifier  0x414D_4D4F_4644    the block, the same in every release
-=====  ==========  ==================  ========================================
+=====  ==========  ==================  ===============================================================
+
+ID reads 0x0602_414D_4D4F_4644 in release 2.0 and 0x0001_414D_4D4F_4644 in release 1.3, so software tells the two
+parts apart by it. Read a taps field of 0 as four taps, because the releases before 2.0 have four taps and no taps
+field.
+
+OCC_BOUNDS resets to a lower bound of 17 and an upper bound of 301 samples. Release 1.3 and earlier releases reset
+to 16 and 300, because their window holds one sample less ahead of the position. The same usable range of 284
+samples lies between the bounds in every release, and :doc:`specification` derives them.
 
 LOG_READ and LOG_PTR:
 

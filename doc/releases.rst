@@ -3,7 +3,27 @@ Release notes
 
 Each release of Ammolite-FDR is a layout that passed the whole sign-off with the release bars, and each is tied to a
 release commit. The commit holds the sources, flow scripts, sign-off configuration, bench entries and run records of
-its release, so you rebuild a release from a checkout of its commit, never from a later one.
+its release, so you rebuild a release from a checkout of its commit, never from a later one. Release 1.3 is the latest
+signed-off part. Release 2.0, the six-tap derivative, is in progress on the project's main branch and has no release
+commit yet.
+
+=======  ==============  ========================================================================
+release  release commit  what ``make signoff`` builds at that commit
+=======  ==============  ========================================================================
+1.0      a4ed40c         the layout from the RTL
+1.1      e54a68d         release 1.0's layout, then the functional ECO of release 1.1 on it
+1.2      f1d5108         the layout from the RTL
+1.3      662735d         release 1.2's layout, held to its fingerprint, then the metal ECO on it
+=======  ==============  ========================================================================
+
+To rebuild a release, check out its release commit beside your checkout and run the sign-off there. For release
+1.3::
+
+    git worktree add ../ammolite-1.3 662735d
+    cd ../ammolite-1.3
+    make signoff
+
+You need the ``signoff`` command and the tools that the tool notes of that commit name.
 
 Release 1.0
 -----------
@@ -26,12 +46,6 @@ scan chains                                  12 chains of 1,188 and 1,189 flops
 workload power (estimate)                    63.78 mW, static drop VDD 0.72% and VSS 0.99%
 throughput                                   818.4 MS/s wide, 613.8 MS/s low-power
 ===========================================  ====================================================
-
-To rebuild release 1.0, check out its release commit beside your checkout and run the sign-off there::
-
-    git worktree add ../ammolite-1.0 a4ed40c
-    cd ../ammolite-1.0
-    make signoff
 
 Release 1.1
 -----------
@@ -118,14 +132,8 @@ nets. Two texts were corrected with the release: the synchronizer cell's comment
 clock-mux and reset synchronizers stay off the scan chains, and the written reason of the asynchronous inputs'
 exception. Release 1.0's layout was rebuilt byte for byte after the second one.
 
-To rebuild release 1.1, check out its release commit and run the sign-off there::
-
-    git worktree add ../ammolite-1.1 e54a68d
-    cd ../ammolite-1.1
-    make signoff
-
-At that commit ``make signoff`` first builds release 1.0's finished layout from its own ``rtl/`` and then the ECO
-on it, with the patch and the frozen check of that commit.
+At release 1.1's commit ``make signoff`` first builds release 1.0's finished layout from its own ``rtl/`` and then the
+ECO on it, with the patch and the frozen check of that commit.
 
 Weaknesses of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,6 +177,7 @@ PASS`` with 29 checks passed, and CI passed its 12 steps in 625 s. The power of 
 measured, because the locked testbench's lowpower run fails with the ring at its signed-off 50 MHz. The run records
 give the figures.
 
+
 Release 1.3
 -----------
 
@@ -181,27 +190,136 @@ no crossing is added:
 - ID.revision (bits 55:48) reads 0x01, so ID reads 0x0001_414D_4D4F_4644 and software can tell release 1.3 from
   release 1.2.
 
-Release 1.3 is built as a metal ECO on release 1.2's finished database. No cell is added, moved or removed, fill and
-decaps stay, and the change takes its flip-flops and gates from the spare cell clusters of release 1.2. Only the
-changed nets are routed again, and timing and hold are repaired by rerouting or by spare inverter pairs. The two new
-flip-flops join two scan chains behind their own scan multiplexers, so scan stays full. :doc:`specification` describes
-the change.
+The metal ECO
+~~~~~~~~~~~~~
 
-At the release commit ``make signoff`` first builds release 1.2's finished database, checks it against the committed
-fingerprint of its base layers, then applies the ECO and signs off both configurations. To build release 1.2 alone,
-check out commit f1d5108 and run the sign-off there::
+Release 1.3 was built as a metal ECO on release 1.2's finished database. No cell was added, moved or removed, and
+fill and decaps stayed. The change took two DFFHQNx1 flip-flops and 18 gates from five spare cell clusters next to
+the configuration registers, and only the 39 changed nets were routed again. Timing and hold could be repaired only by
+rerouting or by spare inverter pairs, and neither was needed. The two new flip-flops joined two scan chains behind
+AO22x1 scan multiplexers on scan_en and its inverse, so scan stayed full with two chains of 1,196 flops and ten of
+1,195.
 
-    git worktree add ../ammolite-1.2 f1d5108
-    cd ../ammolite-1.2
-    make signoff
+The RTL and testbench change was kept as a patch (``eco/release-1.3.patch``) that make applied to a copy of the
+sources. At the release commit ``make signoff`` builds release 1.2's finished database, holds it to a committed
+fingerprint of its base layers (every instance's master, place and orientation, fill and decaps included), applies
+the ECO and signs off two configurations, ``signoff/ammolite_fdr.toml`` for the base and
+``signoff/ammolite_fdr_eco.toml`` with a frozen table for the ECO. The fingerprint check was seen to fail on a start
+with one cell moved. Release 2.0 carries the change in its RTL, and the patch, the fingerprint, the ECO script and
+the ECO configuration stay at the release commit.
 
-Run release-1.3 built both from a clean folder: the rebuild of release 1.2 equalled the fingerprint, and the ECO
-took 20 spare cells from five clusters near the configuration registers and rerouted 39 nets, with 0 cells added,
-removed, moved or resized by the sign-off's frozen check. The ECO configuration's whole sign-off gave ``SIGNOFF
-PASS`` with 28 checks passed. Its timing equals release 1.2's in every mode and corner but one, the wide mode's
-setup slack at FF (+297.3 ps against +298.0), and its worst hold slack stays +2.5 ps at FF; the new and changed
-endpoints have +21.0 ps of hold or more. Power is 55.01 mW on the wide workload, as in release 1.2, and 51.00 mW on
-the low-power workload with clk_lp driving the core (32.38 mW of it in the SRAMs), measured for the first time. Two
-chains hold 1,196 flops and ten 1,195. The release bars of the ECO configuration gave ``SIGNOFF PASS``
-with 30 checks, and the base configuration's whole sign-off on the rebuilt start gave ``SIGNOFF PASS`` with 28. The
-run record gives the figures and the two faults of the make target that the run found.
+Sign-off and figures
+~~~~~~~~~~~~~~~~~~~~
+
+Run release-1.3 was ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 1f7c34b, finished on the same
+build folder at commit 96c0924 after two faults of the make target were mended (the base GDS was not built, and an
+equivalence try ended without an answer). The ECO configuration gave ``SIGNOFF PASS`` in its whole run (28 checks)
+and in the release bars (30 checks), and the base configuration gave ``SIGNOFF PASS`` on the rebuilt start (28
+checks). Run release-1.3-clean then ran ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 96c0924 with an
+empty build folder, from start to end in 2 h 27 min. Every project check passed, both configurations gave ``SIGNOFF
+PASS`` (28 and 29 checks, the lock included) with the same figures, and the low-power power run passed at 51.00 mW.
+``signoff/pending`` was empty. The release commit is 662735d.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - figure
+     - limit
+     - release 1.3 (run release-1.3)
+   * - cells added, removed, moved
+     - 0, 0, 0
+     - 0, 0, 0 (sign-off's frozen check)
+   * - nets rerouted
+     - at most 100
+     - 39 (sign-off's frozen check)
+   * - base layers against release 1.2's fingerprint
+     - equal
+     - equal on the rebuilt start and on the ECO layout (``make base-fingerprint``, ECO stage)
+   * - worst setup slack, SS and FF
+     - at least 0 in each mode
+     - wide +42.2 and +297.3 ps, lowpower and shift +389.0 and +411.7 ps (sign-off)
+   * - worst hold slack, SS and FF
+     - at least 0, no new path below release 1.2's worst
+     - wide and lowpower +23.0 and +2.5 ps, shift +16.6 and +6.1 ps (sign-off), new and changed endpoints +21.0 ps
+       or more (ECO stage, extracted)
+   * - core insertion delay and skew, derated
+     - 350 ps and 80 ps
+     - 336.3 and 72.9 ps (lowpower SS), 332.3 and 74.1 ps (wide SS) (``make clock-report``)
+   * - forwarded clock
+     - clk_core_out 0 to 120 ps after the output registers' mean
+     - 20.2 to 34.7 ps (``make clock-report``)
+   * - scan
+     - 12 balanced chains, full scan
+     - 2 chains of 1,196 flops and 10 of 1,195, each flushed on the routed netlist (``make eco-check``,
+       ``make scan-shift``)
+   * - power, wide workload
+     - at most 56.0 mW
+     - 55.01 mW at TT, 32.41 of it in the SRAMs (sign-off)
+   * - power, low-power workload
+     - reported
+     - 51.00 mW at TT over the whole run with clk_lp driving the core, 32.38 of it in the SRAMs (sign-off)
+   * - static IR drop
+     - 3% per rail
+     - 1.06% (sign-off, estimate)
+   * - utilization and outline
+     - 53%, 3:2, die at most 37,300 um2
+     - release 1.2's: 53.1% at placement, core 229.2 x 152.8 um, die 36,700 um2 (``make eco-check``)
+   * - SLVT share
+     - at most 35% of cells
+     - 13.2% of 82,048 cells in the finished layout (``make eco-check``)
+   * - throughput
+     - 818.4 MS/s wide, 613.8 MS/s low-power
+     - 818.4 and 613.8 MS/s (sign-off bench)
+   * - mode switch on the netlist
+     - no pulse under 469.96 ps, no sample lost, aligned in 64 cycles
+     - 469.96 ps, none lost, aligned after 49 cycles (``make switch-test``, routed ECO netlist)
+   * - verification
+     -
+     - 12 bench runs of the patched copy, 99.1% line and 98.7% branch coverage, mutants 26 of 30 and 17 of 20 on
+       the patched RTL, equivalence and gate-level runs (sign-off), unit benches in ``tests/unit/``
+
+Timing equals release 1.2's in every mode and corner but one, the wide mode's setup slack at FF (+297.3 ps against
++298.0), where the sign-off took the output delay's reference register from a clock arrival that the two new
+flip-flops had moved. In run release-1.3, ``make signoff`` took 2 h 33 min on 15 cores: 9 min to release 1.2's
+finished layout, 4 min for the ECO and its GDS, 54 min for the project checks (51 of them in the equivalence try that
+found no answer), 36 min for the base's whole sign-off, 37 min for the ECO's and 12 min for the low-power power run.
+
+Weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The STATUS read after a core reset came 254 to 441 core cycles after release in the testbench, not ten, because no
+  ring access reaches the core sooner. A set in the cycle of the clearing write is checked only by the unit bench,
+  and a mode change during a core reset by no bench.
+- None of the 50 mutants of the patched RTL lies in the new logic, and the sign-off's proof model can't try survivors
+  for equivalence, because it gives ``cfg_coarse`` two drivers.
+- The equivalence of the ECO netlist with the patched RTL took 11 to 14 min in three runs and found no answer in
+  50 min in two others, on the same inputs, so the target tries up to three times.
+- Release 1.2's global route ended with 708 overflowing tracks east of the dump log's SRAMs, which a metal ECO can't
+  cure. Release 2.0's placement removes the cause.
+- At FARROW_TAPS = 4 the interpolation error is about 40 dB below the signal at 0.10 cycles per sample, against
+  about 55 dB at six taps.
+- The block is 1.5 times its planned size (75,145 cells after synthesis).
+- The SRAM views are typical-only and the kit's Liberty has no decap cell, so power and macro timing are estimates.
+- The worst hold slack is thin at FF, and scan capture is not timed as a mode of its own.
+- Verilator mis-simulates the kit's UDP flip-flop models, so the bench uses models of its own (``tb/models/``).
+
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 is a derivative of release 1.3 with FARROW_TAPS = 6, laid out anew in an outline of its own. Its function
+is release 1.3's, with the ID at 0x0602_414D_4D4F_4644 (a taps field in bits 59:56 and the revision 0x02) and
+OCC_BOUNDS resetting to 17 and 301. The interpolation error at 0.10 cycles per sample falls from 39.6 dB to 54.9 dB
+below the signal in the model's sine check, and the latency from issue to the output and the correlator stays 34 core
+cycles. :doc:`specification` gives the derivation of its size, outline, clock budget and power, and
+:doc:`integration` what changes for an integrator.
+
+Release 1.3's patch is folded into the sources (commit 96f6aca), so STATUS.mode_switch and the revision field are
+part of the RTL and the testbench. The sign-off configuration ``signoff/ammolite_fdr.toml`` includes the locked
+limits, which have lost release 1.2's die area goal of 37,300 um2 because that was the four-tap outline at 53%. The
+derivative's own die area joins the limits as a goal at its RTL freeze, and until then the project's floorplan check
+holds every placement to 53% and 3:2. The power goal of at most 58.5 mW on the wide workload is the project's own and
+stands in its sign-off configuration.
+
+Every figure of release 2.0 is an estimate or open until its runs measure it, and the README gives the state of its
+targets.

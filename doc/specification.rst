@@ -4,8 +4,11 @@ Ammolite-FDR specification
 Ammolite-FDR is the band fractional-delay resampler and interband bias calibrator of a multi-frequency GNSS receiver.
 It takes eight bands from the digital front end, delays each by its own coarse and fractional delay, resamples every
 band onto one 102.3 MS/s grid and removes each band's group-delay and phase bias before the correlator bank sees
-them. The block is built on ASAP7 for a core clock of 1063.92 MHz and is laid out as one flat level. Release 1.3 is
-release 1.2's layout with a change of function in the metal layers alone (see Release 1.3 metal ECO).
+them. The block is built on ASAP7 for a core clock of 1063.92 MHz and is laid out as one flat level.
+
+This specification describes release 2.0, the six-tap derivative, which is laid out anew in an outline of its own.
+Its figures are estimates until its runs measure them. Release 1.3, the signed-off four-tap part, is specified at its
+release commit, and :doc:`releases` lists what changed from release to release.
 
 Data flow
 ---------
@@ -53,28 +56,32 @@ oscillators, accumulators, dump timing and loop state.
 Size and FARROW_TAPS
 --------------------
 
-The size parameter is FARROW_TAPS, even, from 4 to 8, planned 6. It sets the length of each Farrow sub-filter and the
-width of every tap window, and it was set at the first synthesis to the value whose cell count comes nearest 50,000.
-That synthesis (``make synth``, full RTL, SRAMs included) counted 84,886 cells at 6 taps and 79,831 at 4, so
-FARROW_TAPS is 4. The synthesis of the current RTL counts 79,928. The block is therefore about 1.6 times the planned
-size, and the plan's 50,000 cells and the outline below are estimates. The count at 4 taps splits by unit as follows.
+The size parameter is FARROW_TAPS, even, from 4 to 8. It sets the length of each Farrow sub-filter and the width of
+every tap window. Release 2.0 has six taps, and releases 1.0 to 1.3 have four.
 
-==============================  ===========
-unit at FARROW_TAPS = 4         cells
-==============================  ===========
-pilot correlator                16,174
-band state file                 14,870
-bias loops                      9,448
-tap windows                     about 8,540
-Farrow interpolator             about 8,480
-CORDIC                          5,695
-configuration registers         5,029
-==============================  ===========
+The first synthesis of the full RTL (run synth-taps6, ``make synth`` with the SRAMs) counted 84,886 cells at 6 taps
+and 79,831 at 4. The rule of that time took the tap count whose cell count came nearest the planned 50,000, and so
+the first releases got four taps. The taps set mostly the tap windows and the Farrow, while the pilot correlator, band
+state, bias loops, CORDIC and registers do not scale with them, so the two counts differ by only 6% and no tap count
+comes near 50,000. For that 6% the four-tap part gave up 15 dB of interpolation error, which is why the derivative
+takes six taps. The split by unit comes from a synthesis with the hierarchy kept (run synth-taps6), on release 1.0's
+RTL before the register clock gates.
 
-The taps set mostly the tap windows and the Farrow, while the shared correlator, band state and loops hold most of
-the rest, so no tap count comes near 50,000. Four taps cost interpolation quality, which is accepted. The model's sine
-check (``tests/model/test_band.py``, a complex tone against the ideal at every position after the warm-up) gives
-these figures when it is run at each tap count.
+==============================  ===========  ===========
+unit                            4 taps       6 taps
+==============================  ===========  ===========
+pilot correlator                16,174       16,551
+band state file                 14,870       14,927
+bias loops                      9,448        9,525
+tap windows                     about 8,540  10,900
+Farrow interpolator             about 8,480  11,200
+CORDIC                          5,695        5,691
+configuration registers         5,029        5,051
+==============================  ===========  ===========
+
+The model's sine check (``tests/model/test_band.py``, a complex tone against the ideal at every position after the
+warm-up) gives these figures when it is run at each tap count. The check asserts the six-tap figure, about 55 dB at
+0.10 cycles per sample, and its exact floor stands in the test.
 
 ======================================  =========  =========
 tone (input rate)                       4 taps     6 taps
@@ -85,6 +92,42 @@ tone (input rate)                       4 taps     6 taps
 ======================================  =========  =========
 
 At 102.3 MS/s mu is always 0, so that row shows the rounding alone.
+
+The first synthesis of the derivative's RTL (``make synth`` at commit 8b9b4e6) counted 79,242 cells, 15,113 of them
+registers, and 17,411 um2 of cell area with the SRAMs. The path fixes of commit 590b0f3 (see Timing budgets) brought
+it to 78,278 cells and 15,273 registers. Release 1.3 places 9.2% more cells than it synthesizes (buffers, hold buffers
+and spare cells), and the same ratio gives the placed estimate below. The ceiling of 100,000 cells stands.
+
+=========================  ===================================  ==================================
+cell count                 release 1.3                          release 2.0
+=========================  ===================================  ==================================
+after synthesis            75,145 (run release-1.2b)            78,278 (``make synth``, 590b0f3)
+placed, finished layout    82,048 (run release-1.3)             about 87,000 (estimate)
+ceiling                    100,000                              100,000
+=========================  ===================================  ==================================
+
+Tap-dependent constants
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constants below are all that the tap count changes at the registers and in the benches. The RTL derives the
+window size, the ID's taps field and both OCC_BOUNDS reset values from FARROW_TAPS (the last two in
+``rtl/fdr_config_regs.sv``). The testbench and the unit benches hold the ID and OCC_BOUNDS values as literals of their
+own, written from this table and not from the RTL. Against release 1.3's bench, these literals are the only
+constants that change, and the assertions of the loop bound and the angle lag (see Correction loop) are the only
+checks added. The window size, the tap offsets, the warm-up and the Farrow coefficients come from the RTL and the
+model at the same FARROW_TAPS, so no bench holds them.
+
+=======================  ==========================================  =====================  =====================
+constant                 rule                                        release 1.3 (4 taps)   release 2.0 (6 taps)
+=======================  ==========================================  =====================  =====================
+ID                       taps in bits 59:56, revision in 55:48       0x0001_414D_4D4F_4644  0x0602_414D_4D4F_4644
+OCC_BOUNDS.high reset    capacity less 26 (see Occupancy)            300                    301
+OCC_BOUNDS.low reset     window samples at or ahead, plus 11         16                     17
+OCC_BOUNDS reset value   high in bits 24:16, low in bits 8:0         0x012C_0010            0x012D_0011
+window size per band     FARROW_TAPS + 2 samples                     6                      8
+=======================  ==========================================  =====================  =====================
+
+Release 1.3 has no taps field, and its bits 59:56 read 0.
 
 Grid and issue
 --------------
@@ -114,34 +157,51 @@ address ``n mod 256``. A band's output values therefore depend only on its input
 grid ticks since its start, never on the timing of the clock crossings. The reference model works in this
 issue-index time.
 
-The integer step of an issue is normally 0 or 1, and the tap window shifts by that step. The window holds two samples
-beyond the FARROW_TAPS in use, so a step of 2 needs no delay-line read in the issue cycle. A larger jump (a start, a
-re-centre, or a correction past the window's reserve) refills the window, and the band outputs zero until it is full.
+The integer step of an issue is normally 0 or 1, and the tap window shifts by that step. The six taps lie at offsets
+-2 to +3 around the position, and the window holds two samples more ahead of them (8 samples, offsets -2 to +5), so a
+step of 2 needs no delay-line read in the issue cycle. A larger jump (a start, a re-centre, or a correction past the
+window's reserve) refills the window, and the band outputs zero until it is full.
 
 Interpolation, rotation and output
 ----------------------------------
 
-The Farrow forms the sub-filter outputs c1 to c3 from the band's window and evaluates
-``((c3 mu + c2) mu + c1) mu + c0``, where c0 is the window sample at the position itself. Its coefficients are integer
-constants written by a generator in the model, which also writes the RTL include that holds them. The CORDIC rotates
-the 16-bit Farrow output by the band's averaged phase angle (16 bits, 2^16 = 2 pi) with its gain compensated. It does
-one micro-rotation in each of its 16 rotation stages, because two in one stage put two 21-bit adds behind the sign of
-the angle and miss the 700 ps stage budget at SS. The output stage rounds to 14 bits with saturation and registers the
-sample, the band tag and the epoch strobe. The latency from the issue edge to the correlator input and to the out_*
-registers is padded to exactly 34 cycles, which fixes the loop timing below.
+The Farrow forms the sub-filter outputs c1 to c3 from the six taps of the band's window and evaluates
+``((c3 mu + c2) mu + c1) mu + c0``, where c0 is the window sample at the position itself. At mu = 0 the output is
+therefore that sample, and the group delay in input samples does not depend on the tap count. The coefficients are
+integer constants written by a generator in the model, which also writes the RTL include that holds them. The CORDIC
+rotates the 16-bit Farrow output by the band's averaged phase angle (16 bits, 2^16 = 2 pi) with its gain compensated.
+It does one micro-rotation in each of its 16 rotation stages, because two in one stage put two 21-bit adds behind the
+sign of the angle and miss the 700 ps stage budget at SS. The output stage rounds to 14 bits with saturation and
+registers the sample, the band tag and the epoch strobe.
 
-=======================================  ======
-stage                                    cycles
-=======================================  ======
-tap window select                        1
-Farrow (products, sums, Horner steps)    8
-CORDIC (angle select, quarter turn,      20
+The Farrow's first stage forms 18 constant products per lane (12 at four taps). Each sub-filter then sums six products
+instead of four, one adder level more. The first six-tap synthesis estimated the Farrow 111 ps short of the stage
+budget (run synth-taps6), but placed at SS with scan flops, clock gates, derates and uncertainty the sums meet it:
+the worst sub-filter sum has +4.9 ps and the rest of the Farrow +20.4 ps or more (run rtl-paths). The sums therefore
+stay in one stage, and the Farrow takes 8 cycles at six taps as at four. Should a later layout put the sums over, they
+are split into a carry-save stage and one carry-propagate add, and that cycle is taken out of the padding.
+
+The latency from the issue edge to the correlator input and to the out_* registers stays exactly 34 cycles, which
+fixes the loop timing below. The output stage's input latency is derived from the window, Farrow and rotator
+latencies (``WINDOW_LATENCY``, ``FARROW_LATENCY`` and ``CORDIC_LATENCY`` in ``rtl/fdr_pkg.sv``) and is no longer
+written as a literal, so a Farrow stage more would take its cycle out of the padding without further edits.
+
+=======================================  ===========  ===========
+stage                                    release 1.3  release 2.0
+=======================================  ===========  ===========
+tap window select                        1            1
+Farrow (products, sums, Horner steps)    8            8
+CORDIC (angle, quarter turn,             20           20
 16 micro-rotations, gain, saturation)
-rounding to 14 bits                      1
-padding                                  3
-out_* and correlator input registers     1
-issue edge to correlator input           34
-=======================================  ======
+rounding to 14 bits                      1            1
+padding                                  3            3
+out_* and correlator input registers     1            1
+issue edge to correlator input           34           34
+=======================================  ===========  ===========
+
+The rotator takes a sample's angle exactly 10 cycles after the sample's issue, as it enters the rotator's first stage.
+A Farrow stage more would move that read to issue plus 11 unless the angle were selected in the Farrow's last stage
+and carried one register.
 
 Pilot correlator and bias loops
 -------------------------------
@@ -187,10 +247,19 @@ the band's next issue after cycle 6 falls 4 ticks after the issue that carried t
 wide mode) or 7 ticks after it (42 cycles in low-power mode). In issue-index time, a dump that ends with the sample
 of issue ``m`` applies its correction at issue ``m+4`` in wide mode and ``m+7`` in low-power mode.
 
-The rotator takes a sample's angle 10 cycles after its issue, so an angle written in cycle 8 first reaches the sample
-issued 32 cycles or more after the dump's last one. That is 4 ticks later in wide mode and 6 in low-power mode, for
-every band and every place in the 10, 10, 11, 10, 11 pattern. With the average one cycle earlier, the wide-mode lag
-would depend on that place, which the model does not follow.
+The rotator takes a sample's angle at issue plus 10, so an angle written in cycle 8 first reaches the sample issued
+more than 32 cycles after the dump's last one. That is 4 ticks later in wide mode and 6 in low-power mode, for every
+band and every place in the 10, 10, 11, 10, 11 pattern. With the average one cycle earlier, the wide-mode lag would
+depend on that place, which the model does not follow.
+
+Both figures, the 34 cycles from issue to the correlator input and the angle taken at issue plus 10, must hold
+whatever stages the pipeline has. At 35 cycles the band's next issue would fall in cycle 6 for dumps that end at two of the
+five places of the wide-mode pattern, where four ticks take 41 cycles. The delta would miss that issue and be applied
+a tick later, in cycle 17, against the bound of 8, and the model's correction lag would be wrong for those dumps. An
+angle taken at issue plus 11 would reach a sample issued 32 cycles after the dump's last one, so at one place of the
+pattern the new angle would arrive a tick earlier than in the model. The testbench asserts the bound of 8 cycles at
+every wide-mode place of the pattern and the angle lag of each mode, and every bench run compares the outputs with
+the model. :doc:`interface` gives both lags as you see them at the ports.
 
 A delta that finds no issue of its band (a parked, refilling or held-back band) is added into the band's pending
 correction, which accumulates. The next issue adds the pending value and any forwarded delta, and subtracts what it
@@ -209,23 +278,26 @@ so it counts FIFO, delay line and window together. It starts at COARSE when the 
 tick. The bounds follow from the capacity of one band (derived).
 
 =================================================================  ========  =====================================
-item at FARROW_TAPS = 4                                            samples   note
+item at FARROW_TAPS = 6                                            samples   note
 =================================================================  ========  =====================================
 FIFO macro and its output register                                 65
 buffer between FIFO and delay line                                 1
 delay line, with one word kept free                                255
-window samples at or ahead of the position (FARROW_TAPS/2 + 3)     5         the window holds FARROW_TAPS + 2
-total capacity                                                     326
+window samples at or ahead of the position (FARROW_TAPS/2 + 3)     6         the window holds FARROW_TAPS + 2
+total capacity                                                     327
 margin for the Gray pointer passage and one mode switch            26        a switch slips the grid by a few
                                                                              samples, pointer passage by 2
-upper bound (OCC_BOUNDS.high reset value)                          300
-window samples at or ahead of the position                         5
+upper bound (OCC_BOUNDS.high reset value)                          301
+window samples at or ahead of the position                         6
 transfer from FIFO write to window, one tick                       1
 margin for the Gray pointer passage and one mode switch            10
-lower bound (OCC_BOUNDS.low reset value)                           16
+lower bound (OCC_BOUNDS.low reset value)                           17
 usable coarse range (high minus low)                               284       at least 256, which is 2.5 us at
                                                                              102.3 MS/s
 =================================================================  ========  =====================================
+
+Both bounds move up by one against four taps (300 and 16), because the window holds one more sample ahead of the
+position, and the usable range stays 284 samples.
 
 A correction is held back in one direction from one sample inside each bound, because the check runs once a tick and
 a delta moves the position by up to a quarter sample. The held-back delta waits whole in the pending correction
@@ -265,22 +337,22 @@ Configuration registers
 
 The register map is held in fdr_config_regs in the core domain. The ring node passes each access to it through a
 level handshake, and the read value is registered in the answer register, which the ring node sends back. The fields
-are given in :doc:`interface`. Two of them change in release 1.3, and both stay in the core domain, so no crossing
-is added.
+are given in :doc:`interface`. Three fields let software tell the part and its history apart, and all three stay in
+the core domain, so they add no crossing.
 
-========  =====  ===========  ===========  ========================================================
-register  bits   field        release 1.2  release 1.3
-========  =====  ===========  ===========  ========================================================
-STATUS    34     mode_switch  reads 0      sticky, W1C, set when STATUS.lp_active changes
-ID        55:48  revision     0x00         0x01, so ID reads 0x0001_414D_4D4F_4644
-========  =====  ===========  ===========  ========================================================
+========  =====  ===========  ================================================  =======================================
+register  bits   field        release 2.0                                       earlier releases
+========  =====  ===========  ================================================  =======================================
+STATUS    34     mode_switch  sticky, W1C, set when STATUS.lp_active changes    the same in 1.3, reads 0 before
+ID        55:48  revision     0x02                                              0x01 in 1.3, 0x00 before
+ID        59:56  taps         FARROW_TAPS (6)                                   reads 0
+========  =====  ===========  ================================================  =======================================
 
 STATUS.lp_active is the output of the lp_active synchronizer, the core's two-flop copy of the mode. An edge register
 holds that copy one core cycle later, and STATUS.mode_switch is set in each core cycle in which the two differ. The
 bit is cleared by rst_core_n and by a STATUS write with bit 34 set, and a set in the cycle of the clearing write
-wins, as for every STATUS flag. In release 1.2 a switch to low-power mode and back between two reads of STATUS left no
-trace, although the parked bands held their estimates and stopped their output meanwhile. The revision lets software
-tell the two releases apart.
+wins, as for every STATUS flag. Without it, a switch to low-power mode and back between two reads of STATUS would
+leave no trace, although the parked bands held their estimates and stopped their output meanwhile.
 
 The lp_active synchronizer has no reset, and the edge register gets none, so both follow the mode through a core
 reset and a core reset in either mode never sets mode_switch. A reset to 0 would set the bit after a core reset in
@@ -288,29 +360,8 @@ low-power mode, because the edge register would follow the synchronizer to 0 and
 two cycles after release. Only the sticky register takes rst_core_n, through the core's reset synchronizer like
 every STATUS flag.
 
-Release 1.3 metal ECO
-~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 is made on release 1.2's finished database in the metal layers alone. No cell is added, moved or removed,
-and the fill and the decaps stay. The base layers of release 1.2 are therefore kept, only the metal masks change, and
-its placement and clock tree stand as signed off. The change is small enough for the 35 spare cell clusters that
-release 1.2 carries for such fixes.
-
-The netlist change takes two spare DFFHQNx1 flip-flops, the edge register and the sticky register, and about 25 spare
-gates (INVx1, NAND2x1, NOR2x1 and AO22x1). The gates form the XOR of STATUS.lp_active and the edge register, the set
-and clear of the sticky register, the STATUS and ID address decodes, an OR into bits 34 and 48 of the read value ahead
-of the answer register, and a scan multiplexer in front of each new flip-flop. The DFFHQNx1 has no reset and only a
-QN output, so the sticky register's synchronous reset is folded into its D input. The spare flip-flops are clock
-sinks of release 1.2 already, and the clock tree does not change.
-
-Because a spare flip-flop has no scan input, an AO22x1 driven by scan_en and its inverse selects its functional or
-its scan input. Both new flip-flops are stitched in metal into two of the 12 chains. Two chains then hold 1,196 flops
-and the other ten 1,195, and scan stays full with the chains within one flop of each other.
-
-The ECO routes only the changed nets, in metal. Timing and hold are repaired only by rerouting or by a pair of spare
-inverters, because a buffer would be a new cell. The build holds the rebuilt release 1.2 database to a committed
-fingerprint of its base layers (every instance's master, place and orientation, fill and decaps included) before the
-ECO is applied.
+Release 1.3 added STATUS.mode_switch and the revision as a metal ECO on release 1.2's layout. In release 2.0 they are
+part of the RTL and the testbench like any other field, and :doc:`releases` describes the ECO.
 
 Clocks
 ------
@@ -386,10 +437,13 @@ included. Weighted by flip-flops it is 3.9%. The gates are ICGx5p33DC to ICGx8DC
 layout to their banks.
 
 These registers stay ungated: the scheduler's counters, every synchronizer and reset synchronizer, the clock mux and
-the ring node's clk_ring side, which need every edge; the tap windows (1,152 flip-flops), whose write condition
-depends on the issue sum and cannot be made one register deep without a new port on the sample path; and the Farrow,
-CORDIC and output pipeline (3,128 flip-flops), which is busy in 77% of wide-mode cycles and in every low-power cycle,
-so that gating by valid would save at most 23% of its clock power in wide mode and nothing in low-power mode.
+the ring node's clk_ring side, which need every edge; the tap windows (1,536 flip-flops, 8 slots of 24 bits for
+each band), whose write condition depends on the issue sum and cannot be made one register deep without a new port on
+the sample path; and the Farrow, CORDIC and output pipeline (3,128 flip-flops at four taps), which is busy in 77% of
+wide-mode cycles and in every low-power cycle, so that gating by valid would save at most 23% of its clock power in
+wide mode and nothing in low-power mode. Against four taps, the windows gain 384 flip-flops, the Farrow, CORDIC and output
+pipeline 312 (3,440 at six taps), and the tap windows' start positions add 160, so 856 more ungated sinks hang on the
+core tree (``scripts/cells_by_unit.py`` on the floorplan of commit 590b0f3).
 
 Power of the gating
 ^^^^^^^^^^^^^^^^^^^
@@ -416,6 +470,30 @@ The leaf nets carry about 0.3 uW a sink of the clock tree's 6.9 mW in release 1.
 their gate is open. The gates take the place of about as many leaf buffers, and their latches draw somewhat more. From
 63.86 mW the gating is thus expected to give about 55.0 mW on the wide workload, and 22.6 mW without the SRAMs. The
 sign-off of run release-1.2b measured 55.01 mW and 22.60 mW, and the run records have the figures by unit.
+
+Power at six taps
+^^^^^^^^^^^^^^^^^
+
+The estimate starts from release 1.3's power on the wide workload (run release-1.3) and adds what the taps add. The
+Farrow's products and sums grow by half and its Horner stages not at all, the tap windows grow by 8/6, and the new
+ungated flip-flops add the clock and internal power that an idle flip-flop draws (about 1.2 uW each). The SRAMs do not
+change.
+
+==========================================================  ===========
+item, wide workload at TT                                   mW
+==========================================================  ===========
+release 1.3 (Farrow 3.87, tap windows 2.29)                 55.01
+Farrow products and sums                                    about +1.0
+tap windows, 8 slots for 6                                  about +0.8
+about 1,000 ungated flip-flops, clock and internal power    about +1.2
+release 2.0, estimate                                       about 58.0
+goal                                                        at most 58.5
+==========================================================  ===========
+
+The window row already scales the clock power of the windows, so the 384 new window flip-flops may be counted twice
+(about 0.5 mW), and the estimate then lies on the high side. The goal is the project's own, set in the sign-off
+configuration, and the whole sign-off measures it. The low-power workload has no goal. Its power is reported over the
+part of its run in low-power mode, because the run configures the block in wide mode before it switches.
 
 Resets
 ------
@@ -457,25 +535,35 @@ Floorplan
 Outline
 ~~~~~~~
 
-Utilization is counted as standard cells (taps included, fill and decap excluded) plus macros over the core area.
+Utilization is counted as standard cells (taps included, fill and decap excluded) plus macros over the core area. The
+core is a 3:2 rectangle, long side east-west, at 53% utilization at placement, and the derivative's outline is set by
+this rule from its first placement. Until then it is estimated from release 1.2's placement, with the standard cell
+area scaled by the synthesized cell count.
 
-=========================================================  ===============
-item                                                       value
-=========================================================  ===============
-8 fakeregfile_64x64 at 8.36 x 28.0 um                      1,873 um2
-8 fakeram7_256x32 at 8.36 x 42.0 um                        2,809 um2
-2 fakeram_256x64 at 16.72 x 42.0 um                        1,404 um2
-macros                                                     6,086 um2
-standard cells, 50,000 at about 0.13 um2 (estimate)        6,500 um2
-cells and macros                                           12,586 um2
-core area at 53% utilization                               23,747 um2
-core at 3:2, long side east-west                           188.7 x 125.8 um
-=========================================================  ===============
+=====================================  ==========================  ==========================  ==========
+item                                   release 1.2 and 1.3         release 2.0, estimate       release 2.0
+                                       (run release-1.2b)                                      measured
+=====================================  ==========================  ==========================  ==========
+cells after synthesis                  75,145                      about 80,000                open
+18 macros                              6,086 um2                   6,086 um2                   6,086 um2
+standard cells at placement            12,511 um2                  about 13,320 um2            open
+cells and macros                       18,597 um2                  about 19,400 um2            open
+utilization at placement               53.1%                       53%                         open
+core area                              35,022 um2                  about 36,600 um2            open
+core at 3:2                            229.2 x 152.8 um            about 234 x 156 um          open
+die                                    233.6 x 157.1 um            about 238.4 x 160.3 um      open
+die area                               36,700 um2                  about 38,200 um2            open
+=====================================  ==========================  ==========================  ==========
 
-The outline is set from the measured cell area at RTL freeze with the same rule. The floorplan of the first
-synthesis (``make floorplan``) counted 17,937 um2 of instances, macros and taps included, and sized the core at
-233.3 x 155.5 um (36,280 um2), against the estimate above. Note that the macros take almost half
-of the placed area, so a 10% error in the cell estimate moves the core side by only about 2.5%.
+Release 1.2's cells and macros are its measured 53.1% of its core, and its standard cells are what remains after the
+macros. The die keeps release 1.2's margin around the core (4.4 um in x and 4.3 um in y in all). The southwest
+corner stays where the clock mux is, so the die grows by about 5 um to the east and 3 um to the north. The macros
+take about a third of the placed area, so a 10% error in the cell estimate moves the core side by about 3.5%.
+
+The locked sign-off limits hold no die area goal for the derivative. Release 1.2's goal of 37,300 um2 was the
+four-tap outline at 53% and has left the limits, and the derivative's own figure joins them as a goal at its RTL
+freeze. Until then the project's floorplan check (``make check``) holds every placement to 53% within one point and
+the core to 3:2 within 1%.
 
 Placement
 ~~~~~~~~~
@@ -493,12 +581,25 @@ Placement
     +-------------------------------------------------------------------------+
     southwest: clock ports     south: resets, power controller, test, then ring ports
 
-The FIFOs stand in two columns of four at the west edge (112 um of the 155.5 um height), pins facing east to the core
-logic. The fe inputs cross above their obstructions. The delay lines stand in a row of four along the north edge and a
-row of four along the south edge (33.4 um wide each), pins facing the channel to their west, so their read data
-converge on the tap windows between the rows. The 71 um between the rows holds the windows and the band state file.
-The logs sit on the south side beside the ring node. The southwest corner is kept free of macros for the clock mux.
-Macros, pins and keep-outs are placed by a script that finds them by query and checks orientation and keep-outs.
+The arrangement is release 1.2's, because the data flow has not changed. The FIFOs stand in two columns of four at
+the west edge (112 um of the core height of about 156 um), pins facing east to the core logic. The fe inputs cross
+above their obstructions. The delay lines stand in a row of four along the north edge and a row of four along the
+south edge (33.4 um wide each), pins facing the channel to their west, so their read data converge on the tap windows
+between the rows. The 72 um or so between the rows holds the windows and the band state file. The logs sit on the
+south side beside the ring node. The southwest corner is kept free of macros for the clock mux. Macros, pins and
+keep-outs are placed by a script that finds them by query and checks orientation and keep-outs.
+
+At six taps the Farrow and the tap windows take about 1,000 um2 more, and the wider core gives that room to the
+region between the tap windows and the CORDIC. The 35 spare cell clusters of release 1.2 are placed by the same
+script and stay off the scan chains.
+
+The first global route of release 1.2 left 708 tracks of overflow on 659 gcell edges (run release-1.2b). They lay in
+three narrow columns of standard cells east of the dump log's SRAMs, where the rate and pilot frequency registers of
+the configuration block meet the move registers of the band state and the tone oscillators of the pilot correlator,
+at up to 88% cell density after the register bank step. The derivative's placement removes the cause. The flip-flops
+of those registers (cfg_rate, cfg_pilot_f1, cfg_pilot_f2, tone1_phase, tone2_phase and the band state's move) are
+padded by one site on each side, and a partial placement blockage of 50% covers the columns. The route stage stops
+before detailed routing when the first global route reports any overflow.
 
 ======  =====================================================  ====
 edge    ports                                                  pins
@@ -512,7 +613,7 @@ north   scan_in, scan_out                                      24
 corner  clk_sys, clk_lp, clk_fe, clk_ring, clk_test (SW)       5
 ======  =====================================================  ====
 
-The 200 west pins on the 155.5 um west edge of that floorplan leave 0.78 um per pin, many routing tracks on one pin layer.
+The 200 west pins on a west edge of about 156 um leave 0.78 um per pin, many routing tracks on one pin layer.
 
 Clock tree
 ~~~~~~~~~~
@@ -542,26 +643,37 @@ latest sink of each leaf driver (leaf buffer, register gate or SRAM gate) in bot
 derates, and moves a driver whose earliest sink lies more than 74 ps before the latest sink to the next slower
 threshold voltage. The cell keeps its footprint and pins, so no wire moves.
 
-==========================================  ======  ========  ===============================================
-item at SS, 0.63 V, 100 C                   budget  measured  note
-==========================================  ======  ========  ===============================================
-port buffer and wire to the mux             25      26        SLVT BUFx4f
-NAND2 and NAND3 in the mux                  50      32        the NAND3 drives only the first trunk buffer
-trunk toward the centre of the logic        80      77        three BUFx16f, the first at the mux
-tree levels above the leaves                130     156       four levels
-leaf buffer or register gate, and leaf net  40      42        gates sized to a leaf buffer's 38 ps
-subtotal                                    325     333
-late derate, 5%                             16      in above
-margin                                      9       14
-insertion limit                             350     350
-==========================================  ======  ========  ===============================================
+The far sink of release 1.2 lies about 316 um (Manhattan) from the mux, so a trunk in RVT or on lower layers would
+not meet the limit. The two sources differ only in their own NAND2, so insertion depends on the mode by a few ps.
 
-The measured column follows the clock path to a register on the latest leaf net of run release-1.2b in low-power mode
-at SS, with its derates (333 ps). The latest sink arrives at 336.3 ps, which leaves 13.7 ps of margin. The trunk ends
-a third of the way short of the centre, so the tree's first level carries that last third.
+The derivative's die is about 5 um wider and 3 um taller, so the far sink moves about 8 um further from the mux. The
+trunk, tree and leaf stage of release 1.2 take 275 ps over its 316 um, less than 0.9 ps a micrometre, and at that
+rate the 8 um add about 7 ps, derate included. Buffer delay does not grow with the distance, so the average rate lies
+on the safe side. About 2 ps of it falls on the trunk, which follows the centre of the logic east and north, and the
+rest on the tree levels. The 1,000 new ungated sinks lie in the Farrow region, in the middle of the core and not at
+the far end of the tree.
 
-The far sink lies about 316 um (Manhattan) from the mux, so a trunk in RVT or on lower layers would not meet the
-limit. The two sources differ only in their own NAND2, so insertion depends on the mode by a few ps.
+==========================================  ======  ==============  ==============  ==========
+item at SS, 0.63 V, 100 C, derated (ps)     budget  release 1.2     release 2.0     release 2.0
+                                                    measured        estimate        measured
+==========================================  ======  ==============  ==============  ==========
+port buffer and wire to the mux             25      26              26              open
+NAND2 and NAND3 in the mux                  50      32              32              open
+trunk toward the centre of the logic        80      77              79              open
+tree levels above the leaves                130     156             161             open
+leaf buffer or register gate, and leaf net  40      42              42              open
+subtotal                                    325     333             340             open
+late derate, 5%                             16      in above        in above
+latest sink                                         336.3           about 343       open
+margin to the limit                         9       13.7            about 7         open
+insertion limit                             350     350             350             350
+==========================================  ======  ==============  ==============  ==========
+
+Release 1.2's column follows the clock path to a register on the latest leaf net of run release-1.2b in low-power mode
+at SS (333 ps), and its latest sink arrives 3.3 ps later. The trunk ends a third of the way short of the centre, so
+the tree's first level carries that last third. The trunk and its route to the east edge are laid out first on the
+derivative's floorplan, and ``make clock-report`` with ``CLOCK_REPORT_STAGE=cts`` reads the tree stage and holds it
+10 ps inside the limits before the design is routed.
 
 =================================================  =========
 skew item                                          ps
@@ -571,6 +683,10 @@ derate on the paths below the common point, 5%     25
 margin                                             15
 skew limit                                         80
 =================================================  =========
+
+Release 1.2 measured 74.1 ps of skew at wide SS (run release-1.2b). The longer tree adds about 0.3 ps of derate below
+the common point, so the derivative's skew is estimated at about 75 ps. The limits stay 350 ps and 80 ps in both
+functional modes.
 
 Power grid
 ~~~~~~~~~~
@@ -725,7 +841,7 @@ leaf net has no clock skew to pad. With the HB delay cells in hold repair, this 
 from 3,210 (run release-1.2) to 1,027 (run release-1.2b). The clock mux synchronizers and the reset synchronizers are
 left off the chains, because a shifted value would reach a clock enable or a reset. They are plain flip-flops in
 wrapper modules. No chain ends on a synchronizer's first stage, and scan_en gets a buffer tree. The spare flip-flops
-are off the chains as well, except the two that release 1.3 uses (see Release 1.3 metal ECO).
+are off the chains as well.
 
 Targets
 -------
@@ -735,16 +851,26 @@ target                                       limit                              
 ===========================================  =========================================  ===========================
 setup, hold, slew, capacitance, fanout       every mode at SS and FF                    sign-off
 port budgets, port-register skew             as above                                   sign-off
-planned size                                 about 50,000 placed cells (ceiling         sign-off and a project
-                                             100,000)                                   script
+placed timing before the clock tree          wide mode at SS within 5% of the period    early sign-off
+size                                         about 87,000 placed cells (estimate),      sign-off and a project
+                                             ceiling 100,000                            script
+interpolation error                          about 55 dB below a tone at 0.10 cycles    the model's sine check
+                                             per sample
 throughput                                   818.4 MS/s wide, 613.8 MS/s low-power      testbench
+issue-to-output latency                      34 core cycles                             testbench assertion
+delay-correction loop and angle lag          8 core cycles at every place of the        testbench assertions
+                                             pattern, angle at issue plus 10
+global-route overflow                        0 before detailed routing                  the route stage
 static IR drop                               3% per rail                                sign-off
-insertion delay and skew                     350 ps and 80 ps                           project script
-utilization and outline                      53%, 3:2                                   project script
+insertion delay and skew                     350 ps and 80 ps in both functional        project script
+                                             modes
+utilization and outline                      53%, 3:2, die area as a goal from RTL      project script, sign-off
+                                             freeze                                     from RTL freeze
 SLVT share                                   at most 35% of cells                       project script
-scan                                         12 balanced chains, every chain flushed    project script
-release 1.3 base layers                      equal to release 1.2's fingerprint         the ECO build
-delay-correction loop                        8 core cycles                              testbench assertion
+scan                                         12 chains within one flop, ordered by      project script
+                                             clock leaf, every chain flushed
+power, wide workload                         at most 58.5 mW                            sign-off
+power, low-power workload                    reported                                   sign-off
 mode switch on the netlist                   no mux pulse shorter than 469.96 ps, no    project script
                                              FIFO sample lost or repeated, estimates
                                              held, aligned within 64 cycles
