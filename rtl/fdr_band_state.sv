@@ -61,6 +61,7 @@ module fdr_band_state
   logic [7:0] refilling;
 
   // Issue precompute
+  logic [WIDE_ACC-1:0] running_acc;
   logic [WIDE_ACC-1:0] select_acc;
   logic signed [PENDING_WIDTH-1:0] select_pending;
   logic select_pending_ok;
@@ -178,7 +179,8 @@ module fdr_band_state
   // A start takes no pending part and no move, so the running sum is formed without the start select, which only
   // picks between the two sums at the end.
   always_comb begin
-    select_acc = {position[slot_band][15:8], acc[slot_band]};
+    running_acc = {position[slot_band][15:8], acc[slot_band]};
+    select_acc = start_apply[slot_band] ? start_value[slot_band] : running_acc;
     select_pending = start_apply[slot_band] ? '0 : pending[slot_band];
     select_pending_ok = !refilling[slot_band]
                         && !(select_pending[PENDING_WIDTH-1] ? block_down[slot_band] : block_up[slot_band]);
@@ -187,7 +189,7 @@ module fdr_band_state
                          && !(pending[slot_band][PENDING_WIDTH-1] ? block_down[slot_band] : block_up[slot_band]);
     running_pending = running_pending_ok ? pending[slot_band] : '0;
     move_part = armed[slot_band] ? move[slot_band] : '0;
-    running_sum = select_acc
+    running_sum = running_acc
                   + WIDE_ACC'(cfg_rate[slot_band])
                   + WIDE_ACC'(running_pending)
                   + WIDE_ACC'(move_part);
