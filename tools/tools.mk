@@ -16,7 +16,7 @@ LAYOUT_CMD = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 # The tree builder aims its leaves at 50 ps of slew, where set_max_transition -clock_path would add a level of
 # buffers for the same aim. Unbounded, it spent skew on the data paths, and one build came out with 44 ps of skew in
 # the tree (CTS-0901) where another had 17, which took the routed core tree over its limits. -max_skew bounds it.
-# The ECO's setup repair moves no cells, so that few wires are taken up.
+# The timing ECO's setup repair moves no cells, so that few wires are taken up.
 # With the register gates as leaves, the tree builder also padded branches for data-path timing, and its latency
 # rose from 159.2 - 178.5 ps to 178.3 - 197.0 ps between two builds of one netlist. -no_timing balances the tree
 # alone and gave 163.1 - 179.3 ps and 16.2 ps of skew, with setup met after the repair (run gated-tree).
@@ -56,9 +56,10 @@ EQUIV_TOOL := eqcheck
 EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
 	--remove-port scan_out
 EQUIV_CMD = $(EQUIV_TOOL) --config
-# The checker's search takes 11 to 18 minutes on the ECO netlist in most runs, but on the same inputs it has also run
-# out of its budget with exit 2 (no answer). A job that ends with exit 2 is tried again, up to EQUIV_TRIES times in
-# all, each try with the job's own budget. Exit 0 alone passes, and exit 1 (a difference) is never tried again.
+# On the routed netlist of release 1.3 the checker's search took 11 to 18 minutes in most runs, but on the same inputs
+# it also ran out of its budget with exit 2 (no answer). A job that ends with exit 2 is tried again, up to EQUIV_TRIES
+# times in all, each try with the job's own budget. Exit 0 alone passes, and exit 1 (a difference) is never tried
+# again.
 EQUIV_TRIES := 3
 EQUIV_RUN = rc=2; for try in $$(seq $(EQUIV_TRIES)); do \
 	$(EQUIV_CMD) job.yaml; rc=$$?; [ $$rc -eq 2 ] || break; \
