@@ -18,12 +18,8 @@
 #   FLOW_HANDOFF_DIR   folder of the hand-off views
 #   FLOW_READBACK_SDC  file that a hand-off session writes one-file constraints back into
 #   FLOW_REPORT_DIR    folder of the clock report
-#   FLOW_ECO_REPAIR_ARGS  options of the ECO's setup repair (tools/tools.mk)
+#   FLOW_ECO_REPAIR_ARGS  options of the timing ECO's setup repair (tools/tools.mk)
 #   FLOW_ROUTE_SETUP_ARGS, FLOW_ROUTE_HOLD_ARGS  options of the repairs at global route (tools/tools.mk)
-#   FLOW_BASE_DIR      finished layout that the metal ECO starts from
-#   FLOW_PATCH         patch script of the metal ECO, sourced on the base database
-#   FLOW_ECO_ROUTE     held (default): the metal ECO routes its nets in a second session in which every other net is
-#                      held as a special net, and splices their wiring back; plain: the router may move neighbours
 #
 # A stage is redone when the content of its inputs or its command changes, not their dates. Each stage has a
 # content hash in build/stamps/STAGE.sha, which is rewritten only when it differs. Each make call writes the hash
@@ -32,10 +28,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds handoff eco equiv early check clock-report ci signoff lock \
-	clean FORCE \
-	switch-test four-state scan-shift routed-simulations picture \
-	eco-rtl eco-synth base-fingerprint metal-eco eco-gds eco-check eco-equiv eco-bench signoff-runs
+.PHONY: all synth floorplan place cts route finish gds handoff eco equiv routed-equiv early check routed-check \
+	clock-report ci signoff signoff-runs lock clean FORCE \
+	switch-test four-state scan-shift routed-simulations picture congestion-picture spare-table
 
 TOP := ammolite_fdr
 CONFIG := signoff/$(TOP).toml
@@ -160,16 +155,33 @@ $(FLOW_OUT_DIR)/cts.def: $(STAMPS)/cts.sha
 	$(CTS_ENV) $(LAYOUT_CMD) flow/cts.tcl 2>&1 | tee $(FLOW_OUT_DIR)/cts.log
 
 # Global and detailed routing
+# The stage stops before detailed routing when the first global route leaves any overflow. The congestion picture
+# is drawn from the map that the stage wrote, whether it passed or not, and doc/images/congestion.png is a copy.
 ROUTE_ENV = $(FLOW_ENV) FLOW_ROUTE_SETUP_ARGS="$(LAYOUT_ROUTE_SETUP_ARGS)" FLOW_ROUTE_HOLD_ARGS="$(LAYOUT_ROUTE_HOLD_ARGS)"
+CONGESTION_MAP := $(FLOW_OUT_DIR)/global_route_congestion.map
+CONGESTION_PICTURE := $(FLOW_OUT_DIR)/congestion.png
+CONGESTION_PICTURE_CMD = FLOW_OUT_DIR=$(FLOW_OUT_DIR) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	FLOW_PICTURE_DEF=$(FLOW_OUT_DIR)/cts.def FLOW_CONGESTION_MAP=$(CONGESTION_MAP) FLOW_PICTURE=$(CONGESTION_PICTURE) \
+	FLOW_PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/congestion.tcl
 
 route: $(FLOW_OUT_DIR)/route.def
 
 $(STAMPS)/route.sha: $(FLOW_OUT_DIR)/cts.def FORCE
-	$(call stamp,$(FLOW_OUT_DIR)/cts.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/route.tcl,$(ROUTE_ENV) $(LAYOUT_CMD))
+	$(call stamp,$(FLOW_OUT_DIR)/cts.def $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/route.tcl flow/overflow.tcl,$(ROUTE_ENV) \
+		$(LAYOUT_CMD))
 
 $(FLOW_OUT_DIR)/route.def: $(STAMPS)/route.sha
 	@echo "== global and detailed routing"
-	$(ROUTE_ENV) $(LAYOUT_CMD) flow/route.tcl 2>&1 | tee $(FLOW_OUT_DIR)/route.log
+	@rm -f $(CONGESTION_MAP) $(CONGESTION_PICTURE)
+	@status=0; $(ROUTE_ENV) $(LAYOUT_CMD) flow/route.tcl 2>&1 | tee $(FLOW_OUT_DIR)/route.log || status=$$?; \
+	if [ -f $(CONGESTION_MAP) ]; then \
+		$(CONGESTION_PICTURE_CMD) > $(FLOW_OUT_DIR)/congestion.log 2>&1 || { echo "congestion picture failed"; status=1; }; \
+		grep -E '^(congestion map|picture written)' $(FLOW_OUT_DIR)/congestion.log || true; fi; \
+	exit $$status
+
+# Draw the picture again from the last map
+congestion-picture:
+	$(CONGESTION_PICTURE_CMD)
 
 # Timing ECO on the routed wires
 # The routed design is extracted, the last setup and hold misses are repaired, and only the touched nets are routed
@@ -218,90 +230,12 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	@echo "== GDS"
 	$(MERGE_GDS_CMD) $(FINAL_DEF) $@ 2>&1 | tee $(FLOW_OUT_DIR)/gds.log
 
-# Release 1.3: metal ECO on the finished layout of release 1.2
-# The RTL and testbench change is a patch, applied to a copy in ECO_SOURCE whose paths eco/design.json names. The
-# finished layout of release 1.2 is rebuilt by the stages above, held to the committed fingerprint of its base
-# layers, and changed in metal alone: the patch script takes spare cells and routes only the nets that it changed.
-# The ECO layout is written into ECO_FLOW_DIR under the flow's own file names, so the reports, views and
-# simulations below read it like any finished layout. The copy does not follow BUILD, because eco/design.json
-# names it.
-ECO_DIR := $(BUILD)/eco
-ECO_SOURCE := build/eco/src
-ECO_RTL_PATCH := eco/release-1.3.patch
-ECO_NETLIST_PATCH := eco/release-1.3.tcl
-ECO_FINGERPRINT := eco/release-1.2.fingerprint
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_DEF := $(ECO_FLOW_DIR)/final.def
-ECO_GDS := $(ECO_FLOW_DIR)/final.gds
-ECO_EQUIV_DIR := $(ECO_DIR)/equiv
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_PATCHED := $(ECO_SOURCE)/.patched
-
-# Apply the patch to a copy of the RTL and the testbench
-eco-rtl: $(ECO_PATCHED)
-
-$(STAMPS)/eco_rtl.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(RTL_HEADERS) tb/ammolite_fdr_tb.sv $(ECO_RTL_PATCH),eco-rtl)
-
-$(ECO_PATCHED): $(STAMPS)/eco_rtl.sha
-	@echo "== patch of the RTL and testbench copy"
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/tb
-	@cp -r rtl $(ECO_SOURCE)/rtl
-	@cp tb/ammolite_fdr_tb.sv $(ECO_SOURCE)/tb/
-	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_RTL_PATCH)
-	@touch $@
-
-# Synthesize the patched RTL
-# It stands for the synthesized netlist in the ECO's sign-off, which compares the ECO netlist with it.
-eco-synth: $(ECO_PATCHED)
-	$(MAKE) --no-print-directory synth STAMPS=$(STAMPS)/eco SYNTH_DIR=$(ECO_SYNTH_DIR) \
-		RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDE=$(ECO_SOURCE)/rtl RTL_HEADERS="$(wildcard $(ECO_SOURCE)/rtl/*.svh)"
-
-# Hold the rebuilt base layers to the fingerprint of release 1.2
-# The ECO stops here when the rebuilt start differs from the signed-off layout in any instance's master, place or
-# orientation, fill and decaps included.
-base-fingerprint: $(FLOW_OUT_DIR)/base.fingerprint.ok
-
-$(FLOW_OUT_DIR)/base.fingerprint.ok: $(FINAL_DEF) $(ECO_FINGERPRINT) scripts/base_fingerprint.py
-	@echo "== base layers against the fingerprint of release 1.2"
-	python3 scripts/base_fingerprint.py check $(FINAL_DEF) $(ECO_FINGERPRINT) | tee $@.log
-	@mv $@.log $@
-
-# Map the change onto spare cells and route it in metal
-METAL_ECO_ENV = $(FLOW_ENV) FLOW_OUT_DIR=$(ECO_FLOW_DIR) FLOW_BASE_DIR=$(FLOW_OUT_DIR) FLOW_PATCH=$(ECO_NETLIST_PATCH)
-
-metal-eco: $(ECO_DEF)
-
-$(STAMPS)/metal_eco.sha: $(FLOW_OUT_DIR)/base.fingerprint.ok FORCE
-	$(call stamp,$(FINAL_DEF) $(FLOW_OUT_DIR)/scan_chains_tree.txt $(CONSTRAINTS) $(LAYOUT_SCRIPTS) \
-		$(ECO_NETLIST_PATCH) flow/metal_eco.tcl,$(METAL_ECO_ENV) $(LAYOUT_CMD))
-
-$(ECO_DEF): $(STAMPS)/metal_eco.sha
-	@echo "== metal ECO on the finished layout"
-	@mkdir -p $(ECO_FLOW_DIR)
-	$(METAL_ECO_ENV) $(LAYOUT_CMD) flow/metal_eco.tcl 2>&1 | tee $(ECO_FLOW_DIR)/metal_eco.log
-	python3 scripts/base_fingerprint.py check $@ $(ECO_FINGERPRINT) 2>&1 | tee -a $(ECO_FLOW_DIR)/metal_eco.log
-	python3 scripts/rerouted_nets.py $(FINAL_DEF) $@ 2>&1 | tee $(ECO_FLOW_DIR)/rerouted_nets.txt
-
-eco-gds: $(ECO_GDS)
-
-$(STAMPS)/eco_gds.sha: $(ECO_DEF) FORCE
-	$(call stamp,$(ECO_DEF) scripts/merge_gds.py,$(MERGE_GDS_CMD))
-
-$(ECO_GDS): $(STAMPS)/eco_gds.sha
-	@echo "== GDS of the ECO layout"
-	$(MERGE_GDS_CMD) $(ECO_DEF) $@ 2>&1 | tee $(ECO_FLOW_DIR)/gds.log
-
-# The finished layout that the reports, views and simulations below read: the ECO's by default
-RELEASE_DIR := $(ECO_FLOW_DIR)
+# The finished layout that the reports, views and simulations below read
+RELEASE_DIR := $(FLOW_OUT_DIR)
 RELEASE_DEF := $(RELEASE_DIR)/final.def
 RELEASE_GDS := $(RELEASE_DIR)/final.gds
 
 # Hand-off views
-# They are written from the finished layout in RELEASE_DIR, the ECO's.
 # Each timing view and the constraints as signed off are written in a session of its own mode and corner, and the
 # constraint files of each mode are put in one file with the registers that the typical session picked. The LEF
 # takes the M8 and M9 straps, which the chip connects, as its supply pins. The views are checked against the netlist
@@ -354,7 +288,21 @@ $(HANDOFF_CHECKS): $(STAMPS)/handoff.sha
 		$(foreach corner,$(HANDOFF_CORNERS),--copy $(RELEASE_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
 		$(HANDOFF_DIR) | tee $@
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence with the RTL
+# make equiv proves the placed netlist, and make routed-equiv the finished one. Both take the stages of synthesis as
+# hints.
+ROUTED_EQUIV_DIR := $(BUILD)/equiv_routed
+
+define equiv_recipe
+	@rm -rf $(2) && mkdir -p $(2)/in
+	$(EQUIV_REF_CMD) -o $(2)/in/ref.v $(RTL_FILES)
+	python3 scripts/drop_ports.py --top $(TOP) --port scan_out $(1) $(2)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_JOB) > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV_RUN)
+	@touch $@
+endef
+
 equiv: $(EQUIV_DIR)/equivalent
 
 $(STAMPS)/equiv.sha: $(FLOW_OUT_DIR)/place.v $(SYNTH_NETLIST) FORCE
@@ -362,13 +310,16 @@ $(STAMPS)/equiv.sha: $(FLOW_OUT_DIR)/place.v $(SYNTH_NETLIST) FORCE
 
 $(EQUIV_DIR)/equivalent: $(STAMPS)/equiv.sha
 	@echo "== equivalence of place.v with the RTL"
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(EQUIV_REF_CMD) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-	python3 scripts/drop_ports.py --top $(TOP) --port scan_out $(FLOW_OUT_DIR)/place.v $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN)
-	@touch $@
+	$(call equiv_recipe,$(FLOW_OUT_DIR)/place.v,$(EQUIV_DIR))
+
+routed-equiv: $(ROUTED_EQUIV_DIR)/equivalent
+
+$(STAMPS)/routed_equiv.sha: $(RELEASE_DEF) $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(RELEASE_DIR)/final.v design.json $(RTL_FILES) $(RTL_HEADERS) $(EQUIV_JOB) scripts/drop_ports.py,$(EQUIV_REF_CMD) $(EQUIV_RUN))
+
+$(ROUTED_EQUIV_DIR)/equivalent: $(STAMPS)/routed_equiv.sha
+	@echo "== equivalence of final.v with the RTL"
+	$(call equiv_recipe,$(RELEASE_DIR)/final.v,$(ROUTED_EQUIV_DIR))
 
 comma := ,
 space := $(subst ,, )
@@ -381,28 +332,44 @@ SIM_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(FLOW_OUT_DIR)/place.v
 SCAN_CHAINS ?= $(FLOW_OUT_DIR)/scan_chains.txt
 
+SIM_OUT_DIR := $(BUILD)/vscripts
+
 switch-test: $(SIM_NETLIST)
-	python3 scripts/switch_test/run_switch_test.py --netlist $(SIM_NETLIST) --simulator '$(SIM_NETLIST_CMD)'
+	python3 scripts/switch_test/run_switch_test.py --netlist $(SIM_NETLIST) --simulator '$(SIM_NETLIST_CMD)' \
+		--out $(SIM_OUT_DIR)/switch_test
 
 four-state: $(SIM_NETLIST)
-	python3 scripts/four_state/run_four_state.py --netlist $(SIM_NETLIST) --simulator '$(SIM_NETLIST_CMD)'
+	python3 scripts/four_state/run_four_state.py --netlist $(SIM_NETLIST) --simulator '$(SIM_NETLIST_CMD)' \
+		--out $(SIM_OUT_DIR)/four_state
 
 scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift/run_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-		--simulator '$(SIM_NETLIST_CMD)'
+		--simulator '$(SIM_NETLIST_CMD)' --out $(SIM_OUT_DIR)/scan_shift
 
 # Sign-off runs
 early: $(FLOW_OUT_DIR)/place.v
 	signoff run $(CONFIG) -D build=$(BUILD) --early $(FLOW_OUT_DIR)/place.def --out $(BUILD)/signoff/early
 
+# Floorplan, scan and SLVT targets
+# make check reads the placed design and make routed-check the finished layout. Utilization is judged at
+# placement in both, because the clock tree and the repairs add cells after the outline was set.
 SPARE_CLUSTERS := 35
 
 check: $(FLOW_OUT_DIR)/place.v
 	python3 scripts/check_floorplan.py $(FLOW_OUT_DIR)/place.def --spare-clusters $(SPARE_CLUSTERS)
 	python3 scripts/slvt_share.py $(FLOW_OUT_DIR)/place.def
 
+routed-check: $(RELEASE_DEF)
+	python3 scripts/check_floorplan.py --placed $(FLOW_OUT_DIR)/place.def --spare-clusters $(SPARE_CLUSTERS) $(RELEASE_DEF)
+	python3 scripts/slvt_share.py $(RELEASE_DEF)
+
+# Spare cell table of the finished layout, as the integration notes give it
+spare-table: $(RELEASE_DEF)
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/spare_table.py $(RELEASE_DEF) > $(REPORT_DIR)/spare_cells.rst
+
 # Core clock report
-# The finished layout is the one in RELEASE_DIR, the ECO's. Each mode and corner is timed in a session of its own, because generated clocks mix corners otherwise. A session
+# Each mode and corner is timed in a session of its own, because generated clocks mix corners otherwise. A session
 # writes its row of the table and fails when the derated insertion or skew exceeds its limit. The finished layout is
 # read with its extracted parasitics. CLOCK_REPORT_STAGE=cts reads the trial tree with the placement estimate instead,
 # holds it to 10 ps inside each limit and writes into build/reports/cts.
@@ -496,69 +463,38 @@ picture: $(RELEASE_GDS)
 		FLOW_PICTURE=$(BUILD)/layout.png FLOW_PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -gui -exit flow/picture.tcl
 
-# Floorplan and scan targets of the ECO layout
-# Utilization is judged at the base's placement, with what the ECO added beside it. The chains and the spare cells
-# are read from the ECO layout itself.
-eco-check: $(ECO_DEF)
-	python3 scripts/check_floorplan.py --base $(FLOW_OUT_DIR)/place.def --start $(FINAL_DEF) \
-		--spare-clusters $(SPARE_CLUSTERS) $(ECO_DEF)
-	python3 scripts/slvt_share.py $(ECO_DEF)
-
-# Equivalence of the ECO netlist with the patched RTL
-eco-equiv: $(ECO_EQUIV_DIR)/equivalent
-
-$(STAMPS)/eco_equiv.sha: $(ECO_DEF) eco-synth FORCE
-	$(call stamp,$(ECO_FLOW_DIR)/final.v eco/design.json $(ECO_RTL_FILES) $(EQUIV_JOB) scripts/drop_ports.py,$(EQUIV_REF_CMD) $(EQUIV_RUN))
-
-$(ECO_EQUIV_DIR)/equivalent: $(STAMPS)/eco_equiv.sha
-	@echo "== equivalence of the ECO netlist with the patched RTL"
-	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
-	$(EQUIV_REF_CMD) -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL_FILES)
-	python3 scripts/drop_ports.py --top $(TOP) --port scan_out $(ECO_FLOW_DIR)/final.v $(ECO_EQUIV_DIR)/in/net.v
-	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
-	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBS@|$(EQUIV_LIBS)|" $(EQUIV_JOB) > $(ECO_EQUIV_DIR)/job.yaml
-	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN)
-	@touch $@
-
-# Testbench of the patched copy, on the RTL
-eco-bench: $(ECO_PATCHED)
-	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
-
 # Full sign-off
-# make signoff rebuilds release 1.2's layout and its GDS, holds the layout to the fingerprint, applies the ECO, runs
-# the project's own checks on the ECO layout and then the whole sign-off of both configurations: the base on the
-# rebuilt start, the ECO on its layout, and the ECO's power on the low-power workload. A failed project check does not hold back the
-# sign-off runs, which take most of the time, but it fails the target. SIGNOFF_ARGS passes options such as --record
-# or --release to both whole runs.
+# make signoff builds the layout and its GDS, runs the project's own checks on the finished layout and then the whole
+# sign-off, and the power run on the low-power workload into a folder of its own. A failed project check does not
+# hold back the sign-off runs, which take most of the time, but it fails the target. SIGNOFF_ARGS passes options
+# such as --record or --release to the whole run.
 SIGNOFF_ARGS :=
 SIGNOFF_THREADS := 12
-PROJECT_CHECKS := gds base-fingerprint eco-gds eco-synth check eco-check clock-report exception-report eco-equiv \
-	routed-simulations handoff
+PROJECT_CHECKS := gds check routed-check clock-report exception-report equiv routed-equiv routed-simulations handoff
 LOWPOWER_WORKLOAD := test=lowpower +ring_period_fs=20000000
 
 signoff:
 	@failures=0; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || failures=$$((failures + 1)); \
-	for gds in $(FINAL_GDS) $(ECO_GDS); do [ -f $$gds ] || { echo "sign-off: no layout $$gds"; exit 1; }; done; \
+	[ -f $(RELEASE_GDS) ] || { echo "sign-off: no layout $(RELEASE_GDS)"; exit 1; }; \
 	$(MAKE) --no-print-directory signoff-runs || failures=$$((failures + 1)); \
 	if [ $$failures -ne 0 ]; then echo "make signoff: the project checks or the sign-off failed"; exit 1; fi
 
 signoff-runs:
 	@failures=0; \
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failures=$$((failures + 1)); \
-	signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failures=$$((failures + 1)); \
-	signoff run $(ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --only power -D power_mode=lowpower \
-		-D power_workload="$(LOWPOWER_WORKLOAD)" --out $(BUILD)/signoff/$(TOP)_eco_lowpower || failures=$$((failures + 1)); \
-	if [ $$failures -ne 0 ]; then echo "sign-off: $$failures of 3 runs failed"; exit 1; fi
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --only power -D power_mode=lowpower \
+		-D power_workload="$(LOWPOWER_WORKLOAD)" --out $(BUILD)/signoff/$(TOP)_lowpower || failures=$$((failures + 1)); \
+	if [ $$failures -ne 0 ]; then echo "sign-off: $$failures of 2 runs failed"; exit 1; fi
 
 # Power by unit and by cell class
-# It reads the instance power table of the last whole sign-off run of the ECO, so it follows make signoff.
+# It reads the instance power table of the last whole sign-off run, so it follows make signoff.
 .PHONY: power-report
-POWER_TABLE := $(BUILD)/signoff/$(TOP)_eco/power/instances.tsv
+POWER_TABLE := $(BUILD)/signoff/$(TOP)/power/instances.tsv
 
 power-report:
 	@mkdir -p $(REPORT_DIR)
 	python3 scripts/power_by_unit.py $(POWER_TABLE) $(RELEASE_DEF) | tee $(REPORT_DIR)/power_by_unit.txt
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_OUT_DIR) $(HANDOFF_DIR) $(ECO_DIR)
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(ROUTED_EQUIV_DIR) $(FLOW_OUT_DIR) $(HANDOFF_DIR)

@@ -89,31 +89,6 @@ dict for {cluster points} $spare_points {
   gui::add_label $x $y "+" center white 10
 }
 
-# Mark the spare cells that a metal ECO took
-# A spare is taken once its output drives a net or an input has left the cluster's tie-low net.
-set taken_count 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(spare_r\d+_c\d+)_} [$inst getName] - cluster] || [string match TIE* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set taken 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "CLK" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    if {[$iterm isOutputSignal] || [$net getName] ne "${cluster}_low"} {
-      set taken 1
-    }
-  }
-  if {$taken} {
-    set box [$inst getBBox]
-    gui::add_label [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-      "\u25cf" center #ff3030 9
-    incr taken_count
-  }
-}
-
 # Write the legend under the die
 set die [$block getDieArea]
 set width [expr {double([$die dx]) / $dbu}]
@@ -130,9 +105,6 @@ set y [expr {-6 - 7 * ($entry / 4)}]
 set note "F, D and log mark the FIFO, delay-line and log SRAMs"
 if {[dict size $spare_points] > 0} {
   append note ", + a spare cell cluster"
-}
-if {$taken_count > 0} {
-  append note ", red the $taken_count spares of the ECO"
 }
 gui::add_label 2 $y $note "left center" #e0e0e0 8
 

@@ -141,7 +141,7 @@ def cell_area_of(components, sizes):
     return cell_area, macro_area
 
 
-def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0, start_path=None):
+def check_layout(checks, def_path, lef_dir, placed_path=None, spare_clusters=0):
     sizes = read_lef_sizes(lef_dir)
     if not sizes:
         sys.exit("no LEF sizes found in %s" % lef_dir)
@@ -171,25 +171,19 @@ def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0, st
             cell_area += width * height
             cells.append((name, master, location))
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
-    if base_path is None:
+    if placed_path is None:
         checks.report("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                       "%.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%% within %.0f points"
                       % (utilization, cell_area, macro_area, TARGET_UTILIZATION, UTILIZATION_TOLERANCE))
     else:
-        # Judge an ECO layout at the placement of its base, which set the outline
-        # An ECO only adds cells to a finished layout, so its own figure is reported beside the base's.
-        base_components = read_def(base_path)[2]
-        base_cells, base_macros = cell_area_of(base_components, sizes)
-        base_utilization = 100.0 * (base_cells + base_macros) / (core_width * core_height)
-        detail = ("%.1f%% at the base placement (cells %.0f um2, macros %.0f um2), target %.0f%% within %.0f points; "
-                  "this layout %.2f%%" % (base_utilization, base_cells, base_macros, TARGET_UTILIZATION,
-                                          UTILIZATION_TOLERANCE, utilization))
-        if start_path is not None:
-            start = set(read_def(start_path)[2])
-            added_area, _ = cell_area_of({name: value for name, value in components.items() if name not in start},
-                                         sizes)
-            detail += ", of which %.1f um2 in cells that the ECO added" % added_area
-        checks.report("utilization", abs(base_utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, detail)
+        # Judge a finished layout at its placement, which set the outline
+        # The clock tree and the repairs add cells later, so this layout's own figure is reported beside it.
+        placed_cells, placed_macros = cell_area_of(read_def(placed_path)[2], sizes)
+        placed_utilization = 100.0 * (placed_cells + placed_macros) / (core_width * core_height)
+        checks.report("utilization", abs(placed_utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      "%.1f%% at placement (cells %.0f um2, macros %.0f um2), target %.0f%% within %.0f points; "
+                      "this layout %.1f%%" % (placed_utilization, placed_cells, placed_macros, TARGET_UTILIZATION,
+                                              UTILIZATION_TOLERANCE, utilization))
 
     # Outline
     aspect = core_width / core_height
@@ -312,7 +306,7 @@ def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0, st
 
     # Scan chains, traced from scan_in to scan_out through SI and QN, lockup latches, buffers and inverters
     # Repair after the scan step can put an inverter pair on a shift path, so a trace that stops at buffers alone
-    # loses whole chains on a finished layout. A plain flop that a metal ECO took from the spares shifts through an
+    # loses whole chains on a finished layout. A plain flop that a metal fix took from the spares shifts through an
     # AO22 in front of its D, whose A1 is on the scan enable tree and A2 takes the chain: such a flop counts as a
     # scan flop once a chain reaches it.
     scan_flops = {name for name, (master, location) in components.items() if master.startswith("SDF")}
@@ -404,20 +398,19 @@ def check_layout(checks, def_path, lef_dir, base_path=None, spare_clusters=0, st
                   + ("" if not problems else "; " + "; ".join(problems[:3])))
 
     if spare_clusters:
-        check_spares(checks, components, nets, spare_clusters, eco=start_path is not None)
+        check_spares(checks, components, nets, spare_clusters)
 
 
 # Spare cells
 # Each cluster must hold its cells, with every input on the cluster's tie-low net, the flip-flop's clock on a clock
 # leaf or on a net that clocks other registers (the core clock net before the tree), and no output in use. Spare
 # flip-flops are plain flops, so the scan chain count above leaves them out: they stay off the chains so that a metal
-# fix can take one without breaking a chain. On an ECO layout, a spare whose pins left the tie-low net is counted as
-# taken, and only the spares that stay free are held to these rules.
+# fix can take one without breaking a chain.
 SPARE_KINDS = ("INVx1", "INVx1", "NAND2x1", "NAND2x1", "NOR2x1", "NOR2x1", "AO22x1", "DFFHQNx1", "TIEHIx1",
                "TIELOx1")
 
 
-def check_spares(checks, components, nets, expected, eco=False):
+def check_spares(checks, components, nets, expected):
     clusters = {}
     for name, (master, location) in components.items():
         match = re.match(r"(spare_r\d+_c\d+)_", name)
@@ -431,7 +424,6 @@ def check_spares(checks, components, nets, expected, eco=False):
             if pin == "CLK" and not inst.startswith("spare_"):
                 register_clocks.add(net)
     problems = []
-    taken = []
     for cluster, members in sorted(clusters.items()):
         kinds = sorted(master.split("_")[0] for name, master in members)
         if kinds != sorted(SPARE_KINDS):
@@ -440,10 +432,6 @@ def check_spares(checks, components, nets, expected, eco=False):
         for name, master in members:
             pins = pins_of.get(name, {})
             kind = master.split("_")[0]
-            if eco and kind not in ("TIEHIx1", "TIELOx1") and any(
-                    (pin in ("Y", "QN")) or (pin not in ("CLK", "L", "H") and net != low) for pin, net in pins.items()):
-                taken.append(name)
-                continue
             for pin, net in pins.items():
                 if pin in ("Y", "QN", "H"):
                     problems.append("%s/%s drives %s" % (name, pin, net))
@@ -458,7 +446,6 @@ def check_spares(checks, components, nets, expected, eco=False):
                 problems.append("%s has no clock" % name)
     checks.report("spare cells", len(clusters) == expected and not problems,
                   "%d clusters of %d expected" % (len(clusters), expected)
-                  + ("" if not eco else ", %d spare cells taken by the ECO" % len(taken))
                   + ("" if not problems else "; " + "; ".join(problems[:3])))
 
 
@@ -483,10 +470,9 @@ def check_settings(checks, flow_dir):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("def_file", help="placed or finished DEF")
     parser.add_argument("--flow-dir", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-    parser.add_argument("--base", help="placed DEF of the base layout of an ECO, at which utilization is judged")
-    parser.add_argument("--start", help="finished DEF that an ECO started from, to count the cells that it added")
+    parser.add_argument("--placed", help="placed DEF of a finished layout, at which utilization is judged")
     parser.add_argument("--spare-clusters", type=int, default=0, help="spare cell clusters that the layout holds")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
@@ -496,10 +482,9 @@ def main():
 
     checks = Checks()
     print("checking %s" % args.def_file)
-    for path in (args.base, args.start):
-        if path and not os.path.exists(path):
-            sys.exit("missing %s" % path)
-    check_layout(checks, args.def_file, args.lef_dir, args.base, args.spare_clusters, args.start)
+    if args.placed and not os.path.exists(args.placed):
+        sys.exit("missing %s" % args.placed)
+    check_layout(checks, args.def_file, args.lef_dir, args.placed, args.spare_clusters)
     print("checking settings in %s" % os.path.normpath(args.flow_dir))
     check_settings(checks, args.flow_dir)
     print("%d passed, %d failed" % (checks.passed, checks.failed))

@@ -61,7 +61,7 @@ def test_missing_layout_fails(tmp_path):
     assert result.returncode != 0
 
 
-# Spare cells and ECO utilization
+# Spare cells, and utilization of a finished layout
 SPARE_KINDS = ["INVx1", "INVx1", "NAND2x1", "NAND2x1", "NOR2x1", "NOR2x1", "AO22x1", "DFFHQNx1"]
 
 
@@ -125,8 +125,14 @@ def test_spare_faults_fail(tmp_path):
     assert re.search(r"^FAIL spare cells: 1 clusters of 2 expected", missing.stdout, re.M)
 
 
-def test_eco_utilization_at_base(tmp_path):
-    eco = spare_def(tmp_path, "eco.def", "clknet_leaf_1_net1")
-    result = run_spares(eco, "--base", BAD_DEF, "--start", BAD_DEF)
-    assert re.search(r"^FAIL utilization: .* at the base placement .* in cells that the ECO added$",
-                     result.stdout, re.M)
+def test_finished_layout_judged_at_placement(tmp_path):
+    finished = spare_def(tmp_path, "finished.def", "clknet_leaf_1_net1")
+    result = run_spares(finished, "--placed", BAD_DEF)
+    assert re.search(r"^FAIL utilization: [\d.]+% at placement .* this layout [\d.]+%$", result.stdout, re.M)
+
+
+def test_missing_placement_fails(tmp_path):
+    finished = spare_def(tmp_path, "finished.def", "clknet_leaf_1_net1")
+    result = run_spares(finished, "--placed", str(tmp_path / "absent.def"))
+    assert result.returncode != 0
+    assert "missing" in result.stderr
