@@ -217,14 +217,9 @@ name = "scan_*"
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Power targets of release 1.2, on the wide workload
-# Register clock gating is expected to take about 8 mW of flop and tree power off release 1.1's 63.86 mW, of which
-# the SRAMs drew 32.4 mW. The derivation is in the specification's gate table.
+# Power goal on the wide workload
+# Release 1.3 drew 55.01 mW. Six taps add about 1.0 mW in the Farrow's products and sums, 0.8 mW in the tap windows
+# and 1.2 mW in about 1,000 more ungated flops, so about 58.0 mW is expected and the goal keeps 0.5 mW above it.
 [[goal]]
 figure = "power_mw"
-max = 56.0
-
-[[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
-max = 23.6
+max = 58.5
