@@ -52,13 +52,12 @@ set derived_sites [expr {int(round($derived_rows * $row_height * $aspect / $site
 puts [format "derived core: %d rows of %d sites, %.3f x %.3f um, estimated %.0f taps" $derived_rows \
   $derived_sites [expr {$derived_sites * $site_width}] [expr {$derived_rows * $row_height}] $taps]
 
-# Keep the outline that was set at RTL freeze
-# The outline was set from the measured area of the release 1.1 netlist, and stays while the placed design lies
-# within 53 +/- 1% of it, which the floorplan check holds. The register gates of release 1.2 took out about 3% of
-# the cell area, which derived anew would shrink each side of the core by about 1%: 54.4% at placement, outside the
-# band, where the kept outline gives 53.1%.
-set rows 566
-set sites 4245
+# Keep the outline taken from the first placement of the six-tap netlist
+# That placement held 13,146 um2 of cells and taps and 6,086 um2 of macros after repair, with the buffers that it adds
+# to the synthesized netlist, so a 3:2 core at 53% is 576 rows of 4320 sites. The floorplan check holds the placed
+# design within 53 +/- 1% of it.
+set rows 576
+set sites 4320
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "core: %d rows of %d sites, %.3f x %.3f um, %.1f%% of it for the netlist and estimated taps" \

@@ -22,65 +22,69 @@ gds = "$build/flow/final.gds"
 mode = "$power_mode"
 workload = "$power_workload"
 sources.VDD = [
-    ["M9", 16.160, 20.570], ["M9", 16.160, 24.570], ["M9", 16.160, 28.570], ["M9", 16.160, 32.570],
-    ["M9", 16.160, 36.570], ["M9", 72.160, 20.570], ["M9", 72.160, 24.570], ["M9", 72.160, 28.570],
-    ["M9", 72.160, 32.570], ["M9", 72.160, 36.570], ["M9", 64.160, 20.570], ["M9", 64.160, 24.570],
-    ["M9", 64.160, 28.570], ["M9", 64.160, 32.570], ["M9", 64.160, 36.570], ["M9", 120.160, 20.570],
-    ["M9", 120.160, 24.570], ["M9", 120.160, 28.570], ["M9", 120.160, 32.570], ["M9", 120.160, 36.570],
-    ["M9", 112.160, 20.570], ["M9", 112.160, 24.570], ["M9", 112.160, 28.570], ["M9", 112.160, 32.570],
-    ["M9", 112.160, 36.570], ["M9", 168.160, 20.570], ["M9", 168.160, 24.570], ["M9", 168.160, 28.570],
-    ["M9", 168.160, 32.570], ["M9", 168.160, 36.570], ["M9", 160.160, 20.570], ["M9", 160.160, 24.570],
-    ["M9", 160.160, 28.570], ["M9", 160.160, 32.570], ["M9", 160.160, 36.570], ["M9", 216.160, 20.570],
-    ["M9", 216.160, 24.570], ["M9", 216.160, 28.570], ["M9", 216.160, 32.570], ["M9", 216.160, 36.570],
-    ["M9", 16.160, 70.570], ["M9", 16.160, 74.570], ["M9", 16.160, 78.570], ["M9", 16.160, 82.570],
-    ["M9", 16.160, 86.570], ["M9", 72.160, 70.570], ["M9", 72.160, 74.570], ["M9", 72.160, 78.570],
-    ["M9", 72.160, 82.570], ["M9", 72.160, 86.570], ["M9", 64.160, 70.570], ["M9", 64.160, 74.570],
-    ["M9", 64.160, 78.570], ["M9", 64.160, 82.570], ["M9", 64.160, 86.570], ["M9", 120.160, 70.570],
-    ["M9", 120.160, 74.570], ["M9", 120.160, 78.570], ["M9", 120.160, 82.570], ["M9", 120.160, 86.570],
-    ["M9", 112.160, 70.570], ["M9", 112.160, 74.570], ["M9", 112.160, 78.570], ["M9", 112.160, 82.570],
-    ["M9", 112.160, 86.570], ["M9", 168.160, 70.570], ["M9", 168.160, 74.570], ["M9", 168.160, 78.570],
-    ["M9", 168.160, 82.570], ["M9", 168.160, 86.570], ["M9", 160.160, 70.570], ["M9", 160.160, 74.570],
-    ["M9", 160.160, 78.570], ["M9", 160.160, 82.570], ["M9", 160.160, 86.570], ["M9", 216.160, 70.570],
-    ["M9", 216.160, 74.570], ["M9", 216.160, 78.570], ["M9", 216.160, 82.570], ["M9", 216.160, 86.570],
-    ["M9", 16.160, 120.570], ["M9", 16.160, 124.570], ["M9", 16.160, 128.570], ["M9", 16.160, 132.570],
-    ["M9", 16.160, 136.570], ["M9", 72.160, 120.570], ["M9", 72.160, 124.570], ["M9", 72.160, 128.570],
-    ["M9", 72.160, 132.570], ["M9", 72.160, 136.570], ["M9", 64.160, 120.570], ["M9", 64.160, 124.570],
-    ["M9", 64.160, 128.570], ["M9", 64.160, 132.570], ["M9", 64.160, 136.570], ["M9", 120.160, 120.570],
-    ["M9", 120.160, 124.570], ["M9", 120.160, 128.570], ["M9", 120.160, 132.570], ["M9", 120.160, 136.570],
-    ["M9", 112.160, 120.570], ["M9", 112.160, 124.570], ["M9", 112.160, 128.570], ["M9", 112.160, 132.570],
-    ["M9", 112.160, 136.570], ["M9", 168.160, 120.570], ["M9", 168.160, 124.570], ["M9", 168.160, 128.570],
-    ["M9", 168.160, 132.570], ["M9", 168.160, 136.570], ["M9", 160.160, 120.570], ["M9", 160.160, 124.570],
-    ["M9", 160.160, 128.570], ["M9", 160.160, 132.570], ["M9", 160.160, 136.570], ["M9", 216.160, 120.570],
-    ["M9", 216.160, 124.570], ["M9", 216.160, 128.570], ["M9", 216.160, 132.570], ["M9", 216.160, 136.570]
+    ["M9", 24.160, 21.920], ["M9", 24.160, 25.920], ["M9", 24.160, 29.920], ["M9", 24.160, 33.920],
+    ["M9", 24.160, 37.920], ["M9", 16.160, 21.920], ["M9", 16.160, 25.920], ["M9", 16.160, 29.920],
+    ["M9", 16.160, 33.920], ["M9", 16.160, 37.920], ["M9", 72.160, 21.920], ["M9", 72.160, 25.920],
+    ["M9", 72.160, 29.920], ["M9", 72.160, 33.920], ["M9", 72.160, 37.920], ["M9", 64.160, 21.920],
+    ["M9", 64.160, 25.920], ["M9", 64.160, 29.920], ["M9", 64.160, 33.920], ["M9", 64.160, 37.920],
+    ["M9", 120.160, 21.920], ["M9", 120.160, 25.920], ["M9", 120.160, 29.920], ["M9", 120.160, 33.920],
+    ["M9", 120.160, 37.920], ["M9", 112.160, 21.920], ["M9", 112.160, 25.920], ["M9", 112.160, 29.920],
+    ["M9", 112.160, 33.920], ["M9", 112.160, 37.920], ["M9", 168.160, 21.920], ["M9", 168.160, 25.920],
+    ["M9", 168.160, 29.920], ["M9", 168.160, 33.920], ["M9", 168.160, 37.920], ["M9", 224.160, 21.920],
+    ["M9", 224.160, 25.920], ["M9", 224.160, 29.920], ["M9", 224.160, 33.920], ["M9", 224.160, 37.920],
+    ["M9", 216.160, 21.920], ["M9", 216.160, 25.920], ["M9", 216.160, 29.920], ["M9", 216.160, 33.920],
+    ["M9", 216.160, 37.920], ["M9", 24.160, 71.920], ["M9", 24.160, 75.920], ["M9", 24.160, 79.920],
+    ["M9", 24.160, 83.920], ["M9", 24.160, 87.920], ["M9", 16.160, 71.920], ["M9", 16.160, 75.920],
+    ["M9", 16.160, 79.920], ["M9", 16.160, 83.920], ["M9", 16.160, 87.920], ["M9", 72.160, 71.920],
+    ["M9", 72.160, 75.920], ["M9", 72.160, 79.920], ["M9", 72.160, 83.920], ["M9", 72.160, 87.920],
+    ["M9", 64.160, 71.920], ["M9", 64.160, 75.920], ["M9", 64.160, 79.920], ["M9", 64.160, 83.920],
+    ["M9", 64.160, 87.920], ["M9", 120.160, 71.920], ["M9", 120.160, 75.920], ["M9", 120.160, 79.920],
+    ["M9", 120.160, 83.920], ["M9", 120.160, 87.920], ["M9", 112.160, 71.920], ["M9", 112.160, 75.920],
+    ["M9", 112.160, 79.920], ["M9", 112.160, 83.920], ["M9", 112.160, 87.920], ["M9", 168.160, 71.920],
+    ["M9", 168.160, 75.920], ["M9", 168.160, 79.920], ["M9", 168.160, 83.920], ["M9", 168.160, 87.920],
+    ["M9", 224.160, 71.920], ["M9", 224.160, 75.920], ["M9", 224.160, 79.920], ["M9", 224.160, 83.920],
+    ["M9", 224.160, 87.920], ["M9", 216.160, 71.920], ["M9", 216.160, 75.920], ["M9", 216.160, 79.920],
+    ["M9", 216.160, 83.920], ["M9", 216.160, 87.920], ["M9", 24.160, 121.920], ["M9", 24.160, 125.920],
+    ["M9", 24.160, 129.920], ["M9", 24.160, 133.920], ["M9", 24.160, 137.920], ["M9", 16.160, 121.920],
+    ["M9", 16.160, 125.920], ["M9", 16.160, 129.920], ["M9", 16.160, 133.920], ["M9", 16.160, 137.920],
+    ["M9", 72.160, 121.920], ["M9", 72.160, 125.920], ["M9", 72.160, 129.920], ["M9", 72.160, 133.920],
+    ["M9", 72.160, 137.920], ["M9", 64.160, 121.920], ["M9", 64.160, 125.920], ["M9", 64.160, 129.920],
+    ["M9", 64.160, 133.920], ["M9", 64.160, 137.920], ["M9", 120.160, 121.920], ["M9", 120.160, 125.920],
+    ["M9", 120.160, 129.920], ["M9", 120.160, 133.920], ["M9", 120.160, 137.920], ["M9", 112.160, 121.920],
+    ["M9", 112.160, 125.920], ["M9", 112.160, 129.920], ["M9", 112.160, 133.920], ["M9", 112.160, 137.920],
+    ["M9", 168.160, 121.920], ["M9", 168.160, 125.920], ["M9", 168.160, 129.920], ["M9", 168.160, 133.920],
+    ["M9", 168.160, 137.920], ["M9", 224.160, 121.920], ["M9", 224.160, 125.920], ["M9", 224.160, 129.920],
+    ["M9", 224.160, 133.920], ["M9", 224.160, 137.920], ["M9", 216.160, 121.920], ["M9", 216.160, 125.920],
+    ["M9", 216.160, 129.920], ["M9", 216.160, 133.920], ["M9", 216.160, 137.920]
 ]
 sources.VSS = [
-    ["M9", 44.160, 20.570], ["M9", 44.160, 24.570], ["M9", 44.160, 28.570], ["M9", 44.160, 32.570],
-    ["M9", 44.160, 36.570], ["M9", 36.160, 20.570], ["M9", 36.160, 24.570], ["M9", 36.160, 28.570],
-    ["M9", 36.160, 32.570], ["M9", 36.160, 36.570], ["M9", 92.160, 20.570], ["M9", 92.160, 24.570],
-    ["M9", 92.160, 28.570], ["M9", 92.160, 32.570], ["M9", 92.160, 36.570], ["M9", 148.160, 20.570],
-    ["M9", 148.160, 24.570], ["M9", 148.160, 28.570], ["M9", 148.160, 32.570], ["M9", 148.160, 36.570],
-    ["M9", 140.160, 20.570], ["M9", 140.160, 24.570], ["M9", 140.160, 28.570], ["M9", 140.160, 32.570],
-    ["M9", 140.160, 36.570], ["M9", 196.160, 20.570], ["M9", 196.160, 24.570], ["M9", 196.160, 28.570],
-    ["M9", 196.160, 32.570], ["M9", 196.160, 36.570], ["M9", 188.160, 20.570], ["M9", 188.160, 24.570],
-    ["M9", 188.160, 28.570], ["M9", 188.160, 32.570], ["M9", 188.160, 36.570], ["M9", 44.160, 70.570],
-    ["M9", 44.160, 74.570], ["M9", 44.160, 78.570], ["M9", 44.160, 82.570], ["M9", 44.160, 86.570],
-    ["M9", 36.160, 70.570], ["M9", 36.160, 74.570], ["M9", 36.160, 78.570], ["M9", 36.160, 82.570],
-    ["M9", 36.160, 86.570], ["M9", 92.160, 70.570], ["M9", 92.160, 74.570], ["M9", 92.160, 78.570],
-    ["M9", 92.160, 82.570], ["M9", 92.160, 86.570], ["M9", 148.160, 70.570], ["M9", 148.160, 74.570],
-    ["M9", 148.160, 78.570], ["M9", 148.160, 82.570], ["M9", 148.160, 86.570], ["M9", 140.160, 70.570],
-    ["M9", 140.160, 74.570], ["M9", 140.160, 78.570], ["M9", 140.160, 82.570], ["M9", 140.160, 86.570],
-    ["M9", 196.160, 70.570], ["M9", 196.160, 74.570], ["M9", 196.160, 78.570], ["M9", 196.160, 82.570],
-    ["M9", 196.160, 86.570], ["M9", 188.160, 70.570], ["M9", 188.160, 74.570], ["M9", 188.160, 78.570],
-    ["M9", 188.160, 82.570], ["M9", 188.160, 86.570], ["M9", 44.160, 120.570], ["M9", 44.160, 124.570],
-    ["M9", 44.160, 128.570], ["M9", 44.160, 132.570], ["M9", 44.160, 136.570], ["M9", 36.160, 120.570],
-    ["M9", 36.160, 124.570], ["M9", 36.160, 128.570], ["M9", 36.160, 132.570], ["M9", 36.160, 136.570],
-    ["M9", 92.160, 120.570], ["M9", 92.160, 124.570], ["M9", 92.160, 128.570], ["M9", 92.160, 132.570],
-    ["M9", 92.160, 136.570], ["M9", 148.160, 120.570], ["M9", 148.160, 124.570], ["M9", 148.160, 128.570],
-    ["M9", 148.160, 132.570], ["M9", 148.160, 136.570], ["M9", 140.160, 120.570], ["M9", 140.160, 124.570],
-    ["M9", 140.160, 128.570], ["M9", 140.160, 132.570], ["M9", 140.160, 136.570], ["M9", 196.160, 120.570],
-    ["M9", 196.160, 124.570], ["M9", 196.160, 128.570], ["M9", 196.160, 132.570], ["M9", 196.160, 136.570],
-    ["M9", 188.160, 120.570], ["M9", 188.160, 124.570], ["M9", 188.160, 128.570], ["M9", 188.160, 132.570],
-    ["M9", 188.160, 136.570]
+    ["M9", 44.160, 21.920], ["M9", 44.160, 25.920], ["M9", 44.160, 29.920], ["M9", 44.160, 33.920],
+    ["M9", 44.160, 37.920], ["M9", 100.160, 21.920], ["M9", 100.160, 25.920], ["M9", 100.160, 29.920],
+    ["M9", 100.160, 33.920], ["M9", 100.160, 37.920], ["M9", 92.160, 21.920], ["M9", 92.160, 25.920],
+    ["M9", 92.160, 29.920], ["M9", 92.160, 33.920], ["M9", 92.160, 37.920], ["M9", 148.160, 21.920],
+    ["M9", 148.160, 25.920], ["M9", 148.160, 29.920], ["M9", 148.160, 33.920], ["M9", 148.160, 37.920],
+    ["M9", 140.160, 21.920], ["M9", 140.160, 25.920], ["M9", 140.160, 29.920], ["M9", 140.160, 33.920],
+    ["M9", 140.160, 37.920], ["M9", 196.160, 21.920], ["M9", 196.160, 25.920], ["M9", 196.160, 29.920],
+    ["M9", 196.160, 33.920], ["M9", 196.160, 37.920], ["M9", 188.160, 21.920], ["M9", 188.160, 25.920],
+    ["M9", 188.160, 29.920], ["M9", 188.160, 33.920], ["M9", 188.160, 37.920], ["M9", 44.160, 71.920],
+    ["M9", 44.160, 75.920], ["M9", 44.160, 79.920], ["M9", 44.160, 83.920], ["M9", 44.160, 87.920],
+    ["M9", 100.160, 71.920], ["M9", 100.160, 75.920], ["M9", 100.160, 79.920], ["M9", 100.160, 83.920],
+    ["M9", 100.160, 87.920], ["M9", 92.160, 71.920], ["M9", 92.160, 75.920], ["M9", 92.160, 79.920],
+    ["M9", 92.160, 83.920], ["M9", 92.160, 87.920], ["M9", 148.160, 71.920], ["M9", 148.160, 75.920],
+    ["M9", 148.160, 79.920], ["M9", 148.160, 83.920], ["M9", 148.160, 87.920], ["M9", 140.160, 71.920],
+    ["M9", 140.160, 75.920], ["M9", 140.160, 79.920], ["M9", 140.160, 83.920], ["M9", 140.160, 87.920],
+    ["M9", 196.160, 71.920], ["M9", 196.160, 75.920], ["M9", 196.160, 79.920], ["M9", 196.160, 83.920],
+    ["M9", 196.160, 87.920], ["M9", 188.160, 71.920], ["M9", 188.160, 75.920], ["M9", 188.160, 79.920],
+    ["M9", 188.160, 83.920], ["M9", 188.160, 87.920], ["M9", 44.160, 121.920], ["M9", 44.160, 125.920],
+    ["M9", 44.160, 129.920], ["M9", 44.160, 133.920], ["M9", 44.160, 137.920], ["M9", 100.160, 121.920],
+    ["M9", 100.160, 125.920], ["M9", 100.160, 129.920], ["M9", 100.160, 133.920], ["M9", 100.160, 137.920],
+    ["M9", 92.160, 121.920], ["M9", 92.160, 125.920], ["M9", 92.160, 129.920], ["M9", 92.160, 133.920],
+    ["M9", 92.160, 137.920], ["M9", 148.160, 121.920], ["M9", 148.160, 125.920], ["M9", 148.160, 129.920],
+    ["M9", 148.160, 133.920], ["M9", 148.160, 137.920], ["M9", 140.160, 121.920], ["M9", 140.160, 125.920],
+    ["M9", 140.160, 129.920], ["M9", 140.160, 133.920], ["M9", 140.160, 137.920], ["M9", 196.160, 121.920],
+    ["M9", 196.160, 125.920], ["M9", 196.160, 129.920], ["M9", 196.160, 133.920], ["M9", 196.160, 137.920],
+    ["M9", 188.160, 121.920], ["M9", 188.160, 125.920], ["M9", 188.160, 129.920], ["M9", 188.160, 133.920],
+    ["M9", 188.160, 137.920]
 ]
 
 # Modes
