@@ -12,8 +12,8 @@ class SystemConfig:
     bands: list
     lp_bands: int = 0x3F
     epoch_ticks: int = 1023
-    occupancy_low: int = 16
-    occupancy_high: int = 300
+    occupancy_low: int = 17
+    occupancy_high: int = 301
 
 
 class SystemModel:

@@ -14,7 +14,7 @@ from .band import BandConfig
 from .system import SystemConfig, SystemModel
 
 FORMAT_VERSION = 1
-FARROW_TAPS = 4
+FARROW_TAPS = 6
 PARAM_WORDS = 24
 SAMPLE_MAX = 2047
 SAMPLE_MIN = -2048

@@ -5,7 +5,7 @@ import pytest
 
 from fdr_model import FRACTION_BITS, scheduler
 from fdr_model.band import BandConfig, BandModel
-from fdr_model.vectors import BandStimulus, pilot_plan, rate_word
+from fdr_model.vectors import FARROW_TAPS, BandStimulus, pilot_plan, rate_word
 
 
 def tone(count, frequency, amplitude=1800.0):
@@ -20,11 +20,13 @@ def run(band, ticks):
     return band.flush()
 
 
-@pytest.mark.parametrize("msps, frequency, floor_db", [(81.84, 0.10, 50.0), (102.3, 0.05, 65.0),
-                                                       (40.92, 0.15, 50.0)])
+# The floors sit about 1 dB under the six-tap figures. Four taps give 39.6 dB at 0.10 and 37.1 dB at 0.15 cycles
+# per sample and fail. At 102.3 MS/s mu is always 0, so that case measures the rounding alone at any tap count.
+@pytest.mark.parametrize("msps, frequency, floor_db", [(81.84, 0.10, 54.0), (102.3, 0.05, 77.5),
+                                                       (40.92, 0.15, 68.5)])
 def test_farrow_reproduces_sine(msps, frequency, floor_db):
     rate = rate_word(msps)
-    band = BandModel(BandConfig(rate=rate, coarse=8))
+    band = BandModel(BandConfig(rate=rate, coarse=8, taps=FARROW_TAPS))
     band.push_inputs(tone(2400, frequency))
     outputs = run(band, 1500)
 
@@ -35,7 +37,7 @@ def test_farrow_reproduces_sine(msps, frequency, floor_db):
     keep = position >= 3
     error = seen[keep] - ideal[keep]
     snr = 10 * np.log10(np.mean(np.abs(ideal[keep]) ** 2) / np.mean(np.abs(error) ** 2))
-    print(f"{msps} MS/s, tone at {frequency} cycles per sample: {snr:.1f} dB")
+    print(f"{FARROW_TAPS} taps, {msps} MS/s, tone at {frequency} cycles per sample: {snr:.1f} dB, floor {floor_db} dB")
     assert snr > floor_db
 
 
