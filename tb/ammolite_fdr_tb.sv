@@ -26,7 +26,7 @@ module ammolite_fdr_tb;
   localparam logic [7:0] REG_GD_EST = 8'h30;
   localparam logic [7:0] REG_PH_EST = 8'h38;
   localparam logic [7:0] REG_OCC = 8'h40;
-  localparam logic [63:0] ID_VALUE = 64'h0001_414D_4D4F_4644;
+  localparam logic [63:0] ID_VALUE = 64'h0602_414D_4D4F_4644;
   localparam logic [63:0] OVERFLOW_MASK = 64'h0000_0000_03FC_0000;
   localparam logic [63:0] FE_RESET_MASK = 64'h0000_0003_FC00_0000;
   localparam logic [63:0] MODE_SWITCH_MASK = 64'h0000_0004_0000_0000;
@@ -188,6 +188,9 @@ module ammolite_fdr_tb;
   endtask
 
   task automatic finish_run();
+`ifdef BENCH_PROBES
+    probe_report();
+`endif
     $display("run %s: %0d ring accesses, %0d output samples, %0d errors", test_name, ring_accesses, total_valid,
              error_count);
     if (error_count == 0)
@@ -246,6 +249,297 @@ module ammolite_fdr_tb;
   // Count core cycles
   always @(posedge clk_core_out)
     core_cycles <= core_cycles + 1;
+
+`ifdef BENCH_PROBES
+  // Probes inside the design
+  // The correction loop and the angle lag can't be seen at the ports, so these checks follow signals of the RTL, all
+  // of them named in this block. Only tb/run.sh defines BENCH_PROBES. The sign-off builds the bench without it,
+  // because its netlist runs have none of these names and its rules keep the bench out of the design.
+  localparam int LOOP_BOUND = 8;
+  localparam int ISSUE_TO_ANGLE = 10;
+  localparam int ANGLE_OFFSET_LOW = 32;
+  localparam int ANGLE_OFFSET_HIGH = 35;
+  localparam int ANGLE_LAG_WIDE = 4;
+  localparam int ANGLE_LAG_LOWPOWER = 6;
+  localparam int PLACES = 5;
+  localparam int PLACE_LENGTHS [PLACES] = '{10, 10, 11, 10, 11};
+
+  // Name the design signals
+  // Each is read in the low phase of clk_core. A registered signal then shows the edge just passed, and a
+  // combinational one the edge to come.
+  wire probe_clock = dut.clk_core;
+  wire probe_reset_n = dut.core_rst_n;
+  wire probe_tick = dut.u_scheduler.tick;
+  wire probe_lowpower = dut.u_scheduler.lp_mode;
+  wire [7:0] probe_enable = dut.u_band_state.cfg_band_enable;
+  wire [7:0] probe_issue = dut.u_band_state.issue_now;
+  wire probe_forward_ok = dut.u_band_state.forward_ok;
+  wire [31:0] probe_forward = dut.u_band_state.forward;
+  wire probe_angle_take = dut.u_cordic.in_valid;
+  wire [2:0] probe_angle_band = dut.u_cordic.in_band;
+  wire probe_sample = dut.corr_valid;
+  wire [2:0] probe_sample_band = dut.corr_band;
+  wire probe_sample_last = dut.u_pilot_correlator.t_last;
+  wire probe_delta_valid = dut.u_bias_loops.delta_valid;
+  wire [2:0] probe_delta_band = dut.u_bias_loops.delta_band;
+  wire [31:0] probe_delta = dut.u_bias_loops.delta;
+  wire [7:0] probe_phase_write = dut.u_bias_loops.phase_hit;
+
+  // probe state
+  int probe_edge = 0;
+  int tick_edge = 0;
+  int tick_place = -1;
+  bit mode_seen = 1'b0;
+  int mode_edge = 0;
+  int issue_queue [NUM_BANDS][$];
+  int issue_place_queue [NUM_BANDS][$];
+  int take_queue [NUM_BANDS][$];
+  int take_index_queue [NUM_BANDS][$];
+  int take_count [NUM_BANDS];
+  int last_issue_edge [NUM_BANDS];
+  bit dump_seen [NUM_BANDS];
+  int dump_edge [NUM_BANDS];
+  int dump_issue_edge [NUM_BANDS];
+  int dump_place [NUM_BANDS];
+  int dump_take_edge [NUM_BANDS];
+  int dump_take_index [NUM_BANDS];
+  bit delta_open [NUM_BANDS];
+  logic [31:0] delta_value [NUM_BANDS];
+  bit angle_open [NUM_BANDS];
+  bit lag_open [NUM_BANDS];
+  int lag_write_edge [NUM_BANDS];
+
+  // probe results
+  int loop_places [PLACES];
+  int loop_latest [PLACES];
+  int angle_places [PLACES];
+  int angle_latest [PLACES];
+  int loop_lowpower = 0;
+  int angle_lowpower = 0;
+  int loop_held = 0;
+  int loop_pending = 0;
+  int probe_exempt = 0;
+  int samples_traced = 0;
+
+  always @(negedge probe_clock) begin
+    probe_edge++;
+    if (probe_reset_n !== 1'b1)
+      probe_clear();
+    else
+      probe_step();
+  end
+
+  // Forget the samples in flight at a core reset
+  task automatic probe_clear();
+    tick_place = -1;
+    mode_seen = 1'b0;
+    mode_edge = probe_edge;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      issue_queue[b].delete();
+      issue_place_queue[b].delete();
+      take_queue[b].delete();
+      take_index_queue[b].delete();
+      take_count[b] = 0;
+      last_issue_edge[b] = -100;
+      dump_seen[b] = 1'b0;
+      delta_open[b] = 1'b0;
+      angle_open[b] = 1'b0;
+      lag_open[b] = 1'b0;
+    end
+  endtask
+
+  task automatic probe_step();
+    int band;
+    int clock_edge;
+    int issue;
+    int take;
+    int index;
+    int place;
+    int cycle;
+    int offset;
+    int lag;
+
+    // Note the last change of mode
+    if (probe_lowpower !== mode_seen) begin
+      mode_seen = probe_lowpower;
+      mode_edge = probe_edge;
+    end
+
+    // Follow the place in the wide tick pattern
+    // The pattern starts again at its first tick after a reset and after low-power ticks.
+    if (probe_tick === 1'b1) begin
+      if (probe_lowpower === 1'b1) begin
+        tick_place = -1;
+      end else if (tick_place < 0) begin
+        tick_place = 0;
+      end else begin
+        if (probe_edge - tick_edge != PLACE_LENGTHS[tick_place])
+          error($sformatf("probe: wide tick at place %0d lasted %0d cycles, expected %0d", tick_place,
+                          probe_edge - tick_edge, PLACE_LENGTHS[tick_place]));
+        tick_place = (tick_place + 1) % PLACES;
+      end
+      tick_edge = probe_edge;
+    end
+
+    // Stop following a band that was disabled
+    for (int b = 0; b < NUM_BANDS; b++)
+      if (probe_enable[b] !== 1'b1) begin
+        delta_open[b] = 1'b0;
+        angle_open[b] = 1'b0;
+        lag_open[b] = 1'b0;
+      end
+
+    // Match each sample at the correlator input with its issue and its angle
+    if (probe_sample === 1'b1) begin
+      band = probe_sample_band;
+      if (issue_queue[band].size() == 0 || take_queue[band].size() == 0) begin
+        error($sformatf("probe: band %0d sample at the correlator without an issue or an angle", band));
+      end else begin
+        issue = issue_queue[band].pop_front();
+        place = issue_place_queue[band].pop_front();
+        take = take_queue[band].pop_front();
+        index = take_index_queue[band].pop_front();
+        samples_traced++;
+        if (probe_edge - issue != OUTPUT_LATENCY)
+          error($sformatf("probe: band %0d sample reached the correlator %0d cycles after its issue, expected %0d",
+                          band, probe_edge - issue, OUTPUT_LATENCY));
+        if (take - issue != ISSUE_TO_ANGLE)
+          error($sformatf("probe: band %0d sample took its angle %0d cycles after its issue, expected %0d", band,
+                          take - issue, ISSUE_TO_ANGLE));
+        if (probe_sample_last === 1'b1) begin
+          dump_seen[band] = 1'b1;
+          dump_edge[band] = probe_edge;
+          dump_issue_edge[band] = issue;
+          dump_place[band] = place;
+          dump_take_edge[band] = take;
+          dump_take_index[band] = index;
+          angle_open[band] = 1'b1;
+        end
+      end
+    end
+
+    // Open the loop check at each delta
+    if (probe_delta_valid === 1'b1) begin
+      band = probe_delta_band;
+      if (!dump_seen[band]) begin
+        error($sformatf("probe: band %0d delta without a dump", band));
+      end else begin
+        delta_open[band] = 1'b1;
+        delta_value[band] = probe_delta;
+      end
+    end
+
+    // Check the issue that adds the delta
+    // A band with no issue in the tick before the one that adds the delta was parked or stopped, and its delta was
+    // held in the pending correction meanwhile.
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (probe_issue[b] !== 1'b1)
+        continue;
+      clock_edge = probe_edge + 1;
+      if (delta_open[b]) begin
+        cycle = clock_edge - dump_edge[b];
+        delta_open[b] = 1'b0;
+        if (mode_edge >= dump_issue_edge[b]) begin
+          probe_exempt++;
+        end else if (cycle <= LOOP_BOUND) begin
+          if (probe_forward_ok !== 1'b1) begin
+            loop_held++;
+          end else if (probe_forward !== delta_value[b]) begin
+            error($sformatf("probe: band %0d issue at loop cycle %0d added %h, the delta is %h", b, cycle,
+                            probe_forward, delta_value[b]));
+          end else if (dump_place[b] < 0) begin
+            loop_lowpower++;
+          end else begin
+            loop_places[dump_place[b]]++;
+            if (cycle > loop_latest[dump_place[b]])
+              loop_latest[dump_place[b]] = cycle;
+          end
+        end else if (clock_edge - last_issue_edge[b] <= TICK_CYCLES_MAX + 1) begin
+          error($sformatf("probe: band %0d delta added at loop cycle %0d, over the bound of %0d", b, cycle,
+                          LOOP_BOUND));
+          note($sformatf("probe: band %0d issue at loop cycle %0d came before its delta (dump at place %0d)", b,
+                         last_issue_edge[b] - dump_edge[b], dump_place[b]));
+        end else begin
+          loop_pending++;
+        end
+      end
+      issue_queue[b].push_back(clock_edge);
+      issue_place_queue[b].push_back(tick_place);
+      last_issue_edge[b] = clock_edge;
+    end
+
+    // Count the angles that the rotator takes
+    if (probe_angle_take === 1'b1) begin
+      band = probe_angle_band;
+      clock_edge = probe_edge + 1;
+      take_count[band]++;
+      take_queue[band].push_back(clock_edge);
+      take_index_queue[band].push_back(take_count[band]);
+      if (lag_open[band] && clock_edge > lag_write_edge[band]) begin
+        lag_open[band] = 1'b0;
+        index = take_count[band] - dump_take_index[band];
+        lag = dump_place[band] < 0 ? ANGLE_LAG_LOWPOWER : ANGLE_LAG_WIDE;
+        if (index != lag)
+          error($sformatf("probe: band %0d new angle first taken %0d ticks after the dump's last sample, not %0d%s",
+                          band, index, lag, dump_place[band] < 0 ? "" : $sformatf(" (place %0d)", dump_place[band])));
+      end
+    end
+
+    // Check when the new angle lands
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (probe_phase_write[b] !== 1'b1)
+        continue;
+      clock_edge = probe_edge + 1;
+      if (!angle_open[b]) begin
+        error($sformatf("probe: band %0d phase average written without a dump", b));
+        continue;
+      end
+      angle_open[b] = 1'b0;
+      offset = clock_edge - dump_take_edge[b];
+      if (mode_edge >= dump_issue_edge[b]) begin
+        probe_exempt++;
+        continue;
+      end
+      lag_open[b] = 1'b1;
+      lag_write_edge[b] = clock_edge;
+      if (offset < ANGLE_OFFSET_LOW || offset > ANGLE_OFFSET_HIGH) begin
+        error($sformatf("probe: band %0d angle changed %0d cycles after the dump's last sample took it, not %0d to %0d",
+                        b, offset, ANGLE_OFFSET_LOW, ANGLE_OFFSET_HIGH));
+      end else if (dump_place[b] < 0) begin
+        angle_lowpower++;
+      end else begin
+        angle_places[dump_place[b]]++;
+        if (offset > angle_latest[dump_place[b]])
+          angle_latest[dump_place[b]] = offset;
+      end
+    end
+  endtask
+
+  // Report the places and fail a wide run that missed one
+  task automatic probe_report();
+    string loop_text;
+    string angle_text;
+    string missed;
+    loop_text = "";
+    angle_text = "";
+    missed = "";
+    for (int p = 0; p < PLACES; p++) begin
+      loop_text = {loop_text, $sformatf(" %0d (cycle %0d)", loop_places[p], loop_latest[p])};
+      angle_text = {angle_text, $sformatf(" %0d (%0d cycles)", angle_places[p], angle_latest[p])};
+      if (loop_places[p] == 0 || angle_places[p] == 0)
+        missed = {missed, $sformatf(" %0d", p)};
+    end
+    note($sformatf("probe: %0d samples traced from issue to correlator", samples_traced));
+    note($sformatf("probe: deltas added at the wide places%s, %0d in low-power mode, %0d held back, %0d pending",
+                   loop_text, loop_lowpower, loop_held, loop_pending));
+    note($sformatf("probe: angles changed at the wide places%s, %0d in low-power mode", angle_text,
+                   angle_lowpower));
+    if (probe_exempt > 0)
+      note($sformatf("probe: %0d dumps near a mode switch not checked", probe_exempt));
+    if (missed != "" && (test_name == "wide" || test_name == "settle64" || test_name == "settle128"))
+      error($sformatf("probe: no dump with a delta and a new angle at the wide places%s", missed));
+  endtask
+`endif
 
   // Collect ring replies
   always @(negedge clk_ring) begin
@@ -1723,7 +2017,7 @@ module ammolite_fdr_tb;
     shadow[REG_ID] = ID_VALUE;
     shadow[REG_CONTROL] = 64'h0000_0000_4666_3F00;
     shadow[REG_EPOCH_TICKS] = 64'd1023;
-    shadow[REG_OCC_BOUNDS] = 64'h012C_0010;
+    shadow[REG_OCC_BOUNDS] = 64'h012D_0011;
     for (int b = 0; b < band_total; b++)
       shadow[REG_RATE + b] = 64'h01_0000_0000;
   endtask
@@ -1804,7 +2098,7 @@ module ammolite_fdr_tb;
 
     note("restore reset values");
     ring_write(REG_CONTROL, 64'h0000_0000_4666_3F00);
-    ring_write(REG_OCC_BOUNDS, 64'h012C_0010);
+    ring_write(REG_OCC_BOUNDS, 64'h012D_0011);
   endtask
 
   // Stream the dump log while the dumps end together

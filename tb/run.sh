@@ -55,6 +55,14 @@ flags=(--binary --timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-styl
        --top-module "$bench_top" --Mdir "$build/obj" -o bench)
 for dir in "${include_dirs[@]}"; do flags+=("-I$dir"); done
 for define in "${defines[@]}"; do flags+=("-D$define"); done
+
+# Build the design probes in, unless BENCH_PROBES is 0 for a netlist, which has none of their signals
+if [ "${BENCH_PROBES:-1}" = 0 ]; then
+    echo "design probes off"
+else
+    flags+=(-DBENCH_PROBES)
+    echo "design probes on"
+fi
 if ! verilator "${flags[@]}" "${design_files[@]}" "${models[@]}" "${bench_files[@]}" > "$build/logs/build.log" 2>&1; then
     grep -m 5 '%Error' "$build/logs/build.log"
     echo "FAIL build (see $build/logs/build.log)"

@@ -92,7 +92,7 @@ def main():
 
     print("building the testbench")
     sources = [ROOT / "rtl" / name for name in
-               ("fdr_farrow_lane.sv", "fdr_farrow.sv", "fdr_cordic.sv", "fdr_output.sv")]
+               ("fdr_pkg.sv", "fdr_farrow_lane.sv", "fdr_farrow.sv", "fdr_cordic.sv", "fdr_output.sv")]
     command = ["verilator", "--binary", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                f"-I{ROOT / 'rtl'}", "--top-module", "tb_arithmetic",
                f"-GFARROW_TAPS={arguments.taps}", f"-GVECTORS={arguments.vectors}",

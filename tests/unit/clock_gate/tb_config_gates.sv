@@ -211,8 +211,8 @@ module tb_config_gates;
   task automatic reset_model();
     control_model = CONTROL_RESET;
     epoch_ticks_model = 20'd1023;
-    occ_low_model = 9'd16;
-    occ_high_model = 9'd300;
+    occ_low_model = 9'd17;
+    occ_high_model = 9'd301;
     for (int b = 0; b < 8; b++) begin
       rate_model[b] = RATE_RESET;
       coarse_model[b] = '0;

@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 
 # RTL_DIR picks the sources and UNIT_BUILD the work folder
-rtl=$(cd "${RTL_DIR:-$root/build/eco/src/rtl}" && pwd)
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
 work="${UNIT_BUILD:-$root/build/unit/mode_switch}"
 mkdir -p "$work"
 echo "sources in $rtl, work folder $work"

@@ -9,7 +9,7 @@ module tb_mode_switch;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
   localparam logic [7:0] ADDRESS_STATUS = 8'h02;
-  localparam logic [63:0] ID_VALUE = 64'h0001_414D_4D4F_4644;
+  localparam logic [63:0] ID_VALUE = 64'h0602_414D_4D4F_4644;
   localparam logic [39:0] MODE_SWITCH = 40'h04_0000_0000;
   localparam logic [39:0] OTHER_FLAGS = 40'h03_FFFE_FFFF;
 

@@ -403,10 +403,10 @@ module tb_register_ring;
 
     // Read the fixed and reset values
     $display("  reset values");
-    access("ID", 1'b0, 8'h00, 64'd0, 64'h0000_414D_4D4F_4644, 8'h01);
+    access("ID", 1'b0, 8'h00, 64'd0, 64'h0602_414D_4D4F_4644, 8'h01);
     access("CONTROL reset", 1'b0, 8'h01, 64'd0, 64'h0000_0000_4666_3F00, 8'h01);
     access("EPOCH_TICKS reset", 1'b0, 8'h03, 64'd0, 64'd1023, 8'h01);
-    access("OCC_BOUNDS reset", 1'b0, 8'h04, 64'd0, {39'd0, 9'd300, 7'd0, 9'd16}, 8'h01);
+    access("OCC_BOUNDS reset", 1'b0, 8'h04, 64'd0, {39'd0, 9'd301, 7'd0, 9'd17}, 8'h01);
     access("RATE reset", 1'b0, 8'h13, 64'd0, 64'h01_0000_0000, 8'h01);
 
     // Write and read back
@@ -471,7 +471,7 @@ module tb_register_ring;
       end
     join
     repeat (30) @(negedge clk_ring);
-    check("busy second dropped", {55'd0, cfg_occ_low}, 64'd16);
+    check("busy second dropped", {55'd0, cfg_occ_low}, 64'd17);
     check("busy first written", {44'd0, cfg_epoch_ticks}, 64'h99);
     access("EPOCH_TICKS restore", 1'b1, 8'h03, 64'd1023, 64'd1023, 8'h01);
 

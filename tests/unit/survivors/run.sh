@@ -17,7 +17,7 @@ failed=()
 selected=("$@")
 for name in "${selected[@]}"; do
   case "$name" in
-    tap_window | bias_loops | band_state | correlator | rotator) ;;
+    tap_window | bias_loops | band_state | correlator | rotator | delay_line) ;;
     *) echo "FAIL no bench named $name"; exit 1 ;;
   esac
 done
@@ -64,7 +64,7 @@ cells="$root/tb/models/asap7_sl_cells.sv"
 gate="$rtl/fdr_register_gate.sv"
 
 # Check the tap window at a band start that meets a jump
-run_bench tap_window tb_tap_window "$rtl/fdr_tap_window_band.sv" "$here/tb_tap_window.sv"
+run_bench tap_window tb_tap_window "$rtl/fdr_pkg.sv" "$rtl/fdr_tap_window_band.sv" "$here/tb_tap_window.sv"
 
 # Check that the estimates hold with the loops off
 run_bench bias_loops tb_bias_loops "$cells" "$gate" "$rtl/fdr_pkg.sv" "$rtl/fdr_bias_loops.sv" \
@@ -80,7 +80,16 @@ run_bench correlator tb_correlator "$cells" "$gate" "$rtl/fdr_pkg.sv" "$rtl/fdr_
   "$here/tb_correlator.sv"
 
 # Check the rotator against the model
-run_bench rotator tb_rotator "$rtl/fdr_cordic.sv" "$here/tb_rotator.sv"
+run_bench rotator tb_rotator "$rtl/fdr_pkg.sv" "$rtl/fdr_cordic.sv" "$here/tb_rotator.sv"
+
+# Check a core reset of the delay line with its band enabled
+# The kit's memory model ORs a write into the old word, so the copy writes the word as given.
+if [ ${#selected[@]} -eq 0 ] || [[ " ${selected[*]} " == *" delay_line "* ]]; then
+  kit="${FLOW_HOME:?FLOW_HOME must point at the flow installation}/platforms/asap7/verilog"
+  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$kit/fakeram7_256x32.v" > "$work/fakeram7_256x32.v"
+fi
+run_bench delay_line tb_delay_line "$cells" "$work/fakeram7_256x32.v" "$rtl/fdr_clock_gate.sv" \
+  "$rtl/fdr_sram_delay.sv" "$rtl/fdr_delay_line.sv" "$here/tb_delay_line.sv"
 
 # Report
 if [ ${#failed[@]} -eq 0 ]; then

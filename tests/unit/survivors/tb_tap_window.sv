@@ -2,12 +2,14 @@
 
 module tb_tap_window;
 
-  localparam int TAPS = 4;
+  localparam int TAPS = fdr_pkg::FARROW_TAPS;
+  localparam int LEAD = TAPS / 2 - 1;
   localparam int TICK = 10;
   localparam int READ_LATENCY = 3;
   localparam int REFILL_TICKS = 3;
   localparam logic [39:0] RATE = 40'h00_B333_3333;
   localparam int COARSE = 21;
+  localparam int DRY_TICKS = 48;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -44,6 +46,7 @@ module tb_tap_window;
   int refill_ticks = 0;
   int starts_with_jump = 0;
   longint offset = 0;
+  bit ready_aligned = 1'b0;
   logic [READ_LATENCY-1:0] read_pipe = '0;
   logic [READ_LATENCY-1:0][7:0] address_pipe;
 
@@ -100,9 +103,9 @@ module tb_tap_window;
     bit aligned;
     n = position(t);
     @(negedge clk);
-    aligned = ready && base_index == 8'(n - 1);
+    aligned = ready && base_index == 8'(n - LEAD);
     for (int j = 0; j < TAPS; j++) begin
-      aligned &= entries[j] == ((n - 1 + j < 0) ? 24'd0 : sample(n - 1 + j));
+      aligned &= entries[j] == ((n - LEAD + j < 0) ? 24'd0 : sample(n - LEAD + j));
     end
     if (aligned) begin
       aligned_ticks++;
@@ -110,7 +113,9 @@ module tb_tap_window;
       refill_ticks++;
     end
     check(aligned || may_refill, $sformatf("tick %0d: window at %0d, ready %0d, want samples %0d to %0d",
-                                           t, $signed(base_index), ready, n - 1, n + 2));
+                                           t, $signed(base_index), ready, n - LEAD, n - LEAD + TAPS - 1));
+    check(aligned || !ready || !ready_aligned, $sformatf("tick %0d: window ready at %0d, want samples %0d to %0d", t,
+                                                         $signed(base_index), n - LEAD, n - LEAD + TAPS - 1));
     update = 1'b1;
     band_start = start;
     next_integer = 8'(position(t + 1));
@@ -165,9 +170,21 @@ module tb_tap_window;
       end
     end
 
+    // Hold back the samples until the window runs dry, then feed it again
+    // Once the window holds fewer samples than the step, the step must refill it and not shift it.
+    $display("window run dry and fed again");
+    ready_aligned = 1'b1;
+    for (int s = 0; s < DRY_TICKS + 12; s++) begin
+      if (s >= DRY_TICKS) begin
+        write_samples(152 + s);
+      end
+      issue(152 + s, s >= 2 && s <= DRY_TICKS + REFILL_TICKS, 1'b0);
+    end
+    ready_aligned = 1'b0;
+
     // Restart the band after the enable fell during a refill
     offset += 4;
-    issue(152, 1'b1, 1'b0);
+    issue(152 + DRY_TICKS + 12, 1'b1, 1'b0);
     @(negedge clk);
     band_enable = 1'b0;
     repeat (TICK) @(negedge clk);
