@@ -7,16 +7,55 @@ set_flow_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep room beside the configuration banks and the loop estimates
+# RATE, PILOT_F1 and PILOT_F2 of every band run to the band state and the correlator, and the loops' estimates back
+# to the register read mux, so these banks gather where the wide buses meet. Packed there at 80 to 88%, they took
+# the global route of release 1.2 over its capacity by 708 tracks, mostly on M2, where pin access needs the tracks
+# most. Padding the loops' averages as well, or capping them in a box of their own, moved more cells against the
+# edges of the box below and overflowed there instead.
+set spread_patterns {u_config_regs.cfg_rate* u_config_regs.cfg_pilot_f1* u_config_regs.cfg_pilot_f2*
+  u_bias_loops.ph_est* u_bias_loops.gd_est*}
+set spread_padding 2
+set spread_flops [get_cells $spread_patterns]
+set_placement_padding -instances $spread_flops -left $spread_padding -right $spread_padding
+puts "padding: [llength $spread_flops] configuration and estimate flops keep $spread_padding sites on each side"
+
 # Place globally with timing
-set place_density 0.6
+# The target density stays a little above the 53% utilization, so that the cells pushed out of the box below find
+# room nearby.
+set place_density 0.56
 global_placement -timing_driven -density $place_density
+
+# Hold the area where the banks and estimates gathered to 60% density, and place again with routability
+# The box spans the middle 90% of them in each direction, so a few flops drawn far off by their loads do not widen
+# it. At 50%, or over the core's whole height, it pushed the displaced cells into crowds of their own at its edges.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc share_point {values share} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]
+}
+set spread_x {}
+set spread_y {}
+foreach flop $spread_flops {
+  set box [[$block findInst [get_full_name $flop]] getBBox]
+  lappend spread_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  lappend spread_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set spread_box [list [share_point $spread_x 0.05] [share_point $spread_y 0.05] \
+  [share_point $spread_x 0.95] [share_point $spread_y 0.95]]
+set spread_density 60
+set spread_blockage [create_blockage -region $spread_box -max_density $spread_density]
+puts [format "partial blockage at %d%% over (%.1f, %.1f) to (%.1f, %.1f) um" $spread_density {*}$spread_box]
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Take the blockage out again, because the placement check takes the taps under it for misplaced cells
+odb::dbBlockage_destroy $spread_blockage
 source [file join $flow_dir gates.tcl]
 
 # Pull each SRAM clock gate to its macro clock pin and strengthen it.
 # The macro clock pins load 25 fF, which an ICGx1 drives at several hundred ps of slew.
-set block [ord::get_db_block]
 set gate_drive 4
-set dbu [$block getDbUnitsPerMicron]
 set gate_offset [expr {round(2.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
