@@ -14,6 +14,7 @@
 #   FLOW_CTS_HOLD_ARGS options of the tree stage's hold repair (tools/tools.mk)
 #   FLOW_CTS_GATE_HOOK script that hands the register gates to the tree builder as leaves (tools/)
 #   FLOW_STOP_AFTER    global_route: the routing stage ends after the global route
+#   FLOW_OVERFLOW_LIMIT overflowing tracks of the first global route that the routing stage lets pass (0)
 #   FLOW_MODE          mode of a hand-off or clock report session, whose constraints FLOW_SDC names
 #   FLOW_HANDOFF_DIR   folder of the hand-off views
 #   FLOW_READBACK_SDC  file that a hand-off session writes one-file constraints back into
@@ -157,7 +158,11 @@ $(FLOW_OUT_DIR)/cts.def: $(STAMPS)/cts.sha
 # Global and detailed routing
 # The stage stops before detailed routing when the first global route leaves any overflow. The congestion picture
 # is drawn from the map that the stage wrote, whether it passed or not, and doc/images/congestion.png is a copy.
-ROUTE_ENV = $(FLOW_ENV) FLOW_ROUTE_SETUP_ARGS="$(LAYOUT_ROUTE_SETUP_ARGS)" FLOW_ROUTE_HOLD_ARGS="$(LAYOUT_ROUTE_HOLD_ARGS)"
+# ROUTE_OVERFLOW_LIMIT is 0: any overflow of the first global route stops the stage. A run that must go on to
+# detailed routing in spite of it sets a limit on the make line, and its record lists the overflow as a miss.
+ROUTE_OVERFLOW_LIMIT := 0
+ROUTE_ENV = $(FLOW_ENV) FLOW_ROUTE_SETUP_ARGS="$(LAYOUT_ROUTE_SETUP_ARGS)" FLOW_ROUTE_HOLD_ARGS="$(LAYOUT_ROUTE_HOLD_ARGS)" \
+	FLOW_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)
 CONGESTION_MAP := $(FLOW_OUT_DIR)/global_route_congestion.map
 CONGESTION_PICTURE := $(FLOW_OUT_DIR)/congestion.png
 CONGESTION_PICTURE_CMD = FLOW_OUT_DIR=$(FLOW_OUT_DIR) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \

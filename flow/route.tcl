@@ -78,12 +78,17 @@ puts $channel $table
 close $channel
 puts "overflow of the first global route:\n$table"
 set overflow_total [overflow_tracks $overflow]
-if {$overflow_total > 0} {
+set overflow_limit [flow_env FLOW_OVERFLOW_LIMIT 0]
+if {$overflow_total > $overflow_limit} {
   set layers [join [lmap row $overflow {expr {[lindex $row 3] > 0 ? "[lindex $row 0] [lindex $row 3]" : [continue]}}] ", "]
   error "global route overflow: $overflow_total tracks ($layers), see $overflow_report and congestion.png;\
     the stage stops before detailed routing"
 }
-puts "global route overflow: none"
+if {$overflow_total > 0} {
+  puts "global route overflow: $overflow_total tracks, let pass by FLOW_OVERFLOW_LIMIT $overflow_limit"
+} else {
+  puts "global route overflow: none"
+}
 estimate_parasitics -global_routing
 report_mode_timing "at global route"
 
