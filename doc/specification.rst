@@ -113,9 +113,10 @@ The constants below are all that the tap count changes at the registers and in t
 window size, the ID's taps field and both OCC_BOUNDS reset values from FARROW_TAPS (the last two in
 ``rtl/fdr_config_regs.sv``). The testbench and the unit benches hold the ID and OCC_BOUNDS values as literals of their
 own, written from this table and not from the RTL. Against release 1.3's bench, these literals are the only
-constants that change, and the assertions of the loop bound and the angle lag (see Correction loop) are the only
-checks added. The window size, the tap offsets, the warm-up and the Farrow coefficients come from the RTL and the
-model at the same FARROW_TAPS, so no bench holds them.
+constants that change, and the probes of the loop bound and the angle lag (see Correction loop) are the only checks
+added. The tap offsets, the warm-up and the Farrow coefficients come from the RTL and the model at the same
+FARROW_TAPS. The one unit bench that models the window itself (the tap window's survivor bench) takes the window size
+and the first tap's offset from FARROW_TAPS in the package.
 
 =======================  ==========================================  =====================  =====================
 constant                 rule                                        release 1.3 (4 taps)   release 2.0 (6 taps)
@@ -125,6 +126,7 @@ OCC_BOUNDS.high reset    capacity less 26 (see Occupancy)            300        
 OCC_BOUNDS.low reset     window samples at or ahead, plus 11         16                     17
 OCC_BOUNDS reset value   high in bits 24:16, low in bits 8:0         0x012C_0010            0x012D_0011
 window size per band     FARROW_TAPS + 2 samples                     6                      8
+first tap's offset       1 - FARROW_TAPS / 2                         -1                     -2
 =======================  ==========================================  =====================  =====================
 
 Release 1.3 has no taps field, and its bits 59:56 read 0.

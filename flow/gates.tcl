@@ -48,10 +48,26 @@ proc load_centre {loads} {
 # Draw each bank round its centre
 # Global placement spreads a bank along its data paths. A flop farther than gate_reach from the bank's centre is
 # moved in to that distance, so the leaf net stays short, and detailed placement legalizes it later.
+# The banks of the configuration registers and of the loops are left where global placement put them. Drawn in,
+# they packed the column where their wide buses meet, and the first global route overflowed by 185 tracks there
+# (176 after the tree stage); left alone, by 1 (run overflow-trials). Their leaf nets are longer, and the tree
+# builder sees that as the gate's own delay.
 set gate_reach [expr {8.0 * $dbu}]
+set free_banks {u_config_regs.* u_bias_loops.*}
 set moved 0
 set widest 0.0
+proc free_bank {gate} {
+  foreach pattern $::free_banks {
+    if {[string match $pattern [$gate getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach gate $register_gates {
+  if {[free_bank $gate]} {
+    continue
+  }
   set loads [bank_loads $gate]
   lassign [load_centre $loads] centre_x centre_y
   foreach iterm $loads {

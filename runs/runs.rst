@@ -321,3 +321,23 @@ run stopped before that figure existed.
      - 0
      - 18,742
      - `release-1.3 <release-1.3.rst>`_
+   * - rtl-paths
+     - placement of the six-tap RTL on release 1.2's recipe and outline, before and after four RTL path fixes
+       (8b9b4e6, 590b0f3)
+     - -130.5, then -44.9 (placed)
+     - -2,215.7, then -240.8
+     - +17.4 (placed, ideal clocks)
+     - --
+     - --
+     - 19,232
+     - `rtl-paths <rtl-paths.rst>`_
+   * - overflow-trials
+     - ten placements of the derivative's outline to the first global route, against the 602 tracks of
+       release 1.2's recipe
+     - +5.2 at global route (trial 9)
+     - 0
+     - +14.6 (trial 9, wide SS)
+     - 6 tracks (trial 9)
+     - --
+     - --
+     - `overflow-trials <overflow-trials.rst>`_
