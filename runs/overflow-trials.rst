@@ -96,10 +96,70 @@ the flow's layer adjustments (M2 50%, M3 35%, M4 to M7 20%).
      - 70 on 68
 
 A box pushes the cells that it displaces against its own edges, and a crowd forms there when the box is tight (50%)
-or when the averages, padded too, move the box in the first placement. Trial 9 came nearest and is the recipe of
-``flow/place.tcl``: the banks and estimates padded, their area held to 60% in a second, routability-driven global
-placement, and a target density of 0.56. Its six overflowing edges lie over the loops' averages (gd_avg and ph_avg),
-south of the box, which no trial cleared without crowding another place.
+or when the averages, padded too, move the box in the first placement. Trial 9 came nearest: the banks and
+estimates padded, their area held to 60% in a second, routability-driven global placement, and a target density of
+0.56. Its six overflowing edges lie over the loops' averages (gd_avg and ph_avg), south of the box.
+
+Trial 9's recipe then went into the flow, and the first full layout of the committed netlist (commit 5ff5e72, run
+pass1) stopped at the route stage with 176 tracks (M2 92, M3 1, M4 63, M6 20): the small change of the band state
+between the trials' netlist and the committed one (commit c867d51) had moved the crowd back. The recipe did not hold
+the cause, so the second round looked at the step after global placement, which release 1.2's record had already
+named: the register gates draw every bank to within 8 um of its centre. A quicker measure served here, a global
+route of the placement itself with the route stage's layer adjustments, which gave 185 tracks on run pass1's
+placement against 176 after the tree stage. Each trial placed pass1's netlist with trial 9's recipe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - banks of the configuration registers and the loops
+     - placed wide SS
+     - overflow at placement
+   * - pass1's placement
+     - drawn to 8 um like every bank
+     - -45.4 ps
+     - 185 tracks on 177 edges
+   * - 11
+     - drawn to 16 um
+     - -46.0 ps
+     - 26 on 26
+   * - 12
+     - drawn to 24 um
+     - -50.2 ps
+     - 14 on 14
+   * - 13
+     - the configuration banks left alone, the loops' drawn to 8 um
+     - -50.4 ps
+     - 45 on 45
+   * - 14
+     - both left alone
+     - -50.4 ps
+     - 1 on 1 (M4 at 153.3, 100.9 um)
+   * - 15
+     - both left alone, target density 0.60
+     - -127.9 ps
+     - 25 on 25
+   * - 16
+     - both left alone, no box (one routability-driven placement)
+     - -52.8 ps
+     - 6 on 6
+   * - 17
+     - both left alone, box at 65%
+     - -74.9 ps
+     - 4 on 4
+   * - 18
+     - both left alone, one site of padding
+     - -115.2 ps
+     - 30 on 30
+   * - 19
+     - drawn to 8 um, with the global router inside the routability-driven placement (-routability_use_grt)
+     - -45.4 ps
+     - 185 on 177, the same placement as pass1's
+
+The draw is the cause: the overflow falls with every micrometre that these banks are left free, and trial 14 is
+the flow's recipe (``flow/gates.tcl`` and ``flow/place.tcl``). Their leaf nets are longer than the other banks'
+(their flops span up to 128 um, half-perimeter, against 32 um for the drawn banks), which the tree builder counts as
+the gate's delay and the clock report shows in the gate stage.
 
 The placed timing of trials 8 and 9 is far worse than their timing after the tree stage's repair (+13.3 and +5.2 ps
 at global route in wide SS): the routability-driven placement spreads the logic that the timing-driven one had
