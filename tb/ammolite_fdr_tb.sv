@@ -1929,6 +1929,8 @@ module ammolite_fdr_tb;
     load_case("lowpower_workload");
     configure(59);
     enter_lowpower();
+    // Mark where the low-power part of the run begins
+    $display("FIGURE lowpower_from_ns %.2f", $realtime / 1.0e6);
     ring_expect(REG_STATUS, 64'h1_0000, 64'h1_0000, "STATUS.lp_active in low-power mode");
     start_bands();
     // Read fewer bands on a slower ring, as in the wide run.
