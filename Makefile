@@ -489,7 +489,8 @@ signoff-runs:
 	@failures=0; \
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failures=$$((failures + 1)); \
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --only power -D power_mode=lowpower \
-		-D power_workload="$(LOWPOWER_WORKLOAD)" --out $(BUILD)/signoff/$(TOP)_lowpower || failures=$$((failures + 1)); \
+		-D power_workload="$(LOWPOWER_WORKLOAD)" -D power_from=lowpower_from_ns --out $(BUILD)/signoff/$(TOP)_lowpower \
+		|| failures=$$((failures + 1)); \
 	if [ $$failures -ne 0 ]; then echo "sign-off: $$failures of 2 runs failed"; exit 1; fi
 
 # Power by unit and by cell class

@@ -6,8 +6,11 @@ design = "design.json"
 [vars]
 build = "build"
 # Workload of the power check: the low-power one is run with -D power_mode=lowpower -D power_workload="test=lowpower ..."
+# -D power_from=lowpower_from_ns, which takes its power from the switch into low-power mode on. The wide run's figure
+# wide_from_ns is 0, the whole run.
 power_mode = "wide"
 power_workload = "test=wide +ring_period_fs=20000000"
+power_from = "wide_from_ns"
 
 [files]
 synth = "$build/synth/ammolite_fdr.v"
@@ -21,6 +24,7 @@ gds = "$build/flow/final.gds"
 # The bench speeds the ring up by default, so the workload runs it at its signed-off 50 MHz.
 mode = "$power_mode"
 workload = "$power_workload"
+from_ns = "$power_from"
 sources.VDD = [
     ["M9", 24.160, 21.920], ["M9", 24.160, 25.920], ["M9", 24.160, 29.920], ["M9", 24.160, 33.920],
     ["M9", 24.160, 37.920], ["M9", 16.160, 21.920], ["M9", 16.160, 25.920], ["M9", 16.160, 29.920],

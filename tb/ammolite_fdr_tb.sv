@@ -1908,6 +1908,8 @@ module ammolite_fdr_tb;
 
   // Run the wide-mode workload
   task automatic run_wide();
+    // Take the wide workload's power over the whole run
+    $display("FIGURE wide_from_ns 0.00");
     load_case("wide_workload");
     configure(59);
     start_bands();
