@@ -46,6 +46,7 @@ module fdr_pilot_correlator
   logic signed [9:0] recentre_due_next;
   logic recentre_forward;
   logic recentre_reverse;
+  logic [NUM_BANDS-1:0] reverse_oscillator;
   logic recentre_busy;
   logic oscillator_step;
 
@@ -152,7 +153,9 @@ module fdr_pilot_correlator
   // Queue the re-centre steps
   // They wait for cycles without a tick step. The dumps they cross are discarded. Both step
   // flags and the oscillator enable are registered from the next count, because they open
-  // the oscillators' clock gates.
+  // the oscillators' clock gates. Each band's oscillators and dump counter take the reverse
+  // step from a copy of their own, which keeps the flag's fan-out of about 600 loads off
+  // their adders.
   assign recentre_busy = recentre || (recentre_due != 10'sd0);
   assign recentre_due_next = recentre_due
                              + (recentre && !recentre_back ? 10'sd1 : 10'sd0)
@@ -165,11 +168,13 @@ module fdr_pilot_correlator
       recentre_due <= 10'sd0;
       recentre_forward <= 1'b0;
       recentre_reverse <= 1'b0;
+      reverse_oscillator <= '0;
       oscillator_step <= 1'b0;
     end else begin
       recentre_due <= recentre_due_next;
       recentre_forward <= !tick_delay[LOOKAHEAD-2] && (recentre_due_next > 10'sd0);
       recentre_reverse <= !tick_delay[LOOKAHEAD-2] && (recentre_due_next < 10'sd0);
+      reverse_oscillator <= {NUM_BANDS{!tick_delay[LOOKAHEAD-2] && (recentre_due_next < 10'sd0)}};
       oscillator_step <= tick_delay[LOOKAHEAD-2] || (recentre_due_next != 10'sd0);
     end
   end
@@ -235,7 +240,7 @@ module fdr_pilot_correlator
       end else if (start_now[b]) begin
         tone1_phase[b] <= '0;
         dump_count[b] <= '0;
-      end else if (recentre_reverse) begin
+      end else if (reverse_oscillator[b]) begin
         tone1_phase[b] <= tone1_phase[b] - cfg_pilot_f1[b];
         dump_count[b] <= count_back;
       end else begin
@@ -251,7 +256,7 @@ module fdr_pilot_correlator
       end else begin
         if (start_now[b]) begin
           tone2_phase[b] <= '0;
-        end else if (recentre_reverse) begin
+        end else if (reverse_oscillator[b]) begin
           tone2_phase[b] <= tone2_phase[b] - cfg_pilot_f2[b];
         end else begin
           tone2_phase[b] <= tone2_phase[b] + cfg_pilot_f2[b];
