@@ -51,8 +51,9 @@ proc load_centre {loads} {
 # The banks of the configuration registers and of the loops are left where global placement put them. Drawn in,
 # they packed the column where their wide buses meet, and the first global route overflowed by 185 tracks there
 # (176 after the tree stage); left alone, by 1 (run overflow-trials). Their leaf nets are longer, and the tree
-# builder sees that as the gate's own delay.
-set gate_reach [expr {8.0 * $dbu}]
+# builder sees that as the gate's own delay. The other banks are drawn to 12 um, not 8 as in release 1.2, which
+# leaves fewer of the single-track crowds at the M5 straps.
+set gate_reach [expr {12.0 * $dbu}]
 set free_banks {u_config_regs.* u_bias_loops.*}
 set moved 0
 set widest 0.0

@@ -15,7 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # edges of the box below and overflowed there instead.
 set spread_patterns {u_config_regs.cfg_rate* u_config_regs.cfg_pilot_f1* u_config_regs.cfg_pilot_f2*
   u_bias_loops.ph_est* u_bias_loops.gd_est*}
-set spread_padding 2
+set spread_padding 3
 set spread_flops [get_cells $spread_patterns]
 set_placement_padding -instances $spread_flops -left $spread_padding -right $spread_padding
 puts "padding: [llength $spread_flops] configuration and estimate flops keep $spread_padding sites on each side"
