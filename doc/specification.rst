@@ -634,7 +634,7 @@ derates is reported beside it.
 
 A gated bank's clock passes the mux, the trunk and the tree like any other, and then its register gate in the place
 of a leaf buffer, so the gate is a stage of its own (mux, trunk, tree, gate, leaf net). Each gate is placed at the
-centre of its bank's flip-flops after global placement, with the flip-flops drawn to within 8 um of it, and sized from
+centre of its bank's flip-flops after global placement, with the flip-flops drawn to within 12 um of it, and sized from
 ICGx4 to ICGx8DC to the delay of a leaf buffer at SS (38 ps). The banks of the configuration registers and of the
 loops are not drawn in: their wide buses meet in one column east of the logs, and drawn in they overflowed the global
 route there (run overflow-trials). Their leaf nets are therefore longer, and their gates take more of the gate

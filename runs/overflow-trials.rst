@@ -169,3 +169,54 @@ release 1.2's recipe, not by this recipe.
 Not tried: other layer adjustments (a lower M2 share would hand pin access's tracks to the router, and the flow's
 own trials showed two tracks left near (158.5, 67.3) um even at M2 10% and M4 to M7 0%), a larger core, and
 moving the register read mux.
+
+Third round: the final netlist
+------------------------------
+
+The first full layout with trial 14's recipe (run first-pass, commit c18bc75) stopped again at the route stage, now
+with 2 tracks on M2, and went on to detailed routing only with ``ROUTE_OVERFLOW_LIMIT=2`` on the make line. Its worst
+placed paths were the dump counters behind the re-centre direction, and commit 6656e97 gave each band its own copy
+of that flag. On that netlist trial 14's recipe left 28 tracks at placement. Every overflowing gcell of these trials
+is a single track on M2 or M4 in a gcell that holds an M5 strap with its via stacks down to the M2 rails (at x =
+2.46 + 5.4 k um), such as (142.5, 101.5), (153.3, 127.1) or (191.0, 87.2) um, where M2 offers 15 tracks against 16
+to 20 in the gcells beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against trial 14
+     - placed wide SS
+     - overflow at placement
+   * - 20
+     - none (the final netlist)
+     - -38.1 ps
+     - 28 tracks on 25 edges
+   * - 21
+     - other banks drawn to 12 um
+     - -25.7 ps
+     - 4 on 4
+   * - 22
+     - placement's routability aim at 0.7 of its default
+     - -35.7 ps
+     - 12 on 12
+   * - 23
+     - other banks drawn to 16 um
+     - -22.0 ps
+     - 2 on 2
+   * - 24
+     - other banks drawn to 12 um, box at 65%
+     - -7.9 ps
+     - 7 on 7
+   * - 25
+     - other banks drawn to 12 um, target density 0.55
+     - -48.1 ps
+     - 27 on 27
+   * - 26
+     - other banks drawn to 12 um, three sites of padding
+     - -4.7 ps
+     - 3 on 3
+
+Trial 26 is the flow's recipe from commit 7767412. What is left is the single-track shortfall of the strap columns
+where the east half's horizontal demand is highest, and which gcells show it moves with every small change of the
+netlist or the recipe.
