@@ -58,12 +58,9 @@ set_global_routing_layer_adjustment M4-M7 0.2
 
 # Route globally
 # The router may end with overflow here, so that the check below, and not the router, stops the stage and the report
-# and picture are still written. A set count of rounds keeps the router at it: by default it gave up after two rounds
-# that gained nothing and left one track over, with 44 rounds to go.
+# and picture are still written.
 set congestion_report [file join $out_dir global_route_congestion.rpt]
-set congestion_rounds 50
-global_route -congestion_report_file $congestion_report -congestion_iterations $congestion_rounds -allow_congestion \
-  -verbose
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 
 # Stop on any overflow of the first global route
 # Overflow that stays within the tracks held back by the layer adjustments does not stop the router, but detailed
