@@ -48,12 +48,13 @@ proc load_centre {loads} {
 # Draw each bank round its centre
 # Global placement spreads a bank along its data paths. A flop farther than gate_reach from the bank's centre is
 # moved in to that distance, so the leaf net stays short, and detailed placement legalizes it later.
-# The banks of the configuration registers and of the loops are left where global placement put them. Drawn in,
-# they packed the column where their wide buses meet, and the first global route overflowed by 185 tracks there
-# (176 after the tree stage); left alone, by 1 (run overflow-trials). Their leaf nets are longer, and the tree
-# builder sees that as the gate's own delay. The other banks are drawn to 12 um, not 8 as in release 1.2, which
-# leaves fewer of the single-track crowds at the M5 straps.
+# The banks of the configuration registers and of the loops are drawn to 20 um only. Drawn to 8 um, they packed the
+# column where their wide buses meet, and the first global route overflowed by 185 tracks there (176 after the tree
+# stage). Left where global placement put them, they spanned up to 128 um, and their gates drove the far clock pins
+# at 66 ps of slew at TT, over the 60 ps limit (runs overflow-trials and first-pass). The other banks are drawn to
+# 12 um, not 8 as in release 1.2, which leaves fewer of the single-track crowds at the M5 straps.
 set gate_reach [expr {12.0 * $dbu}]
+set free_reach [expr {20.0 * $dbu}]
 set free_banks {u_config_regs.* u_bias_loops.*}
 set moved 0
 set widest 0.0
@@ -66,9 +67,7 @@ proc free_bank {gate} {
   return 0
 }
 foreach gate $register_gates {
-  if {[free_bank $gate]} {
-    continue
-  }
+  set reach [expr {[free_bank $gate] ? $free_reach : $gate_reach}]
   set loads [bank_loads $gate]
   lassign [load_centre $loads] centre_x centre_y
   foreach iterm $loads {
@@ -79,8 +78,8 @@ foreach gate $register_gates {
     lassign [cell_centre $flop] x y
     set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     set widest [expr {max($widest, $distance / $dbu)}]
-    if {$distance > $gate_reach} {
-      set share [expr {$gate_reach / $distance}]
+    if {$distance > $reach} {
+      set share [expr {$reach / $distance}]
       lassign [$flop getLocation] left bottom
       set shift_x [expr {($centre_x + $share * ($x - $centre_x)) - $x}]
       set shift_y [expr {($centre_y + $share * ($y - $centre_y)) - $y}]
