@@ -341,3 +341,13 @@ run stopped before that figure existed.
      - --
      - --
      - `overflow-trials <overflow-trials.rst>`_
+   * - first-pass
+     - ``make signoff ROUTE_OVERFLOW_LIMIT=2`` at c18bc75 from a clean folder: every project check passed, the
+       whole sign-off failed on clock-pin slew at TT (65.9 ps) and the stale record (26 passed)
+     - +35.0 (sign-off)
+     - 0
+     - +2.3 (wide FF, sign-off)
+     - 2 tracks, let pass
+     - 0
+     - 19,290
+     - `first-pass <first-pass.rst>`_
