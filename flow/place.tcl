@@ -208,6 +208,14 @@ foreach port {clk_sys clk_lp clk_test} {
 estimate_parasitics -placement
 repair_design -case_ports
 
+# Repair the scan enable tree again as a switching net, with room for its routes
+# Held at 0 by case analysis, the tree shows no slew to the repairs of the later stages. Routed, one of its inverters
+# drove 55 fF over 76 um and 3,051 scan enable pins saw up to 440 ps of slew at SS against 320 (run freeze-pass), so
+# it is repaired here to 40% inside the limit.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 40
+set_case_analysis 0 [get_ports scan_en]
+
 # Legalize
 detailed_placement
 check_placement
