@@ -157,7 +157,8 @@ $(FLOW_OUT_DIR)/cts.def: $(STAMPS)/cts.sha
 
 # Global and detailed routing
 # The stage stops before detailed routing when the first global route leaves any overflow. The congestion picture
-# is drawn from the map that the stage wrote, whether it passed or not, and doc/images/congestion.png is a copy.
+# is drawn from the map that the stage wrote, whether it passed or not, and doc/images/congestion.png is a copy
+# reduced to 64 colours (convert -colors 64).
 # ROUTE_OVERFLOW_LIMIT is 0: any overflow of the first global route stops the stage. A run that must go on to
 # detailed routing in spite of it sets a limit on the make line, and its record lists the overflow as a miss.
 ROUTE_OVERFLOW_LIMIT := 0
@@ -462,7 +463,7 @@ routed-simulations: $(RELEASE_GDS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(RELEASE_DIR)/scan_chains_tree.txt
 
 # Layout picture of the finished layout
-# doc/images/layout.png is a copy of this picture.
+# doc/images/layout.png is a copy of this picture reduced to 64 colours (convert -colors 64).
 picture: $(RELEASE_GDS)
 	FLOW_OUT_DIR=$(RELEASE_DIR) FLOW_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) FLOW_PICTURE_DEF=$(RELEASE_DEF) \
 		FLOW_PICTURE=$(BUILD)/layout.png FLOW_PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \

@@ -321,5 +321,30 @@ derivative's own die area joins the limits as a goal at its RTL freeze, and unti
 holds every placement to 53% and 3:2. The power goal of at most 58.5 mW on the wide workload is the project's own and
 stands in its sign-off configuration.
 
-Every figure of release 2.0 is an estimate or open until its runs measure it, and the README gives the state of its
-targets.
+The first part of release 2.0 took the derivative to its first full pass and to RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - run
+     - commit
+     - what it decided
+   * - rtl-paths
+     - 8b9b4e6, 590b0f3
+     - four RTL path fixes took placed wide SS from -130.5 to -44.9 ps, and the six-tap Farrow sums stay in one
+       stage
+   * - overflow-trials
+     - 5ff5e72 to 7767412
+     - the register gates' draw of the configuration and loop banks caused the global-route overflow; the
+       placement recipe cut it from 185 tracks to a few single tracks
+   * - first-pass
+     - c18bc75
+     - the first full pass: every project check passed, the sign-off failed on clock-pin slew and the stale record
+   * - freeze-pass
+     - 13e18b8
+     - the pass of the frozen RTL (commit 6656e97), which gives the outline for the limits
+
+The RTL is frozen at commit 6656e97, which gave each band's oscillators their own copy of the re-centre direction
+after the first full pass. Its placed area is 19,365 um2 of cells, taps and macros (53.4% of a 233.28 x 155.52 um
+core), and the die is 237.60 x 159.84 um (37,978 um2). The README gives the state of every target with its run.

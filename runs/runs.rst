@@ -351,3 +351,23 @@ run stopped before that figure existed.
      - 0
      - 19,290
      - `first-pass <first-pass.rst>`_
+   * - freeze-pass (first try)
+     - ``make signoff ROUTE_OVERFLOW_LIMIT=4 SIGNOFF_ARGS=--record`` at f2385a5: every project check passed, the
+       whole sign-off failed on the scan enable tree's slew (26 passed)
+     - +28.7 (sign-off)
+     - 0
+     - +4.5 (wide FF, sign-off)
+     - 4 tracks, let pass
+     - 0
+     - 19,345
+     - `freeze-pass <freeze-pass.rst>`_
+   * - freeze-pass
+     - ``make signoff ROUTE_OVERFLOW_LIMIT=2 SIGNOFF_ARGS=--record`` at 13e18b8 from a clean folder, the frozen RTL
+       of 6656e97: every project check passed and SIGNOFF PASS (27 checks)
+     - +26.3 (sign-off)
+     - 0
+     - +3.7 (wide FF, sign-off)
+     - 2 tracks, let pass
+     - 0
+     - 19,365
+     - `freeze-pass <freeze-pass.rst>`_
