@@ -25,16 +25,15 @@ Ammolite-FDR is the band fractional-delay resampler and interband bias calibrato
 | power, wide workload | at most 58.5 mW | 57.76 mW | 55.01 mW |
 | power, low-power workload | reported | 57.06 mW over the low-power part (release 1.3: 54.80 over the same part) | 51.00 mW over the whole run |
 
-Closed in release 2.0: the function at six taps, the RTL path fixes (placed wide SS from -130.5 to -8.2 ps), the outline, the clock tree, every project check on the routed layout (floorplan and scan targets, SLVT share, clock report, exception report, equivalence of the placed and finished netlists, switch test, four-state check, scan flush of all 12 chains, hand-off views), and CI with the lock check.
+Closed in release 2.0: the function at six taps, the RTL path fixes (placed wide SS from -130.5 to -8.2 ps), the outline, the clock tree, every project check on the routed layout, and CI with the lock check.
 
-Open: the global-route overflow of the first route (2 single tracks where the east half's horizontal demand meets the M5 straps, `runs/overflow-trials.rst`). The die area of release 2.0 (37,978 um2) is to join the locked limits as the derivative's goal. Closure, the hand-off views and the release bars follow in the next part of release 2.0.
+Open: the global-route overflow of the first route (2 single tracks in the east half, where the horizontal demand is highest, `runs/overflow-trials.rst`). The die area of release 2.0 (37,978 um2) is to join the locked limits as the derivative's goal. Closure, the hand-off views and the release bars follow in the next part of release 2.0.
 
-Known weaknesses:
-- The bench's probes of the loop bound and the angle lag run in `bash tb/run.sh` only, because the sign-off allows no bench that reaches into the design. Mutant 19 (an SRAM write enable stuck on) is seen by no bench.
-- The SRAM views are typical-only and the kit's Liberty has no decap cell, so power and macro timing are estimates.
-- The worst hold slack is thin at FF, and scan capture is not timed as a mode of its own.
-- Verilator mis-simulates the kit's UDP flip-flop models, so the bench uses models of its own (`tb/models/`).
-- The first global route of every placement of the derivative has left a few single overflowing tracks, and which gcells show them moves with every small change of the netlist or the placement recipe.
+Known weaknesses, listed in full in the integration notes and the run records:
+- The bench's probes of the loop bound and the angle lag run in `bash tb/run.sh` only, because the sign-off allows no bench that reaches into the design.
+- Mutant 19 (an SRAM write enable stuck on) is seen by no bench.
+- The SRAM views are typical-only, so power and macro timing are estimates.
+- The worst hold slack is thin at FF.
 
 ## Building
 
