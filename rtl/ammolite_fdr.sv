@@ -85,15 +85,19 @@ module ammolite_fdr
   // Issue
   logic issue_valid;
   logic [BAND_BITS-1:0] issue_band;
-  // Only the integer and mu bits of a position reach the tap windows.
+  // The tap windows take the mu bits of the issue position and whole sample numbers modulo 2048, which no
+  // re-centre move can wrap.
   // verilator lint_off UNUSEDSIGNAL
   logic [ACC_WIDTH-1:0] issue_pos;
   logic [ACC_WIDTH-1:0] issue_next_pos;
+  logic [ACC_WIDTH-1:0] park_next_pos;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [10:0] issue_sample;
+  logic [10:0] issue_next_sample;
   logic issue_epoch;
   logic park_valid;
   logic [BAND_BITS-1:0] park_band;
-  logic [ACC_WIDTH-1:0] park_next_pos;
-  // verilator lint_on UNUSEDSIGNAL
+  logic [10:0] park_next_sample;
   logic [NUM_BANDS-1:0] band_start;
 
   // Band memories
@@ -298,7 +302,9 @@ module ammolite_fdr
       .overflow(flag_overflow[b])
     );
 
-    fdr_delay_line u_delay_line (
+    fdr_delay_line #(
+      .FARROW_TAPS(FARROW_TAPS)
+    ) u_delay_line (
       .test_mode(test_mode),
       .clk(clk_core),
       .rst_n(core_rst_n),
@@ -311,6 +317,8 @@ module ammolite_fdr
       .read_valid(line_read_valid[b]),
       .read_data(line_read_data[b]),
       .fill_index(line_fill_index[b]),
+      .received(band_received[b][9:0]),
+      .coarse(cfg_coarse[b]),
       .write_index(line_write_index[b])
     );
   end
@@ -323,12 +331,13 @@ module ammolite_fdr
     .rst_n(core_rst_n),
     .issue_valid(issue_valid),
     .issue_band(issue_band),
-    .issue_pos(issue_pos[39:20]),
-    .issue_next_pos(issue_next_pos[39:32]),
+    .issue_mu(issue_pos[31:20]),
+    .issue_sample(issue_sample),
+    .issue_next_sample(issue_next_sample),
     .issue_epoch(issue_epoch),
     .park_valid(park_valid),
     .park_band(park_band),
-    .park_next_pos(park_next_pos[39:32]),
+    .park_next_sample(park_next_sample),
     .band_start(band_start),
     .cfg_band_enable(cfg_band_enable),
     .cfg_coarse(cfg_coarse),
@@ -453,10 +462,13 @@ module ammolite_fdr
     .issue_band(issue_band),
     .issue_pos(issue_pos),
     .issue_next_pos(issue_next_pos),
+    .issue_sample(issue_sample),
+    .issue_next_sample(issue_next_sample),
     .issue_epoch(issue_epoch),
     .park_valid(park_valid),
     .park_band(park_band),
     .park_next_pos(park_next_pos),
+    .park_next_sample(park_next_sample),
     .band_start(band_start),
     .occupancy(occupancy),
     .flag_recentre(flag_recentre),

@@ -27,10 +27,13 @@ module fdr_band_state
   output logic [2:0]       issue_band,
   output logic [39:0]      issue_pos,
   output logic [39:0]      issue_next_pos,
+  output logic [10:0]      issue_sample,
+  output logic [10:0]      issue_next_sample,
   output logic             issue_epoch,
   output logic             park_valid,
   output logic [2:0]       park_band,
   output logic [39:0]      park_next_pos,
+  output logic [10:0]      park_next_sample,
   output logic [7:0]       band_start,
   output logic [7:0][15:0] occupancy,
   output logic [7:0]       flag_recentre,
@@ -77,6 +80,7 @@ module fdr_band_state
   logic [2:0] pre_band;
   logic [WIDE_ACC-1:0] pre_base;
   logic [39:0] pre_pos;
+  logic [10:0] pre_sample;
   logic signed [PENDING_WIDTH-1:0] pre_pending_used;
   logic pre_pending_blocked;
   logic pre_armed;
@@ -94,6 +98,7 @@ module fdr_band_state
   logic forward_ok;
   logic [31:0] forward;
   logic [40:0] issue_sum;
+  logic [10:0] issue_integer;
   logic [7:0] issue_slot;
   logic [7:0] issue_now;
   logic epoch_pending;
@@ -203,6 +208,7 @@ module fdr_band_state
       pre_band <= 3'd0;
       pre_base <= '0;
       pre_pos <= '0;
+      pre_sample <= '0;
       pre_pending_used <= '0;
       pre_pending_blocked <= 1'b0;
       pre_armed <= 1'b0;
@@ -214,6 +220,7 @@ module fdr_band_state
       pre_band <= slot_band;
       pre_base <= base_sum;
       pre_pos <= select_acc[39:0];
+      pre_sample <= select_acc[42:32];
       pre_pending_used <= pending_part;
       pre_pending_blocked <= !select_pending_ok && !refilling[slot_band] && (select_pending != '0);
       pre_armed <= armed[slot_band] && !start_apply[slot_band];
@@ -257,6 +264,7 @@ module fdr_band_state
     forward_ok = !(forward_raw[31] ? pre_block_down : pre_block_up);
     forward = forward_ok ? forward_raw : '0;
     issue_sum = {1'b0, pre_base[39:0]} + {1'b0, 40'($signed(forward))};
+    issue_integer = 11'((pre_base[42:0] + 43'($signed(forward))) >> 32);
   end
 
   always_comb begin
@@ -272,6 +280,8 @@ module fdr_band_state
       issue_band <= 3'd0;
       issue_pos <= '0;
       issue_next_pos <= '0;
+      issue_sample <= '0;
+      issue_next_sample <= '0;
       issue_epoch <= 1'b0;
       epoch_pending <= 1'b0;
     end else begin
@@ -279,6 +289,8 @@ module fdr_band_state
       issue_band <= pre_band;
       issue_pos <= pre_pos;
       issue_next_pos <= issue_sum[39:0];
+      issue_sample <= pre_sample;
+      issue_next_sample <= issue_integer;
       issue_epoch <= pre_live && (epoch_pending || epoch_start);
       if (pre_live) begin
         epoch_pending <= 1'b0;
@@ -343,6 +355,7 @@ module fdr_band_state
       park_valid <= 1'b0;
       park_band <= 3'd0;
       park_next_pos <= '0;
+      park_next_sample <= '0;
       park_wb_valid <= 1'b0;
       park_wb_band <= 3'd0;
       park_wb_position <= '0;
@@ -350,6 +363,7 @@ module fdr_band_state
       park_valid <= park_pre_valid;
       park_band <= park_pre_band;
       park_next_pos <= park_pre_base[39:0];
+      park_next_sample <= park_pre_base[42:32];
       park_wb_valid <= park_pre_valid;
       park_wb_band <= park_pre_band;
       park_wb_position <= park_pre_base[47:32];

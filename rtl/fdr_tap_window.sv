@@ -7,12 +7,13 @@ module fdr_tap_window #(
   input  logic                          rst_n,
   input  logic                          issue_valid,
   input  logic [2:0]                    issue_band,
-  input  logic [39:20]                  issue_pos,
-  input  logic [39:32]                  issue_next_pos,
+  input  logic [11:0]                   issue_mu,
+  input  logic [10:0]                   issue_sample,
+  input  logic [10:0]                   issue_next_sample,
   input  logic                          issue_epoch,
   input  logic                          park_valid,
   input  logic [2:0]                    park_band,
-  input  logic [39:32]                  park_next_pos,
+  input  logic [10:0]                   park_next_sample,
   input  logic [7:0]                    band_start,
   input  logic [7:0]                    cfg_band_enable,
   input  logic [7:0][8:0]               cfg_coarse,
@@ -34,18 +35,18 @@ module fdr_tap_window #(
   localparam int LEAD = FARROW_TAPS / 2 - 1;
 
   logic [7:0] ready;
-  logic [7:0][7:0] base_index;
+  logic [7:0][10:0] base_index;
   logic [FARROW_TAPS-1:0][23:0] entries [8];
 
   // One window per band
   for (genvar b = 0; b < 8; b++) begin : g_band
     logic issue_hit;
     logic park_hit;
-    logic [7:0] next_integer;
+    logic [10:0] next_integer;
 
     assign issue_hit = issue_valid && (issue_band == 3'(b));
     assign park_hit = park_valid && (park_band == 3'(b));
-    assign next_integer = issue_hit ? issue_next_pos[39:32] : park_next_pos[39:32];
+    assign next_integer = issue_hit ? issue_next_sample : park_next_sample;
 
     fdr_tap_window_band #(
       .FARROW_TAPS(FARROW_TAPS)
@@ -73,7 +74,7 @@ module fdr_tap_window #(
   // Select the issued band's taps, zero unless the window is in place
   logic aligned;
 
-  assign aligned = ready[issue_band] && (base_index[issue_band] == issue_pos[39:32] - 8'(LEAD));
+  assign aligned = ready[issue_band] && (base_index[issue_band] == issue_sample - 11'(LEAD));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,7 +89,7 @@ module fdr_tap_window #(
   end
 
   always_ff @(posedge clk) begin
-    window_mu <= issue_pos[31:20];
+    window_mu <= issue_mu;
     for (int j = 0; j < FARROW_TAPS; j++) begin
       window_i[j] <= (issue_valid && aligned) ? entries[issue_band][j][11:0] : 12'd0;
       window_q[j] <= (issue_valid && aligned) ? entries[issue_band][j][23:12] : 12'd0;

@@ -59,8 +59,8 @@ module tb_sample_path;
   logic [7:0][23:0] read_data;
   logic [7:0] band_refilling;
   logic issue_valid = 1'b0;
-  logic [39:0] issue_pos = '0;
-  logic [39:0] issue_next_pos = '0;
+  logic [42:0] issue_pos = '0;
+  logic [42:0] issue_next_pos = '0;
   logic window_valid;
   logic [2:0] window_band;
   logic window_epoch;
@@ -77,12 +77,12 @@ module tb_sample_path;
     .band_enable(band_enable[0]), .pop(pop), .not_empty(not_empty), .pop_data(pop_data), .received(received)
   );
 
-  fdr_delay_line u_delay_line (
+  fdr_delay_line #(.FARROW_TAPS(FARROW_TAPS)) u_delay_line (
     .clk(clk), .rst_n(rst_n), .band_enable(band_enable[0]),
     .fifo_not_empty(not_empty), .fifo_data(pop_data), .fifo_pop(pop),
     .read_request(read_request[0]), .read_address(read_address[0]),
     .read_valid(read_valid[0]), .read_data(read_data[0]),
-    .fill_index(fill_index[0]), .write_index(write_index[0])
+    .fill_index(fill_index[0]), .received(received[9:0]), .coarse(9'(COARSE)), .write_index(write_index[0])
   );
 
   for (genvar b = 1; b < 8; b++) begin : g_idle
@@ -93,9 +93,9 @@ module tb_sample_path;
 
   fdr_tap_window #(.FARROW_TAPS(FARROW_TAPS)) u_tap_window (
     .clk(clk), .rst_n(rst_n),
-    .issue_valid(issue_valid), .issue_band(3'd0), .issue_pos(issue_pos[39:20]),
-    .issue_next_pos(issue_next_pos[39:32]), .issue_epoch(1'b0),
-    .park_valid(1'b0), .park_band(3'd0), .park_next_pos(8'd0),
+    .issue_valid(issue_valid), .issue_band(3'd0), .issue_mu(issue_pos[31:20]),
+    .issue_sample(issue_pos[42:32]), .issue_next_sample(issue_next_pos[42:32]), .issue_epoch(1'b0),
+    .park_valid(1'b0), .park_band(3'd0), .park_next_sample(11'd0),
     .band_start(band_start), .cfg_band_enable(band_enable), .cfg_coarse(coarse),
     .write_index(write_index), .read_valid(read_valid), .read_data(read_data),
     .read_request(read_request), .read_address(read_address), .fill_index(fill_index),
@@ -124,8 +124,8 @@ module tb_sample_path;
     repeat (9) @(posedge clk);
     for (int m = 0; m < ISSUES; m++) begin
       issue_valid <= 1'b1;
-      issue_pos <= 40'(position);
-      issue_next_pos <= 40'(position + RATE);
+      issue_pos <= 43'(position);
+      issue_next_pos <= 43'(position + RATE);
       expected_position.push_back(position);
       position = position + RATE;
       @(posedge clk);

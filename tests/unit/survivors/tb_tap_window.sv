@@ -17,7 +17,7 @@ module tb_tap_window;
   logic band_enable = 1'b0;
   logic band_start = 1'b0;
   logic update = 1'b0;
-  logic [7:0] next_integer = '0;
+  logic [10:0] next_integer = '0;
   logic [9:0] write_index = '0;
   logic read_valid;
   logic [23:0] read_data;
@@ -26,7 +26,7 @@ module tb_tap_window;
   logic [9:0] fill_index;
   logic refilling;
   logic ready;
-  logic [7:0] base_index;
+  logic [10:0] base_index;
   logic [TAPS-1:0][23:0] entries;
 
   fdr_tap_window_band #(.FARROW_TAPS(TAPS)) u_band (
@@ -103,7 +103,7 @@ module tb_tap_window;
     bit aligned;
     n = position(t);
     @(negedge clk);
-    aligned = ready && base_index == 8'(n - LEAD);
+    aligned = ready && base_index == 11'(n - LEAD);
     for (int j = 0; j < TAPS; j++) begin
       aligned &= entries[j] == ((n - LEAD + j < 0) ? 24'd0 : sample(n - LEAD + j));
     end
@@ -118,7 +118,7 @@ module tb_tap_window;
                                                          $signed(base_index), n - LEAD, n - LEAD + TAPS - 1));
     update = 1'b1;
     band_start = start;
-    next_integer = 8'(position(t + 1));
+    next_integer = 11'(position(t + 1));
     @(negedge clk);
     update = 1'b0;
     band_start = 1'b0;
