@@ -71,6 +71,7 @@ module fdr_bias_loops
   logic [31:0] e_ph;
   logic [15:0] e_gd_error;
   logic [15:0] e_ph_error;
+  logic [3:0] e_avg_shift;
 
   // Averager and correction (loop cycles 6 to 8)
   logic signed [32:0] gd_difference;
@@ -161,7 +162,8 @@ module fdr_bias_loops
   end
 
   // Update the LMS estimates
-  // The step is shifted per product, so the update is one three-input add.
+  // The step is shifted per product, so the update is one three-input add. Every loop gain is read in this cycle,
+  // the averager's too, so a CONTROL write never gives one dump gains of two values.
   assign use_dump = c_valid && c_keep && cfg_loop_enable;
   assign gd_sum = 34'($signed(gd_est[c_band])) + 34'(cross_p >>> cfg_gd_shift) - 34'(cross_r >>> cfg_gd_shift);
   assign ph_next = ph_est[c_band] - 32'(cross_p >>> cfg_ph_shift) - 32'(cross_r >>> cfg_ph_shift);
@@ -186,6 +188,7 @@ module fdr_bias_loops
       e_gd <= '0;
       e_ph <= '0;
       e_gd_error <= '0;
+      e_avg_shift <= '0;
       e_ph_error <= '0;
     end else begin
       e_valid <= c_valid;
@@ -196,6 +199,7 @@ module fdr_bias_loops
       e_gd <= use_dump ? gd_next : $signed(gd_est[c_band]);
       e_ph <= use_dump ? ph_next : ph_est[c_band];
       e_gd_error <= 16'((33'(cross_p) - 33'(cross_r)) >>> 17);
+      e_avg_shift <= cfg_avg_shift;
       e_ph_error <= 16'((33'sd0 - 33'(cross_p) - 33'(cross_r)) >>> 17);
     end
   end
@@ -242,9 +246,9 @@ module fdr_bias_loops
   // Form the averager step and the correction delta
   // The increment is limited to a quarter sample, so an issue never steps the position back.
   assign gd_difference = 33'(e_gd) - 33'($signed(gd_avg[e_band]));
-  assign gd_step = gd_difference >>> cfg_avg_shift;
+  assign gd_step = gd_difference >>> e_avg_shift;
   assign ph_difference = $signed(e_ph - ph_avg[e_band]);
-  assign ph_increment = ph_difference >>> cfg_avg_shift;
+  assign ph_increment = ph_difference >>> e_avg_shift;
 
   always_comb begin
     if (gd_step > 33'(INCREMENT_LIMIT)) begin
