@@ -274,12 +274,12 @@ module fdr_config_regs #(
   end
 
   // Answer the ring
+  // The answer has no reset. The ring node may take it up to two clk_ring edges after the acknowledge rises, and a core
+  // reset in that time must not change it under the node.
   assign answer_load = (executing && !access_write) || (state == LOG_WAIT && log_read_valid);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_error <= 1'b0;
-    end else if (state == EXECUTE) begin
+    if (state == EXECUTE) begin
       response_error <= !mapped;
     end
   end
@@ -290,15 +290,13 @@ module fdr_config_regs #(
     fdr_register_gate u_cg_response (
       .clk(clk),
       .enable(answer_load),
-      .rst_n(rst_n),
+      .rst_n(1'b1),
       .scan_en(scan_en),
       .clk_gated(clk_response)
     );
 
     always_ff @(posedge clk_response) begin
-      if (!rst_n) begin
-        response_data[32*g +: 32] <= '0;
-      end else if (state == EXECUTE) begin
+      if (state == EXECUTE) begin
         response_data[32*g +: 32] <= read_value[32*g +: 32];
       end else begin
         response_data[32*g +: 32] <= log_read_data[32*g +: 32];

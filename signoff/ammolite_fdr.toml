@@ -199,7 +199,7 @@ reason = "the ring node holds the access while its request is high, and the core
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_regs.response_data", "u_config_regs.response_error"]
-reason = "the core holds the response until the ring node has seen the synchronized acknowledge"
+reason = "the core holds the response, which has no reset, from the acknowledge until its next answer, so it is still when the ring node takes it after the synchronized acknowledge, also across a core reset"
 
 # Port budgets in scan shift mode
 # The specification sets no budgets for shift, so the SDC keeps the functional ones against clk_test.

@@ -263,6 +263,7 @@ module tb_config_gates;
 
   // Tell whether an address holds a gated field
   localparam int CAPTURE_GATES = 2;
+  localparam int RESPONSE_GATES = 2;
 
   function automatic bit gated_field(input logic [7:0] address);
     return address == 8'h01 || address == 8'h03 || address == 8'h04 ||
@@ -350,8 +351,14 @@ module tb_config_gates;
   endfunction
 
   // Assert the core reset with no access
+  // The two response gates stay shut, because the answer to the ring keeps its value through a core reset.
   task automatic core_reset(input int cycles);
     int edges;
+    int want_edges;
+    logic [63:0] answer;
+    logic answer_error;
+    answer = response_data;
+    answer_error = response_error;
     edges = config_gates_pkg::edges;
     launch();
     rst_n = 1'b0;
@@ -359,10 +366,14 @@ module tb_config_gates;
     rst_n = 1'b1;
     repeat (2) launch();
     edges = config_gates_pkg::edges - edges;
+    want_edges = cycles * (config_gates_pkg::gates - RESPONSE_GATES);
     reset_model();
     compare_fields($sformatf("fields after a %0d-cycle reset", cycles));
-    check("every gate opened by the reset", edges == cycles * config_gates_pkg::gates,
-          $sformatf("%0d gated edges in %0d reset cycles, want %0d", edges, cycles, cycles * config_gates_pkg::gates));
+    check("every gate but the response's opened by the reset", edges == want_edges,
+          $sformatf("%0d gated edges in %0d reset cycles, want %0d", edges, cycles, want_edges));
+    check("response held through the reset", response_data === answer && response_error === answer_error,
+          $sformatf("response %h error %b after the reset, want %h %b", response_data, response_error, answer,
+                    answer_error));
   endtask
 
   // Write every gated field with random data
