@@ -16,9 +16,11 @@ source [file join $constraint_dir clocks.tcl]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is high while the chains shift, so every scan flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Both source sides of the mux are held off while test_mode selects clk_test.
+# test_mode drops the clk_sys side's request, but its enable falls only on clk_sys edges. It is 0 in shift because
+# clk_sys must run three more cycles after test_mode rises, as the integration notes require.
 set_case_analysis 0 [get_pins -hierarchical $mux_sys_enable_pin]
-# Both source sides of the mux are held off while test_mode selects clk_test.
+# The clk_lp side's enable likewise falls only on clk_lp edges. It is 0 in shift because clk_lp must run three more
+# cycles after test_mode rises, as the integration notes require.
 set_case_analysis 0 [get_pins -hierarchical $mux_lp_enable_pin]
 
 # Read ports and crossings
