@@ -378,17 +378,26 @@ cycle. The read wins, because a window refill is on the issue path, and the samp
 the first cycle without a read. A sample is not written over before it has entered the window, because the buffer
 writes into the line only while fewer than 255 of its words hold samples that the window has not taken.
 
+The line also keeps the samples behind the window that a move back (see Re-centre) reads again. A band whose COARSE
+is above 238 holds back up to COARSE - 238 samples in its FIFO and buffer, and 49 at most: its line writes over a word
+only while more samples than that wait, or while fewer than 8 samples lie ahead of the window. A move back finds every
+sample that it needs when it leaves the band at most 16 samples above its COARSE occupancy, and at most at 303, and
+moves the position back by at most 240 samples. A longer move back reads words that hold later samples.
+
 FIFO full and empty
 ~~~~~~~~~~~~~~~~~~~
 
-A FIFO drains into its delay line only while the line has a free word, so it fills only when the delay line is full.
+A FIFO drains into its delay line only while the line may write (see Delay line). It holds up to 50 samples, and it
+fills only when the delay line is full.
 A FIFO is judged full against its copy of the read pointer in clk_fe, which lags by a few cycles. A sample that
 arrives while the FIFO is full is not written and not counted, and it sets the band's bit of STATUS.overflow. Every
 later sample of the band then lies one position earlier than its count says, and you must restart the band to align
 it again. This cannot happen while the occupancy
 stays inside OCC_BOUNDS, because the upper bound lies 26 samples below the band's capacity. An empty FIFO gives
 nothing to its delay line, and the band's occupancy falls until a correction is held back or the band leaves the lower
-bound. A FIFO of a band whose enable is 0 is drained and its samples are dropped at the delay line.
+bound. A FIFO of a band whose enable is 0 is drained, one sample every two core cycles, and its samples are dropped at
+the delay line. Keep a band's enable at 0 for at least 128 core cycles before you set it again, so that no sample of
+its last run counts as a sample of the new one.
 
 Fill bounds and corrections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -274,7 +274,8 @@ Occupancy, fill bounds and re-centre
 ------------------------------------
 
 A FIFO drains into its delay line only while the line has a free word, and a sample leaves the line once it is in the
-window. The FIFO, delay line and window together therefore hold the coarse delay. A band's occupancy is the number of
+window, unless a move back may read it again (the line keeps up to COARSE - 238 samples, at most 49, in the FIFO for
+that). The FIFO, delay line and window together therefore hold the coarse delay. A band's occupancy is the number of
 samples written into its FIFO (the clk_fe count, passed as Gray code) minus the integer position of its accumulator,
 so it counts FIFO, delay line and window together. It starts at COARSE when the band starts and is measured once a
 tick. The bounds follow from the capacity of one band (derived).
