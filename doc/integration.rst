@@ -340,7 +340,11 @@ clk_fe edge, so a reset while clk_fe is stopped leaves them until the clock retu
 their hold, and a band enabled in between would take the old words as samples with no flag raised.
 
 Change test_mode and scan_en only while rst_core_n is asserted. test_mode opens the scan bypass of the clock mux
-without synchronization, so a change while the core runs can cut a clock pulse.
+without synchronization, so a change while the core runs can cut a clock pulse. After test_mode rises, keep the
+source that drove clk_core running for three more cycles, and after a power-up run both clk_sys and clk_lp for three
+cycles. Each branch of the mux closes only on an edge of its own clock, so a branch left open with its clock stopped
+high holds clk_core high and no clk_test pulse reaches the core. Once both branches have closed, clk_sys and clk_lp
+can stop at either level.
 
 Power-controller handshake
 --------------------------

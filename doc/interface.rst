@@ -90,7 +90,8 @@ out_band holds the band and out_i and out_q hold the sample. In wide mode the ei
 at cycles 0 to 7 of every tick. In low-power mode the kept bands come out in ascending order, one in every cycle.
 out_valid is 0 in every other cycle. out_i, out_q and out_band carry a sample only while out_valid is 1. out_i and
 out_q have no reset, so they are unknown until the first sample has passed. out_valid, out_band and out_epoch are 0
-from reset.
+while rst_core_n is asserted. After the reset, out_valid and out_epoch stay 0 until the first sample, and out_band is
+free while out_valid is 0.
 
 A band starts at a tick boundary, one or two ticks after the CONTROL write that raises its enable, and every band
 raised by one write starts in the same tick. Its tick index ``t`` counts grid ticks from there, parked ticks
@@ -150,7 +151,8 @@ bits   field
 63:61  band
 60     1 when the dump was kept
 59:48  dump index since the band's start, wrapping
-47:32  error, bits 32:17 of the 33-bit error
+47:32  error, bits 32:17 of the 33-bit error,
+       free in a record whose kept bit is 0
 31:0   estimate after the update
 =====  ========================================
 
@@ -182,10 +184,11 @@ hop count  action
 0x7F       an answer from a node further up the ring, passed on unchanged
 =========  ========================================
 
-A passed byte leaves two clk_ring cycles after it arrived. The node does not count the bytes that it passes, so after
-a passed first byte it passes every byte until the next first byte. A node takes the 11 bytes of its packet, performs
-the access in the core domain, and then sends the answer as 11 bytes in consecutive cycles. The answer has hop count
-0x7F, the same rw bit and address, the read data for a read or the data as sent for a write, and this status byte:
+A passed byte that is taken at clk_ring rising edge ``k`` is driven on ring_out_* from edge ``k + 1``, so the next node
+takes it at edge ``k + 2``. The node does not count the bytes that it passes, so after a passed first byte it passes
+every byte until the next first byte. A node takes the 11 bytes of its packet, performs the access in the core domain,
+and then sends the answer as 11 bytes in consecutive cycles. The answer has hop count 0x7F, the same rw bit and address,
+the read data for a read or the data as sent for a write, and this status byte:
 
 ======  ========================================
 status  meaning
@@ -362,7 +365,8 @@ it is in reset.
 port                        first transfer taken after the reset
 ==========================  ========================================
 ring_in_*                   the byte at the third clk_ring rising edge after rst_ring_n rises
-ring_in_* after rst_core_n  a packet whose access starts after the fourth clk_ring edge after rst_core_n rises
+ring_in_* after rst_core_n  a packet whose last byte is taken at the third clk_ring rising edge after rst_core_n
+                            rises or later, and an earlier packet is answered with status 0x02
 fe_* after rst_fe_n         the sample at the third clk_fe rising edge after rst_fe_n rises
 fe_* after rst_core_n       the sample at the fifth clk_fe rising edge after rst_core_n rises
 ==========================  ========================================
@@ -410,7 +414,8 @@ moved by the same whole number of ticks ``n``. The lowest-numbered such band set
 its COARSE divided by its RATE, rounded to the nearest tick (at most 511). The move is built at one tick a cycle, and
 each band applies it at its next issue or parked advance by adding ``n`` times its own RATE to its accumulator. Each
 tone oscillator and dump counter steps by ``n`` ticks in the same way, and so does the epoch count. The violating band
-thus returns to its COARSE occupancy and the interband alignment is kept.
+thus returns to its COARSE occupancy and the interband alignment is kept. A dump counter steps modulo the dump
+length, so the dump in progress ends at the counter's next wrap and is discarded.
 
 STATUS.recentre is set for the violating band once its move is built. A moved band outputs zero until its window has
 refilled, and every dump that the move crosses is discarded. A new re-centre waits until every band has applied its
@@ -423,9 +428,11 @@ Pending correction against an issue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A correction delta is forwarded into the band's next issue. When the delta is registered in a cycle in which the band
-has no issue (a parked, refilling or held-back band), it is added into the band's pending correction. An issue uses
-the pending value plus any delta forwarded in that cycle, and subtracts what it used from the pending value. The sum
-of the corrections applied to a band and its pending value therefore always equals the sum of its deltas.
+has no issue (a parked, refilling or held-back band), it is added into the band's pending correction. An issue uses the
+pending value plus any delta forwarded in that cycle, and subtracts what it used from the pending value. When the two
+have opposite directions at a bound, each is held back or entered according to its direction, so one can enter while the
+other waits. The sum of the corrections applied to a band and its pending value therefore always equals the sum of its
+deltas.
 
 Log write against a ring read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -452,7 +459,7 @@ dump_log2     at the start of the band's next dump
 gains         when a dump's result reaches the loops
 log_enable    at the next dump, a rise restarting the log at address 0
 OCC_BOUNDS    at the next tick
-EPOCH_TICKS   at the next tick
+EPOCH_TICKS   at the next tick, and a count already past the new value wraps to 0 at that tick
 ============  ========================================================================
 
 Mode switch
@@ -462,9 +469,10 @@ The power controller raises pwr_lp_sel to enter low-power mode and lowers it to 
 :doc:`integration`. The core sees the new mode through a two-flop copy of the mux's state. The mode of each tick is
 taken from that copy in the second last cycle of the tick before, and a wide tick after a low-power one starts the
 10, 10, 11, 10, 11 pattern from its beginning. Each change of the copy sets STATUS.mode_switch. After rst_core_n the
-scheduler starts in wide mode and takes low-power mode, if pwr_lp_active is 1, at the first tick boundary. Dumps that
-span the switch are discarded and the loop estimates are held. Output samples stay bit-exact with the model, and the
-output is aligned again within 64 core cycles of the first edge of the new source.
+scheduler starts in wide mode and takes low-power mode, if pwr_lp_active is 1, at the first tick boundary. This first
+switch uses the reset value of lp_bands (0x3F), so bands 0 to 5 are kept. Dumps that span the switch are discarded and
+the loop estimates are held. Output samples stay bit-exact with the model, and the output is aligned again within 64
+core cycles of the first edge of the new source.
 
 Parked bands
 ~~~~~~~~~~~~
