@@ -108,6 +108,9 @@ class Case:
     lp_enter: int = 0
     lp_leave: int = 0
     seed: int = 1
+    # (gd_shift, ph_shift, avg_shift) of a second CONTROL write, read from dump change_dump on
+    gain_change: tuple = None
+    change_dump: int = 0
 
     @property
     def band_mask(self):
@@ -117,9 +120,10 @@ class Case:
     def dump_length(self):
         return correlator.dump_length(self.dump_log2)
 
-    def control(self):
-        return (self.band_mask | (self.lp_bands << 8) | (self.dump_log2 << 16) | (self.gd_shift << 20)
-                | (self.ph_shift << 24) | (self.avg_shift << 28) | (self.loop_enable << 32))
+    def control(self, gains=None):
+        gd_shift, ph_shift, avg_shift = gains or (self.gd_shift, self.ph_shift, self.avg_shift)
+        return (self.band_mask | (self.lp_bands << 8) | (self.dump_log2 << 16) | (gd_shift << 20)
+                | (ph_shift << 24) | (avg_shift << 28) | (self.loop_enable << 32))
 
     def band_config(self, b):
         stimulus = self.bands[b]
@@ -142,6 +146,8 @@ class Case:
             writes += [(REG_RATE + b, stimulus.rate), (REG_COARSE + b, stimulus.coarse),
                        (REG_PILOT_F1 + b, f1), (REG_PILOT_F2 + b, f2)]
         writes.append((REG_CONTROL, self.control()))
+        if self.gain_change:
+            writes.append((REG_CONTROL, self.control(self.gain_change)))
         return writes
 
 
@@ -185,6 +191,15 @@ def loop_bands():
     return bands
 
 
+def recentre_bands(plan):
+    """Return bands of the re-centre cases, one (rate in MS/s, coarse) pair per band."""
+    bands = {}
+    for b, (msps, coarse) in plan.items():
+        pilots, data = pilot_plan(msps)
+        bands[b] = BandStimulus(msps=msps, coarse=coarse, pilot_bins=pilots, data_bin=data, noise=40.0)
+    return bands
+
+
 def cases():
     delays = [0.40, -0.75, 1.20, -0.30, 0.90, -1.40, 0.65, -0.55]
     phases = [0.30, -0.80, 1.10, -0.20, 0.70, -1.20, 0.45, -0.60]
@@ -200,6 +215,14 @@ def cases():
         "loop_dump128": Case("loop_dump128", loop_bands(), ticks=128 * 24, dump_log2=1, seed=13),
         "parked_bands": Case("parked_bands", parked, ticks=1536, lp_bands=0x3F, lp_enter=410, lp_leave=690,
                              seed=14),
+        "recentre_fast": Case("recentre_fast", recentre_bands({0: (102.3, 150), 3: (102.3, 290), 5: (102.3, 120)}),
+                              ticks=1536, loop_enable=0, seed=15),
+        "recentre_slow": Case("recentre_slow", recentre_bands({0: (40.92, 40), 3: (102.3, 100)}), ticks=1536,
+                              loop_enable=0, seed=16),
+        "gains_faster": Case("gains_faster", loop_bands(), ticks=256, gd_shift=3, ph_shift=2, avg_shift=5,
+                             gain_change=(2, 4, 1), change_dump=1, seed=13),
+        "gains_slower": Case("gains_slower", loop_bands(), ticks=256, gd_shift=2, ph_shift=4, avg_shift=1,
+                             gain_change=(3, 2, 5), change_dump=1, seed=13),
     }
 
 
@@ -212,6 +235,7 @@ class CaseResult:
     loop_records: dict
     warmup_end: int
     settle: dict
+    late_outputs: dict = None
 
 
 def schedule(case):
@@ -244,8 +268,12 @@ def settle_dumps(records, delay, length):
     return settled
 
 
-def run_case(case):
-    """Run the model over a case and return its CaseResult."""
+def run_case(case, late=False):
+    """Run the model over a case and return its CaseResult.
+
+    A case with a gain change reads the new gains from dump change_dump on, or one dump later with `late`, and its
+    result also holds the outputs of the later change.
+    """
     config = SystemConfig([case.band_config(b) if b in case.bands else None for b in range(NUM_BANDS)],
                           lp_bands=case.lp_bands, epoch_ticks=case.epoch_ticks, occupancy_low=OCCUPANCY_LOW,
                           occupancy_high=OCCUPANCY_HIGH)
@@ -258,9 +286,12 @@ def run_case(case):
 
     # record which bands are parked in each tick
     modes = schedule(case)
+    change_tick = (case.change_dump + 1 + int(late)) * case.dump_length - 1 if case.gain_change else -1
     parked = {b: np.zeros(case.ticks, dtype=bool) for b in case.bands}
     for _ in range(case.ticks):
         tick = model.tick
+        if tick == change_tick:
+            set_gains(model, case.gain_change)
         model.step(modes.get(tick))
         for b in case.bands:
             parked[b][tick] = b not in model.kept()
@@ -274,14 +305,24 @@ def run_case(case):
     warmup_end = max(warmup.values())
     records = {b: model.bands[b].loop_records for b in issued}
     settle = {b: settle_dumps(records[b], case.bands[b].delay, case.dump_length) for b in issued}
-    return CaseResult(case, inputs, {b: outputs[b] for b in issued}, parked, records, warmup_end, settle)
+    result = CaseResult(case, inputs, {b: outputs[b] for b in issued}, parked, records, warmup_end, settle)
+    if case.gain_change and not late:
+        result.late_outputs = run_case(case, late=True).outputs
+    return result
 
 
-def output_lines(result, b):
+def set_gains(model, gains):
+    """Give every band's loops new gains, read from the next dump on."""
+    for band in model.bands:
+        if band is not None:
+            band.loop.gd_shift, band.loop.ph_shift, band.loop.avg_shift = gains
+
+
+def output_lines(result, b, outputs=None):
     """Return the 32-bit output lines of band b, one per tick."""
     lines = np.zeros(result.case.ticks, dtype=np.int64)
     lines[result.parked[b]] = 1 << 30
-    for o in result.outputs[b]:
+    for o in (outputs or result.outputs)[b]:
         lines[o.tick] = (o.i & 0x3FFF) | ((o.q & 0x3FFF) << 14) | (o.warmup << 28) | (o.corrected << 29)
     return lines
 
@@ -317,6 +358,7 @@ def param_words(result):
     words[12] = FARROW_TAPS
     words[13] = result.warmup_end
     words[14] = sum(1 << b for b in case.bands if result.parked[b].all())
+    words[15] = case.change_dump if case.gain_change else 0
     for b in range(NUM_BANDS):
         words[16 + b] = result.settle.get(b, NEVER)
     return words
@@ -346,6 +388,9 @@ def summary(result):
     lines = [HEADER.replace("//", "#"), f"case {case.name}"]
     lines.append(f"start mode {'low-power' if case.start_mode else 'wide'}, ticks {case.ticks}, "
                  f"dump {case.dump_length} samples, control 0x{case.control():016x}")
+    if case.gain_change:
+        lines.append(f"control 0x{case.control(case.gain_change):016x} from dump {case.change_dump}, "
+                     f"band<b>_late.hex from dump {case.change_dump + 1}")
     if case.lp_enter:
         lines.append(f"low-power from tick {case.switch_window(case.lp_enter)}, "
                      f"wide again from tick {case.switch_window(case.lp_leave)}")
@@ -370,6 +415,8 @@ def case_files(result):
         files[f"band{b}_in.hex"] = hex_text(((samples[:, 1] & 0xFFF) << 12) | (samples[:, 0] & 0xFFF), 6)
     for b in result.outputs:
         files[f"band{b}_out.hex"] = hex_text(output_lines(result, b), 8)
+        if result.late_outputs:
+            files[f"band{b}_late.hex"] = hex_text(output_lines(result, b, result.late_outputs), 8)
         if case.loop_enable:
             files[f"band{b}_loop.hex"] = hex_text(loop_lines(result, b), 32)
     files["case.txt"] = summary(result)

@@ -5,7 +5,7 @@ import shutil
 
 import pytest
 
-from fdr_model import vectors
+from fdr_model import loops, scheduler, vectors
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
 
@@ -61,6 +61,10 @@ def test_params_and_files_agree():
             assert all(line >> 31 == 0 for line in lines)
             if params[5]:
                 assert len(vectors.read_hex(folder / f"band{b}_loop.hex", 32)) == params[5]
+            if params[15]:
+                assert len(vectors.read_hex(folder / f"band{b}_late.hex", 8)) == params[3]
+            else:
+                assert not (folder / f"band{b}_late.hex").exists()
         size = sum(f.stat().st_size for f in folder.iterdir())
         print(f"{folder.name}: {size // 1024} KiB")
         total += size
@@ -77,3 +81,34 @@ def test_output_fields_unpack_to_the_model(results):
         assert i - (i >> 13 << 14) == o.i and q - (q >> 13 << 14) == o.q
         assert line >> 28 & 1 == o.warmup and line >> 29 & 1 == o.corrected and line >> 30 & 1 == 0
     assert sum(int(v) >> 30 & 1 for v in lines) == result.parked[6].sum()
+
+
+def test_gain_cases_tell_a_split_dump_from_both_outcomes(results, monkeypatch):
+    """A dump with the LMS gains of one CONTROL value and the averager gain of the other matches neither file."""
+    for name in ("gains_faster", "gains_slower"):
+        case = vectors.cases()[name]
+        result = results[name]
+        update = loops.BandLoop.update
+
+        def split(self, dump):
+            if dump.index != case.change_dump:
+                return update(self, dump)
+            self.avg_shift = case.gain_change[2]
+            outcome = update(self, dump)
+            self.gd_shift, self.ph_shift, self.avg_shift = case.gain_change
+            return outcome
+
+        with monkeypatch.context() as patch:
+            patch.setattr(loops.BandLoop, "update", split)
+            mixed = vectors.run_case(case, late=True)
+
+        # the bench compares 16 ticks past the dump's last one
+        first = (case.change_dump + 1) * case.dump_length - 1 + scheduler.CORRECTION_LAG[scheduler.WIDE]
+        last = first + 12
+        for b in case.bands:
+            early = vectors.output_lines(result, b)
+            late = vectors.output_lines(result, b, result.late_outputs)
+            split_lines = vectors.output_lines(mixed, b)
+            assert (early[:first] == late[:first]).all()
+            assert (split_lines[first:last] != early[first:last]).any(), f"{name} band {b}"
+            assert (split_lines[first:last] != late[first:last]).any(), f"{name} band {b}"
