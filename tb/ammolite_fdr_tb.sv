@@ -31,6 +31,8 @@ module ammolite_fdr_tb;
   localparam logic [63:0] FE_RESET_MASK = 64'h0000_0003_FC00_0000;
   localparam logic [63:0] MODE_SWITCH_MASK = 64'h0000_0004_0000_0000;
   localparam int TICK_CYCLES_MAX = 11;
+  // core cycles from a band's stop to its restart, for its FIFO to drain
+  localparam int RESTART_CYCLES = 160;
 
   // clock periods in fs
   longint sys_period = 939920;
@@ -159,6 +161,22 @@ module ammolite_fdr_tb;
   int epoch_wide_tries = 8;
   int epoch_lowpower_offset = 26;
   int epoch_lowpower_tries = 8;
+
+  // moved bands against the model, line t + shift for tick t
+  bit shift_check = 1'b0;
+  logic [63:0] phase_bounds = '0;
+  bit move_open = 1'b0;
+  int move_low [$];
+  int move_high [$];
+  int shift_ticks [NUM_BANDS];
+  int shift_stage [NUM_BANDS];
+  int shift_pick [NUM_BANDS];
+  bit shift_gap [NUM_BANDS];
+  int shift_zeros [NUM_BANDS];
+  int shift_least_zeros [NUM_BANDS];
+  int shift_taken [NUM_BANDS];
+  int shift_faults [NUM_BANDS];
+  int shift_compared [NUM_BANDS];
 
   // ring master state
   logic [63:0] shadow [256];
@@ -846,6 +864,10 @@ module ammolite_fdr_tb;
       end
     end
 
+    if (shift_check) begin
+      check_shifted(band, tick, sample);
+      return;
+    end
     if (own_stimulus) begin
       check_own(band, tick, sample);
       return;
@@ -1896,11 +1918,19 @@ module ammolite_fdr_tb;
       "reset_ring": run_reset_ring();
       "reset_core": run_reset_core();
       "reset_fe": run_reset_fe();
-      "fill": run_fill();
-      "full": run_full();
+      "fill": begin
+        run_fill();
+        run_far_moves();
+      end
+      "full": begin
+        run_full();
+        run_limit_moves();
+      end
       "recentre": run_recentre();
       "settle64": run_settle("loop_dump64", "loop_dump128");
       "settle128": run_settle("loop_dump128", "loop_dump64");
+      "far_moves": run_far_moves();
+      "limit_moves": run_limit_moves();
       default: error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -2596,6 +2626,380 @@ module ammolite_fdr_tb;
     if (here - there > 1.0 || there - here > 1.0)
       error($sformatf("settling differs between dump lengths: %.2f dumps here, %.2f in %s", here, there, other));
     $display("FIGURE settle_dumps_%0d %.2f", dump_length, here);
+  endtask
+
+  // Read the model's line of a moved band
+  // Line k holds the output at position -COARSE + k * RATE, so a band moved by n ticks outputs line t + n at tick t.
+  // A line before the first one lies wholly before sample 0, whose output is zero.
+  function automatic logic [27:0] shifted_line(input int band, input int index);
+    if (index < 0 || index >= expected_count[band])
+      return '0;
+    return expected_samples[band * OUTPUT_DEPTH + index][27:0];
+  endfunction
+
+  function automatic int find_line(input int band, input logic [27:0] sample, input int around);
+    for (int d = 0; d <= 700; d++) begin
+      if (around + d < expected_count[band] && shifted_line(band, around + d) == sample)
+        return around + d;
+      if (d > 0 && around - d >= 0 && shifted_line(band, around - d) == sample)
+        return around - d;
+    end
+    return -1;
+  endfunction
+
+  // Report the first fault of a band in each move and count the others
+  task automatic shift_fault(input int band, input string message);
+    shift_faults[band]++;
+    if (shift_faults[band] == 1)
+      error(message);
+  endtask
+
+  // Check a band's output against the model at its shift
+  // While a move is open, a band may output zero, the line of its old shift, or the line of a later stage of the
+  // move. After a zero it takes the latest stage that matches, because a move and its return can give the old shift
+  // again. Once the move is closed, every output must be its line, and a zero only where the line is zero.
+  task automatic check_shifted(input int band, input int tick, input logic [27:0] sample);
+    int base;
+    int found;
+    int low;
+    int high;
+    string allowed;
+    logic [27:0] line;
+    base = tick + shift_ticks[band];
+    if (base + shift_pick[band] >= expected_count[band]) begin
+      shift_fault(band, $sformatf("band %0d tick %0d: line %0d lies past the end of the case", band, tick,
+                                  base + shift_pick[band]));
+      return;
+    end
+    line = shifted_line(band, base + shift_pick[band]);
+    if (sample == '0) begin
+      if (line != '0 && !move_open)
+        shift_fault(band, $sformatf("band %0d tick %0d: zero output where I %0d Q %0d (line %0d) was due", band, tick,
+                                    $signed(line[13:0]), $signed(line[27:14]), base + shift_pick[band]));
+      else if (line != '0)
+        shift_zeros[band]++;
+      shift_gap[band] = 1'b1;
+      return;
+    end
+
+    // Take the latest matching stage after a zero, else the current one first
+    if (move_open) begin
+      for (int stage = move_low.size(); stage > shift_stage[band]; stage--) begin
+        low = move_low[stage - 1];
+        high = move_high[stage - 1];
+        for (int n = low; n <= high; n++) begin
+          if ((shift_gap[band] || sample != line) && sample == shifted_line(band, base + n)) begin
+            shift_stage[band] = stage;
+            shift_pick[band] = n;
+            shift_taken[band] = tick;
+            shift_gap[band] = 1'b0;
+            shift_compared[band]++;
+            return;
+          end
+        end
+      end
+    end
+    shift_gap[band] = 1'b0;
+    if (sample == line) begin
+      shift_compared[band]++;
+      return;
+    end
+    found = find_line(band, sample, base + shift_pick[band]);
+    allowed = "";
+    if (move_open)
+      allowed = "zero, a moved line or ";
+    shift_fault(band, {$sformatf("band %0d tick %0d: output I %0d Q %0d where %sI %0d Q %0d (line %0d) was due, ", band,
+                                 tick, $signed(sample[13:0]), $signed(sample[27:14]), allowed, $signed(line[13:0]),
+                                 $signed(line[27:14]), base + shift_pick[band]),
+                       found < 0 ? "no line of the band"
+                                 : $sformatf("the line of a shift by %0d ticks", found - tick)});
+  endtask
+
+  // Give the ticks that a re-centre moves every band, from an occupancy read just before it
+  // The move is the occupancy less COARSE, divided by RATE and rounded, at most 511 ticks either way. The
+  // occupancy may step by one before the check, and a half tick may round either way.
+  task automatic move_range(input int band, input int occupancy, input int coarse, output int low, output int high);
+    real ratio;
+    ratio = real'(fe_step[band]) / 4294967296.0;
+    low = int'($floor(real'(occupancy - 1 - coarse) / ratio));
+    high = int'($ceil(real'(occupancy + 1 - coarse) / ratio));
+    low = low < -511 ? -511 : (low > 511 ? 511 : low);
+    high = high < -511 ? -511 : (high > 511 ? 511 : high);
+  endtask
+
+  task automatic open_move();
+    for (int b = 0; b < band_total; b++) begin
+      shift_stage[b] = 0;
+      shift_pick[b] = 0;
+      shift_gap[b] = 1'b0;
+      shift_zeros[b] = 0;
+      shift_least_zeros[b] = 0;
+      shift_taken[b] = -1;
+      shift_faults[b] = 0;
+    end
+    move_open = 1'b1;
+  endtask
+
+  // Close the move once every band must be exact again
+  // Every running band must have taken the same move. A band that has output only zeros since its last exact
+  // output, because its moved window lies before sample 0 or its samples have not arrived, takes the move of the
+  // others, or the planned one when it is exact, and its later outputs are compared at that shift.
+  task automatic close_move(input string what);
+    int last;
+    int common;
+    bit known;
+    string text;
+    last = move_low.size();
+    known = move_low[last - 1] == move_high[last - 1];
+    common = move_low[last - 1];
+    for (int b = 0; b < band_total; b++)
+      if (band_live[b] && band_started[b] && shift_stage[b] == last && !known) begin
+        common = shift_pick[b];
+        known = 1'b1;
+      end
+    text = "";
+    for (int b = 0; b < band_total; b++) begin
+      if (!band_live[b] || !band_started[b])
+        continue;
+      if (shift_stage[b] == last) begin
+        if (known && shift_pick[b] != common)
+          error($sformatf("%s: band %0d moved by %0d ticks and the others by %0d", what, b, shift_pick[b], common));
+      end
+      else if (!shift_gap[b] || !known)
+        shift_fault(b, $sformatf("%s: band %0d had no output at its moved position by band 0 tick %0d, %0d zeros %s",
+                                 what, b, band_tick[0], shift_zeros[b], "where samples were due"));
+      if (shift_stage[b] != last && known)
+        shift_pick[b] = common;
+      if (shift_zeros[b] < shift_least_zeros[b])
+        error($sformatf("%s: band %0d output %0d zeros, expected at least %0d while its window had no samples", what,
+                        b, shift_zeros[b], shift_least_zeros[b]));
+      if (shift_faults[b] > 1)
+        error($sformatf("%s: band %0d had %0d more faults", what, b, shift_faults[b] - 1));
+      if (shift_taken[b] < 0)
+        text = {text, $sformatf(", band %0d by %0d with no moved output before the close, %0d zeros", b,
+                                shift_pick[b], shift_zeros[b])};
+      else
+        text = {text, $sformatf(", band %0d by %0d from tick %0d, %0d zeros", b, shift_pick[b], shift_taken[b],
+                                shift_zeros[b])};
+      shift_ticks[b] += shift_pick[b];
+      shift_pick[b] = 0;
+      shift_stage[b] = 0;
+      shift_faults[b] = 0;
+    end
+    move_open = 1'b0;
+    note($sformatf("%s: moved%s", what, text));
+  endtask
+
+  // Note every running band's occupancy
+  task automatic note_occupancy(input string what);
+    int value;
+    string text;
+    text = "";
+    for (int b = 0; b < band_total; b++)
+      if (band_live[b]) begin
+        read_band_occupancy(b, value);
+        text = {text, $sformatf(" %0d:%0d", b, value)};
+      end
+    note($sformatf("%s: occupancies%s", what, text));
+  endtask
+
+  // Read one band's occupancy
+  task automatic read_band_occupancy(input int band, output int value);
+    logic [63:0] word;
+    ring_read(REG_OCC + 8'(band), word);
+    value = int'($signed(word[15:0]));
+  endtask
+
+  // Check that the re-centre flag of the violating band is set, and clear every flag
+  task automatic check_recentre_flags(input logic [7:0] bands, input string what);
+    logic [63:0] status;
+    ring_read(REG_STATUS, status);
+    if ((status[7:0] & bands) !== bands)
+      error($sformatf("%s: STATUS %h, expected re-centre bits %02h", what, status, bands));
+    if (status[25:18] !== 8'h00)
+      error($sformatf("%s: STATUS.overflow %02h", what, status[25:18]));
+    ring_write(REG_STATUS, 64'hFFFF);
+  endtask
+
+  // Start bands of the loaded case while the others run on
+  task automatic start_some(input logic [7:0] bands);
+    logic [7:0] rising;
+    rising = bands & ~shadow[REG_CONTROL][7:0];
+    for (int b = 0; b < band_total; b++)
+      if (rising[b]) begin
+        clear_band(b);
+        band_live[b] = 1'b1;
+        shift_ticks[b] = 0;
+        shift_pick[b] = 0;
+        shift_stage[b] = 0;
+      end
+    ring_write(REG_CONTROL, case_control & ~64'hFF | 64'(bands));
+    repeat (2) @(posedge clk_fe);
+    for (int b = 0; b < band_total; b++)
+      if (rising[b])
+        fe_on[b] = 1'b1;
+    note($sformatf("bands %02h started, %02h running", rising, bands));
+  endtask
+
+  // Stop every band and reset the core, then load a case for a phase of its own
+  task automatic begin_phase(input string name);
+    monitor_on = 1'b0;
+    for (int b = 0; b < band_total; b++)
+      clear_band(b);
+    own_stimulus = 1'b0;
+    shift_check = 1'b0;
+    fe_period = 9775170;
+    ring_period = 5000000;
+    pulse_core_reset();
+    load_case(name);
+    configure(59);
+    phase_bounds = shadow[REG_OCC_BOUNDS];
+    moved_bands = '0;
+    for (int b = 0; b < band_total; b++)
+      shift_compared[b] = 0;
+    monitor_on = 1'b1;
+  endtask
+
+  task automatic end_phase(input string what);
+    string text;
+    text = "";
+    for (int b = 0; b < band_total; b++)
+      if (band_started[b])
+        text = {text, $sformatf(" %0d:%0d", b, shift_compared[b])};
+    note($sformatf("%s: outputs compared with the model%s", what, text));
+    monitor_on = 1'b0;
+    ring_write(REG_CONTROL, case_control & ~64'hFF);
+    for (int b = 0; b < band_total; b++)
+      clear_band(b);
+    shift_check = 1'b0;
+  endtask
+
+  // Move bands at RATE 1.0 back over sample 0, back to near full and forward by 127 ticks
+  // Bands 0, 3 and 5 start together, and band 5 is started again 300 ticks later, when every word of its delay line
+  // holds a sample of its first start. Band 3 has COARSE 290, and its first 40 samples are held back, so that it
+  // settles near 240. Band 0 then leaves the lower bound with COARSE 45 above its occupancy, so every band moves back
+  // 45 ticks. That puts band 5 from about position 16, where its window has passed sample 0, wholly before sample 0
+  // again, and band 3 back to near its COARSE, more samples than the delay line holds. Next band 0 leaves an upper
+  // bound just under its occupancy with COARSE 127 below it, and every band moves 127 ticks forward, which with the
+  // tick's own step is a jump of 128 samples. Band 3 lies above that bound too, and band 0, the lowest such band,
+  // sets the move.
+  task automatic run_far_moves();
+    int occupancy;
+    int low;
+    int high;
+    int trigger;
+    note("phase far_moves: bands 0, 3 and 5 at RATE 1.0 moved back 45 and forward 127 ticks");
+    begin_phase("recentre_fast");
+    shift_check = 1'b1;
+    start_some(8'h29);
+    fe_pause[3] = 40;
+    wait_tick(0, 300);
+
+    // Stop band 5 once its line holds a sample in every word, and start it again
+    ring_write(REG_CONTROL, case_control & ~64'hFF | 64'h09);
+    repeat (RESTART_CYCLES) @(posedge clk_core_out);
+    band_live[5] = 1'b0;
+    start_some(8'h29);
+    wait_tick(5, 88);
+
+    // Move back 45 ticks
+    read_band_occupancy(0, occupancy);
+    ring_write(REG_COARSE, 64'(occupancy + 45));
+    move_range(0, occupancy, occupancy + 45, low, high);
+    move_low = '{low};
+    move_high = '{high};
+    open_move();
+    ring_write(REG_OCC_BOUNDS, phase_bounds & ~64'h1FF | 64'(occupancy + 2));
+    trigger = band_tick[0];
+    note($sformatf("band 0 at occupancy %0d below the lower bound %0d, a move of %0d to %0d ticks, band 5 at tick %0d",
+                   occupancy, occupancy + 2, low, high, band_tick[5]));
+    wait_tick(0, trigger + 30);
+    close_move("move back 45");
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    check_recentre_flags(8'h01, "move back 45");
+    note_occupancy("after the move back 45");
+    wait_tick(0, band_tick[0] + 80);
+
+    // Move forward 127 ticks
+    read_band_occupancy(0, occupancy);
+    ring_write(REG_COARSE, 64'(occupancy - 127));
+    move_range(0, occupancy, occupancy - 127, low, high);
+    move_low = '{low};
+    move_high = '{high};
+    open_move();
+    ring_write(REG_OCC_BOUNDS, 64'(occupancy - 10) << 16 | phase_bounds & 64'h1FF);
+    trigger = band_tick[0];
+    note($sformatf("band 0 at occupancy %0d above the upper bound %0d, a move of %0d to %0d ticks", occupancy,
+                   occupancy - 10, low, high));
+    wait_tick(0, trigger + 40);
+    close_move("move forward 127");
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    check_recentre_flags(8'h01, "move forward 127");
+    note_occupancy("after the move forward 127");
+    wait_tick(0, band_tick[0] + 250);
+    end_phase("far_moves");
+  endtask
+
+  // Move at the limit of 511 ticks, back at RATE 0.4 and forward with a band at RATE 1.0
+  // Band 0 runs alone at RATE 0.4 until its position will be about 220 samples past sample 0 when the move applies.
+  // With COARSE 290 it leaves the lower bound and moves back the most, 511 ticks or 204.4 samples, to an occupancy
+  // of about 240. Band 3 then starts at RATE 1.0, and band 0 leaves an upper bound with COARSE 0, so every band
+  // moves 511 ticks forward. That puts band 3 over 400 samples ahead of the last it has received, so its window stays
+  // empty and it must output zero, at least for the 16 ticks that a new re-centre waits. Band 3 then leaves the
+  // lower bound, and with its COARSE set above its old occupancy it moves every band back 511 ticks, to where each
+  // band was before.
+  task automatic run_limit_moves();
+    int occupancy;
+    int other;
+    int low;
+    int high;
+    int trigger;
+    note("phase limit_moves: band 0 at RATE 0.4 moved back 511 ticks, then with band 3 forward and back 511");
+    begin_phase("recentre_slow");
+    shift_check = 1'b1;
+    start_some(8'h01);
+    wait_tick(0, 560);
+
+    // Move back 511 ticks
+    read_band_occupancy(0, occupancy);
+    ring_write(REG_COARSE, 64'd290);
+    move_range(0, occupancy, 290, low, high);
+    move_low = '{low};
+    move_high = '{high};
+    open_move();
+    ring_write(REG_OCC_BOUNDS, phase_bounds & ~64'h1FF | 64'(occupancy + 2));
+    trigger = band_tick[0];
+    note($sformatf("band 0 at occupancy %0d below the lower bound %0d, a move of %0d to %0d ticks", occupancy,
+                   occupancy + 2, low, high));
+    wait_tick(0, trigger + 90);
+    close_move("move back 511");
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    check_recentre_flags(8'h01, "move back 511");
+    note_occupancy("after the move back 511");
+
+    // Move forward 511 ticks and back
+    start_some(8'h09);
+    wait_tick(3, 150);
+    read_band_occupancy(0, occupancy);
+    read_band_occupancy(3, other);
+    ring_write(REG_COARSE + 8'd3, 64'(other + 5));
+    ring_write(REG_COARSE, 64'd0);
+    move_range(0, occupancy, 0, low, high);
+    move_low = '{low, 0};
+    move_high = '{high, 0};
+    open_move();
+    shift_least_zeros[3] = 16;
+    ring_write(REG_OCC_BOUNDS, 64'(occupancy - 20) << 16 | phase_bounds & 64'h1FF);
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    trigger = band_tick[0];
+    note($sformatf("band 0 at occupancy %0d above the upper bound %0d, a move of %0d to %0d ticks, band 3 at %0d",
+                   occupancy, occupancy - 20, low, high, other));
+    wait_tick(0, trigger + 180);
+    close_move("move forward 511 and back");
+    check_recentre_flags(8'h09, "move forward 511 and back");
+    note_occupancy("after the move forward 511 and back");
+    wait_tick(0, band_tick[0] + 150);
+    end_phase("limit_moves");
   endtask
 
 endmodule
