@@ -43,6 +43,7 @@ module ammolite_fdr_tb;
   longint ring_period = 5000000;
   longint test_period = 10000000;
   bit sys_running = 1'b1;
+  longint ring_rise_at = 0;
 
   // design ports
   logic clk_sys = 1'b0;
@@ -134,6 +135,7 @@ module ammolite_fdr_tb;
   int epoch_valid [$];
   int epoch_band = 0;
   int reference_outputs = 0;
+  longint reference_fs [16];
   int corrections_matched = 0;
   longint checked_until_fs = 0;
   int log_records_checked = 0;
@@ -177,6 +179,14 @@ module ammolite_fdr_tb;
   int shift_taken [NUM_BANDS];
   int shift_faults [NUM_BANDS];
   int shift_compared [NUM_BANDS];
+
+  // gain writes against the two outcomes of the model
+  bit variant_check = 1'b0;
+  int variant_until = 0;
+  logic [1:0] variant_left [NUM_BANDS];
+  bit variant_failed [NUM_BANDS];
+  logic [31:0] expected_late [NUM_BANDS * OUTPUT_DEPTH];
+  logic [63:0] case_change = '0;
 
   // ring master state
   logic [63:0] shadow [256];
@@ -241,8 +251,12 @@ module ammolite_fdr_tb;
     clk_fe = 1'b0;
   end
 
+  // A set ring_rise_at holds the next rising edge of clk_ring until that time, once.
   initial forever begin
     #(ring_period - ring_period / 2);
+    if (ring_rise_at > $time)
+      #(ring_rise_at - $time);
+    ring_rise_at = 0;
     clk_ring = 1'b1;
     #(ring_period / 2);
     clk_ring = 1'b0;
@@ -836,6 +850,8 @@ module ammolite_fdr_tb;
     end
     band_tick[band] = tick;
     band_reference[band] = reference_outputs;
+    if (band == 0)
+      reference_fs[tick % 16] = $time;
     if (epoch)
       epoch_ticks.push_back(band_tick[0]);
 
@@ -866,6 +882,10 @@ module ammolite_fdr_tb;
 
     if (shift_check) begin
       check_shifted(band, tick, sample);
+      return;
+    end
+    if (variant_check) begin
+      check_variants(band, tick, sample);
       return;
     end
     if (own_stimulus) begin
@@ -909,6 +929,7 @@ module ammolite_fdr_tb;
 
   task automatic load_case(input string name);
     string folder;
+    int controls;
     folder = {case_folder, "/", name, "/"};
     load_params(name, params);
     case_bands = params[1][7:0];
@@ -950,11 +971,23 @@ module ammolite_fdr_tb;
       if (loop_count[b] > 0)
         $readmemh({folder, $sformatf("band%0d_loop.hex", b)}, expected_loop, b * LOOP_DEPTH,
                   b * LOOP_DEPTH + loop_count[b] - 1);
+      if (params[15] != 0 && expected_count[b] > 0)
+        $readmemh({folder, $sformatf("band%0d_late.hex", b)}, expected_late, b * OUTPUT_DEPTH,
+                  b * OUTPUT_DEPTH + expected_count[b] - 1);
     end
+
+    // Take the first CONTROL write as the start and a later one as the gain change
     case_control = '0;
+    case_change = '0;
+    controls = 0;
     for (int k = 0; k < setup_count; k++)
-      if (setup_writes[k][71:64] == REG_CONTROL)
-        case_control = setup_writes[k][63:0];
+      if (setup_writes[k][71:64] == REG_CONTROL) begin
+        if (controls == 0)
+          case_control = setup_writes[k][63:0];
+        else
+          case_change = setup_writes[k][63:0];
+        controls++;
+      end
     note($sformatf("case %s: bands %02h, %0d inputs and %0d outputs a band, dump %0d, control %h", name, case_bands,
                    params[2], params[3], dump_length, case_control));
   endtask
@@ -1927,10 +1960,14 @@ module ammolite_fdr_tb;
         run_limit_moves();
       end
       "recentre": run_recentre();
-      "settle64": run_settle("loop_dump64", "loop_dump128");
+      "settle64": begin
+        run_settle("loop_dump64", "loop_dump128");
+        run_gain_write();
+      end
       "settle128": run_settle("loop_dump128", "loop_dump64");
       "far_moves": run_far_moves();
       "limit_moves": run_limit_moves();
+      "gain_write": run_gain_write();
       default: error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -2848,6 +2885,7 @@ module ammolite_fdr_tb;
       clear_band(b);
     own_stimulus = 1'b0;
     shift_check = 1'b0;
+    variant_check = 1'b0;
     fe_period = 9775170;
     ring_period = 5000000;
     pulse_core_reset();
@@ -3000,6 +3038,115 @@ module ammolite_fdr_tb;
     note_occupancy("after the move forward 511 and back");
     wait_tick(0, band_tick[0] + 150);
     end_phase("limit_moves");
+  endtask
+
+  // Compare a band's output with both outcomes of a gain write
+  // Line t of the early file has the new gains from the case's change dump on, and that of the late file from the
+  // dump after it. A band must follow one of them over every tick compared.
+  task automatic check_variants(input int band, input int tick, input logic [27:0] sample);
+    logic [27:0] early;
+    logic [27:0] late;
+    if (tick > variant_until)
+      return;
+    early = expected_samples[band * OUTPUT_DEPTH + tick][27:0];
+    late = expected_late[band * OUTPUT_DEPTH + tick][27:0];
+    if (sample !== early)
+      variant_left[band][0] = 1'b0;
+    if (sample !== late)
+      variant_left[band][1] = 1'b0;
+    if (variant_left[band] == 2'b00 && !variant_failed[band]) begin
+      variant_failed[band] = 1'b1;
+      error({$sformatf("band %0d tick %0d: I %0d Q %0d, expected I %0d Q %0d (new gains from dump %0d)", band, tick,
+                       $signed(sample[13:0]), $signed(sample[27:14]), $signed(early[13:0]), $signed(early[27:14]),
+                       params[15]),
+             $sformatf(" or I %0d Q %0d (from dump %0d)", $signed(late[13:0]), $signed(late[27:14]), params[15] + 1)});
+    end
+  endtask
+
+  // Write the gains around the end of a dump until the write has fallen at every band's loop read
+  // Each try restarts all eight bands with one CONTROL value and writes the other one near the end of dump 1. In
+  // wide mode the bands end their dumps in consecutive cycles, so the count of bands that kept the old gains for
+  // that dump places the write among their reads. The tries alternate the direction of the change. Each write's
+  // last byte is taken a set number of core cycles from band 0's last output of the dump, which 10 ticks, two whole
+  // wide patterns of 52 cycles, before it foretell exactly, and clk_ring is held once so that its edge falls there.
+  // The sweep first steps back to a write that every band reads after it, and then steps on one core cycle at a time
+  // until every band has read before it. Each step that raises the count by one has fallen just after the read of
+  // one more band.
+  task automatic run_gain_write();
+    int last_tick;
+    int aim;
+    int kept;
+    int lost;
+    int previous;
+    longint dump_end;
+    longint last_byte;
+    longint rise;
+    logic [8:0] seen;
+    string pattern;
+    note("phase gain_write: gain writes swept over the loop reads at the end of dump 1");
+    begin_phase("gains_faster");
+    variant_check = 1'b1;
+    last_tick = (int'(params[15]) + 1) * dump_length - 1;
+    variant_until = last_tick + 16;
+    aim = -12;
+    previous = -1;
+    seen = '0;
+    for (int attempt = 0; attempt < 16 && previous < 8; attempt++) begin
+      load_case(attempt % 2 == 0 ? "gains_faster" : "gains_slower");
+      for (int b = 0; b < band_total; b++) begin
+        variant_left[b] = 2'b11;
+        variant_failed[b] = 1'b0;
+      end
+      monitor_on = 1'b1;
+      start_bands();
+
+      // Take the write's last byte a set number of core cycles from band 0's last output of the dump
+      wait_tick(0, last_tick - 10);
+      dump_end = reference_fs[(last_tick - 10) % 16] + 104 * sys_period;
+      last_byte = dump_end + longint'(aim) * sys_period;
+      rise = last_byte - 11 * ring_period;
+      ring_rise_at = rise;
+      @(posedge clk_ring);
+      if ($time != rise)
+        error($sformatf("gain write %0d: clk_ring rose at %0d fs, not at %0d fs", attempt, $time, rise));
+      ring_write(REG_CONTROL, case_change);
+      wait_tick(0, variant_until + 1);
+      monitor_on = 1'b0;
+      ring_write(REG_CONTROL, case_change & ~64'hFF);
+      repeat (RESTART_CYCLES) @(posedge clk_core_out);
+
+      // Count the bands that kept the old gains for the dump
+      kept = 0;
+      lost = 0;
+      pattern = "";
+      for (int b = 0; b < band_total; b++) begin
+        kept += variant_left[b] == 2'b10;
+        lost += variant_left[b] == 2'b00;
+        pattern = {pattern, variant_left[b] == 2'b10 ? "o" : (variant_left[b] == 2'b01 ? "n" :
+                                                              (variant_left[b] == 2'b00 ? "x" : "?"))};
+      end
+      kept += lost;
+      note($sformatf("gain write %0d (%s): last byte taken %0d core cycles from the dump's end, bands %s, count %0d",
+                     attempt, attempt % 2 == 0 ? "faster" : "slower", aim, pattern, kept));
+
+      // Step back until no band has read first, then forward one cycle at a time
+      if (previous < 0 && kept > 0) begin
+        aim -= kept + 1;
+        continue;
+      end
+      if (previous >= 0 && kept == previous + 1)
+        seen[kept] = 1'b1;
+      else if (previous >= 0 && kept != previous)
+        error($sformatf("gain write %0d: the count went from %0d to %0d in one core cycle", attempt, previous, kept));
+      previous = kept;
+      aim++;
+    end
+    for (int c = 1; c <= 8; c++)
+      if (!seen[c])
+        error($sformatf("no gain write fell just after the loop read of band %0d", c - 1));
+    variant_check = 1'b0;
+    for (int b = 0; b < band_total; b++)
+      clear_band(b);
   endtask
 
 endmodule
