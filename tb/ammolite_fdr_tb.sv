@@ -1949,7 +1949,10 @@ module ammolite_fdr_tb;
       "switch": run_switch();
       "ring": run_ring();
       "reset_ring": run_reset_ring();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_reset_after_read();
+      end
       "reset_fe": run_reset_fe();
       "fill": begin
         run_fill();
@@ -1968,6 +1971,7 @@ module ammolite_fdr_tb;
       "far_moves": run_far_moves();
       "limit_moves": run_limit_moves();
       "gain_write": run_gain_write();
+      "reset_after_read": run_reset_after_read();
       default: error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -3147,6 +3151,69 @@ module ammolite_fdr_tb;
     variant_check = 1'b0;
     for (int b = 0; b < band_total; b++)
       clear_band(b);
+  endtask
+
+  // Reset the core just after it has performed a ring read
+  // The read goes to the node at 50 MHz, and rst_core_n falls a set time after the clk_ring edge that takes the
+  // packet's last byte and rises 100 ns later. Every answer must be 02, or the outcome of the read when the core
+  // performed it: 01 with the ID, or 03 with 0 for an address outside the map.
+  task automatic read_across_reset(input logic [7:0] address, input longint delay, output int outcome);
+    logic [87:0] reply;
+    bit received;
+    ring_send({8'h00, 64'd0, address, 1'b0, 7'd0});
+    #(delay - ring_period / 2);
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #100000000;
+        rst_core_n = 1'b1;
+      end
+      ring_wait_reply(reply, received);
+    join
+    repeat (6) @(posedge clk_ring);
+    reset_shadow();
+    outcome = -1;
+    if (!received)
+      error($sformatf("no answer to the read of 0x%02h with the core reset %0.1f ns after its last byte", address,
+                      real'(delay) / 1.0e6));
+    else if (reply[15:8] !== address || reply[7:0] !== 8'h7F)
+      error($sformatf("answer header %02h %02h to the read of 0x%02h", reply[7:0], reply[15:8], address));
+    else if (reply[87:80] === 8'h02)
+      outcome = 0;
+    else if (address == REG_ID && reply[87:80] === 8'h01 && reply[79:16] === ID_VALUE)
+      outcome = 1;
+    else if (address != REG_ID && reply[87:80] === 8'h03 && reply[79:16] === 64'd0)
+      outcome = 1;
+    else
+      error($sformatf("read of 0x%02h with the core reset %0.1f ns after its last byte answered %02h with data %h",
+                      address, real'(delay) / 1.0e6, reply[87:80], reply[79:16]));
+  endtask
+
+  // Sweep the reset in steps of 5 ns from 40 to 140 ns, from a reset that meets the request to one after the node has
+  // taken the core's answer, so that each address must get both kinds of answer
+  task automatic run_reset_after_read();
+    logic [7:0] addresses [2] = '{REG_ID, 8'h07};
+    int outcome;
+    int counts [3];
+    note("phase reset_after_read: core resets swept over a read of ID and of an unmapped address");
+    if (pwr_lp_active === 1'b1)
+      leave_lowpower();
+    monitor_on = 1'b0;
+    ring_period = 20000000;
+    repeat (4) @(posedge clk_ring);
+    for (int a = 0; a < 2; a++) begin
+      counts = '{0, 0, 0};
+      for (longint delay = 40000000; delay <= 140000000; delay += 5000000) begin
+        read_across_reset(addresses[a], delay, outcome);
+        counts[outcome + 1]++;
+      end
+      note($sformatf("read of 0x%02h across a core reset: %0d not performed, %0d performed, %0d wrong",
+                     addresses[a], counts[1], counts[2], counts[0]));
+      if (counts[1] == 0 || counts[2] == 0)
+        error($sformatf("the resets missed the read of 0x%02h, %0d answers 02 and %0d performed", addresses[a],
+                        counts[1], counts[2]));
+    end
+    ring_period = 5000000;
   endtask
 
 endmodule
