@@ -31,6 +31,8 @@ module ammolite_fdr_tb;
   localparam logic [63:0] FE_RESET_MASK = 64'h0000_0003_FC00_0000;
   localparam logic [63:0] MODE_SWITCH_MASK = 64'h0000_0004_0000_0000;
   localparam int TICK_CYCLES_MAX = 11;
+  // core cycles from a band's stop to its restart, for its FIFO to drain
+  localparam int RESTART_CYCLES = 160;
 
   // clock periods in fs
   longint sys_period = 939920;
@@ -41,6 +43,7 @@ module ammolite_fdr_tb;
   longint ring_period = 5000000;
   longint test_period = 10000000;
   bit sys_running = 1'b1;
+  longint ring_rise_at = 0;
 
   // design ports
   logic clk_sys = 1'b0;
@@ -132,6 +135,7 @@ module ammolite_fdr_tb;
   int epoch_valid [$];
   int epoch_band = 0;
   int reference_outputs = 0;
+  longint reference_fs [16];
   int corrections_matched = 0;
   longint checked_until_fs = 0;
   int log_records_checked = 0;
@@ -159,6 +163,30 @@ module ammolite_fdr_tb;
   int epoch_wide_tries = 8;
   int epoch_lowpower_offset = 26;
   int epoch_lowpower_tries = 8;
+
+  // moved bands against the model, line t + shift for tick t
+  bit shift_check = 1'b0;
+  logic [63:0] phase_bounds = '0;
+  bit move_open = 1'b0;
+  int move_low [$];
+  int move_high [$];
+  int shift_ticks [NUM_BANDS];
+  int shift_stage [NUM_BANDS];
+  int shift_pick [NUM_BANDS];
+  bit shift_gap [NUM_BANDS];
+  int shift_zeros [NUM_BANDS];
+  int shift_least_zeros [NUM_BANDS];
+  int shift_taken [NUM_BANDS];
+  int shift_faults [NUM_BANDS];
+  int shift_compared [NUM_BANDS];
+
+  // gain writes against the two outcomes of the model
+  bit variant_check = 1'b0;
+  int variant_until = 0;
+  logic [1:0] variant_left [NUM_BANDS];
+  bit variant_failed [NUM_BANDS];
+  logic [31:0] expected_late [NUM_BANDS * OUTPUT_DEPTH];
+  logic [63:0] case_change = '0;
 
   // ring master state
   logic [63:0] shadow [256];
@@ -223,8 +251,12 @@ module ammolite_fdr_tb;
     clk_fe = 1'b0;
   end
 
+  // A set ring_rise_at holds the next rising edge of clk_ring until that time, once.
   initial forever begin
     #(ring_period - ring_period / 2);
+    if (ring_rise_at > $time)
+      #(ring_rise_at - $time);
+    ring_rise_at = 0;
     clk_ring = 1'b1;
     #(ring_period / 2);
     clk_ring = 1'b0;
@@ -818,6 +850,8 @@ module ammolite_fdr_tb;
     end
     band_tick[band] = tick;
     band_reference[band] = reference_outputs;
+    if (band == 0)
+      reference_fs[tick % 16] = $time;
     if (epoch)
       epoch_ticks.push_back(band_tick[0]);
 
@@ -846,6 +880,14 @@ module ammolite_fdr_tb;
       end
     end
 
+    if (shift_check) begin
+      check_shifted(band, tick, sample);
+      return;
+    end
+    if (variant_check) begin
+      check_variants(band, tick, sample);
+      return;
+    end
     if (own_stimulus) begin
       check_own(band, tick, sample);
       return;
@@ -887,6 +929,7 @@ module ammolite_fdr_tb;
 
   task automatic load_case(input string name);
     string folder;
+    int controls;
     folder = {case_folder, "/", name, "/"};
     load_params(name, params);
     case_bands = params[1][7:0];
@@ -928,11 +971,23 @@ module ammolite_fdr_tb;
       if (loop_count[b] > 0)
         $readmemh({folder, $sformatf("band%0d_loop.hex", b)}, expected_loop, b * LOOP_DEPTH,
                   b * LOOP_DEPTH + loop_count[b] - 1);
+      if (params[15] != 0 && expected_count[b] > 0)
+        $readmemh({folder, $sformatf("band%0d_late.hex", b)}, expected_late, b * OUTPUT_DEPTH,
+                  b * OUTPUT_DEPTH + expected_count[b] - 1);
     end
+
+    // Take the first CONTROL write as the start and a later one as the gain change
     case_control = '0;
+    case_change = '0;
+    controls = 0;
     for (int k = 0; k < setup_count; k++)
-      if (setup_writes[k][71:64] == REG_CONTROL)
-        case_control = setup_writes[k][63:0];
+      if (setup_writes[k][71:64] == REG_CONTROL) begin
+        if (controls == 0)
+          case_control = setup_writes[k][63:0];
+        else
+          case_change = setup_writes[k][63:0];
+        controls++;
+      end
     note($sformatf("case %s: bands %02h, %0d inputs and %0d outputs a band, dump %0d, control %h", name, case_bands,
                    params[2], params[3], dump_length, case_control));
   endtask
@@ -1894,13 +1949,29 @@ module ammolite_fdr_tb;
       "switch": run_switch();
       "ring": run_ring();
       "reset_ring": run_reset_ring();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_reset_after_read();
+      end
       "reset_fe": run_reset_fe();
-      "fill": run_fill();
-      "full": run_full();
+      "fill": begin
+        run_fill();
+        run_far_moves();
+      end
+      "full": begin
+        run_full();
+        run_limit_moves();
+      end
       "recentre": run_recentre();
-      "settle64": run_settle("loop_dump64", "loop_dump128");
+      "settle64": begin
+        run_settle("loop_dump64", "loop_dump128");
+        run_gain_write();
+      end
       "settle128": run_settle("loop_dump128", "loop_dump64");
+      "far_moves": run_far_moves();
+      "limit_moves": run_limit_moves();
+      "gain_write": run_gain_write();
+      "reset_after_read": run_reset_after_read();
       default: error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -2596,6 +2667,553 @@ module ammolite_fdr_tb;
     if (here - there > 1.0 || there - here > 1.0)
       error($sformatf("settling differs between dump lengths: %.2f dumps here, %.2f in %s", here, there, other));
     $display("FIGURE settle_dumps_%0d %.2f", dump_length, here);
+  endtask
+
+  // Read the model's line of a moved band
+  // Line k holds the output at position -COARSE + k * RATE, so a band moved by n ticks outputs line t + n at tick t.
+  // A line before the first one lies wholly before sample 0, whose output is zero.
+  function automatic logic [27:0] shifted_line(input int band, input int index);
+    if (index < 0 || index >= expected_count[band])
+      return '0;
+    return expected_samples[band * OUTPUT_DEPTH + index][27:0];
+  endfunction
+
+  function automatic int find_line(input int band, input logic [27:0] sample, input int around);
+    for (int d = 0; d <= 700; d++) begin
+      if (around + d < expected_count[band] && shifted_line(band, around + d) == sample)
+        return around + d;
+      if (d > 0 && around - d >= 0 && shifted_line(band, around - d) == sample)
+        return around - d;
+    end
+    return -1;
+  endfunction
+
+  // Report the first fault of a band in each move and count the others
+  task automatic shift_fault(input int band, input string message);
+    shift_faults[band]++;
+    if (shift_faults[band] == 1)
+      error(message);
+  endtask
+
+  // Check a band's output against the model at its shift
+  // While a move is open, a band may output zero, the line of its old shift, or the line of a later stage of the
+  // move. After a zero it takes the latest stage that matches, because a move and its return can give the old shift
+  // again. Once the move is closed, every output must be its line, and a zero only where the line is zero.
+  task automatic check_shifted(input int band, input int tick, input logic [27:0] sample);
+    int base;
+    int found;
+    int low;
+    int high;
+    string allowed;
+    logic [27:0] line;
+    base = tick + shift_ticks[band];
+    if (base + shift_pick[band] >= expected_count[band]) begin
+      shift_fault(band, $sformatf("band %0d tick %0d: line %0d lies past the end of the case", band, tick,
+                                  base + shift_pick[band]));
+      return;
+    end
+    line = shifted_line(band, base + shift_pick[band]);
+    if (sample == '0) begin
+      if (line != '0 && !move_open)
+        shift_fault(band, $sformatf("band %0d tick %0d: zero output where I %0d Q %0d (line %0d) was due", band, tick,
+                                    $signed(line[13:0]), $signed(line[27:14]), base + shift_pick[band]));
+      else if (line != '0)
+        shift_zeros[band]++;
+      shift_gap[band] = 1'b1;
+      return;
+    end
+
+    // Take the latest matching stage after a zero, else the current one first
+    if (move_open) begin
+      for (int stage = move_low.size(); stage > shift_stage[band]; stage--) begin
+        low = move_low[stage - 1];
+        high = move_high[stage - 1];
+        for (int n = low; n <= high; n++) begin
+          if ((shift_gap[band] || sample != line) && sample == shifted_line(band, base + n)) begin
+            shift_stage[band] = stage;
+            shift_pick[band] = n;
+            shift_taken[band] = tick;
+            shift_gap[band] = 1'b0;
+            shift_compared[band]++;
+            return;
+          end
+        end
+      end
+    end
+    shift_gap[band] = 1'b0;
+    if (sample == line) begin
+      shift_compared[band]++;
+      return;
+    end
+    found = find_line(band, sample, base + shift_pick[band]);
+    allowed = "";
+    if (move_open)
+      allowed = "zero, a moved line or ";
+    shift_fault(band, {$sformatf("band %0d tick %0d: output I %0d Q %0d where %sI %0d Q %0d (line %0d) was due, ", band,
+                                 tick, $signed(sample[13:0]), $signed(sample[27:14]), allowed, $signed(line[13:0]),
+                                 $signed(line[27:14]), base + shift_pick[band]),
+                       found < 0 ? "no line of the band"
+                                 : $sformatf("the line of a shift by %0d ticks", found - tick)});
+  endtask
+
+  // Give the ticks that a re-centre moves every band, from an occupancy read just before it
+  // The move is the occupancy less COARSE, divided by RATE and rounded, at most 511 ticks either way. The
+  // occupancy may step by one before the check, and a half tick may round either way.
+  task automatic move_range(input int band, input int occupancy, input int coarse, output int low, output int high);
+    real ratio;
+    ratio = real'(fe_step[band]) / 4294967296.0;
+    low = int'($floor(real'(occupancy - 1 - coarse) / ratio));
+    high = int'($ceil(real'(occupancy + 1 - coarse) / ratio));
+    low = low < -511 ? -511 : (low > 511 ? 511 : low);
+    high = high < -511 ? -511 : (high > 511 ? 511 : high);
+  endtask
+
+  task automatic open_move();
+    for (int b = 0; b < band_total; b++) begin
+      shift_stage[b] = 0;
+      shift_pick[b] = 0;
+      shift_gap[b] = 1'b0;
+      shift_zeros[b] = 0;
+      shift_least_zeros[b] = 0;
+      shift_taken[b] = -1;
+      shift_faults[b] = 0;
+    end
+    move_open = 1'b1;
+  endtask
+
+  // Close the move once every band must be exact again
+  // Every running band must have taken the same move. A band that has output only zeros since its last exact
+  // output, because its moved window lies before sample 0 or its samples have not arrived, takes the move of the
+  // others, or the planned one when it is exact, and its later outputs are compared at that shift.
+  task automatic close_move(input string what);
+    int last;
+    int common;
+    bit known;
+    string text;
+    last = move_low.size();
+    known = move_low[last - 1] == move_high[last - 1];
+    common = move_low[last - 1];
+    for (int b = 0; b < band_total; b++)
+      if (band_live[b] && band_started[b] && shift_stage[b] == last && !known) begin
+        common = shift_pick[b];
+        known = 1'b1;
+      end
+    text = "";
+    for (int b = 0; b < band_total; b++) begin
+      if (!band_live[b] || !band_started[b])
+        continue;
+      if (shift_stage[b] == last) begin
+        if (known && shift_pick[b] != common)
+          error($sformatf("%s: band %0d moved by %0d ticks and the others by %0d", what, b, shift_pick[b], common));
+      end
+      else if (!shift_gap[b] || !known)
+        shift_fault(b, $sformatf("%s: band %0d had no output at its moved position by band 0 tick %0d, %0d zeros %s",
+                                 what, b, band_tick[0], shift_zeros[b], "where samples were due"));
+      if (shift_stage[b] != last && known)
+        shift_pick[b] = common;
+      if (shift_zeros[b] < shift_least_zeros[b])
+        error($sformatf("%s: band %0d output %0d zeros, expected at least %0d while its window had no samples", what,
+                        b, shift_zeros[b], shift_least_zeros[b]));
+      if (shift_faults[b] > 1)
+        error($sformatf("%s: band %0d had %0d more faults", what, b, shift_faults[b] - 1));
+      if (shift_taken[b] < 0)
+        text = {text, $sformatf(", band %0d by %0d with no moved output before the close, %0d zeros", b,
+                                shift_pick[b], shift_zeros[b])};
+      else
+        text = {text, $sformatf(", band %0d by %0d from tick %0d, %0d zeros", b, shift_pick[b], shift_taken[b],
+                                shift_zeros[b])};
+      shift_ticks[b] += shift_pick[b];
+      shift_pick[b] = 0;
+      shift_stage[b] = 0;
+      shift_faults[b] = 0;
+    end
+    move_open = 1'b0;
+    note($sformatf("%s: moved%s", what, text));
+  endtask
+
+  // Note every running band's occupancy
+  task automatic note_occupancy(input string what);
+    int value;
+    string text;
+    text = "";
+    for (int b = 0; b < band_total; b++)
+      if (band_live[b]) begin
+        read_band_occupancy(b, value);
+        text = {text, $sformatf(" %0d:%0d", b, value)};
+      end
+    note($sformatf("%s: occupancies%s", what, text));
+  endtask
+
+  // Read one band's occupancy
+  task automatic read_band_occupancy(input int band, output int value);
+    logic [63:0] word;
+    ring_read(REG_OCC + 8'(band), word);
+    value = int'($signed(word[15:0]));
+  endtask
+
+  // Check that the re-centre flag of the violating band is set, and clear every flag
+  task automatic check_recentre_flags(input logic [7:0] bands, input string what);
+    logic [63:0] status;
+    ring_read(REG_STATUS, status);
+    if ((status[7:0] & bands) !== bands)
+      error($sformatf("%s: STATUS %h, expected re-centre bits %02h", what, status, bands));
+    if (status[25:18] !== 8'h00)
+      error($sformatf("%s: STATUS.overflow %02h", what, status[25:18]));
+    ring_write(REG_STATUS, 64'hFFFF);
+  endtask
+
+  // Start bands of the loaded case while the others run on
+  task automatic start_some(input logic [7:0] bands);
+    logic [7:0] rising;
+    rising = bands & ~shadow[REG_CONTROL][7:0];
+    for (int b = 0; b < band_total; b++)
+      if (rising[b]) begin
+        clear_band(b);
+        band_live[b] = 1'b1;
+        shift_ticks[b] = 0;
+        shift_pick[b] = 0;
+        shift_stage[b] = 0;
+      end
+    ring_write(REG_CONTROL, case_control & ~64'hFF | 64'(bands));
+    repeat (2) @(posedge clk_fe);
+    for (int b = 0; b < band_total; b++)
+      if (rising[b])
+        fe_on[b] = 1'b1;
+    note($sformatf("bands %02h started, %02h running", rising, bands));
+  endtask
+
+  // Stop every band and reset the core, then load a case for a phase of its own
+  task automatic begin_phase(input string name);
+    monitor_on = 1'b0;
+    for (int b = 0; b < band_total; b++)
+      clear_band(b);
+    own_stimulus = 1'b0;
+    shift_check = 1'b0;
+    variant_check = 1'b0;
+    fe_period = 9775170;
+    ring_period = 5000000;
+    pulse_core_reset();
+    load_case(name);
+    configure(59);
+    phase_bounds = shadow[REG_OCC_BOUNDS];
+    moved_bands = '0;
+    for (int b = 0; b < band_total; b++)
+      shift_compared[b] = 0;
+    monitor_on = 1'b1;
+  endtask
+
+  task automatic end_phase(input string what);
+    string text;
+    text = "";
+    for (int b = 0; b < band_total; b++)
+      if (band_started[b])
+        text = {text, $sformatf(" %0d:%0d", b, shift_compared[b])};
+    note($sformatf("%s: outputs compared with the model%s", what, text));
+    monitor_on = 1'b0;
+    ring_write(REG_CONTROL, case_control & ~64'hFF);
+    for (int b = 0; b < band_total; b++)
+      clear_band(b);
+    shift_check = 1'b0;
+  endtask
+
+  // Move bands at RATE 1.0 back over sample 0, back to near full and forward by 127 ticks
+  // Bands 0, 3 and 5 start together, and band 5 is started again 300 ticks later, when every word of its delay line
+  // holds a sample of its first start. Band 3 has COARSE 290, and its first 40 samples are held back, so that it
+  // settles near 240. Band 0 then leaves the lower bound with COARSE 45 above its occupancy, so every band moves back
+  // 45 ticks. That puts band 5 from about position 16, where its window has passed sample 0, wholly before sample 0
+  // again, and band 3 back to near its COARSE, more samples than the delay line holds. Next band 0 leaves an upper
+  // bound just under its occupancy with COARSE 127 below it, and every band moves 127 ticks forward, which with the
+  // tick's own step is a jump of 128 samples. Band 3 lies above that bound too, and band 0, the lowest such band,
+  // sets the move.
+  task automatic run_far_moves();
+    int occupancy;
+    int low;
+    int high;
+    int trigger;
+    note("phase far_moves: bands 0, 3 and 5 at RATE 1.0 moved back 45 and forward 127 ticks");
+    begin_phase("recentre_fast");
+    shift_check = 1'b1;
+    start_some(8'h29);
+    fe_pause[3] = 40;
+    wait_tick(0, 300);
+
+    // Stop band 5 once its line holds a sample in every word, and start it again
+    ring_write(REG_CONTROL, case_control & ~64'hFF | 64'h09);
+    repeat (RESTART_CYCLES) @(posedge clk_core_out);
+    band_live[5] = 1'b0;
+    start_some(8'h29);
+    wait_tick(5, 88);
+
+    // Move back 45 ticks
+    read_band_occupancy(0, occupancy);
+    ring_write(REG_COARSE, 64'(occupancy + 45));
+    move_range(0, occupancy, occupancy + 45, low, high);
+    move_low = '{low};
+    move_high = '{high};
+    open_move();
+    ring_write(REG_OCC_BOUNDS, phase_bounds & ~64'h1FF | 64'(occupancy + 2));
+    trigger = band_tick[0];
+    note($sformatf("band 0 at occupancy %0d below the lower bound %0d, a move of %0d to %0d ticks, band 5 at tick %0d",
+                   occupancy, occupancy + 2, low, high, band_tick[5]));
+    wait_tick(0, trigger + 30);
+    close_move("move back 45");
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    check_recentre_flags(8'h01, "move back 45");
+    note_occupancy("after the move back 45");
+    wait_tick(0, band_tick[0] + 80);
+
+    // Move forward 127 ticks
+    read_band_occupancy(0, occupancy);
+    ring_write(REG_COARSE, 64'(occupancy - 127));
+    move_range(0, occupancy, occupancy - 127, low, high);
+    move_low = '{low};
+    move_high = '{high};
+    open_move();
+    ring_write(REG_OCC_BOUNDS, 64'(occupancy - 10) << 16 | phase_bounds & 64'h1FF);
+    trigger = band_tick[0];
+    note($sformatf("band 0 at occupancy %0d above the upper bound %0d, a move of %0d to %0d ticks", occupancy,
+                   occupancy - 10, low, high));
+    wait_tick(0, trigger + 40);
+    close_move("move forward 127");
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    check_recentre_flags(8'h01, "move forward 127");
+    note_occupancy("after the move forward 127");
+    wait_tick(0, band_tick[0] + 250);
+    end_phase("far_moves");
+  endtask
+
+  // Move at the limit of 511 ticks, back at RATE 0.4 and forward with a band at RATE 1.0
+  // Band 0 runs alone at RATE 0.4 until its position will be about 220 samples past sample 0 when the move applies.
+  // With COARSE 290 it leaves the lower bound and moves back the most, 511 ticks or 204.4 samples, to an occupancy
+  // of about 240. Band 3 then starts at RATE 1.0, and band 0 leaves an upper bound with COARSE 0, so every band
+  // moves 511 ticks forward. That puts band 3 over 400 samples ahead of the last it has received, so its window stays
+  // empty and it must output zero, at least for the 16 ticks that a new re-centre waits. Band 3 then leaves the
+  // lower bound, and with its COARSE set above its old occupancy it moves every band back 511 ticks, to where each
+  // band was before.
+  task automatic run_limit_moves();
+    int occupancy;
+    int other;
+    int low;
+    int high;
+    int trigger;
+    note("phase limit_moves: band 0 at RATE 0.4 moved back 511 ticks, then with band 3 forward and back 511");
+    begin_phase("recentre_slow");
+    shift_check = 1'b1;
+    start_some(8'h01);
+    wait_tick(0, 560);
+
+    // Move back 511 ticks
+    read_band_occupancy(0, occupancy);
+    ring_write(REG_COARSE, 64'd290);
+    move_range(0, occupancy, 290, low, high);
+    move_low = '{low};
+    move_high = '{high};
+    open_move();
+    ring_write(REG_OCC_BOUNDS, phase_bounds & ~64'h1FF | 64'(occupancy + 2));
+    trigger = band_tick[0];
+    note($sformatf("band 0 at occupancy %0d below the lower bound %0d, a move of %0d to %0d ticks", occupancy,
+                   occupancy + 2, low, high));
+    wait_tick(0, trigger + 90);
+    close_move("move back 511");
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    check_recentre_flags(8'h01, "move back 511");
+    note_occupancy("after the move back 511");
+
+    // Move forward 511 ticks and back
+    start_some(8'h09);
+    wait_tick(3, 150);
+    read_band_occupancy(0, occupancy);
+    read_band_occupancy(3, other);
+    ring_write(REG_COARSE + 8'd3, 64'(other + 5));
+    ring_write(REG_COARSE, 64'd0);
+    move_range(0, occupancy, 0, low, high);
+    move_low = '{low, 0};
+    move_high = '{high, 0};
+    open_move();
+    shift_least_zeros[3] = 16;
+    ring_write(REG_OCC_BOUNDS, 64'(occupancy - 20) << 16 | phase_bounds & 64'h1FF);
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    trigger = band_tick[0];
+    note($sformatf("band 0 at occupancy %0d above the upper bound %0d, a move of %0d to %0d ticks, band 3 at %0d",
+                   occupancy, occupancy - 20, low, high, other));
+    wait_tick(0, trigger + 180);
+    close_move("move forward 511 and back");
+    check_recentre_flags(8'h09, "move forward 511 and back");
+    note_occupancy("after the move forward 511 and back");
+    wait_tick(0, band_tick[0] + 150);
+    end_phase("limit_moves");
+  endtask
+
+  // Compare a band's output with both outcomes of a gain write
+  // Line t of the early file has the new gains from the case's change dump on, and that of the late file from the
+  // dump after it. A band must follow one of them over every tick compared.
+  task automatic check_variants(input int band, input int tick, input logic [27:0] sample);
+    logic [27:0] early;
+    logic [27:0] late;
+    if (tick > variant_until)
+      return;
+    early = expected_samples[band * OUTPUT_DEPTH + tick][27:0];
+    late = expected_late[band * OUTPUT_DEPTH + tick][27:0];
+    if (sample !== early)
+      variant_left[band][0] = 1'b0;
+    if (sample !== late)
+      variant_left[band][1] = 1'b0;
+    if (variant_left[band] == 2'b00 && !variant_failed[band]) begin
+      variant_failed[band] = 1'b1;
+      error({$sformatf("band %0d tick %0d: I %0d Q %0d, expected I %0d Q %0d (new gains from dump %0d)", band, tick,
+                       $signed(sample[13:0]), $signed(sample[27:14]), $signed(early[13:0]), $signed(early[27:14]),
+                       params[15]),
+             $sformatf(" or I %0d Q %0d (from dump %0d)", $signed(late[13:0]), $signed(late[27:14]), params[15] + 1)});
+    end
+  endtask
+
+  // Write the gains around the end of a dump until the write has fallen at every band's loop read
+  // Each try restarts all eight bands with one CONTROL value and writes the other one near the end of dump 1. In
+  // wide mode the bands end their dumps in consecutive cycles, so the count of bands that kept the old gains for
+  // that dump places the write among their reads. The tries alternate the direction of the change. Each write's
+  // last byte is taken a set number of core cycles from band 0's last output of the dump, which 10 ticks, two whole
+  // wide patterns of 52 cycles, before it foretell exactly, and clk_ring is held once so that its edge falls there.
+  // The sweep first steps back to a write that every band reads after it, and then steps on one core cycle at a time
+  // until every band has read before it. Each step that raises the count by one has fallen just after the read of
+  // one more band.
+  task automatic run_gain_write();
+    int last_tick;
+    int aim;
+    int kept;
+    int lost;
+    int previous;
+    longint dump_end;
+    longint last_byte;
+    longint rise;
+    logic [8:0] seen;
+    string pattern;
+    note("phase gain_write: gain writes swept over the loop reads at the end of dump 1");
+    begin_phase("gains_faster");
+    variant_check = 1'b1;
+    last_tick = (int'(params[15]) + 1) * dump_length - 1;
+    variant_until = last_tick + 16;
+    aim = -12;
+    previous = -1;
+    seen = '0;
+    for (int attempt = 0; attempt < 16 && previous < 8; attempt++) begin
+      load_case(attempt % 2 == 0 ? "gains_faster" : "gains_slower");
+      for (int b = 0; b < band_total; b++) begin
+        variant_left[b] = 2'b11;
+        variant_failed[b] = 1'b0;
+      end
+      monitor_on = 1'b1;
+      start_bands();
+
+      // Take the write's last byte a set number of core cycles from band 0's last output of the dump
+      wait_tick(0, last_tick - 10);
+      dump_end = reference_fs[(last_tick - 10) % 16] + 104 * sys_period;
+      last_byte = dump_end + longint'(aim) * sys_period;
+      rise = last_byte - 11 * ring_period;
+      ring_rise_at = rise;
+      @(posedge clk_ring);
+      if ($time != rise)
+        error($sformatf("gain write %0d: clk_ring rose at %0d fs, not at %0d fs", attempt, $time, rise));
+      ring_write(REG_CONTROL, case_change);
+      wait_tick(0, variant_until + 1);
+      monitor_on = 1'b0;
+      ring_write(REG_CONTROL, case_change & ~64'hFF);
+      repeat (RESTART_CYCLES) @(posedge clk_core_out);
+
+      // Count the bands that kept the old gains for the dump
+      kept = 0;
+      lost = 0;
+      pattern = "";
+      for (int b = 0; b < band_total; b++) begin
+        kept += variant_left[b] == 2'b10;
+        lost += variant_left[b] == 2'b00;
+        pattern = {pattern, variant_left[b] == 2'b10 ? "o" : (variant_left[b] == 2'b01 ? "n" :
+                                                              (variant_left[b] == 2'b00 ? "x" : "?"))};
+      end
+      kept += lost;
+      note($sformatf("gain write %0d (%s): last byte taken %0d core cycles from the dump's end, bands %s, count %0d",
+                     attempt, attempt % 2 == 0 ? "faster" : "slower", aim, pattern, kept));
+
+      // Step back until no band has read first, then forward one cycle at a time
+      if (previous < 0 && kept > 0) begin
+        aim -= kept + 1;
+        continue;
+      end
+      if (previous >= 0 && kept == previous + 1)
+        seen[kept] = 1'b1;
+      else if (previous >= 0 && kept != previous)
+        error($sformatf("gain write %0d: the count went from %0d to %0d in one core cycle", attempt, previous, kept));
+      previous = kept;
+      aim++;
+    end
+    for (int c = 1; c <= 8; c++)
+      if (!seen[c])
+        error($sformatf("no gain write fell just after the loop read of band %0d", c - 1));
+    variant_check = 1'b0;
+    for (int b = 0; b < band_total; b++)
+      clear_band(b);
+  endtask
+
+  // Reset the core just after it has performed a ring read
+  // The read goes to the node at 50 MHz, and rst_core_n falls a set time after the clk_ring edge that takes the
+  // packet's last byte and rises 100 ns later. Every answer must be 02, or the outcome of the read when the core
+  // performed it: 01 with the ID, or 03 with 0 for an address outside the map.
+  task automatic read_across_reset(input logic [7:0] address, input longint delay, output int outcome);
+    logic [87:0] reply;
+    bit received;
+    ring_send({8'h00, 64'd0, address, 1'b0, 7'd0});
+    #(delay - ring_period / 2);
+    rst_core_n = 1'b0;
+    fork
+      begin
+        #100000000;
+        rst_core_n = 1'b1;
+      end
+      ring_wait_reply(reply, received);
+    join
+    repeat (6) @(posedge clk_ring);
+    reset_shadow();
+    outcome = -1;
+    if (!received)
+      error($sformatf("no answer to the read of 0x%02h with the core reset %0.1f ns after its last byte", address,
+                      real'(delay) / 1.0e6));
+    else if (reply[15:8] !== address || reply[7:0] !== 8'h7F)
+      error($sformatf("answer header %02h %02h to the read of 0x%02h", reply[7:0], reply[15:8], address));
+    else if (reply[87:80] === 8'h02)
+      outcome = 0;
+    else if (address == REG_ID && reply[87:80] === 8'h01 && reply[79:16] === ID_VALUE)
+      outcome = 1;
+    else if (address != REG_ID && reply[87:80] === 8'h03 && reply[79:16] === 64'd0)
+      outcome = 1;
+    else
+      error($sformatf("read of 0x%02h with the core reset %0.1f ns after its last byte answered %02h with data %h",
+                      address, real'(delay) / 1.0e6, reply[87:80], reply[79:16]));
+  endtask
+
+  // Sweep the reset in steps of 5 ns from 40 to 140 ns, from a reset that meets the request to one after the node has
+  // taken the core's answer, so that each address must get both kinds of answer
+  task automatic run_reset_after_read();
+    logic [7:0] addresses [2] = '{REG_ID, 8'h07};
+    int outcome;
+    int counts [3];
+    note("phase reset_after_read: core resets swept over a read of ID and of an unmapped address");
+    if (pwr_lp_active === 1'b1)
+      leave_lowpower();
+    monitor_on = 1'b0;
+    ring_period = 20000000;
+    repeat (4) @(posedge clk_ring);
+    for (int a = 0; a < 2; a++) begin
+      counts = '{0, 0, 0};
+      for (longint delay = 40000000; delay <= 140000000; delay += 5000000) begin
+        read_across_reset(addresses[a], delay, outcome);
+        counts[outcome + 1]++;
+      end
+      note($sformatf("read of 0x%02h across a core reset: %0d not performed, %0d performed, %0d wrong",
+                     addresses[a], counts[1], counts[2], counts[0]));
+      if (counts[1] == 0 || counts[2] == 0)
+        error($sformatf("the resets missed the read of 0x%02h, %0d answers 02 and %0d performed", addresses[a],
+                        counts[1], counts[2]));
+    end
+    ring_period = 5000000;
   endtask
 
 endmodule
