@@ -400,8 +400,8 @@ it again. This cannot happen while the occupancy
 stays inside OCC_BOUNDS, because the upper bound lies 26 samples below the band's capacity. An empty FIFO gives
 nothing to its delay line, and the band's occupancy falls until a correction is held back or the band leaves the lower
 bound. A FIFO of a band whose enable is 0 is drained, one sample every two core cycles, and its samples are dropped at
-the delay line. Keep a band's enable at 0 for at least 128 core cycles before you set it again, so that no sample of
-its last run counts as a sample of the new one.
+the delay line. If the band's COARSE is above 238, keep its enable at 0 for at least 128 core cycles before you set it
+again, so that none of the samples that it holds back counts as a sample of the new run.
 
 Fill bounds and corrections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
