@@ -103,9 +103,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# Repair setup on the routed wires
-# Pins are not swapped, so that every change shows in a cell's master, place or nets.
+# Repair the static ports' nets as switching nets
+# Case analysis holds test_mode and scan_en, so their nets show no slew to the repairs. The tree stage's timing
+# repair put an INVx1 on the inverted test_mode of the ring clock mux, and routed it drove eight loads at 329 ps at SS
+# against the 320 ps limit (sign-off, before this repair). Pins are not swapped in the setup repair, so that every
+# change shows in a cell's master, place or nets.
 global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Repair setup on the routed wires
 repair_timing -setup -skip_pin_swap -skip_gate_cloning {*}[flow_env FLOW_ECO_REPAIR_ARGS ""]
 
 # Pad the last hold misses one endpoint at a time
