@@ -371,3 +371,23 @@ run stopped before that figure existed.
      - 0
      - 19,365
      - `freeze-pass <freeze-pass.rst>`_
+   * - mend-pass (first layout)
+     - ``make gds`` and ``make signoff`` in the working tree at 14ba4ba, the mended RTL: every project check passed,
+       the whole sign-off failed on the slew of the inverted test_mode net (27 passed, record stale)
+     - +28.2 (sign-off)
+     - 0
+     - +2.3 (wide FF, sign-off)
+     - none
+     - 0
+     - 19,704
+     - `mend-pass <mend-pass.rst>`_
+   * - mend-pass
+     - ``make signoff SIGNOFF_ARGS=--record`` at 81c90d2 from a clean folder, the mended RTL with the static ports'
+       slew repair in the routed ECO: every project check passed and SIGNOFF PASS (27 checks)
+     - +28.2 (sign-off)
+     - 0
+     - +2.3 (wide FF, sign-off)
+     - none
+     - 0
+     - 19,704
+     - `mend-pass <mend-pass.rst>`_

@@ -2,38 +2,42 @@
 
 Ammolite-FDR is the band fractional-delay resampler and interband bias calibrator of a multi-frequency GNSS receiver, on ASAP7 at 1063.92 MHz. It aligns eight bands of 12-bit I/Q in time through a two-clock SRAM FIFO and a delay line per band, resamples them onto one 102.3 MS/s grid with a six-tap Farrow interpolator, removes each band's phase bias with a CORDIC, and drives its group-delay and phase loops from a pilot correlator. The output is a 14-bit I/Q stream with a band tag and an epoch strobe, at 818.4 MS/s in wide mode and 613.8 MS/s in low-power mode. Control comes over a daisy-chained register ring. The block is one flat level with 18 SRAM macros, and its three modes (wide, lowpower, shift) are timed on one routed database with one clock tree.
 
-![Layout of release 2.0 from run freeze-pass, 237.6 x 159.8 um: SRAMs outlined, cells coloured by unit, clock trunk in yellow, spare cell clusters marked +](doc/images/layout.png)
+![Layout of release 2.0 from run mend-pass, 237.6 x 159.8 um: SRAMs outlined, cells coloured by unit, clock trunk in yellow, spare cell clusters marked +](doc/images/layout.png)
 
 ## Status
 
-**Release 1.3** (commit 662735d) is the signed-off release, with four Farrow taps. Run release-1.3-clean (`make signoff SIGNOFF_ARGS=--record` on a clean clone of 96c0924) passed every project check and gave **SIGNOFF PASS**. It draws 55.01 mW on the wide workload, and its worst setup and hold slack are +42.2 ps (wide SS) and +2.5 ps (FF). `doc/releases.rst` gives its figures and how to rebuild each release at its commit.
+**Release 1.3** (commit 662735d) is the last signed-off release with four Farrow taps. Run release-1.3-clean (`make signoff SIGNOFF_ARGS=--record` on a clean clone of 96c0924) passed every project check and gave **SIGNOFF PASS**. `doc/releases.rst` gives its figures and how to rebuild each release at its commit.
 
-**Release 2.0**, the six-tap derivative on this branch, is not signed off. Its RTL is frozen at commit 6656e97. The figures below come from run freeze-pass (`runs/freeze-pass.rst`): `make signoff ROUTE_OVERFLOW_LIMIT=2 SIGNOFF_ARGS=--record` on a clean clone of commit 13e18b8. Its whole sign-off gave **SIGNOFF PASS** (27 checks), every project check passed, and the wide workload draws 57.76 mW against the goal of 58.5. The one target missed is the global-route overflow: the first global route left 2 tracks over, the route stage stopped as it must, and the run let them pass.
+**Release 2.0**, the six-tap derivative on this branch, is signed off at commit 81c90d2 by run mend-pass (`runs/mend-pass.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone of 81c90d2 with an empty build folder gave **SIGNOFF PASS** (27 checks), and every project check passed. Its RTL carries the mends of five defects that the layout of run freeze-pass (RTL 6656e97) still had: re-centre moves of 128 samples or more, moves back across sample 0 and moves back to an occupancy above about 255 read the wrong samples, a CONTROL write could split one dump's loop gains, and a core reset just after a ring read's acknowledge changed the answer. Each has a check in the testbench that fails on the RTL of freeze-pass. The figures below are run mend-pass's.
 
-| target | limit | release 2.0 (run freeze-pass) | release 1.3 (run release-1.3) |
+| target | limit | release 2.0 (run mend-pass) | release 1.3 (run release-1.3) |
 |---|---|---|---|
 | FARROW_TAPS, interpolation error at 0.10 cycles per sample | 6, about 55 dB | 6, 54.9 dB below the signal (model's sine check, floor 54 dB); RTL equal to the model in all 12 bench runs | 4, 39.6 dB |
 | ID | 0x0602_414D_4D4F_4644 | read in the register runs and the unit benches | 0x0001_414D_4D4F_4644 |
 | issue-to-output latency, angle read | 34 cycles, angle at issue plus 10 | 34 and issue plus 10 in every sample of the 12 bench runs (`tb/run.sh` probes) | the same |
-| cells, synthesized and placed | about 80,000 and 87,000, at most 100,000 | 79,468 and 85,179 (86,735 in the finished layout) | 75,145 and 82,048 |
-| placed timing at SS, wide | within 5% of the period (-47 ps) | -8.2 ps | |
-| global-route overflow before detailed routing | 0, the route stage stops otherwise | **2 tracks: missed** (the stage stopped, and the run let them pass) | 708 tracks (release 1.2) |
-| outline | 3:2 at 53% of the derivative's placement | core 233.28 x 155.52 um, die 237.60 x 159.84 um (37,978 um2), 53.4% at placement | die 36,700 um2 |
-| insertion and skew, derated | at most 350 and 80 ps in both functional modes | 333.0 and 72.5 ps (lowpower SS), 328.0 and 73.5 ps (wide SS) | 336.3 and 72.9 ps |
-| worst setup and hold slack, sign-off | at least 0 | +26.3 ps (wide SS) and +3.7 ps (wide and lowpower FF) | +42.2 and +2.5 ps |
+| cells, synthesized and placed | about 80,000 and 87,000, at most 100,000 | 80,070 and 85,657 (87,121 in the finished layout) | 75,145 and 82,048 |
+| placed timing at SS, wide | within 5% of the period (-47 ps) | not measured in run mend-pass (freeze-pass: -8.2 ps); the layout's own timing after the tree's repair was +18.7 ps | |
+| global-route overflow before detailed routing | 0, the route stage stops otherwise | none | 708 tracks (release 1.2) |
+| outline | 3:2 at 53% of the derivative's placement | core 233.28 x 155.52 um, die 237.60 x 159.84 um (37,978 um2), 53.8% at placement | die 36,700 um2 |
+| insertion and skew, derated | at most 350 and 80 ps in both functional modes | 330.1 and 70.1 ps (lowpower SS), 325.2 and 71.1 ps (wide SS) | 336.3 and 72.9 ps |
+| clock-pin slew at TT | at most 60 ps | 59.7 ps | |
+| worst setup and hold slack, sign-off | at least 0 | +28.2 ps (wide SS) and +2.3 ps (wide and lowpower FF) | +42.2 and +2.5 ps |
 | sign-off | whole run in every mode, failures listed by class | **SIGNOFF PASS**, 27 checks, every mode at SS, TT and FF | SIGNOFF PASS |
-| power, wide workload | at most 58.5 mW | 57.76 mW | 55.01 mW |
-| power, low-power workload | reported | 57.06 mW over the low-power part (release 1.3: 54.80 over the same part) | 51.00 mW over the whole run |
+| power, wide workload | at most 58.5 mW | 58.13 mW | 55.01 mW |
+| power, low-power workload | reported | 57.19 mW over the low-power part (release 1.3: 54.80 over the same part) | 51.00 mW over the whole run |
+| mutants caught by the bench | at least 85% and 70% | 27 of 30 and 18 of 20 | 26 of 30 and 17 of 20 |
 
-Closed in release 2.0: the function at six taps, the RTL path fixes (placed wide SS from -130.5 to -8.2 ps), the outline, the clock tree, every project check on the routed layout, and CI with the lock check.
+Closed in release 2.0: the function at six taps with the five defects mended, the RTL path fixes, the outline, the global-route overflow of the first route, the clock tree, the sign-off, every project check on the routed layout, and CI with the lock check. The ECO sets of releases 1.1 and 1.3 are kept in `eco/`, outside the build and CI, and `eco/README.rst` names the commits at which they run (064c1a1 and 77de337).
 
-Open: the global-route overflow of the first route (2 single tracks in the east half, where the horizontal demand is highest, `runs/overflow-trials.rst`). The die area of release 2.0 (37,978 um2) is to join the locked limits as the derivative's goal. Closure, the hand-off views and the release bars follow in the next part of release 2.0.
+Open: nothing in `signoff/pending`. The die area of release 2.0 (37,978 um2) is to join the locked limits as the derivative's goal.
 
 Known weaknesses, listed in full in the integration notes and the run records:
+- Margins are thin: hold +2.3 ps at FF, clock-pin slew 59.7 ps against 60, and the wide workload 0.37 mW under its goal.
+- A move back of more than 240 samples, or to more than 16 samples above the band's COARSE, still reads words that hold later samples, because the delay line holds 256 words (interface, Delay line).
+- A band with COARSE above 238 needs its enable at 0 for 128 core cycles before a restart. That wait is derived from the FIFO's drain rate and has no check of its own.
 - The bench's probes of the loop bound and the angle lag run in `bash tb/run.sh` only, because the sign-off allows no bench that reaches into the design.
-- Mutant 19 (an SRAM write enable stuck on) is seen by no bench.
+- Mutant 19 (an SRAM write enable stuck on) is seen by no bench. The unit benches of the other four survivors pass on the mended RTL but were not planted on it again.
 - The SRAM views are typical-only, so power and macro timing are estimates.
-- The worst hold slack is thin at FF.
 
 ## Building
 
@@ -51,4 +55,4 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make power-report` | power by unit and cell class from the last sign-off run |
 | `make lock`, `ci` | the lock check and the continuous integration script |
 
-Run freeze-pass took 54 min to the whole sign-off, and 8 min more for the low-power power run, on 15 cores. CI (`.ci/run`) takes about 7 min. `make BUILD=DIR ...` builds into another folder. The documents are in `doc/`, and the run records in `runs/`.
+Run mend-pass took 52.5 min to the whole sign-off and the low-power power run, on 15 cores. CI (`.ci/run`) takes about 7 min. `make BUILD=DIR ...` builds into another folder. The documents are in `doc/`, and the run records in `runs/`.
