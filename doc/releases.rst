@@ -205,8 +205,8 @@ sources. At the release commit ``make signoff`` builds release 1.2's finished da
 fingerprint of its base layers (every instance's master, place and orientation, fill and decaps included), applies
 the ECO and signs off two configurations, ``signoff/ammolite_fdr.toml`` for the base and
 ``signoff/ammolite_fdr_eco.toml`` with a frozen table for the ECO. The fingerprint check was seen to fail on a start
-with one cell moved. Release 2.0 carries the change in its RTL, and the patch, the fingerprint, the ECO script and
-the ECO configuration stay at the release commit.
+with one cell moved. Release 2.0 carries the change in its RTL. The patch, the fingerprint, the ECO script and the
+ECO configuration run at the release commit, and copies of them stand in ``eco/release-1.3/`` (see ``eco/README.rst``).
 
 Sign-off and figures
 ~~~~~~~~~~~~~~~~~~~~
@@ -344,7 +344,18 @@ The first part of release 2.0 took the derivative to its first full pass and to 
    * - freeze-pass
      - 13e18b8
      - the pass of the frozen RTL (commit 6656e97), which gives the outline for the limits
+   * - mend-pass
+     - 81c90d2
+     - the pass of the mended RTL: SIGNOFF PASS with every project check passed and no overflow in the first global
+       route
 
 The RTL is frozen at commit 6656e97, which gave each band's oscillators their own copy of the re-centre direction
 after the first full pass. Its placed area is 19,365 um2 of cells, taps and macros (53.4% of a 233.28 x 155.52 um
-core), and the die is 237.60 x 159.84 um (37,978 um2). The README gives the state of every target with its run.
+core), and the die is 237.60 x 159.84 um (37,978 um2).
+
+The layout of the frozen RTL held five defects that gave wrong data or a wrong ring answer with no flag: re-centre
+moves of 128 samples or more, moves back across sample 0 and moves back to an occupancy above about 255 read the wrong
+samples, a CONTROL write could give one dump gains of two values, and a core reset just after a ring read's
+acknowledge changed the answer. Commits 65e8c33, 90ef604 and 86558c3 mend them in the RTL, and each has a check in the
+testbench that fails on the frozen RTL. Run mend-pass laid the mended RTL out again from synthesis at commit 81c90d2
+and gave SIGNOFF PASS on the same outline. The README gives the state of every target with its run.
