@@ -8,8 +8,8 @@ in :doc:`interface`.
 
 These notes describe release 2.0, the six-tap derivative. You connect it as you connect release 1.3, with the same
 ports, pin edges, clocks, constraints and handshakes, and `Release 2.0 against release 1.3`_ lists what differs.
-Where a table below was measured on release 1.2's layout, which release 1.3 shares, it says so, and the derivative's
-own layout will replace it.
+Every measured table below comes from the derivative's own layout in run mend-pass, ``make signoff`` on a clean
+checkout of commit 81c90d2.
 
 Pins
 ----
@@ -70,13 +70,11 @@ Timing exceptions
 
 Each mode adds a few exceptions to its clock and port constraints. Every asynchronous input, clock-domain crossing and
 the pwr_lp_active output gets a max delay, which ignores clock latency, in place of the single-cycle check, and no hold
-check. The table lists every exception with its written reason and the endpoints that it matches on release 1.2's
-layout. The counts come from that layout's exception report (run release-1.2b), which ``make exception-report``
-writes into ``build/reports/exceptions.txt`` for the finished layout. An endpoint is a register data or asynchronous
-pin or an output port that the exception's start points reach, and on release 1.2's layout every one of them has a
-timed path that the exception governs. The report fails on an exception that matches no timed path, has no written
-reason or can't be counted. The derivative has the same exceptions, and its own counts are open until its layout is
-finished.
+check. The table lists every exception with its written reason and the endpoints that it matches in the finished
+layout of run mend-pass at SS. The counts come from the run's exception report, which ``make exception-report``
+writes into ``build/reports/exceptions.txt``. An endpoint is a register data or asynchronous pin or an output port
+that the exception's start points reach, and in run mend-pass every one of them has a timed path that the exception
+governs. The report fails on an exception that matches no timed path, has no written reason or can't be counted.
 
 .. list-table::
    :header-rows: 1
@@ -188,27 +186,24 @@ Forwarded clock
 ~~~~~~~~~~~~~~~
 
 Clock the correlator bank from clk_core_out, which leaves the core tree near the east edge. Its edge at the pin comes
-0 to 120 ps after the mean clock arrival at the out_* registers, at every corner in both functional modes. out_* is
-timed against clk_core_out as well as against clk_core, with the same output delays. Sample out_* on the next rising
-edge of clk_core_out. The data change no earlier than 8 ps after the clk_core_out edge that launched them, and leave
-425 ps (wide) or 735 ps (low-power) before the next edge. ``make handoff`` measures the window on the routed block
-for each mode and corner and writes it, with the insertion delay and skew, into ``build/handoff/clocks.txt``.
-``make clock-report`` writes the same window into ``build/reports/clock_report.txt``, with the core insertion delay and
-skew with and without derates and the clk_fe and clk_ring arrivals at the registers behind their ports.
+0 to 120 ps after the mean clock arrival at the out_* registers, at every corner in both functional modes. In run
+mend-pass it comes 19.2 ps (FF) to 32.9 ps (SS) after that mean, in all three modes. out_* is timed against clk_core_out
+as well as against clk_core, with the same output delays. Sample out_* on the next rising edge of clk_core_out. The data
+change no earlier than 8 ps after the clk_core_out edge that launched them, and leave 425 ps (wide) or 735 ps
+(low-power) before the next edge. ``make handoff`` measures the window on the routed block for each mode and corner and
+writes it, with the insertion delay and skew, into ``build/handoff/clocks.txt``. ``make clock-report`` writes the same
+window into ``build/reports/clock_report.txt``, with the core insertion delay and skew with and without derates and the
+clk_fe and clk_ring arrivals at the registers behind their ports.
 
 Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the clock report of release 1.2's layout (``make clock-report``, run release-1.2b), in ps from the
-clock port. Insertion is the latest arrival at a clk_core sink and skew the spread of arrivals over all 13,860 sinks,
-the 5,849 gated flip-flops and the 35 spare flip-flops included. The derated figures take the latest sink with the 5%
-late derate and the earliest with the early one, and are held to the limits of 350 ps and 80 ps. clk_core_out is
-given against the mean arrival at the out_* registers, and clk_fe and clk_ring as the mean arrival at the registers
-behind their ports and the largest offset from it, without derates.
-
-The derivative's die reaches about 5 um further east and 3 um further north, and its tree has about 1,000 sinks
-more. :doc:`specification` estimates its derated insertion at about 343 ps and its skew at about 75 ps, and its own
-clock report will replace these tables.
+The table gives the clock report of run mend-pass (``make clock-report``), in ps from the clock port. Insertion is the
+latest arrival at a clk_core sink and skew the spread of arrivals over all 15,006 sinks, the 5,849 gated flip-flops and
+the 35 spare flip-flops included. The derated figures take the latest sink with the 5% late derate and the earliest with
+the early one, and are held to the limits of 350 ps and 80 ps. clk_core_out is given against the mean arrival at the
+out_* registers, and clk_fe and clk_ring as the mean arrival at the registers behind their ports and the largest offset
+from it, without derates.
 
 .. list-table::
    :header-rows: 1
@@ -222,50 +217,50 @@ clock report will replace these tables.
      - clk_ring registers (offset)
    * - wide
      - SS
-     - 316.4 / 44.7
-     - 332.3 / 74.1
-     - 302.1, 336.8 (34.7)
-     - 148.3 (5.8)
-     - 136.9 (2.0)
+     - 309.7 / 42.3
+     - 325.2 / 71.1
+     - 300.8, 333.7 (32.9)
+     - 159.9 (4.3)
+     - 150.1 (0.3)
    * - wide
      - TT
-     - 245.0 / 34.1
-     - 257.3 / 56.9
-     - 235.1, 260.4 (25.3)
-     - 113.2 (5.8)
-     - 106.7 (2.5)
+     - 238.8 / 31.9
+     - 250.8 / 54.2
+     - 232.1, 256.2 (24.1)
+     - 122.7 (3.5)
+     - 117.3 (0.4)
    * - wide
      - FF
-     - 208.7 / 30.2
-     - 219.1 / 49.5
-     - 200.5, 220.6 (20.2)
-     - 94.5 (6.0)
-     - 90.9 (3.3)
+     - 202.8 / 27.8
+     - 212.9 / 46.7
+     - 196.7, 215.9 (19.2)
+     - 103.0 (3.1)
+     - 100.1 (0.4)
    * - low-power
      - SS
-     - 320.3 / 43.0
-     - 336.3 / 72.9
-     - 305.9, 340.6 (34.7)
-     - 148.3 (5.8)
-     - 136.9 (2.0)
+     - 314.4 / 40.7
+     - 330.1 / 70.1
+     - 305.5, 338.4 (32.9)
+     - 159.9 (4.3)
+     - 150.1 (0.3)
    * - low-power
      - TT
-     - 248.0 / 32.9
-     - 260.4 / 56.1
-     - 238.0, 263.3 (25.3)
-     - 113.2 (5.8)
-     - 106.7 (2.5)
+     - 242.4 / 30.8
+     - 254.5 / 53.5
+     - 235.7, 259.7 (24.1)
+     - 122.7 (3.5)
+     - 117.3 (0.4)
    * - low-power
      - FF
-     - 211.1 / 28.9
-     - 221.6 / 48.6
-     - 202.9, 223.0 (20.2)
-     - 94.5 (6.0)
-     - 90.9 (3.3)
+     - 205.6 / 26.7
+     - 215.9 / 45.9
+     - 199.5, 218.8 (19.2)
+     - 103.0 (3.1)
+     - 100.1 (0.4)
 
-The second table splits the derated arrivals into the 8,011 sinks behind no register gate (SRAM gates and their
-macros among them) and the 5,849 flip-flops behind the 160 register gates, and gives the delay of the gate stage
-from each gate's clock pin to its output.
+The second table, from the same report, splits the derated arrivals into the 9,157 sinks behind no register gate
+(SRAM gates and their macros among them) and the 5,849 flip-flops behind the 160 register gates, and gives the delay
+of the gate stage from each gate's clock pin to its output.
 
 .. list-table::
    :header-rows: 1
@@ -279,52 +274,52 @@ from each gate's clock pin to its output.
      - gate stage, least to most
    * - wide
      - SS
-     - 258.2 / 315.3 / 331.8
-     - 73.6
-     - 258.5 / 321.1 / 332.3
-     - 73.7
-     - 18.8 to 44.1
+     - 258.8 / 314.3 / 322.2
+     - 63.4
+     - 254.1 / 315.7 / 325.2
+     - 71.1
+     - 20.7 to 45.1
    * - wide
      - TT
-     - 200.4 / 244.1 / 256.9
-     - 56.6
-     - 201.2 / 247.8 / 257.3
-     - 56.1
-     - 13.8 to 30.0
+     - 199.1 / 243.7 / 249.2
+     - 50.1
+     - 196.6 / 243.2 / 250.8
+     - 54.2
+     - 15.2 to 30.4
    * - wide
      - FF
-     - 169.6 / 207.4 / 217.6
-     - 48.0
-     - 169.6 / 209.8 / 219.1
-     - 49.5
-     - 11.0 to 22.2
+     - 167.6 / 207.3 / 212.9
+     - 45.3
+     - 166.2 / 205.7 / 212.2
+     - 46.0
+     - 12.2 to 22.3
    * - low-power
      - SS
-     - 263.4 / 319.3 / 335.8
-     - 72.4
-     - 263.8 / 325.1 / 336.3
-     - 72.5
-     - 18.8 to 44.1
+     - 264.7 / 319.2 / 327.1
+     - 62.4
+     - 260.0 / 320.6 / 330.1
+     - 70.1
+     - 20.7 to 45.1
    * - low-power
      - TT
-     - 204.3 / 247.2 / 260.0
-     - 55.7
-     - 205.1 / 250.9 / 260.4
-     - 55.3
-     - 13.8 to 30.0
+     - 203.6 / 247.5 / 253.0
+     - 49.4
+     - 201.0 / 246.9 / 254.5
+     - 53.5
+     - 15.2 to 30.4
    * - low-power
      - FF
-     - 173.0 / 210.0 / 220.1
-     - 47.0
-     - 173.0 / 212.3 / 221.6
-     - 48.6
-     - 11.0 to 22.2
-
+     - 171.4 / 210.3 / 215.9
+     - 44.5
+     - 170.0 / 208.7 / 215.2
+     - 45.2
+     - 12.2 to 22.3
 
 The clock ports carry the modelled BUFx4 driver here. The hand-off views are written without it, so the latencies in
-``clocks.txt`` of the hand-off folder are about 8 ps shorter. In shift mode clk_test reaches the core, fe and ring
-registers through one tree each, and a delay of seven SLVT buffers ahead of the fe and ring test clock gates brings
-their arrival to that of the core tree, so that the paths between the trees need few hold buffers in test mode.
+``clocks.txt`` of the hand-off folder are shorter, by about 4 ps at FF to 9 ps at SS in run mend-pass. In shift mode
+clk_test reaches the core, fe and ring registers through one tree each, and a delay of seven SLVT buffers ahead of the
+fe and ring test clock gates brings their arrival to that of the core tree, so that the paths between the trees need few
+hold buffers in test mode.
 
 Resets
 ------
@@ -410,8 +405,9 @@ chain in metal, behind an AO22x1 on scan_en and its inverse, as release 1.3's me
 
 The base flow places the clusters at placement, before the clock tree is built, so the tree reaches the spare
 flip-flops as any other sink. ``make spare-table`` writes each cluster's span, the place of its flip-flop and that
-flip-flop's clock net from the finished layout into ``build/reports/spare_cells.rst``. The derivative's clusters
-stand on a larger core than release 1.2's, so their table comes with its finished layout.
+flip-flop's clock net from the finished layout into ``build/reports/spare_cells.rst``. In run mend-pass the floorplan
+check finds all 35 clusters at placement and in the finished layout, but the run does not write the table, so run
+``make spare-table`` on the layout that you take.
 
 Decap cells
 -----------
@@ -501,12 +497,11 @@ stream, 34 core cycles after each issue with the same group delay in input sampl
   writes release 1.3's bounds to release 2.0 leaves one sample less margin at the lower bound, so write the bounds
   that match the part.
 - The interpolation error at 0.10 cycles per sample lies about 55 dB below the signal, against about 40 dB.
-- The outline is larger. The estimate is a die of about 238.4 x 160.3 um (38,200 um2) against 233.6 x 157.1 um
-  (36,700 um2), and the measured outline comes with the derivative's first placement. The pins stay on the same
-  edges, and the southwest corner with the clock ports stays where it is. Take the LEF and the spare cell table
-  from the derivative's own layout.
-- The estimate of power on the wide workload is about 58.0 mW, against 55.01 mW measured on release 1.3 (run
-  release-1.3), and the goal is at most 58.5 mW.
+- The outline is larger, a die of 237.6 x 159.8 um (37,978 um2) in run mend-pass against 233.6 x 157.1 um
+  (36,700 um2). The pins stay on the same edges, and the southwest corner with the clock ports stays where it is.
+  Take the LEF and the spare cell table from the derivative's own layout.
+- The wide workload draws 58.13 mW in run mend-pass, against 55.01 mW on release 1.3 (run release-1.3), and the goal
+  is at most 58.5 mW.
 - STATUS.mode_switch and the ID revision are part of the design. Release 1.3 added them to release 1.2's layout as a
   metal ECO on spare cells, and in release 2.0 every spare cell is free and every spare flip-flop is off the chains.
 
@@ -561,10 +556,10 @@ Every figure that rests on the SRAM views is an estimate, because those views ar
 Known weaknesses and open items
 -------------------------------
 
-- Release 2.0 is not laid out yet. Its size, outline, clock insertion and power are estimates from release 1.3's
-  figures, and the tables of exceptions and clock latency above are release 1.2's.
-- The block is about 1.7 times the planned 50,000 cells (about 87,000 placed cells estimated at six taps, 82,048 in
-  release 1.3).
+- Run mend-pass measures release 2.0's size, outline, timing exceptions, clock insertion and power on its own layout. It
+  writes no spare cell table, so the clusters are checked there but not listed.
+- The block is about 1.7 times the planned 50,000 cells (87,121 cells in the finished layout of run mend-pass, 82,048
+  in release 1.3).
 - The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
 - rst_fe_n alone leaves the running bands one FIFO's worth out of step until you restart them. STATUS.fe_reset names
   them, but a reset while clk_fe is stopped is not flagged (see Resets).
@@ -576,8 +571,10 @@ Known weaknesses and open items
 - Seven mutants of the draw survive the testbench on the gated sources. Two change nothing that the ports show. Unit
   benches in ``tests/unit/survivors/`` catch four of the other five, and the fifth changes no register (see the
   testbench notes).
-- The routed ECO moves early clock leaf drivers to slower threshold voltages to hold the skew (43 cells in run
-  release-1.2b). The derivative's layout will need a set of its own, so read the skew from its clock report.
+- The tree builder balances the leaves on estimated wires, and the routed ECO moves early clock leaf drivers to slower
+  threshold voltages where the routed skew needs it (43 cells in run release-1.2b). In run mend-pass it moves none,
+  because every sink of the 573 leaf drivers lies within 71.2 ps of the latest at SS, inside the ECO's 74 ps. A later
+  layout can need a set again, so read the skew from its clock report.
 - The low-power workload has no power goal. Release 1.3 drew 51.00 mW on it over the whole run (run release-1.3), which
-  starts in wide mode, and release 2.0 reports it over the part of the run in low-power mode.
+  starts in wide mode. Release 2.0 reports it over the part of the run in low-power mode, 57.19 mW in run mend-pass.
 - The decap cells have no Liberty view, so their leakage is missing from the power figures.
