@@ -568,9 +568,13 @@ Known weaknesses and open items
 - The scan step keeps only the clock-mux and reset synchronizers and the spare flip-flops off the chains. The data
   synchronizers (fdr_sync_cell and fdr_sync_bus, which carry the FIFO pointers, the ring handshake and the low-power
   flag) are scanned like any other flip-flop.
-- Seven mutants of the draw survive the testbench on the gated sources. Two change nothing that the ports show. Unit
-  benches in ``tests/unit/survivors/`` catch four of the other five, and the fifth changes no register (see the
-  testbench notes).
+- Five mutants of the draw survive the testbench in run mend-pass. Mutant 19 changes nothing that the ports show, and
+  unit benches in ``tests/unit/survivors/`` catch the other four (see the testbench notes).
+- A move back finds its samples only if it is at most 240 samples long and leaves the band at most 16 samples above
+  its COARSE, because the delay line holds 256 words (see :doc:`interface`, Delay line). A longer one reads later
+  samples with no flag.
+- A band whose COARSE is above 238 holds samples back in its FIFO, so its enable must stay 0 for 128 core cycles
+  before a restart. The wait follows from the FIFO's drain rate and has no check of its own.
 - The tree builder balances the leaves on estimated wires, and the routed ECO moves early clock leaf drivers to slower
   threshold voltages where the routed skew needs it (43 cells in run release-1.2b). In run mend-pass it moves none,
   because every sink of the 573 leaf drivers lies within 71.2 ps of the latest at SS, inside the ECO's 74 ps. A later
