@@ -127,6 +127,9 @@ ends at the write data of band 7's delay-line macro. Clock-pin slew at TT is 59.
    * - cells, synthesized / placed / finished layout
      - 79,468 / 85,179 / 86,735
      - 80,070 / 85,657 / 87,121
+   * - placed timing, wide SS, ideal clocks
+     - -8.2 ps
+     - -38.4 ps (target -47 ps)
    * - first global route overflow
      - 2 tracks (let pass)
      - none
@@ -148,6 +151,10 @@ ends at the write data of band 7's delay-line macro. Clock-pin slew at TT is 59.
    * - mutants caught, all modules / control logic
      - 27 of 30 / 17 of 20
      - 27 of 30 / 18 of 20
+
+The placed timing was read after the run from the clone's ``place.odb`` in a session of its own with the wide
+constraints alone, ideal clocks and the placement's wire estimate, as in run rtl-paths. The layout's own timing after
+the tree and its repair was +18.7 ps at wide SS.
 
 The 602 more synthesized cells are the wider window bases and sample numbers, the tap windows' count against sample
 0, the delay lines' hold-back compare and the averager's gain register. The wide workload rose by 0.37 mW, the clock

@@ -16,7 +16,7 @@ Ammolite-FDR is the band fractional-delay resampler and interband bias calibrato
 | ID | 0x0602_414D_4D4F_4644 | read in the register runs and the unit benches | 0x0001_414D_4D4F_4644 |
 | issue-to-output latency, angle read | 34 cycles, angle at issue plus 10 | 34 and issue plus 10 in every sample of the 12 bench runs (`tb/run.sh` probes) | the same |
 | cells, synthesized and placed | about 80,000 and 87,000, at most 100,000 | 80,070 and 85,657 (87,121 in the finished layout) | 75,145 and 82,048 |
-| placed timing at SS, wide | within 5% of the period (-47 ps) | not measured in run mend-pass (freeze-pass: -8.2 ps); the layout's own timing after the tree's repair was +18.7 ps | |
+| placed timing at SS, wide | within 5% of the period (-47 ps) | -38.4 ps (the placement of run mend-pass timed alone in wide mode, ideal clocks, placement wire estimate) | |
 | global-route overflow before detailed routing | 0, the route stage stops otherwise | none | 708 tracks (release 1.2) |
 | outline | 3:2 at 53% of the derivative's placement | core 233.28 x 155.52 um, die 237.60 x 159.84 um (37,978 um2), 53.8% at placement | die 36,700 um2 |
 | insertion and skew, derated | at most 350 and 80 ps in both functional modes | 330.1 and 70.1 ps (lowpower SS), 325.2 and 71.1 ps (wide SS) | 336.3 and 72.9 ps |
