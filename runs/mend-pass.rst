@@ -189,8 +189,9 @@ Project checks
 Not checked
 -----------
 
-The five surviving mutants (9, 19, 29, 92 and 102) are those of the earlier draw, and their unit benches in
-``tests/unit/survivors/`` pass on the mended RTL, but they were not planted again on it. The restart wait of 128 core
+The five surviving mutants (9, 19, 29, 92 and 102) are those of the earlier draw. Mutant 19 is seen by no bench. The
+other four, planted by hand in a copy of the mended RTL, each fail their unit bench in ``tests/unit/survivors/`` (the
+testbench notes give the first lines), but the sign-off's mutant check does not run those benches. The restart wait of 128 core
 cycles for a band with COARSE above 238 is derived from the FIFO's drain rate and has no check of its own. A move
 back longer than the interface allows (more than 240 samples, or to more than 16 samples above COARSE) still reads
 words that hold later samples.

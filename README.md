@@ -36,7 +36,7 @@ Known weaknesses, listed in full in the integration notes and the run records:
 - A move back of more than 240 samples, or to more than 16 samples above the band's COARSE, still reads words that hold later samples, because the delay line holds 256 words (interface, Delay line).
 - A band with COARSE above 238 needs its enable at 0 for 128 core cycles before a restart. That wait is derived from the FIFO's drain rate and has no check of its own.
 - The bench's probes of the loop bound and the angle lag run in `bash tb/run.sh` only, because the sign-off allows no bench that reaches into the design.
-- Mutant 19 (an SRAM write enable stuck on) is seen by no bench. The unit benches of the other four survivors pass on the mended RTL but were not planted on it again.
+- Mutant 19 (an SRAM write enable stuck on) is seen by no bench. The other four survivors are caught only by their unit benches in `tests/unit/survivors/`.
 - The SRAM views are typical-only, so power and macro timing are estimates.
 
 ## Building
