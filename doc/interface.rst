@@ -332,7 +332,8 @@ domain that shares a crossing with it is fully synchronous and acts two edges of
      - ports meanwhile
    * - rst_core_n
      - Every core register returns to its reset value, the register map included, so every band stops and its
-       estimates are cleared. The FIFO write sides are held cleared through their copy of the reset. The dump log
+       estimates are cleared. The answer of the last ring access has no reset, so an access that the core performed
+       before the reset keeps its answer. The FIFO write sides are held cleared through their copy of the reset. The dump log
        restarts at address 0. The clock mux has no reset and keeps clk_core running, and STATUS.lp_active keeps
        following the mode.
      - out_valid and out_epoch are 0. fe inputs are ignored. A ring packet for this node is answered with status
