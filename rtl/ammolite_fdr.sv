@@ -95,6 +95,7 @@ module ammolite_fdr
   logic [10:0] issue_sample;
   logic [10:0] issue_next_sample;
   logic issue_epoch;
+  logic issue_moving;
   logic park_valid;
   logic [BAND_BITS-1:0] park_band;
   logic [10:0] park_next_sample;
@@ -318,7 +319,6 @@ module ammolite_fdr
       .read_data(line_read_data[b]),
       .fill_index(line_fill_index[b]),
       .received(band_received[b][9:0]),
-      .coarse(cfg_coarse[b]),
       .write_index(line_write_index[b])
     );
   end
@@ -465,6 +465,7 @@ module ammolite_fdr
     .issue_sample(issue_sample),
     .issue_next_sample(issue_next_sample),
     .issue_epoch(issue_epoch),
+    .issue_moving(issue_moving),
     .park_valid(park_valid),
     .park_band(park_band),
     .park_next_pos(park_next_pos),
@@ -489,6 +490,7 @@ module ammolite_fdr
     .recentre_back(recentre_back),
     .issue_valid(issue_valid),
     .issue_band(issue_band),
+    .issue_moving(issue_moving),
     .cfg_pilot_f1(cfg_pilot_f1),
     .cfg_pilot_f2(cfg_pilot_f2),
     .cfg_dump_log2(cfg_dump_log2),

@@ -30,6 +30,7 @@ module fdr_band_state
   output logic [10:0]      issue_sample,
   output logic [10:0]      issue_next_sample,
   output logic             issue_epoch,
+  output logic             issue_moving,
   output logic             park_valid,
   output logic [2:0]       park_band,
   output logic [39:0]      park_next_pos,
@@ -59,6 +60,7 @@ module fdr_band_state
   logic [7:0][PENDING_WIDTH-1:0] pending;
   logic [7:0][MOVE_WIDTH-1:0] move;
   logic [7:0] armed;
+  logic [7:0] moved;
   logic [7:0] block_up;
   logic [7:0] block_down;
   logic [7:0] refilling;
@@ -84,6 +86,7 @@ module fdr_band_state
   logic signed [PENDING_WIDTH-1:0] pre_pending_used;
   logic pre_pending_blocked;
   logic pre_armed;
+  logic pre_moving;
   logic pre_block_up;
   logic pre_block_down;
   logic pre_refilling;
@@ -212,6 +215,7 @@ module fdr_band_state
       pre_pending_used <= '0;
       pre_pending_blocked <= 1'b0;
       pre_armed <= 1'b0;
+      pre_moving <= 1'b0;
       pre_block_up <= 1'b0;
       pre_block_down <= 1'b0;
       pre_refilling <= 1'b0;
@@ -224,6 +228,8 @@ module fdr_band_state
       pre_pending_used <= pending_part;
       pre_pending_blocked <= !select_pending_ok && !refilling[slot_band] && (select_pending != '0);
       pre_armed <= armed[slot_band] && !start_apply[slot_band];
+      pre_moving <= ((stepping && step_mask[slot_band]) || armed[slot_band] || moved[slot_band])
+                    && !start_apply[slot_band];
       pre_block_up <= block_up[slot_band] || refilling[slot_band];
       pre_block_down <= block_down[slot_band] || refilling[slot_band];
       pre_refilling <= refilling[slot_band];
@@ -283,6 +289,7 @@ module fdr_band_state
       issue_sample <= '0;
       issue_next_sample <= '0;
       issue_epoch <= 1'b0;
+      issue_moving <= 1'b0;
       epoch_pending <= 1'b0;
     end else begin
       issue_valid <= pre_live;
@@ -292,6 +299,7 @@ module fdr_band_state
       issue_sample <= pre_sample;
       issue_next_sample <= issue_integer;
       issue_epoch <= pre_live && (epoch_pending || epoch_start);
+      issue_moving <= pre_live && pre_moving;
       if (pre_live) begin
         epoch_pending <= 1'b0;
       end else if (epoch_start) begin
@@ -393,10 +401,13 @@ module fdr_band_state
   end
 
   // Keep the run and arm flags
+  // A band is moved from the issue or parked advance that applies its move, until its next issue, which is its first
+  // at the new position.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= '0;
       armed <= '0;
+      moved <= '0;
     end else begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         if (!cfg_band_enable[b]) begin
@@ -409,6 +420,13 @@ module fdr_band_state
           armed[b] <= 1'b0;
         end else if (step_done && step_mask[b]) begin
           armed[b] <= 1'b1;
+        end
+        if (!cfg_band_enable[b] || start_apply[b]) begin
+          moved[b] <= 1'b0;
+        end else if ((issue_now[b] && pre_armed) || (park_now[b] && park_pre_armed)) begin
+          moved[b] <= 1'b1;
+        end else if (issue_now[b]) begin
+          moved[b] <= 1'b0;
         end
       end
     end

@@ -16,33 +16,22 @@ module fdr_delay_line #(
   output logic [23:0] read_data,
   input  logic [9:0]  fill_index,
   input  logic [9:0]  received,
-  input  logic [8:0]  coarse,
   output logic [9:0]  write_index
 );
 
   localparam logic [9:0] CAPACITY = 10'd255;
 
   // Samples held back in the FIFO
-  // A move back returns the band to its COARSE occupancy, give or take the rounding of the move and the corrections,
-  // with its window FARROW_TAPS / 2 - 1 samples behind the position. The line writes over a sample only while more
-  // samples wait behind it than a window there would reach past the line's 256 words, allowing 16 samples of slack.
-  // The hold stops at that of the reset upper bound, so the FIFO keeps its margin, and the line writes regardless up
-  // to a window's width ahead of the window, so a band below its COARSE is never starved.
+  // A move back reads again the samples behind the window, as far back as the occupancy that it leaves the band at.
+  // The line writes over a sample only while more than HOLD samples wait behind it, so the FIFO, the buffer and the
+  // line together keep the last HOLD + 256 samples received: enough for a window FARROW_TAPS / 2 - 1 samples behind a
+  // position at the reset upper bound plus 2. The line also writes while fewer than a window's width of samples lie
+  // ahead of the window, so a band at a low occupancy is never starved, and then keeps the 248 samples behind it.
   localparam int LEAD = FARROW_TAPS / 2 - 1;
   localparam int WINDOW_AHEAD = FARROW_TAPS / 2 + 3;
   localparam int OCC_HIGH_RESET = 65 + 1 + 255 + WINDOW_AHEAD - 26;
-  localparam logic signed [10:0] HOLD_LIMIT = 11'(OCC_HIGH_RESET + 2 + LEAD - 256);
+  localparam logic [9:0] HOLD = 10'(OCC_HIGH_RESET + 2 + LEAD - 256);
   localparam logic [9:0] WINDOW_WIDTH = 10'(FARROW_TAPS + 2);
-
-  logic signed [10:0] hold_q;
-
-  always_ff @(posedge clk) begin
-    if ($signed(11'(coarse) + 11'(LEAD + 16 - 256)) > HOLD_LIMIT) begin
-      hold_q <= HOLD_LIMIT;
-    end else begin
-      hold_q <= $signed(11'(coarse) + 11'(LEAD + 16 - 256));
-    end
-  end
 
   // Take one sample from the FIFO, or drop it while the band is off
   logic buffer_valid_q;
@@ -60,7 +49,7 @@ module fdr_delay_line #(
 
   assign stored = write_index - fill_index;
   assign waiting = received - write_index;
-  assign room = stored[9] || ((stored < CAPACITY) && (($signed({1'b0, waiting}) > hold_q) || (stored < WINDOW_WIDTH)));
+  assign room = stored[9] || ((stored < CAPACITY) && ((waiting > HOLD) || (stored < WINDOW_WIDTH)));
 
   // A window read always wins the single port, because a refill is on the issue path. The
   // buffered sample is written in the first cycle without a read.

@@ -12,6 +12,7 @@ module fdr_pilot_correlator
   input  logic             recentre_back,
   input  logic             issue_valid,
   input  logic [2:0]       issue_band,
+  input  logic             issue_moving,
   input  logic [7:0][31:0] cfg_pilot_f1,
   input  logic [7:0][31:0] cfg_pilot_f2,
   input  logic [3:0]       cfg_dump_log2,
@@ -31,6 +32,8 @@ module fdr_pilot_correlator
   localparam int PRODUCT_WIDTH = 26;
   localparam int LOOKAHEAD = ISSUE_TO_CORRELATOR - 2;
   localparam int MAX_DUMP_LOG2 = 10;
+  localparam int RECENTRE_LAG = 3;
+  localparam int RECENTRE_WAIT = LOOKAHEAD - RECENTRE_LAG;
 
   // Delayed grid events
   logic [LOOKAHEAD-1:0] tick_delay;
@@ -48,13 +51,19 @@ module fdr_pilot_correlator
   logic recentre_reverse;
   logic [NUM_BANDS-1:0] reverse_oscillator;
   logic recentre_busy;
+  logic [4:0] recentre_wait;
+  logic [4:0] recentre_wait_next;
+  logic recentre_release_next;
+  logic recentre_spoil;
   logic oscillator_step;
 
   // Issue lookahead
   logic [LOOKAHEAD-1:0] ahead_valid;
   logic [LOOKAHEAD-1:0][2:0] ahead_band;
+  logic [LOOKAHEAD-1:0] ahead_moving;
   logic select_valid;
   logic [2:0] select_band;
+  logic select_moving;
 
   // Band dump state
   logic [7:0][31:0] tone1_phase;
@@ -151,11 +160,13 @@ module fdr_pilot_correlator
   end
 
   // Queue the re-centre steps
-  // They wait for cycles without a tick step. The dumps they cross are discarded. Both step
-  // flags and the oscillator enable are registered from the next count, because they open
-  // the oscillators' clock gates. Each band's oscillators and dump counter take the reverse
-  // step from a copy of their own, which keeps the flag's fan-out of about 600 loads off
-  // their adders.
+  // The band state starts a move's build RECENTRE_LAG cycles after the tick whose occupancy check found a bound
+  // crossed, the re-centre's tick. The steps wait until that tick's own step, LOOKAHEAD cycles after the tick, so
+  // every sample of the earlier ticks is counted before them, and from then on they wait for cycles without a tick
+  // step. From the re-centre's tick step until the last step, every band's dump in progress is spoiled. Both step
+  // flags and the oscillator enable are registered from the next count, because they open the oscillators' clock
+  // gates. Each band's oscillators and dump counter take the reverse step from a copy of their own, which keeps the
+  // flag's fan-out of about 600 loads off their adders.
   assign recentre_busy = recentre || (recentre_due != 10'sd0);
   assign recentre_due_next = recentre_due
                              + (recentre && !recentre_back ? 10'sd1 : 10'sd0)
@@ -163,19 +174,35 @@ module fdr_pilot_correlator
                              - (recentre_forward ? 10'sd1 : 10'sd0)
                              + (recentre_reverse ? 10'sd1 : 10'sd0);
 
+  always_comb begin
+    if (!recentre_busy) begin
+      recentre_wait_next = 5'd0;
+    end else if (recentre_wait == 5'(RECENTRE_WAIT)) begin
+      recentre_wait_next = recentre_wait;
+    end else begin
+      recentre_wait_next = recentre_wait + 5'd1;
+    end
+  end
+
+  assign recentre_release_next = recentre_wait_next == 5'(RECENTRE_WAIT);
+  assign recentre_spoil = recentre_busy && (recentre_wait == 5'(RECENTRE_WAIT));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       recentre_due <= 10'sd0;
+      recentre_wait <= 5'd0;
       recentre_forward <= 1'b0;
       recentre_reverse <= 1'b0;
       reverse_oscillator <= '0;
       oscillator_step <= 1'b0;
     end else begin
       recentre_due <= recentre_due_next;
-      recentre_forward <= !tick_delay[LOOKAHEAD-2] && (recentre_due_next > 10'sd0);
-      recentre_reverse <= !tick_delay[LOOKAHEAD-2] && (recentre_due_next < 10'sd0);
-      reverse_oscillator <= {NUM_BANDS{!tick_delay[LOOKAHEAD-2] && (recentre_due_next < 10'sd0)}};
-      oscillator_step <= tick_delay[LOOKAHEAD-2] || (recentre_due_next != 10'sd0);
+      recentre_wait <= recentre_wait_next;
+      recentre_forward <= !tick_delay[LOOKAHEAD-2] && recentre_release_next && (recentre_due_next > 10'sd0);
+      recentre_reverse <= !tick_delay[LOOKAHEAD-2] && recentre_release_next && (recentre_due_next < 10'sd0);
+      reverse_oscillator <= {NUM_BANDS{!tick_delay[LOOKAHEAD-2] && recentre_release_next
+                                       && (recentre_due_next < 10'sd0)}};
+      oscillator_step <= tick_delay[LOOKAHEAD-2] || (recentre_release_next && (recentre_due_next != 10'sd0));
     end
   end
 
@@ -184,14 +211,17 @@ module fdr_pilot_correlator
     if (!rst_n) begin
       ahead_valid <= '0;
       ahead_band <= '0;
+      ahead_moving <= '0;
     end else begin
       ahead_valid <= {ahead_valid[LOOKAHEAD-2:0], issue_valid};
       ahead_band <= {ahead_band[LOOKAHEAD-2:0], issue_band};
+      ahead_moving <= {ahead_moving[LOOKAHEAD-2:0], issue_moving};
     end
   end
 
   assign select_valid = ahead_valid[LOOKAHEAD-1];
   assign select_band = ahead_band[LOOKAHEAD-1];
+  assign select_moving = ahead_valid[LOOKAHEAD-1] && ahead_moving[LOOKAHEAD-1];
 
   // Step the oscillators and dump counters
   assign dump_log2_limited = (cfg_dump_log2 > 4'(MAX_DUMP_LOG2)) ? 4'(MAX_DUMP_LOG2) : cfg_dump_log2;
@@ -270,6 +300,9 @@ module fdr_pilot_correlator
   end
 
   // Track the dump flags and indices
+  // A sample of a band's move, from its first issue after the re-centre's tick to its first issue at the new position,
+  // spoils the dump that holds it, so a dump that holds samples of both positions, or that the counter and tones
+  // reach before the band's own samples do, is discarded.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spoiled <= '1;
@@ -284,15 +317,19 @@ module fdr_pilot_correlator
         end else if (step) begin
           sampled[b] <= 1'b0;
           if (dump_count[b] == dump_last[b]) begin
-            spoiled[b] <= recentre_busy;
+            spoiled[b] <= recentre_spoil;
           end else begin
-            spoiled[b] <= spoiled[b] || mode_changed || recentre_busy
-                          || !(sampled[b] || (select_valid && select_band == 3'(b)));
+            spoiled[b] <= spoiled[b] || mode_changed || recentre_spoil
+                          || !(sampled[b] || (select_valid && select_band == 3'(b)))
+                          || (select_moving && select_band == 3'(b));
           end
         end else if (recentre_forward || recentre_reverse) begin
           spoiled[b] <= 1'b1;
         end else if (select_valid && select_band == 3'(b)) begin
           sampled[b] <= 1'b1;
+          if (select_moving) begin
+            spoiled[b] <= 1'b1;
+          end
         end
 
         if (!start_now[b] && select_valid && select_band == 3'(b) && dump_count[b] == dump_last[b]) begin
@@ -320,7 +357,7 @@ module fdr_pilot_correlator
       s_phase2 <= tone2_phase[select_band][31:24];
       s_first <= (dump_count[select_band] == '0);
       s_last <= (dump_count[select_band] == dump_last[select_band]);
-      s_keep <= !spoiled[select_band];
+      s_keep <= !spoiled[select_band] && !select_moving;
       s_index <= band_dump_index[select_band];
     end
   end
@@ -471,5 +508,19 @@ module fdr_pilot_correlator
   // Check that the lookahead matches the arriving samples
   assert property (@(posedge clk) disable iff (!rst_n)
     corr_valid == t_valid && (!corr_valid || corr_band == t_band));
+
+  // Check that a move's build starts RECENTRE_LAG cycles after its tick
+  logic recentre_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recentre_last <= 1'b0;
+    end else begin
+      recentre_last <= recentre;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(recentre && !recentre_last) || tick_delay[RECENTRE_LAG-1]);
 
 endmodule

@@ -40,6 +40,7 @@ module tb_loops;
   logic [39:0] issue_pos;
   logic [39:0] issue_next_pos;
   logic issue_epoch;
+  logic issue_moving;
   logic park_valid;
   logic [2:0] park_band;
   logic [39:0] park_next_pos;
@@ -103,7 +104,7 @@ module tb_loops;
     .cfg_occ_low(9'd16), .cfg_occ_high(9'd300), .band_received(band_received),
     .band_refilling(8'd0), .delta_valid(state_delta_valid), .delta_band(state_delta_band), .delta(state_delta),
     .issue_valid(issue_valid), .issue_band(issue_band), .issue_pos(issue_pos),
-    .issue_next_pos(issue_next_pos), .issue_epoch(issue_epoch),
+    .issue_next_pos(issue_next_pos), .issue_epoch(issue_epoch), .issue_moving(issue_moving),
     .park_valid(park_valid), .park_band(park_band), .park_next_pos(park_next_pos),
     .band_start(band_start), .occupancy(occupancy), .flag_recentre(flag_recentre),
     .flag_bound(flag_bound), .recentre(recentre), .recentre_back(recentre_back)
@@ -112,7 +113,7 @@ module tb_loops;
   fdr_pilot_correlator u_pilot_correlator (
     .clk(clk), .rst_n(rst_n), .tick(tick), .lp_mode(lp_mode), .band_start(band_start),
     .recentre(recentre), .recentre_back(recentre_back),
-    .issue_valid(issue_valid), .issue_band(issue_band),
+    .issue_valid(issue_valid), .issue_band(issue_band), .issue_moving(issue_moving),
     .cfg_pilot_f1(cfg_pilot_f1), .cfg_pilot_f2(cfg_pilot_f2), .cfg_dump_log2(4'd0),
     .corr_valid(corr_valid), .corr_band(corr_band), .corr_i(corr_i), .corr_q(corr_q),
     .dump_valid(dump_valid), .dump_band(dump_band), .dump_keep(dump_keep),

@@ -82,7 +82,7 @@ module tb_sample_path;
     .fifo_not_empty(not_empty), .fifo_data(pop_data), .fifo_pop(pop),
     .read_request(read_request[0]), .read_address(read_address[0]),
     .read_valid(read_valid[0]), .read_data(read_data[0]),
-    .fill_index(fill_index[0]), .received(received[9:0]), .coarse(9'(COARSE)), .write_index(write_index[0])
+    .fill_index(fill_index[0]), .received(received[9:0]), .write_index(write_index[0])
   );
 
   for (genvar b = 1; b < 8; b++) begin : g_idle
