@@ -31,8 +31,9 @@ module ammolite_fdr_tb;
   localparam logic [63:0] FE_RESET_MASK = 64'h0000_0003_FC00_0000;
   localparam logic [63:0] MODE_SWITCH_MASK = 64'h0000_0004_0000_0000;
   localparam int TICK_CYCLES_MAX = 11;
-  // core cycles from a band's stop to its restart, for its FIFO to drain
-  localparam int RESTART_CYCLES = 160;
+  // core cycles from a band's stop to its restart, for its FIFO to drain, as the interface asks when clk_ring runs
+  // faster than its rated 50 MHz
+  localparam int RESTART_CYCLES = 200;
 
   // clock periods in fs
   longint sys_period = 939920;
@@ -1860,6 +1861,7 @@ module ammolite_fdr_tb;
     phase = 0;
     for (int attempt = 0; attempt < 2 * tick_cycles && first_missing(seen, needed) <= needed; attempt++) begin
       if (attempt > 0) begin
+        repeat (RESTART_CYCLES) @(posedge clk_core_out);
         start_bands();
         wait_tick(0, own_coarse[0] + 4);
       end
@@ -1957,6 +1959,7 @@ module ammolite_fdr_tb;
       "fill": begin
         run_fill();
         run_far_moves();
+        run_back_reach();
       end
       "full": begin
         run_full();
@@ -1967,11 +1970,16 @@ module ammolite_fdr_tb;
         run_settle("loop_dump64", "loop_dump128");
         run_gain_write();
       end
-      "settle128": run_settle("loop_dump128", "loop_dump64");
+      "settle128": begin
+        run_settle("loop_dump128", "loop_dump64");
+        run_move_dumps();
+      end
       "far_moves": run_far_moves();
       "limit_moves": run_limit_moves();
       "gain_write": run_gain_write();
       "reset_after_read": run_reset_after_read();
+      "back_reach": run_back_reach();
+      "move_dumps": run_move_dumps();
       default: error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -3214,6 +3222,182 @@ module ammolite_fdr_tb;
                         counts[1], counts[2]));
     end
     ring_period = 5000000;
+  endtask
+
+  // Move back a band far above its COARSE
+  // Bands 0 and 5 start together at RATE 1.0 with COARSE 150 and 120, and band 0's first 30 samples are held back,
+  // so both settle near 111. With COARSE[0] raised by 174 just before the move, band 0 leaves a lower bound just above
+  // its occupancy, and every band moves back 174 ticks. Both bands land near 285, band 5 over 160 samples above its
+  // COARSE, so its window goes back over about 30 more words than the delay line keeps behind a band at its COARSE
+  // occupancy. Band 5 must repeat the 174 samples before the move and stay aligned with band 0.
+  task automatic run_back_reach();
+    int occupancy;
+    int low;
+    int high;
+    int trigger;
+    note("phase back_reach: bands 0 and 5 at RATE 1.0 moved back 174 ticks, band 5 to over 160 above its COARSE");
+    begin_phase("recentre_fast");
+    shift_check = 1'b1;
+    start_some(8'h21);
+    fe_pause[0] = 30;
+    wait_tick(0, 400);
+    note_occupancy("before the move back 174");
+    read_band_occupancy(0, occupancy);
+    ring_write(REG_COARSE, 64'(occupancy + 174));
+    move_range(0, occupancy, occupancy + 174, low, high);
+    move_low = '{low};
+    move_high = '{high};
+    open_move();
+    ring_write(REG_OCC_BOUNDS, phase_bounds & ~64'h1FF | 64'(occupancy + 2));
+    trigger = band_tick[0];
+    note($sformatf("band 0 at occupancy %0d below the lower bound %0d, a move of %0d to %0d ticks", occupancy,
+                   occupancy + 2, low, high));
+    wait_tick(0, trigger + 40);
+    close_move("move back 174");
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    check_recentre_flags(8'h01, "move back 174");
+    note_occupancy("after the move back 174");
+    wait_tick(0, band_tick[0] + 100);
+    end_phase("back_reach");
+  endtask
+
+  // Discard every dump that holds a tick of a band's move
+  // Band 0 runs alone at RATE 1.0 with its delay log on and is moved by 20, -50 and 20 ticks, each time by a bound
+  // written just past its occupancy. After moves of S ticks in all, its dump counter wraps at the ticks t where t + S is
+  // a multiple of 64. A move of n ticks is applied by the issue of the re-centre's tick T plus 3 (n = 20) or 6
+  // (n = -50), so the issue after it is the band's first at its new position. Each bound is written so that the first
+  // wrap after the move comes 3 or 5 ticks after T, between the build of the move and that first issue, where the old
+  // position's samples meet the counter and tones of the new one, and the last wrap before T lies at least 40 ticks
+  // before it.
+  // LOG_PTR is read before T, after the last dump before T has ended, and again 24 ticks after the first wrap w' that
+  // follows the band's first moved output. The records between the two reads are those of every dump that holds a tick
+  // from T to w' - 1, which includes the first moved output, and each must be discarded. A dump whose last count the
+  // counter's own steps pass over ends without a record, so the dumps are counted by the log and not by the ticks. The
+  // dump from w' on, whose record comes before a third read, must be kept. The bound is written MOVE_DUMP_LEAD output
+  // ticks of band 0 before T, the time that the write takes to reach the occupancy check, and the bench checks that the
+  // first moved output comes 1 to 3 ticks after the planned wrap.
+  localparam int MOVE_DUMP_LEAD = 11;
+  localparam int MOVE_DUMP_STEP [3] = '{20, -50, 20};
+  localparam int MOVE_DUMP_GAP [3] = '{3, 5, 3};
+
+  task automatic run_move_dumps();
+    int occupancy;
+    int target;
+    int low;
+    int high;
+    int recentre_tick [3];
+    int wrap_tick [3];
+    int first_moved [3];
+    int next_wrap [3];
+    int pointer [3][3];
+    int shift;
+    int shift_before;
+    int discarded;
+    string what;
+    logic [63:0] record;
+    logic [63:0] value;
+    bit kept [256];
+    note("phase move_dumps: band 0 at RATE 1.0 moved by 20, -50 and 20 ticks, its dump counter wrapping in each move");
+    begin_phase("recentre_fast");
+    case_control[33] = 1'b1;
+    shift_check = 1'b1;
+    start_some(8'h01);
+
+    // Plan the re-centre's ticks
+    shift = 0;
+    for (int m = 0; m < 3; m++) begin
+      recentre_tick[m] = (m == 0) ? 200 : recentre_tick[m - 1] + 260;
+      while ((recentre_tick[m] + MOVE_DUMP_GAP[m] + shift + MOVE_DUMP_STEP[m]) % 64 != 0)
+        recentre_tick[m]++;
+      if ((recentre_tick[m] + shift) % 64 < 40)
+        error($sformatf("move %0d: the last wrap lies %0d ticks before the re-centre's tick", m + 1,
+                        (recentre_tick[m] + shift) % 64));
+      shift += MOVE_DUMP_STEP[m];
+    end
+
+    shift = 0;
+    for (int m = 0; m < 3; m++) begin
+      what = $sformatf("move %0d by %0d", m + 1, MOVE_DUMP_STEP[m]);
+      wait_tick(0, recentre_tick[m] - 80);
+      read_band_occupancy(0, occupancy);
+      target = occupancy - MOVE_DUMP_STEP[m];
+      ring_write(REG_COARSE, 64'(target));
+      move_range(0, occupancy, target, low, high);
+      move_low = '{low};
+      move_high = '{high};
+      wait_tick(0, recentre_tick[m] - 36);
+      ring_read(REG_LOG_PTR, value);
+      pointer[m][0] = int'(value[7:0]);
+      if (band_tick[0] >= recentre_tick[m] - MOVE_DUMP_LEAD)
+        error($sformatf("%s: band 0 at tick %0d before the bound is written, %0d planned", what, band_tick[0],
+                        recentre_tick[m] - MOVE_DUMP_LEAD));
+      wait_tick(0, recentre_tick[m] - MOVE_DUMP_LEAD);
+      open_move();
+      shift_before = shift_ticks[0];
+      if (MOVE_DUMP_STEP[m] > 0)
+        ring_write(REG_OCC_BOUNDS, 64'(occupancy - 10) << 16 | phase_bounds & 64'h1FF);
+      else
+        ring_write(REG_OCC_BOUNDS, phase_bounds & ~64'h1FF | 64'(occupancy + 2));
+      wait_tick(0, recentre_tick[m] + 30);
+      first_moved[m] = shift_taken[0];
+      close_move(what);
+      ring_write(REG_OCC_BOUNDS, phase_bounds);
+      check_recentre_flags(8'h01, what);
+      if (shift_ticks[0] - shift_before != MOVE_DUMP_STEP[m])
+        error($sformatf("%s: band 0 moved %0d ticks", what, shift_ticks[0] - shift_before));
+      shift += shift_ticks[0] - shift_before;
+
+      // Find the wrap planned inside the move and the first wrap after the first moved output
+      wrap_tick[m] = recentre_tick[m] + 1;
+      while ((wrap_tick[m] + shift) % 64 != 0)
+        wrap_tick[m]++;
+      next_wrap[m] = first_moved[m] + 1;
+      while ((next_wrap[m] + shift) % 64 != 0)
+        next_wrap[m]++;
+      note($sformatf("%s: re-centre aimed at tick %0d, wrap at tick %0d, first moved output at tick %0d, %s", what,
+                     recentre_tick[m], wrap_tick[m], first_moved[m],
+                     $sformatf("first wrap after it at tick %0d", next_wrap[m])));
+      if (first_moved[m] < wrap_tick[m] + 1 || first_moved[m] > wrap_tick[m] + 3)
+        error($sformatf("%s: first moved output at tick %0d, not 1 to 3 ticks after the wrap at tick %0d, %s", what,
+                        first_moved[m], wrap_tick[m], "so the re-centre did not come at the planned tick"));
+      wait_tick(0, next_wrap[m] + 24);
+      ring_read(REG_LOG_PTR, value);
+      pointer[m][1] = int'(value[7:0]);
+      wait_tick(0, next_wrap[m] + 64 + 24);
+      ring_read(REG_LOG_PTR, value);
+      pointer[m][2] = int'(value[7:0]);
+    end
+    end_phase("move_dumps");
+
+    // Read band 0's delay log and judge the records of each move
+    ring_write(REG_LOG_READ, 64'h000);
+    for (int r = 0; r < pointer[2][2]; r++) begin
+      ring_read(REG_LOG_READ, record);
+      kept[r] = record[60];
+      if (record[63:61] != 3'd0 || int'(record[59:48]) != r)
+        error($sformatf("delay log record %0d is %h, expected band 0 dump %0d", r, record, r));
+    end
+    for (int m = 0; m < 3; m++) begin
+      what = $sformatf("move %0d by %0d", m + 1, MOVE_DUMP_STEP[m]);
+      discarded = 0;
+      for (int r = pointer[m][0]; r < pointer[m][1]; r++)
+        discarded += !kept[r];
+      note($sformatf("%s: records %0d to %0d from the re-centre's tick %0d to the wrap at %0d, %0d discarded, %s", what,
+                     pointer[m][0], pointer[m][1] - 1, recentre_tick[m], next_wrap[m], discarded,
+                     $sformatf("record %0d after it kept %0d", pointer[m][1], kept[pointer[m][1]])));
+      if (pointer[m][1] <= pointer[m][0])
+        error($sformatf("%s: no record from the re-centre's tick to the wrap at tick %0d", what, next_wrap[m]));
+      else if (discarded != pointer[m][1] - pointer[m][0])
+        error($sformatf("%s: %0d of the records %0d to %0d, whose dumps hold ticks from %0d to the first moved %s",
+                        what, pointer[m][1] - pointer[m][0] - discarded, pointer[m][0], pointer[m][1] - 1,
+                        recentre_tick[m], $sformatf("output at tick %0d, are kept", first_moved[m])));
+      if (pointer[m][2] != pointer[m][1] + 1)
+        error($sformatf("%s: %0d records in the dump from tick %0d, expected one", what,
+                        pointer[m][2] - pointer[m][1], next_wrap[m]));
+      else if (!kept[pointer[m][1]])
+        error($sformatf("%s: record %0d of the dump from tick %0d, after the move, is discarded", what,
+                        pointer[m][1], next_wrap[m]));
+    end
   endtask
 
 endmodule
