@@ -570,11 +570,17 @@ Known weaknesses and open items
   flag) are scanned like any other flip-flop.
 - Five mutants of the draw survive the testbench in run mend-pass. Mutant 19 changes nothing that the ports show, and
   unit benches in ``tests/unit/survivors/`` catch the other four (see the testbench notes).
-- A move back finds its samples only if it is at most 240 samples long and leaves the band at most 16 samples above
-  its COARSE, because the delay line holds 256 words (see :doc:`interface`, Delay line). A longer one reads later
-  samples with no flag.
-- A band whose COARSE is above 238 holds samples back in its FIFO, so its enable must stay 0 for 128 core cycles
-  before a restart. The wait follows from the FIFO's drain rate and has no check of its own.
+- A move back finds every sample that it needs when it leaves the band at an occupancy of 303 or less, except a move
+  of more than 240 samples of a band whose occupancy was below about 65. Such a band's window needs the samples that
+  the FIFO would otherwise hold back, and the move reads words that hold later samples, with no flag (see
+  :doc:`interface`, Delay line).
+- A move forward to an occupancy below about 55 outputs zero for up to about 8 ticks, while the FIFO refills the
+  window from the samples that it holds back.
+- The FIFO of a stopped band drains within 200 core cycles, which two ring packets at the rated clk_ring outlast. A
+  ring driven faster than 50 MHz must wait for it (see :doc:`interface`, FIFO full and empty). No check of its own
+  covers the drain time.
+- A dump whose last count a move's own steps pass over ends with no log record, so the log then holds one record
+  fewer than the band's dumps (see :doc:`interface`, Re-centre).
 - The tree builder balances the leaves on estimated wires, and the routed ECO moves early clock leaf drivers to slower
   threshold voltages where the routed skew needs it (43 cells in run release-1.2b). In run mend-pass it moves none,
   because every sink of the 573 leaf drivers lies within 71.2 ps of the latest at SS, inside the ECO's 74 ps. A later

@@ -119,9 +119,9 @@ Bias loops
 ----------
 
 Every band ends a dump each 2^(6 + dump_log2) of its ticks. A dump is kept only when every tick of it had a sample
-and no mode switch or re-centre fell inside it (a switch at its first tick does not count). A kept dump updates the
-band's LMS estimates and averages when CONTROL.loop_enable is 1. With loop_enable 0, dumps are still made and logged,
-but every estimate is held and no correction is made. The loop gains and loop_enable are read when the dump's result
+and no mode switch or re-centre fell inside it (a switch at its first tick does not count, and Re-centre gives the
+ticks that a move covers). A kept dump updates the band's LMS estimates and averages when CONTROL.loop_enable is 1.
+With loop_enable 0, dumps are still made and logged, but every estimate is held and no correction is made. The loop gains and loop_enable are read when the dump's result
 reaches the loops, a few cycles after its last sample.
 
 PILOT_F2 must lie above PILOT_F1 when both are read as signed 32-bit frequencies, because the group-delay error is
@@ -383,11 +383,14 @@ cycle. The read wins, because a window refill is on the issue path, and the samp
 the first cycle without a read. A sample is not written over before it has entered the window, because the buffer
 writes into the line only while fewer than 255 of its words hold samples that the window has not taken.
 
-The line also keeps the samples behind the window that a move back (see Re-centre) reads again. A band whose COARSE
-is above 238 holds back up to COARSE - 238 samples in its FIFO and buffer, and 49 at most: its line writes over a word
-only while more samples than that wait, or while fewer than 8 samples lie ahead of the window. A move back finds every
-sample that it needs when it leaves the band at most 16 samples above its COARSE occupancy, and at most at 303, and
-moves the position back by at most 240 samples. A longer move back reads words that hold later samples.
+The line also keeps the samples behind the window that a move back (see Re-centre) reads again. Every band holds back
+up to 49 samples in its FIFO and buffer: its line writes over a word only while more than 49 samples wait, or while
+fewer than 8 samples lie ahead of the window. The FIFO and the line then keep the last 305 samples received, so a move
+back finds every sample that it needs when it leaves the band at an occupancy of 303 or less, which every occupancy
+inside the reset bounds meets. A band whose occupancy is below about 65 holds fewer back, because its window needs
+them: a move back of such a band finds its samples when it takes the position back by at most 240 samples. A move
+forward to an occupancy below about 55 reaches samples that still wait in the FIFO, so the band outputs zero for up
+to about 8 ticks while the FIFO, at one sample every two core cycles, refills the window.
 
 FIFO full and empty
 ~~~~~~~~~~~~~~~~~~~
@@ -401,8 +404,10 @@ it again. This cannot happen while the occupancy
 stays inside OCC_BOUNDS, because the upper bound lies 26 samples below the band's capacity. An empty FIFO gives
 nothing to its delay line, and the band's occupancy falls until a correction is held back or the band leaves the lower
 bound. A FIFO of a band whose enable is 0 is drained, one sample every two core cycles, and its samples are dropped at
-the delay line. If the band's COARSE is above 238, keep its enable at 0 for at least 128 core cycles before you set it
-again, so that none of the samples that it holds back counts as a sample of the new run.
+the delay line. When the band stops inside OCC_BOUNDS, its FIFO is empty within 200 core cycles, less than the 22
+clk_ring cycles (440 ns at 50 MHz) that the answer to the write and the next packet take, so the next write may set
+the enable again. With clk_ring faster than 50 MHz, keep the enable at 0 for 200 core cycles, so that none of the
+samples that the band held back counts as a sample of the new run.
 
 Fill bounds and corrections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,14 +427,19 @@ Re-centre
 When a running band's occupancy is below OCC_BOUNDS.low or above OCC_BOUNDS.high at a tick, every running band is
 moved by the same whole number of ticks ``n``. The lowest-numbered such band sets ``n``, which is its occupancy minus
 its COARSE divided by its RATE, rounded to the nearest tick (at most 511). The move is built at one tick a cycle, and
-each band applies it at its next issue or parked advance by adding ``n`` times its own RATE to its accumulator. Each
-tone oscillator and dump counter steps by ``n`` ticks in the same way, and so does the epoch count. The violating band
-thus returns to its COARSE occupancy and the interband alignment is kept. A dump counter steps modulo the dump
-length, so the dump in progress ends at the counter's next wrap and is discarded.
+each band applies it at its next issue or parked advance by adding ``n`` times its own RATE to its accumulator, so the
+issue after that one is the band's first at its new position. Each tone oscillator and dump counter steps by ``n``
+ticks too, one tick a cycle from the samples of the re-centre's tick on, which is before the band's own jump, and the
+epoch count steps while the move is built. The violating band thus returns to its COARSE occupancy and the interband
+alignment is kept. A dump counter steps modulo the dump length, so the dump in progress ends at the counter's next
+wrap. When the counter's own steps pass over the dump's last count, that dump ends with no log record, and the next
+dump takes its index.
 
 STATUS.recentre is set for the violating band once its move is built. A moved band outputs zero until its window has
-refilled, and every dump that the move crosses is discarded. A new re-centre waits until every band has applied its
-move and 16 ticks have passed since the last one.
+refilled. Every dump that holds a tick from the re-centre's tick to the band's first issue at its new position is
+discarded, and the loops hold their estimates over it. A dump is also discarded while the steps of a long move are
+still under way, which can last a few ticks past the band's first issue at its new position. A new re-centre waits
+until every band has applied its move and 16 ticks have passed since the last one.
 
 The reference model moves every band at the same tick and holds back a correction only when the sum would leave the
 bounds, so it does not model the clamp and re-centre timing of the RTL bit for bit.

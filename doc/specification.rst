@@ -267,16 +267,17 @@ A delta that finds no issue of its band (a parked, refilling or held-back band) 
 correction, which accumulates. The next issue adds the pending value and any forwarded delta, and subtracts what it
 used, so no delta is lost when the loop's write meets an issue.
 
-A dump is kept only when every tick of it had a sample and no mode switch or re-centre fell inside it. Any other
+A dump is kept only when every tick of it had a sample and no mode switch or re-centre fell inside it: a move spoils
+every dump that holds a tick from the re-centre's tick to the band's first issue at its new position. Any other
 dump leaves every estimate as it was. Each dump writes one record into each of the two log SRAMs.
 
 Occupancy, fill bounds and re-centre
 ------------------------------------
 
 A FIFO drains into its delay line only while the line has a free word, and a sample leaves the line once it is in the
-window, unless a move back may read it again (the line keeps up to COARSE - 238 samples, at most 49, in the FIFO for
-that). The FIFO, delay line and window together therefore hold the coarse delay. A band's occupancy is the number of
-samples written into its FIFO (the clk_fe count, passed as Gray code) minus the integer position of its accumulator,
+window, unless a move back may read it again (every band keeps up to 49 samples in its FIFO for that). The FIFO, delay
+line and window together therefore hold the coarse delay. A band's occupancy is the number of samples written into its
+FIFO (the clk_fe count, passed as Gray code) minus the integer position of its accumulator,
 so it counts FIFO, delay line and window together. It starts at COARSE when the band starts and is measured once a
 tick. The bounds follow from the capacity of one band (derived).
 
