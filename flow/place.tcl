@@ -26,31 +26,45 @@ puts "padding: [llength $spread_flops] configuration and estimate flops keep $sp
 set place_density 0.56
 global_placement -timing_driven -density $place_density
 
-# Hold the area where the banks and estimates gathered to 60% density, and place again with routability
-# The box spans the middle 90% of them in each direction, so a few flops drawn far off by their loads do not widen
-# it. At 50%, or over the core's whole height, it pushed the displaced cells into crowds of their own at its edges.
+# Hold the areas where the banks and estimates gathered to 60% density, and place again with routability
+# Each box spans the middle 90% of its group in each direction, so a few flops drawn far off by their loads do not
+# widen it. At 50%, or over the core's whole height, a box pushed the displaced cells into crowds of their own at its
+# edges. The RATE banks gather with the band state's move registers, whose adders take them, and the pilot and
+# estimate banks with the correlator and loops, so each group has a box of its own. One box over all the banks lay
+# between the two, and the RATE banks and move registers crowded outside it at 75 to 78% of the area, 38 tracks over
+# the first global route (runs reach-trials). A box over the RATE banks alone pushed the move registers into such a
+# crowd at its edge, 8 tracks over.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc share_point {values share} {
   set sorted [lsort -real $values]
   lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]
 }
-set spread_x {}
-set spread_y {}
-foreach flop $spread_flops {
-  set box [[$block findInst [get_full_name $flop]] getBBox]
-  lappend spread_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  lappend spread_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-set spread_box [list [share_point $spread_x 0.05] [share_point $spread_y 0.05] \
-  [share_point $spread_x 0.95] [share_point $spread_y 0.95]]
+set spread_groups [list \
+  rate {u_config_regs.cfg_rate* u_band_state.move* u_band_state.step_moved*} \
+  pilot_estimate {u_config_regs.cfg_pilot_f1* u_config_regs.cfg_pilot_f2* u_bias_loops.ph_est* u_bias_loops.gd_est*}]
 set spread_density 60
-set spread_blockage [create_blockage -region $spread_box -max_density $spread_density]
-puts [format "partial blockage at %d%% over (%.1f, %.1f) to (%.1f, %.1f) um" $spread_density {*}$spread_box]
+set spread_blockages {}
+foreach {group patterns} $spread_groups {
+  set spread_x {}
+  set spread_y {}
+  foreach flop [get_cells $patterns] {
+    set box [[$block findInst [get_full_name $flop]] getBBox]
+    lappend spread_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend spread_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  set spread_box [list [share_point $spread_x 0.05] [share_point $spread_y 0.05] \
+    [share_point $spread_x 0.95] [share_point $spread_y 0.95]]
+  lappend spread_blockages [create_blockage -region $spread_box -max_density $spread_density]
+  puts [format "partial blockage at %d%% over the %s banks, (%.1f, %.1f) to (%.1f, %.1f) um" $spread_density $group \
+    {*}$spread_box]
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Take the blockage out again, because the placement check takes the taps under it for misplaced cells
-odb::dbBlockage_destroy $spread_blockage
+foreach blockage $spread_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 source [file join $flow_dir gates.tcl]
 
 # Pull each SRAM clock gate to its macro clock pin and strengthen it.
