@@ -121,8 +121,8 @@ Bias loops
 Every band ends a dump each 2^(6 + dump_log2) of its ticks. A dump is kept only when every tick of it had a sample
 and no mode switch or re-centre fell inside it (a switch at its first tick does not count, and Re-centre gives the
 ticks that a move covers). A kept dump updates the band's LMS estimates and averages when CONTROL.loop_enable is 1.
-With loop_enable 0, dumps are still made and logged, but every estimate is held and no correction is made. The loop gains and loop_enable are read when the dump's result
-reaches the loops, a few cycles after its last sample.
+With loop_enable 0, dumps are still made and logged, but every estimate is held and no correction is made. The loop
+gains and loop_enable are read when the dump's result reaches the loops, a few cycles after its last sample.
 
 PILOT_F2 must lie above PILOT_F1 when both are read as signed 32-bit frequencies, because the group-delay error is
 taken from tone 1 against tone 2 and changes sign with their order.
