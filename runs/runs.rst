@@ -391,3 +391,23 @@ run stopped before that figure existed.
      - 0
      - 19,704
      - `mend-pass <mend-pass.rst>`_
+   * - reach-trials
+     - ``make route`` in clones with the RTL of 73aa990 and nine placements of the wide banks: one box over all banks
+       overflowed by 38 tracks, one box per group with the move registers in the RATE box by none
+     - -35.1 (placed, ideal clocks)
+     - --
+     - --
+     - 38 tracks to none
+     - 0 (last trial)
+     - 19,511 to 19,532 (placed)
+     - `reach-pass <reach-pass.rst>`_
+   * - reach-pass
+     - ``make signoff SIGNOFF_ARGS=--record`` at bb46e6e from a clean folder, every band holding samples back and
+       every dump of a move discarded: every project check passed and SIGNOFF PASS (27 checks)
+     - +24.8 (sign-off)
+     - 0
+     - +4.9 (shift FF, sign-off)
+     - none
+     - 0
+     - 19,678
+     - `reach-pass <reach-pass.rst>`_
