@@ -348,14 +348,14 @@ The first part of release 2.0 took the derivative to its first full pass and to 
      - 81c90d2
      - the pass of the mended RTL: SIGNOFF PASS with every project check passed and no overflow in the first global
        route
+   * - reach-pass
+     - bb46e6e
+     - the pass of the RTL that holds samples back in every band and discards every dump that holds a band's move,
+       with a placement box of its own for each group of wide banks: SIGNOFF PASS with every project check passed
+       and no overflow in the first global route
 
-The RTL is frozen at commit 6656e97, which gave each band's oscillators their own copy of the re-centre direction
-after the first full pass. Its placed area is 19,365 um2 of cells, taps and macros (53.4% of a 233.28 x 155.52 um
-core), and the die is 237.60 x 159.84 um (37,978 um2).
-
-The layout of the frozen RTL held five defects that gave wrong data or a wrong ring answer with no flag: re-centre
-moves of 128 samples or more, moves back across sample 0 and moves back to an occupancy above about 255 read the wrong
-samples, a CONTROL write could give one dump gains of two values, and a core reset just after a ring read's
-acknowledge changed the answer. Commits 65e8c33, 90ef604 and 86558c3 mend them in the RTL, and each has a check in the
-testbench that fails on the frozen RTL. Run mend-pass laid the mended RTL out again from synthesis at commit 81c90d2
-and gave SIGNOFF PASS on the same outline. The README gives the state of every target with its run.
+The RTL of release 2.0 stands at commit 73aa990, and run reach-pass laid it out from synthesis at commit bb46e6e.
+Its placement holds 19,532 um2 of cells, taps and macros (53.8% of a 233.28 x 155.52 um core), and the die is
+237.60 x 159.84 um (37,978 um2). Against the frozen RTL of run freeze-pass (6656e97), it mends seven defects that gave
+wrong data or a wrong ring answer with no flag, each with a check in the testbench (runs mend-pass and reach-pass).
+The README gives the state of every target with its run.

@@ -2,39 +2,41 @@
 
 Ammolite-FDR is the band fractional-delay resampler and interband bias calibrator of a multi-frequency GNSS receiver, on ASAP7 at 1063.92 MHz. It aligns eight bands of 12-bit I/Q in time through a two-clock SRAM FIFO and a delay line per band, resamples them onto one 102.3 MS/s grid with a six-tap Farrow interpolator, removes each band's phase bias with a CORDIC, and drives its group-delay and phase loops from a pilot correlator. The output is a 14-bit I/Q stream with a band tag and an epoch strobe, at 818.4 MS/s in wide mode and 613.8 MS/s in low-power mode. Control comes over a daisy-chained register ring. The block is one flat level with 18 SRAM macros, and its three modes (wide, lowpower, shift) are timed on one routed database with one clock tree.
 
-![Layout of release 2.0 from run mend-pass, 237.6 x 159.8 um: SRAMs outlined, cells coloured by unit, clock trunk in yellow, spare cell clusters marked +](doc/images/layout.png)
+![Layout of release 2.0 from run reach-pass, 237.6 x 159.8 um: SRAMs outlined, cells coloured by unit, clock trunk in yellow, spare cell clusters marked +](doc/images/layout.png)
 
 ## Status
 
 **Release 1.3** (commit 662735d) is the last signed-off release with four Farrow taps. Run release-1.3-clean (`make signoff SIGNOFF_ARGS=--record` on a clean clone of 96c0924) passed every project check and gave **SIGNOFF PASS**. `doc/releases.rst` gives its figures and how to rebuild each release at its commit.
 
-**Release 2.0**, the six-tap derivative on this branch, is signed off at commit 81c90d2 by run mend-pass (`runs/mend-pass.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone of 81c90d2 with an empty build folder gave **SIGNOFF PASS** (27 checks), and every project check passed. Its RTL carries the mends of five defects that the layout of run freeze-pass (RTL 6656e97) still had: re-centre moves of 128 samples or more, moves back across sample 0 and moves back to an occupancy above about 255 read the wrong samples, a CONTROL write could split one dump's loop gains, and a core reset just after a ring read's acknowledge changed the answer. Each has a check in the testbench that fails on the RTL of freeze-pass. The figures below are run mend-pass's.
+**Release 2.0**, the six-tap derivative on this branch, is signed off at commit bb46e6e by run reach-pass (`runs/reach-pass.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone of bb46e6e with an empty build folder gave **SIGNOFF PASS** (27 checks), and every project check passed. Its RTL (73aa990) carries the mends of seven defects that the layout of run freeze-pass (RTL 6656e97) still had. Re-centre moves of 128 samples or more, moves back across sample 0 and moves back that leave a band far above its COARSE read the wrong samples, a dump that held a band's move could be kept, a CONTROL write could split one dump's loop gains, and a core reset just after a ring read's acknowledge changed the answer. Each has a check in the testbench that fails on the RTL before its mend. The figures below are run reach-pass's, and the later commits change documents and records only.
 
-| target | limit | release 2.0 (run mend-pass) | release 1.3 (run release-1.3) |
+| target | limit | release 2.0 (run reach-pass) | release 1.3 (run release-1.3) |
 |---|---|---|---|
 | FARROW_TAPS, interpolation error at 0.10 cycles per sample | 6, about 55 dB | 6, 54.9 dB below the signal (model's sine check, floor 54 dB); RTL equal to the model in all 12 bench runs | 4, 39.6 dB |
 | ID | 0x0602_414D_4D4F_4644 | read in the register runs and the unit benches | 0x0001_414D_4D4F_4644 |
 | issue-to-output latency, angle read | 34 cycles, angle at issue plus 10 | 34 and issue plus 10 in every sample of the 12 bench runs (`tb/run.sh` probes) | the same |
-| cells, synthesized and placed | about 80,000 and 87,000, at most 100,000 | 80,070 and 85,657 (87,121 in the finished layout) | 75,145 and 82,048 |
-| placed timing at SS, wide | within 5% of the period (-47 ps) | -38.4 ps (the placement of run mend-pass timed alone in wide mode, ideal clocks, placement wire estimate) | |
+| cells, synthesized and placed | about 80,000 and 87,000, at most 100,000 | 80,182 and 85,778 (87,134 in the finished layout) | 75,145 and 82,048 |
+| placed timing at SS, wide | within 5% of the period (-47 ps) | -35.1 ps (the placement of run reach-pass timed alone in wide mode, ideal clocks, placement wire estimate) | |
 | global-route overflow before detailed routing | 0, the route stage stops otherwise | none | 708 tracks (release 1.2) |
 | outline | 3:2 at 53% of the derivative's placement | core 233.28 x 155.52 um, die 237.60 x 159.84 um (37,978 um2), 53.8% at placement | die 36,700 um2 |
-| insertion and skew, derated | at most 350 and 80 ps in both functional modes | 330.1 and 70.1 ps (lowpower SS), 325.2 and 71.1 ps (wide SS) | 336.3 and 72.9 ps |
-| clock-pin slew at TT | at most 60 ps | 59.7 ps | |
-| worst setup and hold slack, sign-off | at least 0 | +28.2 ps (wide SS) and +2.3 ps (wide and lowpower FF) | +42.2 and +2.5 ps |
+| insertion and skew, derated | at most 350 and 80 ps in both functional modes | 337.2 and 72.9 ps (lowpower SS), 332.8 and 74.0 ps (wide SS) | 336.3 and 72.9 ps |
+| clock-pin slew at TT | at most 60 ps | 59.9 ps | |
+| worst setup and hold slack, sign-off | at least 0 | +24.8 ps (wide SS) and +4.9 ps (shift FF) | +42.2 and +2.5 ps |
 | sign-off | whole run in every mode, failures listed by class | **SIGNOFF PASS**, 27 checks, every mode at SS, TT and FF | SIGNOFF PASS |
-| power, wide workload | at most 58.5 mW | 58.13 mW | 55.01 mW |
-| power, low-power workload | reported | 57.19 mW over the low-power part (release 1.3: 54.80 over the same part) | 51.00 mW over the whole run |
+| power, wide workload | at most 58.5 mW | 57.66 mW | 55.01 mW |
+| power, low-power workload | reported | 56.94 mW over the low-power part (release 1.3: 54.80 over the same part) | 51.00 mW over the whole run |
 | mutants caught by the bench | at least 85% and 70% | 27 of 30 and 18 of 20 | 26 of 30 and 17 of 20 |
 
-Closed in release 2.0: the function at six taps with the five defects mended, the RTL path fixes, the outline, the global-route overflow of the first route, the clock tree, the sign-off, every project check on the routed layout, and CI with the lock check. The ECO sets of releases 1.1 and 1.3 are kept in `eco/`, outside the build and CI, and `eco/README.rst` names the commits at which they run (064c1a1 and 77de337).
+Closed in release 2.0: the function at six taps with the seven defects mended, the RTL path fixes, the outline, the global-route overflow of the first route, the clock tree, the sign-off, every project check on the routed layout, and CI with the lock check. The ECO sets of releases 1.1 and 1.3 are kept in `eco/`, outside the build and CI, and `eco/README.rst` names the commits at which they run (064c1a1 and 77de337).
 
 Open: nothing in `signoff/pending`. The die area of release 2.0 (37,978 um2) is to join the locked limits as the derivative's goal.
 
 Known weaknesses, listed in full in the integration notes and the run records:
-- Margins are thin: hold +2.3 ps at FF, clock-pin slew 59.7 ps against 60, and the wide workload 0.37 mW under its goal.
-- A move back of more than 240 samples, or to more than 16 samples above the band's COARSE, still reads words that hold later samples, because the delay line holds 256 words (interface, Delay line).
-- A band with COARSE above 238 needs its enable at 0 for 128 core cycles before a restart. That wait is derived from the FIFO's drain rate and has no check of its own.
+- Margins are thin: hold +4.9 ps at FF and clock-pin slew 59.9 ps against 60.
+- A move back of more than 240 samples of a band whose occupancy was below about 65 still reads words that hold later samples, with no flag, because such a band's window needs the samples that the FIFO would otherwise hold back (interface, Delay line). Every other move back to an occupancy of 303 or less finds its samples.
+- A move forward to an occupancy below about 55 outputs zero for up to about 8 ticks while the FIFO refills the window.
+- A stopped band's FIFO drains within 200 core cycles, which two ring packets at the rated clk_ring outlast. The figure is derived from the drain rate and has no check of its own.
+- A dump whose last count a move's own steps pass over ends with no log record (interface, Re-centre).
 - The bench's probes of the loop bound and the angle lag run in `bash tb/run.sh` only, because the sign-off allows no bench that reaches into the design.
 - Mutant 19 (an SRAM write enable stuck on) is seen by no bench. The other four survivors are caught only by their unit benches in `tests/unit/survivors/`.
 - The SRAM views are typical-only, so power and macro timing are estimates.
@@ -55,4 +57,4 @@ You need the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, 
 | `make power-report` | power by unit and cell class from the last sign-off run |
 | `make lock`, `ci` | the lock check and the continuous integration script |
 
-Run mend-pass took 52.5 min to the whole sign-off and the low-power power run, on 15 cores. CI (`.ci/run`) takes about 7 min. `make BUILD=DIR ...` builds into another folder. The documents are in `doc/`, and the run records in `runs/`.
+Run reach-pass took 59 min to the whole sign-off and the low-power power run, on 15 cores. CI (`.ci/run`) takes about 7 min. `make BUILD=DIR ...` builds into another folder. The documents are in `doc/`, and the run records in `runs/`.
