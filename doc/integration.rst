@@ -8,8 +8,8 @@ in :doc:`interface`.
 
 These notes describe release 2.0, the six-tap derivative. You connect it as you connect release 1.3, with the same
 ports, pin edges, clocks, constraints and handshakes, and `Release 2.0 against release 1.3`_ lists what differs.
-Every measured table below comes from the derivative's own layout in run mend-pass, ``make signoff`` on a clean
-checkout of commit 81c90d2.
+Every measured table below comes from the derivative's own layout in run reach-pass, ``make signoff`` on a clean
+checkout of commit bb46e6e.
 
 Pins
 ----
@@ -71,9 +71,9 @@ Timing exceptions
 Each mode adds a few exceptions to its clock and port constraints. Every asynchronous input, clock-domain crossing and
 the pwr_lp_active output gets a max delay, which ignores clock latency, in place of the single-cycle check, and no hold
 check. The table lists every exception with its written reason and the endpoints that it matches in the finished
-layout of run mend-pass at SS. The counts come from the run's exception report, which ``make exception-report``
+layout of run reach-pass at SS. The counts come from the run's exception report, which ``make exception-report``
 writes into ``build/reports/exceptions.txt``. An endpoint is a register data or asynchronous pin or an output port
-that the exception's start points reach, and in run mend-pass every one of them has a timed path that the exception
+that the exception's start points reach, and in run reach-pass every one of them has a timed path that the exception
 governs. The report fails on an exception that matches no timed path, has no written reason or can't be counted.
 
 .. list-table::
@@ -187,19 +187,19 @@ Forwarded clock
 
 Clock the correlator bank from clk_core_out, which leaves the core tree near the east edge. Its edge at the pin comes
 0 to 120 ps after the mean clock arrival at the out_* registers, at every corner in both functional modes. In run
-mend-pass it comes 19.2 ps (FF) to 32.9 ps (SS) after that mean, in all three modes. out_* is timed against clk_core_out
-as well as against clk_core, with the same output delays. Sample out_* on the next rising edge of clk_core_out. The data
-change no earlier than 8 ps after the clk_core_out edge that launched them, and leave 425 ps (wide) or 735 ps
-(low-power) before the next edge. ``make handoff`` measures the window on the routed block for each mode and corner and
-writes it, with the insertion delay and skew, into ``build/handoff/clocks.txt``. ``make clock-report`` writes the same
-window into ``build/reports/clock_report.txt``, with the core insertion delay and skew with and without derates and the
-clk_fe and clk_ring arrivals at the registers behind their ports.
+reach-pass it comes 17.5 ps (FF) to 30.8 ps (SS) after that mean, in all three modes. out_* is timed against
+clk_core_out as well as against clk_core, with the same output delays. Sample out_* on the next rising edge of
+clk_core_out. The data change no earlier than 8 ps after the clk_core_out edge that launched them, and leave 425 ps
+(wide) or 735 ps (low-power) before the next edge. ``make handoff`` measures the window on the routed block for each
+mode and corner and writes it, with the insertion delay and skew, into ``build/handoff/clocks.txt``.
+``make clock-report`` writes the same window into ``build/reports/clock_report.txt``, with the core insertion delay and
+skew with and without derates and the clk_fe and clk_ring arrivals at the registers behind their ports.
 
 Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the clock report of run mend-pass (``make clock-report``), in ps from the clock port. Insertion is the
-latest arrival at a clk_core sink and skew the spread of arrivals over all 15,006 sinks, the 5,849 gated flip-flops and
+The table gives the clock report of run reach-pass (``make clock-report``), in ps from the clock port. Insertion is the
+latest arrival at a clk_core sink and skew the spread of arrivals over all 14,965 sinks, the 5,849 gated flip-flops and
 the 35 spare flip-flops included. The derated figures take the latest sink with the 5% late derate and the earliest with
 the early one, and are held to the limits of 350 ps and 80 ps. clk_core_out is given against the mean arrival at the
 out_* registers, and clk_fe and clk_ring as the mean arrival at the registers behind their ports and the largest offset
@@ -217,48 +217,48 @@ from it, without derates.
      - clk_ring registers (offset)
    * - wide
      - SS
-     - 309.7 / 42.3
-     - 325.2 / 71.1
-     - 300.8, 333.7 (32.9)
-     - 159.9 (4.3)
-     - 150.1 (0.3)
+     - 317.0 / 44.5
+     - 332.8 / 74.0
+     - 306.3, 337.1 (30.8)
+     - 151.0 (3.0)
+     - 142.9 (0.4)
    * - wide
      - TT
-     - 238.8 / 31.9
-     - 250.8 / 54.2
-     - 232.1, 256.2 (24.1)
-     - 122.7 (3.5)
-     - 117.3 (0.4)
+     - 246.2 / 35.7
+     - 258.5 / 58.5
+     - 237.4, 259.8 (22.4)
+     - 115.4 (3.1)
+     - 110.5 (0.5)
    * - wide
      - FF
-     - 202.8 / 27.8
-     - 212.9 / 46.7
-     - 196.7, 215.9 (19.2)
-     - 103.0 (3.1)
-     - 100.1 (0.4)
+     - 209.8 / 33.1
+     - 220.3 / 52.5
+     - 201.5, 219.0 (17.5)
+     - 96.3 (3.2)
+     - 93.8 (0.7)
    * - low-power
      - SS
-     - 314.4 / 40.7
-     - 330.1 / 70.1
-     - 305.5, 338.4 (32.9)
-     - 159.9 (4.3)
-     - 150.1 (0.3)
+     - 321.1 / 42.9
+     - 337.2 / 72.9
+     - 310.4, 341.3 (30.8)
+     - 151.0 (3.0)
+     - 142.9 (0.4)
    * - low-power
      - TT
-     - 242.4 / 30.8
-     - 254.5 / 53.5
-     - 235.7, 259.7 (24.1)
-     - 122.7 (3.5)
-     - 117.3 (0.4)
+     - 249.3 / 34.5
+     - 261.8 / 57.7
+     - 240.5, 262.9 (22.4)
+     - 115.4 (3.1)
+     - 110.5 (0.5)
    * - low-power
      - FF
-     - 205.6 / 26.7
-     - 215.9 / 45.9
-     - 199.5, 218.8 (19.2)
-     - 103.0 (3.1)
-     - 100.1 (0.4)
+     - 212.3 / 31.9
+     - 223.0 / 51.6
+     - 204.1, 221.5 (17.5)
+     - 96.3 (3.2)
+     - 93.8 (0.7)
 
-The second table, from the same report, splits the derated arrivals into the 9,157 sinks behind no register gate
+The second table, from the same report, splits the derated arrivals into the 9,116 sinks behind no register gate
 (SRAM gates and their macros among them) and the 5,849 flip-flops behind the 160 register gates, and gives the delay
 of the gate stage from each gate's clock pin to its output.
 
@@ -274,49 +274,49 @@ of the gate stage from each gate's clock pin to its output.
      - gate stage, least to most
    * - wide
      - SS
-     - 258.8 / 314.3 / 322.2
-     - 63.4
-     - 254.1 / 315.7 / 325.2
-     - 71.1
-     - 20.7 to 45.1
+     - 259.3 / 319.4 / 332.8
+     - 73.6
+     - 258.9 / 320.2 / 332.0
+     - 73.1
+     - 19.5 to 50.7
    * - wide
      - TT
-     - 199.1 / 243.7 / 249.2
-     - 50.1
-     - 196.6 / 243.2 / 250.8
-     - 54.2
-     - 15.2 to 30.4
+     - 202.3 / 247.9 / 258.5
+     - 56.2
+     - 199.9 / 247.0 / 256.9
+     - 56.9
+     - 14.1 to 34.1
    * - wide
      - FF
-     - 167.6 / 207.3 / 212.9
-     - 45.3
-     - 166.2 / 205.7 / 212.2
-     - 46.0
-     - 12.2 to 22.3
+     - 171.2 / 210.8 / 220.3
+     - 49.2
+     - 167.9 / 208.9 / 218.7
+     - 50.8
+     - 11.1 to 24.9
    * - low-power
      - SS
-     - 264.7 / 319.2 / 327.1
-     - 62.4
-     - 260.0 / 320.6 / 330.1
-     - 70.1
-     - 20.7 to 45.1
+     - 264.7 / 323.7 / 337.2
+     - 72.5
+     - 264.3 / 324.5 / 336.3
+     - 72.0
+     - 19.5 to 50.7
    * - low-power
      - TT
-     - 203.6 / 247.5 / 253.0
-     - 49.4
-     - 201.0 / 246.9 / 254.5
-     - 53.5
-     - 15.2 to 30.4
+     - 206.4 / 251.1 / 261.8
+     - 55.4
+     - 204.0 / 250.2 / 260.2
+     - 56.1
+     - 14.1 to 34.1
    * - low-power
      - FF
-     - 171.4 / 210.3 / 215.9
-     - 44.5
-     - 170.0 / 208.7 / 215.2
-     - 45.2
-     - 12.2 to 22.3
+     - 174.7 / 213.5 / 223.0
+     - 48.3
+     - 171.4 / 211.5 / 221.3
+     - 49.9
+     - 11.1 to 24.9
 
 The clock ports carry the modelled BUFx4 driver here. The hand-off views are written without it, so the latencies in
-``clocks.txt`` of the hand-off folder are shorter, by about 4 ps at FF to 9 ps at SS in run mend-pass. In shift mode
+``clocks.txt`` of the hand-off folder are shorter, by about 4 ps at FF to 9 ps at SS in run reach-pass. In shift mode
 clk_test reaches the core, fe and ring registers through one tree each, and a delay of seven SLVT buffers ahead of the
 fe and ring test clock gates brings their arrival to that of the core tree, so that the paths between the trees need few
 hold buffers in test mode.
@@ -405,7 +405,7 @@ chain in metal, behind an AO22x1 on scan_en and its inverse, as release 1.3's me
 
 The base flow places the clusters at placement, before the clock tree is built, so the tree reaches the spare
 flip-flops as any other sink. ``make spare-table`` writes each cluster's span, the place of its flip-flop and that
-flip-flop's clock net from the finished layout into ``build/reports/spare_cells.rst``. In run mend-pass the floorplan
+flip-flop's clock net from the finished layout into ``build/reports/spare_cells.rst``. In run reach-pass the floorplan
 check finds all 35 clusters at placement and in the finished layout, but the run does not write the table, so run
 ``make spare-table`` on the layout that you take.
 
@@ -497,10 +497,10 @@ stream, 34 core cycles after each issue with the same group delay in input sampl
   writes release 1.3's bounds to release 2.0 leaves one sample less margin at the lower bound, so write the bounds
   that match the part.
 - The interpolation error at 0.10 cycles per sample lies about 55 dB below the signal, against about 40 dB.
-- The outline is larger, a die of 237.6 x 159.8 um (37,978 um2) in run mend-pass against 233.6 x 157.1 um
+- The outline is larger, a die of 237.6 x 159.8 um (37,978 um2) in run reach-pass against 233.6 x 157.1 um
   (36,700 um2). The pins stay on the same edges, and the southwest corner with the clock ports stays where it is.
   Take the LEF and the spare cell table from the derivative's own layout.
-- The wide workload draws 58.13 mW in run mend-pass, against 55.01 mW on release 1.3 (run release-1.3), and the goal
+- The wide workload draws 57.66 mW in run reach-pass, against 55.01 mW on release 1.3 (run release-1.3), and the goal
   is at most 58.5 mW.
 - STATUS.mode_switch and the ID revision are part of the design. Release 1.3 added them to release 1.2's layout as a
   metal ECO on spare cells, and in release 2.0 every spare cell is free and every spare flip-flop is off the chains.
@@ -556,9 +556,9 @@ Every figure that rests on the SRAM views is an estimate, because those views ar
 Known weaknesses and open items
 -------------------------------
 
-- Run mend-pass measures release 2.0's size, outline, timing exceptions, clock insertion and power on its own layout. It
-  writes no spare cell table, so the clusters are checked there but not listed.
-- The block is about 1.7 times the planned 50,000 cells (87,121 cells in the finished layout of run mend-pass, 82,048
+- Run reach-pass measures release 2.0's size, outline, timing exceptions, clock insertion and power on its own layout.
+  It writes no spare cell table, so the clusters are checked there but not listed.
+- The block is about 1.7 times the planned 50,000 cells (87,134 cells in the finished layout of run reach-pass, 82,048
   in release 1.3).
 - The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
 - rst_fe_n alone leaves the running bands one FIFO's worth out of step until you restart them. STATUS.fe_reset names
@@ -568,7 +568,7 @@ Known weaknesses and open items
 - The scan step keeps only the clock-mux and reset synchronizers and the spare flip-flops off the chains. The data
   synchronizers (fdr_sync_cell and fdr_sync_bus, which carry the FIFO pointers, the ring handshake and the low-power
   flag) are scanned like any other flip-flop.
-- Five mutants of the draw survive the testbench in run mend-pass. Mutant 19 changes nothing that the ports show, and
+- Five mutants of the draw survive the testbench in run reach-pass. Mutant 19 changes nothing that the ports show, and
   unit benches in ``tests/unit/survivors/`` catch the other four (see the testbench notes).
 - A move back finds every sample that it needs when it leaves the band at an occupancy of 303 or less, except a move
   of more than 240 samples of a band whose occupancy was below about 65. Such a band's window needs the samples that
@@ -586,5 +586,5 @@ Known weaknesses and open items
   because every sink of the 573 leaf drivers lies within 71.2 ps of the latest at SS, inside the ECO's 74 ps. A later
   layout can need a set again, so read the skew from its clock report.
 - The low-power workload has no power goal. Release 1.3 drew 51.00 mW on it over the whole run (run release-1.3), which
-  starts in wide mode. Release 2.0 reports it over the part of the run in low-power mode, 57.19 mW in run mend-pass.
+  starts in wide mode. Release 2.0 reports it over the part of the run in low-power mode, 56.94 mW in run reach-pass.
 - The decap cells have no Liberty view, so their leakage is missing from the power figures.

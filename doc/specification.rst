@@ -99,10 +99,10 @@ it to 78,278 cells and 15,273 registers. Release 1.3 places 9.2% more cells than
 and spare cells), and the same ratio gives the placed estimate below. The ceiling of 100,000 cells stands.
 
 =========================  ===========================  ======================  ============================
-cell count                 release 1.3                  release 2.0, estimate   release 2.0, run mend-pass
+cell count                 release 1.3                  release 2.0, estimate   release 2.0, run reach-pass
 =========================  ===========================  ======================  ============================
-after synthesis            75,145 (run release-1.2b)    78,278 (590b0f3)        80,070
-placed, finished layout    82,048 (run release-1.3)     about 87,000            87,121 (85,657 at placement)
+after synthesis            75,145 (run release-1.2b)    78,278 (590b0f3)        80,182
+placed, finished layout    82,048 (run release-1.3)     about 87,000            87,134 (85,778 at placement)
 ceiling                    100,000                      100,000                 100,000
 =========================  ===========================  ======================  ============================
 
@@ -548,10 +548,10 @@ area scaled by the synthesized cell count.
 item                                   release 1.2 and 1.3         release 2.0, estimate       release 2.0
                                        (run release-1.2b)                                      measured
 =====================================  ==========================  ==========================  ==========
-cells after synthesis                  75,145                      about 80,000                80,070
+cells after synthesis                  75,145                      about 80,000                80,182
 18 macros                              6,086 um2                   6,086 um2                   6,086 um2
-standard cells at placement            12,511 um2                  about 13,320 um2            13,428 um2
-cells and macros                       18,597 um2                  about 19,400 um2            19,514 um2
+standard cells at placement            12,511 um2                  about 13,320 um2            13,446 um2
+cells and macros                       18,597 um2                  about 19,400 um2            19,532 um2
 utilization at placement               53.1%                       53%                         53.8%
 core area                              35,022 um2                  about 36,600 um2            36,280 um2
 core at 3:2                            229.2 x 152.8 um            about 234 x 156 um          233.3 x 155.5
@@ -561,8 +561,8 @@ die area                               36,700 um2                  about 38,200 
 
 Release 1.2's cells and macros are its measured 53.1% of its core, and its standard cells are what remains after the
 macros. The derivative's outline was set from its first placement (run rtl-paths: 13,146 um2 of cells and taps and
-6,086 um2 of macros) as 576 rows of 4,320 sites, and the measured column is the placement of run mend-pass at commit
-81c90d2, as its floorplan check (``make check``) reports it. The die keeps a margin of 2.16 um on each side of the
+6,086 um2 of macros) as 576 rows of 4,320 sites, and the measured column is the placement of run reach-pass at commit
+bb46e6e, as its floorplan check (``make check``) reports it. The die keeps a margin of 2.16 um on each side of the
 core, and the southwest corner stays where the clock mux is, so the die grows by 4.0 um to the east and 2.7 um to the
 north. The macros take about a third of the placed area, so a 10% error in the cell estimate moves the core side by
 about 3.5%.
@@ -671,22 +671,22 @@ port buffer and wire to the mux             25      26              26          
 NAND2 and NAND3 in the mux                  50      32              32              not traced
 trunk toward the centre of the logic        80      77              79              not traced
 tree levels above the leaves                130     156             161             not traced
-leaf buffer or register gate, and leaf net  40      42              42              20.7 to 45.1
+leaf buffer or register gate, and leaf net  40      42              42              19.5 to 50.7
 subtotal                                    325     333             340             not traced
 late derate, 5%                             16      in above        in above
-latest sink                                         336.3           about 343       330.1
-margin to the limit                         9       13.7            about 7         19.9
+latest sink                                         336.3           about 343       337.2
+margin to the limit                         9       13.7            about 7         12.8
 insertion limit                             350     350             350             350
 ==========================================  ======  ==============  ==============  ==========
 
 Release 1.2's column follows the clock path to a register on the latest leaf net of run release-1.2b in low-power mode
 at SS (333 ps), and its latest sink arrives 3.3 ps later. The derivative's measured column is the clock report of run
-mend-pass (``make clock-report``) in low-power mode at SS with derates. Its latest sink arrives at 330.1 ps with 70.1 ps
-of skew, and the register gates take 20.7 to 45.1 ps. The path was not traced stage by stage. The latest sink came in
-about 13 ps earlier than estimated, and in wide mode at SS the figures are 325.2 and 71.1 ps. The trunk ends a third of
-the way short of the centre, so the tree's first level carries that last third. The trunk and its route to the east edge
-are laid out first on the derivative's floorplan, and ``make clock-report`` with ``CLOCK_REPORT_STAGE=cts`` reads the
-tree stage and holds it 10 ps inside the limits before the design is routed.
+reach-pass (``make clock-report``) in low-power mode at SS with derates. Its latest sink arrives at 337.2 ps with
+72.9 ps of skew, and the register gates take 19.5 to 50.7 ps. The path was not traced stage by stage. The latest sink
+came in about 6 ps earlier than estimated, and in wide mode at SS the figures are 332.8 and 74.0 ps. The trunk ends a
+third of the way short of the centre, so the tree's first level carries that last third. The trunk and its route to the
+east edge are laid out first on the derivative's floorplan, and ``make clock-report`` with ``CLOCK_REPORT_STAGE=cts``
+reads the tree stage and holds it 10 ps inside the limits before the design is routed.
 
 =================================================  =========
 skew item                                          ps
@@ -698,7 +698,7 @@ skew limit                                         80
 =================================================  =========
 
 Release 1.2 measured 74.1 ps of skew at wide SS (run release-1.2b). The longer tree adds about 0.3 ps of derate below
-the common point, so the derivative's skew is estimated at about 75 ps, and run mend-pass measured 71.1 ps (wide
+the common point, so the derivative's skew is estimated at about 75 ps, and run reach-pass measured 74.0 ps (wide
 SS). The limits stay 350 ps and 80 ps in both functional modes.
 
 Power grid
