@@ -582,9 +582,9 @@ Known weaknesses and open items
 - A dump whose last count a move's own steps pass over ends with no log record, so the log then holds one record
   fewer than the band's dumps (see :doc:`interface`, Re-centre).
 - The tree builder balances the leaves on estimated wires, and the routed ECO moves early clock leaf drivers to slower
-  threshold voltages where the routed skew needs it (43 cells in run release-1.2b). In run mend-pass it moves none,
-  because every sink of the 573 leaf drivers lies within 71.2 ps of the latest at SS, inside the ECO's 74 ps. A later
-  layout can need a set again, so read the skew from its clock report.
+  threshold voltages where the routed skew needs it (43 cells in run release-1.2b). In run reach-pass it moved 18 of
+  the 382 leaf drivers, which brought the earliest sink at wide SS from 78.4 ps to 74.0 ps before the latest. Another
+  layout needs a set of its own, so read the skew from its clock report.
 - The low-power workload has no power goal. Release 1.3 drew 51.00 mW on it over the whole run (run release-1.3), which
   starts in wide mode. Release 2.0 reports it over the part of the run in low-power mode, 56.94 mW in run reach-pass.
 - The decap cells have no Liberty view, so their leakage is missing from the power figures.
