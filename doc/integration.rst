@@ -574,8 +574,8 @@ Known weaknesses and open items
   of more than 240 samples of a band whose occupancy was below about 65. Such a band's window needs the samples that
   the FIFO would otherwise hold back, and the move reads words that hold later samples, with no flag (see
   :doc:`interface`, Delay line).
-- A move forward to an occupancy below about 55 outputs zero for up to about 8 ticks, while the FIFO refills the
-  window from the samples that it holds back.
+- A move forward to an occupancy below about 55 outputs zero for up to about 10 ticks in wide mode and 17 in
+  low-power mode, while the FIFO refills the window from the samples that it holds back.
 - The FIFO of a stopped band drains within 200 core cycles, which two ring packets at the rated clk_ring outlast. A
   ring driven faster than 50 MHz must wait for it (see :doc:`interface`, FIFO full and empty). No check of its own
   covers the drain time.

@@ -390,7 +390,8 @@ back finds every sample that it needs when it leaves the band at an occupancy of
 inside the reset bounds meets. A band whose occupancy is below about 65 holds fewer back, because its window needs
 them: a move back of such a band finds its samples when it takes the position back by at most 240 samples. A move
 forward to an occupancy below about 55 reaches samples that still wait in the FIFO, so the band outputs zero for up
-to about 8 ticks while the FIFO, at one sample every two core cycles, refills the window.
+to about 10 ticks in wide mode and 17 in low-power mode while the FIFO, at one sample every two core cycles, refills
+the window.
 
 FIFO full and empty
 ~~~~~~~~~~~~~~~~~~~
