@@ -114,6 +114,8 @@ module ammolite_fdr
   logic [NUM_BANDS-1:0] band_refilling;
   logic [NUM_BANDS-1:0][9:0] line_write_index;
   logic [NUM_BANDS-1:0][9:0] line_fill_index;
+  logic [NUM_BANDS-1:0][9:0] line_window_base;
+  logic [NUM_BANDS-1:0][9:0] line_reach;
 
   // Sample path
   logic window_valid;
@@ -318,8 +320,10 @@ module ammolite_fdr
       .read_valid(line_read_valid[b]),
       .read_data(line_read_data[b]),
       .fill_index(line_fill_index[b]),
+      .window_base(line_window_base[b]),
       .received(band_received[b][9:0]),
-      .write_index(line_write_index[b])
+      .write_index(line_write_index[b]),
+      .reach(line_reach[b])
     );
   end
 
@@ -347,6 +351,7 @@ module ammolite_fdr
     .read_request(line_read_request),
     .read_address(line_read_address),
     .fill_index(line_fill_index),
+    .window_base(line_window_base),
     .band_refilling(band_refilling),
     .window_valid(window_valid),
     .window_band(window_band),
@@ -455,6 +460,7 @@ module ammolite_fdr
     .cfg_occ_high(cfg_occ_high),
     .band_received(band_received),
     .band_refilling(band_refilling),
+    .line_reach(line_reach),
     .delta_valid(delta_valid),
     .delta_band(delta_band),
     .delta(delta),

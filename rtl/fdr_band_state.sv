@@ -20,6 +20,7 @@ module fdr_band_state
   input  logic [8:0]       cfg_occ_high,
   input  logic [7:0][15:0] band_received,
   input  logic [7:0]       band_refilling,
+  input  logic [7:0][9:0]  line_reach,
   input  logic             delta_valid,
   input  logic [2:0]       delta_band,
   input  logic [31:0]      delta,
@@ -48,6 +49,7 @@ module fdr_band_state
   localparam int PENDING_WIDTH = 40;
   localparam int MAX_STEPS = 511;
   localparam int HOLDOFF_TICKS = 16;
+  localparam int REACH_MARGIN = 2;
 
   // Band state
   logic [7:0] enable_last;
@@ -142,6 +144,8 @@ module fdr_band_state
   logic [WIDE_ACC-1:0] step_moved;
   logic [8:0] step_count;
   logic step_done;
+  logic [7:0][11:0] reach_limit;
+  logic [7:0] too_far;
   logic [4:0] holdoff;
   logic recentre_start;
   logic [2:0] violating_band;
@@ -640,11 +644,42 @@ module fdr_band_state
 
   assign recentre_start = check_valid && ((below | above) != '0) && !stepping && (armed == '0) && (holdoff == '0);
 
+  // Limit a move back to what each delay line still holds
+  // A band's line holds reach samples behind its window's base. A further tick moves the band back by at most the
+  // ceiling of its rate more than the whole samples of its move so far, so the build stops before any running band
+  // would need a sample that its line no longer holds. The margin covers the reach that the line can lose to new
+  // samples before the band applies its move, and the two cycles that the reach and this limit are late.
+  logic clk_reach;
+
+  fdr_register_gate u_cg_reach (
+    .clk(clk),
+    .enable(check_valid || stepping),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clk_gated(clk_reach)
+  );
+
+  always_ff @(posedge clk_reach) begin
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reach_limit[b] <= 12'(line_reach[b]) - 12'(REACH_MARGIN) - 12'(cfg_rate[b][39:32])
+                        - 12'(cfg_rate[b][31:0] != 32'd0);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      too_far[b] = step_mask[b] && ($signed({{3{move[b][MOVE_WIDTH-1]}}, move[b][MOVE_WIDTH-1:32]})
+                                    + $signed({reach_limit[b][11], reach_limit[b]}) < 13'sd0);
+    end
+  end
+
   // Step every running band by whole ticks
   // The moves build up one rate word per cycle and are applied by each band's next issue or
   // parked advance, so the accumulator add keeps its single extra operand. The count starts at
-  // half a rate word, so the number of ticks is the offset over the rate, rounded.
-  assign step_done = stepping && ((step_moved[47:32] >= step_distance) || (step_count == 9'(MAX_STEPS)));
+  // half a rate word, so the number of ticks is the offset over the rate, rounded, unless a move
+  // back reaches the limit of a band's line first.
+  assign step_done = stepping && ((step_moved[47:32] >= step_distance) || (step_count == 9'(MAX_STEPS))
+                                  || (step_back && (too_far != '0)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

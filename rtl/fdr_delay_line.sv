@@ -15,18 +15,20 @@ module fdr_delay_line #(
   output logic        read_valid,
   output logic [23:0] read_data,
   input  logic [9:0]  fill_index,
+  input  logic [9:0]  window_base,
   input  logic [9:0]  received,
-  output logic [9:0]  write_index
+  output logic [9:0]  write_index,
+  output logic [9:0]  reach
 );
 
   localparam logic [9:0] CAPACITY = 10'd255;
 
   // Samples held back in the FIFO
-  // A move back reads again the samples behind the window, as far back as the occupancy that it leaves the band at.
-  // The line writes over a sample only while more than HOLD samples wait behind it, so the FIFO, the buffer and the
-  // line together keep the last HOLD + 256 samples received: enough for a window FARROW_TAPS / 2 - 1 samples behind a
-  // position at the reset upper bound plus 2. The line also writes while fewer than a window's width of samples lie
-  // ahead of the window, so a band at a low occupancy is never starved, and then keeps the 248 samples behind it.
+  // A move back reads again the samples behind the window. The line writes over a sample only while more than HOLD
+  // samples wait behind it, so the FIFO, the buffer and the line together keep the last HOLD + 256 samples received:
+  // enough for a window FARROW_TAPS / 2 - 1 samples behind a position at the reset upper bound plus 2. At a lower
+  // occupancy the window needs samples that the FIFO would hold back. The line then writes only the samples of the
+  // window itself, so that it keeps 256 - WINDOW_WIDTH samples behind the window's base.
   localparam int LEAD = FARROW_TAPS / 2 - 1;
   localparam int WINDOW_AHEAD = FARROW_TAPS / 2 + 3;
   localparam int OCC_HIGH_RESET = 65 + 1 + 255 + WINDOW_AHEAD - 26;
@@ -44,12 +46,14 @@ module fdr_delay_line #(
   // Write only while a word is free and no longer needed
   logic [9:0] stored;
   logic [9:0] waiting;
+  logic [9:0] ahead;
   logic room;
   logic write;
 
   assign stored = write_index - fill_index;
   assign waiting = received - write_index;
-  assign room = stored[9] || ((stored < CAPACITY) && ((waiting > HOLD) || (stored < WINDOW_WIDTH)));
+  assign ahead = write_index - window_base;
+  assign room = stored[9] || ((stored < CAPACITY) && ((waiting > HOLD) || (!ahead[9] && (ahead < WINDOW_WIDTH))));
 
   // A window read always wins the single port, because a refill is on the issue path. The
   // buffered sample is written in the first cycle without a read.
@@ -74,6 +78,34 @@ module fdr_delay_line #(
   always_ff @(posedge clk) begin
     if (take) begin
       buffer_data_q <= fifo_data;
+    end
+  end
+
+  // Samples that the line still holds behind the window's base
+  // The line holds the 256 samples before write_index once it has written that many since the band's start, and
+  // every sample so far before that. A window ahead of write_index finds the samples between in the FIFO, and a
+  // move of at most 511 samples keeps the window within 512 samples of write_index, so ahead keeps its sign. The band
+  // state cuts a move back to this reach.
+  logic wrapped_q;
+  logic signed [10:0] reach_raw;
+
+  assign reach_raw = 11'sd256 - 11'($signed(ahead));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !band_enable) begin
+      wrapped_q <= 1'b0;
+      reach <= 10'd1023;
+    end else begin
+      if (write_index[8]) begin
+        wrapped_q <= 1'b1;
+      end
+      if (!wrapped_q) begin
+        reach <= 10'd1023;
+      end else if (reach_raw < 11'sd0) begin
+        reach <= 10'd0;
+      end else begin
+        reach <= reach_raw[9:0];
+      end
     end
   end
 

@@ -23,6 +23,7 @@ module fdr_tap_window #(
   output logic [7:0]                    read_request,
   output logic [7:0][7:0]               read_address,
   output logic [7:0][9:0]               fill_index,
+  output logic [7:0][9:0]               window_base,
   output logic [7:0]                    band_refilling,
   output logic                          window_valid,
   output logic [2:0]                    window_band,
@@ -69,6 +70,8 @@ module fdr_tap_window #(
       .base_index(base_index[b]),
       .entries(entries[b])
     );
+
+    assign window_base[b] = base_index[b][9:0];
   end
 
   // Select the issued band's taps, zero unless the window is in place
