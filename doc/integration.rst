@@ -570,10 +570,9 @@ Known weaknesses and open items
   flag) are scanned like any other flip-flop.
 - Five mutants of the draw survive the testbench in run reach-pass. Mutant 19 changes nothing that the ports show, and
   unit benches in ``tests/unit/survivors/`` catch the other four (see the testbench notes).
-- A move back finds every sample that it needs when it leaves the band at an occupancy of 303 or less, except a move
-  of more than 240 samples of a band whose occupancy was below about 65. Such a band's window needs the samples that
-  the FIFO would otherwise hold back, and the move reads words that hold later samples, with no flag (see
-  :doc:`interface`, Delay line).
+- A move back is cut where a delay line no longer holds the samples, so a band that leaves the lower bound far below
+  its COARSE can stop short of it (at about 278 from an occupancy of 31 with a COARSE of 286). No flag marks a cut
+  move, so read OCC after STATUS.recentre to see where the band stopped (see :doc:`interface`, Re-centre).
 - A move forward to an occupancy below about 55 outputs zero for up to about 10 ticks in wide mode and 17 in
   low-power mode, while the FIFO refills the window from the samples that it holds back.
 - The FIFO of a stopped band drains within 200 core cycles, which two ring packets at the rated clk_ring outlast. A

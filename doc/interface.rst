@@ -384,14 +384,13 @@ the first cycle without a read. A sample is not written over before it has enter
 writes into the line only while fewer than 255 of its words hold samples that the window has not taken.
 
 The line also keeps the samples behind the window that a move back (see Re-centre) reads again. Every band holds back
-up to 49 samples in its FIFO and buffer: its line writes over a word only while more than 49 samples wait, or while
-fewer than 8 samples lie ahead of the window. The FIFO and the line then keep the last 305 samples received, so a move
-back finds every sample that it needs when it leaves the band at an occupancy of 303 or less, which every occupancy
-inside the reset bounds meets. A band whose occupancy is below about 65 holds fewer back, because its window needs
-them: a move back of such a band finds its samples when it takes the position back by at most 240 samples. A move
-forward to an occupancy below about 55 reaches samples that still wait in the FIFO, so the band outputs zero for up
-to about 10 ticks in wide mode and 17 in low-power mode while the FIFO, at one sample every two core cycles, refills
-the window.
+up to 49 samples in its FIFO and buffer. Its line writes over a word only while more than 49 samples wait, or while
+it holds fewer than the window's 8 samples (6 at four taps) from the window's first tap on. The line therefore keeps
+at least 248 samples behind the window's first tap (250 at four taps), and the FIFO and the line keep the last 305
+samples received. A move back uses up the samples that it goes back over, until the band has received as many again.
+A move forward to an occupancy below about 55 reaches samples that still wait in the FIFO, so the band outputs zero
+for up to about 10 ticks in wide mode and 17 in low-power mode while the FIFO, at one sample every two core cycles,
+refills the window.
 
 FIFO full and empty
 ~~~~~~~~~~~~~~~~~~~
@@ -427,14 +426,18 @@ Re-centre
 
 When a running band's occupancy is below OCC_BOUNDS.low or above OCC_BOUNDS.high at a tick, every running band is
 moved by the same whole number of ticks ``n``. The lowest-numbered such band sets ``n``, which is its occupancy minus
-its COARSE divided by its RATE, rounded to the nearest tick (at most 511). The move is built at one tick a cycle, and
+its COARSE divided by its RATE, rounded to the nearest tick (at most 511). A move back is cut to the samples that the
+delay lines still hold: its build stops one tick before any running band would go back further than its line holds
+behind the window (see Delay line), less two samples. A move back at RATE 1.0 is thus never cut while it takes no band
+back by more than 246 samples (248 at four taps), or 245 (247) at a lower RATE, and leaves every band at an occupancy
+of 300 or less, unless one of them moved back within the last 140 ticks. The move is built at one tick a cycle, and
 each band applies it at its next issue or parked advance by adding ``n`` times its own RATE to its accumulator, so the
 issue after that one is the band's first at its new position. Each tone oscillator and dump counter steps by ``n``
 ticks too, one tick a cycle from the samples of the re-centre's tick on, which is before the band's own jump, and the
-epoch count steps while the move is built. The violating band thus returns to its COARSE occupancy and the interband
-alignment is kept. A dump counter steps modulo the dump length, so the dump in progress ends at the counter's next
-wrap. When the counter's own steps pass over the dump's last count, that dump ends with no log record, and the next
-dump takes its index.
+epoch count steps while the move is built. The violating band thus returns to its COARSE occupancy, or stops short of
+it after a cut move, and the interband alignment is kept. A dump counter steps modulo the dump length, so the dump in
+progress ends at the counter's next wrap. When the counter's own steps pass over the dump's last count, that dump ends
+with no log record, and the next dump takes its index.
 
 STATUS.recentre is set for the violating band once its move is built. A moved band outputs zero until its window has
 refilled. Every dump that holds a tick from the re-centre's tick to the band's first issue at its new position is

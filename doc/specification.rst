@@ -275,7 +275,8 @@ Occupancy, fill bounds and re-centre
 ------------------------------------
 
 A FIFO drains into its delay line only while the line has a free word, and a sample leaves the line once it is in the
-window, unless a move back may read it again (every band keeps up to 49 samples in its FIFO for that). The FIFO, delay
+window, unless a move back may read it again (every band keeps up to 49 samples in its FIFO for that, and at a low
+occupancy its line writes no sample ahead of the window). The FIFO, delay
 line and window together therefore hold the coarse delay. A band's occupancy is the number of samples written into its
 FIFO (the clk_fe count, passed as Gray code) minus the integer position of its accumulator,
 so it counts FIFO, delay line and window together. It starts at COARSE when the band starts and is measured once a
@@ -312,8 +313,15 @@ between clk_fe and the system clocks. The slip is common to all bands, so re-cen
 interband alignment. When a band leaves the bounds, every running band therefore moves by the same whole number of
 grid ticks ``n``, chosen to bring the violating band back to its COARSE occupancy. The band state builds the move at
 one rate word a cycle and each band adds it at its next issue or parked advance, so the accumulator add keeps its
-single extra operand. The tone oscillators, dump counters and epoch count step by ``n`` ticks one step a cycle. The
-rules that you see at the registers, and where the model differs, are given in :doc:`interface`.
+single extra operand. The tone oscillators, dump counters and epoch count step by ``n`` ticks one step a cycle.
+
+A move back may need more samples behind the window than a 256-word line can hold next to the window itself, because
+COARSE may lie anywhere inside the bounds. From an occupancy of 31 to a COARSE of 286 the window goes back 255 samples,
+while the line holds 256 words and the window's own 8 samples must stay in it. Each delay line therefore reports how
+many samples it still holds behind the window's first tap, and the build of a move back stops one tick before any
+band would pass that reach, less two samples for the samples that can arrive before the band applies its move. At a
+low occupancy the line writes only the window's own samples, so its reach is at least 248 samples. The rules that you
+see at the registers, and where the model differs, are given in :doc:`interface`.
 
 Modes and the mode switch
 -------------------------

@@ -33,7 +33,7 @@ Open: nothing in `signoff/pending`. The die area of release 2.0 (37,978 um2) is 
 
 Known weaknesses, listed in full in the integration notes and the run records:
 - Margins are thin: hold +4.9 ps at FF and clock-pin slew 59.9 ps against 60.
-- A move back of more than 240 samples of a band whose occupancy was below about 65 still reads words that hold later samples, with no flag, because such a band's window needs the samples that the FIFO would otherwise hold back (interface, Delay line). Every other move back to an occupancy of 303 or less finds its samples.
+- A move back is cut where a delay line no longer holds the samples (interface, Re-centre), so a band far below its COARSE can stop short of it, and no flag marks a cut move.
 - A move forward to an occupancy below about 55 outputs zero for up to about 10 ticks in wide mode and 17 in low-power mode while the FIFO refills the window.
 - A stopped band's FIFO drains within 200 core cycles, which two ring packets at the rated clk_ring outlast. The figure is derived from the drain rate and has no check of its own.
 - A dump whose last count a move's own steps pass over ends with no log record (interface, Re-centre).
