@@ -96,13 +96,19 @@ module tb_loops;
     .park_slot_valid(park_slot_valid), .park_slot_band(park_slot_band)
   );
 
+  // Report delay lines that have not yet written 256 samples, so no move back is cut
+  logic [7:0][9:0] line_reach;
+
+  assign line_reach = {8{10'd1023}};
+
   fdr_band_state u_band_state (
     .clk(clk), .rst_n(rst_n), .tick(tick), .tick_next(tick_next), .lp_mode(lp_mode),
     .epoch_start(epoch_start), .slot_valid(slot_valid), .slot_band(slot_band),
     .park_slot_valid(park_slot_valid), .park_slot_band(park_slot_band),
     .cfg_band_enable(cfg_band_enable), .cfg_rate(cfg_rate), .cfg_coarse(cfg_coarse),
     .cfg_occ_low(9'd16), .cfg_occ_high(9'd300), .band_received(band_received),
-    .band_refilling(8'd0), .delta_valid(state_delta_valid), .delta_band(state_delta_band), .delta(state_delta),
+    .band_refilling(8'd0), .line_reach(line_reach),
+    .delta_valid(state_delta_valid), .delta_band(state_delta_band), .delta(state_delta),
     .issue_valid(issue_valid), .issue_band(issue_band), .issue_pos(issue_pos),
     .issue_next_pos(issue_next_pos), .issue_epoch(issue_epoch), .issue_moving(issue_moving),
     .park_valid(park_valid), .park_band(park_band), .park_next_pos(park_next_pos),

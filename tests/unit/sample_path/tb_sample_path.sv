@@ -51,8 +51,10 @@ module tb_sample_path;
   logic pop;
   logic [23:0] pop_data;
   logic [15:0] received;
+  logic [9:0] reach;
   logic [7:0][9:0] write_index;
   logic [7:0][9:0] fill_index;
+  logic [7:0][9:0] window_base;
   logic [7:0] read_request;
   logic [7:0][7:0] read_address;
   logic [7:0] read_valid;
@@ -82,7 +84,8 @@ module tb_sample_path;
     .fifo_not_empty(not_empty), .fifo_data(pop_data), .fifo_pop(pop),
     .read_request(read_request[0]), .read_address(read_address[0]),
     .read_valid(read_valid[0]), .read_data(read_data[0]),
-    .fill_index(fill_index[0]), .received(received[9:0]), .write_index(write_index[0])
+    .fill_index(fill_index[0]), .window_base(window_base[0]), .received(received[9:0]),
+    .write_index(write_index[0]), .reach(reach)
   );
 
   for (genvar b = 1; b < 8; b++) begin : g_idle
@@ -99,7 +102,7 @@ module tb_sample_path;
     .band_start(band_start), .cfg_band_enable(band_enable), .cfg_coarse(coarse),
     .write_index(write_index), .read_valid(read_valid), .read_data(read_data),
     .read_request(read_request), .read_address(read_address), .fill_index(fill_index),
-    .band_refilling(band_refilling),
+    .window_base(window_base), .band_refilling(band_refilling),
     .window_valid(window_valid), .window_band(window_band), .window_epoch(window_epoch),
     .window_mu(window_mu), .window_i(window_i), .window_q(window_q)
   );

@@ -11,6 +11,7 @@ module tb_band_state;
   logic [7:0][39:0] cfg_rate;
   logic [7:0][8:0] cfg_coarse;
   logic [7:0][15:0] band_received;
+  logic [7:0][9:0] line_reach = {8{10'd1023}};
 
   logic tick;
   logic tick_next;
@@ -49,7 +50,7 @@ module tb_band_state;
     .park_slot_valid(park_slot_valid), .park_slot_band(park_slot_band),
     .cfg_band_enable(cfg_band_enable), .cfg_rate(cfg_rate), .cfg_coarse(cfg_coarse),
     .cfg_occ_low(9'd16), .cfg_occ_high(9'd300), .band_received(band_received),
-    .band_refilling(8'd0), .delta_valid(1'b0), .delta_band(3'd0), .delta(32'd0),
+    .band_refilling(8'd0), .line_reach(line_reach), .delta_valid(1'b0), .delta_band(3'd0), .delta(32'd0),
     .issue_valid(issue_valid), .issue_band(issue_band), .issue_pos(issue_pos),
     .issue_next_pos(issue_next_pos), .issue_epoch(issue_epoch),
     .park_valid(park_valid), .park_band(park_band), .park_next_pos(park_next_pos),

@@ -16,6 +16,7 @@ module tb_delay_line;
   logic [23:0] read_data;
   logic [9:0] write_index;
   logic [9:0] received;
+  logic [9:0] reach;
 
   // Report a long backlog, so the line never holds a write back for a move
   assign received = write_index + 10'd100;
@@ -23,7 +24,8 @@ module tb_delay_line;
   fdr_delay_line u_line (
     .test_mode(1'b0), .clk(clk), .rst_n(rst_n), .band_enable(band_enable), .fifo_not_empty(fifo_not_empty),
     .fifo_data(fifo_data), .fifo_pop(fifo_pop), .read_request(read_request), .read_address(read_address),
-    .read_valid(read_valid), .read_data(read_data), .fill_index(10'd0), .received(received), .write_index(write_index)
+    .read_valid(read_valid), .read_data(read_data), .fill_index(10'd0), .window_base(10'd0),
+    .received(received), .write_index(write_index), .reach(reach)
   );
 
   always #1 clk = ~clk;
