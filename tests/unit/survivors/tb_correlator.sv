@@ -193,6 +193,7 @@ module tb_correlator;
     end
     if (flag_recentre != '0) begin
       $display("move by %s%0d ticks, set by band %0d", move_back ? "-" : "+", move_steps, $clog2(flag_recentre));
+      check(moving, "move built over at least one cycle");
       for (int b = 0; b < 8; b++) begin
         shift[b] += move_back ? -move_steps : move_steps;
         bias[b] = 0;
