@@ -1960,6 +1960,7 @@ module ammolite_fdr_tb;
         run_fill();
         run_far_moves();
         run_back_reach();
+        run_low_reach();
       end
       "full": begin
         run_full();
@@ -1979,6 +1980,7 @@ module ammolite_fdr_tb;
       "gain_write": run_gain_write();
       "reset_after_read": run_reset_after_read();
       "back_reach": run_back_reach();
+      "low_reach": run_low_reach();
       "move_dumps": run_move_dumps();
       default: error($sformatf("unknown run %s", test_name));
     endcase
@@ -3259,6 +3261,89 @@ module ammolite_fdr_tb;
     note_occupancy("after the move back 174");
     wait_tick(0, band_tick[0] + 100);
     end_phase("back_reach");
+  endtask
+
+  // Move back a band more than 245 ticks from a low occupancy
+  // Band 0 runs alone at RATE 1.0, and before each move back it is moved forward to COARSE 31. At that occupancy its
+  // window needs samples that the FIFO would otherwise hold back, so the delay line keeps only the 248 samples behind
+  // the window. A move back of 246 ticks must be taken whole, and one of 255 ticks may be cut to what the line holds,
+  // but never below 246 ticks. From its first output at the new position the band must give the samples of that
+  // position, never the samples 256 later that the words written over hold.
+  localparam int LOW_REACH_COARSE = 31;
+  localparam int LOW_REACH_KEPT = 246;
+
+  task automatic run_low_reach();
+    note("phase low_reach: band 0 at RATE 1.0 moved back 246 and 255 ticks from an occupancy near 31");
+    begin_phase("recentre_fast");
+    shift_check = 1'b1;
+    start_some(8'h01);
+    wait_tick(0, 450);
+
+    // Move back 246 ticks
+    move_to_low("move forward to COARSE 31");
+    move_back_low(246, "move back 246");
+
+    // Move back 255 ticks
+    move_to_low("move forward to COARSE 31 again");
+    move_back_low(255, "move back 255");
+    end_phase("low_reach");
+  endtask
+
+  // Move every band forward until band 0 lies near its low COARSE
+  task automatic move_to_low(input string what);
+    int occupancy;
+    int low;
+    int high;
+    int trigger;
+    read_band_occupancy(0, occupancy);
+    ring_write(REG_COARSE, 64'(LOW_REACH_COARSE));
+    move_range(0, occupancy, LOW_REACH_COARSE, low, high);
+    move_low = '{low};
+    move_high = '{high};
+    open_move();
+    ring_write(REG_OCC_BOUNDS, 64'(occupancy - 10) << 16 | phase_bounds & 64'h1FF);
+    trigger = band_tick[0];
+    note($sformatf("%s: band 0 at occupancy %0d above the upper bound %0d, a move of %0d to %0d ticks", what,
+                   occupancy, occupancy - 10, low, high));
+    wait_tick(0, trigger + 60);
+    close_move(what);
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    check_recentre_flags(8'h01, what);
+    wait_tick(0, band_tick[0] + 100);
+    note_occupancy({"after the ", what});
+  endtask
+
+  // Move every band back from band 0's low occupancy
+  // A move asked beyond LOW_REACH_KEPT ticks may be cut, so the bench then accepts every move from LOW_REACH_KEPT
+  // ticks to the one asked.
+  task automatic move_back_low(input int ticks, input string what);
+    int occupancy;
+    int after;
+    int low;
+    int high;
+    int trigger;
+    int shift_before;
+    read_band_occupancy(0, occupancy);
+    ring_write(REG_COARSE, 64'(occupancy + ticks));
+    move_range(0, occupancy, occupancy + ticks, low, high);
+    if (ticks > LOW_REACH_KEPT)
+      high = -LOW_REACH_KEPT;
+    move_low = '{low};
+    move_high = '{high};
+    open_move();
+    shift_before = shift_ticks[0];
+    ring_write(REG_OCC_BOUNDS, phase_bounds & ~64'h1FF | 64'(occupancy + 2));
+    trigger = band_tick[0];
+    note($sformatf("%s: band 0 at occupancy %0d below the lower bound %0d, COARSE %0d, a move of %0d to %0d ticks",
+                   what, occupancy, occupancy + 2, occupancy + ticks, low, high));
+    wait_tick(0, trigger + 60);
+    close_move(what);
+    ring_write(REG_OCC_BOUNDS, phase_bounds);
+    check_recentre_flags(8'h01, what);
+    read_band_occupancy(0, after);
+    note($sformatf("%s: band 0 moved back %0d ticks of the %0d asked, its occupancy from %0d to %0d", what,
+                   shift_before - shift_ticks[0], ticks, occupancy, after));
+    wait_tick(0, band_tick[0] + 100);
   endtask
 
   // Discard every dump that holds a tick of a band's move
