@@ -144,7 +144,7 @@ module fdr_band_state
   logic [WIDE_ACC-1:0] step_moved;
   logic [8:0] step_count;
   logic step_done;
-  logic [7:0][11:0] reach_limit;
+  logic [7:0][9:0] reach_limit;
   logic [7:0] too_far;
   logic [4:0] holdoff;
   logic recentre_start;
@@ -648,7 +648,10 @@ module fdr_band_state
   // A band's line holds reach samples behind its window's base. A further tick moves the band back by at most the
   // ceiling of its rate more than the whole samples of its move so far, so the build stops before any running band
   // would need a sample that its line no longer holds. The margin covers the reach that the line can lose to new
-  // samples before the band applies its move, and the two cycles that the reach and this limit are late.
+  // samples before the band applies its move, and the cycle that this limit is late. A reach above 513 never cuts a
+  // move of at most 511 ticks, so it is capped there to keep the limit within 10 bits.
+  localparam logic [9:0] REACH_CAP = 10'd513;
+
   logic clk_reach;
 
   fdr_register_gate u_cg_reach (
@@ -661,15 +664,15 @@ module fdr_band_state
 
   always_ff @(posedge clk_reach) begin
     for (int b = 0; b < NUM_BANDS; b++) begin
-      reach_limit[b] <= 12'(line_reach[b]) - 12'(REACH_MARGIN) - 12'(cfg_rate[b][39:32])
-                        - 12'(cfg_rate[b][31:0] != 32'd0);
+      reach_limit[b] <= ((line_reach[b] > REACH_CAP) ? REACH_CAP : line_reach[b]) - 10'(REACH_MARGIN)
+                        - 10'(cfg_rate[b][39:32]) - 10'(cfg_rate[b][31:0] != 32'd0);
     end
   end
 
   always_comb begin
     for (int b = 0; b < NUM_BANDS; b++) begin
-      too_far[b] = step_mask[b] && ($signed({{3{move[b][MOVE_WIDTH-1]}}, move[b][MOVE_WIDTH-1:32]})
-                                    + $signed({reach_limit[b][11], reach_limit[b]}) < 13'sd0);
+      too_far[b] = step_mask[b] && ($signed({move[b][MOVE_WIDTH-1], move[b][MOVE_WIDTH-1:32]})
+                                    + $signed({reach_limit[b][9], reach_limit[b]}) < 11'sd0);
     end
   end
 

@@ -94,20 +94,12 @@ module fdr_delay_line #(
   always_ff @(posedge clk) begin
     if (!rst_n || !band_enable) begin
       wrapped_q <= 1'b0;
-      reach <= 10'd1023;
-    end else begin
-      if (write_index[8]) begin
-        wrapped_q <= 1'b1;
-      end
-      if (!wrapped_q) begin
-        reach <= 10'd1023;
-      end else if (reach_raw < 11'sd0) begin
-        reach <= 10'd0;
-      end else begin
-        reach <= reach_raw[9:0];
-      end
+    end else if (write_index[8]) begin
+      wrapped_q <= 1'b1;
     end
   end
+
+  assign reach = !wrapped_q ? 10'd1023 : (reach_raw < 11'sd0) ? 10'd0 : reach_raw[9:0];
 
   // Access register in front of the macro
   logic access_valid_q;
