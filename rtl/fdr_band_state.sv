@@ -652,18 +652,19 @@ module fdr_band_state
   // move of at most 511 ticks, so it is capped there to keep the limit within 10 bits.
   localparam logic [9:0] REACH_CAP = 10'd513;
 
-  logic clk_reach;
+  // Each band's limit has a gate of its own, so that each gate drives a bank of ten flops, as a leaf buffer would.
+  for (genvar b = 0; b < NUM_BANDS; b++) begin : g_reach
+    logic clk_reach;
 
-  fdr_register_gate u_cg_reach (
-    .clk(clk),
-    .enable(check_valid || stepping),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .clk_gated(clk_reach)
-  );
+    fdr_register_gate u_cg_reach (
+      .clk(clk),
+      .enable(check_valid || stepping),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .clk_gated(clk_reach)
+    );
 
-  always_ff @(posedge clk_reach) begin
-    for (int b = 0; b < NUM_BANDS; b++) begin
+    always_ff @(posedge clk_reach) begin
       reach_limit[b] <= ((line_reach[b] > REACH_CAP) ? REACH_CAP : line_reach[b]) - 10'(REACH_MARGIN)
                         - 10'(cfg_rate[b][39:32]) - 10'(cfg_rate[b][31:0] != 32'd0);
     end
