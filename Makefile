@@ -29,7 +29,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds handoff eco equiv routed-equiv early check routed-check \
+.PHONY: all synth floorplan place cts route finish gds handoff eco equiv routed-equiv early check placed-timing routed-check \
 	clock-report ci signoff signoff-runs lock clean FORCE \
 	switch-test four-state scan-shift routed-simulations picture congestion-picture spare-table
 
@@ -369,6 +369,14 @@ routed-check: $(RELEASE_DEF)
 	python3 scripts/check_floorplan.py --placed $(FLOW_OUT_DIR)/place.def --spare-clusters $(SPARE_CLUSTERS) $(RELEASE_DEF)
 	python3 scripts/slvt_share.py $(RELEASE_DEF)
 
+# Placed timing target
+# The placement is timed alone in wide mode at SS, with ideal clocks and the placement wire estimate, and fails when
+# its worst setup slack is below -5% of the period.
+placed-timing: $(FLOW_OUT_DIR)/place.v
+	@mkdir -p $(REPORT_DIR)
+	$(FLOW_ENV) FLOW_CORNERS=ss FLOW_SDC=$(MODE_SDC_DIR)/wide.sdc FLOW_REPORT_DIR=$(REPORT_DIR) \
+		$(LAYOUT_CMD) scripts/placed_timing.tcl 2>&1 | tee $(REPORT_DIR)/placed_timing.log
+
 # Spare cell table of the finished layout, as the integration notes give it
 spare-table: $(RELEASE_DEF)
 	@mkdir -p $(REPORT_DIR)
@@ -476,7 +484,7 @@ picture: $(RELEASE_GDS)
 # such as --record or --release to the whole run.
 SIGNOFF_ARGS :=
 SIGNOFF_THREADS := 12
-PROJECT_CHECKS := gds check routed-check clock-report exception-report equiv routed-equiv routed-simulations handoff
+PROJECT_CHECKS := gds check placed-timing routed-check clock-report exception-report equiv routed-equiv routed-simulations handoff
 LOWPOWER_WORKLOAD := test=lowpower +ring_period_fs=20000000
 
 signoff:
