@@ -411,3 +411,35 @@ run stopped before that figure existed.
      - 0
      - 19,678
      - `reach-pass <reach-pass.rst>`_
+   * - cut-trials
+     - ``make signoff`` in a clone at the RTL of 8b1f839, stopped by hand, and ``make route`` on an outline of 582
+       rows: the cut placed at 54.0% of the core, outside 53 +/- 1, and the larger outline overflowed by one track
+     - +21.9 (layout, 8b1f839)
+     - 0
+     - --
+     - none and 1 track
+     - --
+     - 19,598 (placed, 8b1f839)
+     - `cut-pass <cut-pass.rst>`_
+   * - cut-first
+     - ``make signoff SIGNOFF_ARGS=--record`` at 54b0311 (RTL ae6e5bd) from a clean folder: every project check
+       passed, and the sign-off failed on clock-pin slew at TT, 74.8 ps at the one gate of all eight reach banks
+       (26 passed)
+     - +39.8 (sign-off)
+     - 0
+     - +2.8 (shift FF, sign-off)
+     - none
+     - 0
+     - 19,698
+     - `cut-pass <cut-pass.rst>`_
+   * - cut-pass
+     - ``make signoff SIGNOFF_ARGS=--record`` at 8edfaa4 from a clean folder, a move back cut to the samples that
+       each delay line holds and a reach gate for each band: every project check of the run passed and SIGNOFF
+       PASS (27 checks), and make placed-timing, run after it, failed at -53.1 ps against -47.0 ps
+     - +18.9 (sign-off)
+     - 0
+     - +2.5 (shift FF, sign-off)
+     - none
+     - 0
+     - 19,734
+     - `cut-pass <cut-pass.rst>`_
