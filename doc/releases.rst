@@ -353,9 +353,14 @@ The first part of release 2.0 took the derivative to its first full pass and to 
      - the pass of the RTL that holds samples back in every band and discards every dump that holds a band's move,
        with a placement box of its own for each group of wide banks: SIGNOFF PASS with every project check passed
        and no overflow in the first global route
+   * - cut-pass
+     - 8edfaa4
+     - the pass of the RTL that cuts a move back to the samples that each delay line holds, with a reach gate for
+       each band: SIGNOFF PASS with every project check of the run passed and no overflow in the first global route,
+       and the placed timing, checked after the run, 6 ps outside its target
 
-The RTL of release 2.0 stands at commit 73aa990, and run reach-pass laid it out from synthesis at commit bb46e6e.
-Its placement holds 19,532 um2 of cells, taps and macros (53.8% of a 233.28 x 155.52 um core), and the die is
-237.60 x 159.84 um (37,978 um2). Against the frozen RTL of run freeze-pass (6656e97), it mends seven defects that gave
-wrong data or a wrong ring answer with no flag, each with a check in the testbench (runs mend-pass and reach-pass).
-The README gives the state of every target with its run.
+The RTL of release 2.0 stands at commit 8edfaa4, and run cut-pass laid it out from synthesis at that commit. Its
+placement holds 19,540 um2 of cells, taps and macros (53.9% of a 233.28 x 155.52 um core), and the die is
+237.60 x 159.84 um (37,978 um2). Against the frozen RTL of run freeze-pass (6656e97), it mends eight defects that gave
+wrong data or a wrong ring answer with no flag, each with a check in the testbench (runs mend-pass, reach-pass and
+cut-pass). The README gives the state of every target with its run.
