@@ -8,8 +8,8 @@ in :doc:`interface`.
 
 These notes describe release 2.0, the six-tap derivative. You connect it as you connect release 1.3, with the same
 ports, pin edges, clocks, constraints and handshakes, and `Release 2.0 against release 1.3`_ lists what differs.
-Every measured table below comes from the derivative's own layout in run reach-pass, ``make signoff`` on a clean
-checkout of commit bb46e6e.
+Every measured table below comes from the derivative's own layout in run cut-pass, ``make signoff`` on a clean
+checkout of commit 8edfaa4.
 
 Pins
 ----
@@ -71,9 +71,9 @@ Timing exceptions
 Each mode adds a few exceptions to its clock and port constraints. Every asynchronous input, clock-domain crossing and
 the pwr_lp_active output gets a max delay, which ignores clock latency, in place of the single-cycle check, and no hold
 check. The table lists every exception with its written reason and the endpoints that it matches in the finished
-layout of run reach-pass at SS. The counts come from the run's exception report, which ``make exception-report``
+layout of run cut-pass at SS. The counts come from the run's exception report, which ``make exception-report``
 writes into ``build/reports/exceptions.txt``. An endpoint is a register data or asynchronous pin or an output port
-that the exception's start points reach, and in run reach-pass every one of them has a timed path that the exception
+that the exception's start points reach, and in run cut-pass every one of them has a timed path that the exception
 governs. The report fails on an exception that matches no timed path, has no written reason or can't be counted.
 
 .. list-table::
@@ -187,7 +187,7 @@ Forwarded clock
 
 Clock the correlator bank from clk_core_out, which leaves the core tree near the east edge. Its edge at the pin comes
 0 to 120 ps after the mean clock arrival at the out_* registers, at every corner in both functional modes. In run
-reach-pass it comes 17.5 ps (FF) to 30.8 ps (SS) after that mean, in all three modes. out_* is timed against
+cut-pass it comes 18.5 ps (FF) to 33.4 ps (SS) after that mean, in all three modes. out_* is timed against
 clk_core_out as well as against clk_core, with the same output delays. Sample out_* on the next rising edge of
 clk_core_out. The data change no earlier than 8 ps after the clk_core_out edge that launched them, and leave 425 ps
 (wide) or 735 ps (low-power) before the next edge. ``make handoff`` measures the window on the routed block for each
@@ -198,8 +198,8 @@ skew with and without derates and the clk_fe and clk_ring arrivals at the regist
 Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the clock report of run reach-pass (``make clock-report``), in ps from the clock port. Insertion is the
-latest arrival at a clk_core sink and skew the spread of arrivals over all 14,965 sinks, the 5,849 gated flip-flops and
+The table gives the clock report of run cut-pass (``make clock-report``), in ps from the clock port. Insertion is the
+latest arrival at a clk_core sink and skew the spread of arrivals over all 15,053 sinks, the 5,929 gated flip-flops and
 the 35 spare flip-flops included. The derated figures take the latest sink with the 5% late derate and the earliest with
 the early one, and are held to the limits of 350 ps and 80 ps. clk_core_out is given against the mean arrival at the
 out_* registers, and clk_fe and clk_ring as the mean arrival at the registers behind their ports and the largest offset
@@ -217,49 +217,49 @@ from it, without derates.
      - clk_ring registers (offset)
    * - wide
      - SS
-     - 317.0 / 44.5
-     - 332.8 / 74.0
-     - 306.3, 337.1 (30.8)
-     - 151.0 (3.0)
-     - 142.9 (0.4)
+     - 310.7 / 42.9
+     - 326.2 / 71.8
+     - 304.2, 337.6 (33.4)
+     - 154.7 (5.0)
+     - 140.4 (1.7)
    * - wide
      - TT
-     - 246.2 / 35.7
-     - 258.5 / 58.5
-     - 237.4, 259.8 (22.4)
-     - 115.4 (3.1)
-     - 110.5 (0.5)
+     - 241.2 / 34.6
+     - 253.2 / 57.0
+     - 235.6, 259.6 (24.0)
+     - 118.5 (4.1)
+     - 109.5 (1.6)
    * - wide
      - FF
-     - 209.8 / 33.1
-     - 220.3 / 52.5
-     - 201.5, 219.0 (17.5)
-     - 96.3 (3.2)
-     - 93.8 (0.7)
+     - 205.9 / 31.9
+     - 216.2 / 50.9
+     - 200.4, 218.9 (18.5)
+     - 99.2 (3.7)
+     - 93.2 (1.5)
    * - low-power
      - SS
-     - 321.1 / 42.9
-     - 337.2 / 72.9
-     - 310.4, 341.3 (30.8)
-     - 151.0 (3.0)
-     - 142.9 (0.4)
+     - 315.8 / 41.7
+     - 331.6 / 71.2
+     - 309.3, 342.7 (33.4)
+     - 154.7 (5.0)
+     - 140.4 (1.7)
    * - low-power
      - TT
-     - 249.3 / 34.5
-     - 261.8 / 57.7
-     - 240.5, 262.9 (22.4)
-     - 115.4 (3.1)
-     - 110.5 (0.5)
+     - 245.0 / 33.7
+     - 257.2 / 56.5
+     - 239.4, 263.4 (24.0)
+     - 118.5 (4.1)
+     - 109.5 (1.6)
    * - low-power
      - FF
-     - 212.3 / 31.9
-     - 223.0 / 51.6
-     - 204.1, 221.5 (17.5)
-     - 96.3 (3.2)
-     - 93.8 (0.7)
+     - 208.9 / 30.9
+     - 219.3 / 50.2
+     - 203.4, 221.9 (18.5)
+     - 99.2 (3.7)
+     - 93.2 (1.5)
 
-The second table, from the same report, splits the derated arrivals into the 9,116 sinks behind no register gate
-(SRAM gates and their macros among them) and the 5,849 flip-flops behind the 160 register gates, and gives the delay
+The second table, from the same report, splits the derated arrivals into the 9,124 sinks behind no register gate
+(SRAM gates and their macros among them) and the 5,929 flip-flops behind the 168 register gates, and gives the delay
 of the gate stage from each gate's clock pin to its output.
 
 .. list-table::
@@ -274,49 +274,49 @@ of the gate stage from each gate's clock pin to its output.
      - gate stage, least to most
    * - wide
      - SS
-     - 259.3 / 319.4 / 332.8
-     - 73.6
-     - 258.9 / 320.2 / 332.0
-     - 73.1
-     - 19.5 to 50.7
+     - 255.6 / 313.8 / 326.2
+     - 70.7
+     - 254.4 / 316.8 / 326.0
+     - 71.6
+     - 17.3 to 42.7
    * - wide
      - TT
-     - 202.3 / 247.9 / 258.5
-     - 56.2
-     - 199.9 / 247.0 / 256.9
-     - 56.9
-     - 14.1 to 34.1
+     - 199.0 / 243.6 / 252.8
+     - 53.9
+     - 196.2 / 244.9 / 253.2
+     - 57.0
+     - 12.7 to 29.2
    * - wide
      - FF
-     - 171.2 / 210.8 / 220.3
-     - 49.2
-     - 167.9 / 208.9 / 218.7
-     - 50.8
-     - 11.1 to 24.9
+     - 168.9 / 207.4 / 215.4
+     - 46.5
+     - 165.3 / 207.8 / 216.2
+     - 50.9
+     - 10.1 to 22.2
    * - low-power
      - SS
-     - 264.7 / 323.7 / 337.2
-     - 72.5
-     - 264.3 / 324.5 / 336.3
-     - 72.0
-     - 19.5 to 50.7
+     - 261.6 / 319.1 / 331.6
+     - 70.0
+     - 260.4 / 322.2 / 331.3
+     - 70.9
+     - 17.3 to 42.7
    * - low-power
      - TT
-     - 206.4 / 251.1 / 261.8
-     - 55.4
-     - 204.0 / 250.2 / 260.2
-     - 56.1
-     - 14.1 to 34.1
+     - 203.5 / 247.6 / 256.8
+     - 53.4
+     - 200.7 / 248.9 / 257.2
+     - 56.5
+     - 12.7 to 29.2
    * - low-power
      - FF
-     - 174.7 / 213.5 / 223.0
-     - 48.3
-     - 171.4 / 211.5 / 221.3
-     - 49.9
-     - 11.1 to 24.9
+     - 172.8 / 210.6 / 218.5
+     - 45.8
+     - 169.1 / 211.0 / 219.3
+     - 50.2
+     - 10.1 to 22.2
 
 The clock ports carry the modelled BUFx4 driver here. The hand-off views are written without it, so the latencies in
-``clocks.txt`` of the hand-off folder are shorter, by about 4 ps at FF to 9 ps at SS in run reach-pass. In shift mode
+``clocks.txt`` of the hand-off folder are shorter, by about 4 ps at FF to 9 ps at SS in run cut-pass. In shift mode
 clk_test reaches the core, fe and ring registers through one tree each, and a delay of seven SLVT buffers ahead of the
 fe and ring test clock gates brings their arrival to that of the core tree, so that the paths between the trees need few
 hold buffers in test mode.
@@ -405,7 +405,7 @@ chain in metal, behind an AO22x1 on scan_en and its inverse, as release 1.3's me
 
 The base flow places the clusters at placement, before the clock tree is built, so the tree reaches the spare
 flip-flops as any other sink. ``make spare-table`` writes each cluster's span, the place of its flip-flop and that
-flip-flop's clock net from the finished layout into ``build/reports/spare_cells.rst``. In run reach-pass the floorplan
+flip-flop's clock net from the finished layout into ``build/reports/spare_cells.rst``. In run cut-pass the floorplan
 check finds all 35 clusters at placement and in the finished layout, but the run does not write the table, so run
 ``make spare-table`` on the layout that you take.
 
@@ -448,6 +448,8 @@ target                  what it does
 ``routed-equiv``        proves the netlist of the finished layout equal to the RTL
 ``early``               runs the early sign-off on the placed design
 ``check``               holds the placed design to the floorplan, scan and SLVT targets
+``placed-timing``       times the placed design alone in wide mode at SS with ideal clocks and fails below -5% of
+                        the period
 ``routed-check``        holds the finished layout to the same targets, with utilization judged at its placement
 ``spare-table``         writes the spare cell table of the finished layout
 ``clock-report``        measures the clocks of the finished layout in both functional modes at SS, TT and FF,
@@ -461,8 +463,8 @@ target                  what it does
 ``scan-shift``          traces every scan chain of the placed netlist and shifts patterns through it
 ``routed-simulations``  runs the three netlist simulations on the routed netlist
 ``picture``             draws the floorplan of the finished layout into ``build/layout.png``
-``signoff``             builds the layout, runs the project's checks on it (``gds``, ``check``, ``routed-check``,
-                        ``clock-report``, ``exception-report``, ``equiv``, ``routed-equiv``,
+``signoff``             builds the layout, runs the project's checks on it (``gds``, ``check``, ``placed-timing``,
+                        ``routed-check``, ``clock-report``, ``exception-report``, ``equiv``, ``routed-equiv``,
                         ``routed-simulations`` and ``handoff``), then the whole sign-off of
                         ``signoff/ammolite_fdr.toml`` and the power on the low-power workload
 ``power-report``        prints the power of each unit and cell class from the instance power of the last whole
@@ -497,10 +499,10 @@ stream, 34 core cycles after each issue with the same group delay in input sampl
   writes release 1.3's bounds to release 2.0 leaves one sample less margin at the lower bound, so write the bounds
   that match the part.
 - The interpolation error at 0.10 cycles per sample lies about 55 dB below the signal, against about 40 dB.
-- The outline is larger, a die of 237.6 x 159.8 um (37,978 um2) in run reach-pass against 233.6 x 157.1 um
+- The outline is larger, a die of 237.6 x 159.8 um (37,978 um2) in run cut-pass against 233.6 x 157.1 um
   (36,700 um2). The pins stay on the same edges, and the southwest corner with the clock ports stays where it is.
   Take the LEF and the spare cell table from the derivative's own layout.
-- The wide workload draws 57.66 mW in run reach-pass, against 55.01 mW on release 1.3 (run release-1.3), and the goal
+- The wide workload draws 57.78 mW in run cut-pass, against 55.01 mW on release 1.3 (run release-1.3), and the goal
   is at most 58.5 mW.
 - STATUS.mode_switch and the ID revision are part of the design. Release 1.3 added them to release 1.2's layout as a
   metal ECO on spare cells, and in release 2.0 every spare cell is free and every spare flip-flop is off the chains.
@@ -556,9 +558,9 @@ Every figure that rests on the SRAM views is an estimate, because those views ar
 Known weaknesses and open items
 -------------------------------
 
-- Run reach-pass measures release 2.0's size, outline, timing exceptions, clock insertion and power on its own layout.
+- Run cut-pass measures release 2.0's size, outline, timing exceptions, clock insertion and power on its own layout.
   It writes no spare cell table, so the clusters are checked there but not listed.
-- The block is about 1.7 times the planned 50,000 cells (87,134 cells in the finished layout of run reach-pass, 82,048
+- The block is about 1.7 times the planned 50,000 cells (86,616 cells in the finished layout of run cut-pass, 82,048
   in release 1.3).
 - The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
 - rst_fe_n alone leaves the running bands one FIFO's worth out of step until you restart them. STATUS.fe_reset names
@@ -568,7 +570,7 @@ Known weaknesses and open items
 - The scan step keeps only the clock-mux and reset synchronizers and the spare flip-flops off the chains. The data
   synchronizers (fdr_sync_cell and fdr_sync_bus, which carry the FIFO pointers, the ring handshake and the low-power
   flag) are scanned like any other flip-flop.
-- Five mutants of the draw survive the testbench in run reach-pass. Mutant 19 changes nothing that the ports show, and
+- Five mutants of the draw survive the testbench in run cut-pass. Mutant 19 changes nothing that the ports show, and
   unit benches in ``tests/unit/survivors/`` catch the other four (see the testbench notes).
 - A move back is cut where a delay line no longer holds the samples, so a band that leaves the lower bound far below
   its COARSE can stop short of it (at about 278 from an occupancy of 31 with a COARSE of 286). No flag marks a cut
@@ -581,9 +583,9 @@ Known weaknesses and open items
 - A dump whose last count a move's own steps pass over ends with no log record, so the log then holds one record
   fewer than the band's dumps (see :doc:`interface`, Re-centre).
 - The tree builder balances the leaves on estimated wires, and the routed ECO moves early clock leaf drivers to slower
-  threshold voltages where the routed skew needs it (43 cells in run release-1.2b). In run reach-pass it moved 18 of
-  the 382 leaf drivers, which brought the earliest sink at wide SS from 78.4 ps to 74.0 ps before the latest. Another
-  layout needs a set of its own, so read the skew from its clock report.
+  threshold voltages where the routed skew needs it (43 cells in run release-1.2b). In run cut-pass it moves none,
+  because every sink of the 391 leaf drivers lies within 71.9 ps of the latest at SS, inside the ECO's 74 ps. A later
+  layout can need a set again, so read the skew from its clock report.
 - The low-power workload has no power goal. Release 1.3 drew 51.00 mW on it over the whole run (run release-1.3), which
-  starts in wide mode. Release 2.0 reports it over the part of the run in low-power mode, 56.94 mW in run reach-pass.
+  starts in wide mode. Release 2.0 reports it over the part of the run in low-power mode, 56.93 mW in run cut-pass.
 - The decap cells have no Liberty view, so their leakage is missing from the power figures.

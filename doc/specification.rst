@@ -99,10 +99,10 @@ it to 78,278 cells and 15,273 registers. Release 1.3 places 9.2% more cells than
 and spare cells), and the same ratio gives the placed estimate below. The ceiling of 100,000 cells stands.
 
 =========================  ===========================  ======================  ============================
-cell count                 release 1.3                  release 2.0, estimate   release 2.0, run reach-pass
+cell count                 release 1.3                  release 2.0, estimate   release 2.0, run cut-pass
 =========================  ===========================  ======================  ============================
-after synthesis            75,145 (run release-1.2b)    78,278 (590b0f3)        80,182
-placed, finished layout    82,048 (run release-1.3)     about 87,000            87,134 (85,778 at placement)
+after synthesis            75,145 (run release-1.2b)    78,278 (590b0f3)        79,631
+placed, finished layout    82,048 (run release-1.3)     about 87,000            86,616 (85,173 at placement)
 ceiling                    100,000                      100,000                 100,000
 =========================  ===========================  ======================  ============================
 
@@ -405,7 +405,8 @@ Register clock gates
 
 Most of the core's registers hold per-band state that changes at most once in eight core cycles in wide mode (once in
 six in low-power mode). Each such bank of 16 or more flip-flops takes its clock from a gate of its own, and the hold
-multiplexer in front of it is gone. The gate is ``fdr_register_gate``, an integrated clock gate (ICG) behind a wrapper.
+multiplexer in front of it is gone. The band state's reach limits, ten flip-flops a band, take a gate for each band as
+well. The gate is ``fdr_register_gate``, an integrated clock gate (ICG) behind a wrapper.
 Its enable is forced on while the bank's synchronous reset is asserted, so that a reset reaches every gated flip-flop,
 and its test enable is scan_en, so that every gated flip-flop shifts while capture still sees the functional enable.
 The SRAM gates keep their own rule and stay off in test mode. A gate drives at most 48 flip-flops, because it is the
@@ -431,6 +432,7 @@ band state pending corrections (u_cg_pending)      8      40     acc_write[b], d
 band state moves (u_cg_move)                       8      42     stepping, armed[b], or a stop                   0.00%
 band state occupancies (u_cg_occupancy)            4      32     tick                                            9.62%
 band state bound flags (u_cg_bounds)               1      16     check_valid                                     9.62%
+band state reach limits (u_cg_reach)               8      10     check_valid or stepping                         9.62%
 bias loop estimates (u_cg_gd_est, u_cg_ph_est)     16     32     loop_clear[b], or a dump of the band with the   0.10%
                                                                  loops on
 bias loop averages (u_cg_gd_avg, u_cg_ph_avg)      16     32     loop_clear[b], or the band's average update     0.10%
@@ -440,12 +442,12 @@ coarse delays, CONTROL, EPOCH_TICKS, OCC_BOUNDS)          40
 captured request and response (u_cg_access,        4      24 to  capture, answer_load                            0.33%
 u_cg_response)                                            32
 dump log read records (u_cg_record)                2      32     read_issued                                     0.00%
-total                                              160    5,849
+total                                              168    5,929
 =================================================  =====  =====  ==============================================  ======
 
 The active share is the share of core cycles with the enable high in the wide workload (``+test=wide``), as
 ``scripts/gate_activity.py`` measures it from the testbench, over every cycle after reset and the configuration phase
-included. Weighted by flip-flops it is 3.9%. The gates are ICGx5p33DC to ICGx8DC of the SLVT flavour, sized by the
+included. Weighted by flip-flops it is 4.0%. The gates are ICGx5p33DC to ICGx8DC of the SLVT flavour, sized by the
 layout to their banks.
 
 These registers stay ungated: the scheduler's counters, every synchronizer and reset synchronizer, the clock mux and
@@ -556,11 +558,11 @@ area scaled by the synthesized cell count.
 item                                   release 1.2 and 1.3         release 2.0, estimate       release 2.0
                                        (run release-1.2b)                                      measured
 =====================================  ==========================  ==========================  ==========
-cells after synthesis                  75,145                      about 80,000                80,182
+cells after synthesis                  75,145                      about 80,000                79,631
 18 macros                              6,086 um2                   6,086 um2                   6,086 um2
-standard cells at placement            12,511 um2                  about 13,320 um2            13,446 um2
-cells and macros                       18,597 um2                  about 19,400 um2            19,532 um2
-utilization at placement               53.1%                       53%                         53.8%
+standard cells at placement            12,511 um2                  about 13,320 um2            13,454 um2
+cells and macros                       18,597 um2                  about 19,400 um2            19,540 um2
+utilization at placement               53.1%                       53%                         53.9%
 core area                              35,022 um2                  about 36,600 um2            36,280 um2
 core at 3:2                            229.2 x 152.8 um            about 234 x 156 um          233.3 x 155.5
 die                                    233.6 x 157.1 um            about 238.4 x 160.3 um      237.6 x 159.8
@@ -569,8 +571,8 @@ die area                               36,700 um2                  about 38,200 
 
 Release 1.2's cells and macros are its measured 53.1% of its core, and its standard cells are what remains after the
 macros. The derivative's outline was set from its first placement (run rtl-paths: 13,146 um2 of cells and taps and
-6,086 um2 of macros) as 576 rows of 4,320 sites, and the measured column is the placement of run reach-pass at commit
-bb46e6e, as its floorplan check (``make check``) reports it. The die keeps a margin of 2.16 um on each side of the
+6,086 um2 of macros) as 576 rows of 4,320 sites, and the measured column is the placement of run cut-pass at commit
+8edfaa4, as its floorplan check (``make check``) reports it. The die keeps a margin of 2.16 um on each side of the
 core, and the southwest corner stays where the clock mux is, so the die grows by 4.0 um to the east and 2.7 um to the
 north. The macros take about a third of the placed area, so a 10% error in the cell estimate moves the core side by
 about 3.5%.
@@ -679,19 +681,19 @@ port buffer and wire to the mux             25      26              26          
 NAND2 and NAND3 in the mux                  50      32              32              not traced
 trunk toward the centre of the logic        80      77              79              not traced
 tree levels above the leaves                130     156             161             not traced
-leaf buffer or register gate, and leaf net  40      42              42              19.5 to 50.7
+leaf buffer or register gate, and leaf net  40      42              42              17.3 to 42.7
 subtotal                                    325     333             340             not traced
 late derate, 5%                             16      in above        in above
-latest sink                                         336.3           about 343       337.2
-margin to the limit                         9       13.7            about 7         12.8
+latest sink                                         336.3           about 343       331.6
+margin to the limit                         9       13.7            about 7         18.4
 insertion limit                             350     350             350             350
 ==========================================  ======  ==============  ==============  ==========
 
 Release 1.2's column follows the clock path to a register on the latest leaf net of run release-1.2b in low-power mode
 at SS (333 ps), and its latest sink arrives 3.3 ps later. The derivative's measured column is the clock report of run
-reach-pass (``make clock-report``) in low-power mode at SS with derates. Its latest sink arrives at 337.2 ps with
-72.9 ps of skew, and the register gates take 19.5 to 50.7 ps. The path was not traced stage by stage. The latest sink
-came in about 6 ps earlier than estimated, and in wide mode at SS the figures are 332.8 and 74.0 ps. The trunk ends a
+cut-pass (``make clock-report``) in low-power mode at SS with derates. Its latest sink arrives at 331.6 ps with
+71.2 ps of skew, and the register gates take 17.3 to 42.7 ps. The path was not traced stage by stage. The latest sink
+came in about 11 ps earlier than estimated, and in wide mode at SS the figures are 326.2 and 71.8 ps. The trunk ends a
 third of the way short of the centre, so the tree's first level carries that last third. The trunk and its route to the
 east edge are laid out first on the derivative's floorplan, and ``make clock-report`` with ``CLOCK_REPORT_STAGE=cts``
 reads the tree stage and holds it 10 ps inside the limits before the design is routed.
@@ -706,7 +708,7 @@ skew limit                                         80
 =================================================  =========
 
 Release 1.2 measured 74.1 ps of skew at wide SS (run release-1.2b). The longer tree adds about 0.3 ps of derate below
-the common point, so the derivative's skew is estimated at about 75 ps, and run reach-pass measured 74.0 ps (wide
+the common point, so the derivative's skew is estimated at about 75 ps, and run cut-pass measured 71.8 ps (wide
 SS). The limits stay 350 ps and 80 ps in both functional modes.
 
 Power grid
