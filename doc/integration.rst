@@ -560,6 +560,8 @@ Known weaknesses and open items
 
 - Run cut-pass measures release 2.0's size, outline, timing exceptions, clock insertion and power on its own layout.
   It writes no spare cell table, so the clusters are checked there but not listed.
+- The placed timing misses its target in run cut-pass: -53.1 ps in wide mode at SS with ideal clocks, against -47.0 ps
+  (``make placed-timing``). The routed layout meets setup in every mode.
 - The block is about 1.7 times the planned 50,000 cells (86,616 cells in the finished layout of run cut-pass, 82,048
   in release 1.3).
 - The SRAM views are typical-only abstracts, so every timing and power figure that touches a macro is an estimate.
@@ -573,8 +575,9 @@ Known weaknesses and open items
 - Five mutants of the draw survive the testbench in run cut-pass. Mutant 19 changes nothing that the ports show, and
   unit benches in ``tests/unit/survivors/`` catch the other four (see the testbench notes).
 - A move back is cut where a delay line no longer holds the samples, so a band that leaves the lower bound far below
-  its COARSE can stop short of it (at about 278 from an occupancy of 31 with a COARSE of 286). No flag marks a cut
-  move, so read OCC after STATUS.recentre to see where the band stopped (see :doc:`interface`, Re-centre).
+  its COARSE can stop short of it (at 277 from an occupancy of 31 with a COARSE of 286 in the testbench). No flag marks
+  a cut move, so read OCC after STATUS.recentre to see where the band stopped (see :doc:`interface`, Re-centre). A
+  second move back within about 140 ticks of the first can be cut earlier, and no testbench run covers that case.
 - A move forward to an occupancy below about 55 outputs zero for up to about 10 ticks in wide mode and 17 in
   low-power mode, while the FIFO refills the window from the samples that it holds back.
 - The FIFO of a stopped band drains within 200 core cycles, which two ring packets at the rated clk_ring outlast. A
