@@ -176,11 +176,12 @@ out by the trim), so the logic that synthesis built for the rest moved more than
 no leaf driver to a slower threshold voltage (18 in reach-pass).
 
 The placed timing was read after the run by ``scripts/placed_timing.tcl`` on the clone's ``place.odb``, with the
-environment that ``make placed-timing`` gives it, and fails. Its worst path is a chain of 23 adder and gate cells in
-the Farrow's Q lane (``u_farrow.u_lane_q.product_q[2][3][9]`` to ``u_farrow.u_lane_q.c2_q[18]``) with little wire,
-which the repair of the tree stage closes. Without the flow's RC setting the same placement gives -43.2 ps, and the
-reach-pass figure was read by hand in a session whose RC setting is not on record, so the two are not comparable. The
-miss stands in ``signoff/pending``.
+environment that ``make placed-timing`` gives it, and fails. Its worst path is a chain of 23 adder and gate cells in the
+Farrow's Q lane (``u_farrow.u_lane_q.product_q[2][3][9]`` to ``u_farrow.u_lane_q.c2_q[18]``) with little wire. The 45
+failing endpoints are spread over the band state's pre-computed bases, the bias loops' estimates, the correlator's dump
+counter, the Farrow and the CORDIC, with no one structure behind them, and the repair of the tree stage closes all of
+them. Without the flow's RC setting the same placement gives -43.2 ps, and the reach-pass figure was read by hand in a
+session whose RC setting is not on record, so the two are not comparable. The miss stands in ``signoff/pending``.
 
 Project checks
 --------------
